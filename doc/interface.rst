@@ -1,0 +1,466 @@
+Interface
+=========
+
+``kvx_rx`` has five clock inputs, three reset inputs and six groups of signal ports.
+Every reset input is active low and asynchronous at the pin. Each domain releases its own reset through a synchronizer, so a port behaves as reset for a few cycles of its clock after the pin rises.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and mode pins
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 1.125 GHz (888.8 ps).
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core domain reset. Shared with the NoC interface.
+   * - ``net400_clk``
+     - in
+     - 1
+     - MAC clock for 400G, 812.5 MHz (1230.7 ps).
+   * - ``net200_clk``
+     - in
+     - 1
+     - MAC clock for 200G, 425 MHz (2352.9 ps).
+   * - ``net_rst_n``
+     - in
+     - 1
+     - Net domain reset.
+   * - ``net_rate_sel``
+     - in
+     - 1
+     - Port speed requested by the MAC, 1 selects 400G. Asynchronous.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 250 MHz.
+   * - ``preset_n``
+     - in
+     - 1
+     - APB reset.
+   * - ``scan_clk``
+     - in
+     - 1
+     - Scan shift clock, 100 MHz.
+   * - ``scan_mode``
+     - in
+     - 1
+     - Puts ``scan_clk`` on every domain root. Static in functional modes.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs. Driven low until the chains are stitched in the layout.
+
+.. list-table:: Port stream (net domain, west edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rx_tvalid``
+     - in
+     - 1
+     - AXI4-Stream valid.
+   * - ``rx_tready``
+     - out
+     - 1
+     - AXI4-Stream ready.
+   * - ``rx_tdata``
+     - in
+     - 512
+     - Beat data. Byte ``i`` of a beat is ``rx_tdata[8*i+7:8*i]``.
+   * - ``rx_tlast``
+     - in
+     - 1
+     - Last beat of a chunk, on the fifth beat.
+   * - ``rx_credit``
+     - out
+     - 1
+     - One-cycle pulse that returns one chunk credit.
+   * - ``rx_credit_init``
+     - out
+     - 1
+     - High while the net side is in reset. The transport clears its credit count and drops the rest of a partial chunk.
+   * - ``rx_rate_ack``
+     - out
+     - 1
+     - Port speed in effect, 1 for 400G.
+
+.. list-table:: NoC write (core domain, east edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``noc_awvalid``, ``noc_awready``
+     - out, in
+     - 1
+     - Write address handshake.
+   * - ``noc_awid``
+     - out
+     - 8
+     - Outstanding-entry index, below ``OUTSTANDING``.
+   * - ``noc_awaddr``
+     - out
+     - 47
+     - ``{frame[30:0], chunk index[7:0], 8'h00}``.
+   * - ``noc_awlen``, ``noc_awsize``, ``noc_awburst``
+     - out
+     - 8, 3, 2
+     - Always 3, 6 and INCR: four beats of 64 bytes.
+   * - ``noc_wvalid``, ``noc_wready``
+     - out, in
+     - 1
+     - Write data handshake.
+   * - ``noc_wdata``
+     - out
+     - 512
+     - Payload beat, in the byte order of the stream.
+   * - ``noc_wstrb``
+     - out
+     - 64
+     - All ones.
+   * - ``noc_wlast``
+     - out
+     - 1
+     - Fourth beat of a burst.
+   * - ``noc_bvalid``, ``noc_bready``
+     - in, out
+     - 1
+     - Write response handshake.
+   * - ``noc_bid``
+     - in
+     - 8
+     - ID of the completed write.
+   * - ``noc_bresp``
+     - in
+     - 2
+     - OKAY and EXOKAY commit the chunk. SLVERR and DECERR commit it and set the layer's error flag.
+
+.. list-table:: Layer events and retransmit reports (core domain, north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``evt_valid``, ``evt_ready``
+     - out, in
+     - 1
+     - Layer event handshake.
+   * - ``evt_transfer``
+     - out
+     - 2
+     - Transfer of the completed layer.
+   * - ``evt_layer``
+     - out
+     - 7
+     - Completed layer.
+   * - ``evt_error``
+     - out
+     - 1
+     - At least one write of the layer returned SLVERR or DECERR.
+   * - ``rtx_valid``, ``rtx_ready``
+     - out, in
+     - 1
+     - Retransmit report handshake.
+   * - ``rtx_reason``
+     - out
+     - 3
+     - Reason code, see below.
+   * - ``rtx_transfer``
+     - out
+     - 2
+     - Transfer of the dropped chunk, 0 where the reason has no fields.
+   * - ``rtx_layer``
+     - out
+     - 7
+     - Layer of the dropped chunk, 0 where the reason has no fields.
+   * - ``rtx_sequence``
+     - out
+     - 16
+     - Sequence of the dropped chunk, 0 where the reason has no fields.
+   * - ``rtx_base``
+     - out
+     - 16
+     - Window base of the page for ``WINDOW``, else 0.
+
+.. list-table:: APB3 slave (``pclk`` domain, north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - Write and read data.
+   * - ``apb_pready``
+     - out
+     - 1
+     - Access complete. Driven from a register.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Access failed, valid with ``apb_pready``.
+
+Valid/ready handshakes follow AXI rules. An output valid stays high with stable payload until it is accepted, and ``rx_tready``, ``noc_bready``, ``evt_valid`` and ``rtx_valid`` never depend combinationally on an input.
+
+Chunk format
+------------
+
+A chunk is five beats. The first is the header. The next four carry the 256 payload bytes in order, and ``rx_tlast`` is high on the fifth beat only.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Sequence within the layer, from 0
+   * - 23:16
+     - Chunk index within the sender block
+   * - 33:24
+     - Sender block
+   * - 46:40
+     - Layer
+   * - 49:48
+     - Transfer
+   * - 52
+     - Generation
+   * - 95:64
+     - Header CRC-32C over bytes 0 to 7 of the beat
+   * - 127:96
+     - Payload CRC-32C over the 256 payload bytes
+
+Other header bits are ignored, but bits 63:0 are covered by the header CRC. Both CRCs are CRC-32C (polynomial 0x1EDC6F41, reflected, initial value and final XOR 0xFFFFFFFF), computed over bytes in stream order, so the check value of the ASCII string ``123456789`` is 0xE3069283.
+
+Port stream rules
+-----------------
+
+The transport sends a chunk only while it holds a credit, and each chunk uses one. After reset the block returns one ``rx_credit`` pulse for every free landing slot (32 after a core reset), at most one a cycle, and afterwards one for every slot that is freed. A slot is freed when its chunk has been written to the NoC, or has been dropped by the core side, or at once when the parser drops the chunk.
+
+The parser checks each chunk as it arrives:
+
+.. list-table:: Net-side drops
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - Header CRC fails
+     - Dropped, reported with ``HEADER_CRC`` and no fields.
+   * - ``rx_tlast`` on beats 1 to 4, or missing on beat 5
+     - Dropped, reported with ``LENGTH`` and no fields. After a missing ``rx_tlast`` the parser discards beats up to and including the next ``rx_tlast``.
+   * - Payload CRC fails under a good header
+     - Dropped, reported with ``PAYLOAD_CRC`` and the header's transfer, layer and sequence.
+
+``rx_tready`` is low while the net side or the core side is in reset, during the two-cycle hold of a rate switch, while no landing slot is free, and while the report FIFO can't take a report.
+
+Rate switch
+-----------
+
+The MAC changes ``net_rate_sel`` between chunks and raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. A chunk already started is finished at the old rate and on the old clock. The parser synchronizes ``net_rate_sel`` on the running net clock, waits for the end of any chunk in progress, holds ``rx_tready`` and ``rx_credit`` low for two cycles, and then switches the clock mux. Credits that fall due during the switch are returned once the new clock has run two cycles, and ``rx_rate_ack`` then takes the new value. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
+
+Admission
+---------
+
+The core side takes landed chunks in arrival order, one every four core cycles at most, and applies these checks in this order. The first that matches decides.
+
+.. list-table:: Core-side decisions
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - Header generation differs from the transfer's generation, or the layer's done bit is set
+     - Dropped, no report.
+   * - Translator entry for the sender block is not valid
+     - Dropped, reported with ``LOOKUP`` and its fields. The arrival bit stays clear.
+   * - Tracker slot ``{transfer, layer[4:0]}`` is held by another layer
+     - Dropped, reported with ``BUSY`` and its fields.
+   * - ``d = (sequence - base) mod 65536`` is 64 to 32767
+     - Dropped, reported with ``WINDOW``, its fields and the page's base.
+   * - ``d`` is 32768 or more, or ``d`` is below 64 and the arrival bit is set
+     - Duplicate, dropped, no report.
+   * - Otherwise
+     - Accepted. The arrival bit is set, the base advances past every set bit and those bits are cleared, and the chunk is written to ``{frame, chunk index, 8'h00}`` as one four-beat burst.
+
+A free slot is claimed by the first chunk of a layer, with base 0 and an empty arrival map. The event of a layer sets its done bit and frees its slot. Bursts leave in the order in which their chunks were accepted, and ``noc_wvalid`` never waits for ``noc_awready``. Write responses may return in any order.
+
+Readiness
+---------
+
+Each transfer and layer has an expected count, a committed count (15 bits each) and an error flag. A write response adds one to the committed count of its chunk's layer. An ``EXPECT`` write sets the expected count and keeps the committed count. When an update leaves the committed count equal to a nonzero expected count, an event is raised for that layer and the entry is cleared to zero. With no other update competing, ``evt_valid`` rises within 6 core cycles of the handshake of the layer's last write response. Events leave in the order in which they are raised.
+
+Registers
+---------
+
+Addresses are byte offsets. A write to a read-only register, a read of a write-only one, or an access to an unlisted address completes with PSLVERR and no effect. Every register except ``ID`` and ``STATUS`` lives in the core domain. An access to one of them while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B565831
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] core domain in reset
+   * - 0x010
+     - ``XFER_START``
+     - WO
+     - [1:0] transfer, [8] generation
+   * - 0x020
+     - ``XLAT_INDEX``
+     - RW
+     - [8:0] translator word, which holds sender blocks ``2*index`` and ``2*index+1``
+   * - 0x024
+     - ``XLAT_ENTRY0``
+     - RW
+     - Staged entry for the even block: [31] valid, [30:0] frame
+   * - 0x028
+     - ``XLAT_ENTRY1``
+     - RW
+     - Staged entry for the odd block, same format
+   * - 0x02C
+     - ``XLAT_COMMIT``
+     - WO
+     - Any value. Writes both staged entries to the word at ``XLAT_INDEX``.
+   * - 0x030
+     - ``EXPECT``
+     - WO
+     - [14:0] expected count, [22:16] layer, [25:24] transfer
+   * - 0x040
+     - ``WINDOW_SELECT``
+     - RW
+     - [6:0] layer, [9:8] transfer
+   * - 0x044
+     - ``WINDOW_STATUS``
+     - RO
+     - [15:0] window base, [16] slot holds the selected layer, [17] layer done, [18] slot held by another layer
+   * - 0x050
+     - ``CNT_ACCEPTED``
+     - RO
+     - Chunks accepted
+   * - 0x054
+     - ``CNT_DUPLICATE``
+     - RO
+     - Duplicates dropped
+   * - 0x058
+     - ``CNT_REPORTED``
+     - RO
+     - Reports sent on ``rtx_``
+   * - 0x05C
+     - ``CNT_EVENTS``
+     - RO
+     - Events sent on ``evt_``
+   * - 0x060
+     - ``CNT_NOC_ERRORS``
+     - RO
+     - Write responses with SLVERR or DECERR
+
+Counters are 32 bits, wrap, and are cleared by the core reset only.
+
+``XFER_START`` completes once the start has taken effect. The core side stops taking landed chunks of every transfer, waits until every accepted chunk of the named transfer has been counted in readiness, then sets the transfer's generation to the written value, clears its 128 done bits, frees its 32 tracker slots and zeroes its 128 readiness entries, and resumes. Software issues it before the sender starts the transfer.
+
+.. list-table:: Report reasons
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Fields
+   * - 0
+     - ``PAYLOAD_CRC``
+     - transfer, layer, sequence
+   * - 1
+     - ``HEADER_CRC``
+     - none
+   * - 2
+     - ``LENGTH``
+     - none
+   * - 3
+     - ``WINDOW``
+     - transfer, layer, sequence, base
+   * - 4
+     - ``BUSY``
+     - transfer, layer, sequence
+   * - 5
+     - ``LOOKUP``
+     - transfer, layer, sequence
+
+After a report without fields, or after a net reset, software reads ``WINDOW_STATUS`` of each unfinished layer and has the sender resend that layer from its base.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Tracker slot
+     - Consecutive chunks of one page
+     - Each sees the update of the one before, as if processed one at a time in arrival order.
+   * - Readiness word
+     - Write responses and ``EXPECT`` writes for one word or one layer, in any cycles
+     - The result equals applying them one at a time in the order in which they enter the readiness pipeline. Each layer raises exactly one event per completion. The order between a response and an ``EXPECT`` write that arrive together is free.
+   * - Translator word
+     - ``XLAT_COMMIT`` and a lookup of the same word
+     - A chunk taken from the landing buffer after the access completes uses the new word. For chunks taken during the access the order is free.
+   * - Landing slot
+     - Net-side write and core-side read
+     - Never the same slot. A slot is written again only after its release.
+   * - APB crossing
+     - An access and a reset of either side
+     - At most one access is in the crossing. After a reset of either side, neither side starts or accepts a request until it has seen the other side idle.
+   * - Window status
+     - ``WINDOW_STATUS`` read and chunks of the selected page
+     - The read returns the state of one cycle during the access.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``net_rst_n`` alone
+     - Drops the chunk being received. Landed chunks are kept. ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high while it lasts. Afterwards one credit is returned for every free slot.
+   * - ``core_rst_n``
+     - Clears the tracker, translator valid flags, generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. No NoC write is in flight across it.
+   * - ``preset_n`` alone
+     - Resets the APB side. The core and net domains keep running.
