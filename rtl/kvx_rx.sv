@@ -161,6 +161,7 @@ module kvx_rx
     .net400_clk         (net400_clk),
     .net200_clk         (net200_clk),
     .net_rst_n          (net_rst_n),
+    .net_rate_sel       (net_rate_sel),
     .pclk               (pclk),
     .preset_n           (preset_n),
     .scan_clk           (scan_clk),

@@ -1,0 +1,327 @@
+module kvx_parser
+  import kvx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_net,
+  input  logic         rst_core_net,
+  input  logic         net_rate_sel,
+  output logic         net_sel400_req,
+  input  logic         net_sel400_ack,
+
+  input  logic         rx_tvalid,
+  output logic         rx_tready,
+  input  logic [511:0] rx_tdata,
+  input  logic         rx_tlast,
+  output logic         rx_credit,
+  output logic         rx_credit_init,
+  output logic         rx_rate_ack,
+
+  output logic         landing_write_enable,
+  output logic [6:0]   landing_write_row,
+  output logic [511:0] landing_write_data,
+  output logic         commit,
+  output chunk_desc_t  commit_desc,
+  input  logic [5:0]   landing_write_ptr,
+  input  logic [5:0]   landing_release_ptr,
+
+  output logic         report_push,
+  output report_t      report,
+  input  logic [2:0]   report_write_ptr,
+  input  logic [2:0]   report_read_ptr
+);
+
+  typedef enum logic [1:0] {
+    SWITCH_IDLE,
+    SWITCH_DRAIN,
+    SWITCH_HOLD,
+    SWITCH_CHANGE
+  } switch_state_t;
+
+  logic          stream_reset;
+  logic          accept;
+  logic          header_accept;
+  logic [2:0]    beat_count;
+  logic [2:0]    beat_count_next;
+
+  logic          a_valid;
+  logic          a_header;
+  logic          a_end;
+  logic          a_length_ok;
+  logic          a_last_payload;
+  logic [511:0]  a_data;
+  logic [31:0]   payload_expected;
+  chunk_desc_t   header_desc;
+
+  logic [31:0]   data_crc;
+  logic [31:0]   header_crc;
+  logic          b_valid;
+  logic          b_header;
+  logic          b_end;
+  logic          b_length_ok;
+  logic          b_update;
+  logic [31:0]   b_data_crc;
+  logic [31:0]   b_header_diff;
+  logic          header_ok_held;
+
+  logic [31:0]   crc_state;
+  logic [31:0]   crc_shifted;
+  logic          decide;
+  logic          header_ok;
+  logic          payload_ok;
+  logic          drop;
+  logic [4:0]    fill_slot;
+
+  logic [5:0]    release_seen;
+  logic [5:0]    release_delta;
+  logic [2:0]    report_read_seen;
+  logic [2:0]    report_read_delta;
+  logic [5:0]    slots_claimed;
+  logic [5:0]    slots_claimed_next;
+  logic [2:0]    reports_claimed;
+  logic [2:0]    reports_claimed_next;
+  logic [1:0]    open_chunks;
+  logic [1:0]    open_chunks_next;
+  logic [5:0]    credits_due;
+  logic          credit_send;
+  logic          header_room;
+
+  logic          rate_sel_sync;
+  switch_state_t switch_state;
+  switch_state_t switch_state_next;
+  logic          hold_done;
+
+  assign stream_reset = rst_net | rst_core_net;
+  assign accept = rx_tvalid & rx_tready;
+  assign header_accept = accept & (beat_count == 3'd0);
+
+  // beat position, 5 marks a chunk that runs past its fifth beat
+  always_comb begin
+    beat_count_next = beat_count;
+    if (accept) begin
+      if (rx_tlast) begin
+        beat_count_next = 3'd0;
+      end else if (beat_count != 3'd5) begin
+        beat_count_next = beat_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      beat_count <= 3'd0;
+    end else begin
+      beat_count <= beat_count_next;
+    end
+  end
+
+  // beat register, also the landing write port
+  assign fill_slot = landing_write_ptr[4:0] + {4'd0, commit};
+
+  always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      a_valid <= 1'b0;
+      landing_write_enable <= 1'b0;
+    end else begin
+      a_valid <= accept;
+      landing_write_enable <= accept & (beat_count >= 3'd1) & (beat_count <= 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      a_data <= rx_tdata;
+      a_header <= beat_count == 3'd0;
+      a_end <= rx_tlast;
+      a_length_ok <= beat_count == 3'd4;
+      a_last_payload <= beat_count == 3'd4;
+      landing_write_row <= {fill_slot, beat_count[1:0] - 2'd1};
+    end
+  end
+
+  assign landing_write_data = a_data;
+
+  always_ff @(posedge clk) begin
+    if (a_valid & a_header) begin
+      payload_expected <= a_data[PAYLOAD_CRC_LSB +: 32];
+      header_desc.seq <= a_data[HDR_SEQ_LSB +: 16];
+      header_desc.index <= a_data[HDR_INDEX_LSB +: 8];
+      header_desc.block <= a_data[HDR_BLOCK_LSB +: 10];
+      header_desc.layer <= a_data[HDR_LAYER_LSB +: 7];
+      header_desc.transfer <= a_data[HDR_TRANSFER_LSB +: 2];
+      header_desc.generation <= a_data[HDR_GENERATION_BIT];
+    end
+  end
+
+  // crc of the beat alone, the chunk state is folded in one stage later
+  kvx_crc32c #(.WIDTH(512)) u_data_crc (
+    .crc_in  (32'd0),
+    .data    (a_data),
+    .crc_out (data_crc)
+  );
+
+  kvx_crc32c #(.WIDTH(64)) u_header_crc (
+    .crc_in  (32'hFFFF_FFFF),
+    .data    (a_data[63:0]),
+    .crc_out (header_crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+    end
+  end
+
+  // the last payload beat carries the expected value, so the check is a zero test
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      b_header <= a_header;
+      b_end <= a_end;
+      b_length_ok <= a_length_ok;
+      b_update <= landing_write_enable & ~a_last_payload;
+      b_data_crc <= data_crc ^ ({32{a_last_payload}} & ~payload_expected);
+      b_header_diff <= ~header_crc ^ a_data[HDR_CRC_LSB +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid & b_header) begin
+      header_ok_held <= b_header_diff == 32'd0;
+    end
+  end
+
+  // chunk crc state
+  kvx_crc32c #(.WIDTH(512)) u_state_shift (
+    .crc_in  (crc_state),
+    .data    (512'd0),
+    .crc_out (crc_shifted)
+  );
+
+  always_ff @(posedge clk) begin
+    if (b_valid & b_header) begin
+      crc_state <= 32'hFFFF_FFFF;
+    end else if (b_valid & b_update) begin
+      crc_state <= crc_shifted ^ b_data_crc;
+    end
+  end
+
+  // decision, in the cycle after the chunk's last beat
+  assign decide = b_valid & b_end & ~stream_reset;
+  assign header_ok = b_header ? (b_header_diff == 32'd0) : header_ok_held;
+  assign payload_ok = (crc_shifted ^ b_data_crc) == 32'd0;
+  assign commit = decide & header_ok & b_length_ok & payload_ok;
+  assign drop = decide & ~commit;
+  assign commit_desc = header_desc;
+  assign report_push = drop;
+
+  always_comb begin
+    report = '0;
+    if (~header_ok) begin
+      report.reason = REASON_HEADER_CRC;
+    end else if (~b_length_ok) begin
+      report.reason = REASON_LENGTH;
+    end else begin
+      report.reason = REASON_PAYLOAD_CRC;
+      report.transfer = header_desc.transfer;
+      report.layer = header_desc.layer;
+      report.seq = header_desc.seq;
+    end
+  end
+
+  // slot, report and credit accounting
+  assign release_delta = landing_release_ptr - release_seen;
+  assign report_read_delta = report_read_ptr - report_read_seen;
+  assign slots_claimed_next = slots_claimed + {5'd0, header_accept} - {5'd0, drop} - release_delta;
+  assign reports_claimed_next = reports_claimed + {2'd0, header_accept} - {2'd0, commit} - report_read_delta;
+  assign open_chunks_next = open_chunks + {1'b0, header_accept} - {1'b0, decide};
+  assign header_room = ~slots_claimed_next[5] & ~reports_claimed_next[2];
+  assign credit_send = (credits_due != 6'd0) & ((switch_state_next == SWITCH_IDLE) | (switch_state_next == SWITCH_DRAIN));
+
+  always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      release_seen <= landing_release_ptr;
+      report_read_seen <= report_read_ptr;
+      slots_claimed <= landing_write_ptr - landing_release_ptr;
+      reports_claimed <= report_write_ptr - report_read_ptr;
+      credits_due <= 6'd32 - (landing_write_ptr - landing_release_ptr);
+      open_chunks <= 2'd0;
+    end else begin
+      release_seen <= landing_release_ptr;
+      report_read_seen <= report_read_ptr;
+      slots_claimed <= slots_claimed_next;
+      reports_claimed <= reports_claimed_next;
+      credits_due <= credits_due + release_delta + {5'd0, drop} - {5'd0, credit_send};
+      open_chunks <= open_chunks_next;
+    end
+  end
+
+  // stream outputs
+  always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      rx_tready <= 1'b0;
+      rx_credit <= 1'b0;
+    end else begin
+      if (beat_count_next == 3'd0) begin
+        rx_tready <= header_room & (switch_state_next == SWITCH_IDLE);
+      end else begin
+        rx_tready <= 1'b1;
+      end
+      rx_credit <= credit_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_credit_init <= stream_reset;
+    rx_rate_ack <= net_sel400_ack;
+  end
+
+  // rate switch
+  kvx_sync u_rate_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (net_rate_sel),
+    .q   (rate_sel_sync)
+  );
+
+  always_comb begin
+    switch_state_next = switch_state;
+    case (switch_state)
+      SWITCH_IDLE: begin
+        if (rate_sel_sync != net_sel400_req) begin
+          switch_state_next = SWITCH_DRAIN;
+        end
+      end
+      SWITCH_DRAIN: begin
+        if ((beat_count_next == 3'd0) & (open_chunks_next == 2'd0)) begin
+          switch_state_next = SWITCH_HOLD;
+        end
+      end
+      SWITCH_HOLD: begin
+        if (hold_done) begin
+          switch_state_next = SWITCH_CHANGE;
+        end
+      end
+      default: begin
+        if (rx_rate_ack == net_sel400_req) begin
+          switch_state_next = SWITCH_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_net) begin
+      switch_state <= SWITCH_CHANGE;
+      hold_done <= 1'b0;
+      net_sel400_req <= rate_sel_sync;
+    end else begin
+      switch_state <= switch_state_next;
+      hold_done <= (switch_state == SWITCH_HOLD) & ~hold_done;
+      if ((switch_state == SWITCH_HOLD) & hold_done) begin
+        net_sel400_req <= rate_sel_sync;
+      end
+    end
+  end
+
+endmodule
