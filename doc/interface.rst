@@ -286,7 +286,7 @@ The parser checks each chunk as it arrives:
 Rate switch
 -----------
 
-The MAC changes ``net_rate_sel`` between chunks and raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. A chunk already started is finished at the old rate and on the old clock. The parser synchronizes ``net_rate_sel`` on the running net clock, waits for the end of any chunk in progress, holds ``rx_tready`` and ``rx_credit`` low for two cycles, and then switches the clock mux. Credits that fall due during the switch are returned once the new clock has run two cycles, and ``rx_rate_ack`` then takes the new value. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
+The MAC may change ``net_rate_sel`` at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. A chunk already started is finished at the old rate and on the old clock. The parser synchronizes ``net_rate_sel`` on the running net clock, waits for the end of any chunk in progress, holds ``rx_tready`` and ``rx_credit`` low for two cycles, and then switches the clock mux. Credits that fall due during the switch are returned once the new clock has run two cycles, and ``rx_rate_ack`` then takes the new value. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
 
 Admission
 ---------
@@ -420,7 +420,7 @@ Counters are 32 bits, wrap, and are cleared by the core reset only.
      - ``LOOKUP``
      - transfer, layer, sequence
 
-After a report without fields, or after a net reset, software reads ``WINDOW_STATUS`` of each unfinished layer and has the sender resend that layer from its base.
+After a report without fields, or after a net reset, software reads ``WINDOW_STATUS`` of each unfinished layer and has the sender resend that layer from its base. After a core reset, software loads the translator again, writes ``XFER_START`` and ``EXPECT`` for each unfinished transfer, and has the sender resend it from the start.
 
 Requests that meet
 ------------------
@@ -459,8 +459,8 @@ Resets
    * - Reset
      - Effect
    * - ``net_rst_n`` alone
-     - Drops the chunk being received. Landed chunks are kept. ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high while it lasts. Afterwards one credit is returned for every free slot.
+     - Drops the chunk being received. Landed chunks are kept. ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high while it lasts. While it lasts the rate mux follows ``net_rate_sel`` directly, and the parser leaves reset at that rate. Afterwards one credit is returned for every free slot.
    * - ``core_rst_n``
-     - Clears the tracker, translator valid flags, generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. No NoC write is in flight across it.
+     - Clears the tracker, translator valid flags, generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. If the MAC clocks are stopped, the core side treats the landing buffer and the report FIFO as empty until the net side has reset its pointers on its own clock. No NoC write is in flight across it.
    * - ``preset_n`` alone
      - Resets the APB side. The core and net domains keep running.

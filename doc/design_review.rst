@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A bit error turns sequence 200 into 232, the report names 232, and chunk 200 is never resent.
+     - serious
+     - Header CRC-32C over the routing fields. A payload failure under a good header is reported with its fields, a header or length failure with its reason only.
+     - bench run ``crc``, link model
+   * - DR-2
+     - At a rate switch the last credit pulse stays high for 5 to 9 ns while the MAC counts it several times, and ``rx_tready`` stays frozen high.
+     - serious
+     - The select is synchronized on the running net clock. The parser finishes its chunk and holds ``rx_tready`` and ``rx_credit`` low for two cycles before the switch, returns held credits after two cycles of the new clock, and shows the rate in effect on ``rx_rate_ack``.
+     - bench run ``rate_switch``, rate-switch netlist test
+   * - DR-3
+     - A net reset after a header and two payload beats leaves two beats on the stream, and the parser takes the first as a header.
+     - serious
+     - While ``rx_credit_init`` is high the transport drops the rest of a partial chunk, and its next beat is a header.
+     - bench runs ``reset_net`` and ``reset_core``
+   * - DR-4
+     - A late copy of finished layer 3 claims the slot that layer 35 used and counts against a cleared entry, and a late chunk of an earlier use of a transfer ID is written for the new one.
+     - serious
+     - A done bit per transfer and layer, and a generation bit per transfer in the header and in ``XFER_START``, both checked before the slot.
+     - bench run ``slots``, link model
+   * - DR-5
+     - After an odd number of accesses a core reset clears the acknowledge toggle, the core replays the last access, and the next read returns stale data.
+     - serious
+     - A four-phase level handshake reset to idle on both sides. Each side waits to see the other idle after a reset, and an access caught by a core reset ends with PSLVERR.
+     - bench runs ``reset_core`` and ``reset_apb``
+   * - DR-6
+     - Responses A, B, A in consecutive cycles make the second A read the word before the first A's write, so the count ends one short and the event never fires.
+     - serious
+     - Each update is compared with every update in the pipeline and merged or held. Writes go first at the macro, and a short queue sits ahead of ``noc_bready``.
+     - bench run ``readiness``, pipeline model
+   * - DR-7
+     - The last responses of two layers of one word merge into one write that finishes both, and ``evt_`` carries one event.
+     - serious
+     - An event FIFO of at least four entries. The pipeline holds while fewer than two places are free, and slots are freed one event a cycle.
+     - bench run ``readiness``
+   * - DR-8
+     - Layer 32 claims the slot of layer 0, whose base was 4,096, and every chunk of layer 32 is dropped as a duplicate.
+     - serious
+     - Sequences start at 0 in every layer, and a claim sets the base and the arrival row to zero.
+     - bench run ``slots``
+   * - DR-9
+     - An entry is busy for the latency plus two cycles, so at a latency of 4 x ``OUTSTANDING`` - 1 the rate is at most 256/257, and with 76 entries or more the drain run never reuses an entry.
+     - serious
+     - The full-rate bound is 4 x ``OUTSTANDING`` - 2 cycles. A separate run keeps the buffer full and measures the rate at that latency and at 4 x ``OUTSTANDING`` + 16.
+     - bench runs ``throughput`` and ``workload``
+   * - DR-10
+     - East of the landing row 85.5 um of north edge remain for 83.6 um of macros, each of which needs a pin channel.
+     - serious
+     - Tracker pair on the north edge, translator pair on the south edge, readiness at about 80% of the width on the north edge, mirrored pairs sharing a channel.
+     - placed floorplan and its CI floorplan check
+   * - DR-11
+     - Two muxes shorten the high phase by about 4 ps at SS, so an annotated netlist breaks the 615 ps floor in every M400 cycle.
+     - serious
+     - Pulses are measured at the mux outputs in a simulation without cell delays. Duty-cycle distortion is left to the pulse-width check of static timing.
+     - rate-switch netlist test, sign-off pulse-width slack
+   * - DR-12
+     - The grid was sized for 47 mW of macro power while the Liberty charges 56.8 mW in M400, and adding the two would count the macros twice.
+     - serious
+     - The grid is sized for the Liberty figure, which covers the specification's, and both figures are stated.
+     - sign-off power and ir checks
+   * - DR-13
+     - A net reset moves the landing write pointer from 18 to 0 in one cycle, more than one Gray step.
+     - minor
+     - The landing and report FIFO pointers are reset by the core reset only, and a net reset keeps landed chunks.
+     - bench run ``reset_net``
+   * - DR-14
+     - A layer's tenth write fails and its last succeeds, and nothing remembers the error.
+     - minor
+     - 15-bit counts and an error flag in each readiness entry.
+     - bench run ``noc``
+   * - DR-15
+     - The translator macro has no write mask, so loading entry 2k+1 clears entry 2k.
+     - minor
+     - Software loads a whole word through staging registers.
+     - bench run ``apb``
+   * - DR-16
+     - Chunk n+1 on the same tracker slot reads the row before chunk n has written it.
+     - minor
+     - Forwarding from the write register to the compute stage.
+     - bench run ``window``, pipeline model
+   * - DR-17
+     - With scan flops, uncertainty, tree OCV and derate, the core cycle leaves about 650 ps for logic and wire at SS, 64 to 87 ps less than the 740 ps planned.
+     - minor
+     - The design is built to 650 ps.
+     - placed timing at SS
+   * - DR-18
+     - At about 45 cells an entry, the whole range of ``OUTSTANDING`` moves the count by only about 4,300 cells and cannot bring the first synthesis to 48,000.
+     - minor
+     - Count at the first synthesis, set ``OUTSTANDING`` within 32 to 128 nearest 48,000, and correct the planned size to the measured one.
+     - first synthesis and its runs record
+   * - DR-19
+     - An APB input to an APB output has a budget of -120 ps.
+     - minor
+     - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from ``pclk`` registers.
+     - sign-off timing of the APB ports
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Chunk 70 of a page with base 5 is dropped beyond the window, the report names 5 in place of 70, and a sender that resends the named chunk never resends 70.
+     - serious
+     - The report carries the dropped chunk's own sequence in ``rtx_sequence`` and the page's base in the separate field ``rtx_base``.
+     - bench run ``window``
+   * - DR-21
+     - A chunk accepted one cycle before ``XFER_START`` has no outstanding entry yet, so the start goes ahead and the chunk's response later counts into the new use's zeroed entry.
+     - serious
+     - ``XFER_START`` holds admission and waits until the transfer's count of accepted chunks not yet counted in readiness is zero.
+     - bench run ``slots``
+   * - DR-22
+     - A MAC that changes ``net_rate_sel`` after a chunk's header holds the remaining beats until ``rx_rate_ack`` changes, while the parser waits for the end of that chunk before it switches, so neither moves.
+     - serious
+     - The ``rx_rate_ack`` rule applies to header beats only, and a chunk already started finishes at the old rate and on the old clock.
+     - bench run ``rate_switch``, rate-switch netlist test
+   * - DR-23
+     - After a header CRC or length report, which names no layer, or after a net reset, software cannot find which chunks to resend, and the affected layer never completes.
+     - serious
+     - ``WINDOW_SELECT`` and ``WINDOW_STATUS`` give the window base, done flag and slot state of any layer, and each unfinished layer is resent from its base.
+     - bench runs ``apb``, ``crc`` and ``reset_net``
+   * - DR-24
+     - A core reset while the MAC clocks are stopped leaves the net-side pointers as they were, and the core side, once out of reset, takes the stale synchronized write pointer for landed chunks.
+     - serious
+     - A net-side pointers-reset flag, cleared asynchronously by the core reset and set once the net pointers are reset. The core side treats both FIFOs as empty until it sees the synchronized flag set.
+     - bench run ``reset_core``, with the MAC clocks stopped
+   * - DR-25
+     - The asynchronously asserted synchronizer output fed the functional synchronous resets directly, so on assertion the flops of one state machine could take the reset in different cycles over an untimed path.
+     - minor
+     - Each reset synchronizer's output passes two further plain flops, and the functional synchronous resets come from the last, so assertion and release are timed paths.
+     - sign-off crossings and timing checks, four-state reset check, bench reset runs

@@ -1,0 +1,710 @@
+Specification
+=============
+
+``kvx_rx`` is the KV-cache receive engine of the decode chip. One instance serves one scale-out port. It receives a request's KV cache as 256-byte chunks on a 512-bit stream from the port MAC, checks each chunk, and writes the good ones into decode-chip memory over the NoC. Write responses are counted for each transfer and layer, and the last response of a layer raises an event to the decode scheduler, which may then read that layer while later layers are still arriving. Chunks that fail a check are reported for retransmission.
+
+The block is one flat level in ASAP7. It contains about 48,000 cells and 13 SRAM macros, runs its core at 1.125 GHz, and is closed in three modes (M400, M200 and SHIFT) on one layout. Ports, registers and the behaviour seen at them are defined in the Interface document. This specification covers the structure behind them, the clocking, the floorplan and the budgets.
+
+Function
+--------
+
+Data flows from west to east. The parser takes chunks from the port in the net clock domain and lands the good ones in a two-clock buffer. The core domain takes landed chunks in order, translates the sender block to a receiver address, checks the sequence against the layer's window, and writes each accepted chunk as one four-beat AXI4 burst. Write responses update the readiness counts, which raise the layer events.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Domain
+     - Macros
+   * - Clocks and resets
+     - ``kvx_clock_reset``
+     - all
+     -
+   * - Parser, CRC, landing buffer, report FIFO
+     - ``kvx_ingress``
+     - net and core
+     - 8 x ``fakeregfile_128x64``
+   * - Translator, reorder tracker, report merge
+     - ``kvx_admission``
+     - core
+     - 2 x ``fakeram_256x64``, 2 x ``fakeram7_128x64``
+   * - Write master, outstanding table, readiness, events
+     - ``kvx_egress``
+     - core
+     - 1 x ``fakeram_256x64``
+   * - APB slave and crossing
+     - ``kvx_apb``
+     - pclk
+     -
+   * - Registers and commands
+     - ``kvx_regs``
+     - core
+     -
+
+Chunks and headers
+~~~~~~~~~~~~~~~~~~
+
+A chunk is five stream beats, a header beat followed by four payload beats of 64 bytes. The header carries the transfer (2 bits), generation (1), layer (7), sender block (10), chunk index within the block (8) and sequence (16), followed by a header CRC-32C over its first eight bytes and the payload CRC-32C. The bit positions are given in the Interface document, section Chunk format. Sequences number the chunks of one layer from 0. A layer holds at most 32,767 chunks, the largest expected count that readiness can hold.
+
+Parser and CRC
+~~~~~~~~~~~~~~
+
+The stream inputs are registered at the west edge. The parser decodes the header beat and computes CRC-32C over each 512-bit beat as it passes. The CRC of one beat is an XOR tree of about nine levels, which fits one net cycle. Payload beats are written into the landing slot as they arrive. At the fifth beat the parser either commits the slot, which advances the landing write pointer, or drops the chunk and reuses the slot at once.
+
+A chunk whose payload CRC fails under a good header is reported with its transfer, layer and sequence. A chunk whose header CRC fails, or whose length is wrong, is reported with its reason only, because the fields that the failed CRC covers can't be trusted. These reports pass to the core domain through the report FIFO. The stream stalls while that FIFO is full, and no report is lost.
+
+Credits are returned one per freed slot, at most one a cycle, from the read pointer that crosses back from the core domain. After a reset the parser returns one credit for each free slot. ``rx_tready`` and ``rx_credit`` follow the rules of the Interface document, section Port stream rules.
+
+Landing buffer
+~~~~~~~~~~~~~~
+
+The landing buffer holds 32 chunk slots in eight two-clock macros of 128 words by 64 bits. Each macro holds one 64-bit lane of the 512-bit beat, and slot ``k`` occupies rows ``4k`` to ``4k + 3``.
+
+.. math::
+
+   8 \times 128 \times 64\ \text{bits} = 8\ \text{KiB} = 32 \times 256\ \text{bytes}
+
+The net side writes on the net clock and the core side reads on the core clock. Slots are used in order, like a FIFO. Each slot has a descriptor in net-domain flops that holds the header fields. The chunk pointers are Gray coded, and the core side reads a slot and its descriptor only after the synchronized write pointer shows it committed. The egress releases slots in order, after the fourth W beat of an accepted chunk or when the core side drops the chunk, and the release moves the read pointer.
+
+At 400G a chunk takes five net cycles (6.15 ns), and the 32 slots hold 197 ns of port traffic. This bridges a NoC stall of that length before ``rx_tready`` falls.
+
+Translator
+~~~~~~~~~~
+
+The translator maps 1,024 sender blocks to receiver block frames. Each entry is 32 bits, a valid flag and a 31-bit frame, and a 64-bit word holds two entries. The two ``fakeram_256x64`` macros hold 512 words, and bit 8 of the word index selects the macro. Block ``b`` is in word ``b >> 1``, half ``b & 1``.
+
+Because the macros have no write mask, a load writes a whole word. Software stages both entries of a word and commits them together (``XLAT_INDEX``, ``XLAT_ENTRY0``, ``XLAT_ENTRY1``, ``XLAT_COMMIT``). A lookup needs one read per chunk, and a load takes one of the three cycles in four that lookups leave free. The receiver address of a chunk is ``{frame, chunk index, 8'h00}``.
+
+Reorder tracker
+~~~~~~~~~~~~~~~
+
+A page is one layer of one transfer. The tracker holds 128 pages in flight, 32 for each of the 4 transfers. The slot of a page is ``{transfer, layer[4:0]}``. Layers ``n`` and ``n + 32`` of one transfer share a slot and can't be in flight together. Each slot has in flops a valid bit, a 2-bit layer tag (``layer[6:5]``) and a 16-bit window base, which is the lowest sequence not yet received.
+
+The arrival map of a page is 128 bits in one row of the two ``fakeram7_128x64`` macros. Sequence ``s`` uses bit ``s mod 128``, and bit 6 of ``s`` selects the macro. Both macros are read and written together, and one access covers the whole window wherever it lies.
+
+The window rules are as follows. With ``d = (s - base) mod 65536``, a chunk with ``d`` below 64 whose bit is clear is accepted. Its bit is set, and the base then advances past every set bit. The bits that the base passes are cleared in the same write, which frees them for the sequences 64 further on. A chunk with ``d`` from 64 to 32,767 lies beyond the window and is reported with its own sequence and the page's base. A chunk with ``d`` of 32,768 or more lies behind the base, and a chunk whose bit is already set has arrived before. Both are duplicates and are dropped without a report. The full order of checks and their outcomes are given in the Interface document, section Admission.
+
+The first chunk of a layer claims a free slot, sets the base to 0 and treats the row it reads as zero. Nothing of the slot's previous layer survives. A chunk whose slot is held under another layer tag is dropped and reported as busy. The event of a layer sets its done bit and frees its slot.
+
+Each transfer and layer also has a done bit, and each transfer a generation bit, in flops. A chunk of a done layer, or whose header generation differs from its transfer's, is dropped without a report before the slot check. Late copies of a finished layer, and chunks from an earlier use of the transfer ID, are therefore not written.
+
+The tracker sets an arrival bit only for a chunk that will be written. A chunk that fails its lookup keeps its bit clear, and its retransmission is accepted.
+
+A row is read, updated and written back, one chunk every four cycles. The update of a chunk is forwarded from the write register to the compute stage of the next chunk on the same slot. An in-order stream on one page therefore never reads a stale row.
+
+Write master and outstanding table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write master allocates an outstanding entry for each accepted chunk, records the chunk's transfer and layer in it, and issues the AW with the entry index as ``noc_awid``. The four W beats are read from the landing rows of the slot in consecutive cycles. Read enable and row come from registers, the read data is registered, and the beat leaves from the W output register. ``noc_wvalid`` never waits for ``noc_awready``. A write response is matched to its entry by ``noc_bid``, frees the entry and counts the chunk in readiness. A response with SLVERR or DECERR still commits the chunk and sets the layer's error flag.
+
+The number of entries is the parameter ``OUTSTANDING`` (64 planned, 32 to 128 accepted).
+
+Readiness and events
+~~~~~~~~~~~~~~~~~~~~
+
+Readiness keeps, for 4 transfers by 128 layers, a 15-bit expected count, a 15-bit committed count and an error flag. Two entries share a 64-bit word of the ``fakeram_256x64`` macro, at word ``{transfer, layer[6:1]}`` and half ``layer[0]``.
+
+.. math::
+
+   4 \times 128\ \text{entries} \times 32\ \text{bits} = 256 \times 64\ \text{bits}
+
+An update is a read-modify-write of the word. The outstanding-table lookup and the macro address share one pipeline stage. Each new update's word is compared with every update still in the pipeline. An update to a word that is already in the pipeline merges into the older update while it can, and otherwise waits until the older write is done. Back-to-back responses for one layer therefore close in one cycle, and the sequences A-B-A and A-B-C-A on shared words count correctly. Writes have priority at the macro. A short queue after the lookup absorbs bursts of responses, and ``noc_bready`` falls only when that queue is full. ``EXPECT`` loads use the same pipeline and keep the committed count, because chunks may land before their layer's expected count is loaded.
+
+An event is raised when an update leaves the committed count equal to a nonzero expected count. The entry is then cleared. One merged write can finish both layers of a word. Events therefore pass through a FIFO of at least four entries whose head is the ``evt_`` output register, and the pipeline holds while fewer than two places are free. The done bits and slot frees are taken from the FIFO's input, one event a cycle. With no competing update, ``evt_valid`` rises within 6 core cycles of the handshake of the layer's last write response.
+
+Reports
+~~~~~~~
+
+The report merge takes the net side's CRC and length reports from the report FIFO and the core side's lookup, busy and window reports, and presents them one at a time on the ``rtx_`` output registers. No report is dropped. Admission stalls while its report path is full, and the stream stalls while the report FIFO is full. Reason codes and fields are listed in the Interface document, section Registers.
+
+APB registers
+~~~~~~~~~~~~~
+
+The APB3 slave runs on ``pclk``. It serves ``ID`` and ``STATUS`` itself and passes all other accesses to the core domain through a four-phase level handshake. The request, address, write flag and data are held stable while the request is high, and the read data and error are held stable while the acknowledge is high. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from ``pclk`` registers.
+
+``XFER_START`` is sequenced in the core domain. Admission stops taking landed chunks of all transfers. The command then waits until admission is empty and the transfer's count of accepted chunks not yet counted in readiness is zero. It then sets the transfer's generation, clears its 128 done bits, frees its 32 slots, zeroes its 64 readiness words, releases admission and completes the access. The count is kept per transfer in the egress. It rises when a chunk is accepted and falls when the readiness write that carries the chunk is done, by the number of chunks merged into it. Waiting for outstanding writes alone would miss a chunk between acceptance and its AW, and a response between its handshake and its readiness write.
+
+Pipeline and throughput
+-----------------------
+
+The core pipeline handles one chunk every four core cycles. With four W beats to a chunk, the W channel carries one 64-byte beat each core cycle.
+
+.. math::
+
+   64\ \text{bytes} \times 1.125\ \text{GHz} = 72\ \text{GB/s}
+
+The port delivers at most one chunk every five net cycles at 400G, which is 41.6 GB/s of payload. The core side therefore drains the landing buffer faster than the port fills it, and the full rate is reached whenever the buffer holds chunks, for example after a NoC stall.
+
+A descriptor goes through the translator first and then the tracker. The W data of a chunk is read from the landing buffer while the descriptors of later chunks are looked up, and bursts follow each other without a gap. At one chunk every four cycles the landing read port and the W channel are fully used, and the other resources have room to spare.
+
+.. list-table:: Use of each resource per chunk
+   :header-rows: 1
+
+   * - Resource
+     - Use per chunk
+     - Capacity per chunk
+   * - Landing read port
+     - 4 row reads
+     - 4
+   * - NoC W channel
+     - 4 beats
+     - 4
+   * - NoC AW channel
+     - 1 address
+     - 4
+   * - Translator macro
+     - 1 read, loads in free cycles
+     - 4
+   * - Tracker macros
+     - 1 read and 1 write
+     - 4
+   * - Readiness macro
+     - 1 read and 1 write per new word, none for a merged update
+     - 4
+
+Full rate also needs a free outstanding entry for each AW. An entry is busy from its AW handshake for the write latency ``L`` (AW handshake to B handshake) plus two cycles of turnaround, and ``OUTSTANDING`` entries cover ``4 x OUTSTANDING`` cycles of chunks.
+
+.. math::
+
+   L + 2 \le 4 \times OUTSTANDING \quad\Rightarrow\quad L \le 4 \times OUTSTANDING - 2
+
+At 64 entries full rate holds up to 254 core cycles (226 ns) of write latency. With 32 entries the bound is 126 cycles, and with 128 entries 510 cycles. Beyond the bound the rate falls to ``4 x OUTSTANDING / (L + 2)`` of full. At ``L = 4 x OUTSTANDING + 16`` with 64 entries this is 256 / 274, or 934 beats per thousand cycles.
+
+Memories
+--------
+
+All 13 macros are the kit's fakeram views behind wrappers in ``rtl/``. The kit ships no usable simulation model for them. The project keeps models of its own under ``macros/`` with the LEF's pin names. The wrappers tie the write mask to all ones.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Clock pins
+     - Unit
+   * - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - ``wclk`` net, ``rclk`` core
+     - landing buffer
+   * - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - ``clk`` core
+     - tracker
+   * - ``fakeram_256x64``
+     - 3
+     - 16.72 x 42.0
+     - ``clk`` core
+     - translator (2), readiness (1)
+
+All signal pins are on the macro's west edge on M4, and the supply pins are horizontal M4 stripes across the macro. The Liberty views are typical only (0.7 V, 25 C). Sign-off derates the macros by 10%, and any timing or power figure that rests on them is an estimate. The clock-to-output of 218 ps becomes 240 ps after the derate. Read data therefore goes straight into a register, and address, data and enables come straight from registers. The macro inputs need about 50 ps of hold at each corner, and the pin channels leave room for the hold buffers.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period in the SDC (ps)
+     - Setup uncertainty (ps)
+     - Domain
+   * - ``core_clk``
+     - fabric PLL
+     - 1.125 GHz
+     - 888.8
+     - 26.7
+     - core
+   * - ``net400_clk``
+     - port MAC
+     - 812.5 MHz
+     - 1230.7
+     - 36.9
+     - net, in M400
+   * - ``net200_clk``
+     - port MAC
+     - 425 MHz
+     - 2352.9
+     - 70.6
+     - net, in M200
+   * - ``pclk``
+     - APB
+     - 250 MHz
+     - 4000
+     - 120
+     - APB
+   * - ``scan_clk``
+     - tester
+     - 100 MHz
+     - 10000
+     - 300
+     - every domain, in SHIFT
+
+Periods are rounded down to avoid a constraint looser than the frequency. Setup uncertainty is 3% of the period and hold uncertainty 8 ps for all clocks. The clocks are asynchronous to each other.
+
+Clock muxes
+~~~~~~~~~~~
+
+The net root passes two glitch-free muxes in series. The rate mux selects ``net400_clk`` or ``net200_clk``, and the net scan mux then selects that or ``scan_clk``. The core and APB roots each pass one scan mux. Each mux is ``kvx_clk_gmux``, which gates each input with one of the kit's ICG cells and joins the gated clocks in an OR gate. The select is synchronized in the domain of each input, and each side enables its gate only after the other side's gate has closed. A switch therefore completes only while both inputs run. The last pulse of the old clock and the first of the new one are whole. No pulse at a mux output is then shorter than the shorter half period of its inputs. For the net root this is half of ``net400_clk``, 615 ps.
+
+The mux select synchronizers run on the source clocks, which is why each mode defines all five clocks.
+
+Modes
+~~~~~
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Net domain clock
+     - ``scan_mode``
+     - ``scan_en``
+     - Timed
+   * - M400
+     - ``net400_clk``
+     - 0
+     - 0
+     - functional paths and ports
+   * - M200
+     - ``net200_clk``
+     - 0
+     - 0
+     - functional paths and ports
+   * - SHIFT
+     - ``scan_clk``
+     - 1
+     - 1
+     - shift paths
+
+``scan_mode`` and ``scan_en`` are set by case analysis. In M400 and M200 the constraints also stop the other MAC clock at its gate of the rate mux, which leaves only the mode's clock on the net root. In SHIFT all three roots carry ``scan_clk``.
+
+Rate switch
+~~~~~~~~~~~
+
+The port speed is switched from inside the net domain.
+
+#. The MAC changes ``net_rate_sel`` between chunks. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. The rule applies to header beats only. A chunk already started is finished at the old rate and on the old clock.
+#. The parser synchronizes ``net_rate_sel`` on the running net clock and waits for the end of any chunk in progress.
+#. It holds ``rx_tready`` and ``rx_credit`` low for two cycles and then passes the new select to the rate mux.
+#. Once the mux reports the new clock in effect and that clock has run two cycles, the parser returns the credits that fell due during the switch, and ``rx_rate_ack`` takes the new value.
+
+Chunks in the landing buffer and NoC writes in flight continue through the switch, because the core domain is not touched.
+
+Resets
+------
+
+Each domain has a reset input (``core_rst_n``, ``net_rst_n``, ``preset_n``). Each is asserted asynchronously at its synchronizer and released on the domain's clock. The synchronizer's output then passes two further plain flops, and the domain's functional synchronous reset comes from the last of them. Reset assertion and release are then both timed paths. Because ASAP7's scan flops have no asynchronous reset, the functional flops have synchronous resets, and a domain is reset only while its clock runs. The core reset is also synchronized into the net and APB domains.
+
+Net reset alone
+  The parser drops the chunk being received and keeps the landed chunks, because the landing and report FIFO pointers are reset by the core reset only. While the reset lasts, ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high. The port transport then clears its credit count and drops the rest of a partial chunk, and its next beat is a header. While the net reset is asserted the rate mux follows ``net_rate_sel`` directly, so the parser leaves reset on the clock that the MAC requests, and then returns one credit for each free slot.
+
+Core reset
+  The core reset clears the tracker, the translator valid flags, generations and done bits, readiness, the outstanding table, the counters, and both sides of the landing buffer and the report FIFO. The net side sees it through a synchronizer on the net clock and holds the stream as in a net reset until it has reset its pointers. The core reset is shared with the NoC interface, so no write is in flight across it. The net side needs a running net clock to reset its pointers, and the MAC clocks may be stopped during a core reset. The net side therefore keeps a "pointers reset" flag. The core reset clears it asynchronously, through the first stages of the net-side synchronizer, and the net side sets it on its clock once its pointers are reset. The core side synchronizes the flag and treats both the landing buffer and the report FIFO as empty until it sees the flag set. Stale pointers from the net side are thus not taken for landed chunks or reports.
+
+APB reset alone
+  The APB side and its half of the crossing return to idle. The core and net domains keep running.
+
+The APB crossing is a four-phase level handshake reset to idle on both sides. After a reset of either side, neither side starts or accepts a request until it has seen the other side idle. An access that needs the core domain while it is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. The effects at the ports are listed in the Interface document, section Resets.
+
+Clock-domain crossings
+----------------------
+
+A crossing carries a level or a Gray code through a two-flop synchronizer, or data that is held stable while a synchronized qualifier says it is valid. Paths between domains are constrained with a maximum delay of the smaller of the two periods, without clock latency, and no hold check.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - net
+     - core
+     - landing buffer data, slot descriptors
+     - held stable, qualified by the synchronized write pointer
+   * - net
+     - core
+     - landing write pointer
+     - Gray code, two-flop synchronizer
+   * - core
+     - net
+     - landing read pointer (credits)
+     - Gray code, two-flop synchronizer
+   * - net
+     - core
+     - report FIFO data and write pointer
+     - FIFO with Gray pointers
+   * - core
+     - net
+     - report FIFO read pointer
+     - Gray code, two-flop synchronizer
+   * - net
+     - core
+     - pointers-reset flag
+     - level, two-flop synchronizer
+   * - pclk
+     - core
+     - ``cross_request`` with write flag, address and data
+     - four-phase handshake, data held stable
+   * - core
+     - pclk
+     - ``cross_ack`` with read data and error
+     - four-phase handshake, data held stable
+   * - core reset
+     - net, pclk
+     - core reset
+     - reset synchronizer in the destination domain
+   * - asynchronous
+     - net
+     - ``net_rate_sel``
+     - two-flop synchronizer
+   * - asynchronous
+     - each mux input
+     - mux selects (``scan_mode``, rate select)
+     - synchronizers inside ``kvx_clk_gmux``
+   * - rate mux
+     - net
+     - rate in effect (``net_sel400_ack``)
+     - two-flop synchronizer
+   * - asynchronous
+     - each domain
+     - ``core_rst_n``, ``net_rst_n``, ``preset_n``
+     - reset synchronizer, then two plain flops
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle sized at 52% utilization from the first synthesis, and it is fixed at RTL freeze. The macros take 5,076 um².
+
+.. math::
+
+   8 \times 8.36 \times 33.6 + 2 \times 16.72 \times 21.6 + 3 \times 16.72 \times 42.0 = 2247 + 722 + 2107 = 5076\ \mu\text{m}^2
+
+With 48,000 cells of about 0.14 um² each (an estimate until the first synthesis), the core area and outline follow.
+
+.. math::
+
+   A = \frac{6720 + 5076}{0.52} \approx 22\,700\ \mu\text{m}^2, \qquad
+   H = \sqrt{A / 1.6} \approx 119\ \mu\text{m}, \qquad W = 1.6\,H \approx 190\ \mu\text{m}
+
+The figures below use this outline of about 190 by 120 um.
+
+Keep-out
+~~~~~~~~
+
+A 15 x 15 um blockage on M1 to M4, centred at 40% of the die width from the west edge and at mid-height (about x = 76 um, y = 60 um), holds the die's droop and process monitor, which the power team places. No cell is placed under it. Wires on M5 to M7 and the power straps may cross it.
+
+Placement
+~~~~~~~~~
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West quarter (x below 47.5 um)
+     - Stream input registers, parser, CRC, credits, landing write control. APB logic in the north-west corner.
+   * - North and south rows, 25% to 55% of the width
+     - Landing macros, four in each row, against the edge
+   * - Channel between the landing rows
+     - Keep-out, landing read control, descriptors, report FIFO
+   * - Centre and east
+     - Landing read registers, translator and tracker logic, write master, outstanding table
+   * - East edge
+     - W and AW output registers, B input registers
+   * - North-east corner
+     - ``evt_`` and ``rtx_`` registers and the event FIFO head
+
+Each pin face of a macro needs its own channel of about 6 um, or a channel shared with a mirrored neighbour whose pins face it. The landing macros face east toward the read pipeline (MY), because their write side runs on the slower net clock and can afford the longer wires over the macros. A landing row is four macros, each with its own channel.
+
+.. math::
+
+   4 \times (8.36 + 6.0) = 57.4\ \mu\text{m} \approx 0.30\,W
+
+The rows therefore span about 25% to 55% of the width (47.5 to 104.5 um). The north row reaches down to y = 86.4 um and the south row up to y = 33.6 um. The keep-out (y = 52.5 to 67.5 um) lies in the 52.8 um channel between the rows, 18.9 um clear of each. Each row's read data leaves from its east faces and runs east along its edge, and the 512-bit read side does not cross the keep-out.
+
+East of the landing rows 85.5 um of each edge remains. Five single-port macros do not fit on the north edge with their channels, and they are split between the edges.
+
+.. list-table:: Single-port macros
+   :header-rows: 1
+
+   * - Macros
+     - Edge
+     - Place
+     - Orientation
+     - Width with channel (um)
+   * - Tracker pair
+     - north
+     - east of the landing row
+     - MY and R0, pins facing a shared channel
+     - 2 x 16.72 + 6 = 39.4
+   * - Readiness
+     - north
+     - about 80% of the width
+     - R0, channel on its west side
+     - 16.72 + 6 = 22.7
+   * - Translator pair
+     - south
+     - east of the landing row
+     - MY and R0, pins facing a shared channel
+     - 2 x 16.72 + 6 = 39.4
+
+The north edge then uses 62.2 um of its 85.5 um and leaves about 23 um in the north-east corner for the ``evt_`` and ``rtx_`` pins and their registers. The east edge is left to the NoC pins. Macros keep R0 or MY. The channels between macros carry a soft placement blockage so that logic does not crowd the macro pins, and they keep room for the hold buffers of the macro inputs.
+
+Pins
+~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``rx_*``, ``net400_clk``, ``net200_clk``, ``net_rst_n``, ``net_rate_sel``
+     - 522
+   * - East
+     - ``noc_*``
+     - 661
+   * - North
+     - ``evt_*``, ``rtx_*`` (east part), ``apb_*``, ``pclk``, ``preset_n`` (west part)
+     - 141
+   * - South
+     - ``scan_*``, ``core_clk``, ``core_rst_n``
+     - 37
+
+West and east pins are on M4 and north and south pins on M5. At one pin every two M4 tracks (0.096 um) the east edge needs 64 um of its 120 um. The MAC clock pins are placed next to the net clock muxes.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry a power mesh fed from the top, and the block's supply pins are on M9. The standard-cell rails run on M1 and M2, and straps on M5 and M6 connect them to the mesh through via stacks up to M8. The straps are denser over the landing rows. Each macro joins the grid through its M4 supply stripes, which the M5 straps cross.
+
+The static drop must stay within 3% of the supply on each rail at the workload's power. The macro power of the requirements is 4 mW per two-clock macro and 3 mW per single-port macro.
+
+.. math::
+
+   8 \times 4 + 5 \times 3 = 47\ \text{mW}
+
+The macros' Liberty charges 1.345 pJ per clock edge on each clock pin, 2.69 pJ a cycle. In M400 this is 3.0 mW per single-port macro at the core clock, and 5.2 mW per two-clock macro at both clocks.
+
+.. math::
+
+   8 \times (2.69 \times 1.125 + 2.69 \times 0.8125) + 5 \times 2.69 \times 1.125 = 41.7 + 15.1 \approx 56.8\ \text{mW}
+
+Sign-off takes power from M400 and the Liberty. The grid is therefore sized for 56.8 mW of macro power, which covers the 47 mW of the requirements. Adding one figure to the other would count the macros twice. Both figures rest on a typical-only view and are estimates. The 3% applies from the block's M9 pins. In the chip the drop of the grid above adds to it, and the chip's limit is shared between the levels (see the Integration document).
+
+Timing
+------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets, 10% on the typical-only macros, setup uncertainty of 3% of each period and 8 ps of hold uncertainty, in all three modes.
+
+Register-to-register budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All functional flops are scan flops. At SS the SDFHx1 flop has a clock-to-output of about 115 ps (20 ps clock slew, 5.8 fF load) and a setup of about 35 ps. The clock tree's OCV takes 5% of the unshared insertion delay on each side, about 250 ps, which is 25 ps in all. The 5% derate applies to the flop and the logic together.
+
+.. list-table:: Logic and wire budget at SS (ps)
+   :header-rows: 1
+
+   * - Item
+     - ``core_clk``
+     - net, M400
+   * - Period
+     - 888.8
+     - 1230.7
+   * - Setup uncertainty, 3%
+     - 26.7
+     - 36.9
+   * - Tree OCV
+     - 25
+     - 25
+   * - Flop setup
+     - 35
+     - 35
+   * - Left for the data path
+     - 802.1
+     - 1133.8
+   * - Data path before the 5% derate
+     - 763.9
+     - 1079.8
+   * - Flop clock-to-output
+     - 115
+     - 115
+   * - Logic and wire
+     - 649
+     - 965
+
+The core logic is built to 650 ps between registers and the net logic to about 965 ps in M400. A macro read has 240 ps of derated clock-to-output, and its data is registered at once.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The outside delay is the specification's share of the period, and the inside budget is the rest after setup uncertainty.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Edge
+     - Outside delay
+     - Inside, M400 (ps)
+     - Inside, M200 (ps)
+   * - West (``rx_``)
+     - 45% of the net period
+     - 1230.7 x 0.55 - 36.9 = 640
+     - 2352.9 x 0.55 - 70.6 = 1224
+   * - East (``noc_``)
+     - 40% of 888.8 = 355.5 ps
+     - 888.8 x 0.60 - 26.7 = 507
+     - same
+   * - North (``evt_``, ``rtx_``)
+     - 55% of 888.8 = 488.8 ps
+     - 888.8 x 0.45 - 26.7 = 373
+     - same
+   * - North (``apb_``)
+     - 2.0 ns
+     - 4000 - 2000 - 120 = 1880
+     - same
+
+An east output has about 500 ps from its clock edge and a north output about 370 ps. After the flop's clock-to-output, the north output has about 250 ps for the output buffer and the wire. Both edges therefore drive their outputs straight from registers placed at the edge, and inputs go straight into registers there. An APB input-to-output path would have 4000 - 2000 - 2000 - 120 = -120 ps. For this reason ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table:: Clock tree targets, at the slow corner in every mode
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Insertion delay, ``core_clk``
+     - at most 350 ps from the pin
+   * - Insertion delay, net domain
+     - at most 420 ps from either MAC pin through both muxes
+   * - Net insertion delay, M400 against M200
+     - within 25 ps
+   * - Skew
+     - at most 80 ps in each domain
+   * - Net clock pulses at the mux outputs
+     - none under 615 ps in the rate-switch netlist simulation
+
+The net tree is estimated at 385 to 410 ps, which leaves little room. Its two muxes are therefore placed beside the MAC clock pins and the tree is built from there. The tree is balanced so that the insertion delays from the two MAC pins differ by at most 25 ps. The 615 ps floor is checked in a simulation without cell delays, where only a switching glitch can break it. Two muxes shorten the high phase by about 4 ps at SS, which would leave 0.4 ps of margin. The duty-cycle distortion of the tree is judged by the pulse-width check of static timing instead.
+
+Cells
+~~~~~
+
+SLVT cells are at most 32% of all cells. Synthesis and repair may use LVT, RVT and SLVT.
+
+Scan
+----
+
+Sixteen chains, within 10% of each other in length, shift at 100 MHz in SHIFT. Every functional flop is scanned except the reset synchronizers and the select synchronizers of the clock muxes. A reset synchronizer's two asynchronous stages need an asynchronous set, which the kit's scan flops lack. Its two plain output flops drive the domain's reset tree, which is kept quiet during shift. The mux synchronizers run on the source clocks, not on ``scan_clk``.
+
+Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after a first global placement. A chain that crosses from one clock domain to another passes a lockup latch, because the three roots reach ``scan_clk`` through different trees. No chain ends on the first stage of a synchronizer. That stage then drives only its second stage and keeps its time to resolve. ``scan_en`` is distributed through a buffer tree. The scan ports are in the RTL, and ``scan_out`` is driven low there until the chains are stitched.
+
+Size
+----
+
+.. list-table:: Cell estimate
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Parser and CRC
+     - 8,000
+   * - Landing control and descriptors
+     - 5,000
+   * - Read pipeline and W path
+     - 4,000
+   * - Tracker
+     - 10,000
+   * - Translator
+     - 1,500
+   * - Write master, 64 entries
+     - 4,000
+   * - Readiness and events
+     - 3,000
+   * - Reports, APB, clocks
+     - 3,500
+   * - Buffers, repair and tree
+     - 9,000
+   * - Total
+     - about 48,000
+
+The outstanding table is the only part that scales with ``OUTSTANDING``, by about 45 cells an entry. Across the accepted range of 32 to 128 entries this moves the count by only about 4,300 cells. The first synthesis, which has no buffers or tree yet, is expected near 39,000 cells at 64 entries.
+
+The cells are counted at the first synthesis. ``OUTSTANDING`` is then set within 32 to 128 to bring the count nearest to 48,000, and the planned size is corrected to the measured one. The count, the chosen ``OUTSTANDING`` and the remaining difference are recorded in the runs record of that synthesis, and the corrected figure replaces 48,000 in this section and in the README.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the Interface document by an engineer other than the RTL's author. It checks each NoC write, report, event and register read against a reference model of the block. It has twelve runs, each selected by ``+test=NAME``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained 400G traffic at the specified clock periods. The landing buffer is filled with the NoC stalled and released with a write latency of ``4 x OUTSTANDING - 2`` cycles while the port keeps sending. Prints ``FIGURE noc_beats_per_kcycle N`` (W beats per thousand core cycles from the release until the buffer first runs empty, at least 990) and ``FIGURE event_latency_cycles N`` (worst cycles from a layer's last write response to its event with no competing update, at most 6). Its activity gives the power figures.
+   * - ``throughput``
+     - The port runs faster than 400G, so the buffer never empties. The steady rate is measured over at least ``8 x 4 x OUTSTANDING`` cycles at a latency of ``4 x OUTSTANDING - 2`` (full rate) and ``4 x OUTSTANDING + 16`` (the computed drop), long enough for the outstanding table to wrap.
+   * - ``reset_net``
+     - Net reset alone in mid-chunk and with five chunks landed. Landed chunks are kept, ``rx_credit_init`` is high during the reset, the transport drops the partial chunk, credits match the free slots, and a chunk starts in the first cycle after the reset.
+   * - ``reset_core``
+     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified.
+   * - ``reset_apb``
+     - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly.
+   * - ``crc``
+     - Payload CRC failures reported with their fields, header CRC failures and length errors reported with their reason only, the stream stall while the report FIFO is full, and resends after each.
+   * - ``window``
+     - Reordering within the window, duplicates behind the base and with their bit set, window overflow reported with the chunk's own sequence and the base, base advance across the wrap of the arrival map, and an in-order stream on one page.
+   * - ``slots``
+     - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness.
+   * - ``noc``
+     - AW, W and B stalls, responses in any order, SLVERR and DECERR in mid-layer, and W beats ahead of their AW.
+   * - ``readiness``
+     - Responses A-B-A and A-B-C-A on shared words, two layers of one word finishing in one write with ``evt_ready`` held low, ``EXPECT`` loads racing responses and arriving after the last response.
+   * - ``apb``
+     - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters.
+   * - ``rate_switch``
+     - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
+
+Rate-switch netlist test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A separate testbench runs on the final netlist in the simulator, without cell delays. It makes 50 port-speed changes under traffic, checks that no chunk is lost, repeated or corrupted, and measures each pulse at the outputs of the rate mux and the net scan mux against the 615 ps floor. It is part of the hand-off.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are checked before the tracker and readiness RTL is written. The link model covers the messages between sender, port and block: credits, loss, reordering, duplicates, retransmission after reports, the window, and retirement through done bits and generations. A message that a state does not expect is an error. The pipeline model follows the tracker and readiness pipelines cycle by cycle with all their tables, and with only the stalls and bypasses that this specification states (tracker forwarding, readiness merge and hold, the event FIFO's hold). Both check ownership of slots and entries, counts, order and deadlock, at the smallest size at which requests collide. ``make model`` runs them outside CI. Their sizes, what they leave out and their results are given in the Models document. Each counterexample becomes a case in the bench run that covers its unit.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the bench on the RTL and on both netlists, and judges coverage (from RTL freeze) and mutants (from the first landing whose bench passes), equivalence, crossings, timing in every mode at the slow and fast corners, power and static IR drop, and the layout checks. The project's own scripts cover the rest.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Pass condition
+   * - Scan shift
+     - A pattern shifted through every chain at 100 MHz in the simulator comes out intact
+   * - Four-state reset
+     - No control output is unknown after each reset, in a short four-state simulation
+   * - Clock figures
+     - Insertion delay, M400 against M200 difference and skew per domain meet the clock tree targets
+   * - Vt mix
+     - SLVT cells are at most 32% of all cells
+   * - Utilization
+     - The starting utilization is 52% on the 1.6:1 outline
+   * - Floorplan rules (CI)
+     - Keep-out, pin sides, macro positions, orientations and channels, scan chains and routing layers as specified here
+
+A target that a run misses stands in the pending list with its figure until it is met.
