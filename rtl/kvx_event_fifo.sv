@@ -1,0 +1,137 @@
+module kvx_event_fifo #(
+  parameter int DEPTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic [1:0]           push_valid,
+  input  logic [1:0][1:0]      push_transfer,
+  input  logic [1:0][6:0]      push_layer,
+  input  logic [1:0]           push_error,
+  output logic [$clog2(DEPTH):0] free_places,
+
+  output logic                 done_valid,
+  output logic [1:0]           done_transfer,
+  output logic [6:0]           done_layer,
+
+  output logic                 evt_valid,
+  input  logic                 evt_ready,
+  output logic [1:0]           evt_transfer,
+  output logic [6:0]           evt_layer,
+  output logic                 evt_error,
+  output logic                 stat_event
+);
+
+  localparam int INDEX_W = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [1:0] transfer;
+    logic [6:0] layer;
+    logic       error;
+  } event_t;
+
+  event_t             storage [DEPTH];
+  logic [INDEX_W:0]   write_pointer;
+  logic [INDEX_W:0]   read_pointer;
+  logic [INDEX_W:0]   done_pointer;
+  logic [INDEX_W:0]   write_pointer_next;
+  logic [INDEX_W:0]   read_pointer_next;
+  logic [INDEX_W:0]   push_count;
+  logic               head_load;
+  logic               stored_any;
+  logic               done_any;
+  event_t             push_event [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      push_event[i].transfer = push_transfer[i];
+      push_event[i].layer = push_layer[i];
+      push_event[i].error = push_error[i];
+    end
+  end
+
+  assign push_count = (INDEX_W + 1)'(push_valid[0]) + (INDEX_W + 1)'(push_valid[1]);
+  assign stored_any = write_pointer != read_pointer;
+  assign done_any = write_pointer != done_pointer;
+  assign head_load = stored_any && (!evt_valid || evt_ready);
+  assign write_pointer_next = write_pointer + push_count;
+  assign read_pointer_next = read_pointer + (INDEX_W + 1)'(head_load);
+
+  // storage writes, in push order
+  always_ff @(posedge clk) begin
+    if (push_valid[0]) begin
+      storage[write_pointer[INDEX_W-1:0]] <= push_event[0];
+    end
+    if (push_valid[1]) begin
+      storage[INDEX_W'(write_pointer[INDEX_W-1:0] + 1'b1)] <= push_event[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      free_places <= (INDEX_W + 1)'(DEPTH);
+    end else begin
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      // a pop frees its place a cycle late, to keep evt_ready off this path
+      free_places <= (INDEX_W + 1)'(DEPTH) - (write_pointer_next - read_pointer);
+    end
+  end
+
+  // completion strobe, one per cycle from the written entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_pointer <= '0;
+      done_valid <= 1'b0;
+      done_transfer <= '0;
+      done_layer <= '0;
+    end else begin
+      done_valid <= done_any;
+      if (done_any) begin
+        done_pointer <= done_pointer + 1'b1;
+        done_transfer <= storage[done_pointer[INDEX_W-1:0]].transfer;
+        done_layer <= storage[done_pointer[INDEX_W-1:0]].layer;
+      end
+    end
+  end
+
+  // head register drives the event port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evt_valid <= 1'b0;
+      evt_transfer <= '0;
+      evt_layer <= '0;
+      evt_error <= 1'b0;
+    end else if (head_load) begin
+      evt_valid <= 1'b1;
+      evt_transfer <= storage[read_pointer[INDEX_W-1:0]].transfer;
+      evt_layer <= storage[read_pointer[INDEX_W-1:0]].layer;
+      evt_error <= storage[read_pointer[INDEX_W-1:0]].error;
+    end else if (evt_ready) begin
+      evt_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_event <= 1'b0;
+    end else begin
+      stat_event <= evt_valid && evt_ready;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (push_count <= free_places)
+        else $error("event FIFO overflow");
+      assert (push_valid[1] -> push_valid[0]);
+      // the head never passes an entry whose completion strobe is still due
+      assert ((INDEX_W + 1)'(done_pointer - read_pointer) <= (INDEX_W + 1)'(write_pointer - read_pointer));
+    end
+  end
+`endif
+
+endmodule
