@@ -311,7 +311,7 @@ The core side takes landed chunks in arrival order, one every four core cycles a
    * - Otherwise
      - Accepted. The arrival bit is set, the base advances past every set bit and those bits are cleared, and the chunk is written to ``{frame, chunk index, 8'h00}`` as one four-beat burst.
 
-A free slot is claimed by the first chunk of a layer, with base 0 and an empty arrival map. The event of a layer sets its done bit and frees its slot. Bursts leave in the order in which their chunks were accepted, and ``noc_wvalid`` never waits for ``noc_awready``. Write responses may return in any order.
+A free slot is claimed by the first accepted chunk of a layer, with base 0 and an empty arrival map. A chunk dropped as a duplicate or beyond the window does not claim a slot. Drops for generation or done bits are not counted in ``CNT_DUPLICATE``. The event of a layer sets its done bit and frees its slot. Bursts leave in the order in which their chunks were accepted, and ``noc_wvalid`` never waits for ``noc_awready``. Write responses may return in any order.
 
 Readiness
 ---------
@@ -369,7 +369,7 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
    * - 0x044
      - ``WINDOW_STATUS``
      - RO
-     - [15:0] window base, [16] slot holds the selected layer, [17] layer done, [18] slot held by another layer
+     - [15:0] window base (0 unless bit 16 is set), [16] slot holds the selected layer, [17] layer done, [18] slot held by another layer
    * - 0x050
      - ``CNT_ACCEPTED``
      - RO
@@ -461,6 +461,6 @@ Resets
    * - ``net_rst_n`` alone
      - Drops the chunk being received. Landed chunks are kept. ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high while it lasts. While it lasts the rate mux follows ``net_rate_sel`` directly, and the parser leaves reset at that rate. Afterwards one credit is returned for every free slot.
    * - ``core_rst_n``
-     - Clears the tracker, translator valid flags, generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. If the MAC clocks are stopped, the core side treats the landing buffer and the report FIFO as empty until the net side has reset its pointers on its own clock. No NoC write is in flight across it.
+     - Clears the tracker, translator valid flags (by a sweep of 256 cycles after the reset, during which landed chunks and translator loads wait), generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. If the MAC clocks are stopped, the core side treats the landing buffer and the report FIFO as empty until the net side has reset its pointers on its own clock. No NoC write is in flight across it.
    * - ``preset_n`` alone
      - Resets the APB side. The core and net domains keep running.

@@ -1,0 +1,164 @@
+module kvx_translator (
+  input  logic        clk,
+  input  logic        rst,
+
+  // lookup, entry valid two cycles after the lookup
+  input  logic        lookup,
+  input  logic [9:0]  lookup_block,
+  output logic        lookup_ready,
+  output logic        entry_valid,
+  output logic [30:0] entry_frame,
+
+  // word load
+  input  logic        write_valid,
+  input  logic [8:0]  write_index,
+  input  logic [63:0] write_data,
+  output logic        write_done
+);
+
+  // table clear after reset
+  // the macros keep their contents through a core reset, so every word is written to zero
+  logic       clearing;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 1'b1;
+      if (clear_row == 8'hFF) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // staged word load
+  logic        write_pending;
+  logic [8:0]  pending_index;
+  logic [63:0] pending_data;
+  logic        writing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+    end else if (write_valid) begin
+      write_pending <= 1'b1;
+    end else if (!clearing) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      pending_index <= write_index;
+      pending_data <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writing <= 1'b0;
+      write_done <= 1'b0;
+    end else begin
+      writing <= write_pending && !clearing;
+      write_done <= writing;
+    end
+  end
+
+  assign lookup_ready = !clearing && !write_pending;
+
+  // macro registers
+  // word index bit 8 selects the macro, bits 7:0 the row
+  logic [1:0]  ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_address;
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_rdata [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_enable <= '0;
+      ram_write <= 1'b0;
+    end else if (clearing) begin
+      ram_enable <= 2'b11;
+      ram_write <= 1'b1;
+    end else if (write_pending) begin
+      ram_enable <= pending_index[8] ? 2'b10 : 2'b01;
+      ram_write <= 1'b1;
+    end else if (lookup) begin
+      ram_enable <= lookup_block[9] ? 2'b10 : 2'b01;
+      ram_write <= 1'b0;
+    end else begin
+      ram_enable <= '0;
+      ram_write <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      ram_address <= clear_row;
+      ram_wdata <= '0;
+    end else if (write_pending) begin
+      ram_address <= pending_index[7:0];
+      ram_wdata <= pending_data;
+    end else if (lookup) begin
+      ram_address <= lookup_block[8:1];
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    kvx_ram_256x64 u_table (
+      .clk   (clk),
+      .enable(ram_enable[bank]),
+      .write (ram_write),
+      .addr  (ram_address),
+      .wdata (ram_wdata),
+      .rdata (ram_rdata[bank])
+    );
+  end
+
+  // read return
+  logic        read_issued;
+  logic        read_returning;
+  logic [1:0]  select_issued;
+  logic [1:0]  select_returning;
+  logic [1:0]  select_word;
+  logic [63:0] word_read [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_issued <= 1'b0;
+      read_returning <= 1'b0;
+    end else begin
+      read_issued <= lookup;
+      read_returning <= read_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup) begin
+      select_issued <= {lookup_block[9], lookup_block[0]};
+    end
+    if (read_issued) begin
+      select_returning <= select_issued;
+    end
+    if (read_returning) begin
+      select_word <= select_returning;
+      word_read[0] <= ram_rdata[0];
+      word_read[1] <= ram_rdata[1];
+    end
+  end
+
+  // entry 0 of a word is the even block, in bits 31:0
+  logic [31:0] entry;
+
+  assign entry = select_word[0] ? word_read[select_word[1]][63:32] : word_read[select_word[1]][31:0];
+  assign entry_valid = entry[31];
+  assign entry_frame = entry[30:0];
+
+  // checks
+  assert property (@(posedge clk) disable iff (rst) lookup |-> lookup_ready);
+  assert property (@(posedge clk) disable iff (rst) write_valid |-> !write_pending && !writing);
+
+endmodule
