@@ -72,12 +72,12 @@ Port MAC
 Credits
 ~~~~~~~
 
-The transport sends a chunk only while it holds a credit, and every chunk uses one. Each ``rx_credit`` pulse returns one. While ``rx_credit_init`` is high, the transport clears its credit count, drops the rest of any partial chunk, and sends a header as its next beat. The block raises ``rx_credit_init`` during a net reset, and during a core reset until the net side has reset its pointers. After either, the block returns one credit for every free slot.
+The transport sends a chunk only while it holds a credit, and every chunk uses one. Each ``rx_credit`` pulse returns one. While ``rx_credit_init`` is high, the transport clears its credit count, drops the rest of any partial chunk, and sends a header as its next beat. The block raises ``rx_credit_init`` during a net reset, and during a core reset until the net side has reset its pointers. After either, the block returns one credit for every free slot. No register of the block records a net reset, so the transport, which sees ``rx_credit_init``, must tell software about it to start the resend described under Reports.
 
 Port speed
 ~~~~~~~~~~
 
-The MAC requests the port speed on ``net_rate_sel`` (1 for 400G) and changes it only between chunks. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. This rule applies to header beats only. A chunk already started is sent to its end at the old rate and on the old clock. The block finishes that chunk, holds ``rx_tready`` and ``rx_credit`` low for two cycles, switches the clock, returns the credits that fell due and then changes ``rx_rate_ack``. Both MAC clocks must run throughout.
+The MAC requests the port speed on ``net_rate_sel`` (1 for 400G) and may change it at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. This rule applies to header beats only. A chunk already started is sent to its end at the old rate and on the old clock. The block finishes that chunk, holds ``rx_tready`` and ``rx_credit`` low for two cycles, switches the clock, returns the credits that fell due and then changes ``rx_rate_ack``. Both MAC clocks must run throughout.
 
 Retransmission
 ~~~~~~~~~~~~~~
@@ -147,7 +147,7 @@ Software
 For each transfer, software performs these steps before the sender starts.
 
 #. Load the translator entries of the transfer's sender blocks. A commit writes both entries of a word (``XLAT_INDEX``, ``XLAT_ENTRY0``, ``XLAT_ENTRY1``, ``XLAT_COMMIT``), so software keeps its own copy of the table and writes both halves each time.
-#. Write ``XFER_START`` with the transfer and the generation that the sender will put in its headers, the opposite of the transfer's previous use. The write completes once the start has taken effect. Late chunks of the previous use are then dropped without a report.
+#. Write ``XFER_START`` with the transfer and the generation that the sender will put in its headers, the opposite of the transfer's previous use. The write completes once the start has taken effect. Late chunks of the previous use are then dropped without a report. The generation is one bit, so a transfer ID may be started again only once no chunk of its use before the previous one can still arrive.
 #. Write ``EXPECT`` with each layer's chunk count. This may happen before or after chunks of the layer land, but not before ``XFER_START``, which zeroes the counts.
 #. Let the sender start.
 

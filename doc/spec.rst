@@ -91,7 +91,7 @@ Each transfer and layer also has a done bit, and each transfer a generation bit,
 
 The tracker sets an arrival bit only for a chunk that will be written. A chunk that fails its lookup keeps its bit clear, and its retransmission is accepted.
 
-A row is read, updated and written back, one chunk every four cycles. The update of a chunk is forwarded from the write register to the compute stage of the next chunk on the same slot. An in-order stream on one page therefore never reads a stale row.
+A row is read, updated and written back, one chunk every four cycles. A chunk enters the tracker only when the stages behind the one that finds the run of received sequences are empty, so successive chunks enter at least four core cycles apart. The update of a chunk is forwarded from the macro's write register to the compute stage of the next chunk on the same slot, and any older update has reached the macro before the next read. An in-order stream on one page therefore never reads a stale row. The pipeline model shows that this forwarding is enough at a spacing of four cycles and fails at three, where forwarding from the last three writes would be needed.
 
 Write master and outstanding table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
