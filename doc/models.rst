@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-The receive protocol and the two pipelines that keep its state are checked with two Murphi models before the tracker and readiness RTL is written. ``model/link.m`` holds the messages between the sender and the core side. ``model/pipeline.m`` holds the tracker and readiness pipelines cycle by cycle, with their tables and only the stalls and bypasses that the specification states. Both are explicit-state models checked by rumur at the smallest size at which requests collide.
+The receive protocol and the two pipelines that keep its state are checked with two Murphi models. ``model/link.m`` holds the messages between the sender and the core side. ``model/pipeline.m`` holds the tracker and readiness pipelines cycle by cycle with their tables. Its tracker follows the RTL, and its readiness unit has only the stalls and bypasses that the specification states. Both are explicit-state models checked by rumur at the smallest size at which requests collide.
 
-``make model`` generates each verifier with ``rumur --threads 2``, compiles it with ``-O2 -mcx16`` into ``build/model``, and runs it under a limit of 300 s. A run fails on any error, a time-out or a missing ``No error found`` line. The pipeline model is run twice, once per unit, by setting its ``UNIT`` constant. The target installs nothing and is not part of CI.
+``make model`` generates each verifier with ``rumur --threads 2``, compiles it with ``-O2 -mcx16`` into ``build/model``, and runs it under a limit of 300 s. A run fails on any error, a time-out or a missing ``No error found`` line. The pipeline model is run three times by editing its constants: the tracker as built, the tracker with the short pipeline and ``BYPASS_ALL``, and readiness. A ``cover`` that is never reached also fails a run. The target installs nothing and is not part of CI.
 
 Link model
 ----------
@@ -81,27 +81,53 @@ Pipeline model
 Tracker
 ~~~~~~~
 
-The tracker unit has four stages. A chunk enters the address stage, whose register drives the bitmap macro. The macro's output is registered at the end of the next cycle, the compute stage then uses the registered row with the page flops (valid, tag, base) and the done bits, and the write register writes the new row in the cycle after. The macro reads first on a write to the same row in the same cycle. The flops are written at the end of the compute stage, so the next chunk always sees them up to date, and only the arrival row can be stale. A chunk that finds its slot free is checked against base 0 and an empty row. Events set a done bit and free a slot at the FIFO input in any cycle after the layer's last chunk was accepted. ``XFER_START`` frees every slot once the pipeline is empty. A freed row is left unknown in the macro, so the model reports any read that depends on it.
+The tracker unit follows the RTL cycle by cycle. A chunk enters stage A, in which the macro address register holds its slot, and the macro reads the row at the end of that cycle. Stage B has the macro output and reads the slot table (valid, tag, base). In the same cycle it compares the chunk's slot with the slot of the last write and registers the result. Stage C1 takes the row from the macro write-data register when that compare matched and from the registered macro output otherwise, and it uses an empty row and base 0 when the slot does not hold the layer. The decision follows in C2, and the row and the slot table are written back at the end of C3. The macro write lands one cycle after C3, and the write-data register keeps the written row until the next write, so it always holds the last written row. The macro has one port, and a read and a write in the same cycle are an error.
 
-A chunk may enter every cycle, because the admission interface allows descriptors faster than one every four cycles and the specification does not keep that spacing through a stall. The reference is the row that sequential processing would give, updated at the compute stage in arrival order. The compute stage must see exactly that row whenever its page holds the layer.
+A chunk enters only when stages A, B, C1 and C3 are empty, so chunks enter four, six or more core cycles apart. Five is excluded because the chunk ahead would then be in C3 and its write would take the macro port in the cycle of the new chunk's read. Admission stalls only add cycles, which the model allows. At four cycles the chunk ahead writes back while the new chunk is in stage A. The slot table read and the forwarding compare in stage B therefore see that write, and only the macro row misses it, by exactly the one write that the write-data register holds. Note that the compare is registered a cycle before C1 uses the data, which is safe only because no write-back can fall in the cycle of stage B.
 
-The ``BYPASS`` constant selects the forwarding into the compute stage.
+Events set a done bit and free a slot at the FIFO input in any cycle after the layer's last chunk was accepted. A chunk whose layer is done by its C3 cycle, counting an event in that cycle, is a late copy. As in the RTL, the slot table read in stage B sees the table before an event of the same cycle. ``XFER_START`` frees every slot once the stages and the macro write are empty. A freed row and the row in the write-data register are left unknown, so the model reports any read that depends on them.
+
+The reference is the row that sequential processing would give, updated at the decision in arrival order. At its decision every chunk must have seen the slot state that the sequential tracker holds and, whenever its page holds the layer, exactly the reference row. A chunk that saw the slot held by another layer is reported ``BUSY`` and resent, so it is not checked.
+
+.. list-table:: Tracker constants
+   :header-rows: 1
+
+   * - Constant
+     - Design
+     - Meaning
+   * - ``PIPELINE``
+     - ``PIPELINE_BUILT``
+     - ``PIPELINE_BUILT`` is the pipeline above. ``PIPELINE_SHORT`` has four stages (address, macro output, one compute stage that reads the slot state, write register), and its macro reads first on a write in the same cycle.
+   * - ``BYPASS``
+     - ``BYPASS_WDATA``
+     - Forwarding into the compute stage, see the next table.
+   * - ``ISSUE_SPACING``
+     - 4
+     - Least core cycles between two chunks. A chunk enters only when the stages fewer than this many cycles ahead of it are empty, and in the built pipeline also C3.
 
 .. list-table:: Tracker bypass settings
    :header-rows: 1
 
    * - Setting
+     - Pipeline
      - Row used by the compute stage
    * - ``BYPASS_NONE``
-     - Registered macro output only.
+     - either
+     - Macro output only.
+   * - ``BYPASS_WDATA``
+     - built
+     - The write-data register when the compare in stage B matched the slot. This is the design.
    * - ``BYPASS_NEXT``
-     - The write register while it writes the same slot, as the plan states.
+     - short
+     - The write register while it writes the same slot.
    * - ``BYPASS_LAST``
+     - short
      - The write register's last row of the same slot, whatever its age.
    * - ``BYPASS_ALL``
-     - The youngest of the write register and the two writes before it on the same slot. This is the proposed fix and the setting of ``make model``.
+     - short
+     - The youngest of the write register and the two writes before it on the same slot. With it a chunk can enter every cycle (``ISSUE_SPACING`` 1), so it is the alternative if the tracker has to take chunks closer than four cycles apart.
 
-Sizes are 3 layers on 2 slots, a window of 2 over a map of 4, 5 chunks in layer 0 (so the map wraps) and 1 in each of the others.
+Sizes are 3 layers on 2 slots, a window of 2 over a map of 4, 5 chunks in layer 0 (so the map wraps) and 1 in each of the others. Layers 0 and 2 share slot 0 and layer 1 has slot 1, so a chunk can follow a write of the other slot (A-B-A) and a layer can take over a freed slot. A chunk may be sent again at any time, so duplicates follow the chunk they copy. The design run must reach each of these cases, written as ``cover`` properties: a forwarded row in C1, a duplicate found in the forwarded row, a macro row read after a write of the other slot, the arrival map wrapped, and slot 0 taken over by layer 2.
 
 Readiness
 ~~~~~~~~~
@@ -115,7 +141,7 @@ Entries 0 and 1 share word 0, entry 2 is word 1 and entry 3 is word 2, so the A-
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker unit has no generation check, report back-pressure or decision handshake, and it takes events whenever the layer is complete. The readiness unit has one transfer, no error flag, no per-transfer idle count and one ``EXPECT`` per layer, and it does not measure the event latency, which the workload run of the testbench does. The two units run separately, so a chunk accepted by the tracker does not produce a response in the readiness unit.
+The tracker unit has no generation check, translator lookup, ``WINDOW_STATUS`` read, report back-pressure or decision handshake, and it takes events whenever the layer is complete. Decision and write-back are applied together in the C3 cycle, from the row taken in C1 and the slot state read in B. The readiness unit has one transfer, no error flag, no per-transfer idle count and one ``EXPECT`` per layer, and it does not measure the event latency, which the workload run of the testbench does. The two units run separately, so a chunk accepted by the tracker does not produce a response in the readiness unit.
 
 Decisions
 ---------
@@ -145,20 +171,27 @@ All runs used two threads on this machine with rumur 2025.02.02.
    * - link
      - 1,811,414
      - 5,447,112
-     - 60
+     - 62
      - no error, liveness proved
-   * - pipeline, tracker (``BYPASS_ALL``)
+   * - pipeline, tracker as built (``BYPASS_WDATA``, spacing 4)
+     - 13,160
+     - 33,633
+     - 0.3
+     - no error, every cover reached
+   * - pipeline, tracker short (``BYPASS_ALL``, spacing 1)
      - 708,585
      - 9,379,331
-     - 29
+     - 56
      - no error
    * - pipeline, readiness
      - 1,107,786
      - 5,899,535
-     - 23
+     - 29
      - no error
 
-Each model was also seen to fail. The variants were made by changing one constant in a copy of the model under ``build/model`` and running it with one thread. They are not kept in the repository.
+The whole target took 199 s including generation and compilation.
+
+Each model was also seen to fail. The variants were made by changing one constant in a copy of the generated model in the build folder and running it with one thread. They are not kept in the repository. The two variants of the built tracker were run again with ``--max-errors 1000`` to find the shortest trace of a stale row, because the first error found is a different one.
 
 .. list-table:: Failing variants
    :header-rows: 1
@@ -166,13 +199,25 @@ Each model was also seen to fail. The variants were made by changing one constan
    * - Variant
      - States
      - Failure
-   * - tracker, ``BYPASS_NONE``
+   * - tracker built, ``ISSUE_SPACING`` 3
+     - 1,551
+     - Stale slot state. The chunk three cycles behind reads the slot table in the write-back cycle of the chunk ahead, finds the slot free and accepts the same sequence again. With more errors, a stale row (7,985 states), see counterexample 3.
+   * - tracker built, ``BYPASS_NONE``
+     - 676
+     - The chunk four cycles behind reads its row a cycle before the write of the chunk ahead lands, while the row is still unknown after reset. With more errors, a stale row (4,863 states), see counterexample 4.
+   * - tracker built, C3 not blocking entry (edited issue condition)
+     - 152
+     - Macro read and write in one cycle, for chunks five cycles apart.
+   * - tracker built, layer 0 limited to sequences below 4 (edited rule)
+     - 7,036
+     - The cover of the wrapped arrival map is not reached.
+   * - tracker short, ``BYPASS_NONE``
      - 2,560
      - The second of two back-to-back chunks of layer 0 reads the row before the first one's write.
-   * - tracker, ``BYPASS_NEXT``
+   * - tracker short, ``BYPASS_NEXT``
      - 13,312
      - Stale row, see counterexample 1.
-   * - tracker, ``BYPASS_LAST``
+   * - tracker short, ``BYPASS_LAST``
      - 18,433
      - Stale row, see counterexample 2.
    * - readiness, ``COMPARE`` false
@@ -183,10 +228,10 @@ Each model was also seen to fail. The variants were made by changing one constan
      - Event FIFO overflow when one merged write finishes entries 0 and 1.
    * - link, ``START_WAITS_IDLE`` false
      - 687
-     - The old use's write response is counted after ``XFER_START`` zeroed the entry, see counterexample 3.
+     - The old use's write response is counted after ``XFER_START`` zeroed the entry, see counterexample 5.
    * - link, 3 uses, ``REUSE_DRAINED`` false
      - 88,565
-     - A chunk of the first use is written as the third, see counterexample 4.
+     - A chunk of the first use is written as the third, see counterexample 6.
    * - link, ``CREDIT_INIT_DROPS`` false
      - 2
      - After a net reset the parser returns credits that the transport still holds.
@@ -196,13 +241,17 @@ With three uses and ``REUSE_DRAINED`` set, so that an ID is restarted with a gen
 Counterexamples
 ---------------
 
-1. **Bypass from the write register alone.** Chunks of layer 0 enter the tracker in consecutive cycles: sequence 0 (accepted), sequence 0 again (duplicate, no write), and sequence 0 a third time. The third chunk reads the row one cycle before the first chunk's write. When it reaches the compute stage the write register is empty, because the duplicate wrote nothing, so it uses the stale row. With a real stream the same happens to chunk n+2 after a duplicate, or to chunk n+1 two or three cycles behind chunk n after a stall. Bench: ``window`` (an in-order stream on one page with a duplicate between two accepted chunks, and with gaps of one, two and three cycles).
+1. **Short pipeline, bypass from the write register alone.** Chunks of layer 0 enter the tracker in consecutive cycles: sequence 0 (accepted), sequence 0 again (duplicate, no write), and sequence 0 a third time. The third chunk reads the row one cycle before the first chunk's write. When it reaches the compute stage the write register is empty, because the duplicate wrote nothing, so it uses the stale row. With a real stream the same happens to chunk n+2 after a duplicate, or to chunk n+1 two or three cycles behind chunk n after a stall. Bench: ``window`` (an in-order stream on one page with a duplicate between two accepted chunks, and with gaps of one, two and three cycles).
 
-2. **Bypass from the last write of any age.** Chunks of layers 0, 1 and 0 enter in consecutive cycles on slots 0, 1 and 0. When the third reaches the compute stage the write register holds slot 1, while the write of slot 0 is done but was not yet done when the third chunk read. Bench: ``slots`` (chunks of two pages interleaved back to back).
+2. **Short pipeline, bypass from the last write of any age.** Chunks of layers 0, 1 and 0 enter in consecutive cycles on slots 0, 1 and 0. When the third reaches the compute stage the write register holds slot 1, while the write of slot 0 is done but was not yet done when the third chunk read. Bench: ``slots`` (chunks of two pages interleaved back to back).
 
-3. **Transfer start without the idle count.** A chunk of the first use is accepted and its write is outstanding. Software restarts the transfer ID, the start takes effect at once, and the write response then adds to the zeroed entry of the new use. Waiting for the transfer's count of accepted but uncounted chunks removes it. Bench: ``apb`` (``XFER_START`` issued while the NoC holds the response of a write of that transfer).
+3. **Built pipeline, chunks three cycles apart.** Layer 0 sequence 1 claims slot 0, and three cycles later layer 1 sequence 0 enters for slot 1, then layer 0 sequence 0 three cycles after that. In stage B the last chunk finds that the last write was to slot 0 and registers a match. In the same cycle layer 1 writes back, so in C1 the write-data register holds the row of slot 1, and the chunk takes that row. It misses bit 1, and its write-back would clear it. Bench: ``slots`` (chunks of two pages interleaved at the least spacing).
 
-4. **Generation bit reused.** Use 1 (generation 0) sends two chunks and is aborted after one is written. Use 2 (generation 1) is aborted the same way. Use 3 has generation 0 again, and the first use's second chunk, which reached the landing buffer late, is accepted as a chunk of use 3. One generation bit separates only neighbouring uses of an ID. Bench: ``slots`` (three uses of one transfer ID with a stale copy of the first use held back in the transport).
+4. **Built pipeline without forwarding.** Layer 0 sequence 0 is accepted, sequence 2 enters six cycles later and is accepted, and sequence 0 enters again four cycles after that. The copy reads the row in stage A one cycle before the write of sequence 2 lands, so its row lacks bit 2. Here the copy is dropped for lying behind the base, but an accepted chunk in its place would write the row back without bit 2. Bench: ``window`` (an in-order stream on one page at the least spacing, with a duplicate right behind the chunk it copies).
+
+5. **Transfer start without the idle count.** A chunk of the first use is accepted and its write is outstanding. Software restarts the transfer ID, the start takes effect at once, and the write response then adds to the zeroed entry of the new use. Waiting for the transfer's count of accepted but uncounted chunks removes it. Bench: ``apb`` (``XFER_START`` issued while the NoC holds the response of a write of that transfer).
+
+6. **Generation bit reused.** Use 1 (generation 0) sends two chunks and is aborted after one is written. Use 2 (generation 1) is aborted the same way. Use 3 has generation 0 again, and the first use's second chunk, which reached the landing buffer late, is accepted as a chunk of use 3. One generation bit separates only neighbouring uses of an ID. Bench: ``slots`` (three uses of one transfer ID with a stale copy of the first use held back in the transport).
 
 The net-reset recovery also rests on software knowing that a net reset happened, which no register or report shows. The link model takes it as given. Bench: ``reset_net`` (a net reset in mid-chunk, followed by the recovery read of ``WINDOW_STATUS``).
 
@@ -211,7 +260,7 @@ Proposed specification text
 
 For the interface specification, section Admission:
 
-   A chunk that finds its tracker slot free is checked against base 0 and an empty arrival map, and it claims the slot only if it is accepted. The compute stage takes the arrival row from the youngest of the write register and the two writes before it that address the same slot, and from the macro otherwise, so every chunk sees the update of every earlier chunk on its page whatever the spacing.
+   A chunk that finds its tracker slot free is checked against base 0 and an empty arrival map, and it claims the slot only if it is accepted. Chunks enter the tracker at least four core cycles apart. The compute stage takes the arrival row from the last written row, held in the macro write-data register, when its slot matches, and from the macro otherwise. The pipeline model shows this sufficient. Closer spacing would need forwarding from the last three writes, with the slot state read after the write-back of the chunk ahead.
 
 For the interface specification, section Registers, after ``XFER_START``:
 

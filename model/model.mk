@@ -8,7 +8,7 @@ RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 
-MODEL_RUNS := link pipeline_tracker pipeline_readiness
+MODEL_RUNS := link pipeline_tracker pipeline_tracker_short pipeline_readiness
 
 .PHONY: model
 .SECONDARY:
@@ -22,6 +22,13 @@ $(MODEL_BUILD)/link.m: $(MODEL_SRC)link.m
 $(MODEL_BUILD)/pipeline_tracker.m: $(MODEL_SRC)pipeline.m
 	mkdir -p $(@D)
 	sed 's/^  UNIT: [A-Z]*;/  UNIT: TRACKER;/' $< > $@
+
+# the short pipeline with forwarding from the last three writes, a chunk every cycle
+$(MODEL_BUILD)/pipeline_tracker_short.m: $(MODEL_SRC)pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^  UNIT: [A-Z]*;/  UNIT: TRACKER;/' -e 's/^  PIPELINE: [A-Z_]*;/  PIPELINE: PIPELINE_SHORT;/' \
+	  -e 's/^  BYPASS: [A-Z_]*;/  BYPASS: BYPASS_ALL;/' -e 's/^  ISSUE_SPACING: [0-9]*;/  ISSUE_SPACING: 1;/' $< > $@
+	grep -q '^  ISSUE_SPACING: 1;' $@
 
 $(MODEL_BUILD)/pipeline_readiness.m: $(MODEL_SRC)pipeline.m
 	mkdir -p $(@D)

@@ -12,11 +12,16 @@ const
   WINDOW: 2;
   MAP: 4;
   LAYER0_COUNT: 5;
+  PIPELINE_SHORT: 0;
+  PIPELINE_BUILT: 1;
+  PIPELINE: PIPELINE_BUILT;
   BYPASS_NONE: 0;
   BYPASS_NEXT: 1;
   BYPASS_LAST: 2;
   BYPASS_ALL: 3;
-  BYPASS: BYPASS_ALL;
+  BYPASS_WDATA: 4;
+  BYPASS: BYPASS_WDATA;
+  ISSUE_SPACING: 4;
 
 -- readiness sizes and switches
 const
@@ -36,12 +41,19 @@ type
   bit_t: 0..MAP-1;
   row_t: array [bit_t] of boolean;
 
+  -- slot state and forwarding flag as the chunk saw them
   stage_t: record
     valid: boolean;
     layer: layer_t;
     seq: seq_t;
     row: row_t;
+    holds: boolean;
+    busy: boolean;
+    base: base_t;
+    forward: boolean;
   end;
+
+  stage_index_t: 1..5;
 
   write_t: record
     valid: boolean;
@@ -83,13 +95,12 @@ type
   end;
 
 var
-  -- tracker pipeline: address, macro output, compute, write
-  t_read: stage_t;
-  t_output: stage_t;
-  t_compute: stage_t;
+  -- tracker stages, A to C3 when built, address, macro output and compute when short
+  t_stage: array [stage_index_t] of stage_t;
   t_write: write_t;
   t_older: array [1..2] of write_t;
   t_last: write_t;
+  t_wdata: write_t;
   t_macro: array [slot_t] of row_t;
   t_pages: array [slot_t] of page_t;
   t_done: array [layer_t] of boolean;
@@ -136,6 +147,10 @@ begin
   undefine s.layer;
   undefine s.seq;
   undefine s.row;
+  undefine s.holds;
+  undefine s.busy;
+  undefine s.base;
+  undefine s.forward;
 end;
 
 procedure clear_write(var w: write_t);
@@ -145,7 +160,26 @@ begin
   undefine w.row;
 end;
 
--- row seen by the compute stage, youngest matching write first
+procedure clear_row(var r: row_t);
+begin
+  for b: bit_t do r[b] := false; endfor;
+end;
+
+-- slot state seen by a chunk
+procedure read_slot(var c: stage_t);
+var s: slot_t;
+begin
+  s := slot_of(c.layer);
+  c.holds := t_pages[s].valid & t_pages[s].tag = tag_of(c.layer);
+  c.busy := t_pages[s].valid & t_pages[s].tag != tag_of(c.layer);
+  if c.holds then
+    c.base := t_pages[s].base;
+  else
+    c.base := 0;
+  endif;
+end;
+
+-- short pipeline: row seen by the compute stage, youngest matching write first
 function bypass_row(s: slot_t; read_row: row_t): row_t;
 begin
   if BYPASS != BYPASS_NONE & t_write.valid & t_write.slot = s then
@@ -173,13 +207,12 @@ end;
 
 procedure tracker_reset();
 begin
-  clear_stage(t_read);
-  clear_stage(t_output);
-  clear_stage(t_compute);
+  for k: stage_index_t do clear_stage(t_stage[k]); endfor;
   clear_write(t_write);
   clear_write(t_older[1]);
   clear_write(t_older[2]);
   clear_write(t_last);
+  clear_write(t_wdata);
   undefine t_macro;
   undefine t_reference;
   for s: slot_t do
@@ -193,71 +226,102 @@ begin
   endfor;
 end;
 
--- one tracker cycle; new is the chunk entering the address stage
-procedure tracker_cycle(new: stage_t);
-var c: stage_t;
+-- readiness event at the FIFO input sets the done bit and frees the slot
+procedure layer_event(l: layer_t);
+var s: slot_t;
+begin
+  t_done[l] := true;
+  s := slot_of(l);
+  if t_pages[s].valid & t_pages[s].tag = tag_of(l) then
+    t_pages[s].valid := false;
+    undefine t_pages[s].tag;
+    undefine t_pages[s].base;
+    undefine t_reference[s];
+  endif;
+end;
+
+-- decision, checked against the sequential tracker
+procedure decide(c: stage_t; late: boolean; var next_write: write_t);
 var s: slot_t;
 var base: base_t;
 var row: row_t;
 var d: 0..65535;
+begin
+  s := slot_of(c.layer);
+  if late then
+    -- late copy
+  elsif c.busy then
+    -- busy, reported
+  else
+    if t_pages[s].valid then
+      if !c.holds | t_pages[s].tag != tag_of(c.layer) | c.base != t_pages[s].base then
+        error "compute stage sees stale slot state";
+      endif;
+    elsif c.holds then
+      error "compute stage sees stale slot state";
+    endif;
+    if c.holds then
+      for b: bit_t do
+        if c.row[b] != t_reference[s][b] then
+          error "compute stage sees a stale arrival map";
+        endif;
+      endfor;
+    endif;
+
+    base := c.base;
+    row := c.row;
+    d := (c.seq + 65536 - base) % 65536;
+    if d >= WINDOW & d < 32768 then
+      -- out of window, reported
+    elsif d >= 32768 | row[c.seq % MAP] then
+      -- duplicate
+      assert t_accepted[c.layer][c.seq] "fresh chunk dropped as a duplicate";
+    else
+      assert !t_accepted[c.layer][c.seq] "chunk accepted twice";
+      t_accepted[c.layer][c.seq] := true;
+      row[c.seq % MAP] := true;
+      while base < layer_count(c.layer) & row[base % MAP] do
+        row[base % MAP] := false;
+        base := base + 1;
+      endwhile;
+      t_pages[s].valid := true;
+      t_pages[s].tag := tag_of(c.layer);
+      t_pages[s].base := base;
+      assert base = lowest_missing(c.layer) "window base is not the oldest missing chunk";
+      t_reference[s] := row;
+      next_write.valid := true;
+      next_write.slot := s;
+      next_write.row := row;
+    endif;
+  endif;
+end;
+
+-- short pipeline cycle: address, macro output, compute, write register
+procedure short_cycle(new: stage_t);
+var c: stage_t;
 var next_write: write_t;
 begin
   clear_write(next_write);
-  c := t_compute;
 
   -- compute
+  c := t_stage[3];
   if c.valid then
-    s := slot_of(c.layer);
-    if t_done[c.layer] then
-      -- late copy
-    elsif t_pages[s].valid & t_pages[s].tag != tag_of(c.layer) then
-      -- busy, reported
+    read_slot(c);
+    if c.holds then
+      c.row := bypass_row(slot_of(c.layer), c.row);
     else
-      if t_pages[s].valid then
-        base := t_pages[s].base;
-        row := bypass_row(s, c.row);
-        for b: bit_t do
-          if row[b] != t_reference[s][b] then
-            error "compute stage sees a stale arrival map";
-          endif;
-        endfor;
-      else
-        base := 0;
-        for b: bit_t do row[b] := false; endfor;
-      endif;
-      d := (c.seq + 65536 - base) % 65536;
-      if d >= WINDOW & d < 32768 then
-        -- out of window, reported
-      elsif d >= 32768 | row[c.seq % MAP] then
-        -- duplicate
-        assert t_accepted[c.layer][c.seq] "fresh chunk dropped as a duplicate";
-      else
-        assert !t_accepted[c.layer][c.seq] "chunk accepted twice";
-        t_accepted[c.layer][c.seq] := true;
-        row[c.seq % MAP] := true;
-        while base < layer_count(c.layer) & row[base % MAP] do
-          row[base % MAP] := false;
-          base := base + 1;
-        endwhile;
-        t_pages[s].valid := true;
-        t_pages[s].tag := tag_of(c.layer);
-        t_pages[s].base := base;
-        assert base = lowest_missing(c.layer) "window base is not the oldest missing chunk";
-        t_reference[s] := row;
-        next_write.valid := true;
-        next_write.slot := s;
-        next_write.row := row;
-      endif;
+      clear_row(c.row);
     endif;
+    decide(c, t_done[c.layer], next_write);
   endif;
 
   -- macro read of the address stage, read-first against this cycle's write
-  t_compute := t_output;
-  t_output := t_read;
-  if t_read.valid then
-    t_output.row := t_macro[slot_of(t_read.layer)];
+  t_stage[3] := t_stage[2];
+  t_stage[2] := t_stage[1];
+  if t_stage[1].valid then
+    t_stage[2].row := t_macro[slot_of(t_stage[1].layer)];
   endif;
-  t_read := new;
+  t_stage[1] := new;
 
   -- macro write
   if t_write.valid then
@@ -273,9 +337,94 @@ begin
   t_write := next_write;
 end;
 
+-- built pipeline cycle: stages A to C3, then the macro write
+procedure built_cycle(new: stage_t; event: 0..LAYERS);
+var b: stage_t;
+var c1: stage_t;
+var next_write: write_t;
+begin
+  clear_write(next_write);
+
+  -- stage b: slot table read and forwarding compare
+  b := t_stage[2];
+  if b.valid then
+    read_slot(b);
+    b.forward := BYPASS = BYPASS_WDATA & t_wdata.valid & t_wdata.slot = slot_of(b.layer);
+  endif;
+
+  -- stage c1: the compare was registered a cycle before the data it selects
+  c1 := t_stage[3];
+  if c1.valid then
+    if !c1.holds then
+      clear_row(c1.row);
+    elsif c1.forward then
+      c1.row := t_wdata.row;
+    endif;
+  endif;
+
+  -- stage c3: the events of this cycle make the chunk stale
+  if t_stage[5].valid then
+    decide(t_stage[5], t_done[t_stage[5].layer] | event = t_stage[5].layer, next_write);
+  endif;
+
+  -- single macro port, read or write
+  if t_write.valid then
+    if t_stage[1].valid then
+      error "macro read and write in one cycle";
+    endif;
+    t_macro[t_write.slot] := t_write.row;
+  endif;
+
+  t_stage[5] := t_stage[4];
+  t_stage[4] := c1;
+  t_stage[3] := b;
+  t_stage[2] := t_stage[1];
+  if t_stage[1].valid then
+    t_stage[2].row := t_macro[slot_of(t_stage[1].layer)];
+  endif;
+  t_stage[1] := new;
+
+  -- write-data register keeps the last written row
+  t_write := next_write;
+  if next_write.valid then
+    t_wdata := next_write;
+  endif;
+
+  if event != LAYERS then
+    layer_event(event);
+  endif;
+end;
+
+-- one tracker cycle with the chunk entering the first stage
+procedure tracker_cycle(new: stage_t; event: 0..LAYERS);
+begin
+  if PIPELINE = PIPELINE_SHORT then
+    if event != LAYERS then
+      layer_event(event);
+    endif;
+    short_cycle(new);
+  else
+    built_cycle(new, event);
+  endif;
+end;
+
+-- stage c3 of the built pipeline blocks entry, because its write takes the macro port next cycle
+function tracker_can_issue(): boolean;
+begin
+  for k: stage_index_t do
+    if t_stage[k].valid & (k < ISSUE_SPACING | (PIPELINE = PIPELINE_BUILT & k = 5)) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 function tracker_empty(): boolean;
 begin
-  return !t_read.valid & !t_output.valid & !t_compute.valid & !t_write.valid;
+  for k: stage_index_t do
+    if t_stage[k].valid then return false; endif;
+  endfor;
+  return !t_write.valid;
 end;
 
 function layer_complete(l: layer_t): boolean;
@@ -561,40 +710,25 @@ end;
 
 startstate "reset"
 begin
+  assert BYPASS = BYPASS_NONE | (PIPELINE = PIPELINE_BUILT) = (BYPASS = BYPASS_WDATA)
+    "bypass setting does not fit the pipeline";
   tracker_reset();
   readiness_reset();
-end;
-
--- readiness event at the FIFO input sets the done bit and frees the slot
-procedure layer_event(l: layer_t);
-var s: slot_t;
-begin
-  t_done[l] := true;
-  s := slot_of(l);
-  if t_pages[s].valid & t_pages[s].tag = tag_of(l) then
-    t_pages[s].valid := false;
-    undefine t_pages[s].tag;
-    undefine t_pages[s].base;
-    undefine t_reference[s];
-  endif;
 end;
 
 -- tracker: a chunk or a bubble every cycle, and events from readiness
 ruleset l: layer_t; q: seq_t; event: 0..LAYERS do
   rule "tracker cycle with a chunk"
-    UNIT = TRACKER & q < layer_count(l)
+    UNIT = TRACKER & q < layer_count(l) & tracker_can_issue()
     & (event = LAYERS | (!t_done[event] & layer_complete(event)))
   ==>
   var c: stage_t;
   begin
+    clear_stage(c);
     c.valid := true;
     c.layer := l;
     c.seq := q;
-    undefine c.row;
-    if event != LAYERS then
-      layer_event(event);
-    endif;
-    tracker_cycle(c);
+    tracker_cycle(c, event);
   end;
 endruleset;
 
@@ -605,10 +739,7 @@ ruleset event: 0..LAYERS do
   var c: stage_t;
   begin
     clear_stage(c);
-    if event != LAYERS then
-      layer_event(event);
-    endif;
-    tracker_cycle(c);
+    tracker_cycle(c, event);
   end;
 endruleset;
 
@@ -625,6 +756,7 @@ begin
     undefine t_reference[s];
     undefine t_macro[s];
   endfor;
+  undefine t_wdata.row;
   for l: layer_t do
     t_done[l] := false;
     for q: seq_t do t_accepted[l][q] := false; endfor;
@@ -676,3 +808,25 @@ invariant "readiness equals the sequential reference when idle"
 invariant "every completed layer has exactly one event"
   UNIT != READINESS | !readiness_finished()
   | forall e: entry_t do r_events[e] = 1 endforall;
+
+-- tracker cases that the built pipeline must reach
+cover "forwarded row in stage c1"
+  UNIT != TRACKER | PIPELINE != PIPELINE_BUILT
+  | (t_stage[3].valid & t_stage[3].holds & t_stage[3].forward);
+
+cover "duplicate found in the forwarded row"
+  UNIT != TRACKER | PIPELINE != PIPELINE_BUILT
+  | (t_stage[3].valid & t_stage[3].holds & t_stage[3].forward
+     & t_wdata.row[t_stage[3].seq % MAP]);
+
+cover "macro row read after a write of the other slot"
+  UNIT != TRACKER | PIPELINE != PIPELINE_BUILT
+  | (t_stage[3].valid & t_stage[3].holds & !t_stage[3].forward
+     & t_wdata.valid & t_wdata.slot != slot_of(t_stage[3].layer));
+
+cover "arrival map wrapped"
+  UNIT != TRACKER | PIPELINE != PIPELINE_BUILT | t_accepted[0][MAP];
+
+cover "slot taken over by the layer sharing it"
+  UNIT != TRACKER | PIPELINE != PIPELINE_BUILT
+  | (t_pages[0].valid & t_pages[0].tag = tag_of(2));
