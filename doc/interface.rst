@@ -321,7 +321,7 @@ Each transfer and layer has an expected count, a committed count (15 bits each) 
 Registers
 ---------
 
-Addresses are byte offsets. A write to a read-only register, a read of a write-only one, or an access to an unlisted address completes with PSLVERR and no effect. Every register except ``ID`` and ``STATUS`` lives in the core domain. An access to one of them while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect.
+Addresses are byte offsets. A write to a read-only register, a read of a write-only one, or an access to an unlisted address completes with PSLVERR and no effect. Every register except ``ID`` and ``STATUS`` lives in the core domain. An access to one of them while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. After a core reset, the first access can wait for up to about five ``pclk`` cycles after ``STATUS[0]`` falls. Accesses that wait for the core (``XLAT_COMMIT``, ``EXPECT``, ``WINDOW_STATUS`` and ``XFER_START``) have no time-out.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -463,4 +463,4 @@ Resets
    * - ``core_rst_n``
      - Clears the tracker, translator valid flags (by a sweep of 256 cycles after the reset, during which landed chunks and translator loads wait), generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. If the MAC clocks are stopped, the core side treats the landing buffer and the report FIFO as empty until the net side has reset its pointers on its own clock. No NoC write is in flight across it.
    * - ``preset_n`` alone
-     - Resets the APB side. The core and net domains keep running.
+     - Resets the APB side. The core and net domains keep running. An access cut off by it may or may not take effect in the core domain, and its result is never returned.
