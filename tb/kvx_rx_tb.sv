@@ -1,0 +1,1131 @@
+module kvx_rx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  `include "kvx_rx_bench.svh"
+
+  localparam int FULL_LATENCY = 4 * OUTSTANDING - 2;
+  localparam int SLOW_LATENCY = 4 * OUTSTANDING + 16;
+
+  string test_name = "workload";
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    model = new(OUTSTANDING);
+    $display("test %s, OUTSTANDING %0d", test_name, OUTSTANDING);
+    if (!(test_name inside {"workload", "throughput", "reset_net", "reset_core", "reset_apb", "crc", "window",
+                            "slots", "noc", "readiness", "apb", "rate_switch"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      end_run();
+    end
+  end
+
+  // one process a run keeps each one apart
+  initial begin
+    #0.1;
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "throughput") begin
+      test_throughput();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "reset_net") begin
+      test_reset_net();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "crc") begin
+      test_crc();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "window") begin
+      test_window();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "slots") begin
+      test_slots();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "noc") begin
+      test_noc();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "readiness") begin
+      test_readiness();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "apb") begin
+      test_apb();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "rate_switch") begin
+      watchdog_ns = 30000;
+      bring_up();
+      rate_switch_run(50);
+      end_run();
+    end
+  end
+
+  // shared steps
+
+  task automatic set_noc(int aw_percent, int w_percent, int latency_min, int latency_max);
+    @(posedge core_clk);
+    u_noc.aw_ready_percent = aw_percent;
+    u_noc.w_ready_percent = w_percent;
+    u_noc.latency_min = latency_min;
+    u_noc.latency_max = latency_max;
+  endtask
+
+  task automatic wait_until_full();
+    int waited;
+    waited = 0;
+    while ((model.credits > 0 || u_mac.in_chunk) && u_mac.queue.size() > 0 && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    core_cycles(200);
+    if (model.in_use != LANDING_SLOTS) fail($sformatf("landing buffer holds %0d chunks, not full", model.in_use));
+  endtask
+
+  task automatic wait_writes_issued(int count);
+    int waited;
+    waited = 0;
+    while ((model.outstanding.size() < count || model.w_queue.size() > 0) && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (model.outstanding.size() < count) fail($sformatf("only %0d of %0d writes issued", model.outstanding.size(), count));
+  endtask
+
+  task automatic make_parity(bit odd);
+    if ((crossing_accesses % 2) != odd) apb_check(REG_WINDOW_SELECT, 32'h0, 32'h0);
+  endtask
+
+  function automatic int reports_of(logic [2:0] reason);
+    int count;
+    count = 0;
+    foreach (seen_reports[i]) begin
+      if (seen_reports[i].reason == reason) count++;
+    end
+    return count;
+  endfunction
+
+  // drain from a full buffer at the full-rate latency while the port keeps sending
+  task automatic test_workload();
+    longint cycles;
+    int figure;
+    int waited;
+    watchdog_ns = 20000;
+    bring_up();
+    for (int l = 0; l < 20; l++) open_layer(0, l, 8);
+    ensure_translator();
+    expect_all();
+
+    set_noc(0, 0, FULL_LATENCY, FULL_LATENCY);
+    for (int l = 0; l < 20; l++) send_layer(0, l);
+    wait_until_full();
+
+    @(posedge core_clk);
+    u_noc.aw_ready_percent = 100;
+    u_noc.w_ready_percent = 100;
+    u_noc.start_measure();
+    waited = 0;
+    while (u_noc.measure_end < 0 && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    cycles = u_noc.measure_end - u_noc.measure_start;
+    if (u_noc.measure_end < 0 || cycles <= 0) begin
+      fail("the landing buffer never ran empty after the release");
+    end else begin
+      figure = int'(1000 * u_noc.measure_beats / cycles);
+      $display("drain: %0d W beats in %0d core cycles", u_noc.measure_beats, cycles);
+      $display("FIGURE noc_beats_per_kcycle %0d", figure);
+    end
+
+    finish_test();
+    if (model.latency_samples == 0) fail("no event free of competing updates was seen");
+    $display("events measured: %0d", model.latency_samples);
+    $display("FIGURE event_latency_cycles %0d", model.latency_max);
+  endtask
+
+  task automatic measure_rate(input int warm_cycles, input int window, output int rate);
+    longint start_beats;
+    core_cycles(warm_cycles);
+    @(posedge core_clk);
+    start_beats = u_noc.w_beats;
+    repeat (window) @(posedge core_clk);
+    rate = int'(1000 * (u_noc.w_beats - start_beats) / window);
+  endtask
+
+  // the port runs faster than 400G here, so the buffer never empties
+  task automatic test_throughput();
+    int full_rate;
+    int slow_rate;
+    real slow_expected;
+    real slow_bound;
+    int window;
+    watchdog_ns = 20000;
+    net400_high_ns = 0.325;
+    net400_low_ns = 0.325;
+    window = 8 * 4 * OUTSTANDING + 52;
+    bring_up();
+    first_block(520);
+    for (int l = 0; l < 28; l++) open_layer(1, l, 64);
+    ensure_translator();
+    set_noc(100, 100, FULL_LATENCY, FULL_LATENCY);
+    for (int l = 0; l < 28; l++) send_layer(1, l);
+    fork
+      expect_all();
+    join_none
+
+    while (u_noc.w_beats == 0) @(negedge core_clk);
+    measure_rate(600, window, full_rate);
+    set_noc(100, 100, SLOW_LATENCY, SLOW_LATENCY);
+    measure_rate(600, window, slow_rate);
+    if (u_mac.queue.size() == 0) fail("the port ran out of chunks during the measurement");
+
+    // Every entry is busy for the latency and at most two cycles more, so the rate lies between
+    // 4N / (L + 2) and 4N / L, widened by three per thousand for the window's ends.
+    slow_expected = 1000.0 * 4 * OUTSTANDING / (SLOW_LATENCY + 2);
+    slow_bound = 1000.0 * 4 * OUTSTANDING / SLOW_LATENCY;
+    $display("latency %0d: %0d W beats per 1000 cycles over %0d cycles", FULL_LATENCY, full_rate, window);
+    $display("latency %0d: %0d W beats per 1000 cycles, %0.1f to %0.1f computed", SLOW_LATENCY, slow_rate,
+             slow_expected, slow_bound);
+    if (slow_rate > 0) begin
+      $display("entry busy for %0.1f cycles at latency %0d", 4000.0 * OUTSTANDING / slow_rate, SLOW_LATENCY);
+    end
+    $display("FIGURE steady_beats_per_kcycle_full %0d", full_rate);
+    $display("FIGURE steady_beats_per_kcycle_slow %0d", slow_rate);
+    if (full_rate < 990) fail($sformatf("steady rate %0d at latency %0d is below 990", full_rate, FULL_LATENCY));
+    if (slow_rate < slow_expected - 3.0 || slow_rate > slow_bound + 3.0) begin
+      fail($sformatf("steady rate %0d at latency %0d is outside %0.1f to %0.1f", slow_rate, SLOW_LATENCY,
+                     slow_expected, slow_bound));
+    end
+
+    // stop the port and leave the layers it did not finish
+    u_mac.queue.delete();
+    set_noc(100, 100, 20, 20);
+    wait_idle();
+    for (int l = 0; l < 28; l++) begin
+      if (!model.event_seen[1][l]) close_layer(1, l);
+    end
+    finish_test();
+  endtask
+
+  task automatic test_reset_net();
+    logic [31:0] data;
+    bit error;
+    int accepted;
+    watchdog_ns = 20000;
+    bring_up();
+    for (int l = 0; l < 6; l++) open_layer(0, l, 12);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 30, 30);
+
+    // writes whose responses are held across the reset
+    @(posedge core_clk);
+    u_noc.b_hold = 1;
+    send_layer(0, 0);
+    wait_writes_issued(12);
+
+    // five chunks landed and kept, the sixth cut after its header and two payload beats
+    set_noc(0, 0, 30, 30);
+    u_mac.pause_after_chunks = u_mac.chunks_sent + 5;
+    u_mac.pause_inside = 3;
+    send_layer(0, 1);
+    while (!u_mac.pause) @(negedge core_clk);
+    core_cycles(60);
+    if (model.slot_queue.size() != 5) fail($sformatf("%0d chunks landed before the reset, not 5", model.slot_queue.size()));
+
+    @(negedge net400_clk);
+    net_rst_n = 0;
+    repeat (4) @(negedge net400_clk);
+    repeat (20) begin
+      @(negedge net400_clk);
+      if (rx_tready !== 1'b0 || rx_credit !== 1'b0 || rx_credit_init !== 1'b1) begin
+        fail("stream outputs are not in their reset state during a net reset");
+        break;
+      end
+    end
+
+    // a beat, a write response and an APB access as soon as the reset ends
+    @(negedge pclk);
+    net_rst_n = 1;
+    u_mac.pause = 0;
+    u_noc.b_hold = 0;
+    accepted = model.count_accepted;
+    apb_raw(0, REG_CNT_ACCEPTED, 0, data, error, 400, 1);
+    if (error) begin
+      fail("APB read after the net reset failed");
+    end else if (int'(data) < accepted || int'(data) > model.count_accepted) begin
+      fail($sformatf("CNT_ACCEPTED %0d, expected %0d to %0d", data, accepted, model.count_accepted));
+    end
+
+    // The landed chunks still hold their slots, so the buffer fills with 27 more. A credit
+    // returned for a kept slot shows as credits beyond the free slots.
+    core_cycles(400);
+    if (model.credits + model.in_use != LANDING_SLOTS || model.in_use < 5) begin
+      fail($sformatf("%0d credits and %0d slots in use after the net reset", model.credits, model.in_use));
+    end
+    set_noc(100, 100, 30, 30);
+    wait_idle();
+
+    // reset again with the stream running
+    for (int l = 2; l < 6; l++) send_layer(0, l);
+    core_cycles(150);
+    pause_mid_chunk(2);
+    @(negedge net200_clk);
+    net_rst_n = 0;
+    #30;
+    @(negedge net400_clk);
+    net_rst_n = 1;
+    u_mac.pause = 0;
+    finish_test();
+  endtask
+
+  task automatic core_reset_checks();
+    logic [31:0] data;
+    bit error;
+    repeat (6) @(negedge pclk);
+    apb_check(REG_STATUS, 32'h1, 32'h1);
+    apb_raw(0, REG_CNT_ACCEPTED, 0, data, error);
+    if (!error) fail("core register read during a core reset completed without PSLVERR");
+    repeat (4) @(negedge net400_clk);
+    if (rx_tready !== 1'b0 || rx_credit_init !== 1'b1) fail("stream not held during a core reset");
+  endtask
+
+  task automatic wait_core_running();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 50);
+    if (data[0] !== 1'b0) fail("STATUS still shows the core domain in reset");
+  endtask
+
+  // APB access at the first pclk edge after the reset, then accesses that would return stale data
+  task automatic access_after_reset(bit core_side);
+    logic [31:0] data;
+    bit error;
+    @(negedge pclk);
+    if (core_side) core_reset_release();
+    else preset_n = 1;
+    crossing_accesses = 0;
+    apb_raw(1, REG_XLAT_INDEX, 32'h1A5, data, error, 400, 1);
+    wait_core_running();
+    apb_read(REG_XLAT_INDEX, data);
+    if (!error && data[8:0] !== 9'h1A5) fail("write in the first cycle after a reset was lost");
+    if (error && data[8:0] === 9'h1A5) fail("refused write in the first cycle after a reset took effect");
+    apb_write(REG_XLAT_INDEX, 32'h0C3);
+    apb_check(REG_XLAT_INDEX, 32'h1FF, 32'h0C3);
+    apb_write(REG_WINDOW_SELECT, 32'h27F);
+    apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h27F);
+    apb_check(REG_XLAT_INDEX, 32'h1FF, 32'h0C3);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit error;
+    watchdog_ns = 40000;
+    bring_up();
+
+    // core resets swept across the start of a register read, which completes either way
+    for (int offset = -12; offset <= 4; offset++) begin
+      logic [8:0] index;
+      index = 9'(160 + offset);
+      wait_core_running();
+      apb_write(REG_XLAT_INDEX, 32'(index));
+      @(negedge pclk);
+      fork
+        begin
+          #(12.0 + offset);
+          core_reset_assert();
+        end
+        begin
+          #12.0;
+          apb_raw(0, REG_XLAT_INDEX, 0, data, error, 400, 1);
+        end
+      join
+      if (!error && data[8:0] !== index) fail($sformatf("XLAT_INDEX reads %h across a core reset", data));
+      #40;
+      @(negedge pclk);
+      core_reset_release();
+    end
+    wait_credits(LANDING_SLOTS, 2000);
+
+    for (int l = 0; l < 4; l++) open_layer(1, l, 16);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 20, 80);
+    u_noc.b_random_order = 1;
+
+    // mid-chunk and mid-traffic, after an odd number of crossings
+    for (int l = 0; l < 4; l++) send_layer(1, l);
+    while (model.total_written < 20) @(negedge core_clk);
+    pause_mid_chunk(2);
+    make_parity(1);
+    core_reset_assert();
+    core_reset_checks();
+    #40;
+    access_after_reset(1);
+    check_counters();
+    wait_credits(LANDING_SLOTS, 2000);
+    restart_layers();
+    u_mac.pause = 0;
+    recover_layers();
+
+    // core reset while both MAC clocks are stopped, after an even number of crossings
+    open_layer(1, 4, 16);
+    ensure_translator();
+    write_expect(1, 4, 16);
+    set_noc(0, 0, 20, 80);
+    for (int seq = 0; seq < 5; seq++) send_chunk(1, 4, seq);
+    while (u_mac.busy()) @(negedge core_clk);
+    core_cycles(60);
+    if (model.slot_queue.size() != 5) fail($sformatf("%0d chunks landed, not 5", model.slot_queue.size()));
+    u_mac.pause = 1;
+    make_parity(0);
+    mac_clocks_run = 0;
+    #10;
+    core_reset_assert();
+    #40;
+    @(negedge core_clk);
+    core_reset_release();
+    set_noc(100, 100, 20, 80);
+    core_cycles(300);
+    apb_check(REG_STATUS, 32'h1, 32'h0);
+    check_counters();
+    u_mac.saw_init = 0;
+    mac_clocks_run = 1;
+    core_cycles(200);
+    if (!u_mac.saw_init) fail("rx_credit_init not raised when the MAC clocks started after a core reset");
+    wait_credits(LANDING_SLOTS, 2000);
+    core_cycles(200);
+    if (model.credits != LANDING_SLOTS) fail($sformatf("%0d credits after the core reset", model.credits));
+    restart_layers();
+    u_mac.pause = 0;
+    recover_layers();
+
+    // a core reset in the middle of an APB access
+    fork
+      apb_raw(0, REG_CNT_ACCEPTED, 0, data, error);
+      begin
+        wait (u_apb.in_access);
+        #1;
+        core_reset_assert();
+      end
+    join
+    if (!error) fail("APB access interrupted by a core reset completed without PSLVERR");
+    #40;
+    access_after_reset(1);
+    restart_layers();
+
+    // a core reset while XFER_START waits for a write of its transfer
+    wait_idle();
+    open_layer(2, 10, 1);
+    ensure_translator();
+    set_noc(0, 100, 20, 80);
+    send_chunk(2, 10, 0);
+    while (!u_noc.aw_seen_waiting) @(negedge core_clk);
+    fork
+      apb_raw(1, REG_XFER_START, 32'h102, data, error, 20000);
+      begin
+        wait (u_apb.in_access);
+        repeat (20) @(negedge pclk);
+        core_reset_assert();
+      end
+    join
+    if (!error) fail("XFER_START cut by a core reset completed without PSLVERR");
+    #40;
+    set_noc(100, 100, 20, 80);
+    access_after_reset(1);
+    restart_layers();
+
+    // a core reset while the handshake of a finished access returns to idle
+    core_cycles(100);
+    fork
+      apb_check(REG_XLAT_INDEX, 32'h0, 32'h0);
+      begin
+        longint completed;
+        completed = u_apb.completed_accesses;
+        wait (u_apb.completed_accesses != completed);
+        core_reset_assert();
+      end
+    join
+    #40;
+    access_after_reset(1);
+    restart_layers();
+    finish_test();
+  endtask
+
+  task automatic apb_reset_pulse();
+    @(negedge pclk);
+    preset_n = 0;
+    #40;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    longint beats;
+    longint start_done;
+    watchdog_ns = 30000;
+    bring_up();
+    first_block(900);
+    for (int l = 0; l < 8; l++) open_layer(2, l, 16);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 20, 60);
+    u_mac.gap_percent = 40;
+    for (int l = 0; l < 8; l++) send_layer(2, l);
+    core_cycles(100);
+
+    // odd number of crossings, then the reset with traffic running
+    make_parity(1);
+    beats = u_noc.w_beats;
+    apb_reset_pulse();
+    access_after_reset(0);
+    if (u_noc.w_beats == beats) fail("no NoC write while the APB side was in reset");
+
+    // the reset cuts an access short
+    apb_write(REG_WINDOW_SELECT, 32'h105);
+    fork
+      apb_raw(1, REG_WINDOW_SELECT, 32'h2B5, data, error);
+      begin
+        wait (u_apb.in_access);
+        @(negedge pclk);
+        u_apb.abort = 1;
+        preset_n = 0;
+      end
+    join
+    u_apb.abort = 0;
+    #40;
+    @(negedge pclk);
+    preset_n = 1;
+    crossing_accesses = 0;
+    apb_raw(0, REG_WINDOW_SELECT, 0, data, error, 400, 1);
+    if (!error && (data & 32'h37F) !== 32'h105 && (data & 32'h37F) !== 32'h235) begin
+      fail($sformatf("WINDOW_SELECT reads %h", data));
+    end
+    apb_write(REG_WINDOW_SELECT, 32'h06A);
+    apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h06A);
+
+    // even number of crossings
+    make_parity(0);
+    apb_reset_pulse();
+    @(negedge pclk);
+    preset_n = 1;
+    crossing_accesses = 0;
+    apb_raw(0, REG_ID, 0, data, error, 400, 1);
+    if (!error && data !== BLOCK_ID) fail($sformatf("ID reads %h after the APB reset", data));
+    apb_write(REG_XLAT_INDEX, 32'h111);
+    apb_check(REG_XLAT_INDEX, 32'h1FF, 32'h111);
+    u_mac.gap_percent = 0;
+
+    // a pclk reset while XFER_START waits for a write of its transfer, which leaves the start
+    // done or not, so it is issued again
+    wait_idle();
+    open_layer(3, 20, 1);
+    ensure_translator();
+    set_noc(0, 100, 30, 30);
+    send_chunk(3, 20, 0);
+    while (!u_noc.aw_seen_waiting) @(negedge core_clk);
+    fork
+      apb_raw(1, REG_XFER_START, 32'h103, data, error, 20000);
+      begin
+        wait (u_apb.in_access);
+        repeat (30) @(negedge pclk);
+        u_apb.abort = 1;
+        preset_n = 0;
+      end
+    join
+    u_apb.abort = 0;
+    #40;
+    @(negedge pclk);
+    preset_n = 1;
+    crossing_accesses = 0;
+    apb_raw(0, REG_ID, 0, data, error, 400, 1);
+    if (!error && data !== BLOCK_ID) fail($sformatf("ID reads %h after the APB reset", data));
+    fork
+      begin
+        apb_raw(0, REG_XLAT_INDEX, 0, data, error, 20000);
+        if (error || data[8:0] !== 9'h111) fail($sformatf("XLAT_INDEX reads %h after the cut start", data));
+      end
+      begin
+        core_cycles(200);
+        set_noc(100, 100, 20, 60);
+      end
+    join
+    wait_idle();
+    xfer_start(3, 1, start_done);
+    finish_test();
+  endtask
+
+  task automatic test_crc();
+    watchdog_ns = 30000;
+    bring_up();
+    first_block(700);
+    open_layer(3, 0, 20);
+    open_layer(3, 1, 12);
+    open_layer(3, 2, 24);
+    open_layer(3, 3, 24);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 16, 40);
+
+    // one fault of each kind among good chunks
+    for (int seq = 0; seq < 20; seq++) begin
+      case (seq)
+        2: send_faulty(3, 0, seq, FAULT_PAYLOAD, 100);
+        4: send_faulty(3, 0, seq, FAULT_PAYLOAD, 2048 + 3);
+        5: send_faulty(3, 0, seq, FAULT_HEADER, 5);
+        7: send_faulty(3, 0, seq, FAULT_HEADER, 41);
+        8: send_faulty(3, 0, seq, FAULT_HEADER, 70);
+        9: send_faulty(3, 0, seq, FAULT_HEADER, 60);
+        10: send_faulty(3, 0, seq, FAULT_HEADER, 52);
+        11: send_faulty(3, 0, seq, FAULT_SHORT, 1);
+        12: send_faulty(3, 0, seq, FAULT_SHORT, 2);
+        13: send_faulty(3, 0, seq, FAULT_SHORT, 3);
+        14: send_faulty(3, 0, seq, FAULT_SHORT, 4);
+        15: send_faulty(3, 0, seq, FAULT_LONG, 0);
+        default: send_chunk(3, 0, seq);
+      endcase
+    end
+    wait_idle();
+    if (reports_of(RTX_PAYLOAD_CRC) != 2 || reports_of(RTX_HEADER_CRC) != 5 || reports_of(RTX_LENGTH) != 5) begin
+      fail($sformatf("reports: %0d payload, %0d header, %0d length", reports_of(RTX_PAYLOAD_CRC),
+                     reports_of(RTX_HEADER_CRC), reports_of(RTX_LENGTH)));
+    end
+
+    // failures while reports are not taken, so the report FIFO fills
+    @(posedge core_clk);
+    u_sink.rtx_ready_percent = 0;
+    for (int seq = 0; seq < 12; seq++) send_faulty(3, 1, seq, FAULT_PAYLOAD, 7 * seq + 600);
+    core_cycles(800);
+    @(posedge core_clk);
+    u_sink.rtx_ready_percent = 100;
+    wait_idle();
+    if (reports_of(RTX_PAYLOAD_CRC) != 14) fail($sformatf("%0d payload reports, expected 14", reports_of(RTX_PAYLOAD_CRC)));
+
+    // gaps in the stream and reports taken at random
+    u_mac.gap_percent = 25;
+    u_sink.rtx_ready_percent = 50;
+    for (int seq = 0; seq < 24; seq++) begin
+      if (seq % 7 == 3) send_faulty(3, 2, seq, FAULT_PAYLOAD, 37 * seq);
+      else if (seq == 20) send_faulty(3, 2, seq, FAULT_HEADER, 16);
+      else send_chunk(3, 2, seq);
+    end
+    send_layer_shuffled(3, 3);
+    finish_test();
+  endtask
+
+  task automatic test_window();
+    int order[$];
+    watchdog_ns = 30000;
+    bring_up();
+    resend_on_report = 0;
+    first_block(600);
+    open_layer(0, 10, 64);
+    open_layer(0, 11, 100);
+    open_layer(0, 12, 200);
+    open_layer(0, 13, 48);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 16, 48);
+
+    // any order inside the window
+    send_layer_shuffled(0, 10);
+
+    // overflow of the window while its base chunk is held back
+    for (int seq = 0; seq < 10; seq++) begin
+      if (seq != 3) send_chunk(0, 11, seq);
+    end
+    for (int seq = 64; seq <= 70; seq++) send_chunk(0, 11, seq);
+    send_chunk(0, 11, 5);
+    wait_idle();
+    check_window(0, 11);
+    if (reports_of(RTX_WINDOW) != 4) fail($sformatf("%0d window reports, expected 4", reports_of(RTX_WINDOW)));
+    send_chunk(0, 11, 3);
+    send_chunk(0, 11, 2);
+    wait_idle();
+    check_window(0, 11);
+
+    // every dropped chunk is asked for again
+    foreach (seen_reports[i]) begin
+      if (seen_reports[i].reason == RTX_WINDOW) send_chunk(seen_reports[i].transfer, seen_reports[i].layer, seen_reports[i].seq);
+    end
+    for (int seq = 10; seq < 64; seq++) send_chunk(0, 11, seq);
+    for (int seq = 71; seq < 100; seq++) send_chunk(0, 11, seq);
+    wait_idle();
+
+    // in-order stream on one page, admitted back to back after a stall, wrapping the arrival map
+    set_noc(0, 0, 16, 48);
+    send_layer(0, 12);
+    wait_until_full();
+    set_noc(100, 100, 16, 48);
+    wait_idle();
+
+    // reordering with duplicates mixed in
+    for (int group = 0; group < 48; group += 16) begin
+      order.delete();
+      for (int seq = group; seq < group + 16; seq++) order.push_back(seq);
+      for (int copy = 0; copy < 4; copy++) order.push_back(group + $urandom_range(15));
+      order.shuffle();
+      foreach (order[i]) send_chunk(0, 13, order[i]);
+    end
+    wait_idle();
+    resend_on_report = 1;
+    finish_test();
+  endtask
+
+  task automatic test_slots();
+    longint start_done;
+    bit start_finished;
+    longint responses;
+    watchdog_ns = 40000;
+    bring_up();
+    first_block(1000);
+    open_layer(1, 0, 20);
+    open_layer(1, 32, 20);
+    open_layer(1, 40, 10);
+    open_layer(1, 41, 3);
+    for (int l = 0; l < 40; l++) open_layer(2, l, 4);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 16, 40);
+
+    // a second layer on a held slot is refused as busy, and claims the slot with base 0 later
+    for (int seq = 0; seq < 20; seq++) begin
+      if (seq != 12) send_chunk(1, 0, seq);
+    end
+    send_chunk(1, 32, 0);
+    wait_idle();
+    if (reports_of(RTX_BUSY) != 1) fail("no busy report for a held slot");
+    check_window(1, 32);
+    check_window(1, 0);
+
+    // window base of an unfinished layer
+    for (int seq = 0; seq < 10; seq++) begin
+      if (seq != 6) send_chunk(1, 40, seq);
+    end
+    wait_idle();
+    check_window(1, 40);
+    check_window(1, 72);
+    send_chunk(1, 40, 6);
+    send_chunk(1, 0, 12);
+    while (!model.event_seen[1][0]) @(negedge core_clk);
+    for (int seq = 1; seq < 20; seq++) send_chunk(1, 32, seq);
+    wait_idle();
+    if (!model.event_seen[1][32]) fail("layer 32 did not complete on the reused slot");
+
+    // more than 32 layers of one transfer
+    for (int l = 0; l < 32; l++) send_layer(2, l);
+    wait_idle();
+    for (int l = 32; l < 40; l++) send_layer(2, l);
+    wait_idle();
+
+    // late copies of finished layers
+    for (int seq = 0; seq < 4; seq++) begin
+      send_chunk(2, 3, seq);
+      send_chunk(2, 35, seq);
+    end
+    send_chunk(1, 0, 5);
+    wait_idle();
+    check_counters();
+
+    // the transfer ID used again under the other generation
+    xfer_start(2, 1, start_done);
+    open_layer(2, 3, 4);
+    ensure_translator();
+    write_expect(2, 3, 4);
+    sender_generation[2] = 0;
+    send_chunk(2, 3, 0);
+    send_chunk(2, 3, 1);
+    sender_generation[2] = 1;
+    send_layer(2, 3);
+    wait_idle();
+    if (!model.event_seen[2][3]) fail("layer 3 of the reused transfer did not complete");
+
+    // a stale chunk waits on AWREADY while the transfer is started again
+    open_layer(3, 5, 4);
+    ensure_translator();
+    set_noc(0, 100, 30, 30);
+    send_chunk(3, 5, 0);
+    while (!u_noc.aw_seen_waiting) @(negedge core_clk);
+    core_cycles(10);
+    start_finished = 0;
+    fork
+      begin
+        longint finish_cycle;
+        xfer_start(3, 1, finish_cycle);
+        start_done = finish_cycle;
+        start_finished = 1;
+      end
+    join_none
+    // chunks of another transfer land while admission is held for the start
+    for (int seq = 0; seq < 3; seq++) send_chunk(1, 41, seq);
+    core_cycles(300);
+    if (start_finished) fail("XFER_START completed while a write of its transfer was outstanding");
+    responses = u_noc.b_count;
+    set_noc(100, 100, 30, 30);
+    while (!start_finished) @(negedge core_clk);
+    if (u_noc.b_count == responses || u_noc.last_b_cycle > start_done) fail("XFER_START completed before the stale write was counted");
+
+    // the new use counts only its own chunks
+    open_layer(3, 5, 2);
+    ensure_translator();
+    write_expect(3, 5, 2);
+    sender_generation[3] = 0;
+    send_chunk(3, 5, 1);
+    sender_generation[3] = 1;
+    send_chunk(3, 5, 0);
+    send_chunk(3, 5, 1);
+    wait_idle();
+    if (!model.event_seen[3][5]) fail("layer 5 of the restarted transfer did not complete");
+    finish_test();
+  endtask
+
+  task automatic test_noc();
+    watchdog_ns = 40000;
+    bring_up();
+    first_block(800);
+    for (int l = 0; l < 12; l++) open_layer(0, l, 16);
+    ensure_translator();
+    expect_all();
+    u_noc.error_response[{2'd0, 7'd3, 16'd7}] = 2'b10;
+    u_noc.error_response[{2'd0, 7'd5, 16'd0}] = 2'b11;
+    u_noc.error_response[{2'd0, 7'd5, 16'd15}] = 2'b10;
+    u_noc.error_response[{2'd0, 7'd9, 16'd8}] = 2'b11;
+    u_noc.exokay_percent = 20;
+    u_noc.b_random_order = 1;
+
+    // address channel stalls
+    set_noc(30, 100, 5, 300);
+    for (int l = 0; l < 3; l++) send_layer(0, l);
+    wait_idle();
+
+    // data channel stalls
+    set_noc(100, 25, 5, 300);
+    for (int l = 3; l < 6; l++) send_layer(0, l);
+    wait_idle();
+
+    // responses held until the outstanding table is full
+    set_noc(100, 100, 5, 40);
+    @(posedge core_clk);
+    u_noc.b_hold = 1;
+    for (int l = 6; l < 11; l++) send_layer(0, l);
+    core_cycles(1200);
+    $display("writes outstanding with responses held: %0d", model.outstanding.size());
+    if (model.outstanding.size() == 0) fail("no write issued while responses were held");
+    @(posedge core_clk);
+    u_noc.b_hold = 0;
+    wait_idle();
+
+    // everything at random
+    set_noc(50, 50, 5, 120);
+    u_sink.evt_ready_percent = 50;
+    u_sink.rtx_ready_percent = 50;
+    send_layer_shuffled(0, 11);
+    finish_test();
+  endtask
+
+  task automatic scripted_responses(logic [10:0] script[$]);
+    int count;
+    longint responses;
+    longint first_cycle;
+    count = script.size();
+    wait_writes_issued(count);
+    @(posedge core_clk);
+    responses = u_noc.b_count;
+    first_cycle = -1;
+    foreach (script[i]) u_noc.b_script.push_back(script[i]);
+    while (u_noc.b_script.size() > 0 || u_noc.b_presenting) begin
+      @(negedge core_clk);
+      if (first_cycle < 0 && u_noc.b_count > responses) first_cycle = u_noc.last_b_cycle;
+    end
+    $display("%0d scripted write responses in %0d cycles", count, u_noc.last_b_cycle - first_cycle + 1);
+    core_cycles(30);
+  endtask
+
+  function automatic logic [10:0] layer_key(int transfer, int layer);
+    return {2'(transfer), 7'(layer), 2'b00};
+  endfunction
+
+  task automatic test_readiness();
+    logic [10:0] script[$];
+    watchdog_ns = 30000;
+    bring_up();
+    first_block(510);
+    open_layer(0, 20, 3);
+    open_layer(0, 21, 2);
+    open_layer(0, 24, 3);
+    open_layer(0, 25, 3);
+    open_layer(0, 41, 2);
+    open_layer(0, 26, 3);
+    open_layer(0, 42, 2);
+    open_layer(0, 28, 2);
+    open_layer(0, 29, 2);
+    for (int l = 30; l < 36; l++) open_layer(0, l, 1);
+    open_layer(0, 47, 4);
+    open_layer(0, 44, 4);
+    open_layer(0, 46, 8);
+    open_layer(0, 50, 1);
+    ensure_translator();
+    for (int l = 20; l < 48; l++) begin
+      if (layer_count[0][l] > 0 && l != 44 && l != 46) write_expect(0, l, layer_count[0][l]);
+    end
+    set_noc(100, 100, 8, 8);
+    @(posedge core_clk);
+    u_noc.b_hold = 1;
+
+    // A-B-A, both layers in one word
+    send_layer(0, 20);
+    send_layer(0, 21);
+    script = '{layer_key(0, 20), layer_key(0, 21), layer_key(0, 20), layer_key(0, 21), layer_key(0, 20)};
+    scripted_responses(script);
+
+    // A-B-C-A, C in another word
+    send_layer(0, 24);
+    send_layer(0, 25);
+    send_layer(0, 41);
+    script = '{layer_key(0, 24), layer_key(0, 25), layer_key(0, 41), layer_key(0, 24), layer_key(0, 25),
+               layer_key(0, 41), layer_key(0, 24), layer_key(0, 25)};
+    scripted_responses(script);
+
+    // A-B-A on two words
+    send_layer(0, 26);
+    send_layer(0, 42);
+    script = '{layer_key(0, 26), layer_key(0, 42), layer_key(0, 26), layer_key(0, 42), layer_key(0, 26)};
+    scripted_responses(script);
+
+    // two layers of one word finish together while events are held
+    @(posedge core_clk);
+    u_sink.evt_ready_percent = 0;
+    send_layer(0, 28);
+    send_layer(0, 29);
+    script = '{layer_key(0, 28), layer_key(0, 29), layer_key(0, 28), layer_key(0, 29)};
+    scripted_responses(script);
+    core_cycles(100);
+    if (evt_valid !== 1'b1) fail("no event offered after two layers of one word finished");
+
+    // more completions than the event queue holds
+    for (int l = 30; l < 36; l++) send_layer(0, l);
+    script.delete();
+    for (int l = 30; l < 36; l++) script.push_back(layer_key(0, l));
+    wait_writes_issued(6);
+    @(posedge core_clk);
+    foreach (script[i]) u_noc.b_script.push_back(script[i]);
+    core_cycles(300);
+    fork
+      write_expect(0, 50, 1);
+    join_none
+    core_cycles(100);
+    @(posedge core_clk);
+    u_sink.evt_ready_percent = 100;
+    while (u_noc.b_script.size() > 0 || u_noc.b_presenting) @(negedge core_clk);
+    core_cycles(30);
+
+    // back-to-back responses of one layer
+    send_layer(0, 50);
+    send_layer(0, 47);
+    script = '{layer_key(0, 50), layer_key(0, 47), layer_key(0, 47), layer_key(0, 47), layer_key(0, 47)};
+    scripted_responses(script);
+    @(posedge core_clk);
+    u_noc.b_hold = 0;
+    wait_idle();
+
+    // EXPECT written after every chunk is counted
+    send_layer(0, 44);
+    wait_idle();
+    if (model.event_seen[0][44]) fail("event before EXPECT was written");
+    write_expect(0, 44, 4);
+    wait_idle();
+
+    // EXPECT written while the responses arrive
+    set_noc(100, 100, 20, 60);
+    u_noc.b_random_order = 1;
+    send_layer(0, 46);
+    while (model.outstanding.size() < 3) @(negedge core_clk);
+    write_expect(0, 46, 8);
+    finish_test();
+  endtask
+
+  task automatic test_apb();
+    logic [11:0] unlisted [12];
+    logic [31:0] entry0;
+    logic [31:0] entry1;
+    longint start_done;
+    watchdog_ns = 30000;
+    bring_up();
+
+    // access rights
+    apb_check(REG_ID, '1, BLOCK_ID);
+    apb_check(REG_STATUS, 32'h1, 32'h0);
+    apb_refused(1, REG_ID, 32'h0);
+    apb_refused(1, REG_STATUS, 32'h1);
+    apb_refused(1, REG_WINDOW_STATUS, 32'hFFFF);
+    apb_refused(1, REG_CNT_ACCEPTED, 32'h1234);
+    apb_refused(1, REG_CNT_DUPLICATE, 32'h1234);
+    apb_refused(1, REG_CNT_REPORTED, 32'h1234);
+    apb_refused(1, REG_CNT_EVENTS, 32'h1234);
+    apb_refused(1, REG_CNT_NOC_ERRORS, 32'h1234);
+    apb_refused(0, REG_XFER_START, 32'h0);
+    apb_refused(0, REG_XLAT_COMMIT, 32'h0);
+    apb_refused(0, REG_EXPECT, 32'h0);
+    unlisted = '{12'h008, 12'h00C, 12'h014, 12'h01C, 12'h034, 12'h03C, 12'h048, 12'h04C, 12'h064, 12'h100,
+                 12'h800, 12'hFFC};
+    foreach (unlisted[i]) begin
+      apb_refused(0, unlisted[i], 32'h0);
+      apb_refused(1, unlisted[i], 32'hFFFF_FFFF);
+    end
+    check_counters();
+
+    // read back, with address bits 1:0 ignored
+    apb_write(REG_XLAT_INDEX, 32'h1FF);
+    apb_check(REG_XLAT_INDEX, 32'h1FF, 32'h1FF);
+    apb_write(REG_XLAT_INDEX | 12'h3, 32'h155);
+    apb_check(REG_XLAT_INDEX | 12'h1, 32'h1FF, 32'h155);
+    apb_write(REG_XLAT_ENTRY0, 32'hDEAD_BEEF);
+    apb_write(REG_XLAT_ENTRY1, 32'h1234_5678);
+    apb_check(REG_XLAT_ENTRY0, '1, 32'hDEAD_BEEF);
+    apb_check(REG_XLAT_ENTRY1, '1, 32'h1234_5678);
+    apb_write(REG_WINDOW_SELECT, 32'h37F);
+    apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h37F);
+    apb_write(REG_WINDOW_SELECT | 12'h2, 32'h0A5);
+    apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h0A5);
+
+    // neighbouring entries loaded one at a time, each commit writing the whole word
+    entry0 = {1'b1, frame_of(200)};
+    entry1 = {1'b1, frame_of(201)};
+    apb_write(REG_XLAT_INDEX, 32'd100);
+    apb_write(REG_XLAT_ENTRY0, entry0);
+    apb_write(REG_XLAT_ENTRY1, 32'h0);
+    apb_write(REG_XLAT_COMMIT, 32'h0);
+    model.on_xlat_commit(100, entry0, 32'h0);
+    apb_write(REG_XLAT_ENTRY1, entry1);
+    apb_write(REG_XLAT_COMMIT, 32'h1);
+    model.on_xlat_commit(100, entry0, entry1);
+    apb_check(REG_XLAT_ENTRY0, '1, entry0);
+    entry0 = {1'b1, frame_of(802)};
+    entry1 = {1'b1, frame_of(803)};
+    apb_write(REG_XLAT_INDEX, 32'd401);
+    apb_write(REG_XLAT_ENTRY0, 32'h0);
+    apb_write(REG_XLAT_ENTRY1, entry1);
+    apb_write(REG_XLAT_COMMIT, 32'h0);
+    model.on_xlat_commit(401, 32'h0, entry1);
+    apb_write(REG_XLAT_ENTRY0, entry0);
+    apb_write(REG_XLAT_COMMIT, 32'h0);
+    model.on_xlat_commit(401, entry0, entry1);
+    for (int block = 200; block < 202; block++) block_loaded[block] = 1;
+    for (int block = 802; block < 804; block++) block_loaded[block] = 1;
+    open_layer_at(1, 1, 4, 200 * 256);
+    open_layer_at(1, 2, 4, 201 * 256);
+    open_layer_at(1, 3, 4, 802 * 256);
+    open_layer_at(1, 4, 4, 803 * 256);
+    expect_all();
+    set_noc(100, 100, 16, 40);
+    for (int l = 1; l < 5; l++) send_layer(1, l);
+    wait_idle();
+    for (int l = 1; l < 5; l++) begin
+      if (!model.event_seen[1][l]) fail($sformatf("layer %0d on a neighbouring translator entry did not complete", l));
+    end
+
+    // lookup failures, then the entry is loaded and the chunks resent
+    open_layer_at(1, 5, 4, 1023 * 256);
+    write_expect(1, 5, 4);
+    send_layer(1, 5);
+    wait_idle();
+    if (reports_of(RTX_LOOKUP) != 4) fail($sformatf("%0d lookup reports, expected 4", reports_of(RTX_LOOKUP)));
+    load_word(511, {1'b1, frame_of(1022)}, {1'b1, frame_of(1023)});
+    send_layer(1, 5);
+    wait_idle();
+
+    // EXPECT loads while responses of the layer arrive
+    first_block(40);
+    open_layer(1, 6, 24);
+    open_layer(1, 7, 4);
+    ensure_translator();
+    set_noc(100, 100, 30, 80);
+    u_noc.b_random_order = 1;
+    send_layer(1, 6);
+    while (model.outstanding.size() < 4) @(negedge core_clk);
+    write_expect(1, 6, 24);
+    write_expect(1, 7, 4);
+    send_layer(1, 7);
+    wait_idle();
+    check_window(1, 7);
+    check_counters();
+
+    // new generation and cleared done bits after XFER_START
+    xfer_start(1, 1, start_done);
+    open_layer(1, 7, 4);
+    ensure_translator();
+    write_expect(1, 7, 4);
+    sender_generation[1] = 0;
+    send_chunk(1, 7, 2);
+    sender_generation[1] = 1;
+    send_layer(1, 7);
+    wait_idle();
+    check_window(1, 7);
+    finish_test();
+  endtask
+
+endmodule
