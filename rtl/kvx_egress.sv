@@ -65,6 +65,9 @@ module kvx_egress
   logic                  alloc_available;
   logic [OT_INDEX_W-1:0] alloc_index;
   logic                  alloc_valid;
+  logic [1:0]            alloc_transfer;
+  logic [6:0]            alloc_layer;
+  logic                  accept_valid;
   logic                  response_valid;
   logic [1:0]            response_transfer;
   logic [6:0]            response_layer;
@@ -89,9 +92,14 @@ module kvx_egress
     .decision_accept     (decision_accept),
     .decision_slot       (decision_slot),
     .decision_addr       (decision_addr),
+    .decision_transfer   (decision_transfer),
+    .decision_layer      (decision_layer),
+    .accept_valid        (accept_valid),
     .alloc_available     (alloc_available),
     .alloc_index         (alloc_index),
     .alloc_valid         (alloc_valid),
+    .alloc_transfer      (alloc_transfer),
+    .alloc_layer         (alloc_layer),
     .landing_read_enable (landing_read_enable),
     .landing_read_row    (landing_read_row),
     .landing_read_data   (landing_read_data),
@@ -110,8 +118,8 @@ module kvx_egress
     .clk               (clk),
     .rst               (rst),
     .alloc_valid       (alloc_valid),
-    .alloc_transfer    (decision_transfer),
-    .alloc_layer       (decision_layer),
+    .alloc_transfer    (alloc_transfer),
+    .alloc_layer       (alloc_layer),
     .alloc_available   (alloc_available),
     .alloc_index       (alloc_index),
     .noc_bvalid        (noc_bvalid),
@@ -162,7 +170,7 @@ module kvx_egress
       accepted <= '0;
     end else begin
       for (int t = 0; t < 4; t++) begin
-        accepted[t] <= alloc_valid && decision_transfer == 2'(t);
+        accepted[t] <= accept_valid && decision_transfer == 2'(t);
       end
     end
   end
@@ -179,7 +187,7 @@ module kvx_egress
         transfer_idle[t] <= 1'b1;
       end else begin
         pending[t] <= pending_next;
-        transfer_idle[t] <= pending_next == '0 && !(alloc_valid && decision_transfer == 2'(t));
+        transfer_idle[t] <= pending_next == '0 && !(accept_valid && decision_transfer == 2'(t));
       end
     end
   end

@@ -9,10 +9,15 @@ module kvx_write_master
   input  logic                  decision_accept,
   input  logic [4:0]            decision_slot,
   input  logic [NOC_ADDR_W-1:0] decision_addr,
+  input  logic [1:0]            decision_transfer,
+  input  logic [6:0]            decision_layer,
+  output logic                  accept_valid,
 
   input  logic                  alloc_available,
   input  logic [OT_INDEX_W-1:0] alloc_index,
   output logic                  alloc_valid,
+  output logic [1:0]            alloc_transfer,
+  output logic [6:0]            alloc_layer,
 
   output logic                  landing_read_enable,
   output logic [6:0]            landing_read_row,
@@ -41,7 +46,8 @@ module kvx_write_master
   localparam int BEAT_CREDITS = BEAT_ENTRIES + 1;
 
   typedef struct packed {
-    logic [NOC_ID_W-1:0]   id;
+    logic [1:0]            transfer;
+    logic [6:0]            layer;
     logic [NOC_ADDR_W-1:0] addr;
   } address_t;
 
@@ -55,6 +61,7 @@ module kvx_write_master
   logic [$clog2(AW_RING)-1:0]        aw_read;
   logic                              aw_waiting;
   logic                              aw_output_free;
+  logic                              aw_load;
 
   logic [4:0]                        read_slot [READ_QUEUE];
   logic [$clog2(READ_QUEUE)-1:0]     read_head;
@@ -83,19 +90,23 @@ module kvx_write_master
   assign decision_ready = release_count < ($clog2(RELEASE_QUEUE) + 1)'(RELEASE_QUEUE)
                           && (!decision_accept
                               || (read_count < ($clog2(READ_QUEUE) + 1)'(READ_QUEUE)
-                                  && aw_count < ($clog2(AW_QUEUE + 1) + 1)'(AW_QUEUE + 1)
-                                  && alloc_available));
+                                  && aw_count < ($clog2(AW_QUEUE + 1) + 1)'(AW_QUEUE + 1)));
   assign take = decision_valid && decision_ready;
   assign take_accept = take && decision_accept;
-  assign alloc_valid = take_accept;
-  assign take_address.id = NOC_ID_W'(alloc_index);
+  assign accept_valid = take_accept;
+  assign take_address.transfer = decision_transfer;
+  assign take_address.layer = decision_layer;
   assign take_address.addr = decision_addr;
 
   // Address channel. Every address is written into a ring, and the output register takes
-  // the oldest one not yet sent, or the new one at once when the ring has none waiting.
-  // The ring's writes therefore never depend on AWREADY.
+  // the oldest one with an outstanding entry. A chunk is taken, and its W beats read, before
+  // an entry is free, so the W stream runs on while the first entry of the table is reused.
   assign aw_output_free = !noc_awvalid || noc_awready;
   assign aw_waiting = aw_write != aw_read;
+  assign aw_load = aw_output_free && aw_waiting && alloc_available;
+  assign alloc_valid = aw_load;
+  assign alloc_transfer = aw_ring[aw_read].transfer;
+  assign alloc_layer = aw_ring[aw_read].layer;
 
   always_ff @(posedge clk) begin
     if (take_accept) begin
@@ -117,20 +128,13 @@ module kvx_write_master
       if (take_accept) begin
         aw_write <= aw_write + 1'b1;
       end
-      if (aw_output_free) begin
-        if (aw_waiting) begin
-          noc_awvalid <= 1'b1;
-          noc_awid <= aw_ring[aw_read].id;
-          noc_awaddr <= aw_ring[aw_read].addr;
-          aw_read <= aw_read + 1'b1;
-        end else if (take_accept) begin
-          noc_awvalid <= 1'b1;
-          noc_awid <= take_address.id;
-          noc_awaddr <= take_address.addr;
-          aw_read <= aw_read + 1'b1;
-        end else begin
-          noc_awvalid <= 1'b0;
-        end
+      if (aw_load) begin
+        noc_awvalid <= 1'b1;
+        noc_awid <= NOC_ID_W'(alloc_index);
+        noc_awaddr <= aw_ring[aw_read].addr;
+        aw_read <= aw_read + 1'b1;
+      end else if (aw_output_free) begin
+        noc_awvalid <= 1'b0;
       end
     end
   end
@@ -257,7 +261,7 @@ module kvx_write_master
 
 `ifndef SYNTHESIS
   logic                       aw_stalled;
-  address_t                   aw_stalled_address;
+  logic [NOC_ID_W+NOC_ADDR_W-1:0] aw_stalled_address;
   logic [$clog2(AW_RING)-1:0] aw_stored;
 
   assign aw_stored = aw_write - aw_read;
