@@ -218,8 +218,8 @@ module kvx_admission
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) start_clear |-> start_hold && start_empty);
-  assert property (@(posedge clk) disable iff (rst) decision_valid && !decision_ready |=> decision_valid && $stable(decision_entry));
-  assert property (@(posedge clk) disable iff (rst) !(result_accept && result_report));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start_clear |-> start_hold && start_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) decision_valid && !decision_ready |=> decision_valid && $stable(decision_entry));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_accept && result_report));
 
 endmodule

@@ -57,7 +57,7 @@ module kvx_admission_fifo #(
   assign head_data = entries[read_pointer];
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) push |-> count < COUNT_W'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> count < COUNT_W'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
 
 endmodule

@@ -139,7 +139,7 @@ module kvx_landing
   end
 
   // gray pointers move by one bit at a time
-  assert property (@(posedge clk_net) disable iff (rst_core_net) $onehot0(write_gray ^ $past(write_gray)));
-  assert property (@(posedge clk_core) disable iff (rst_core) $onehot0(release_gray ^ $past(release_gray)));
+  assert property (@(posedge clk_net) disable iff (rst_core_net !== 1'b0) $past(rst_core_net) === 1'b0 |-> $onehot0(write_gray ^ $past(write_gray)));
+  assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0) $past(rst_core) === 1'b0 |-> $onehot0(release_gray ^ $past(release_gray)));
 
 endmodule

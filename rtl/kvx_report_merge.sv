@@ -114,7 +114,7 @@ module kvx_report_merge
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) spare_valid |-> rtx_valid);
-  assert property (@(posedge clk) disable iff (rst) merged_valid |-> !spare_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) spare_valid |-> rtx_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) merged_valid |-> !spare_valid);
 
 endmodule

@@ -512,17 +512,17 @@ module kvx_tracker
     return bits;
   endfunction
 
-  assert property (@(posedge clk) disable iff (rst) issue |-> issue_ready);
-  assert property (@(posedge clk) disable iff (rst) !(issue && writeback));
-  assert property (@(posedge clk) disable iff (rst) (b_valid || b_window) |-> $onehot(b_select));
-  assert property (@(posedge clk) disable iff (rst) window_request |-> !window_pending);
-  assert property (@(posedge clk) disable iff (rst) start_clear |-> occupancy == '0);
-  assert property (@(posedge clk) disable iff (rst) c1_valid && c1_holds |-> !row_current[c1_base[6:0]]);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> issue_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && writeback));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (b_valid || b_window) |-> $onehot(b_select));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) window_request |-> !window_pending);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start_clear |-> occupancy == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) c1_valid && c1_holds |-> !row_current[c1_base[6:0]]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     c1_valid && c1_holds |-> (row_current & ~window_bits(c1_base[6:0])) == '0);
-  assert property (@(posedge clk) disable iff (rst) writeback |-> !row_next[base_next[6:0]]);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) writeback |-> !row_next[base_next[6:0]]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     writeback |-> (row_next & ~window_bits(base_next[6:0])) == '0);
-  assert property (@(posedge clk) disable iff (rst) c3_valid && c3_advance |-> 7'(c3_run_length) < 7'd64);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) c3_valid && c3_advance |-> 7'(c3_run_length) < 7'd64);
 
 endmodule

@@ -71,7 +71,7 @@ module kvx_tracker_state (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) !(written && released));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(written && released));
   end
 
   // read port

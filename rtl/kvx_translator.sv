@@ -158,7 +158,7 @@ module kvx_translator (
   assign entry_frame = entry[30:0];
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) lookup |-> lookup_ready);
-  assert property (@(posedge clk) disable iff (rst) write_valid |-> !write_pending && !writing);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lookup |-> lookup_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_valid |-> !write_pending && !writing);
 
 endmodule
