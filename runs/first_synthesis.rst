@@ -20,4 +20,24 @@ The outstanding table costs about 45 cells an entry, so the accepted range of 32
 
 The difference from the plan comes from two places. The W path holds seven 512-bit register stages (the landing read register, a five-entry skid buffer and the output register), which the credit scheme needs to cover its six-cycle round trip without a path from ``noc_wready`` to the macro read enable. The tracker keeps 128 slots of valid, tag and base in flops with their read and update multiplexers, and 512 done bits. Neither is padding, and both serve the function as specified, so the planned size is corrected to the measured one in the specification's size section.
 
-The count at 32 entries is given in the runs table once the next synthesis has run.
+The first placement then showed that 8,000 of those cells, and a miss of 11.7 ns on the net clock, came from the CRC-32C update, which synthesis had built as a 297-level chain of the serial form. With the update written as one balanced XOR tree per bit, synthesis at 32 entries (commit 2218672) gives 46,405 cells, 12,674 of them registers, in 12,186 um2. At 64 entries the same RTL would give about 47,800 cells. The plan adds about 9,000 cells of buffers, repair and clock tree to the synthesized count, so the finished block is expected near 55,000 cells at 32 entries and near 57,000 at 64. The smaller table still comes nearest to the planned 48,000, and ``OUTSTANDING`` stays at 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - OUTSTANDING
+     - Cells
+     - Registers
+     - Area (um2)
+   * - first, serial CRC form
+     - 64
+     - 55,090
+     - 12,997
+     - 13,498
+   * - balanced CRC trees
+     - 32
+     - 46,405
+     - 12,674
+     - 12,186
+

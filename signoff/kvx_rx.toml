@@ -19,6 +19,13 @@ sdc = ["constraints/kvx_rx_m200.sdc"]
 name = "SHIFT"
 sdc = ["constraints/kvx_rx_shift.sdc"]
 
+# every port in shift, against scan_clk at half its period
+[[timing.port]]
+name = "*"
+modes = ["SHIFT"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # memories, with models of our own since the kit ships none that fit
 [[macro]]
 name = "fakeregfile_128x64"

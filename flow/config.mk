@@ -1,0 +1,47 @@
+KVX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = kvx_rx
+export DESIGN_NICKNAME = kvx_rx
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(KVX_ROOT)/build/synth/kvx_rx.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(KVX_ROOT)/constraints/kvx_rx_m400.sdc
+export ASAP7_USE_VT = RVT LVT
+
+# memories
+KVX_MACROS = fakeregfile_128x64 fakeram7_128x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(KVX_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(KVX_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners, setup at the slow one and hold at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(KVX_ROOT)/flow/layer_rc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(KVX_ROOT)/flow/outline.tcl
+export KVX_UTILIZATION = 0.52
+export KVX_ASPECT = 1.6
+export KVX_CORE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(KVX_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(KVX_ROOT)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(KVX_ROOT)/flow/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(KVX_ROOT)/flow/pins.tcl
+
+# routing layers, signals up to M7 and the supply mesh above it
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(KVX_ROOT)/flow/scan_stitch.tcl
+export KVX_SCAN_CHAINS = 16

@@ -1,0 +1,13 @@
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {
+  read_lef $platform/$macro.lef
+}
+read_def $::env(KVX_DEF)
+
+# cells and memories, without the supply mesh that would cover them
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(KVX_IMAGE)

@@ -1,0 +1,154 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(KVX_SCAN_CHAINS)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# clock root of a register: its clock net followed back through buffers and inverters
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set source [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$source getMaster] getName]]} { return [$source getName] }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+  }
+  return [$iterm getNet]
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return [$bterm getNet]
+}
+
+# scan flops with their place and clock root
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_root $inst]]
+}
+set total [llength $flops]
+if {$total < $chain_count} { error "scan: $total scan flops for $chain_count chains" }
+
+# chain lengths that differ by one at most
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+}
+
+# four columns of four chains, cut by count so that each chain covers one patch of the core
+set columns 4
+set rows [expr {$chain_count / $columns}]
+set clusters {}
+set by_x [lsort -real -index 1 $flops]
+set start 0
+for {set column 0} {$column < $columns} {incr column} {
+  set column_lengths [lrange $lengths [expr {$column * $rows}] [expr {$column * $rows + $rows - 1}]]
+  set column_size [tcl::mathop::+ {*}$column_lengths]
+  set by_y [lsort -real -index 2 [lrange $by_x $start [expr {$start + $column_size - 1}]]]
+  incr start $column_size
+  set row_start 0
+  foreach length $column_lengths {
+    lappend clusters [lrange $by_y $row_start [expr {$row_start + $length - 1}]]
+    incr row_start $length
+  }
+}
+
+# within a patch, one clock root after the other, each walked in rows of 5 um that turn at every end
+proc serpentine {flops} {
+  set keyed {}
+  foreach flop $flops {
+    set band [expr {int([lindex $flop 2] / 5.0)}]
+    set key [expr {$band % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
+    lappend keyed [list $band $key $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# a chain may not end on the first stage of a synchronizer, whose capture can be metastable
+proc first_stage {flop} {
+  string match *sync_meta* [[lindex $flop 0] getName]
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set cluster [lindex $clusters $chain]
+  set roots [lsort -unique [lmap flop $cluster { lindex $flop 3 }]]
+  set order {}
+  foreach root $roots {
+    lappend order {*}[serpentine [lsearch -all -inline -exact -index 3 $cluster $root]]
+  }
+  if {[first_stage [lindex $order end]]} {
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      set flop [lindex $order $index]
+      if {![first_stage $flop] && [lindex $flop 3] eq [lindex $order end 3]} break
+    }
+    if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages in its last clock root" }
+    set order [concat [lreplace $order $index $index] [list $flop]]
+  }
+
+  # stitch, with a lockup latch on the launching clock wherever the clock root changes
+  set previous_net [port_net "scan_in\[$chain\]"]
+  set previous {}
+  foreach flop $order {
+    lassign $flop inst x y root
+    if {$previous ne {} && [lindex $previous 3] ne $root} {
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_${chain}_$lockups"]
+      $latch setLocation [expr {round(($x + [lindex $previous 1]) / 2 * $dbu)}] [expr {round(($y + [lindex $previous 2]) / 2 * $dbu)}]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[[lindex $previous 0] findITerm CLK] getNet]
+      set previous_net [output_net $latch Q]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [output_net $inst QN]
+    set previous $flop
+  }
+
+  # the chain output replaces the tie that held the port low
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  if {$tie_net ne "NULL"} {
+    $port disconnect
+    set tie [driver_of $tie_net]
+    if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $port connect $previous_net
+
+  puts $report [format "chain %2d: %5d flops, clock roots %s, first %s, last %s" $chain [llength $order] \
+    [join $roots ","] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+}
+puts $report "lockup latches: $lockups"
+close $report
+
+# the latches come after the grid, so they join the supply nets here
+global_connect
+puts "scan: $total flops in $chain_count chains of [lindex $lengths end] to [lindex $lengths 0], $lockups lockup latches"
