@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - DR-5
      - After an odd number of accesses a core reset clears the acknowledge toggle, the core replays the last access, and the next read returns stale data.
      - serious
-     - A four-phase level handshake reset to idle on both sides. Each side waits to see the other idle after a reset, and an access caught by a core reset ends with PSLVERR.
+     - A four-phase level handshake. The request resets low, and the core holds its acknowledge high with an error through a core reset and a short wait after it, so the APB side never starts a request that the core is not ready for. Each side waits to see the other idle after a reset, and an access caught by a core reset ends with PSLVERR.
      - bench runs ``reset_core`` and ``reset_apb``
    * - DR-6
      - Responses A, B, A in consecutive cycles make the second A read the word before the first A's write, so the count ends one short and the event never fires.

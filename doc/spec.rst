@@ -309,7 +309,7 @@ Core reset
 APB reset alone
   The APB side and its half of the crossing return to idle. The core and net domains keep running.
 
-The APB crossing is a four-phase level handshake reset to idle on both sides. After a reset of either side, neither side starts or accepts a request until it has seen the other side idle. An access that needs the core domain while it is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. The effects at the ports are listed in the Interface document, section Resets.
+The APB crossing is a four-phase level handshake. The request resets low. The acknowledge is held high, with an error, through a core reset and for 31 core cycles after it, so the APB side cannot start a request that the core is not ready for, and no access can hang. After a reset of either side, neither side starts or accepts a request until it has seen the other side idle. If a ``pclk`` reset drops a request while the core is still working on it, the core finishes the access but does not acknowledge it, so the next access never reads a stale result. The 31 cycles (27.6 ns) must outlast the three ``pclk`` periods that the APB side needs to see the acknowledge, which holds for ``pclk`` above about 110 MHz. An access that needs the core domain while it is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. The effects at the ports are listed in the Interface document, section Resets.
 
 Clock-domain crossings
 ----------------------
