@@ -1,0 +1,126 @@
+# CHECK_NETLIST names the netlist under check, by default the one written from the placed database. Any
+# database of the flow gives one in the same way (build/checks/6_final.v from the routed design), and the
+# results of each netlist go to a folder of their own.
+
+KVX_CHECKS_DIR := build/checks
+KVX_RESULTS ?= build/flow/results/asap7/kvx_rx/base
+CHECK_NETLIST ?= $(KVX_CHECKS_DIR)/3_place.v
+KVX_CHECK_RUN = $(KVX_CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
+KVX_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KVX_CELLS_F := $(KVX_CHECKS_DIR)/cells/cells.f
+KVX_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+KVX_RTL := rtl/kvx_pkg.sv $(filter-out rtl/kvx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KVX_SIM := timeout 3600 poppy sim --threads 1 --build-threads 1 -nospecify --timescale 1ns/1ps --seed 1
+
+# simulate and pass on exit 0 with the pass line: log, pass line, then the simulator's arguments
+define kvx_sim
+	@mkdir -p $(dir $(1))
+	$(KVX_SIM) $(3) > $(1) 2>&1; status=$$?; grep -E "FIGURE|PASS|FAIL|unknown in|chain .*:|problem|rror" $(1) | head -40; \
+		echo "simulator exit $$status, log $(1)"; test $$status -eq 0 && grep -q "^$(2)$$" $(1)
+endef
+
+.PHONY: own-checks own-checks-fault scan-flush reset-x vt-mix rate-switch-netlist
+.PHONY: scan-flush-fault reset-x-fault vt-mix-fault rate-switch-netlist-fault
+
+own-checks: scan-flush reset-x vt-mix rate-switch-netlist
+
+own-checks-fault: scan-flush-fault reset-x-fault vt-mix-fault rate-switch-netlist-fault
+
+# netlist written from a layout database
+$(KVX_CHECKS_DIR)/%.v: $(KVX_RESULTS)/%.odb tools/checks_netlist.tcl
+	@mkdir -p $(@D)
+	KVX_ODB=$< KVX_NETLIST=$@.new laypnr -threads 2 -no_init -exit tools/checks_netlist.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The kit has simulation models for RVT cells only. Run-time copies are renamed to the LVT and SLVT cells,
+# which have the same function, and their repeated primitives are left out.
+$(KVX_CELLS_F):
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for model in $(KVX_CELL_MODELS)/asap7sc7p5t_*.v; do \
+		echo $$model >> $@.new; \
+		for flavour in L SL; do \
+			sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+				> $(@D)/$${flavour}_$$(basename $$model); \
+			echo $(CURDIR)/$(@D)/$${flavour}_$$(basename $$model) >> $@.new; \
+		done; \
+	done
+	echo $(KVX_CELL_MODELS)/empty.v >> $@.new
+	mv $@.new $@
+
+# chains traced in the netlist, then a flush through all of them in shift
+scan-flush: $(CHECK_NETLIST) $(KVX_CELLS_F)
+	@mkdir -p $(KVX_CHECK_RUN)
+	rm -f $(KVX_CHECK_RUN)/scan_chains.svh
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) --header $(KVX_CHECK_RUN)/scan_chains.svh \
+		> $(KVX_CHECK_RUN)/scan_chains.txt; echo $$? > $(KVX_CHECK_RUN)/scan_chains.status; \
+		cat $(KVX_CHECK_RUN)/scan_chains.txt
+	$(call kvx_sim,$(KVX_CHECK_RUN)/scan_flush.log,SCAN FLUSH PASS,\
+		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) +incdir+$(KVX_CHECK_RUN) \
+		tests/scan_flush_tb.sv --top scan_flush_tb)
+	$(call kvx_sim,$(KVX_CHECK_RUN)/scan_flush_reset_low.log,SCAN FLUSH PASS,\
+		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) +incdir+$(KVX_CHECK_RUN) \
+		tests/scan_flush_tb.sv --top scan_flush_tb +reset_pins=0)
+	test $$(cat $(KVX_CHECK_RUN)/scan_chains.status) -eq 0
+
+# four-state reset on the netlist and on the RTL
+reset-x: $(CHECK_NETLIST) $(KVX_CELLS_F)
+	$(call kvx_sim,$(KVX_CHECK_RUN)/reset_x.log,RESET X PASS,\
+		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb)
+	$(call kvx_sim,$(KVX_CHECKS_DIR)/rtl/reset_x.log,RESET X PASS,\
+		-f $(KVX_CELLS_F) $(KVX_RTL) $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb)
+
+vt-mix: $(CHECK_NETLIST)
+	python3 scripts/vt_mix.py $(CHECK_NETLIST)
+
+# The rate-switch testbench probes the net clock root, which the netlist keeps only as the output pin of
+# the net scan mux's OR gate, so that pin is passed as its define.
+rate-switch-netlist: $(CHECK_NETLIST) $(KVX_CELLS_F)
+	@mkdir -p $(KVX_CHECK_RUN)
+	grep -q '^ *OR2x[0-9]*_ASAP7_75t_[A-Z]* *\\u_clock_reset\.u_net_scan_mux\.u_merge ' $(CHECK_NETLIST)
+	echo '`define NET_CLOCK_ROOT dut.\u_clock_reset.u_net_scan_mux.u_merge .Y' > $(KVX_CHECK_RUN)/net_clock_root.sv
+	$(call kvx_sim,$(KVX_CHECK_RUN)/rate_switch.log,BENCH PASS,\
+		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) rtl/kvx_pkg.sv -Itb \
+		tb/kvx_tb_pkg.sv tb/kvx_model_pkg.sv tb/kvx_mac_driver.sv tb/kvx_noc_slave.sv tb/kvx_report_sink.sv \
+		tb/kvx_apb_master.sv $(KVX_CHECK_RUN)/net_clock_root.sv tb/kvx_rate_switch_tb.sv \
+		--top kvx_rate_switch_tb +period_ns=0.8888)
+
+# Bad inputs. Each copy must make its check fail with the check's own verdict, not with a run that broke.
+# The checks run again in a make of this file alone, so that they do not depend on how it is included.
+KVX_CHECKS_MAKE := $(MAKE) --no-print-directory -f tools/checks.mk
+
+# chain 5 takes its 101st flop's input from chain 6
+scan-flush-fault: $(CHECK_NETLIST)
+	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(KVX_CHECKS_DIR)/fault_scan_si.v --scan-chain 5 --position 100
+	! $(KVX_CHECKS_MAKE) scan-flush CHECK_NETLIST=$(KVX_CHECKS_DIR)/fault_scan_si.v
+	grep -q "SCAN FLUSH FAIL" $(KVX_CHECKS_DIR)/fault_scan_si/scan_flush.log
+	grep -q "SCAN CHAINS FAIL" $(KVX_CHECKS_DIR)/fault_scan_si/scan_chains.txt
+
+# the flop behind noc_bready never leaves x, and an RTL copy loses the reset of the readiness queue count
+reset-x-fault: $(CHECK_NETLIST) $(KVX_CELLS_F)
+	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(KVX_CHECKS_DIR)/fault_reset_hold.v --hold-output noc_bready
+	! $(KVX_CHECKS_MAKE) reset-x CHECK_NETLIST=$(KVX_CHECKS_DIR)/fault_reset_hold.v
+	grep -q "RESET X FAIL" $(KVX_CHECKS_DIR)/fault_reset_hold/reset_x.log
+	grep -q "^noc_bready unknown" $(KVX_CHECKS_DIR)/fault_reset_hold/reset_x.log
+	@mkdir -p $(KVX_CHECKS_DIR)/fault_rtl
+	sed "0,/^      queue_count <= '0;/{//d}" rtl/kvx_readiness.sv > $(KVX_CHECKS_DIR)/fault_rtl/kvx_readiness.sv
+	! cmp -s rtl/kvx_readiness.sv $(KVX_CHECKS_DIR)/fault_rtl/kvx_readiness.sv
+	! $(KVX_SIM) -f $(KVX_CELLS_F) $(filter-out rtl/kvx_readiness.sv,$(KVX_RTL)) \
+		$(KVX_CHECKS_DIR)/fault_rtl/kvx_readiness.sv $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb \
+		> $(KVX_CHECKS_DIR)/fault_rtl/reset_x.log 2>&1
+	grep -E "unknown in|FAIL" $(KVX_CHECKS_DIR)/fault_rtl/reset_x.log
+	grep -q "RESET X FAIL" $(KVX_CHECKS_DIR)/fault_rtl/reset_x.log
+	grep -q "^noc_bready unknown" $(KVX_CHECKS_DIR)/fault_rtl/reset_x.log
+
+vt-mix-fault:
+	$(KVX_CHECKS_MAKE) vt-mix CHECK_NETLIST=tests/cases/vt_mix_slvt.v > $(KVX_CHECKS_DIR)/fault_vt_mix.log 2>&1; \
+		status=$$?; cat $(KVX_CHECKS_DIR)/fault_vt_mix.log; test $$status -ne 0
+	grep -q "problem: SLVT is" $(KVX_CHECKS_DIR)/fault_vt_mix.log
+
+# the 400G side of the rate mux no longer waits for the 200G side to stop
+rate-switch-netlist-fault: $(CHECK_NETLIST)
+	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(KVX_CHECKS_DIR)/fault_mux_feedback.v \
+		--mux-feedback u_clock_reset.u_rate_mux
+	! $(KVX_CHECKS_MAKE) rate-switch-netlist CHECK_NETLIST=$(KVX_CHECKS_DIR)/fault_mux_feedback.v
+	grep -q "net clock .* phase of" $(KVX_CHECKS_DIR)/fault_mux_feedback/rate_switch.log

@@ -1,0 +1,2 @@
+read_db $env(KVX_ODB)
+write_verilog $env(KVX_NETLIST)
