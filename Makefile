@@ -7,6 +7,7 @@ PLACED_DEF := build/flow/results/asap7/kvx_rx/base/3_place.def
 
 include tools/tools.mk
 -include tools/eqcheck.mk
+-include tools/checks.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean
