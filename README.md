@@ -24,9 +24,11 @@ The block is **not signed off**. The RTL, testbench, models, constraints and flo
 | Scan chains | 16 within 10% | 16 of 789 to 790 flops | placement, 32d33f5 |
 | Keep-out, pin sides, macros, layers | as the floorplan | floorplan check passes | placement, 32d33f5 |
 | Hold at SS and FF, skew, insertion delay | 80 ps, 350 / 420 ps | not yet measured | |
-| SLVT share | at most 32% | no SLVT cell is used | synthesis, 32d33f5 |
+| SLVT share | at most 32% | 0% (RVT 90.8%, LVT 9.2%) | vt-mix on the placed netlist, 32d33f5 |
+| Scan shift through every chain | flush passes | 16 chains flushed at 100 MHz | scan-flush on the placed netlist, 32d33f5 |
+| Control outputs known after each reset | no X | none unknown, RTL and netlist | reset-x, 32d33f5 |
 | Static IR drop | at most 3% per rail | not yet measured | |
-| Rate switch, 50 changes, pulses of at least 615 ps | no loss, no short pulse | pass on RTL, shortest pulse 615 ps | bench rate_switch, e9dcfa3 |
+| Rate switch, 50 changes, pulses of at least 615 ps | no loss, no short pulse | pass, shortest pulse 615.0 ps | rate-switch-netlist on the placed netlist, 32d33f5 |
 
 Open items stand in `signoff/pending` with their figures. The runs that decided something are recorded in `runs/`.
 
@@ -42,6 +44,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make synth`, `make floorplan`, `make place` | the flow through placement; a stage is redone when the content of its inputs changes |
 | `make early` | sign-off's early checks on the placed design |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make own-checks` | scan flush, reset state, Vt mix and rate switch on a netlist (`CHECK_NETLIST`) |
 | `make model` | the two protocol models (not in CI) |
 | `make signoff` | the whole sign-off run |
 
