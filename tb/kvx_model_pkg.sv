@@ -18,6 +18,7 @@ package kvx_model_pkg;
       logic [46:0]   address;
       logic          accepted;
       logic          written;
+      logic          optional;
       logic [2047:0] payload;
     } landed_t;
 
@@ -70,6 +71,11 @@ package kvx_model_pkg;
     int     committed [4][128];
     bit     error_flag [4][128];
     event_t pending_events[$];
+
+    // Chunks of a layer whose completion races them may be written or dropped, and only the
+    // NoC and the credits tell which. Once one is dropped, every later one must be as well.
+    bit     race [4][128];
+    bit     race_dropped;
     int     event_pending_slot [4][32];
     bit     event_seen [4][128];
     int     expect_active [4][128];
@@ -106,11 +112,13 @@ package kvx_model_pkg;
       total_reports = 0;
       expect_accesses = 0;
       serial = 0;
+      race_dropped = 0;
       for (int t = 0; t < 4; t++) begin
         for (int l = 0; l < 128; l++) begin
           expect_active[t][l] = 0;
           expect_settle[t][l] = 0;
           event_seen[t][l] = 0;
+          race[t][l] = 0;
         end
       end
       net_stream_reset();
@@ -181,6 +189,7 @@ package kvx_model_pkg;
 
     function void credit_returned();
       credits++;
+      while (credits + in_use > LANDING_SLOTS && drop_oldest_optional()) ;
       if (credits + in_use > LANDING_SLOTS) begin
         fail($sformatf("credit returned beyond the free slots: %0d credits held, %0d slots in use",
                        credits, in_use));
@@ -286,6 +295,7 @@ package kvx_model_pkg;
       chunk.payload = parse_payload;
       chunk.accepted = 0;
       chunk.written = 0;
+      chunk.optional = 0;
       chunk.address = '0;
       transfer = chunk.transfer;
       layer = chunk.layer;
@@ -316,6 +326,7 @@ package kvx_model_pkg;
             slot_base[transfer][slot]++;
           end
           chunk.accepted = 1;
+          chunk.optional = race[transfer][layer];
           chunk.address = {xlat_frame[chunk.block], chunk.index, 8'h00};
           count_accepted++;
           accepted_landed++;
@@ -336,11 +347,76 @@ package kvx_model_pkg;
       end
     endfunction
 
+    // racing chunks
+
+    function void drop_optional(logic [31:0] number);
+      foreach (aw_queue[i]) begin
+        if (aw_queue[i].serial == number) begin
+          aw_queue.delete(i);
+          break;
+        end
+      end
+      foreach (w_queue[i]) begin
+        if (w_queue[i].serial == number) begin
+          w_queue.delete(i);
+          break;
+        end
+      end
+      foreach (slot_queue[i]) begin
+        if (slot_queue[i].serial == number) begin
+          slot_queue[i].accepted = 0;
+          slot_queue[i].optional = 0;
+          break;
+        end
+      end
+      count_accepted--;
+      accepted_landed--;
+      race_dropped = 1;
+      release_slots();
+    endfunction
+
+    function void keep_optional(landed_t chunk);
+      if (race_dropped) begin
+        fail($sformatf("transfer %0d layer %0d sequence %0d written after an earlier chunk of the layer was dropped as done",
+                       chunk.transfer, chunk.layer, chunk.seq));
+      end
+      foreach (aw_queue[i]) begin
+        if (aw_queue[i].serial == chunk.serial) aw_queue[i].optional = 0;
+      end
+      foreach (w_queue[i]) begin
+        if (w_queue[i].serial == chunk.serial) w_queue[i].optional = 0;
+      end
+      foreach (slot_queue[i]) begin
+        if (slot_queue[i].serial == chunk.serial) slot_queue[i].optional = 0;
+      end
+    endfunction
+
+    // a racing chunk whose write has not begun, dropped once the block frees its slot
+    function bit drop_oldest_optional();
+      foreach (slot_queue[i]) begin
+        if (slot_queue[i].accepted && slot_queue[i].optional && !slot_queue[i].written &&
+            !(w_queue.size() > 0 && w_queue[0].serial == slot_queue[i].serial && w_beat > 0)) begin
+          drop_optional(slot_queue[i].serial);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void resolve_optional();
+      while (drop_oldest_optional()) ;
+      race_dropped = 0;
+    endfunction
+
     // NoC write channels
 
     function void on_aw(logic [7:0] id, logic [46:0] address, logic [7:0] length, logic [2:0] size,
                         logic [1:0] burst);
       landed_t chunk;
+      while (aw_queue.size() > 0 && aw_queue[0].optional && address !== aw_queue[0].address) begin
+        drop_optional(aw_queue[0].serial);
+      end
+      if (aw_queue.size() > 0 && aw_queue[0].optional) keep_optional(aw_queue[0]);
       if (aw_queue.size() == 0) begin
         fail($sformatf("unexpected write address %h id %0d", address, id));
         return;
@@ -360,6 +436,10 @@ package kvx_model_pkg;
 
     function void on_w(logic [511:0] data, logic [63:0] strobe, logic last);
       landed_t chunk;
+      while (w_beat == 0 && w_queue.size() > 0 && w_queue[0].optional && data !== w_queue[0].payload[511:0]) begin
+        drop_optional(w_queue[0].serial);
+      end
+      if (w_beat == 0 && w_queue.size() > 0 && w_queue[0].optional) keep_optional(w_queue[0]);
       if (w_queue.size() == 0) begin
         fail("unexpected write data beat");
         return;

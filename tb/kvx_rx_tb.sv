@@ -384,7 +384,7 @@ module kvx_rx_tb;
   task automatic test_reset_core();
     logic [31:0] data;
     bit error;
-    watchdog_ns = 40000;
+    watchdog_ns = 80000;
     bring_up();
 
     // core resets swept across the start of a register read, which completes either way
@@ -514,6 +514,50 @@ module kvx_rx_tb;
     access_after_reset(1);
     restart_layers();
     finish_test();
+
+    start_after_reset();
+    finish_test();
+  endtask
+
+  // XFER_START at times swept across the readiness sweep that follows a core reset. Zeroing
+  // the 64 words of a transfer in the single-port readiness macro takes 64 core cycles, so a
+  // start that completes sooner has not cleared its entries.
+  task automatic start_after_reset();
+    longint start_done;
+    longint issued;
+    int shortest;
+    shortest = 1 << 30;
+    for (int delay = 0; delay <= 296; delay += 8) begin
+      core_reset_assert();
+      #40;
+      @(negedge core_clk);
+      core_reset_release();
+      wait_core_running();
+      core_cycles(delay);
+      issued = core_cycle;
+      xfer_start(1, 1, start_done);
+      if (int'(start_done - issued) < shortest) shortest = int'(start_done - issued);
+      if (start_done - issued < 64) begin
+        fail($sformatf("XFER_START %0d cycles after a core reset completed in %0d cycles", delay, start_done - issued));
+      end
+    end
+    $display("shortest XFER_START after a core reset: %0d core cycles", shortest);
+
+    // a start late in the sweep, then a layer of that transfer
+    core_reset_assert();
+    #40;
+    @(negedge core_clk);
+    core_reset_release();
+    wait_core_running();
+    core_cycles(200);
+    xfer_start(1, 1, start_done);
+    open_layer(1, 9, 4);
+    ensure_translator();
+    write_expect(1, 9, 4);
+    set_noc(100, 100, 20, 40);
+    send_layer(1, 9);
+    wait_idle();
+    if (!model.event_seen[1][9]) fail("layer 9 did not complete after a start late in the readiness sweep");
   endtask
 
   task automatic apb_reset_pulse();
@@ -679,7 +723,8 @@ module kvx_rx_tb;
 
   task automatic test_window();
     int order[$];
-    watchdog_ns = 30000;
+    int base;
+    watchdog_ns = 80000;
     bring_up();
     resend_on_report = 0;
     first_block(600);
@@ -687,6 +732,7 @@ module kvx_rx_tb;
     open_layer(0, 11, 100);
     open_layer(0, 12, 200);
     open_layer(0, 13, 48);
+    open_layer(0, 14, 63 * 64 / 2 + 63);
     ensure_translator();
     expect_all();
     set_noc(100, 100, 16, 48);
@@ -732,6 +778,18 @@ module kvx_rx_tb;
       foreach (order[i]) send_chunk(0, 13, order[i]);
     end
     wait_idle();
+
+    // runs of every length up to 63 closed at once by the chunk at the base
+    base = 0;
+    for (int run = 1; run < 64; run++) begin
+      for (int seq = base + 1; seq <= base + run; seq++) send_chunk(0, 14, seq);
+      send_chunk(0, 14, base);
+      base += run + 1;
+      if (base + 64 < layer_count[0][14]) send_chunk(0, 14, base + 64);
+      wait_idle();
+      check_window(0, 14);
+    end
+    if (!model.event_seen[0][14]) fail("layer 14 did not complete after its runs");
     resend_on_report = 1;
     finish_test();
   endtask
@@ -740,7 +798,7 @@ module kvx_rx_tb;
     longint start_done;
     bit start_finished;
     longint responses;
-    watchdog_ns = 40000;
+    watchdog_ns = 150000;
     bring_up();
     first_block(1000);
     open_layer(1, 0, 20);
@@ -840,7 +898,163 @@ module kvx_rx_tb;
     send_chunk(3, 5, 1);
     wait_idle();
     if (!model.event_seen[3][5]) fail("layer 5 of the restarted transfer did not complete");
+
+    hold_during_start();
+    all_slots();
+    late_chunks_at_completion();
     finish_test();
+  endtask
+
+  // Chunks of a layer wait behind held reports and then enter the tracker every four cycles,
+  // while the layer's last response is released a cycle later on each pass. Each pass puts the
+  // completion beside a different stage, and no chunk behind a dropped one may be written.
+  task automatic late_chunks_at_completion();
+    for (int pass = 0; pass < 8; pass++) open_layer(0, 64 + pass, 11);
+    ensure_translator();
+    open_layer_at(0, 100, 8, 1020 * 256);
+    for (int pass = 0; pass < 8; pass++) write_expect(0, 64 + pass, 1);
+    set_noc(100, 100, 16, 16);
+
+    for (int pass = 0; pass < 8; pass++) begin
+      int layer;
+      layer = 64 + pass;
+      @(posedge core_clk);
+      u_noc.b_hold = 1;
+      send_chunk(0, layer, 0);
+      wait_writes_issued(1);
+      model.race[0][layer] = 1;
+
+      // lookup failures fill the report path, so that the chunks behind them wait
+      @(posedge core_clk);
+      u_sink.rtx_ready_percent = 0;
+      for (int seq = 0; seq < 8; seq++) send_chunk(0, 100, seq);
+      for (int seq = 1; seq < 11; seq++) send_chunk(0, layer, seq);
+      while (u_mac.busy()) @(negedge core_clk);
+      core_cycles(60);
+
+      @(posedge core_clk);
+      u_sink.rtx_ready_percent = 100;
+      repeat (16 + pass) @(posedge core_clk);
+      u_noc.b_script.push_back(layer_key(0, layer));
+      wait_responses();
+      @(posedge core_clk);
+      u_noc.b_hold = 0;
+      core_cycles(200);
+      model.resolve_optional();
+      model.race[0][layer] = 0;
+      wait_idle();
+      check_window(0, layer);
+    end
+    close_layer(0, 100);
+  endtask
+
+  // Admission stands still while a start waits for a response of its own transfer, so chunks
+  // of another transfer that land meanwhile are written only after the start.
+  task automatic hold_during_start();
+    bit start_finished;
+    longint aw_before;
+    longint start_done;
+    open_layer(3, 6, 1);
+    open_layer(1, 42, 4);
+    ensure_translator();
+    write_expect(1, 42, 4);
+    set_noc(100, 100, 20, 20);
+    @(posedge core_clk);
+    u_noc.b_hold = 1;
+    send_chunk(3, 6, 0);
+    wait_writes_issued(1);
+
+    start_finished = 0;
+    fork
+      begin
+        longint finish_cycle;
+        xfer_start(3, !sender_generation[3], finish_cycle);
+        start_finished = 1;
+      end
+    join_none
+    core_cycles(100);
+    aw_before = u_noc.aw_count;
+    send_layer(1, 42);
+    core_cycles(400);
+    if (start_finished) fail("XFER_START completed while a response of its transfer was held");
+    if (model.slot_queue.size() != 4) fail($sformatf("%0d chunks landed during the start, not 4", model.slot_queue.size()));
+    if (u_noc.aw_count != aw_before) begin
+      fail($sformatf("%0d chunks written while XFER_START held admission", u_noc.aw_count - aw_before));
+    end
+
+    @(posedge core_clk);
+    u_noc.b_hold = 0;
+    while (!start_finished) @(negedge core_clk);
+    wait_idle();
+    if (u_noc.aw_count != aw_before + 4) fail($sformatf("%0d chunks written after the start, not 4", u_noc.aw_count - aw_before));
+    if (!model.event_seen[1][42]) fail("layer 42 of transfer 1 did not complete after the start");
+  endtask
+
+  // every tracker slot claimed, finished, copied late and reused by its layer 32 further on
+  task automatic all_slots();
+    longint start_done;
+    wait_idle();
+    for (int t = 0; t < 4; t++) xfer_start(t, !sender_generation[t], start_done);
+    first_block(1004);
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) open_layer(t, l, 2);
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 32; l < 64; l++) open_layer(t, l, 1);
+    end
+    ensure_translator();
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) write_expect(t, l, 2);
+    end
+    set_noc(100, 100, 16, 40);
+
+    // first chunk of each layer, then a copy of it
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) send_chunk(t, l, 0);
+    end
+    wait_idle();
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) check_window(t, l);
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) send_chunk(t, l, 0);
+    end
+    wait_idle();
+
+    // second chunks finish every layer
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) send_chunk(t, l, 1);
+    end
+    wait_idle();
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) begin
+        if (!model.event_seen[t][l]) fail($sformatf("transfer %0d layer %0d did not complete", t, l));
+        check_window(t, l);
+      end
+    end
+
+    // late copies are dropped without a write or a report
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 32; l++) send_chunk(t, l, l % 2);
+    end
+    wait_idle();
+    check_counters();
+
+    // layers 32 to 63 on the freed slots
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 32; l < 64; l++) write_expect(t, l, 1);
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 32; l < 64; l++) send_chunk(t, l, 0);
+    end
+    wait_idle();
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 32; l < 64; l++) begin
+        if (!model.event_seen[t][l]) fail($sformatf("transfer %0d layer %0d did not complete on its reused slot", t, l));
+      end
+    end
+    check_window(2, 50);
+    check_window(2, 18);
   endtask
 
   task automatic test_noc();
@@ -911,7 +1125,7 @@ module kvx_rx_tb;
 
   task automatic test_readiness();
     logic [10:0] script[$];
-    watchdog_ns = 30000;
+    watchdog_ns = 80000;
     bring_up();
     first_block(510);
     open_layer(0, 20, 3);
@@ -1005,7 +1219,106 @@ module kvx_rx_tb;
     send_layer(0, 46);
     while (model.outstanding.size() < 3) @(negedge core_clk);
     write_expect(0, 46, 8);
+    wait_idle();
+
+    readiness_races();
     finish_test();
+  endtask
+
+  // one scripted response, taken at the next rising edge but one
+  task automatic release_response(int transfer, int layer);
+    @(posedge core_clk);
+    u_noc.b_script.push_back(layer_key(transfer, layer));
+  endtask
+
+  task automatic wait_responses();
+    while (u_noc.b_script.size() > 0 || u_noc.b_presenting) @(negedge core_clk);
+  endtask
+
+  // Two updates of one readiness word a few cycles apart, with nothing else in flight. An
+  // EXPECT write and a response one cycle apart are the case that must wait for the older
+  // write, and its cycle is only known within a few, so the offset is swept widely.
+  task automatic readiness_races();
+    int offsets;
+    offsets = 48;
+    first_block(514);
+    for (int gap = 0; gap < 9; gap++) begin
+      open_layer(1, gap, 2);
+      open_layer(1, 20 + 2 * gap, 1);
+      open_layer(1, 21 + 2 * gap, 1);
+    end
+    for (int offset = 0; offset < offsets; offset++) begin
+      open_layer(2, offset, 1);
+      open_layer(3, 2 * offset, 1);
+      open_layer(3, 2 * offset + 1, 1);
+    end
+    ensure_translator();
+    set_noc(100, 100, 8, 8);
+    u_noc.b_random_order = 0;
+    @(posedge core_clk);
+    u_noc.b_hold = 1;
+
+    // two responses, of one layer and of the two layers of a word
+    for (int gap = 0; gap < 9; gap++) begin
+      write_expect(1, gap, 2);
+      send_layer(1, gap);
+      wait_writes_issued(2);
+      release_response(1, gap);
+      repeat (gap) @(posedge core_clk);
+      release_response(1, gap);
+      wait_responses();
+
+      write_expect(1, 20 + 2 * gap, 1);
+      write_expect(1, 21 + 2 * gap, 1);
+      send_layer(1, 20 + 2 * gap);
+      send_layer(1, 21 + 2 * gap);
+      wait_writes_issued(2);
+      release_response(1, 20 + 2 * gap);
+      repeat (gap) @(posedge core_clk);
+      release_response(1, 21 + 2 * gap);
+      wait_responses();
+    end
+    wait_idle();
+
+    // an EXPECT write against a response of the same layer, then of the other layer
+    for (int offset = 0; offset < offsets; offset++) begin
+      send_layer(2, offset);
+      wait_writes_issued(1);
+      @(negedge pclk);
+      fork
+        write_expect(2, offset, 1);
+        begin
+          repeat (offset) @(posedge core_clk);
+          release_response(2, offset);
+        end
+      join
+      wait_responses();
+
+      write_expect(3, 2 * offset, 1);
+      send_layer(3, 2 * offset);
+      send_layer(3, 2 * offset + 1);
+      wait_writes_issued(2);
+      @(negedge pclk);
+      fork
+        write_expect(3, 2 * offset + 1, 1);
+        begin
+          repeat (offset) @(posedge core_clk);
+          release_response(3, 2 * offset);
+        end
+      join
+      wait_responses();
+      release_response(3, 2 * offset + 1);
+      wait_responses();
+    end
+    core_cycles(40);
+    @(posedge core_clk);
+    u_noc.b_hold = 0;
+    wait_idle();
+    for (int t = 1; t < 4; t++) begin
+      for (int l = 0; l < 128; l++) begin
+        if (layer_count[t][l] > 0 && !model.event_seen[t][l]) fail($sformatf("transfer %0d layer %0d did not complete", t, l));
+      end
+    end
   endtask
 
   task automatic test_apb();
