@@ -18,7 +18,7 @@ define kvx_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan kvx-content
+.PHONY: synth floorplan place cts grt route final check-floorplan kvx-content
 kvx-content:
 
 # synthesis
@@ -66,3 +66,63 @@ $(KVX_FLOW_DIR)/place.done: $(KVX_FLOW_DIR)/place.sha256
 check-floorplan: $(KVX_FLOW_DIR)/place.done
 	KVX_DEF=$(KVX_RESULTS)/3_place.def KVX_NETLIST=$(KVX_SYNTH_DIR)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
 		openroad -no_init -exit scripts/check_floorplan.tcl
+
+# from the clock tree on, the flow reads the later stages' settings on top of the common ones
+KVX_LOGS := $(KVX_FLOW_DIR)/logs/asap7/kvx_rx/base
+# The tree is built from BUFx12f at the root and BUFx6f to BUFx12f below it. laypnr's tree builder trades skew
+# for slack unless -max_skew bounds it, and the 40 ps bound leaves half of the 80 ps target to routing and OCV.
+KVX_CTS_ARGS := -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+	-max_skew 40 -max_slew 60
+KVX_FLOW_ROUTE = $(subst flow/config.mk,flow/config_route.mk,$(KVX_FLOW)) CTS_ARGS='$(KVX_CTS_ARGS)'
+
+# clock trees, memories on the register leaves, timing repair at both corners
+cts: $(KVX_FLOW_DIR)/cts.done
+
+$(KVX_FLOW_DIR)/cts.sha256: $(KVX_FLOW_DIR)/place.done kvx-content
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/place.done flow/config.mk flow/config_route.mk flow/cts.tcl flow/post_cts.tcl \
+		flow/modes.tcl $(wildcard constraints/*.sdc))
+
+$(KVX_FLOW_DIR)/cts.done: $(KVX_FLOW_DIR)/cts.sha256
+	$(KVX_FLOW_ROUTE) do-cts
+	grep -h "^cts:" $(KVX_LOGS)/4_1_cts.log | tail -3
+	cp $< $@
+
+# global route with timing repair, held before detailed routing until it has no overflow
+grt: $(KVX_FLOW_DIR)/grt.done
+
+$(KVX_FLOW_DIR)/grt.sha256: $(KVX_FLOW_DIR)/cts.done kvx-content
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/cts.done flow/config.mk flow/config_route.mk flow/global_route.tcl \
+		flow/modes.tcl $(wildcard constraints/*.sdc))
+
+$(KVX_FLOW_DIR)/grt.done: $(KVX_FLOW_DIR)/grt.sha256
+	$(KVX_FLOW_ROUTE) do-5_1_grt
+	grep -h "GRT-9010\|GRT-9038\|GRT-9011" $(KVX_LOGS)/5_1_grt.log | tail -2
+	cp $< $@
+
+# detailed routing, antenna repair and fill cells
+route: $(KVX_FLOW_DIR)/route.done
+
+$(KVX_FLOW_DIR)/route.sha256: $(KVX_FLOW_DIR)/grt.done kvx-content
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/grt.done flow/config.mk flow/config_route.mk)
+
+$(KVX_FLOW_DIR)/route.done: $(KVX_FLOW_DIR)/route.sha256
+	$(KVX_FLOW_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# final database, DEF, GDS, timing in every mode and a picture
+final: $(KVX_FLOW_DIR)/final.done
+
+$(KVX_FLOW_DIR)/final.sha256: $(KVX_FLOW_DIR)/route.done kvx-content
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/route.done flow/config.mk flow/config_route.mk flow/report_modes.tcl \
+		flow/picture.tcl $(wildcard constraints/*.sdc))
+
+$(KVX_FLOW_DIR)/final.done: $(KVX_FLOW_DIR)/final.sha256
+	$(KVX_FLOW_ROUTE) do-finish
+	$(KVX_FLOW_ROUTE) do-gds
+	for mode in m400 m200 shift; do \
+		KVX_ODB=$(KVX_RESULTS)/6_final.odb KVX_SDC=constraints/kvx_rx_$$mode.sdc \
+			KVX_REPORT=$(KVX_FLOW_DIR)/final_timing_$$mode.rpt $(KVX_LAYPNR) flow/report_modes.tcl || exit 1; \
+	done
+	QT_QPA_PLATFORM=offscreen KVX_DEF=$(KVX_RESULTS)/6_final.def KVX_IMAGE=$(KVX_FLOW_DIR)/kvx_rx_final.png \
+		openroad -no_init -exit flow/picture.tcl
+	cp $< $@
