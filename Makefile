@@ -29,7 +29,7 @@ docs:
 	done
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs bench place equivalence equivalence-fault early check-floorplan own-checks
+CI_STEPS ?= docs mutants place equivalence equivalence-fault early check-floorplan own-checks
 
 ci:
 	@passed=0; failed=0; \

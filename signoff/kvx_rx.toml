@@ -50,3 +50,55 @@ reason = "scan flops are swapped and stitched after the floorplan"
 what = "constant_output"
 names = ["noc_awlen*", "noc_awsize*", "noc_awburst*", "noc_wstrb*"]
 reason = "every burst is four beats of 64 bytes with all bytes written"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "noc_bid[5]", "noc_bid[6]", "noc_bid[7]", "noc_bresp[0]"]
+reason = "registers are word aligned, an access is taken from PSEL as APB3 holds the address from the setup phase, IDs stay below OUTSTANDING of 32, and EXOKAY counts as OKAY"
+
+# resets, asserted asynchronously and released through a synchronizer in each domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "net_rst_n", "preset_n"]
+reason = "outside reset pins"
+
+# levels and Gray pointers into two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_landing.write_gray", "u_ingress.u_landing.release_gray", "u_ingress.u_report_fifo.write_gray", "u_ingress.u_report_fifo.read_gray", "u_ingress.pointers_reset", "u_apb.cross_request", "u_regs.cross_ack"]
+reason = "Gray-coded FIFO pointers, the pointers-reset flag and the four-phase request and acknowledge of the APB crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_rate_mux.stopped0_n", "u_clock_reset.u_rate_mux.stopped1_n"]
+gated_by = ["u_clock_reset.u_net_rst.sync_out"]
+reason = "rate select from the MAC pin, the parser's request and the glitch-free mux's feedback, each synchronized on the clock it enables"
+
+# data held stable while its synchronized qualifier is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cross_write", "u_apb.cross_addr", "u_apb.cross_wdata"]
+reason = "APB request payload, held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_rdata", "u_regs.cross_error"]
+reason = "APB result, held while the acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_landing.desc_store", "u_ingress.u_report_fifo.storage"]
+reason = "landing descriptors and report words, read only behind the synchronized write pointer"
+
+# scan outputs in functional modes
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["M400", "M200"]
+reason = "scan_out shows the last flop of each chain, which nothing outside reads in the functional modes"

@@ -8,27 +8,29 @@ The picture is the placed design of commit 32d33f5, drawn by `flow/picture.tcl` 
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, models, constraints and flow through detailed placement are complete at full size. Clock trees, routing, GDS and the whole sign-off run are the next work.
+The block is **not signed off**. The first whole sign-off run (build of commit 82b6ae1 with the bench of a5afc54, all three modes, SS, TT and FF) passed 23 checks, among them bench, gatesim, coverage, mutants, equiv, rtl, slack, corners, routing, DRC, LVS, power, IR drop and goals, and failed structure, crossings, clocks, electrical and record. Each failure stands in `signoff/pending`. RTL is not yet frozen.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | bench workload, 1fd57f2 |
-| Event after the last write response | at most 6 cycles | 5 | bench workload, 1fd57f2 |
-| Bench runs | 12 pass | 12 pass | sign-off bench, 1fd57f2 |
-| Line and branch coverage | 90% | passes | sign-off coverage, 1fd57f2 |
-| Mutants caught, all / control | 85% / 70% | 80% / 65% (open) | sign-off mutants, 1fd57f2 |
-| Cells at first synthesis | about 48,000 planned | 46,171 before buffers and tree | synthesis, 32d33f5 |
-| Outline | 1.6:1 at 52% | 200.016 x 125.010 um, 52.0% | placement, 32d33f5 |
-| Setup at SS, core_clk | slack of at least 0 | +12.4 ps, ideal clocks | placement, 32d33f5 |
-| Setup at SS, net400_clk / net200_clk | slack of at least 0 | +56.9 / +640 ps, ideal clocks | placement, 32d33f5 |
-| Scan chains | 16 within 10% | 16 of 789 to 790 flops | placement, 32d33f5 |
-| Keep-out, pin sides, macros, layers | as the floorplan | floorplan check passes | placement, 32d33f5 |
-| Hold at SS and FF, skew, insertion delay | 80 ps, 350 / 420 ps | not yet measured | |
-| SLVT share | at most 32% | 0% (RVT 90.8%, LVT 9.2%) | vt-mix on the placed netlist, 32d33f5 |
-| Scan shift through every chain | flush passes | 16 chains flushed at 100 MHz | scan-flush on the placed netlist, 32d33f5 |
-| Control outputs known after each reset | no X | none unknown, RTL and netlist | reset-x, 32d33f5 |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Rate switch, 50 changes, pulses of at least 615 ps | no loss, no short pulse | pass, shortest pulse 615.0 ps | rate-switch-netlist on the placed netlist, 32d33f5 |
+| NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | bench workload |
+| Event after the last write response | at most 6 cycles | 5 | bench workload |
+| Bench on RTL and netlists | every run passes | 12 of 12, gatesim 24 of 24 | first whole sign-off |
+| Coverage, mutants | 90%, 85% / 70% | pass, pass | first whole sign-off |
+| Setup at SS, all modes | slack of at least 0 | +34.0 ps | first whole sign-off |
+| Hold at SS and FF, all modes | slack of at least 0 | +6.3 ps | first whole sign-off |
+| Static IR drop | at most 3% per rail | 1.62% | first whole sign-off |
+| DRC, LVS, router markers | none | none | first whole sign-off |
+| Power at the workload | | 84.2 mW (58.8 mW in memories) | first whole sign-off |
+| Cells at synthesis | about 48,000 planned | 46,158 (56,470 placed after tree and repair) | first whole sign-off |
+| Outline and utilization | 1.6:1 at 52% | 200.016 x 125.010 um, 52.0% at start, 60.2% routed | placement, first route |
+| Clock skew, insertion delay | 80 ps, 350 / 420 ps | 279.8 ps, 379 ps (open) | first whole sign-off |
+| Clock-pin slew at TT | at most 60 ps | 74.0 ps on 317 pins (open) | first whole sign-off |
+| SLVT share | at most 32% | 0% (RVT 90.8%, LVT 9.2%) | vt-mix, placed netlist |
+| Scan | 16 chains within 10%, flush at 100 MHz | 16 chains of 789 to 790 flops, flush passes | scan-flush, placed netlist |
+| Control outputs known after each reset | no X | none unknown | reset-x |
+| Rate switch, 50 changes | no loss, pulses of at least 615 ps | pass, 615.0 ps | rate-switch-netlist, placed netlist |
+
+The flat level is timed whole by the sign-off run itself, so no separate flat timing is needed. The own checks have run on the placed netlist, not yet on the routed one.
 
 Open items stand in `signoff/pending` with their figures. The runs that decided something are recorded in `runs/`.
 
