@@ -43,5 +43,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(KVX_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(KVX_ROOT)/flow/post_global_place.tcl
 export KVX_SCAN_CHAINS = 16

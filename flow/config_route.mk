@@ -4,7 +4,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(KVX_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KVX_ROOT)/flow/post_cts.tcl
-export KVX_MEMORY_LEAF_REACH = 20
 export KVX_FLOW_SDC = $(KVX_ROOT)/constraints/kvx_rx_m400.sdc
 export KVX_OTHER_MODES = M200 $(KVX_ROOT)/constraints/kvx_rx_m200.sdc SHIFT $(KVX_ROOT)/constraints/kvx_rx_shift.sdc
 

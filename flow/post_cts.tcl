@@ -74,20 +74,19 @@ foreach entry $::kvx_memory_clocks {
   }
   if {$best eq {}} { error "cts: no register leaf under $root for $name/$pin" }
 
-  # A memory far from every leaf gets a copy of the nearest leaf buffer beside its pin, fed from that leaf's parent,
-  # so that the long wire hangs on the stronger level above and the pin sees about the leaf's arrival and slew.
-  if {$best_distance > $::env(KVX_MEMORY_LEAF_REACH) * $dbu} {
-    set leaf [[net_driver $best] getInst]
-    set copy [odb::dbInst_create $block [$leaf getMaster] "memory_clock_buffer_[incr memory_copies]"]
-    $copy setLocation $pin_x $pin_y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    set best [odb::dbNet_create $block "memory_clock_net_$memory_copies"]
-    $best setSigType CLOCK
-    [$copy findITerm Y] connect $best
-  }
+  # Each memory gets a copy of the nearest leaf buffer beside its pin, fed from that leaf's parent, so that the
+  # pin sees about the leaf's arrival while its load and wire stay off the leaf. Memories hung straight on a leaf
+  # put its registers over the clock slew limit.
+  set leaf [[net_driver $best] getInst]
+  set copy [odb::dbInst_create $block [$leaf getMaster] "memory_clock_buffer_[incr memory_copies]"]
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set best [odb::dbNet_create $block "memory_clock_net_$memory_copies"]
+  $best setSigType CLOCK
+  [$copy findITerm Y] connect $best
   $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from the nearest leaf" $name $pin [$best getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "cts: %s/%s on %s, %.1f um from the nearest leaf buffer" $name $pin [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement

@@ -88,28 +88,60 @@ proc serpentine {flops} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# a chain may not end on the first stage of a synchronizer, whose capture can be metastable
-proc first_stage {flop} {
-  string match *sync_meta* [[lindex $flop 0] getName]
+# A synchronizer's first stage shifts straight into its second stage, so that it feeds that flop alone and no
+# chain ends on it. The second stage joins the first one's patch, which moves a chain's length by one at most.
+proc second_stage {flop} {
+  set name [[lindex $flop 0] getName]
+  if {![regsub {\.sync_meta} $name .q second]} { return {} }
+  set inst [[ord::get_db_block] findInst $second]
+  if {$inst eq "NULL"} { error "scan: no second stage $second after $name" }
+  return $inst
 }
+
+set seconds [dict create]
+foreach cluster $clusters {
+  foreach flop $cluster {
+    set inst [second_stage $flop]
+    if {$inst ne {}} { dict set seconds [$inst getName] $flop }
+  }
+}
+set paired {}
+foreach cluster $clusters {
+  set kept {}
+  set moved {}
+  foreach flop $cluster {
+    if {![dict exists $seconds [[lindex $flop 0] getName]]} { lappend kept $flop }
+  }
+  foreach flop $cluster {
+    set inst [second_stage $flop]
+    if {$inst eq {}} continue
+    foreach candidate $flops {
+      if {[lindex $candidate 0] eq $inst} { lappend moved $candidate }
+    }
+  }
+  lappend paired [concat $kept $moved]
+}
+set clusters $paired
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set cluster [lindex $clusters $chain]
   set roots [lsort -unique [lmap flop $cluster { lindex $flop 3 }]]
-  set order {}
+  set walk {}
   foreach root $roots {
-    lappend order {*}[serpentine [lsearch -all -inline -exact -index 3 $cluster $root]]
+    lappend walk {*}[serpentine [lsearch -all -inline -exact -index 3 $cluster $root]]
   }
-  if {[first_stage [lindex $order end]]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      set flop [lindex $order $index]
-      if {![first_stage $flop] && [lindex $flop 3] eq [lindex $order end 3]} break
+  set order {}
+  foreach flop $walk {
+    if {[dict exists $seconds [[lindex $flop 0] getName]]} continue
+    lappend order $flop
+    set inst [second_stage $flop]
+    if {$inst ne {}} {
+      lappend order [lsearch -inline -exact -index 0 $cluster $inst]
     }
-    if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages in its last clock root" }
-    set order [concat [lreplace $order $index $index] [list $flop]]
   }
+  if {[llength $order] != [llength $cluster]} { error "scan: chain $chain lost flops while pairing synchronizer stages" }
 
   # stitch, with a lockup latch on the launching clock wherever the clock root changes
   set previous_net [port_net "scan_in\[$chain\]"]
@@ -151,4 +183,5 @@ close $report
 
 # the latches come after the grid, so they join the supply nets here
 global_connect
-puts "scan: $total flops in $chain_count chains of [lindex $lengths end] to [lindex $lengths 0], $lockups lockup latches"
+set sizes [lsort -integer [lmap cluster $clusters { llength $cluster }]]
+puts "scan: $total flops in $chain_count chains of [lindex $sizes 0] to [lindex $sizes end], $lockups lockup latches"
