@@ -48,7 +48,7 @@ $(KVX_FLOW_DIR)/floorplan.done: $(KVX_FLOW_DIR)/floorplan.sha256
 place: $(KVX_FLOW_DIR)/place.done
 
 $(KVX_FLOW_DIR)/place.sha256: $(KVX_FLOW_DIR)/floorplan.done kvx-content
-	$(call kvx_stamp,$(KVX_FLOW_DIR)/floorplan.done flow/config.mk flow/pins.tcl flow/scan_stitch.tcl \
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/floorplan.done flow/config.mk flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
 		flow/report_timing.tcl flow/picture.tcl)
 
 $(KVX_FLOW_DIR)/place.done: $(KVX_FLOW_DIR)/place.sha256
