@@ -10,7 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include model/model.mk
 
-.PHONY: bench mutants early docs ci signoff clean
+.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault
 
 # sign-off groups while working, each in its own folder
 bench:
@@ -41,8 +41,38 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full
+# clock arrivals at SS on the routed and extracted layout, one session for each mode
+KVX_CLOCK_DIR := build/checks/clocks
+KVX_FINAL_DEF := $(KVX_RESULTS)/6_final.def
+CLOCK_SPEF ?= $(KVX_FLOW_DIR)/final_timing_m400.spef
+CLOCK_RUN ?= final
+KVX_CLOCK_RUN = $(KVX_CLOCK_DIR)/$(CLOCK_RUN)
+
+$(KVX_CLOCK_RUN)/%.csv: $(KVX_FLOW_DIR)/final.done $(CLOCK_SPEF) scripts/clock_arrivals.tcl constraints/kvx_rx_%.sdc
+	@mkdir -p $(@D)
+	KVX_DEF=$(KVX_FINAL_DEF) KVX_SPEF=$(CLOCK_SPEF) KVX_SDC=constraints/kvx_rx_$*.sdc KVX_ARRIVALS=$@.new \
+		openroad -no_init -exit scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	mv $@.new $@
+
+clock-figures: $(foreach mode,m400 m200 shift,$(KVX_CLOCK_RUN)/$(mode).csv)
+	python3 scripts/clock_figures.py --mode M400 $(KVX_CLOCK_RUN)/m400.csv --mode M200 $(KVX_CLOCK_RUN)/m200.csv \
+		--mode SHIFT $(KVX_CLOCK_RUN)/shift.csv | tee $(KVX_CLOCK_RUN)/figures.txt; test $${PIPESTATUS[0]} -eq 0
+
+# one leaf of the core tree with a hundred times its extracted resistance
+clock-figures-fault: $(KVX_FLOW_DIR)/final.done
+	@mkdir -p $(KVX_CLOCK_DIR)
+	python3 scripts/spef_fault.py $(KVX_FLOW_DIR)/final_timing_m400.spef $(KVX_CLOCK_DIR)/fault_leaf.spef \
+		--register-clock 'u_egress.u_write_master.beat_data[4]$$_DFF_P_/CLK' --scale 100
+	! $(MAKE) --no-print-directory clock-figures CLOCK_SPEF=$(KVX_CLOCK_DIR)/fault_leaf.spef CLOCK_RUN=fault_leaf
+	grep -q "^problem: M400 core skew" $(KVX_CLOCK_DIR)/fault_leaf/figures.txt
+
+# the whole run on the routed layout, then the own checks on its netlist and extraction
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+signoff: final
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v
+	$(MAKE) --no-print-directory clock-figures
+	$(MAKE) --no-print-directory check-floorplan
 
 clean:
 	rm -rf build/*
