@@ -17,7 +17,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/mutants
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early
