@@ -61,6 +61,14 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "noc_bid[5]", "noc_bid[6]", "noc_bid[7]", "noc_bresp[0]"]
 reason = "registers are word aligned, an access is taken from PSEL as APB3 holds the address from the setup phase, IDs stay below OUTSTANDING of 32, and EXOKAY counts as OKAY"
 
+# scan outputs in functional modes, ahead of the entries that would otherwise take their paths
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["M400", "M200"]
+reason = "scan_out shows the last flop of each chain, which nothing outside reads in the functional modes"
+
 # resets, asserted asynchronously and released through a synchronizer in each domain
 [[crossing]]
 scheme = "reset"
@@ -75,9 +83,15 @@ reason = "Gray-coded FIFO pointers, the pointers-reset flag and the four-phase r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_rate_mux.stopped0_n", "u_clock_reset.u_rate_mux.stopped1_n"]
-gated_by = ["u_clock_reset.u_net_rst.sync_out"]
-reason = "rate select from the MAC pin, the parser's request and the glitch-free mux's feedback, each synchronized on the clock it enables"
+from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out", "u_clock_reset.u_rate_mux.stopped0_n", "u_clock_reset.u_rate_mux.stopped1_n"]
+gated_by = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out"]
+reason = "the rate mux's select (the MAC pin during a net reset, the parser's request after it) is combined with the other side's stopped flag ahead of each side's two-flop synchronizer, as in any glitch-free mux, so a select change lands one cycle early or late and never splits a pulse"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_scan_mux.stopped1_n", "u_clock_reset.u_net_scan_mux.stopped1_n", "u_clock_reset.u_apb_scan_mux.stopped1_n"]
+gated_by = ["scan_mode"]
+reason = "each scan mux's stopped flag from the scan_clk side, combined with scan_mode as the mux's select and synchronized on the functional clock that it enables"
 
 # data held stable while its synchronized qualifier is seen
 [[crossing]]
@@ -95,10 +109,3 @@ scheme = "qualified"
 from = ["u_ingress.u_landing.desc_store", "u_ingress.u_report_fifo.storage"]
 reason = "landing descriptors and report words, read only behind the synchronized write pointer"
 
-# scan outputs in functional modes
-[[crossing]]
-scheme = "other"
-from = ["u_*"]
-to = ["scan_out"]
-modes = ["M400", "M200"]
-reason = "scan_out shows the last flop of each chain, which nothing outside reads in the functional modes"
