@@ -41,7 +41,7 @@ The insertion delay from each clock pin to the registers is at most 350 ps for `
 Test mode
 ~~~~~~~~~
 
-``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers and clock-mux synchronizers are not on the chains. The chain order is in the final netlist.
+``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. A root stopped so returns to its functional clock when its domain's reset is asserted with ``scan_mode`` low. The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers and clock-mux synchronizers are not on the chains. The chain order is in the final netlist.
 
 Resets
 ------

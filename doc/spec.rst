@@ -254,6 +254,8 @@ The net root passes two glitch-free muxes in series. The rate mux selects ``net4
 
 The mux select synchronizers run on the source clocks, which is why each mode defines all five clocks.
 
+Outside scan mode, a domain's reset pin (``core_rst_n``, ``net_rst_n`` or ``preset_n``) clears the ``scan_clk`` side of that domain's scan mux at once, without a ``scan_clk`` edge. A root that was left parked on ``scan_clk``, because ``scan_clk`` stopped before the mux could leave it, therefore stays off only until its domain's reset is asserted with ``scan_mode`` low. With the reset pin high, the mux waits for ``scan_clk`` as any switch does.
+
 Modes
 ~~~~~
 
@@ -594,6 +596,10 @@ Clock tree
 
 The net tree is estimated at 385 to 410 ps, which leaves little room. Its two muxes are therefore placed beside the MAC clock pins and the tree is built from there. The tree is balanced so that the insertion delays from the two MAC pins differ by at most 25 ps. The 615 ps floor is checked in a simulation without cell delays, where only a switching glitch can break it. Two muxes shorten the high phase by about 4 ps at SS, which would leave 0.4 ps of margin. The duty-cycle distortion of the tree is judged by the pulse-width check of static timing instead.
 
+The memories are taken off the clock nets while the tree is built, because the tree builder would clock them well ahead of the registers. Each memory clock pin then gets a copy of the nearest register leaf buffer beside it, fed from that leaf's parent, so that it sees about the leaf's arrival without loading the leaf.
+
+The figures are taken from the late arrivals at SS with the 5% derate on the routed and extracted layout. A domain is the fan-out of its scan mux, registers and memory clock pins together. Its skew is the spread of these arrivals, which bounds the skew between any two of them. The insertion targets name ``core_clk`` and the MAC pins, so they are judged in M400 and M200, and the arrivals from ``scan_clk`` in SHIFT are reported only. The select synchronizers inside the clock muxes run ahead of the muxes and belong to no domain.
+
 Cells
 ~~~~~
 
@@ -604,7 +610,7 @@ Scan
 
 Sixteen chains, within 10% of each other in length, shift at 100 MHz in SHIFT. Every functional flop is scanned except the reset synchronizers and the select synchronizers of the clock muxes. A reset synchronizer's two asynchronous stages need an asynchronous set, which the kit's scan flops lack. Its two plain output flops drive the domain's reset tree, which is kept quiet during shift. The mux synchronizers run on the source clocks, not on ``scan_clk``.
 
-Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after a first global placement. A chain that crosses from one clock domain to another passes a lockup latch, because the three roots reach ``scan_clk`` through different trees. No chain ends on the first stage of a synchronizer. That stage then drives only its second stage and keeps its time to resolve. ``scan_en`` is distributed through a buffer tree. The scan ports are in the RTL, and ``scan_out`` is driven low there until the chains are stitched.
+Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after a first global placement. A chain that crosses from one clock domain to another passes a lockup latch, because the three roots reach ``scan_clk`` through different trees. The first stage of a data synchronizer shifts straight into its second stage, so no chain ends on a first stage, and that stage drives only its second stage and keeps its time to resolve. ``scan_en`` is distributed through a buffer tree. The scan ports are in the RTL, and ``scan_out`` is driven low there until the chains are stitched.
 
 Size
 ----
@@ -658,7 +664,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``reset_core``
      - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified.
    * - ``reset_apb``
-     - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly.
+     - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
    * - ``crc``
      - Payload CRC failures reported with their fields, header CRC failures and length errors reported with their reason only, the stream stall while the report FIFO is full, and resends after each.
    * - ``window``

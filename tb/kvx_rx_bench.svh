@@ -22,6 +22,7 @@
   real net200_high_ns = 1.176;
   real net200_low_ns = 1.177;
   bit  mac_clocks_run = 1;
+  bit  scan_clock_runs = 1;
   real watchdog_ns = 40000.0;
 
   // port stream
@@ -231,9 +232,13 @@
     forever #2.0 pclk = ~pclk;
   end
 
+  // a stopped scan_clk finishes its high phase and parks low
   initial begin
     #1.9;
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #5.0;
+      if (scan_clk || scan_clock_runs) scan_clk = ~scan_clk;
+    end
   end
 
   always @(posedge core_clk) core_cycle++;

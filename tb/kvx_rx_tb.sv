@@ -661,6 +661,107 @@ module kvx_rx_tb;
     wait_idle();
     xfer_start(3, 1, start_done);
     finish_test();
+
+    scan_exit_parked();
+  endtask
+
+  // A read that a parked root must not complete. It is ended by an APB reset, the only way
+  // APB allows an access to end without PREADY, and preset_n is left low.
+  task automatic apb_stalled(logic [11:0] address, int cycles, string root);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    fork
+      u_apb.access(0, address, 0, data, error, completed, 2 * cycles, 0);
+      begin
+        wait (u_apb.in_access);
+        repeat (cycles) @(negedge pclk);
+        u_apb.abort = 1;
+        preset_n = 0;
+      end
+    join
+    u_apb.abort = 0;
+    if (completed) fail($sformatf("read of %h completed while the %s root was parked on scan_clk", address, root));
+  endtask
+
+  // The reset is held for 20 pclk cycles because the root has to return before the synchronous
+  // resets can act.
+  task automatic release_apb_reset();
+    repeat (20) @(negedge pclk);
+    preset_n = 1;
+    repeat (8) @(negedge pclk);
+    crossing_accesses = 0;
+  endtask
+
+  // scan_clk stops before scan_mode falls, which leaves every root parked until its own reset
+  task automatic scan_exit_parked();
+    logic ack;
+    int waited;
+
+    // every root on scan_clk, block idle
+    wait_idle();
+    scan_mode = 1;
+    repeat (10) @(negedge scan_clk);
+
+    // scan_clk parked low, then scan_mode falls
+    scan_clock_runs = 0;
+    #20;
+    scan_mode = 0;
+    repeat (10) @(negedge pclk);
+
+    // APB root
+    apb_stalled(REG_ID, 50, "APB");
+    release_apb_reset();
+    apb_check(REG_ID, '1, BLOCK_ID);
+    apb_check(REG_STATUS, 32'h1, 32'h0);
+
+    // core root, the read ended by a second APB reset
+    apb_stalled(REG_WINDOW_SELECT, 50, "core");
+    release_apb_reset();
+    apb_check(REG_ID, '1, BLOCK_ID);
+
+    // net root, where a speed change is never acknowledged
+    ack = rx_rate_ack;
+    u_mac.switch_request = 1;
+    repeat (100) begin
+      @(negedge net200_clk);
+      if (rx_rate_ack !== ack) begin
+        fail("rx_rate_ack changed while the net root was parked on scan_clk");
+        break;
+      end
+    end
+    if (net_rate_sel === ack) fail("the MAC did not request the speed change");
+
+    // core and net resets with scan_mode low
+    u_mac.saw_init = 0;
+    core_reset_assert();
+    net_rst_n = 0;
+    #100;
+    @(negedge core_clk);
+    core_reset_release();
+    @(negedge net400_clk);
+    net_rst_n = 1;
+    wait_credits(LANDING_SLOTS, 3000);
+    if (!u_mac.saw_init) fail("rx_credit_init was never high during the net reset after the scan exit");
+    waited = 0;
+    while (rx_rate_ack !== u_mac.rate_requested && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (rx_rate_ack !== u_mac.rate_requested) fail("rx_rate_ack did not follow net_rate_sel after the net reset");
+    wait_core_running();
+    apb_write(REG_WINDOW_SELECT, 32'h1C6);
+    apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h1C6);
+    scan_clock_runs = 1;
+
+    // traffic on the returned roots
+    first_block(920);
+    for (int l = 0; l < 4; l++) open_layer(0, l, 12);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 20, 60);
+    for (int l = 0; l < 4; l++) send_layer(0, l);
+    finish_test();
   endtask
 
   task automatic test_crc();
