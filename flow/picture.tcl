@@ -8,6 +8,7 @@ foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {
 }
 read_def $::env(KVX_DEF)
 
-# cells and memories, without the supply mesh that would cover them
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# cells and memories, without the supply mesh that would cover them, at 0.1 um a pixel unless told
+set resolution [expr {[info exists ::env(KVX_RESOLUTION)] ? $::env(KVX_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(KVX_IMAGE)
