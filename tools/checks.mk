@@ -26,7 +26,15 @@ own-checks: scan-flush reset-x vt-mix rate-switch-netlist
 
 own-checks-fault: scan-flush-fault reset-x-fault vt-mix-fault rate-switch-netlist-fault
 
-# netlist written from a layout database
+# netlist written from a layout database, the final one from the ECO variant
+KVX_FINAL ?= build/flow/results/asap7/kvx_rx/eco
+
+$(KVX_CHECKS_DIR)/6_final.v: $(KVX_FINAL)/6_final.odb tools/checks_netlist.tcl
+	@mkdir -p $(@D)
+	KVX_ODB=$< KVX_NETLIST=$@.new laypnr -threads 2 -no_init -exit tools/checks_netlist.tcl > $(@D)/6_final.log 2>&1 \
+		|| { tail -20 $(@D)/6_final.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 $(KVX_CHECKS_DIR)/%.v: $(KVX_RESULTS)/%.odb tools/checks_netlist.tcl
 	@mkdir -p $(@D)
 	KVX_ODB=$< KVX_NETLIST=$@.new laypnr -threads 2 -no_init -exit tools/checks_netlist.tcl > $(@D)/$*.log 2>&1 \

@@ -4,6 +4,7 @@
 KVX_SYNTH_DIR := build/synth
 KVX_FLOW_DIR := build/flow
 KVX_RESULTS := $(KVX_FLOW_DIR)/results/asap7/kvx_rx/base
+KVX_FINAL := $(KVX_FLOW_DIR)/results/asap7/kvx_rx/eco
 KVX_REPORTS := $(KVX_FLOW_DIR)/reports/asap7/kvx_rx/base
 KVX_LAYPNR := laypnr -threads 8 -no_init -exit
 
@@ -18,7 +19,7 @@ define kvx_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan kvx-content
+.PHONY: synth floorplan place cts grt route eco final check-floorplan kvx-content
 kvx-content:
 
 # synthesis
@@ -109,20 +110,84 @@ $(KVX_FLOW_DIR)/route.done: $(KVX_FLOW_DIR)/route.sha256
 	$(KVX_FLOW_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# final database, DEF, GDS, timing in every mode and a picture
+# ECO on the routed database: hold endpoints of the mode in KVX_ECO_SDC, timed alone at the fast corner on the
+# extraction, get a buffer each and are routed again, into the variant "eco" from which the final stages go on
+KVX_FLOW_ECO = $(subst flow/config_route.mk,flow/config_eco.mk,$(KVX_FLOW_ROUTE))
+
+eco: $(KVX_FLOW_DIR)/eco.done
+
+$(KVX_FLOW_DIR)/eco.sha256: $(KVX_FLOW_DIR)/route.done kvx-content
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/route.done flow/config.mk flow/config_route.mk flow/config_eco.mk flow/eco.tcl \
+		$(wildcard constraints/*.sdc))
+
+$(KVX_FLOW_DIR)/eco.done: $(KVX_FLOW_DIR)/eco.sha256
+	rm -rf $(KVX_FINAL)
+	mkdir -p $(KVX_FINAL)
+	cp $(KVX_RESULTS)/5_route.sdc $(KVX_FINAL)/5_route.sdc
+	$(KVX_FLOW_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		KVX_ECO_INPUT=$(CURDIR)/$(KVX_RESULTS)/5_route.odb
+	grep -h "^eco: worst\|^eco: .* endpoints" $(KVX_FLOW_DIR)/logs/asap7/kvx_rx/eco/5_4_eco.log
+	cp $< $@
+
+# final database, DEF, GDS, timing in every mode and pictures, all from the ECO variant
 final: $(KVX_FLOW_DIR)/final.done
 
-$(KVX_FLOW_DIR)/final.sha256: $(KVX_FLOW_DIR)/route.done kvx-content
-	$(call kvx_stamp,$(KVX_FLOW_DIR)/route.done flow/config.mk flow/config_route.mk flow/report_modes.tcl \
+$(KVX_FLOW_DIR)/final.sha256: $(KVX_FLOW_DIR)/eco.done kvx-content
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/eco.done flow/config.mk flow/config_route.mk flow/report_modes.tcl \
 		flow/picture.tcl $(wildcard constraints/*.sdc))
 
 $(KVX_FLOW_DIR)/final.done: $(KVX_FLOW_DIR)/final.sha256
-	$(KVX_FLOW_ROUTE) do-finish
-	$(KVX_FLOW_ROUTE) do-gds
+	$(KVX_FLOW_ROUTE) FLOW_VARIANT=eco do-finish
+	$(KVX_FLOW_ROUTE) FLOW_VARIANT=eco do-gds
 	for mode in m400 m200 shift; do \
-		KVX_ODB=$(KVX_RESULTS)/6_final.odb KVX_SDC=constraints/kvx_rx_$$mode.sdc \
+		KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SDC=constraints/kvx_rx_$$mode.sdc \
 			KVX_REPORT=$(KVX_FLOW_DIR)/final_timing_$$mode.rpt $(KVX_LAYPNR) flow/report_modes.tcl || exit 1; \
 	done
-	QT_QPA_PLATFORM=offscreen KVX_DEF=$(KVX_RESULTS)/6_final.def KVX_IMAGE=$(KVX_FLOW_DIR)/kvx_rx_final.png \
+	QT_QPA_PLATFORM=offscreen KVX_DEF=$(KVX_FINAL)/6_final.def KVX_IMAGE=$(KVX_FLOW_DIR)/kvx_rx_final.png \
 		openroad -no_init -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen KVX_DEF=$(KVX_FINAL)/6_final.def KVX_IMAGE=$(KVX_FLOW_DIR)/kvx_rx_final_small.png \
+		KVX_RESOLUTION=0.3125 openroad -no_init -exit flow/picture.tcl
 	cp $< $@
+
+# hand-off views from the final database: GDS, LEF, netlist, SPEF, and constraints and a timing model of each
+# mode, every corner and mode in a session of its own
+KVX_VIEWS := build/views
+KVX_VIEW_MODES := m400 m200 shift
+KVX_VIEW_RUN = KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SPEF=$(KVX_FLOW_DIR)/final_timing_m400.spef \
+	laypnr -threads 2 -no_init -exit flow/views.tcl
+
+.PHONY: views
+views: $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.v $(KVX_VIEWS)/kvx_rx.spef \
+	$(foreach mode,$(KVX_VIEW_MODES),$(KVX_VIEWS)/kvx_rx_$(mode).sdc $(KVX_VIEWS)/kvx_rx_$(mode)_ss.lib \
+	$(KVX_VIEWS)/kvx_rx_$(mode)_ff.lib)
+
+$(KVX_VIEWS)/kvx_rx.gds: $(KVX_FLOW_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(KVX_FINAL)/6_final.gds $@
+
+$(KVX_VIEWS)/kvx_rx.spef: $(KVX_FLOW_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(KVX_FLOW_DIR)/final_timing_m400.spef $@
+
+$(KVX_VIEWS)/kvx_rx.v: $(KVX_FLOW_DIR)/final.done tools/checks_netlist.tcl
+	@mkdir -p $(@D)
+	KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_NETLIST=$@ laypnr -threads 2 -no_init -exit tools/checks_netlist.tcl > $@.log 2>&1
+
+$(KVX_VIEWS)/kvx_rx.lef: $(KVX_FLOW_DIR)/final.done flow/views.tcl
+	@mkdir -p $(@D)
+	KVX_VIEW=lef KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
+	@mkdir -p $(@D)
+	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+
+$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
+	@mkdir -p $(@D)
+	KVX_VIEW=liberty KVX_CORNER=SS KVX_SDC=constraints/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ss KVX_OUT=$@ \
+		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
+	@mkdir -p $(@D)
+	KVX_VIEW=liberty KVX_CORNER=FF KVX_SDC=constraints/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ff KVX_OUT=$@ \
+		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
