@@ -43,7 +43,7 @@ ci:
 
 # clock arrivals at SS on the routed and extracted layout, one session for each mode
 KVX_CLOCK_DIR := build/checks/clocks
-KVX_FINAL_DEF := $(KVX_RESULTS)/6_final.def
+KVX_FINAL_DEF := $(KVX_FINAL)/6_final.def
 CLOCK_SPEF ?= $(KVX_FLOW_DIR)/final_timing_m400.spef
 CLOCK_RUN ?= final
 KVX_CLOCK_RUN = $(KVX_CLOCK_DIR)/$(CLOCK_RUN)
@@ -66,13 +66,16 @@ clock-figures-fault: $(KVX_FLOW_DIR)/final.done
 	! $(MAKE) --no-print-directory clock-figures CLOCK_SPEF=$(KVX_CLOCK_DIR)/fault_leaf.spef CLOCK_RUN=fault_leaf
 	grep -q "^problem: M400 core skew" $(KVX_CLOCK_DIR)/fault_leaf/figures.txt
 
-# the whole run on the routed layout, then the own checks on its netlist and extraction
+# the whole run on the routed layout and the hand-off views, then the own checks on its netlist and extraction,
+# each run even when an earlier one fails
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-signoff: final
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v
-	$(MAKE) --no-print-directory clock-figures
-	$(MAKE) --no-print-directory check-floorplan
+signoff: final views
+	@status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v || status=1; \
+	$(MAKE) --no-print-directory clock-figures || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

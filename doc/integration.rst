@@ -171,7 +171,7 @@ A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge an
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The Makefile builds every view from a clean checkout. None is committed.
+``make views`` builds every view from a clean checkout into ``build/views``. None is committed. Each timing model and each written SDC comes from a session that reads one mode's constraints and one corner's libraries, so that no other corner's delays leak into it.
 
 The kit's memories are abstract views with a typical-only Liberty and no layout. The GDS therefore leaves each of the 13 macros as an empty cell, which the chip replaces with a real memory of the same pins and size, and the timing and power figures that rest on the macros are estimates.
 
@@ -179,18 +179,26 @@ The kit's memories are abstract views with a typical-only Liberty and no layout.
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``kvx_rx.gds``
      - Final layout, merged with the kit's standard cells, and each macro as an empty cell of its name
    * - LEF
-     - Abstract with pins, obstructions and supply pins on M9
+     - ``kvx_rx.lef``
+     - Abstract with pins, obstructions on every layer in use, and supply pins on M9
    * - Liberty
-     - Timing model for each mode (M400, M200, SHIFT) at the slow and fast corners
+     - ``kvx_rx_MODE_ss.lib``, ``kvx_rx_MODE_ff.lib``
+     - Timing model for each mode (``m400``, ``m200``, ``shift``) at the slow and fast corners
    * - Netlist
+     - ``kvx_rx.v``
      - Final netlist with the scan chains stitched
    * - SPEF
+     - ``kvx_rx.spef``
      - Parasitics extracted from the final layout
    * - SDC
-     - Constraints for each mode (M400, M200, SHIFT)
+     - ``kvx_rx_MODE.sdc``
+     - Constraints for each mode, written out whole with the port budgets of the built tree
    * - Rate-switch test
+     - ``tb/kvx_rate_switch_tb.sv``
      - Testbench that runs the final netlist through 50 port-speed changes under traffic

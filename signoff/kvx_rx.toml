@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kvx_rx.v"
-def = "build/flow/results/asap7/kvx_rx/base/6_final.def"
-gds = "build/flow/results/asap7/kvx_rx/base/6_final.gds"
+def = "build/flow/results/asap7/kvx_rx/eco/6_final.def"
+gds = "build/flow/results/asap7/kvx_rx/eco/6_final.gds"
 
 # modes, main one first
 [[mode]]
