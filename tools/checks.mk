@@ -41,12 +41,12 @@ $(KVX_CHECKS_DIR)/%.v: $(KVX_RESULTS)/%.odb tools/checks_netlist.tcl
 		|| { tail -20 $(@D)/$*.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The kit has simulation models for RVT cells only. Run-time copies are renamed to the LVT and SLVT cells,
-# which have the same function, and their repeated primitives are left out.
+# The kit has simulation models for RVT cells only, fill, decap and tap cells included. Run-time copies are
+# renamed to the LVT and SLVT cells, which have the same function, and their repeated primitives are left out.
 $(KVX_CELLS_F):
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for model in $(KVX_CELL_MODELS)/asap7sc7p5t_*.v; do \
+	for model in $(KVX_CELL_MODELS)/asap7sc7p5t_*.v $(KVX_CELL_MODELS)/empty.v; do \
 		echo $$model >> $@.new; \
 		for flavour in L SL; do \
 			sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
@@ -54,7 +54,6 @@ $(KVX_CELLS_F):
 			echo $(CURDIR)/$(@D)/$${flavour}_$$(basename $$model) >> $@.new; \
 		done; \
 	done
-	echo $(KVX_CELL_MODELS)/empty.v >> $@.new
 	mv $@.new $@
 
 # chains traced in the netlist, then a flush through all of them in shift
