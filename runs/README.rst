@@ -50,3 +50,47 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - not run
      - 12,169
      - placement.rst
+   * - first route
+     - 1fd57f2
+     - GDS
+     - 61,799 before fill
+     - +23.8 (M400 and M200), +305.9 (SHIFT), extracted
+     - 0
+     - +13.4 (FF)
+     - 0 (13 edges over the adjusted capacity)
+     - 0
+     - 14,211
+     - first_route.rst
+   * - first whole sign-off
+     - 1fd57f2
+     - sign-off, 23 checks pass
+     - as above
+     - +34.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - as above
+     - whole_signoff.rst
+   * - sign-off fixes, recorded run
+     - 1fd57f2
+     - sign-off, slack fails
+     - 55,840 logic cells
+     - +25.0 (sign-off, SS)
+     - 0
+     - -0.6 (sign-off, SHIFT at FF)
+     - 0 (1 edge over the adjusted capacity)
+     - 0
+     - 14,025
+     - whole_signoff.rst
+   * - hold ECO, recorded run
+     - 1fd57f2
+     - SIGNOFF PASS
+     - 55,841 logic cells
+     - +25.0 (sign-off, SS)
+     - 0
+     - +11.2 (sign-off, M400 at FF)
+     - 0
+     - 0
+     - 14,025
+     - whole_signoff.rst

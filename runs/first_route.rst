@@ -159,7 +159,7 @@ A rerun of ``cts``, ``grt``, ``route`` and ``final`` from the same placed databa
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The first whole sign-off run on this layout (all three modes at SS, TT and FF) passed 23 checks, among them bench, gatesim, coverage, mutants, equiv, rtl, slack, corners, routing, DRC, LVS, power and IR drop. It failed structure (lockup latches and unread inputs not yet listed), crossings (1,690 crossings in M400 and 1,691 in M200 without an entry), clocks (clock-pin slew at TT of 74.0 ps against 60 ps on 317 pins), electrical (``preset_n`` without an input buffer) and record (no recorded run). The fixes are in the Whole sign-off record.
 
 Not checked
 -----------

@@ -15,7 +15,7 @@ The outline was computed once from the synthesized netlist of that RTL at 52% st
    * - ``OUTSTANDING``
      - 32
    * - Cells at synthesis
-     - 46,171, of them 12,681 registers
+     - 46,158 standard cells (12,681 registers) and 13 memories
    * - Standard-cell area at synthesis
      - 7,215.7 um2
    * - Memory area (13 macros)

@@ -2,37 +2,41 @@
 
 `kvx_rx` is the KV-cache receive engine of the decode chip. It takes one scale-out port's 512-bit stream of 256-byte chunks, checks each chunk's CRC-32C, lands it in a two-clock buffer, translates the sender's block to a receiver address, tracks arrivals in a 64-sequence window per layer, and writes every accepted chunk to the NoC as one four-beat AXI4 burst. When the last write of a layer is acknowledged, it raises a layer event to the decode scheduler. It runs at 1.125 GHz in the core domain and at 812.5 or 425 MHz on the port, in ASAP7, with 13 SRAM macros.
 
-![Placed layout](doc/kvx_rx_place.png)
+![Routed layout](doc/kvx_rx_final.png)
 
-The picture is the placed design of commit 32d33f5, drawn by `flow/picture.tcl` and reduced in size. The landing buffer's eight macros stand in two rows north and south of the keep-out, with the tracker, readiness and translator macros east of them.
+The picture is the routed layout of commit ff3a586 after the hold ECO, drawn by `flow/picture.tcl` at 0.3125 um a pixel without the supply mesh. At this scale the signal wires on M2 to M7 cover most of the cells and macros. The floorplan is described in the specification, section Floorplan.
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run (build of commit 82b6ae1 with the bench of a5afc54, all three modes, SS, TT and FF) passed 23 checks, among them bench, gatesim, coverage, mutants, equiv, rtl, slack, corners, routing, DRC, LVS, power, IR drop and goals, and failed structure, crossings, clocks, electrical and record. Each failure stands in `signoff/pending`. RTL is not yet frozen.
+The block is **signed off**: the whole sign-off run of the layout of commit ff3a586 (RTL frozen at 1fd57f2, all three modes at SS, TT and FF with extracted parasitics and 5% OCV) ended with SIGNOFF PASS and was recorded in `runs/signoff.csv`, and every own check passed on its final netlist and layout. The netlist simulations among them first stopped at elaboration on the LVT fill cells and passed once commit d50b59a gave those cells models, which changes no part of the layout. The figures below come from that run and those checks, recorded in `runs/whole_signoff.rst`. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
 
-| Target | Specification | Measured | Run |
+One item stays in `signoff/pending`: the locked size limit plans 96,000 cells, twice the specification's 48,000, so the size check would pass up to 144,000. The design counts 45,970.
+
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | bench workload |
-| Event after the last write response | at most 6 cycles | 5 | bench workload |
-| Bench on RTL and netlists | every run passes | 12 of 12, gatesim 24 of 24 | first whole sign-off |
-| Coverage, mutants | 90%, 85% / 70% | pass, pass | first whole sign-off |
-| Setup at SS, all modes | slack of at least 0 | +34.0 ps | first whole sign-off |
-| Hold at SS and FF, all modes | slack of at least 0 | +6.3 ps | first whole sign-off |
-| Static IR drop | at most 3% per rail | 1.62% | first whole sign-off |
-| DRC, LVS, router markers | none | none | first whole sign-off |
-| Power at the workload | | 84.2 mW (58.8 mW in memories) | first whole sign-off |
-| Cells at synthesis | about 48,000 planned | 46,158 (56,470 placed after tree and repair) | first whole sign-off |
-| Outline and utilization | 1.6:1 at 52% | 200.016 x 125.010 um, 52.0% at start, 60.2% routed | placement, first route |
-| Clock skew, insertion delay | 80 ps, 350 / 420 ps | 279.8 ps, 379 ps (open) | first whole sign-off |
-| Clock-pin slew at TT | at most 60 ps | 74.0 ps on 317 pins (open) | first whole sign-off |
-| SLVT share | at most 32% | 0% (RVT 90.8%, LVT 9.2%) | vt-mix, placed netlist |
-| Scan | 16 chains within 10%, flush at 100 MHz | 16 chains of 789 to 790 flops, flush passes | scan-flush, placed netlist |
-| Control outputs known after each reset | no X | none unknown | reset-x |
-| Rate switch, 50 changes | no loss, pulses of at least 615 ps | pass, 615.0 ps | rate-switch-netlist, placed netlist |
+| NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | sign-off goals, bench workload |
+| Event after the last write response | at most 6 cycles | 5 | sign-off goals, bench workload |
+| Bench on RTL and netlists | every run passes | 12 of 12, gatesim 24 of 24 | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches | 99.4% and 99.4% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Setup at SS, all modes | slack of at least 0 | +25.0 ps (M400 and M200) | sign-off slack |
+| Hold at SS and FF, all modes | slack of at least 0 | +11.2 ps (M400 at FF), +12.4 ps in SHIFT | sign-off slack |
+| Clock skew per domain, every mode | at most 80 ps | 26.2 core, 45.6 net, 6.0 APB | `make clock-figures` |
+| Insertion delay, core_clk | at most 350 ps | 289.1 ps | `make clock-figures` |
+| Insertion delay, net from either MAC pin | at most 420 ps | 328.5 (M400), 333.6 (M200) | `make clock-figures` |
+| Net insertion, M400 against M200 | within 25 ps | 5.1 ps | `make clock-figures` |
+| Clock-pin slew at TT | at most 60 ps | 38.4 ps | sign-off clocks |
+| Static IR drop | at most 3% per rail | 1.28% VDD, 1.66% VSS | sign-off ir |
+| DRC, LVS, router markers | none | none | sign-off drc, lvs, routing |
+| Power at the workload | | 84.7 mW (estimate, typical memory views) | sign-off power |
+| SLVT share | at most 32% | 0% (RVT 91.0%, LVT 9.0%) | `make vt-mix` |
+| Outline and utilization | 1.6:1 at 52% | 200.016 x 125.010 um, 52.04% | `make check-floorplan` |
+| Scan | 16 chains within 10%, 100 MHz | 789 to 791 flops, flush passes | `make scan-flush` |
+| Control outputs known after each reset | no X | none unknown | `make reset-x` |
+| Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615.0 ps | `make rate-switch-netlist` |
+| Cells | about 48,000 planned | 46,158 at synthesis | sign-off size |
 
-The flat level is timed whole by the sign-off run itself, so no separate flat timing is needed. The own checks have run on the placed netlist, not yet on the routed one.
-
-Open items stand in `signoff/pending` with their figures. The runs that decided something are recorded in `runs/`.
+The RTL is frozen at commit 1fd57f2 with the outline above (`runs/rtl_freeze.rst`). The memories' Liberty is typical only, so every figure that rests on it is an estimate. The runs that decided something are recorded in `runs/`.
 
 ## Building
 
@@ -40,15 +44,18 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: documents, bench, synthesis to placement, equivalence, early sign-off and floorplan check, ending with a count of passed and failed steps |
+| `make ci` | the test command: documents, bench with coverage and mutants, synthesis to placement, equivalence, early sign-off, floorplan check and own checks on the placed netlist, ending with a count of passed and failed steps |
 | `make bench` | sign-off groups lock, design and bench |
 | `make mutants` | the bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow through placement; a stage is redone when the content of its inputs changes |
 | `make early` | sign-off's early checks on the placed design |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees, global and detailed routing, the hold ECO on the routed database, and the final database, GDS and timing |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, and SDC and SS and FF timing models of each mode |
 | `make own-checks` | scan flush, reset state, Vt mix and rate switch on a netlist (`CHECK_NETLIST`) |
+| `make clock-figures` | skew and insertion delay per clock domain on the routed layout |
 | `make model` | the two protocol models (not in CI) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run and every own check on the final netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every result and is never committed. It may be a link to a cache folder.
 
@@ -61,7 +68,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `tb/` | the top-level testbench and its reference model |
 | `model/` | Murphi models of the link protocol and the tracker and readiness pipelines |
 | `constraints/` | SDC for the modes M400, M200 and SHIFT |
-| `flow/` | floorplan, macro, pin, power grid, scan and placement scripts |
+| `flow/` | floorplan, macro, pin, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review and models |
