@@ -42,6 +42,8 @@ The sign-off run ended with ``SIGNOFF PASS`` in 39 minutes on six threads: 33 ch
 
 Within ``make signoff`` the scan flush first stopped at elaboration, because the final netlist holds LVT fill and decap cells that had no simulation model. Commit d50b59a renames the kit's empty RVT models for each flavour, and the own checks above are from the run after it on the same netlist.
 
+A second ``make signoff``, from an empty build folder at commit bc2414e, rebuilt the same final DEF byte for byte and passed in one go in 46 minutes: ``SIGNOFF PASS`` with ``record`` comparing its figures to ``runs/signoff.csv``, then every own check and the floorplan check.
+
 In SHIFT the arrivals from ``scan_clk`` are 422.2 ps at the core registers and 395.1 ps at the net registers, reported only, since the insertion targets name ``core_clk`` and the MAC pins. The fault cases of the own checks (``make own-checks-fault`` on the final netlist and ``make clock-figures-fault``) each failed as they must.
 
 Cause and fix

@@ -8,7 +8,7 @@ The picture is the routed layout of commit ff3a586 after the hold ECO, drawn by 
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of the layout of commit ff3a586 (RTL frozen at 1fd57f2, all three modes at SS, TT and FF with extracted parasitics and 5% OCV) ended with SIGNOFF PASS and was recorded in `runs/signoff.csv`, and every own check passed on its final netlist and layout. The netlist simulations among them first stopped at elaboration on the LVT fill cells and passed once commit d50b59a gave those cells models, which changes no part of the layout. The figures below come from that run and those checks, recorded in `runs/whole_signoff.rst`. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
+The block is **signed off**: the whole sign-off run of the layout of commit ff3a586 (RTL frozen at 1fd57f2, all three modes at SS, TT and FF with extracted parasitics and 5% OCV) ended with SIGNOFF PASS and was recorded in `runs/signoff.csv`, and every own check passed on its final netlist and layout. The netlist simulations among them first stopped at elaboration on the LVT fill cells and passed once commit d50b59a gave those cells models, which changes no part of the layout. A later `make signoff` from an empty build folder at commit bc2414e rebuilt the same final DEF, byte for byte, and passed in one go: SIGNOFF PASS with the record check within 2% of `runs/signoff.csv`, and every own check (46 minutes on six threads). The figures below come from that run and those checks, recorded in `runs/whole_signoff.rst`. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
 
 One item stays in `signoff/pending`: the locked size limit plans 96,000 cells, twice the specification's 48,000, so the size check would pass up to 144,000. The design counts 45,970.
 
