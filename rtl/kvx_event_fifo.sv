@@ -38,6 +38,9 @@ module kvx_event_fifo #(
   logic [INDEX_W:0]   read_pointer_next;
   logic [INDEX_W:0]   push_count;
   logic               head_load;
+  logic               load_if_ready;
+  logic               load_if_waiting;
+  event_t             head_event;
   logic               stored_any;
   logic               done_any;
   event_t             push_event [2];
@@ -53,9 +56,15 @@ module kvx_event_fifo #(
   assign push_count = (INDEX_W + 1)'(push_valid[0]) + (INDEX_W + 1)'(push_valid[1]);
   assign stored_any = write_pointer != read_pointer;
   assign done_any = write_pointer != done_pointer;
-  assign head_load = stored_any && (!evt_valid || evt_ready);
+  // evt_ready comes from across the die, so both of its outcomes are prepared from registers
+  // and the input only selects between them
+  assign load_if_ready = stored_any;
+  assign load_if_waiting = stored_any && !evt_valid;
+  assign head_load = evt_ready ? load_if_ready : load_if_waiting;
+  assign head_event = storage[read_pointer[INDEX_W-1:0]];
   assign write_pointer_next = write_pointer + push_count;
-  assign read_pointer_next = read_pointer + (INDEX_W + 1)'(head_load);
+  assign read_pointer_next = evt_ready ? read_pointer + (INDEX_W + 1)'(load_if_ready)
+                                       : read_pointer + (INDEX_W + 1)'(load_if_waiting);
 
   // storage writes, in push order
   always_ff @(posedge clk) begin
@@ -101,16 +110,22 @@ module kvx_event_fifo #(
   always_ff @(posedge clk) begin
     if (rst) begin
       evt_valid <= 1'b0;
+    end else if (evt_ready) begin
+      evt_valid <= load_if_ready;
+    end else begin
+      evt_valid <= evt_valid || load_if_waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       evt_transfer <= '0;
       evt_layer <= '0;
       evt_error <= 1'b0;
     end else if (head_load) begin
-      evt_valid <= 1'b1;
-      evt_transfer <= storage[read_pointer[INDEX_W-1:0]].transfer;
-      evt_layer <= storage[read_pointer[INDEX_W-1:0]].layer;
-      evt_error <= storage[read_pointer[INDEX_W-1:0]].error;
-    end else if (evt_ready) begin
-      evt_valid <= 1'b0;
+      evt_transfer <= head_event.transfer;
+      evt_layer <= head_event.layer;
+      evt_error <= head_event.error;
     end
   end
 

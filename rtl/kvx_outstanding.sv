@@ -31,10 +31,19 @@ module kvx_outstanding
   logic [6:0]              table_layer [OUTSTANDING];
   logic                    free_valid;
   logic [OT_INDEX_W-1:0]   free_index;
+  logic [OUTSTANDING-1:0]  busy_freed;
+  logic [OUTSTANDING-1:0]  busy_taken;
+  logic                    freed_valid;
+  logic [OT_INDEX_W-1:0]   freed_index;
+  logic                    taken_valid;
+  logic [OT_INDEX_W-1:0]   taken_index;
+  logic                    second_valid;
+  logic [OT_INDEX_W-1:0]   second_index;
   logic                    free_valid_next;
   logic [OT_INDEX_W-1:0]   free_index_next;
   logic                    response_taken;
   logic [OT_INDEX_W-1:0]   response_index;
+  logic [OUTSTANDING-1:0]  response_select;
   logic                    response_failed;
 
   // response input register, SLVERR and DECERR both set bit 1
@@ -49,14 +58,24 @@ module kvx_outstanding
   always_ff @(posedge clk) begin
     if (noc_bvalid && noc_bready) begin
       response_index <= noc_bid[OT_INDEX_W-1:0];
+      response_select <= OUTSTANDING'(1) << noc_bid[OT_INDEX_W-1:0];
       response_failed <= noc_bresp[1];
     end
   end
 
-  // lookup, in the stage that also addresses the readiness macro
+  // Lookup, in the stage that also addresses the readiness macro. The entry is selected by a
+  // one-hot copy of the ID, so that the table read is a shallow AND-OR and no index bit drives
+  // the selects of the whole table.
+  always_comb begin
+    response_transfer = '0;
+    response_layer = '0;
+    for (int i = 0; i < OUTSTANDING; i++) begin
+      response_transfer |= table_transfer[i] & {2{response_select[i]}};
+      response_layer |= table_layer[i] & {7{response_select[i]}};
+    end
+  end
+
   assign response_valid = response_taken;
-  assign response_transfer = table_transfer[response_index];
-  assign response_layer = table_layer[response_index];
   assign response_error = response_failed;
   assign stat_noc_error = response_taken && response_failed;
 
@@ -65,26 +84,36 @@ module kvx_outstanding
   assign alloc_available = free_valid || response_taken;
   assign alloc_index = free_valid ? free_index : response_index;
 
+  // Both outcomes of the allocation are computed from registered state, so that the AW
+  // handshake, which arrives late from the NoC, only selects between them at the flops.
   always_comb begin
-    busy_next = busy;
-    if (response_taken) begin
-      busy_next[response_index] = 1'b0;
-    end
-    if (alloc_valid) begin
-      busy_next[alloc_index] = 1'b1;
-    end
+    busy_freed = busy & ~({OUTSTANDING{response_taken}} & response_select);
+    busy_taken = busy_freed;
+    busy_taken[alloc_index] = 1'b1;
   end
 
+  // The register holds the lowest free entry, so a response only competes with it, and an
+  // allocation takes it and leaves the next free entry above it. Only that search spans the
+  // table, and it reads the busy register alone.
   always_comb begin
-    free_valid_next = 1'b0;
-    free_index_next = '0;
+    second_valid = 1'b0;
+    second_index = '0;
     for (int i = OUTSTANDING - 1; i >= 0; i--) begin
-      if (!busy_next[i]) begin
-        free_valid_next = 1'b1;
-        free_index_next = OT_INDEX_W'(i);
+      if (!busy[i] && OT_INDEX_W'(i) != free_index) begin
+        second_valid = 1'b1;
+        second_index = OT_INDEX_W'(i);
       end
     end
   end
+
+  assign freed_valid = free_valid || response_taken;
+  assign freed_index = (!free_valid || response_taken && response_index < free_index) ? response_index : free_index;
+  assign taken_valid = free_valid && (second_valid || response_taken);
+  assign taken_index = (!second_valid || response_taken && response_index < second_index) ? response_index : second_index;
+
+  assign busy_next = alloc_valid ? busy_taken : busy_freed;
+  assign free_valid_next = alloc_valid ? taken_valid : freed_valid;
+  assign free_index_next = alloc_valid ? taken_index : freed_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,8 +135,33 @@ module kvx_outstanding
   end
 
 `ifndef SYNTHESIS
+  logic                  lowest_valid;
+  logic [OT_INDEX_W-1:0] lowest_index;
+  logic                  reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    lowest_valid = 1'b0;
+    lowest_index = '0;
+    for (int i = OUTSTANDING - 1; i >= 0; i--) begin
+      if (!busy[i]) begin
+        lowest_valid = 1'b1;
+        lowest_index = OT_INDEX_W'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (!reset_seen || free_valid == lowest_valid && (!lowest_valid || free_index == lowest_index))
+        else $error("free index register differs from the lowest free entry");
       if (noc_bvalid && noc_bready) begin
         assert (noc_bid < NOC_ID_W'(OUTSTANDING))
           else $error("write response with an ID beyond the outstanding table");

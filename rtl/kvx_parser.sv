@@ -39,7 +39,6 @@ module kvx_parser
 
   logic          stream_reset;
   logic          accept;
-  logic          header_accept;
   logic [2:0]    beat_count;
   logic [2:0]    beat_count_next;
 
@@ -83,7 +82,8 @@ module kvx_parser
   logic [1:0]    open_chunks_next;
   logic [5:0]    credits_due;
   logic          credit_send;
-  logic          header_room;
+  logic [5:0]    credits_due_next;
+  logic          tready_next;
 
   logic          rate_sel_sync;
   switch_state_t switch_state;
@@ -92,19 +92,6 @@ module kvx_parser
 
   assign stream_reset = rst_net | rst_core_net;
   assign accept = rx_tvalid & rx_tready;
-  assign header_accept = accept & (beat_count == 3'd0);
-
-  // beat position, 5 marks a chunk that runs past its fifth beat
-  always_comb begin
-    beat_count_next = beat_count;
-    if (accept) begin
-      if (rx_tlast) begin
-        beat_count_next = 3'd0;
-      end else if (beat_count != 3'd5) begin
-        beat_count_next = beat_count + 3'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (stream_reset) begin
@@ -232,11 +219,83 @@ module kvx_parser
   // slot, report and credit accounting
   assign release_delta = landing_release_ptr - release_seen;
   assign report_read_delta = report_read_ptr - report_read_seen;
-  assign slots_claimed_next = slots_claimed + {5'd0, header_accept} - {5'd0, drop} - release_delta;
-  assign reports_claimed_next = reports_claimed + {2'd0, header_accept} - {2'd0, commit} - report_read_delta;
-  assign open_chunks_next = open_chunks + {1'b0, header_accept} - {1'b0, decide};
-  assign header_room = ~slots_claimed_next[5] & ~reports_claimed_next[2];
-  assign credit_send = (credits_due != 6'd0) & ((switch_state_next == SWITCH_IDLE) | (switch_state_next == SWITCH_DRAIN));
+  // The MAC's rx_tvalid and rx_tlast arrive late in the cycle. Every next state that depends
+  // on them is therefore computed from registered state for each stream outcome (no beat, a
+  // beat, the last beat), and the two inputs only select the result ahead of the flops.
+  switch_state_t outcome_switch_state [3];
+  logic [2:0]    outcome_beat_count [3];
+  logic [5:0]    outcome_slots_claimed [3];
+  logic [2:0]    outcome_reports_claimed [3];
+  logic [1:0]    outcome_open_chunks [3];
+  logic [5:0]    outcome_credits_due [3];
+  logic          outcome_credit_send [3];
+  logic          outcome_tready [3];
+
+  for (genvar o = 0; o < 3; o++) begin : g_outcome
+    localparam logic BEAT = o != 0;
+    localparam logic LAST = o == 2;
+    logic header;
+    logic room;
+
+    // beat position, 5 marks a chunk that runs past its fifth beat
+    always_comb begin
+      outcome_beat_count[o] = beat_count;
+      if (BEAT) begin
+        if (LAST) begin
+          outcome_beat_count[o] = 3'd0;
+        end else if (beat_count != 3'd5) begin
+          outcome_beat_count[o] = beat_count + 3'd1;
+        end
+      end
+    end
+
+    assign header = BEAT & (beat_count == 3'd0);
+    assign outcome_slots_claimed[o] = slots_claimed + {5'd0, header} - {5'd0, drop} - release_delta;
+    assign outcome_reports_claimed[o] = reports_claimed + {2'd0, header} - {2'd0, commit} - report_read_delta;
+    assign outcome_open_chunks[o] = open_chunks + {1'b0, header} - {1'b0, decide};
+    assign room = ~outcome_slots_claimed[o][5] & ~outcome_reports_claimed[o][2];
+
+    // rate switch
+    always_comb begin
+      outcome_switch_state[o] = switch_state;
+      case (switch_state)
+        SWITCH_IDLE: begin
+          if (rate_sel_sync != net_sel400_req) begin
+            outcome_switch_state[o] = SWITCH_DRAIN;
+          end
+        end
+        SWITCH_DRAIN: begin
+          if ((outcome_beat_count[o] == 3'd0) & (outcome_open_chunks[o] == 2'd0)) begin
+            outcome_switch_state[o] = SWITCH_HOLD;
+          end
+        end
+        SWITCH_HOLD: begin
+          if (hold_done) begin
+            outcome_switch_state[o] = SWITCH_CHANGE;
+          end
+        end
+        default: begin
+          if (rx_rate_ack == net_sel400_req) begin
+            outcome_switch_state[o] = SWITCH_IDLE;
+          end
+        end
+      endcase
+    end
+
+    assign outcome_credit_send[o] = (credits_due != 6'd0)
+                                    & ((outcome_switch_state[o] == SWITCH_IDLE) | (outcome_switch_state[o] == SWITCH_DRAIN));
+    assign outcome_credits_due[o] = credits_due + release_delta + {5'd0, drop} - {5'd0, outcome_credit_send[o]};
+    assign outcome_tready[o] = (outcome_beat_count[o] != 3'd0) | (room & (outcome_switch_state[o] == SWITCH_IDLE));
+  end
+
+  assign beat_count_next = accept ? (rx_tlast ? outcome_beat_count[2] : outcome_beat_count[1]) : outcome_beat_count[0];
+  assign slots_claimed_next = accept ? outcome_slots_claimed[1] : outcome_slots_claimed[0];
+  assign reports_claimed_next = accept ? outcome_reports_claimed[1] : outcome_reports_claimed[0];
+  assign open_chunks_next = accept ? outcome_open_chunks[1] : outcome_open_chunks[0];
+  assign switch_state_next = accept ? (rx_tlast ? outcome_switch_state[2] : outcome_switch_state[1]) : outcome_switch_state[0];
+  assign credit_send = accept ? (rx_tlast ? outcome_credit_send[2] : outcome_credit_send[1]) : outcome_credit_send[0];
+  assign credits_due_next = accept ? (rx_tlast ? outcome_credits_due[2] : outcome_credits_due[1]) : outcome_credits_due[0];
+  assign tready_next = accept ? (rx_tlast ? outcome_tready[2] : outcome_tready[1]) : outcome_tready[0];
 
   always_ff @(posedge clk) begin
     if (stream_reset) begin
@@ -251,7 +310,7 @@ module kvx_parser
       report_read_seen <= report_read_ptr;
       slots_claimed <= slots_claimed_next;
       reports_claimed <= reports_claimed_next;
-      credits_due <= credits_due + release_delta + {5'd0, drop} - {5'd0, credit_send};
+      credits_due <= credits_due_next;
       open_chunks <= open_chunks_next;
     end
   end
@@ -262,11 +321,7 @@ module kvx_parser
       rx_tready <= 1'b0;
       rx_credit <= 1'b0;
     end else begin
-      if (beat_count_next == 3'd0) begin
-        rx_tready <= header_room & (switch_state_next == SWITCH_IDLE);
-      end else begin
-        rx_tready <= 1'b1;
-      end
+      rx_tready <= tready_next;
       rx_credit <= credit_send;
     end
   end
@@ -283,32 +338,6 @@ module kvx_parser
     .d   (net_rate_sel),
     .q   (rate_sel_sync)
   );
-
-  always_comb begin
-    switch_state_next = switch_state;
-    case (switch_state)
-      SWITCH_IDLE: begin
-        if (rate_sel_sync != net_sel400_req) begin
-          switch_state_next = SWITCH_DRAIN;
-        end
-      end
-      SWITCH_DRAIN: begin
-        if ((beat_count_next == 3'd0) & (open_chunks_next == 2'd0)) begin
-          switch_state_next = SWITCH_HOLD;
-        end
-      end
-      SWITCH_HOLD: begin
-        if (hold_done) begin
-          switch_state_next = SWITCH_CHANGE;
-        end
-      end
-      default: begin
-        if (rx_rate_ack == net_sel400_req) begin
-          switch_state_next = SWITCH_IDLE;
-        end
-      end
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst_net) begin

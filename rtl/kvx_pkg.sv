@@ -1,7 +1,7 @@
 package kvx_pkg;
 
   // sizing
-  localparam int OUTSTANDING = 32;
+  localparam int OUTSTANDING = 64;
   localparam int OT_INDEX_W = $clog2(OUTSTANDING);
   localparam int SLOTS = 32;
   localparam int NOC_ADDR_W = 47;

@@ -58,8 +58,8 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "noc_bid[5]", "noc_bid[6]", "noc_bid[7]", "noc_bresp[0]"]
-reason = "registers are word aligned, an access is taken from PSEL as APB3 holds the address from the setup phase, IDs stay below OUTSTANDING of 32, and EXOKAY counts as OKAY"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "noc_bid[6]", "noc_bid[7]", "noc_bresp[0]"]
+reason = "registers are word aligned, an access is taken from PSEL as APB3 holds the address from the setup phase, IDs stay below OUTSTANDING of 64, and EXOKAY counts as OKAY"
 
 # scan outputs in functional modes, ahead of the entries that would otherwise take their paths
 [[crossing]]
