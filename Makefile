@@ -10,7 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include model/model.mk
 
-.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault
+.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault size size-fault
 
 # sign-off groups while working, each in its own folder
 bench:
@@ -28,8 +28,16 @@ docs:
 		python3 -m docutils --halt=warning "$$page" build/docs/$$(basename $$page .rst).html || exit 1; \
 	done
 
+# synthesized cells by unit against the planned size, and a planned size that the count misses
+size: synth
+	python3 scripts/cell_count.py build/synth/kvx_rx.v
+
+size-fault: synth
+	! python3 scripts/cell_count.py build/synth/kvx_rx.v --planned 40000 > build/synth/size_fault.txt
+	grep -q "^problem: count is" build/synth/size_fault.txt
+
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place equivalence equivalence-fault early check-floorplan own-checks
+CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan own-checks
 
 ci:
 	@passed=0; failed=0; \

@@ -130,7 +130,7 @@ NoC
 
 Each accepted chunk is one AXI4 write burst of four 64-byte beats (``noc_awlen`` 3, ``noc_awsize`` 6, INCR) to a 256-byte aligned address, with ``noc_wstrb`` all ones. The block asserts ``noc_wvalid`` without waiting for ``noc_awready`` and ``noc_awvalid`` without waiting for ``noc_wready``. The NoC may accept W beats before their address or wait for the address first, as AXI4 permits. Bursts leave in acceptance order.
 
-``noc_awid`` is the index of an outstanding entry and is unique among the writes in flight. The NoC may return responses in any order, with ``noc_bid`` equal to the write's ``noc_awid``. OKAY and EXOKAY commit the chunk. SLVERR and DECERR also commit it and set the layer's error flag, and the block does not retry the write.
+``noc_awid`` is the index of an outstanding entry, 0 to 63, and is unique among the writes in flight. The NoC must track these 64 IDs. The NoC may return responses in any order, with ``noc_bid`` equal to the write's ``noc_awid``. OKAY and EXOKAY commit the chunk. SLVERR and DECERR also commit it and set the layer's error flag, and the block does not retry the write.
 
 Full rate, one W beat every core cycle, holds while the latency from AW handshake to B handshake is at most ``4 x OUTSTANDING - 2`` core cycles (254 cycles at 64 entries). ``noc_bready`` falls only when the readiness queue is full, which happens when layer events are not taken.
 

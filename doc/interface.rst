@@ -117,7 +117,7 @@ Ports
    * - ``noc_awid``
      - out
      - 8
-     - Outstanding-entry index, below ``OUTSTANDING``.
+     - Outstanding-entry index, 0 to 63 (below ``OUTSTANDING``). Bits 7:6 are zero.
    * - ``noc_awaddr``
      - out
      - 47
@@ -149,7 +149,7 @@ Ports
    * - ``noc_bid``
      - in
      - 8
-     - ID of the completed write.
+     - ID of the completed write, equal to its ``noc_awid``. Only bits 5:0 are read, and IDs 64 and above are never returned.
    * - ``noc_bresp``
      - in
      - 2

@@ -98,7 +98,9 @@ Write master and outstanding table
 
 The write master allocates an outstanding entry for each accepted chunk, records the chunk's transfer and layer in it, and issues the AW with the entry index as ``noc_awid``. The four W beats are read from the landing rows of the slot in consecutive cycles. Read enable and row come from registers, the read data is registered, and the beat leaves from the W output register. ``noc_wvalid`` never waits for ``noc_awready``. A write response is matched to its entry by ``noc_bid``, frees the entry and counts the chunk in readiness. A response with SLVERR or DECERR still commits the chunk and sets the layer's error flag.
 
-The number of entries is the parameter ``OUTSTANDING`` (64 planned, 32 to 128 accepted).
+The number of entries is the parameter ``OUTSTANDING`` (64 planned, 32 to 128 accepted). A new write takes the lowest free entry. That index is kept in a register, so that ``noc_awready`` need not wait for a search of the table. In each cycle two next values are computed from registers. Without an allocation, the lowest free entry is the smaller of the held index and the entry that a write response frees in that cycle. With an allocation, it is the smaller of the next free entry above the held index and the freed entry. The AW handshake selects one of the two. A response frees its entry in time for an allocation in the same cycle, so an entry is busy for exactly the write latency plus two cycles.
+
+The response's ID is registered both as an index and as a one-hot select of the table. The lookup of the entry's transfer and layer is an AND-OR over the one-hot select, because the lookup shares its cycle with the readiness macro address and the merge compare, and a binary index would drive the selects of all 64 entries.
 
 Readiness and events
 ~~~~~~~~~~~~~~~~~~~~
@@ -573,7 +575,7 @@ Port budgets count from the mean clock arrival at the port registers. The outsid
      - 4000 - 2000 - 120 = 1880
      - same
 
-An east output has about 500 ps from its clock edge and a north output about 370 ps. After the flop's clock-to-output, the north output has about 250 ps for the output buffer and the wire. Both edges therefore drive their outputs straight from registers placed at the edge, and inputs go straight into registers there. An APB input-to-output path would have 4000 - 2000 - 2000 - 120 = -120 ps. For this reason ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
+An east output has about 500 ps from its clock edge and a north output about 370 ps. After the flop's clock-to-output, the north output has about 250 ps for the output buffer and the wire. Both edges therefore drive their outputs straight from registers placed at the edge, and inputs go straight into registers there. A handshake input (``rx_tvalid``, ``rx_tlast``, ``noc_awready``, ``noc_wready``, ``noc_bvalid``, ``evt_ready``, ``rtx_ready``) reaches its registers through a few levels of logic only. Where the next state depends on it, the next state is computed from registers for each value of the input, and the input selects between the results ahead of the flops. The parser does this for the three stream outcomes (no beat, a beat, the last beat), the outstanding table for an allocation or none, and the event FIFO for ``evt_ready``. The placement report lists the worst path from each of these inputs with its logic depth. An APB input-to-output path would have 4000 - 2000 - 2000 - 120 = -120 ps. For this reason ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
 
 Clock tree
 ~~~~~~~~~~
@@ -615,35 +617,27 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 Size
 ----
 
-.. list-table:: Cell estimate
+The planned size of about 48,000 cells counts the synthesized netlist, with buffers and tie cells left aside. The size check of the sign-off counts the same way. Buffers, repair and the clock tree, which the layout adds later, are not part of it.
+
+The outstanding table is the only part that scales with ``OUTSTANDING``, by about 38 cells an entry between 32 and 64, so the accepted range of 32 to 128 entries moves the count by only about 3,700 cells. ``OUTSTANDING`` is set within that range to bring the synthesized count nearest to 48,000.
+
+.. list-table:: Synthesized cells, buffers and ties aside
    :header-rows: 1
 
-   * - Unit
+   * - ``OUTSTANDING``
      - Cells
-   * - Parser and CRC
-     - 8,000
-   * - Landing control and descriptors
-     - 5,000
-   * - Read pipeline and W path
-     - 4,000
-   * - Tracker
-     - 10,000
-   * - Translator
-     - 1,500
-   * - Write master, 64 entries
-     - 4,000
-   * - Readiness and events
-     - 3,000
-   * - Reports, APB, clocks
-     - 3,500
-   * - Buffers, repair and tree
-     - 9,000
-   * - Total
-     - about 48,000
+     - Against 48,000
+   * - 32
+     - 45,983
+     - -4.2%
+   * - 64
+     - 47,216
+     - -1.6%
+   * - 128
+     - about 49,700
+     - about +3.5%
 
-The outstanding table is the only part that scales with ``OUTSTANDING``, by about 45 cells an entry. Across the accepted range of 32 to 128 entries this moves the count by only about 4,300 cells. The first synthesis, which has no buffers or tree yet, is expected near 39,000 cells at 64 entries.
-
-The cells are counted at the first synthesis. ``OUTSTANDING`` is then set within 32 to 128 to bring the count nearest to 48,000, and the planned size is corrected to the measured one. The count, the chosen ``OUTSTANDING`` and the remaining difference are recorded in the runs record of that synthesis, and the corrected figure replaces 48,000 in this section and in the README.
+64 entries come nearest, and 64 is the planned value. The figures at 32 and 64 are measured (``make size`` on the frozen RTL of each size, recorded in the runs record of the re-sizing). The figure at 128 is an estimate from the slope between them. The remaining difference of 784 cells (1.6%) is left as it is, and the planned size stays at about 48,000. ``make size`` fails when the synthesized count is more than 5% off the planned size.
 
 Verification
 ------------

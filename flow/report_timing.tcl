@@ -54,6 +54,22 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
       [get_full_name $start] [get_full_name [$end endpoint]]]
   }
 }
+
+# worst path from each handshake input, which should reach a register through a few levels only
+puts $report "\nworst path from each handshake input"
+foreach port {rx_tvalid rx_tlast noc_awready noc_wready noc_bvalid evt_ready rtx_ready apb_psel apb_pwrite} {
+  set paths [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no timed path from $port"
+  }
+  set path [lindex $paths 0]
+  set levels 0
+  foreach pin [[$path path] pins] {
+    if {[sta::pin_direction $pin] eq "output"} { incr levels }
+  }
+  puts $report [format "  %8.1f ps  %3d levels  %s -> %s" [expr {[$path slack] * 1e12}] $levels $port \
+    [get_full_name [$path endpoint]]]
+}
 close $report
 
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $::env(KVX_REPORT)
