@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, and a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -55,7 +55,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
    * - DR-9
      - An entry is busy for the latency plus two cycles, so at a latency of 4 x ``OUTSTANDING`` - 1 the rate is at most 256/257, and with 76 entries or more the drain run never reuses an entry.
      - serious
-     - The full-rate bound is 4 x ``OUTSTANDING`` - 2 cycles. A separate run keeps the buffer full and measures the rate at that latency and at 4 x ``OUTSTANDING`` + 16.
+     - The full-rate bound is 4 x ``OUTSTANDING`` - 2 cycles. A separate run keeps the buffer full and measures the rate at that latency and at 4 x ``OUTSTANDING`` + 16. At 64 entries the workload run's latency of 254 cycles reuses every entry with no spare cycle.
      - bench runs ``throughput`` and ``workload``
    * - DR-10
      - East of the landing row 85.5 um of north edge remain for 83.6 um of macros, each of which needs a pin channel.
@@ -147,3 +147,53 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - Each reset synchronizer's output passes two further plain flops, and the functional synchronous resets come from the last, so assertion and release are timed paths.
      - sign-off crossings and timing checks, four-state reset check, bench reset runs
+
+.. list-table:: Third review, 64 outstanding entries
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - At 32 entries the worst setup path ran from ``noc_awready`` through the allocation, the busy bits and the lowest-free search to the free-index register, 15 levels and +25.0 ps at SS. At 64 entries the search is one level deeper and the allocation drives twice the enables, so the path would miss by 6 to 40 ps.
+     - serious
+     - The lowest free entry is held in a register. Its next value with an allocation and without one is computed from registers, with same-cycle reuse after a response kept, and the handshake only selects. The parser does the same for ``rx_tvalid`` and ``rx_tlast``, and the event FIFO for ``evt_ready``.
+     - placement report of each handshake input, sign-off slack, bench run ``throughput``
+   * - DR-27
+     - The unread-input entry named ``noc_bid[5]`` because IDs stayed below 32. At 64 entries that bit is read, so the entry either fails the structure check or hides a dropped bit that maps entries 32 to 63 onto 0 to 31.
+     - serious
+     - Only ``noc_bid[6]`` and ``noc_bid[7]`` are listed, with the reason given for 64 entries.
+     - sign-off structure
+   * - DR-28
+     - The size table included about 9,000 cells of buffers, repair and clock tree, while the planned size and the sign-off size check count the synthesized netlist with buffers and ties aside. Compared with a finished count, 32 entries looked nearer to 48,000.
+     - serious
+     - The planned size counts synthesized cells. 64 entries give 47,216 against 45,983 at 32, and 64 is the planned value.
+     - ``make size``, sign-off size, RTL freeze record
+   * - DR-29
+     - The response lookup shares its cycle with the readiness macro address and the merge compare. At 64 entries the binary index gains a multiplexer level and drives twice the selects. Registering the lookup would spend the last spare cycle of the event latency (5 of 6).
+     - minor
+     - The ID is also registered as a one-hot select, and the lookup is an AND-OR over it. The lookup stays in its stage.
+     - placement and sign-off slack, bench run ``workload`` (event latency)
+   * - DR-30
+     - The throughput run's band of 3 beats per thousand at the computed drop is narrower than one gap of the rate in its window, so a change in warm-up or pipeline depth can move the figure by a gap.
+     - minor
+     - The rate is measured over a whole number of periods of the computed drop.
+     - bench run ``throughput``
+   * - DR-31
+     - The old core would give 53.0% at 64 entries, at the edge of the floorplan check's tolerance of one point.
+     - minor
+     - The outline is computed again at 52% from the new netlist and frozen.
+     - RTL freeze record, ``make check-floorplan``
+   * - DR-32
+     - The Interface document gave no range of IDs that the NoC must track.
+     - minor
+     - IDs are 0 to 63, and bits 7:6 of ``noc_awid`` are zero.
+     - Interface document, section Ports; bench NoC model
+   * - DR-33
+     - At placement ``rx_tvalid`` reached the parser's credit count through 19 levels and ``evt_ready`` the event head through 11, with 45% and 55% of their periods taken outside the block.
+     - minor
+     - As in DR-26, the next state is computed for each value of the input.
+     - placement report of each handshake input, sign-off slack
