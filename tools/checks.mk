@@ -19,7 +19,7 @@ define kvx_sim
 		echo "simulator exit $$status, log $(1)"; test $$status -eq 0 && grep -q "^$(2)$$" $(1)
 endef
 
-.PHONY: own-checks own-checks-fault scan-flush reset-x vt-mix rate-switch-netlist
+.PHONY: own-checks own-checks-fault scan-flush reset-x vt-mix rate-switch-netlist rate-switch-handoff
 .PHONY: scan-flush-fault reset-x-fault vt-mix-fault rate-switch-netlist-fault
 
 own-checks: scan-flush reset-x vt-mix rate-switch-netlist
@@ -92,6 +92,14 @@ rate-switch-netlist: $(CHECK_NETLIST) $(KVX_CELLS_F)
 		tb/kvx_tb_pkg.sv tb/kvx_model_pkg.sv tb/kvx_mac_driver.sv tb/kvx_noc_slave.sv tb/kvx_report_sink.sv \
 		tb/kvx_apb_master.sv $(KVX_CHECK_RUN)/net_clock_root.sv tb/kvx_rate_switch_tb.sv \
 		--top kvx_rate_switch_tb +period_ns=0.8888)
+
+# The rate-switch test as delivered with the views, run on the hand-off netlist. Its results go to
+# build/checks/kvx_rx.
+KVX_HANDOFF_NETLIST := build/views/kvx_rx.v
+
+rate-switch-handoff: $(KVX_HANDOFF_NETLIST)
+	$(KVX_CHECKS_MAKE) rate-switch-netlist CHECK_NETLIST=$(KVX_HANDOFF_NETLIST)
+	grep -h "FIGURE\|net clock phases\|chunks sent\|BENCH PASS" $(KVX_CHECKS_DIR)/kvx_rx/rate_switch.log
 
 # Bad inputs. Each copy must make its check fail with the check's own verdict, not with a run that broke.
 # The checks run again in a make of this file alone, so that they do not depend on how it is included.

@@ -150,7 +150,8 @@ $(KVX_FLOW_DIR)/final.done: $(KVX_FLOW_DIR)/final.sha256
 	cp $< $@
 
 # hand-off views from the final database: GDS, LEF, netlist, SPEF, and constraints and a timing model of each
-# mode, every corner and mode in a session of its own
+# mode, every corner and mode in a session of its own, from the constraints in constraints/views, which set no
+# driving cell on any input
 KVX_VIEWS := build/views
 KVX_VIEW_MODES := m400 m200 shift
 KVX_VIEW_RUN = KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SPEF=$(KVX_FLOW_DIR)/final_timing_m400.spef \
@@ -177,17 +178,24 @@ $(KVX_VIEWS)/kvx_rx.lef: $(KVX_FLOW_DIR)/final.done flow/views.tcl
 	@mkdir -p $(@D)
 	KVX_VIEW=lef KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
+$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+	@mkdir -p $(@D)
+	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+
+$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+	@mkdir -p $(@D)
+	KVX_VIEW=liberty KVX_CORNER=SS KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ss KVX_OUT=$@ \
+		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+	@mkdir -p $(@D)
+	KVX_VIEW=liberty KVX_CORNER=FF KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ff KVX_OUT=$@ \
+		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# the signed-off constraints of each mode written out in the same way, which the views check holds the hand-off
+# constraints to
+$(KVX_VIEWS)/check/kvx_rx_%_signoff.sdc: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
-
-$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
-	@mkdir -p $(@D)
-	KVX_VIEW=liberty KVX_CORNER=SS KVX_SDC=constraints/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ss KVX_OUT=$@ \
-		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-
-$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
-	@mkdir -p $(@D)
-	KVX_VIEW=liberty KVX_CORNER=FF KVX_SDC=constraints/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ff KVX_OUT=$@ \
-		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
