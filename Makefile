@@ -6,11 +6,15 @@ JOBS ?= 4
 PLACED_DEF := build/flow/results/asap7/kvx_rx/base/3_place.def
 
 include tools/tools.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/checks.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault size size-fault
+.PHONY: views-check views-check-fault views-report views-report-fault pictures
+
+PYTHON_EXE ?= python3
+kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
 
 # sign-off groups while working, each in its own folder
 bench:
@@ -73,6 +77,91 @@ clock-figures-fault: $(KVX_FLOW_DIR)/final.done
 		--register-clock 'u_egress.u_write_master.beat_data[4]$$_DFF_P_/CLK' --scale 100
 	! $(MAKE) --no-print-directory clock-figures CLOCK_SPEF=$(KVX_CLOCK_DIR)/fault_leaf.spef CLOCK_RUN=fault_leaf
 	grep -q "^problem: M400 core skew" $(KVX_CLOCK_DIR)/fault_leaf/figures.txt
+
+# Timing models of M400 and M200 at SS and FF against the same port paths timed flat on the hand-off netlist
+# and extraction, from the constraints the models were written from, and the hand-off constraints of every mode
+# against the signed-off ones. Each flat session writes the loads that its model session then sets.
+VIEWS_CHECK_DIR := $(KVX_VIEWS)/check
+VIEWS_CHECK_PORTS := rx_tvalid rx_tready noc_awready noc_awvalid evt_valid apb_psel
+VIEWS_CHECK_CASES := m400_ss m400_ff m200_ss m200_ff
+VIEWS_TOLERANCE_PS ?= 3
+VIEWS_PESSIMISM_PS ?= 8
+VIEWS_ARCS = KVX_PORTS='$(VIEWS_CHECK_PORTS)' sta -no_init -exit scripts/views_arcs.tcl
+VIEWS_COMPARE = python3 scripts/views_check.py --ports '$(VIEWS_CHECK_PORTS)' --pessimism $(VIEWS_PESSIMISM_PS)
+
+$(VIEWS_CHECK_DIR)/%_flat.csv: $(KVX_VIEWS)/kvx_rx.v $(KVX_VIEWS)/kvx_rx.spef constraints/views/kvx_rx_clocks.sdc \
+		scripts/views_arcs.tcl
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
+	KVX_ROLE=flat KVX_CORNER=$$corner KVX_NETLIST=$(KVX_VIEWS)/kvx_rx.v KVX_SPEF=$(KVX_VIEWS)/kvx_rx.spef \
+		KVX_SDC=constraints/views/kvx_rx_$$mode.sdc KVX_LOADS=$(@D)/$*_loads.txt KVX_MARGINS=$(@D)/$*_margins.csv \
+		KVX_ARCS=$@.new $(VIEWS_ARCS) > $(@D)/$*_flat.log 2>&1 || { tail -20 $(@D)/$*_flat.log; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_CHECK_DIR)/%_model.csv: $(KVX_VIEWS)/kvx_rx_%.lib $(VIEWS_CHECK_DIR)/%_flat.csv scripts/views_arcs.tcl
+	KVX_ROLE=model KVX_MODEL=$< KVX_LOADS=$(@D)/$*_loads.txt KVX_ARCS=$@.new $(VIEWS_ARCS) > $(@D)/$*_model.log 2>&1 \
+		|| { tail -20 $(@D)/$*_model.log; exit 1; }
+	mv $@.new $@
+
+views-check: $(foreach case,$(VIEWS_CHECK_CASES),$(VIEWS_CHECK_DIR)/$(case)_model.csv) \
+		$(foreach mode,m400 m200 shift,$(KVX_VIEWS)/kvx_rx_$(mode).sdc $(VIEWS_CHECK_DIR)/kvx_rx_$(mode)_signoff.sdc)
+	$(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) \
+		$(foreach case,$(VIEWS_CHECK_CASES),--case $(call kvx_upper,$(case)) $(VIEWS_CHECK_DIR)/$(case)_flat.csv \
+		$(VIEWS_CHECK_DIR)/$(case)_model.csv) \
+		$(foreach mode,m400 m200 shift,--sdc $(KVX_VIEWS)/kvx_rx_$(mode).sdc $(VIEWS_CHECK_DIR)/kvx_rx_$(mode)_signoff.sdc) \
+		> $(VIEWS_CHECK_DIR)/report.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/report.txt; \
+		echo "worst slack at the ports in the block (ps)"; \
+		for case in $(VIEWS_CHECK_CASES); do sed -n "2,\$$s/^/$$case,/p" $(VIEWS_CHECK_DIR)/$${case}_margins.csv; done; \
+		test $$status -eq 0
+
+# Bad inputs: the fast model of M400 held to the slow block, which must miss by far, the M200 model held to the
+# M400 block, whose net-side arcs it lacks, and the views at a tolerance of 0 ps, which the delay calculators'
+# small differences must fail.
+views-check-fault: $(VIEWS_CHECK_DIR)/m400_ss_flat.csv $(VIEWS_CHECK_DIR)/m400_ss_model.csv $(VIEWS_CHECK_DIR)/m200_ss_model.csv \
+		$(KVX_VIEWS)/kvx_rx_m400_ff.lib
+	! $(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) --case M400 SS $(VIEWS_CHECK_DIR)/m400_ss_flat.csv \
+		$(VIEWS_CHECK_DIR)/m200_ss_model.csv > $(VIEWS_CHECK_DIR)/fault_mode.txt
+	grep -q "^problem: M400 SS: the model has no setup rise arc from net400_clk at rx_tvalid" $(VIEWS_CHECK_DIR)/fault_mode.txt
+	KVX_ROLE=model KVX_MODEL=$(KVX_VIEWS)/kvx_rx_m400_ff.lib KVX_LOADS=$(VIEWS_CHECK_DIR)/m400_ss_loads.txt \
+		KVX_ARCS=$(VIEWS_CHECK_DIR)/fault_corner_model.csv $(VIEWS_ARCS) > $(VIEWS_CHECK_DIR)/fault_corner_model.log 2>&1
+	! $(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) --case M400 SS $(VIEWS_CHECK_DIR)/m400_ss_flat.csv \
+		$(VIEWS_CHECK_DIR)/fault_corner_model.csv > $(VIEWS_CHECK_DIR)/fault_corner.txt
+	grep -q "^problem: M400 SS: rx_tvalid setup .* optimistic" $(VIEWS_CHECK_DIR)/fault_corner.txt
+	grep -q "^VIEWS CHECK FAIL" $(VIEWS_CHECK_DIR)/fault_corner.txt
+	! $(VIEWS_COMPARE) --tolerance 0 --pessimism 0 --case M400 SS $(VIEWS_CHECK_DIR)/m400_ss_flat.csv \
+		$(VIEWS_CHECK_DIR)/m400_ss_model.csv > $(VIEWS_CHECK_DIR)/fault_tolerance.txt
+	grep -q "^VIEWS CHECK FAIL" $(VIEWS_CHECK_DIR)/fault_tolerance.txt
+	grep -c "^problem:" $(VIEWS_CHECK_DIR)/fault_mode.txt $(VIEWS_CHECK_DIR)/fault_corner.txt \
+		$(VIEWS_CHECK_DIR)/fault_tolerance.txt
+
+# LEF size, pins, supply pins and obstructions, and the same ports in the LEF, the GDS labels and the netlist
+VIEWS_REPORT = $(PYTHON_EXE) scripts/views_report.py --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	--gds $(KVX_VIEWS)/kvx_rx.gds --netlist $(KVX_VIEWS)/kvx_rx.v
+
+views-report: $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.v scripts/views_report.py
+	$(VIEWS_REPORT) --lef $(KVX_VIEWS)/kvx_rx.lef > $(KVX_VIEWS)/report.txt; status=$$?; \
+		cat $(KVX_VIEWS)/report.txt; test $$status -eq 0
+
+# a LEF in which one port of the rate handshake has another name
+views-report-fault: $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.v
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	sed 's/\brx_rate_ack\b/rx_rate_acknowledge/' $(KVX_VIEWS)/kvx_rx.lef > $(VIEWS_CHECK_DIR)/fault_port.lef
+	! cmp -s $(KVX_VIEWS)/kvx_rx.lef $(VIEWS_CHECK_DIR)/fault_port.lef
+	! $(VIEWS_REPORT) --lef $(VIEWS_CHECK_DIR)/fault_port.lef > $(VIEWS_CHECK_DIR)/fault_port.txt
+	grep "^problem:" $(VIEWS_CHECK_DIR)/fault_port.txt
+	grep -q "^problem: 1 ports in the LEF and not in the GDS: \['rx_rate_acknowledge'\]" $(VIEWS_CHECK_DIR)/fault_port.txt
+	grep -q "^VIEWS REPORT FAIL" $(VIEWS_CHECK_DIR)/fault_port.txt
+
+# floorplan picture of the final layout for the README: memories by unit, keep-out, logic cells and pins, with
+# no wires
+KVX_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
+	@mkdir -p $(KVX_VIEWS)
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(KVX_FINAL)/6_final.def --out $(KVX_VIEWS)/kvx_rx_floorplan.png \
+		--lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
+	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 
 # the whole run on the routed layout and the hand-off views, then the own checks on its netlist and extraction,
 # each run even when an earlier one fails

@@ -5,7 +5,63 @@ read_db $::env(KVX_ODB)
 
 # abstract for the chip's floorplan
 if {$::env(KVX_VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(KVX_OUT)
+  set whole $::env(KVX_OUT).whole
+  write_abstract_lef -bloat_occupied_layers $whole
+
+  # The abstract blocks the whole outline on every layer, the keep-out too. The chip places the monitor there,
+  # so its box is cut out of the obstructions on the layers that the database blocks over it (M1 to M4) and on
+  # the cell layers, since no cell stands in it.
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend keepout [$blockage getBBox] }
+  }
+  if {[llength $keepout] != 1} { error "expected one hard placement blockage for the keep-out, found [llength $keepout]" }
+  set box [lindex $keepout 0]
+  set open_layers {}
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin] && [$shape xMax] == [$box xMax] \
+        && [$shape yMax] == [$box yMax]} {
+      lappend open_layers [[$shape getTechLayer] getName]
+    }
+  }
+  if {[lsort $open_layers] ne {M1 M2 M3 M4}} { error "keep-out blocked on {$open_layers}, expected M1 to M4" }
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] x0 y0 x1 y1
+
+  set in [open $whole]
+  set lines [split [string trimright [read $in] \n] \n]
+  close $in
+  set out [open $::env(KVX_OUT) w]
+  set in_obs 0
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      puts $out $line
+      continue
+    }
+    if {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> left bottom right top]} {
+      set type [[$tech findLayer $layer] getType]
+      if {$layer in $open_layers || $type ni {ROUTING CUT}} {
+        if {$left != 0 || $bottom != 0 || $right < $x1 || $top < $y1} { error "obstruction on $layer is not the whole outline: $line" }
+        foreach rect [list [list 0 0 $right $y0] [list 0 $y1 $right $top] [list 0 $y0 $x0 $y1] [list $x1 $y0 $right $y1]] {
+          puts $out [format "     RECT  %s %s %s %s ;" {*}[lmap value $rect { format %.3f $value }]]
+        }
+        incr cut
+        continue
+      }
+    }
+    if {[regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    puts $out $line
+  }
+  close $out
+  file delete $whole
+  if {$cut < 4} { error "keep-out cut out of $cut layers, expected M1 to M4 at least" }
+  puts [format "keep-out %.3f %.3f %.3f %.3f um open on %d layers" $x0 $y0 $x1 $y1 $cut]
 } else {
   # timing model or constraints of one mode at one corner, each in a session of its own so that no other
   # corner's delays leak in
