@@ -652,7 +652,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``workload``
      - Sustained 400G traffic at the specified clock periods. The landing buffer is filled with the NoC stalled and released with a write latency of ``4 x OUTSTANDING - 2`` cycles while the port keeps sending. Prints ``FIGURE noc_beats_per_kcycle N`` (W beats per thousand core cycles from the release until the buffer first runs empty, at least 990) and ``FIGURE event_latency_cycles N`` (worst cycles from a layer's last write response to its event with no competing update, at most 6). Its activity gives the power figures.
    * - ``throughput``
-     - The port runs faster than 400G, so the buffer never empties. The steady rate is measured over at least ``8 x 4 x OUTSTANDING`` cycles at a latency of ``4 x OUTSTANDING - 2`` (full rate) and ``4 x OUTSTANDING + 16`` (the computed drop), long enough for the outstanding table to wrap.
+     - The port runs faster than 400G, so the buffer never empties. At a latency ``L`` beyond the bound the W stream repeats every ``L + 2`` cycles, so the rate is counted over a whole number of such periods, the fewest that span ``8 x 4 x OUTSTANDING`` cycles, starting two periods after the latency is set. At ``4 x OUTSTANDING - 2`` the rate is at least 990 per thousand. At ``4 x OUTSTANDING + 16`` (the computed drop) the count is exactly ``4 x OUTSTANDING`` beats per period, and every entry is taken again exactly ``L + 2`` cycles after its previous AW. The outstanding table wraps in both windows.
    * - ``reset_net``
      - Net reset alone in mid-chunk and with five chunks landed. Landed chunks are kept, ``rx_credit_init`` is high during the reset, the transport drops the partial chunk, credits match the free slots, and a chunk starts in the first cycle after the reset.
    * - ``reset_core``
@@ -666,7 +666,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``slots``
      - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness.
    * - ``noc``
-     - AW, W and B stalls, responses in any order, SLVERR and DECERR in mid-layer, and W beats ahead of their AW.
+     - AW, W and B stalls, responses in any order, SLVERR and DECERR in mid-layer, and W beats ahead of their AW. The table is filled with responses held, AW handshakes come on consecutive cycles across the table, and every ID from 0 to ``OUTSTANDING - 1`` is reused and answered out of order.
    * - ``readiness``
      - Responses A-B-A and A-B-C-A on shared words, two layers of one word finishing in one write with ``evt_ready`` held low, ``EXPECT`` loads racing responses and arriving after the last response.
    * - ``apb``

@@ -59,6 +59,18 @@ module kvx_noc_slave
   bit        w_waiting = 0;
   logic [512:0] w_previous;
 
+  // use of the ID range since the last clear_ids
+  longint id_issued [int];
+  longint id_overtaking [int];
+  longint id_last_b [int];
+  longint id_last_aw [int];
+  longint reuses = 0;
+  int     reuse_gap_min = -1;
+  int     reuse_interval_min = -1;
+  int     reuse_interval_max = -1;
+  longint aw_paired = 0;
+  longint last_aw_cycle = -1;
+
   // drain measurement
   bit     measure = 0;
   longint measure_start = -1;
@@ -82,11 +94,43 @@ module kvx_noc_slave
     pending.delete();
     w_last_cycle.delete();
     b_script.delete();
+    id_last_b.delete();
     b_presenting = 0;
     aw_waiting = 0;
     w_waiting = 0;
     aw_count = 0;
     w_bursts = 0;
+  endfunction
+
+  function automatic void clear_ids();
+    id_issued.delete();
+    id_overtaking.delete();
+    id_last_aw.delete();
+    reuses = 0;
+    reuse_gap_min = -1;
+    reuse_interval_min = -1;
+    reuse_interval_max = -1;
+    aw_paired = 0;
+  endfunction
+
+  // IDs below count issued fewer than uses times
+  function automatic int ids_short_of(int count, longint uses);
+    int found;
+    found = 0;
+    for (int id = 0; id < count; id++) begin
+      if (!id_issued.exists(id) || id_issued[id] < uses) found++;
+    end
+    return found;
+  endfunction
+
+  // IDs below count never answered ahead of an older write
+  function automatic int ids_in_order(int count);
+    int in_order;
+    in_order = 0;
+    for (int id = 0; id < count; id++) begin
+      if (!id_overtaking.exists(id)) in_order++;
+    end
+    return in_order;
   endfunction
 
   function automatic void start_measure();
@@ -163,6 +207,25 @@ module kvx_noc_slave
           if (error_response.exists(int'(key))) item.response = error_response[int'(key)];
         end
         pending.push_back(item);
+        if (id_issued.exists(int'(noc_awid))) begin
+          reuses++;
+          if (id_last_b.exists(int'(noc_awid)) &&
+              (reuse_gap_min < 0 || cycle - id_last_b[int'(noc_awid)] < reuse_gap_min)) begin
+            reuse_gap_min = int'(cycle - id_last_b[int'(noc_awid)]);
+          end
+          id_issued[int'(noc_awid)]++;
+        end else begin
+          id_issued[int'(noc_awid)] = 1;
+        end
+        if (id_last_aw.exists(int'(noc_awid))) begin
+          int interval;
+          interval = int'(cycle - id_last_aw[int'(noc_awid)]);
+          if (reuse_interval_min < 0 || interval < reuse_interval_min) reuse_interval_min = interval;
+          if (interval > reuse_interval_max) reuse_interval_max = interval;
+        end
+        id_last_aw[int'(noc_awid)] = cycle;
+        if (cycle == last_aw_cycle + 1) aw_paired++;
+        last_aw_cycle = cycle;
         aw_count++;
         aw_waiting = 0;
       end else begin
@@ -205,6 +268,7 @@ module kvx_noc_slave
         int index;
         index = pick_response(cycle);
         if (index >= 0) begin
+          if (index > 0) id_overtaking[int'(pending[index].id)] = 1;
           b_current = pending[index];
           pending.delete(index);
           b_presenting = 1;
@@ -218,6 +282,7 @@ module kvx_noc_slave
           model.on_b(int'(b_current.id), b_current.response, cycle);
           b_count++;
           last_b_cycle = cycle;
+          id_last_b[int'(b_current.id)] = cycle;
           b_presenting = 0;
         end
       end else begin

@@ -182,6 +182,7 @@ module kvx_rx_tb;
     @(posedge core_clk);
     u_noc.aw_ready_percent = 100;
     u_noc.w_ready_percent = 100;
+    u_noc.clear_ids();
     u_noc.start_measure();
     waited = 0;
     while (u_noc.measure_end < 0 && waited < 20000) begin
@@ -194,6 +195,8 @@ module kvx_rx_tb;
     end else begin
       figure = int'(1000 * u_noc.measure_beats / cycles);
       $display("drain: %0d W beats in %0d core cycles", u_noc.measure_beats, cycles);
+      $display("drain: %0d entries taken, %0d reuses, shortest reuse %0d cycles after the response",
+               u_noc.id_issued.size(), u_noc.reuses, u_noc.reuse_gap_min);
       $display("FIGURE noc_beats_per_kcycle %0d", figure);
     end
 
@@ -203,29 +206,36 @@ module kvx_rx_tb;
     $display("FIGURE event_latency_cycles %0d", model.latency_max);
   endtask
 
-  task automatic measure_rate(input int warm_cycles, input int window, output int rate);
+  // W beats over whole periods of the outstanding table at one latency, from two periods on
+  task automatic measure_rate(input int latency, output int periods, output int cycles, output longint beats);
+    int period;
     longint start_beats;
-    core_cycles(warm_cycles);
+    period = latency + 2;
+    periods = (8 * 4 * OUTSTANDING + period - 1) / period;
+    cycles = periods * period;
+    set_noc(100, 100, latency, latency);
+    core_cycles(2 * period);
     @(posedge core_clk);
+    u_noc.clear_ids();
     start_beats = u_noc.w_beats;
-    repeat (window) @(posedge core_clk);
-    rate = int'(1000 * (u_noc.w_beats - start_beats) / window);
+    repeat (cycles) @(posedge core_clk);
+    beats = u_noc.w_beats - start_beats;
   endtask
 
   // the port runs faster than 400G here, so the buffer never empties
   task automatic test_throughput();
+    int periods;
+    int cycles;
+    longint beats;
     int full_rate;
     int slow_rate;
-    real slow_expected;
-    real slow_bound;
-    int window;
+    longint slow_expected;
     watchdog_ns = 20000;
     net400_high_ns = 0.325;
     net400_low_ns = 0.325;
-    window = 8 * 4 * OUTSTANDING + 52;
     bring_up();
     first_block(520);
-    for (int l = 0; l < 28; l++) open_layer(1, l, 64);
+    for (int l = 0; l < 28; l++) open_layer(1, l, OUTSTANDING);
     ensure_translator();
     set_noc(100, 100, FULL_LATENCY, FULL_LATENCY);
     for (int l = 0; l < 28; l++) send_layer(1, l);
@@ -233,28 +243,39 @@ module kvx_rx_tb;
       expect_all();
     join_none
 
+    // full rate, with every entry taken again in the window
     while (u_noc.w_beats == 0) @(negedge core_clk);
-    measure_rate(600, window, full_rate);
-    set_noc(100, 100, SLOW_LATENCY, SLOW_LATENCY);
-    measure_rate(600, window, slow_rate);
+    measure_rate(FULL_LATENCY, periods, cycles, beats);
+    full_rate = int'(1000 * beats / cycles);
+    $display("latency %0d: %0d W beats in %0d cycles, %0d entries taken, each again after %0d to %0d cycles",
+             FULL_LATENCY, beats, cycles, u_noc.id_issued.size(), u_noc.reuse_interval_min, u_noc.reuse_interval_max);
+    if (u_noc.ids_short_of(OUTSTANDING, 2) > 0) begin
+      fail($sformatf("%0d of %0d entries not reused at latency %0d", u_noc.ids_short_of(OUTSTANDING, 2), OUTSTANDING,
+                     FULL_LATENCY));
+    end
+
+    // The W stream repeats every L + 2 cycles, so whole periods hold exactly 4 x OUTSTANDING beats
+    // each, whatever the window's phase. A period off by a cycle or two can still give that count
+    // at some phases, so the period is also taken from each entry's reuse.
+    measure_rate(SLOW_LATENCY, periods, cycles, beats);
+    slow_rate = int'(1000 * beats / cycles);
+    slow_expected = longint'(4 * OUTSTANDING * periods);
+    $display("latency %0d: %0d W beats in %0d cycles (%0d periods), %0d computed", SLOW_LATENCY, beats, cycles, periods,
+             slow_expected);
+    $display("latency %0d: each entry taken again after %0d to %0d cycles", SLOW_LATENCY, u_noc.reuse_interval_min,
+             u_noc.reuse_interval_max);
     if (u_mac.queue.size() == 0) fail("the port ran out of chunks during the measurement");
 
-    // Every entry is busy for the latency and at most two cycles more, so the rate lies between
-    // 4N / (L + 2) and 4N / L, widened by three per thousand for the window's ends.
-    slow_expected = 1000.0 * 4 * OUTSTANDING / (SLOW_LATENCY + 2);
-    slow_bound = 1000.0 * 4 * OUTSTANDING / SLOW_LATENCY;
-    $display("latency %0d: %0d W beats per 1000 cycles over %0d cycles", FULL_LATENCY, full_rate, window);
-    $display("latency %0d: %0d W beats per 1000 cycles, %0.1f to %0.1f computed", SLOW_LATENCY, slow_rate,
-             slow_expected, slow_bound);
-    if (slow_rate > 0) begin
-      $display("entry busy for %0.1f cycles at latency %0d", 4000.0 * OUTSTANDING / slow_rate, SLOW_LATENCY);
-    end
     $display("FIGURE steady_beats_per_kcycle_full %0d", full_rate);
     $display("FIGURE steady_beats_per_kcycle_slow %0d", slow_rate);
     if (full_rate < 990) fail($sformatf("steady rate %0d at latency %0d is below 990", full_rate, FULL_LATENCY));
-    if (slow_rate < slow_expected - 3.0 || slow_rate > slow_bound + 3.0) begin
-      fail($sformatf("steady rate %0d at latency %0d is outside %0.1f to %0.1f", slow_rate, SLOW_LATENCY,
-                     slow_expected, slow_bound));
+    if (beats != slow_expected) begin
+      fail($sformatf("%0d W beats in %0d cycles at latency %0d, expected %0d", beats, cycles, SLOW_LATENCY,
+                     slow_expected));
+    end
+    if (u_noc.reuse_interval_min != SLOW_LATENCY + 2 || u_noc.reuse_interval_max != SLOW_LATENCY + 2) begin
+      fail($sformatf("entries taken again after %0d to %0d cycles at latency %0d, expected %0d",
+                     u_noc.reuse_interval_min, u_noc.reuse_interval_max, SLOW_LATENCY, SLOW_LATENCY + 2));
     end
 
     // stop the port and leave the layers it did not finish
@@ -1159,10 +1180,14 @@ module kvx_rx_tb;
   endtask
 
   task automatic test_noc();
+    int held_last;
+    int waited;
     watchdog_ns = 40000;
+    held_last = 6 + OUTSTANDING / 16;
     bring_up();
     first_block(800);
-    for (int l = 0; l < 12; l++) open_layer(0, l, 16);
+    for (int l = 0; l <= held_last + 1 + OUTSTANDING / 8; l++) open_layer(0, l, 16);
+    for (int l = 0; l < 2 * (held_last - 5); l++) open_layer(1, l, 16);
     ensure_translator();
     expect_all();
     u_noc.error_response[{2'd0, 7'd3, 16'd7}] = 2'b10;
@@ -1171,6 +1196,7 @@ module kvx_rx_tb;
     u_noc.error_response[{2'd0, 7'd9, 16'd8}] = 2'b11;
     u_noc.exokay_percent = 20;
     u_noc.b_random_order = 1;
+    u_noc.clear_ids();
 
     // address channel stalls
     set_noc(30, 100, 5, 300);
@@ -1182,24 +1208,85 @@ module kvx_rx_tb;
     for (int l = 3; l < 6; l++) send_layer(0, l);
     wait_idle();
 
-    // responses held until the outstanding table is full
+    // responses held until the outstanding table is full, with 16 chunks more waiting
     set_noc(100, 100, 5, 40);
     @(posedge core_clk);
     u_noc.b_hold = 1;
-    for (int l = 6; l < 11; l++) send_layer(0, l);
-    core_cycles(1200);
+    for (int l = 6; l <= held_last; l++) send_layer(0, l);
+    waited = 0;
+    while (model.outstanding.size() < OUTSTANDING && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    core_cycles(600);
     $display("writes outstanding with responses held: %0d", model.outstanding.size());
-    if (model.outstanding.size() == 0) fail("no write issued while responses were held");
+    if (model.outstanding.size() != OUTSTANDING) begin
+      fail($sformatf("%0d writes outstanding with responses held, not %0d", model.outstanding.size(), OUTSTANDING));
+    end
     @(posedge core_clk);
     u_noc.b_hold = 0;
+    wait_idle();
+    paired_allocations(held_last - 5);
+
+    // The port fills the table in about 7 x OUTSTANDING cycles, so longer latencies keep it full
+    // and every entry is taken again.
+    set_noc(100, 100, 8 * OUTSTANDING, 12 * OUTSTANDING);
+    for (int l = held_last + 2; l <= held_last + 1 + OUTSTANDING / 8; l++) send_layer(0, l);
     wait_idle();
 
     // everything at random
     set_noc(50, 50, 5, 120);
     u_sink.evt_ready_percent = 50;
     u_sink.rtx_ready_percent = 50;
-    send_layer_shuffled(0, 11);
+    send_layer_shuffled(0, held_last + 1);
     finish_test();
+
+    // every entry taken again and answered ahead of an older write
+    $display("%0d entries taken, %0d reuses, %0d answered out of order", u_noc.id_issued.size(), u_noc.reuses,
+             u_noc.id_overtaking.size());
+    if (u_noc.ids_short_of(OUTSTANDING, 2) > 0) begin
+      fail($sformatf("%0d entries not reused", u_noc.ids_short_of(OUTSTANDING, 2)));
+    end
+    if (u_noc.ids_in_order(OUTSTANDING) > 0) begin
+      fail($sformatf("%0d entries never answered out of order", u_noc.ids_in_order(OUTSTANDING)));
+    end
+  endtask
+
+  // AW handshakes in pairs on consecutive cycles while held responses fill the table, so that
+  // entries are allocated in the cycle after the one before. The second pass starts with a
+  // single handshake, which moves the pairs by one entry.
+  task automatic paired_allocations(int layers);
+    for (int pass = 0; pass < 2; pass++) begin
+      int handshakes;
+      int rounds;
+      longint paired;
+      set_noc(0, 100, 5, 40);
+      paired = u_noc.aw_paired;
+      @(posedge core_clk);
+      u_noc.b_hold = 1;
+      for (int l = pass * layers; l < (pass + 1) * layers; l++) send_layer(1, l);
+      handshakes = 2 - pass;
+      rounds = 0;
+      while (model.outstanding.size() < OUTSTANDING && rounds < 2 * OUTSTANDING) begin
+        core_cycles(40);
+        @(posedge core_clk);
+        u_noc.aw_ready_percent = 100;
+        repeat (handshakes) @(posedge core_clk);
+        u_noc.aw_ready_percent = 0;
+        handshakes = 2;
+        rounds++;
+      end
+      $display("pass %0d: %0d writes outstanding, %0d AW handshakes in the cycle after another", pass,
+               model.outstanding.size(), u_noc.aw_paired - paired);
+      if (model.outstanding.size() != OUTSTANDING) begin
+        fail($sformatf("%0d writes outstanding after paired handshakes, not %0d", model.outstanding.size(),
+                       OUTSTANDING));
+      end
+      @(posedge core_clk);
+      u_noc.aw_ready_percent = 100;
+      u_noc.b_hold = 0;
+      wait_idle();
+    end
   endtask
 
   task automatic scripted_responses(logic [10:0] script[$]);
