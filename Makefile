@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault size size-fault
-.PHONY: views-check views-check-fault views-report views-report-fault pictures
+.PHONY: views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -39,6 +39,17 @@ size: synth
 size-fault: synth
 	! python3 scripts/cell_count.py build/synth/kvx_rx.v --planned 40000 > build/synth/size_fault.txt
 	grep -q "^problem: count is" build/synth/size_fault.txt
+
+# Reach of the parser's surviving mutant: the property holds outside the first cycle of a core reset, and
+# fails with the reset included
+formal:
+	@mkdir -p build/formal
+	rm -rf build/formal/drain build/formal/with_reset
+	cd tests/formal && sby -f parser_drain.sby -d $(CURDIR)/build/formal/drain drain > $(CURDIR)/build/formal/drain.log 2>&1; \
+		status=$$?; tail -1 $(CURDIR)/build/formal/drain.log; test $$status -eq 0
+	cd tests/formal && ! sby -f parser_drain.sby -d $(CURDIR)/build/formal/with_reset with_reset \
+		> $(CURDIR)/build/formal/with_reset.log 2>&1
+	grep "failed assertion" build/formal/with_reset.log
 
 # every check of a landing, with a count at the end
 CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan own-checks

@@ -1,0 +1,21 @@
+[tasks]
+drain
+with_reset
+
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+with_reset: read_slang -DWITH_RESET kvx_pkg.sv kvx_sync.sv kvx_crc32c.sv kvx_parser.sv parser_drain.sv --top kvx_parser
+drain: read_slang kvx_pkg.sv kvx_sync.sv kvx_crc32c.sv kvx_parser.sv parser_drain.sv --top kvx_parser
+prep -top kvx_parser
+
+[files]
+../../rtl/kvx_pkg.sv
+../../rtl/kvx_sync.sv
+../../rtl/kvx_crc32c.sv
+../../rtl/kvx_parser.sv
+parser_drain.sv
