@@ -316,7 +316,7 @@ A free slot is claimed by the first accepted chunk of a layer, with base 0 and a
 Readiness
 ---------
 
-Each transfer and layer has an expected count, a committed count (15 bits each) and an error flag. A write response adds one to the committed count of its chunk's layer. An ``EXPECT`` write sets the expected count and keeps the committed count. When an update leaves the committed count equal to a nonzero expected count, an event is raised for that layer and the entry is cleared to zero. With no other update competing, ``evt_valid`` rises within 6 core cycles of the handshake of the layer's last write response. Events leave in the order in which they are raised.
+Each transfer and layer has an expected count, a committed count (15 bits each) and an error flag. A write response adds one to the committed count of its chunk's layer. An ``EXPECT`` write sets the expected count and keeps the committed count. When an update leaves the committed count equal to a nonzero expected count, an event is raised for that layer and the entry is cleared to zero. With no other update competing, ``evt_valid`` rises within 6 core cycles of the handshake of the layer's last write response. Events leave in the order in which they are raised, which is the order in which their updates are written. A response that merges into an older update of its word, still queued in the readiness pipeline, is written with that update. Its layer's event can therefore leave ahead of the event of a layer of another word whose last response came earlier.
 
 Registers
 ---------

@@ -111,9 +111,9 @@ Readiness keeps, for 4 transfers by 128 layers, a 15-bit expected count, a 15-bi
 
    4 \times 128\ \text{entries} \times 32\ \text{bits} = 256 \times 64\ \text{bits}
 
-An update is a read-modify-write of the word. The outstanding-table lookup and the macro address share one pipeline stage. Each new update's word is compared with every update still in the pipeline. An update to a word that is already in the pipeline merges into the older update while it can, and otherwise waits until the older write is done. Back-to-back responses for one layer therefore close in one cycle, and the sequences A-B-A and A-B-C-A on shared words count correctly. Writes have priority at the macro. A short queue after the lookup absorbs bursts of responses, and ``noc_bready`` falls only when that queue is full. ``EXPECT`` loads use the same pipeline and keep the committed count, because chunks may land before their layer's expected count is loaded.
+An update is a read-modify-write of the word. The outstanding-table lookup and the macro address share one pipeline stage. Each new update's word is compared with every update still in the pipeline. An update to a word that is already in the pipeline merges into the older update while it can, and otherwise waits until the older write is done. A response merges only into the youngest queued update of its word, which may stand in the queue ahead of updates of other words, so events of different words can leave in another order than their last responses. Back-to-back responses for one layer therefore close in one cycle, and the sequences A-B-A and A-B-C-A on shared words count correctly. Writes have priority at the macro. A queue of four updates after the lookup absorbs bursts of responses, and ``noc_bready`` falls only when that queue is full. ``EXPECT`` loads use the same pipeline and keep the committed count, because chunks may land before their layer's expected count is loaded.
 
-An event is raised when an update leaves the committed count equal to a nonzero expected count. The entry is then cleared. One merged write can finish both layers of a word. Events therefore pass through a FIFO of at least four entries whose head is the ``evt_`` output register, and the pipeline holds while fewer than two places are free. The done bits and slot frees are taken from the FIFO's input, one event a cycle. With no competing update, ``evt_valid`` rises within 6 core cycles of the handshake of the layer's last write response.
+An event is raised when an update leaves the committed count equal to a nonzero expected count. The entry is then cleared. One merged write can finish both layers of a word. Events therefore pass through a FIFO of eight entries whose head is the ``evt_`` output register. Each update in flight may still raise two events, so a new update issues to the macro only while the FIFO has two free places for it and two for each update ahead of it. Updates then never stall after the macro read. The done bits and slot frees are taken from the FIFO's input, one event a cycle. With no competing update, ``evt_valid`` rises within 6 core cycles of the handshake of the layer's last write response.
 
 Reports
 ~~~~~~~

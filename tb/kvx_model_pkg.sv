@@ -27,9 +27,16 @@ package kvx_model_pkg;
       logic [6:0]  layer;
       logic        error;
       logic [63:0] cycle;
+      logic [63:0] earliest;
       logic        unordered;
       logic        competed;
     } event_t;
+
+    // A response joins an older update of its word only while that update is queued or in the
+    // address or output stage. The queue's four places and those two stages each pass an update
+    // on within four cycles unless the event FIFO holds them, and a hold needs an event at evt_,
+    // so the window is 24 cycles counted without the cycles in which evt_valid is high.
+    localparam int MERGE_WINDOW = 24;
 
     int outstanding_limit;
 
@@ -82,6 +89,11 @@ package kvx_model_pkg;
     longint expect_settle [4][128];
     int     expect_accesses;
     longint last_b_cycle;
+
+    // merge windows per readiness word
+    longint event_busy;
+    longint word_cycles [4][64][$];
+    longint word_times [4][64][$];
 
     rtx_t net_reports[$];
     rtx_t core_reports[$];
@@ -166,6 +178,13 @@ package kvx_model_pkg;
       count_events = 0;
       count_noc_errors = 0;
       last_b_cycle = -100;
+      event_busy = 0;
+      for (int t = 0; t < 4; t++) begin
+        for (int w = 0; w < 64; w++) begin
+          word_cycles[t][w].delete();
+          word_times[t][w].delete();
+        end
+      end
     endfunction
 
     // The transport saw rx_credit_init, so its credits are gone and a partial chunk is dropped.
@@ -497,6 +516,7 @@ package kvx_model_pkg;
       foreach (pending_events[i]) begin
         if (longint'(pending_events[i].cycle) >= cycle - 3) pending_events[i].competed = 1;
       end
+      note_response(transfer, layer, cycle);
       committed[transfer][layer]++;
       if (response[1]) begin
         error_flag[transfer][layer] = 1;
@@ -504,6 +524,28 @@ package kvx_model_pkg;
       end
       check_complete(transfer, layer, cycle, expect_active[transfer][layer] > 0 ||
                      cycle < expect_settle[transfer][layer], competed);
+    endfunction
+
+    function void note_response(logic [1:0] transfer, logic [6:0] layer, longint cycle);
+      longint now;
+      now = cycle - event_busy;
+      word_cycles[transfer][layer[6:1]].push_back(cycle);
+      word_times[transfer][layer[6:1]].push_back(now);
+      while (word_times[transfer][layer[6:1]][0] < now - MERGE_WINDOW) begin
+        void'(word_cycles[transfer][layer[6:1]].pop_front());
+        void'(word_times[transfer][layer[6:1]].pop_front());
+      end
+    endfunction
+
+    // the oldest response whose update the one at this cycle may have joined
+    function longint merge_start(logic [1:0] transfer, logic [6:0] layer, longint cycle);
+      if (word_cycles[transfer][layer[6:1]].size() == 0) return cycle;
+      if (word_cycles[transfer][layer[6:1]][$] != cycle) return cycle;
+      return word_cycles[transfer][layer[6:1]][0];
+    endfunction
+
+    function void on_event_busy();
+      event_busy++;
     endfunction
 
     function void check_complete(logic [1:0] transfer, logic [6:0] layer, longint cycle, bit unordered,
@@ -514,6 +556,7 @@ package kvx_model_pkg;
       item.layer = layer;
       item.error = error_flag[transfer][layer];
       item.cycle = cycle;
+      item.earliest = merge_start(transfer, layer, cycle);
       item.unordered = unordered;
       item.competed = competed;
       pending_events.push_back(item);
@@ -587,14 +630,11 @@ package kvx_model_pkg;
         fail($sformatf("unexpected event transfer %0d layer %0d", transfer, layer));
         return;
       end
-      // One merged write may finish both layers of a readiness word, and their events may then
-      // leave in either order.
+      // An update is applied where its oldest response entered, so an event may pass another
+      // only if its last response could have joined an update that entered no later.
       for (int i = 0; i < index; i++) begin
-        bit same_word;
-        same_word = pending_events[i].transfer == transfer && pending_events[i].layer[6:1] == layer[6:1] &&
-                    pending_events[index].cycle <= pending_events[i].cycle + 16;
-        if (!pending_events[i].unordered && !pending_events[index].unordered && !same_word &&
-            pending_events[index].cycle > pending_events[i].cycle + 2) begin
+        if (!pending_events[i].unordered && !pending_events[index].unordered &&
+            pending_events[index].earliest > pending_events[i].cycle) begin
           fail($sformatf("event transfer %0d layer %0d overtook transfer %0d layer %0d", transfer, layer,
                          pending_events[i].transfer, pending_events[i].layer));
         end

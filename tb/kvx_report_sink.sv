@@ -55,6 +55,7 @@ module kvx_report_sink
       ready = chance(evt_ready_percent);
       if (checking) begin
         if (evt_valid === 1'b1) begin
+          model.on_event_busy();
           if (!event_waiting) begin
             event_visible = core_cycle;
             event_previous = {evt_transfer, evt_layer, evt_error};
