@@ -94,3 +94,36 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 14,025
      - whole_signoff.rst
+   * - placement at 64 entries, frozen outline
+     - f3c9cbe
+     - detailed placement
+     - 47,405 at synthesis
+     - +40.2 / +73.9 / +644.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,401 at synthesis
+     - resize_64.rst
+   * - first whole sign-off at 64 entries
+     - f3c9cbe
+     - sign-off, ``record`` fails on the new figures
+     - 57,237 placed
+     - +33.6 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, SHIFT at FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 14,308
+     - resize_64.rst
+   * - hold ECO in rounds, recorded run
+     - f3c9cbe
+     - SIGNOFF PASS
+     - 57,246 placed
+     - +33.6 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, M400 at FF), +11.7 (SHIFT at FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 14,309
+     - resize_64.rst
