@@ -156,22 +156,194 @@ Up to four transfers can be in flight. A transfer ID is reused only after step 2
 Physical integration
 --------------------
 
-The block is a 1.6:1 rectangle of about 190 by 120 um, fixed at RTL freeze. Its pins are on the edges given in the Specification, section Floorplan (west to the MAC, east to the NoC, north to the scheduler and APB, south to clock, reset and test). Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9.
+The figures in this section come from the layout of commit 80a386b, built from the RTL frozen at f3c9cbe with 64 outstanding writes, and are read from its hand-off views.
+
+The block is a 1.6:1 rectangle of 201.744 by 126.090 um (25,437.9 um²), fixed at RTL freeze. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
+
+Pins
+~~~~
+
+Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions are measured from the south-west corner, along the edge. The exact shape of each pin is in the LEF.
+
+.. list-table:: Pins by edge, commit 80a386b
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - West
+     - M4
+     - ``rx_tdata`` (512), ``rx_tlast``
+     - 37.452 to 89.100
+   * - West
+     - M4
+     - ``net_rst_n``, ``net_rate_sel``, ``net400_clk``, ``net200_clk``
+     - 68.652, 69.132, 69.228, 69.324
+   * - West
+     - M4
+     - ``rx_rate_ack``
+     - 88.236
+   * - West
+     - M4
+     - ``rx_tready``
+     - 117.708
+   * - West
+     - M4
+     - ``rx_credit_init``, ``rx_credit``, ``rx_tvalid``
+     - 123.660 to 123.852
+   * - East
+     - M4
+     - ``noc_wdata`` (512), ``noc_wstrb`` (64), ``noc_awlen``, ``noc_awsize``
+     - 0.780 to 125.292
+   * - East
+     - M4
+     - ``noc_bid``, ``noc_bresp``, ``noc_bvalid``, ``noc_bready``, ``noc_awready``, ``noc_awvalid``, ``noc_wvalid``, ``noc_wready``
+     - 17.004 to 33.036
+   * - East
+     - M4
+     - ``noc_awid``, ``noc_awaddr`` (47), ``noc_wlast``
+     - 18.924 to 52.716
+   * - East
+     - M4
+     - ``noc_awburst``
+     - 123.852, 123.948
+   * - North
+     - M5
+     - APB (``apb_*``), ``pclk``, ``preset_n``
+     - 4.044 to 48.396
+   * - North
+     - M5
+     - ``rtx_*``
+     - 173.580 to 177.900
+   * - North
+     - M5
+     - ``evt_*``
+     - 190.764 to 197.676
+   * - South
+     - M5
+     - ``scan_in`` (16), ``scan_en``
+     - 4.044 to 11.436
+   * - South
+     - M5
+     - ``scan_clk``, ``scan_mode``, ``scan_out`` (16)
+     - 46.668 to 48.396
+   * - South
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - 161.484, 161.580
+
+The block has 1,361 signal pins, 603 inputs and 758 outputs. The LEF, the GDS labels and the netlist name the same ports, which ``make views-report`` checks.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9, made of straps of 1.6 um that run from the south edge to the north edge at a pitch of 10.8 um. ``VDD`` has 18 straps, the first at x = 6.66 um, and ``VSS`` has 19, the first at x = 4.06 um. The chip's M9 or its bumps connect to them along their whole length.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The block meets a static drop of 3% of the supply on each rail, measured from its M9 supply pins at the workload's power. The drop of the chip's grid up to those pins adds to it. The chip's limit is therefore shared between the levels, and the chip grid must keep its own drop to the block's pins within what remains after the block's 3%.
+The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit 9dc8702) gave 1.443% on ``VDD`` and 1.625% on ``VSS`` from the block's M9 supply pins at the workload's power of 85.2 mW, both largest at the landing macro of lane 6 in the north row. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Sign-off takes the memories' power from their Liberty in M400, which gives 58.8 mW in the workload and covers the 47 mW of the specification. That Liberty is typical only, so both drops are estimates.
 
 Keep-out
 ~~~~~~~~
 
-A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. It belongs to the power team, which places the die's droop and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team.
+A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. In the layout of commit 80a386b it spans 73.198 to 88.198 um in x and 55.545 to 70.545 um in y. It belongs to the power team, which places the die's droop detector and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team. The LEF leaves the area open on M1 to M4 and on the cell layers, and obstructs it on M5 to M9 like the rest of the block. ``make views-report`` checks that the LEF leaves it open and that the GDS has no M1 to M4 shape in it.
+
+Clocks at the pins
+~~~~~~~~~~~~~~~~~~
+
+The insertion delay is measured from each clock pin to the clock pins of the registers, at SS on the extracted final layout, with the driving cell of the sign-off constraints (``BUFx4_ASAP7_75t_R``) on the clock pin (``make clock-figures``, commit 80a386b). The spread is the difference between the latest and the earliest register. The insertion delay of each net register differs by at most 9.6 ps between M400 and M200.
+
+.. list-table:: Insertion delay at SS, commit 80a386b
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - M400
+     - ``core_clk``
+     - 273.8
+     - 287.4
+     - 298.6
+     - 24.9
+   * - M400
+     - ``net400_clk``
+     - 279.1
+     - 285.6
+     - 325.3
+     - 46.2
+   * - M400
+     - ``pclk``
+     - 171.2
+     - 181.6
+     - 183.0
+     - 11.8
+   * - M200
+     - ``core_clk``
+     - 273.8
+     - 287.4
+     - 298.6
+     - 24.9
+   * - M200
+     - ``net200_clk``
+     - 288.7
+     - 295.2
+     - 334.9
+     - 46.2
+   * - M200
+     - ``pclk``
+     - 171.2
+     - 181.6
+     - 183.0
+     - 11.8
+   * - SHIFT
+     - ``scan_clk`` to the core registers
+     - 383.6
+     - 397.2
+     - 408.5
+     - 24.9
+   * - SHIFT
+     - ``scan_clk`` to the net registers
+     - 339.2
+     - 345.7
+     - 385.4
+     - 46.2
+   * - SHIFT
+     - ``scan_clk`` to the APB registers
+     - 283.1
+     - 293.5
+     - 294.9
+     - 11.8
+
+The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models carry the same latencies as minimum and maximum clock tree paths of each clock pin.
+
+Test and rate inputs
+~~~~~~~~~~~~~~~~~~~~
+
+``net_rate_sel`` comes from the port MAC and is asynchronous to every clock of the block, which synchronizes it on the net clock. The top routes it as a plain signal with a bound on its wire only, as the constraints do with ``set_max_delay`` of one core period and no hold check. ``scan_mode`` and ``scan_en`` come from the chip's test controller. ``scan_mode`` is static in functional operation and is held low by case analysis in M400 and M200 and high in SHIFT. ``scan_en`` is low outside scan shift and high in SHIFT. Inside the block ``scan_en`` drives a buffer tree to every scan flop, so the top drives it from one buffer. The clocks must keep running while ``scan_mode`` changes, as described under Test mode.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode has its own constraints file and two timing models, one at SS (0.63 V, 100 C) and one at FF. Each model is written in a session of its own that reads one mode's constraints and one corner's libraries, so the fast model has no slow delays in it. A top reads one model per mode and corner, never a file with both corners.
+
+The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
+
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit 80a386b agrees with flat timing of the block's netlist and extraction within 0.6 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic and up to 5.7 ps (setup) and 6.3 ps (hold) pessimistic, as the run record of the views check gives arc by arc. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 15.08 ps at SS and 1.58 ps at FF (``apb_pwdata[10]`` into the APB crossing register ``u_apb.cross_wdata[10]``), and at its outputs 129.51 ps at SS and 56.21 ps at FF, in both M400 and M200 (commit 80a386b). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout (commit 9dc8702), with ``BUFx4_ASAP7_75t_R`` on every input, gave 10.6 ps at FF on the same path. Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds every view from a clean checkout into ``build/views``. None is committed. Each timing model and each written SDC comes from a session that reads one mode's constraints and one corner's libraries, so that no other corner's delays leak into it.
+``make views`` builds every view from a clean checkout into ``build/views``. None is committed.
 
 The kit's memories are abstract views with a typical-only Liberty and no layout. The GDS therefore leaves each of the 13 macros as an empty cell, which the chip replaces with a real memory of the same pins and size, and the timing and power figures that rest on the macros are estimates.
 
@@ -186,7 +358,7 @@ The kit's memories are abstract views with a typical-only Liberty and no layout.
      - Final layout, merged with the kit's standard cells, and each macro as an empty cell of its name
    * - LEF
      - ``kvx_rx.lef``
-     - Abstract with pins, obstructions on every layer in use, and supply pins on M9
+     - Abstract with pins, obstructions on every layer in use apart from the keep-out on M1 to M4, and supply pins on M9
    * - Liberty
      - ``kvx_rx_MODE_ss.lib``, ``kvx_rx_MODE_ff.lib``
      - Timing model for each mode (``m400``, ``m200``, ``shift``) at the slow and fast corners
@@ -198,7 +370,20 @@ The kit's memories are abstract views with a typical-only Liberty and no layout.
      - Parasitics extracted from the final layout
    * - SDC
      - ``kvx_rx_MODE.sdc``
-     - Constraints for each mode, written out whole with the port budgets of the built tree
+     - Constraints for each mode, written out whole with the port budgets of the built tree and no driving cells
    * - Rate-switch test
      - ``tb/kvx_rate_switch_tb.sv``
      - Testbench that runs the final netlist through 50 port-speed changes under traffic
+
+Rate-switch test
+~~~~~~~~~~~~~~~~
+
+``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up, opens 40 layers of one transfer, and sends their chunks while the MAC model requests 50 changes of port speed, each after one to three more chunks, against a NoC that answers in 24 to 60 core cycles and out of order. It checks every written chunk and every event against its reference model, that each change is acknowledged on ``rx_rate_ack`` within 4,000 core cycles, and every high and low phase at the net clock root, which must be known and at least 615 ps long. A pass prints the number of changes, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit 80a386b it printed these lines:
+
+.. code-block:: text
+
+   FIGURE rate_switches 50
+   net clock phases measured: 7161, shortest high 615.0 ps, shortest low 616.0 ps
+   FIGURE net_clock_min_pulse_ps 615
+   320 chunks sent, 320 written, 40 events, 0 reports, 5393.1 ns simulated
+   BENCH PASS

@@ -2,41 +2,43 @@
 
 `kvx_rx` is the KV-cache receive engine of the decode chip. It takes one scale-out port's 512-bit stream of 256-byte chunks, checks each chunk's CRC-32C, lands it in a two-clock buffer, translates the sender's block to a receiver address, tracks arrivals in a 64-sequence window per layer, and writes every accepted chunk to the NoC as one four-beat AXI4 burst. When the last write of a layer is acknowledged, it raises a layer event to the decode scheduler. It runs at 1.125 GHz in the core domain and at 812.5 or 425 MHz on the port, in ASAP7, with 13 SRAM macros.
 
-![Routed layout](doc/kvx_rx_final.png)
+![Floorplan](doc/kvx_rx_floorplan.png)
 
-The picture is the routed layout of commit ff3a586 after the hold ECO, drawn by `flow/picture.tcl` at 0.3125 um a pixel without the supply mesh. At this scale the signal wires on M2 to M7 cover most of the cells and macros. The floorplan is described in the specification, section Floorplan.
+The picture is the floorplan of the final layout of commit 9dc8702, drawn by `make pictures` from the final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan, and the routed layout of the same commit, drawn by the final stage of the flow, is in `doc/kvx_rx_final.png`.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of the layout of commit ff3a586 (RTL frozen at 1fd57f2, all three modes at SS, TT and FF with extracted parasitics and 5% OCV) ended with SIGNOFF PASS and was recorded in `runs/signoff.csv`, and every own check passed on its final netlist and layout. The netlist simulations among them first stopped at elaboration on the LVT fill cells and passed once commit d50b59a gave those cells models, which changes no part of the layout. A later `make signoff` from an empty build folder at commit bc2414e rebuilt the same final DEF, byte for byte, and passed in one go: SIGNOFF PASS with the record check within 2% of `runs/signoff.csv`, and every own check (46 minutes on six threads). The figures below come from that run and those checks, recorded in `runs/whole_signoff.rst`. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
-
-One item stays in `signoff/pending`: the locked size limit plans 96,000 cells, twice the specification's 48,000, so the size check would pass up to 144,000. The design counts 45,970.
+The block is **signed off** at 64 outstanding writes. `make signoff SIGNOFF_FLAGS=--record` at commit 9dc8702 (RTL frozen at f3c9cbe, all three modes at SS, TT and FF with extracted parasitics and 5% OCV) ended with SIGNOFF PASS (28 checks pass, 6 have nothing to judge), recorded its figures in `runs/signoff.csv`, and every own check passed on the final netlist and layout. Its layout was built, hold ECO included, from an empty build folder at commit 80a386b, and the later commits change no input of the flow. The main build folder gave the same final DEF, byte for byte. The figures below come from that run and those checks. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | sign-off goals, bench workload |
 | Event after the last write response | at most 6 cycles | 5 | sign-off goals, bench workload |
 | Bench on RTL and netlists | every run passes | 12 of 12, gatesim 24 of 24 | sign-off bench, gatesim |
-| Coverage | 90% of lines and branches | 99.4% and 99.4% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
-| Setup at SS, all modes | slack of at least 0 | +25.0 ps (M400 and M200) | sign-off slack |
-| Hold at SS and FF, all modes | slack of at least 0 | +11.2 ps (M400 at FF), +12.4 ps in SHIFT | sign-off slack |
-| Clock skew per domain, every mode | at most 80 ps | 26.2 core, 45.6 net, 6.0 APB | `make clock-figures` |
-| Insertion delay, core_clk | at most 350 ps | 289.1 ps | `make clock-figures` |
-| Insertion delay, net from either MAC pin | at most 420 ps | 328.5 (M400), 333.6 (M200) | `make clock-figures` |
-| Net insertion, M400 against M200 | within 25 ps | 5.1 ps | `make clock-figures` |
-| Clock-pin slew at TT | at most 60 ps | 38.4 ps | sign-off clocks |
-| Static IR drop | at most 3% per rail | 1.28% VDD, 1.66% VSS | sign-off ir |
+| Coverage | 90% of lines and branches | 99.4% and 99.5% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one listed survivor), 20 of 20 | sign-off mutants |
+| Setup at SS, all modes | slack of at least 0 | +33.6 ps (M400 and M200) | sign-off slack |
+| Hold at SS and FF, all modes | slack of at least 0 | +10.6 ps (M400 and M200 at FF), +11.7 ps in SHIFT at FF | sign-off slack |
+| Clock skew per domain, every mode | at most 80 ps | 24.9 core, 46.2 net, 11.8 APB | `make clock-figures` |
+| Insertion delay, core_clk | at most 350 ps | 298.6 ps | `make clock-figures` |
+| Insertion delay, net from either MAC pin | at most 420 ps | 325.3 (M400), 334.9 (M200) | `make clock-figures` |
+| Net insertion, M400 against M200 | within 25 ps | 9.6 ps | `make clock-figures` |
+| Clock-pin slew at TT | at most 60 ps | 41.6 ps | sign-off clocks |
+| Static IR drop | at most 3% per rail | 1.44% VDD, 1.63% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | none | sign-off drc, lvs, routing |
-| Power at the workload | | 84.7 mW (estimate, typical memory views) | sign-off power |
-| SLVT share | at most 32% | 0% (RVT 91.0%, LVT 9.0%) | `make vt-mix` |
-| Outline and utilization | 1.6:1 at 52% | 200.016 x 125.010 um, 52.04% | `make check-floorplan` |
-| Scan | 16 chains within 10%, 100 MHz | 789 to 791 flops, flush passes | `make scan-flush` |
+| Power at the workload | | 85.2 mW (estimate, typical memory views) | sign-off power |
+| SLVT share | at most 32% | 0% (RVT 94.8%, LVT 5.2%) | `make vt-mix` |
+| Outline and utilization | 1.6:1 at 52% | 201.744 x 126.090 um (25,437.9 um2), 52.09% | `make check-floorplan` |
+| Scan | 16 chains within 10%, 100 MHz | 812 to 817 flops, flush passes | `make scan-flush` |
 | Control outputs known after each reset | no X | none unknown | `make reset-x` |
-| Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615.0 ps | `make rate-switch-netlist` |
-| Cells | about 48,000 planned | 46,158 at synthesis | sign-off size |
+| Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615.0 ps | `make rate-switch-netlist`, `make rate-switch-handoff` |
+| Cells | about 48,000 planned | 47,216 at synthesis (-1.6%) | `make size`, sign-off size |
 
-The RTL is frozen at commit 1fd57f2 with the outline above (`runs/rtl_freeze.rst`). The memories' Liberty is typical only, so every figure that rests on it is an estimate. The runs that decided something are recorded in `runs/`.
+The RTL is frozen at commit f3c9cbe with 64 outstanding writes and the outline above (`runs/rtl_freeze.rst`). The change from 32 entries, its review and the runs that closed it are recorded in `runs/resize_64.rst`. The memories' Liberty is typical only, so every figure that rests on it is an estimate.
+
+The planned size of about 48,000 cells counts the synthesized netlist with buffers and ties aside. The sign-off size check counts the same way but only against a ceiling of 1.5 times the locked 96,000, so the planned size is held by `make size`, which compares the synthesized count with 48,000 and fails beyond 5%. It runs in CI.
+
+Nothing stands in `signoff/pending`. Open, and listed in `runs/resize_64.rst`: one mutant of the parser (bit 1 of `open_chunks + header` in the last-beat outcome) survives. `make formal` proves that it can act only in the first cycle of a core reset during a rate switch, where it moves the switch by one net cycle, which the specification leaves free, so no bench run can catch it. The hand-off views were checked once against the block (`runs/views_check.rst`). The release itself waits for the outline to join the locked limits.
 
 ## Building
 
@@ -44,7 +46,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: documents, bench with coverage and mutants, synthesis to placement, equivalence, early sign-off, floorplan check and own checks on the placed netlist, ending with a count of passed and failed steps |
+| `make ci` | the test command: documents, bench with coverage and mutants, synthesis to placement, the size check, equivalence, early sign-off, floorplan check and own checks on the placed netlist, ending with a count of passed and failed steps |
 | `make bench` | sign-off groups lock, design and bench |
 | `make mutants` | the bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow through placement; a stage is redone when the content of its inputs changes |
@@ -52,6 +54,12 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees, global and detailed routing, the hold ECO on the routed database, and the final database, GDS and timing |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, and SDC and SS and FF timing models of each mode |
+| `make views-check` | timing models of M400 and M200 at SS and FF against flat timing of the same port paths, and the hand-off constraints against the signed-off ones |
+| `make views-report` | LEF size, pins, supply pins and obstructions, and the same ports in the LEF, GDS and netlist, in `build/views/report.txt` |
+| `make pictures` | the floorplan picture above, from the final DEF |
+| `make rate-switch-handoff` | the rate-switch test on the hand-off netlist |
+| `make size` | synthesized cells against the planned 48,000 |
+| `make formal` | the proof of where the parser's surviving mutant can act |
 | `make own-checks` | scan flush, reset state, Vt mix and rate switch on a netlist (`CHECK_NETLIST`) |
 | `make clock-figures` | skew and insertion delay per clock domain on the routed layout |
 | `make model` | the two protocol models (not in CI) |
