@@ -105,3 +105,8 @@ min = 990
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25438
