@@ -10,7 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include model/model.mk
 
-.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault size size-fault
+.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault clock-latency size size-fault
 .PHONY: views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
@@ -69,17 +69,29 @@ KVX_CLOCK_DIR := build/checks/clocks
 KVX_FINAL_DEF := $(KVX_FINAL)/6_final.def
 CLOCK_SPEF ?= $(KVX_FLOW_DIR)/final_timing_m400.spef
 CLOCK_RUN ?= final
+CLOCK_SDC_DIR ?= constraints
+CLOCK_CORNER ?= SS
 KVX_CLOCK_RUN = $(KVX_CLOCK_DIR)/$(CLOCK_RUN)
 
-$(KVX_CLOCK_RUN)/%.csv: $(KVX_FLOW_DIR)/final.done $(CLOCK_SPEF) scripts/clock_arrivals.tcl constraints/kvx_rx_%.sdc
+$(KVX_CLOCK_RUN)/%.csv: $(KVX_FLOW_DIR)/final.done $(CLOCK_SPEF) scripts/clock_arrivals.tcl $(CLOCK_SDC_DIR)/kvx_rx_%.sdc
 	@mkdir -p $(@D)
-	KVX_DEF=$(KVX_FINAL_DEF) KVX_SPEF=$(CLOCK_SPEF) KVX_SDC=constraints/kvx_rx_$*.sdc KVX_ARRIVALS=$@.new \
-		openroad -no_init -exit scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	KVX_DEF=$(KVX_FINAL_DEF) KVX_SPEF=$(CLOCK_SPEF) KVX_SDC=$(CLOCK_SDC_DIR)/kvx_rx_$*.sdc KVX_CORNER=$(CLOCK_CORNER) \
+		KVX_ARRIVALS=$@.new openroad -no_init -exit scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
 
 clock-figures: $(foreach mode,m400 m200 shift,$(KVX_CLOCK_RUN)/$(mode).csv)
 	python3 scripts/clock_figures.py --mode M400 $(KVX_CLOCK_RUN)/m400.csv --mode M200 $(KVX_CLOCK_RUN)/m200.csv \
 		--mode SHIFT $(KVX_CLOCK_RUN)/shift.csv | tee $(KVX_CLOCK_RUN)/figures.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Insertion delay of every clock at SS and FF, from its pin with the signed-off driving cell and from its pin
+# undriven as in the hand-off constraints, which is the latency that the timing models assume.
+clock-latency: $(KVX_FLOW_DIR)/final.done
+	for corner in SS FF; do \
+		$(MAKE) --no-print-directory clock-figures CLOCK_RUN=driven_$$corner CLOCK_CORNER=$$corner || exit 1; \
+		$(MAKE) --no-print-directory clock-figures CLOCK_RUN=undriven_$$corner CLOCK_CORNER=$$corner \
+			CLOCK_SDC_DIR=constraints/views || exit 1; \
+	done
 
 # one leaf of the core tree with a hundred times its extracted resistance
 clock-figures-fault: $(KVX_FLOW_DIR)/final.done
@@ -89,16 +101,20 @@ clock-figures-fault: $(KVX_FLOW_DIR)/final.done
 	! $(MAKE) --no-print-directory clock-figures CLOCK_SPEF=$(KVX_CLOCK_DIR)/fault_leaf.spef CLOCK_RUN=fault_leaf
 	grep -q "^problem: M400 core skew" $(KVX_CLOCK_DIR)/fault_leaf/figures.txt
 
-# Timing models of M400 and M200 at SS and FF against the same port paths timed flat on the hand-off netlist
+# Timing models of every mode at SS and FF against the same port paths timed flat on the hand-off netlist
 # and extraction, from the constraints the models were written from, and the hand-off constraints of every mode
-# against the signed-off ones. Each flat session writes the loads that its model session then sets.
+# against the signed-off ones. Each flat session writes the loads that its model session then sets. SHIFT is
+# held at the first chain's scan input and output and at one functional input and output, all on scan_clk.
 VIEWS_CHECK_DIR := $(KVX_VIEWS)/check
 VIEWS_CHECK_PORTS := rx_tvalid rx_tready noc_awready noc_awvalid evt_valid apb_psel
-VIEWS_CHECK_CASES := m400_ss m400_ff m200_ss m200_ff
+VIEWS_CHECK_SHIFT_PORTS := scan_in[0] scan_out[0] rx_tvalid noc_awvalid
+VIEWS_CHECK_CASES := m400_ss m400_ff m200_ss m200_ff shift_ss shift_ff
 VIEWS_TOLERANCE_PS ?= 3
 VIEWS_PESSIMISM_PS ?= 8
-VIEWS_ARCS = KVX_PORTS='$(VIEWS_CHECK_PORTS)' sta -no_init -exit scripts/views_arcs.tcl
-VIEWS_COMPARE = python3 scripts/views_check.py --ports '$(VIEWS_CHECK_PORTS)' --pessimism $(VIEWS_PESSIMISM_PS)
+views_ports = $(if $(filter shift_%,$(1)),$(VIEWS_CHECK_SHIFT_PORTS),$(VIEWS_CHECK_PORTS))
+VIEWS_ARCS = KVX_PORTS='$(call views_ports,$*)' sta -no_init -exit scripts/views_arcs.tcl
+VIEWS_COMPARE = python3 scripts/views_check.py --ports M400 '$(VIEWS_CHECK_PORTS)' --ports M200 '$(VIEWS_CHECK_PORTS)' \
+	--ports SHIFT '$(VIEWS_CHECK_SHIFT_PORTS)' --pessimism $(VIEWS_PESSIMISM_PS)
 
 $(VIEWS_CHECK_DIR)/%_flat.csv: $(KVX_VIEWS)/kvx_rx.v $(KVX_VIEWS)/kvx_rx.spef constraints/views/kvx_rx_clocks.sdc \
 		scripts/views_arcs.tcl
@@ -126,10 +142,10 @@ views-check: $(foreach case,$(VIEWS_CHECK_CASES),$(VIEWS_CHECK_DIR)/$(case)_mode
 		test $$status -eq 0
 
 # Bad inputs: the fast model of M400 held to the slow block, which must miss by far, the M200 model held to the
-# M400 block, whose net-side arcs it lacks, and the views at a tolerance of 0 ps, which the delay calculators'
-# small differences must fail.
+# M400 block, whose net-side arcs it lacks, the M400 model held to the SHIFT block, whose scan arcs it lacks, and
+# the views at a tolerance of 0 ps, which the delay calculators' small differences must fail.
 views-check-fault: $(VIEWS_CHECK_DIR)/m400_ss_flat.csv $(VIEWS_CHECK_DIR)/m400_ss_model.csv $(VIEWS_CHECK_DIR)/m200_ss_model.csv \
-		$(KVX_VIEWS)/kvx_rx_m400_ff.lib
+		$(VIEWS_CHECK_DIR)/shift_ss_flat.csv $(KVX_VIEWS)/kvx_rx_m400_ff.lib $(KVX_VIEWS)/kvx_rx_m400_ss.lib
 	! $(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) --case M400 SS $(VIEWS_CHECK_DIR)/m400_ss_flat.csv \
 		$(VIEWS_CHECK_DIR)/m200_ss_model.csv > $(VIEWS_CHECK_DIR)/fault_mode.txt
 	grep -q "^problem: M400 SS: the model has no setup rise arc from net400_clk at rx_tvalid" $(VIEWS_CHECK_DIR)/fault_mode.txt
@@ -139,11 +155,17 @@ views-check-fault: $(VIEWS_CHECK_DIR)/m400_ss_flat.csv $(VIEWS_CHECK_DIR)/m400_s
 		$(VIEWS_CHECK_DIR)/fault_corner_model.csv > $(VIEWS_CHECK_DIR)/fault_corner.txt
 	grep -q "^problem: M400 SS: rx_tvalid setup .* optimistic" $(VIEWS_CHECK_DIR)/fault_corner.txt
 	grep -q "^VIEWS CHECK FAIL" $(VIEWS_CHECK_DIR)/fault_corner.txt
+	KVX_ROLE=model KVX_MODEL=$(KVX_VIEWS)/kvx_rx_m400_ss.lib KVX_LOADS=$(VIEWS_CHECK_DIR)/shift_ss_loads.txt \
+		KVX_ARCS=$(VIEWS_CHECK_DIR)/fault_shift_model.csv KVX_PORTS='$(VIEWS_CHECK_SHIFT_PORTS)' \
+		sta -no_init -exit scripts/views_arcs.tcl > $(VIEWS_CHECK_DIR)/fault_shift_model.log 2>&1
+	! $(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) --case SHIFT SS $(VIEWS_CHECK_DIR)/shift_ss_flat.csv \
+		$(VIEWS_CHECK_DIR)/fault_shift_model.csv > $(VIEWS_CHECK_DIR)/fault_shift.txt
+	grep -q "^problem: SHIFT SS: the model has no setup rise arc from scan_clk at scan_in\[0\]" $(VIEWS_CHECK_DIR)/fault_shift.txt
 	! $(VIEWS_COMPARE) --tolerance 0 --pessimism 0 --case M400 SS $(VIEWS_CHECK_DIR)/m400_ss_flat.csv \
 		$(VIEWS_CHECK_DIR)/m400_ss_model.csv > $(VIEWS_CHECK_DIR)/fault_tolerance.txt
 	grep -q "^VIEWS CHECK FAIL" $(VIEWS_CHECK_DIR)/fault_tolerance.txt
 	grep -c "^problem:" $(VIEWS_CHECK_DIR)/fault_mode.txt $(VIEWS_CHECK_DIR)/fault_corner.txt \
-		$(VIEWS_CHECK_DIR)/fault_tolerance.txt
+		$(VIEWS_CHECK_DIR)/fault_shift.txt $(VIEWS_CHECK_DIR)/fault_tolerance.txt
 
 # LEF size, pins, supply pins and obstructions, and the same ports in the LEF, the GDS labels and the netlist
 VIEWS_REPORT = $(PYTHON_EXE) scripts/views_report.py --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

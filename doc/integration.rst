@@ -253,9 +253,9 @@ A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge an
 Clocks at the pins
 ~~~~~~~~~~~~~~~~~~
 
-The insertion delay is measured from each clock pin to the clock pins of the registers, at SS on the extracted final layout, with the driving cell of the sign-off constraints (``BUFx4_ASAP7_75t_R``) on the clock pin (``make clock-figures``, commit 80a386b). The spread is the difference between the latest and the earliest register. The insertion delay of each net register differs by at most 9.6 ps between M400 and M200.
+The insertion delay is measured from each clock pin to the clock pins of the registers and memories on the extracted final layout, as the latest arrival with the 5% late derate of the constraints (``make clock-latency``). It is given twice, because the sign-off constraints put ``BUFx4_ASAP7_75t_R`` on the clock pins while the timing models and the hand-off constraints leave every input undriven. The chip balances its trees against the figures without a driving cell, since those are the latencies that the models give. The spread is the difference between the latest and the earliest register and does not depend on the driver. The net insertion of each register differs between M400 and M200 by at most 9.6 ps with the driving cell and 4.0 ps without it at SS, and by 2.0 ps without it at FF.
 
-.. list-table:: Insertion delay at SS, commit 80a386b
+.. list-table:: Insertion delay with the sign-off driving cell, SS, layout of commit 80a386b
    :header-rows: 1
 
    * - Mode
@@ -319,7 +319,91 @@ The insertion delay is measured from each clock pin to the clock pins of the reg
      - 294.9
      - 11.8
 
-The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models carry the same latencies as minimum and maximum clock tree paths of each clock pin.
+.. list-table:: Insertion delay without a driving cell, SS and FF, layout of commit 80a386b
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS earliest (ps)
+     - SS mean (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF mean (ps)
+     - FF latest (ps)
+   * - M400
+     - ``core_clk``
+     - 261.8
+     - 275.3
+     - 286.6
+     - 158.5
+     - 165.5
+     - 176.4
+   * - M400
+     - ``net400_clk``
+     - 260.7
+     - 267.2
+     - 306.9
+     - 137.9
+     - 143.9
+     - 174.7
+   * - M400
+     - ``pclk``
+     - 159.4
+     - 169.8
+     - 171.2
+     - 90.6
+     - 98.3
+     - 99.3
+   * - M200
+     - ``core_clk``
+     - 261.8
+     - 275.3
+     - 286.6
+     - 158.5
+     - 165.5
+     - 176.4
+   * - M200
+     - ``net200_clk``
+     - 264.7
+     - 271.1
+     - 310.9
+     - 139.9
+     - 145.9
+     - 176.7
+   * - M200
+     - ``pclk``
+     - 159.4
+     - 169.8
+     - 171.2
+     - 90.6
+     - 98.3
+     - 99.3
+   * - SHIFT
+     - ``scan_clk`` to the core registers
+     - 351.1
+     - 364.7
+     - 376.0
+     - 217.6
+     - 224.6
+     - 235.5
+   * - SHIFT
+     - ``scan_clk`` to the net registers
+     - 306.6
+     - 313.1
+     - 352.8
+     - 175.7
+     - 181.6
+     - 212.5
+   * - SHIFT
+     - ``scan_clk`` to the APB registers
+     - 250.5
+     - 260.9
+     - 262.3
+     - 148.5
+     - 156.2
+     - 157.2
+
+Without the driving cell the clock pin switches with no transition, and the latency at SS is 12.0 ps lower on ``core_clk``, 11.8 ps lower on ``pclk``, 18.4 ps lower on ``net400_clk``, 24.0 ps lower on ``net200_clk`` and 32.5 to 32.6 ps lower on ``scan_clk``. The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models give the same latencies as minimum and maximum clock tree arcs of each clock pin, without the derate, which the chip applies with its own OCV. For ``core_clk`` in M400 at SS the maximum arc at zero transition is 273.0 ps, which is the 286.6 ps above without its 5%.
 
 Test and rate inputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -333,12 +417,12 @@ Each mode has its own constraints file and two timing models, one at SS (0.63 V,
 
 The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
 
-The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit 80a386b agrees with flat timing of the block's netlist and extraction within 0.6 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic and up to 5.7 ps (setup) and 6.3 ps (hold) pessimistic, as the run record of the views check gives arc by arc. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit 80a386b, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.6 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic and up to 5.7 ps (setup) and 6.3 ps (hold) pessimistic, as the run record of the views check gives arc by arc. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
 
-With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 15.08 ps at SS and 1.58 ps at FF (``apb_pwdata[10]`` into the APB crossing register ``u_apb.cross_wdata[10]``), and at its outputs 129.51 ps at SS and 56.21 ps at FF, in both M400 and M200 (commit 80a386b). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout (commit 9dc8702), with ``BUFx4_ASAP7_75t_R`` on every input, gave 10.6 ps at FF on the same path. Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
+With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 15.08 ps at SS and 1.58 ps at FF (``apb_pwdata[10]`` into the APB crossing register ``u_apb.cross_wdata[10]``), and at its outputs 129.51 ps at SS and 56.21 ps at FF, in both M400 and M200 (commit 80a386b). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout (commit 9dc8702), with ``BUFx4_ASAP7_75t_R`` on every input, gave 10.6 ps at FF on the same path. In SHIFT the worst input hold without a driving cell is at the scan inputs, 9.21 ps at SS and 2.38 ps at FF (``scan_in[5]``). Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -83,6 +83,53 @@ A first comparison on commit a6c319d without the wrapper's derate showed every c
    constraints build/views/kvx_rx_m400.sdc against build/views/check/kvx_rx_m400_signoff.sdc: 3539 lines, 2672 port budgets, 0 added, 0 missing, 603 driving cells of the signed-off constraints left out
    VIEWS CHECK PASS
 
+SHIFT
+-----
+
+The SHIFT models were compared in the same way, at SS and FF, on the first chain's scan input and output and on one functional input and one output, all timed against ``scan_clk``. ``scan_in[0]`` reaches its first flop ``u_ingress.u_landing.read_ptr[2]`` at the scan data pin, and ``scan_out[0]`` shows the chain's last flop ``u_ingress.u_landing.u_release_sync.q[1]``, the second stage of a synchronizer. The table gives the rise and fall differences of each arc.
+
+.. list-table:: SHIFT model against flat timing, layout of commit 80a386b (ps)
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - ``scan_in[0]`` setup
+     - -0.01, 0.00
+     - -0.04, -0.02
+   * - ``scan_in[0]`` hold
+     - -0.05, -0.07
+     - +0.03, +0.01
+   * - ``scan_out[0]`` clock to output, late
+     - +0.38, +0.33
+     - +0.18, +0.18
+   * - ``scan_out[0]`` clock to output, early
+     - -0.04, -0.09
+     - -0.04, -0.26
+   * - ``rx_tvalid`` setup
+     - +0.22, +1.01
+     - +3.69, +0.44
+   * - ``rx_tvalid`` hold
+     - +6.30, -0.08
+     - +3.14, +0.02
+   * - ``noc_awvalid`` clock to output, late
+     - +0.54, +0.78
+     - +0.34, +0.30
+   * - ``noc_awvalid`` clock to output, early
+     - -0.19, 0.00
+     - -0.12, -0.15
+
+The scan arcs agree within 0.4 ps, and at most 0.07 ps on the optimistic side (``scan_in[0]`` hold fall at SS). The functional arcs against ``scan_clk`` show the same pattern as in M400 and M200, with the hold of ``rx_tvalid`` up to 6.30 ps pessimistic on the short early path. All 32 arcs pass at 3 ps optimistic and 8 ps pessimistic.
+
+.. code-block:: text
+
+   SHIFT  SS     scan_in[0]   scan_clk   hold         fall   244.25   244.18   -0.07  ok (u_ingress.u_landing.read_ptr[2]$_SDFFE_PP0P_/SI)
+   SHIFT  SS     scan_out[0]  scan_clk   output_late  rise   631.28   631.66   +0.38  ok (u_ingress.u_landing.u_release_sync.q[1]$_SDFF_PP0_/QN)
+   SHIFT  SS     rx_tvalid    scan_clk   hold         rise   184.71   191.01   +6.30  ok (u_ingress.u_parser.a_data[174]$_DFFE_PP_/D)
+   SHIFT  FF     scan_out[0]  scan_clk   output_early fall   292.39   292.13   -0.26  ok (u_ingress.u_landing.u_release_sync.q[1]$_SDFF_PP0_/QN)
+   constraints build/views/kvx_rx_shift.sdc against build/views/check/kvx_rx_shift_signoff.sdc: 3571 lines, 2704 port budgets, 0 added, 0 missing, 603 driving cells of the signed-off constraints left out
+   VIEWS CHECK PASS
+
 The flat runs also give the worst slack at the ports without driving cells, the same in M400 and M200.
 
 .. list-table:: Worst slack at the ports without driving cells, commit 80a386b (ps)
@@ -116,6 +163,8 @@ The flat runs also give the worst slack at the ports without driving cells, the 
 
 With ``BUFx4_ASAP7_75t_R`` on every input, the recorded sign-off run of this layout (commit 9dc8702) gave 10.6 ps of hold at FF on the same input path.
 
+In SHIFT the worst input hold without driving cells is on the scan inputs: 9.21 ps at SS (``scan_in[11]``) and 2.38 ps at FF (``scan_in[5]`` to ``u_admission.u_translator.pending_data[23]``). Input setup and output slack in SHIFT are over 650 ps and the worst output hold is 61.58 ps at FF.
+
 LEF, GDS and netlist
 --------------------
 
@@ -147,7 +196,7 @@ The rate-switch test passed on the hand-off netlist of commit 80a386b (``make ra
 Checks seen to fail
 -------------------
 
-``make views-check-fault`` and ``make views-report-fault`` were run on the views of commit 80a386b, and each of their cases failed as intended.
+``make views-check-fault`` and ``make views-report-fault`` were run on the views of commit 80a386b, and each of their cases failed as intended. The SHIFT case was added with the SHIFT comparison and run on the same views.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +210,9 @@ Checks seen to fail
    * - M400 FF model held to the M400 SS block
      - 24
      - ``rx_tvalid`` hold fall 79.33 ps optimistic
+   * - M400 SS model held to the SHIFT SS block
+     - 32
+     - the model has no hold fall arc from ``scan_clk`` at ``scan_in[0]``
    * - M400 SS at a tolerance of 0 ps
      - 23 of 24 arcs
      - ``rx_tvalid`` hold fall 0.16 ps optimistic
@@ -175,6 +227,7 @@ Only ``evt_valid`` late fall passed at a tolerance of 0 ps, where model and bloc
    problem: M400 SS: the model has no setup rise arc from net400_clk at rx_tvalid
    problem: M400 SS: rx_tvalid setup rise model 84.27 ps, block 160.30 ps, 76.03 ps optimistic
    VIEWS CHECK FAIL
+   problem: SHIFT SS: the model has no setup rise arc from scan_clk at scan_in[0]
    problem: 1 ports in the LEF and not in the GDS: ['rx_rate_acknowledge']
    problem: 1 ports in the LEF and not in the netlist: ['rx_rate_acknowledge']
    VIEWS REPORT FAIL
@@ -213,4 +266,4 @@ Before and after
 Not checked
 -----------
 
-SHIFT's models were not compared with flat timing, and only the six ports above were compared in M400 and M200. The insertion delays in the Integration document are those of ``make clock-figures``, with the sign-off driving cell on the clock pins. The router's timer was run on the flat paths once by hand on commit a6c319d, for the cause of the hold difference, and is not part of the check. The setup difference of ``noc_awready`` at SS on commit 80a386b was not traced.
+Only the six ports above were compared in M400 and M200, and four in SHIFT. The router's timer was run on the flat paths once by hand on commit a6c319d, for the cause of the hold difference, and is not part of the check. The setup difference of ``noc_awready`` at SS on commit 80a386b was not traced. The insertion delays from the clock pins without driving cells are given in the Integration document, section Clocks at the pins, and are not compared with the models' clock tree arcs by any check.

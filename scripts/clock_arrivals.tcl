@@ -8,14 +8,15 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
-# slow corner only
+# one corner a session
+set corner $::env(KVX_CORNER)
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
 }
 foreach macro $macros {
   read_liberty $lib_dir/$macro.lib

@@ -37,13 +37,23 @@ if {$::env(KVX_ROLE) eq "flat"} {
   # transition (none) and the same load.
   set wrapper [file rootname $::env(KVX_ARCS)]_wrapper.v
   set out [open $wrapper w]
-  set names [concat $clock_ports $ports]
-  puts $out "module kvx_rx_check ([join $names {, }]);"
-  foreach name $names {
+  # A bit of a bus (scan_in[0]) brings the whole bus into the wrapper.
+  set names {}
+  set declarations {}
+  foreach name [concat $clock_ports $ports] {
     set pin [get_lib_pins -quiet */kvx_rx/$name]
     if {![llength $pin]} { error "the model has no pin $name" }
-    puts $out "  [get_property $pin direction] $name;"
+    set width ""
+    if {[regexp {^(\w+)\[\d+\]$} $name -> bus]} {
+      set name $bus
+      set width "\[[expr {[llength [get_lib_pins */kvx_rx/$bus\[*\]]] - 1}]:0\] "
+    }
+    if {$name in $names} continue
+    lappend names $name
+    lappend declarations "  [get_property $pin direction] $width$name;"
   }
+  puts $out "module kvx_rx_check ([join $names {, }]);"
+  puts $out [join $declarations \n]
   puts $out "  kvx_rx block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
   puts $out "endmodule"
   close $out

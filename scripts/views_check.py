@@ -105,18 +105,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", nargs=4, action="append", default=[], metavar=("MODE", "CORNER", "FLAT", "MODEL"))
     parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("HANDOFF", "SIGNOFF"))
-    parser.add_argument("--ports", required=True)
+    parser.add_argument("--ports", nargs=2, action="append", default=[], metavar=("MODE", "PORTS"))
     parser.add_argument("--tolerance", type=float, required=True, help="ps a model arc may be optimistic")
     parser.add_argument("--pessimism", type=float, required=True, help="ps a model arc may be pessimistic")
     args = parser.parse_args()
 
     problems = []
-    ports = args.ports.split()
+    ports = {mode: names.split() for mode, names in args.ports}
     if not args.case:
         problems.append("no case given")
     rows = []
     for mode, corner, flat, model in args.case:
-        rows += compare_arcs((mode, corner), flat, model, ports, args.tolerance, args.pessimism, problems)
+        if not ports.get(mode):
+            problems.append(f"{mode} {corner}: no ports given for the mode")
+            continue
+        rows += compare_arcs((mode, corner), flat, model, ports[mode], args.tolerance, args.pessimism, problems)
 
     print(f"model arcs against the block, tolerance {args.tolerance:g} ps optimistic, {args.pessimism:g} ps pessimistic")
     print(f"{'mode':6} {'corner':6} {'port':12} {'clock':10} {'arc':12} {'edge':4} {'block':>8} {'model':>8} "

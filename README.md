@@ -54,7 +54,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees, global and detailed routing, the hold ECO on the routed database, and the final database, GDS and timing |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, and SDC and SS and FF timing models of each mode |
-| `make views-check` | timing models of M400 and M200 at SS and FF against flat timing of the same port paths, and the hand-off constraints against the signed-off ones |
+| `make views-check` | timing models of M400, M200 and SHIFT at SS and FF against flat timing of the same port paths, and the hand-off constraints against the signed-off ones |
 | `make views-report` | LEF size, pins, supply pins and obstructions, and the same ports in the LEF, GDS and netlist, in `build/views/report.txt` |
 | `make pictures` | the floorplan picture above, from the final DEF |
 | `make rate-switch-handoff` | the rate-switch test on the hand-off netlist |
@@ -62,6 +62,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make formal` | the proof of where the parser's surviving mutant can act |
 | `make own-checks` | scan flush, reset state, Vt mix and rate switch on a netlist (`CHECK_NETLIST`) |
 | `make clock-figures` | skew and insertion delay per clock domain on the routed layout |
+| `make clock-latency` | insertion delay of every clock at SS and FF, with the sign-off driving cell on the clock pins and without one |
 | `make model` | the two protocol models (not in CI) |
 | `make signoff` | the flow to GDS, the views, the whole sign-off run and every own check on the final netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
