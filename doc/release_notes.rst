@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the hand-off of ``kvx_rx``. It holds the views that the Integration document lists, built by ``make views`` from the final database of the layout of commit 80a386b, and the rate-switch test that runs on the hand-off netlist. The RTL is frozen at f3c9cbe with 64 outstanding writes.
+Release 1.0 is the hand-off of ``kvx_rx``. It holds the views that the Integration document lists, built by ``make views`` from the final database, and the rate-switch test that runs on the hand-off netlist. The RTL is frozen at f3c9cbe with 64 outstanding writes. The release was built from an empty build folder at commit 11945aa, where ``make signoff`` gave SIGNOFF PASS and recorded its figures, and the release run of the sign-off command passed at commit 048ec8c on the same build. That layout is the same, byte for byte in its final DEF, as the one first built at commit 80a386b. The run record of the release gives the verdicts.
 
 Contents
 ~~~~~~~~
@@ -17,11 +17,11 @@ Contents
    * - RTL, testbench and reference model
      - RTL frozen at f3c9cbe with ``OUTSTANDING`` at 64, bench passing on RTL and netlists
    * - Layout
-     - 201.744 x 126.090 um (25,437.9 um²), 52.09% starting utilization, the layout of commit 80a386b
+     - 201.744 x 126.090 um (25,437.9 um²), 52.1% starting utilization, within the locked die-area goal of 25,438 um²
    * - GDS, LEF, netlist, SPEF
      - from the final database, with the keep-out left open on M1 to M4 in the LEF
    * - Timing models
-     - M400, M200 and SHIFT at SS and FF, one corner and one mode a file, written with no driving cell on any input
+     - M400, M200 and SHIFT at SS and FF, one corner and one mode a file, written with no driving cell on any input, each compared with flat timing by ``make views-check``
    * - Constraints
      - M400, M200 and SHIFT, equal to the sign-off constraints apart from their driving cells
    * - Rate-switch test
@@ -32,14 +32,14 @@ Contents
 Figures
 ~~~~~~~
 
-Setup, hold, power and IR drop are from the recorded sign-off run of this layout at commit 9dc8702. Skew and insertion delay are from ``make clock-figures`` with the sign-off driving cell on the clock pins, and the clock phase from the rate-switch test on the hand-off netlist.
+Setup, hold, power and IR drop are from the recorded sign-off run at commit 11945aa, which gave the same figures as the earlier recorded run of this layout at commit 9dc8702. Skew and insertion delay are from ``make clock-figures`` in the same run, with the sign-off driving cell on the clock pins. The insertion delay without a driving cell, which the timing models assume, is from ``make clock-latency`` at commit 048ec8c and is given in the Integration document. The clock phase is from the rate-switch test on the hand-off netlist at commit 048ec8c.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Layout of commit 80a386b
+     - Release build, commit 11945aa
    * - Setup at SS, worst of all modes
      - at least 0
      - +33.6 ps (``evt_ready`` to ``evt_layer[6]``)
@@ -71,7 +71,7 @@ Setup, hold, power and IR drop are from the recorded sign-off run of this layout
 Changes since the 32-entry layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outstanding table has 64 entries, and the outline was computed again at RTL freeze for them. The handshake inputs ``rx_tvalid``, ``rx_tlast``, ``noc_awready`` and ``evt_ready`` only select between next values computed from registers. The hold ECO buffers every SHIFT endpoint under 12 ps and repeats, up to three rounds, until none is left. The timing models and the hand-off constraints are written from the constraints in ``constraints/views``, which set no driving cell on any input. The LEF leaves the keep-out open on M1 to M4 and on the cell layers, so that the chip can place the droop detector and process monitor there. Three checks of the views were added (``make views-check``, ``make views-report`` and ``make rate-switch-handoff``).
+The outstanding table has 64 entries, and the outline was computed again at RTL freeze for them. The handshake inputs ``rx_tvalid``, ``rx_tlast``, ``noc_awready`` and ``evt_ready`` only select between next values computed from registers. The hold ECO buffers every SHIFT endpoint under 12 ps and repeats, up to three rounds, until none is left. The timing models and the hand-off constraints are written from the constraints in ``constraints/views``, which set no driving cell on any input. The LEF leaves the keep-out open on M1 to M4 and on the cell layers, so that the chip can place the droop detector and process monitor there. Three checks of the views were added (``make views-check``, ``make views-report`` and ``make rate-switch-handoff``). The views check holds the models of all three modes to flat timing, and ``make clock-latency`` gives each clock's insertion delay with and without a driving cell on its pin.
 
 Estimates
 ~~~~~~~~~
@@ -85,11 +85,10 @@ The following were not checked for 1.0:
 
 * the block in the chip's floorplan, power grid and timing, including flat timing across the chip with this block's netlist
 * antennas, since the kit has no antenna rules
-* the timing model of SHIFT against flat timing, and the models of M400 and M200 on ports other than ``rx_tvalid``, ``rx_tready``, ``noc_awready``, ``noc_awvalid``, ``evt_valid`` and ``apb_psel``
-* the insertion delays from the clock pins without the sign-off driving cell
-* mutant 4 of the sign-off's sample, in the parser's count of open chunks, which survives and which ``make formal`` shows can act only in the first cycle of a core reset during a rate switch
+* the timing models on ports other than ``rx_tvalid``, ``rx_tready``, ``noc_awready``, ``noc_awvalid``, ``evt_valid`` and ``apb_psel`` in M400 and M200, and ``scan_in[0]``, ``scan_out[0]``, ``rx_tvalid`` and ``noc_awvalid`` in SHIFT
+* the models' clock tree arcs against the measured insertion delay without a driving cell, which were compared by hand for ``core_clk`` in M400 at SS only
 
-Before the release
-~~~~~~~~~~~~~~~~~~
+Open
+~~~~
 
-The release is made once the locked limits carry the frozen outline as a goal on ``die_area_um2`` (25,437.9 um2). It then takes a ``make signoff`` from an empty build folder, ``signoff run signoff/kvx_rx.toml --release``, which allows nothing open, and the tag.
+Mutant 4 of the sign-off's sample, in the parser's count of open chunks, survives. ``make formal`` shows that it can act only in the first cycle of a core reset during a rate switch, where it moves the switch by one net cycle, which the specification leaves free. The figures that rest on the memories' typical-only views are estimates, as listed above. Nothing stands in ``signoff/pending``.

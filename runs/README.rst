@@ -127,3 +127,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 14,309
      - resize_64.rst
+   * - release build from an empty folder, recorded and release runs
+     - f3c9cbe
+     - SIGNOFF PASS, twice
+     - 57,246 placed
+     - +33.6 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, M400 at FF), +11.7 (SHIFT at FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 14,309
+     - release_1_0.rst

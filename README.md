@@ -4,11 +4,11 @@
 
 ![Floorplan](doc/kvx_rx_floorplan.png)
 
-The picture is the floorplan of the final layout of commit 9dc8702, drawn by `make pictures` from the final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan, and the routed layout of the same commit, drawn by the final stage of the flow, is in `doc/kvx_rx_final.png`.
+The picture is the floorplan of the final layout, drawn by `make pictures` from the final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan, and the routed layout, drawn by the final stage of the flow, is in `doc/kvx_rx_final.png`. Both pictures were drawn from the layout first built at commit 80a386b, which the release build gave again byte for byte.
 
 ## Status
 
-The block is **signed off** at 64 outstanding writes. `make signoff SIGNOFF_FLAGS=--record` at commit 9dc8702 (RTL frozen at f3c9cbe, all three modes at SS, TT and FF with extracted parasitics and 5% OCV) ended with SIGNOFF PASS (28 checks pass, 6 have nothing to judge), recorded its figures in `runs/signoff.csv`, and every own check passed on the final netlist and layout. Its layout was built, hold ECO included, from an empty build folder at commit 80a386b, and the later commits change no input of the flow. The main build folder gave the same final DEF, byte for byte. The figures below come from that run and those checks. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
+Release 1.0 is **signed off** at 64 outstanding writes, with the RTL frozen at f3c9cbe. From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` at commit 11945aa built the layout, ran the sign-off command in all three modes at SS, TT and FF with extracted parasitics and 5% OCV, and ended with SIGNOFF PASS (28 checks pass, 6 have nothing to judge, among them `record` while it was written). Every own check passed on the final netlist and layout. On the same build, `signoff run signoff/kvx_rx.toml --release` at commit 048ec8c, which changes no input of the flow, ended with SIGNOFF PASS (29 pass, 5 have nothing to judge), `record` included. The die area goal of the locked limits read 25,437.9 um2 against 25,438. The final DEF is the same, byte for byte, as that of the earlier signed-off build at commit 80a386b. The figures below come from the recorded run at 11945aa and the own checks in it, which gave the same figures as the earlier one, and `runs/release_1_0.rst` records both runs. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The block is **signed off** at 64 outstanding writes. `make signoff SIGNOFF_FLAG
 | DRC, LVS, router markers | none | none | sign-off drc, lvs, routing |
 | Power at the workload | | 85.2 mW (estimate, typical memory views) | sign-off power |
 | SLVT share | at most 32% | 0% (RVT 94.8%, LVT 5.2%) | `make vt-mix` |
-| Outline and utilization | 1.6:1 at 52% | 201.744 x 126.090 um (25,437.9 um2), 52.09% | `make check-floorplan` |
+| Outline and utilization | 1.6:1 at 52% | 201.744 x 126.090 um (25,437.9 um2), 52.10% (52.09% in the RTL freeze record, a difference of rounding) | `make check-floorplan` |
 | Scan | 16 chains within 10%, 100 MHz | 812 to 817 flops, flush passes | `make scan-flush` |
 | Control outputs known after each reset | no X | none unknown | `make reset-x` |
 | Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615.0 ps | `make rate-switch-netlist`, `make rate-switch-handoff` |
@@ -38,7 +38,7 @@ The RTL is frozen at commit f3c9cbe with 64 outstanding writes and the outline a
 
 The planned size of about 48,000 cells counts the synthesized netlist with buffers and ties aside. The sign-off size check counts the same way but only against a ceiling of 1.5 times the locked 96,000, so the planned size is held by `make size`, which compares the synthesized count with 48,000 and fails beyond 5%. It runs in CI.
 
-Nothing stands in `signoff/pending`. Open, and listed in `runs/resize_64.rst`: one mutant of the parser (bit 1 of `open_chunks + header` in the last-beat outcome) survives. `make formal` proves that it can act only in the first cycle of a core reset during a rate switch, where it moves the switch by one net cycle, which the specification leaves free, so no bench run can catch it. The hand-off views were checked once against the block (`runs/views_check.rst`). The release itself waits for the outline to join the locked limits.
+Nothing stands in `signoff/pending`. Open, and listed in `runs/resize_64.rst`: one mutant of the parser (bit 1 of `open_chunks + header` in the last-beat outcome) survives. `make formal` proves that it can act only in the first cycle of a core reset during a rate switch, where it moves the switch by one net cycle, which the specification leaves free, so no bench run can catch it. The hand-off views of the release build were checked against the block in all three modes (`make views-check`, `make views-report`, `make rate-switch-handoff`, at commit 048ec8c, `runs/views_check.rst`). The insertion delay of each clock without a driving cell on its pin, which the timing models assume, is in the integration notes (`make clock-latency`). Not checked: the block in the chip's floorplan, grid and timing, antennas (the kit has no rules), and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
 
 ## Building
 
