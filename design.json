@@ -5,6 +5,7 @@
     "rtl/kvx_sync.sv",
     "rtl/kvx_rst_sync.sv",
     "rtl/kvx_clk_gmux.sv",
+    "rtl/kvx_clk_gate.sv",
     "rtl/kvx_clock_reset.sv",
     "rtl/kvx_regfile_128x64.sv",
     "rtl/kvx_ram_128x64.sv",

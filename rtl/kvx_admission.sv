@@ -3,6 +3,7 @@ module kvx_admission
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // landed chunks
   input  logic                  desc_valid,

@@ -3,6 +3,7 @@ module kvx_apb
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        core_in_reset,
 
   input  logic        apb_psel,

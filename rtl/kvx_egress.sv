@@ -3,6 +3,7 @@ module kvx_egress
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  decision_valid,
   output logic                  decision_ready,

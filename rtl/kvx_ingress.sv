@@ -3,6 +3,7 @@ module kvx_ingress
 (
   input  logic         clk_net,
   input  logic         rst_net,
+  input  logic         scan_en,
   input  logic         rst_core_net,
   input  logic         rst_core_net_async,
   input  logic         clk_core,

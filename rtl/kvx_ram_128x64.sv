@@ -7,8 +7,18 @@ module kvx_ram_128x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // the macro draws power on every clock edge, so it sees only the edges of its accesses
+  kvx_clk_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

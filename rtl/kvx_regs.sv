@@ -3,6 +3,7 @@ module kvx_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        cross_request,
   input  logic        cross_write,

@@ -180,6 +180,7 @@ module kvx_rx
   );
 
   kvx_ingress u_ingress (
+    .scan_en             (scan_en),
     .clk_net             (clk_net),
     .rst_net             (rst_net),
     .rst_core_net        (rst_core_net),
@@ -210,6 +211,7 @@ module kvx_rx
   );
 
   kvx_admission u_admission (
+    .scan_en            (scan_en),
     .clk                (clk_core),
     .rst                (rst_core),
     .desc_valid         (desc_valid),
@@ -256,6 +258,7 @@ module kvx_rx
   );
 
   kvx_egress u_egress (
+    .scan_en              (scan_en),
     .clk                  (clk_core),
     .rst                  (rst_core),
     .decision_valid       (decision_valid),
@@ -307,6 +310,7 @@ module kvx_rx
   );
 
   kvx_apb u_apb (
+    .scan_en           (scan_en),
     .clk               (clk_apb),
     .rst               (rst_apb),
     .core_in_reset     (core_in_reset_apb),
@@ -328,6 +332,7 @@ module kvx_rx
   );
 
   kvx_regs u_regs (
+    .scan_en              (scan_en),
     .clk                  (clk_core),
     .rst                  (rst_core),
     .cross_request        (cross_request),
