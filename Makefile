@@ -10,8 +10,8 @@ include tools/tools.mk
 -include tools/checks.mk
 -include model/model.mk
 
-.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-fault clock-latency size size-fault
-.PHONY: views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
+.PHONY: check-floorplan-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -51,8 +51,19 @@ formal:
 		> $(CURDIR)/build/formal/with_reset.log 2>&1
 	grep "failed assertion" build/formal/with_reset.log
 
+# the readiness memory's clock gate moved 20 um off its pin face, which the floorplan check must find
+check-floorplan-fault: $(KVX_FLOW_DIR)/place.done
+	@mkdir -p build/checks
+	awk '$$2 == "u_egress.u_readiness.u_ram.u_clock_gate.u_cell" && $$5 == "FIXED" { $$7 += 20000 } { print }' \
+		$(PLACED_DEF) > build/checks/fault_memory_gate.def
+	test $$(diff $(PLACED_DEF) build/checks/fault_memory_gate.def | grep -c "^>") -eq 1
+	! KVX_DEF=build/checks/fault_memory_gate.def KVX_NETLIST=$(KVX_SYNTH_DIR)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
+		openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/fault_memory_gate.txt 2>&1
+	grep "^FAIL memory-gates" build/checks/fault_memory_gate.txt
+	test $$(grep -c "^FAIL" build/checks/fault_memory_gate.txt) -eq 1
+
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan own-checks
+CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault own-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -69,13 +80,15 @@ KVX_CLOCK_DIR := build/checks/clocks
 KVX_FINAL_DEF := $(KVX_FINAL)/6_final.def
 CLOCK_SPEF ?= $(KVX_FLOW_DIR)/final_timing_m400.spef
 CLOCK_RUN ?= final
+CLOCK_STAGE ?= final
+CLOCK_DEF ?= $(KVX_FINAL_DEF)
 CLOCK_SDC_DIR ?= constraints
 CLOCK_CORNER ?= SS
 KVX_CLOCK_RUN = $(KVX_CLOCK_DIR)/$(CLOCK_RUN)
 
-$(KVX_CLOCK_RUN)/%.csv: $(KVX_FLOW_DIR)/final.done $(CLOCK_SPEF) scripts/clock_arrivals.tcl $(CLOCK_SDC_DIR)/kvx_rx_%.sdc
+$(KVX_CLOCK_RUN)/%.csv: $(KVX_FLOW_DIR)/$(CLOCK_STAGE).done $(CLOCK_SPEF) scripts/clock_arrivals.tcl $(CLOCK_SDC_DIR)/kvx_rx_%.sdc
 	@mkdir -p $(@D)
-	KVX_DEF=$(KVX_FINAL_DEF) KVX_SPEF=$(CLOCK_SPEF) KVX_SDC=$(CLOCK_SDC_DIR)/kvx_rx_$*.sdc KVX_CORNER=$(CLOCK_CORNER) \
+	KVX_DEF=$(CLOCK_DEF) KVX_SPEF=$(CLOCK_SPEF) KVX_SDC=$(CLOCK_SDC_DIR)/kvx_rx_$*.sdc KVX_CORNER=$(CLOCK_CORNER) \
 		KVX_ARRIVALS=$@.new openroad -no_init -exit scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
@@ -86,6 +99,10 @@ clock-figures: $(foreach mode,m400 m200 shift,$(KVX_CLOCK_RUN)/$(mode).csv)
 
 # Insertion delay of every clock at SS and FF, from its pin with the signed-off driving cell and from its pin
 # undriven as in the hand-off constraints, which is the latency that the timing models assume.
+# the same figures at the first clock tree, before routing, on the flow's estimate of the wires
+clock-figures-cts: $(KVX_FLOW_DIR)/cts.done
+	$(MAKE) --no-print-directory clock-figures CLOCK_RUN=cts CLOCK_STAGE=cts CLOCK_DEF=$(KVX_RESULTS)/4_cts.def CLOCK_SPEF=
+
 clock-latency: $(KVX_FLOW_DIR)/final.done
 	for corner in SS FF; do \
 		$(MAKE) --no-print-directory clock-figures CLOCK_RUN=driven_$$corner CLOCK_CORNER=$$corner || exit 1; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, and a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, and a fourth, of the clock gating of release 1.1, added DR-34 to DR-37. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -197,3 +197,33 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - As in DR-26, the next state is computed for each value of the input.
      - placement report of each handshake input, sign-off slack
+
+.. list-table:: Fourth review, clock gating
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - The event FIFO head loads on a select by ``evt_ready``, the worst setup path of release 1.0 (+33.6 ps). Gated, the path would end on the gate's enable, which adds the gate's delay (38 to 62 ps) and a longer setup (64 to 71 ps against 27 to 37 ps for a scan flop), and miss by 30 to 70 ps. The ``rtx_`` output register loads on ``rtx_ready`` in the same way.
+     - serious
+     - No handshake input (``rx_tvalid``, ``noc_awready``, ``noc_wready``, ``noc_bvalid``, ``evt_ready``, ``rtx_ready``) reaches a gate enable. The enable is the load condition with the handshake's term replaced by the OR of its outcomes, and the handshake still selects the D value.
+     - sign-off slack (setup from every handshake input, gating checks), equivalence proof against release 1.0
+   * - DR-35
+     - Each memory clock pin was driven by a copy of its leaf buffer, with 51.4 ps of margin on core insertion, 55.1 ps on core skew and 33.8 ps on net skew. A gate added beside the pin adds 44 to 80 ps, more than the net skew margin, and balancing the tree to it moves the excess into insertion. At FF it adds 25 to 35 ps to the hold that the macro inputs need.
+     - serious
+     - Each memory gate replaces the leaf-buffer copy and is fed from that leaf's parent. Register gates are leaf drivers, with the tree balanced at their outputs. The clock targets are judged, memory pins counted, at the first tree of the gated design, before routing.
+     - ``make clock-figures`` at the first tree and at sign-off, sign-off hold at FF
+   * - DR-36
+     - 71 memory clock pulses per chunk at 2.69 pJ and one chunk per five net cycles give about 31 mW of memory power. Memory gates alone bring the workload to about 59 mW and idle to at most 28 mW, so targets of 64 mW and half of release 1.0's idle power would not need the register gates, which carry the timing and tree risk, or show what they save.
+     - serious
+     - With the port idle and every clock running, total power is at most a quarter of release 1.0's, and register plus clock-tree power at most half of release 1.0's, measured the same way on both layouts.
+     - sign-off power on the workload and on the idle window, for release 1.0 and release 1.1
+   * - DR-37
+     - The plan put each memory gate on the macro's west edge, but 11 of the 13 macros are mirrored, with their pins on the east edge, and the pin channels are 5 um wide under a soft blockage.
+     - minor
+     - Each memory gate is placed and fixed by script beside its clock pin, on the pin face.
+     - ``make check-floorplan``, placed picture

@@ -4,20 +4,29 @@ set dbu [$block getDbUnitsPerMicron]
 # clock wires estimated on M5
 set_wire_rc -clock -layer M5
 
-# The memories come off the clock nets before the tree is built and go back on a register leaf afterwards,
-# because the tree builder would otherwise put them on a macro tree clocked well ahead of the flops.
-set ::kvx_memory_clocks {}
+# The memory clock gates come off the clock nets before the tree is built and go back on a register leaf's parent
+# afterwards, because the tree builder would otherwise put the memories on a macro tree clocked well ahead of the
+# flops.
+set ::kvx_memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![string match *clk [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend ::kvx_memory_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set gated [$iterm getNet]
+    if {$gated eq "NULL"} continue
+    foreach driver [$gated getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} { error "cts: [$inst getName] is clocked by [$gate getName], not a clock gate" }
+      set clock [$gate findITerm CLK]
+      set net [$clock getNet]
+      if {$net eq "NULL"} continue
+      lappend ::kvx_memory_gates [list [$gate getName] [$net getName]]
+      $clock disconnect
+    }
   }
 }
-puts "cts: [llength $::kvx_memory_clocks] memory clock pins taken off their roots"
+puts "cts: [llength $::kvx_memory_gates] memory clock gates taken off their roots"
 
 # Each clock mux goes beside the clock pin it serves and is fixed there, so that the roots start at the pins
 # and neither the tree builder nor repair drags a gate toward its loads.

@@ -49,44 +49,33 @@ foreach {pin gate} {net400_clk u_clock_reset.u_rate_mux.u_gate1 net200_clk u_clo
   }
 }
 
-# memories back on the register tree of their own clock, each at the nearest leaf
+# memory gates back on the register tree of their own clock, each fed from the parent of the leaf nearest to it,
+# so that the gate takes the place of a leaf buffer and the memory pin sees about the leaf's arrival
 set leaves_of [dict create]
-set memory_copies 0
-foreach entry $::kvx_memory_clocks {
-  lassign $entry name pin root
+set ::kvx_memory_feeds {}
+foreach entry $::kvx_memory_gates {
+  lassign $entry name root
   if {![dict exists $leaves_of $root]} {
     dict set leaves_of $root [leaf_nets $root]
   }
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm $pin]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] gate_x gate_y
   set best {}
   set best_distance inf
   foreach leaf [dict get $leaves_of $root] {
     lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![string match BUF* [[[[net_driver $net] getInst] getMaster] getName]]} continue
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best eq {}} { error "cts: no register leaf under $root for $name/$pin" }
-
-  # Each memory gets a copy of the nearest leaf buffer beside its pin, fed from that leaf's parent, so that the
-  # pin sees about the leaf's arrival while its load and wire stay off the leaf. Memories hung straight on a leaf
-  # put its registers over the clock slew limit.
+  if {$best eq {}} { error "cts: no register leaf under $root for $name" }
   set leaf [[net_driver $best] getInst]
-  set copy [odb::dbInst_create $block [$leaf getMaster] "memory_clock_buffer_[incr memory_copies]"]
-  $copy setLocation $pin_x $pin_y
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  set best [odb::dbNet_create $block "memory_clock_net_$memory_copies"]
-  $best setSigType CLOCK
-  [$copy findITerm Y] connect $best
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from the nearest leaf buffer" $name $pin [$best getName] [expr {double($best_distance) / $dbu}]]
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  lappend ::kvx_memory_feeds [list $name [$leaf getName]]
+  puts [format "cts: %s on the parent of %s, %.1f um from that leaf buffer" $name [$leaf getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
@@ -95,6 +84,60 @@ detailed_placement
 set ::clock_tree_built 1
 source [file dirname [info script]]/modes.tcl
 
+estimate_parasitics -placement
+
+# A gate is slower than the leaf buffer it stands for, and the wire from the leaf's parent to the pin can be long.
+# Each memory gate therefore moves up the tree, one buffer level at a time, to the feed whose arrival at the memory
+# pin comes nearest to that at the registers of its leaf.
+proc pin_arrival {iterm} {
+  set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  if {![string is double -strict $value]} { error "cts: no arrival at [[$iterm getInst] getName]" }
+  return $value
+}
+
+foreach entry $::kvx_memory_feeds {
+  lassign $entry name leaf_name
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+  set memory_pin {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set memory_pin $iterm }
+  }
+  set leaf [$block findInst $leaf_name]
+  set register_pin {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set register_pin $iterm }
+  }
+  set target [pin_arrival $register_pin]
+
+  set feeds {}
+  set buffer $leaf
+  for {set level 0} {$level < 3} {incr level} {
+    set feed [[$buffer findITerm A] getNet]
+    lappend feeds $feed
+    set driver [net_driver $feed]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+  }
+
+  set best {}
+  set best_error inf
+  set tried {}
+  foreach feed $feeds {
+    $clock disconnect
+    $clock connect $feed
+    estimate_parasitics -placement
+    set arrival [pin_arrival $memory_pin]
+    lappend tried [format "%s %.1f" [$feed getName] [expr {$arrival - $target}]]
+    if {abs($arrival - $target) < $best_error} {
+      set best $feed
+      set best_error [expr {abs($arrival - $target)}]
+    }
+  }
+  $clock disconnect
+  $clock connect $best
+  puts "cts: $name fed from [$best getName], memory pin against its leaf's registers: [join $tried {, }] ps"
+}
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1

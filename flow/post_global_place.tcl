@@ -26,3 +26,4 @@ foreach bterm [$block getBTerms] {
 }
 
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/memory_gates.tcl

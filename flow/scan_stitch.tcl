@@ -10,14 +10,20 @@ proc driver_of {net} {
   return NULL
 }
 
-# clock root of a register: its clock net followed back through buffers and inverters
+# Clock root of a register: its clock net followed back through buffers, inverters and clock gates. A gate is
+# open in shift (scan_en is its test enable), so the registers behind it share the root of its input clock.
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} { return [$net getName] }
     set source [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$source getMaster] getName]]} { return [$source getName] }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [$source getName] }
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal]} {
         set net [$iterm getNet]

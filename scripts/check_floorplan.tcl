@@ -229,6 +229,47 @@ check macros {
   verdict macros [expr {![llength $problems]}] "[llength $macros] memories, [llength $problems] problems [lrange $problems 0 5]"
 }
 
+# Each memory clock pin is driven by a clock gate, fixed beside the pin on the macro's pin face: outside the
+# macro, within the 5 um channel and within 3 um of the pin's height.
+check memory-gates {
+  set problems {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match *clk [[$iterm getMTerm] getName]]} continue
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      set gate NULL
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+        }
+      }
+      if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        lappend problems "$pin_name has no clock gate"
+        continue
+      }
+      incr gates
+      set box [$gate getBBox]
+      set pin [$iterm getBBox]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+      if {[$pin xMax] >= [$outline xMax]} {
+        set gap [expr {[$box xMin] - [$outline xMax]}]
+      } else {
+        set gap [expr {[$outline xMin] - [$box xMax]}]
+      }
+      set height [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]
+      if {[$gate getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend problems "[$gate getName] is not fixed" }
+      if {$gap < 0 || $gap > 5.0 * $dbu} { lappend problems [format "%s is %.2f um off the pin face of %s" [$gate getName] [um $gap] $pin_name] }
+      if {$height > 3.0 * $dbu} { lappend problems [format "%s is %.2f um from the height of %s" [$gate getName] [um $height] $pin_name] }
+    }
+  }
+  if {$gates != 21} { lappend problems "$gates memory clock gates, 21 wanted" }
+  verdict memory-gates [expr {![llength $problems]}] "$gates memory clock gates, [llength $problems] problems [lrange $problems 0 5]"
+}
+
 # scan chains, traced from each scan input through buffers to its output
 proc net_loads {net} {
   lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
@@ -242,6 +283,10 @@ proc clock_root {inst} {
       if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
     }
     if {$source eq "NULL"} { return [$net getName] }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$source getMaster] getName]]} { return [$source getName] }
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal]} { set net [$iterm getNet] }

@@ -23,9 +23,17 @@ foreach macro $macros {
 }
 
 read_def $::env(KVX_DEF)
-read_spef $::env(KVX_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(KVX_SDC)
+
+# extracted parasitics on a routed layout, else the flow's estimate from placement with clock wires on M5
+if {$::env(KVX_SPEF) ne ""} {
+  read_spef $::env(KVX_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 
@@ -50,6 +58,13 @@ foreach {domain root} $roots {
       set pin_name [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
         set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend pending $next }
+        continue
+      }
+
+      # a clock gate is part of the tree, and its sinks are the registers and memory pins behind it
+      if {[string match ICG* [$master getName]] && $pin_name eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
         if {$next ne "NULL"} { lappend pending $next }
         continue
       }

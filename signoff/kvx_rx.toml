@@ -19,6 +19,11 @@ sdc = ["constraints/kvx_rx_m200.sdc"]
 name = "SHIFT"
 sdc = ["constraints/kvx_rx_shift.sdc"]
 
+# power at the workload, M400 at TT, with the memories and register banks clock gated
+[[goal]]
+figure = "power_mw"
+max = 64
+
 # every port in shift, against scan_clk at half its period
 [[timing.port]]
 name = "*"
