@@ -49,7 +49,7 @@ $(KVX_FLOW_DIR)/floorplan.done: $(KVX_FLOW_DIR)/floorplan.sha256
 place: $(KVX_FLOW_DIR)/place.done
 
 $(KVX_FLOW_DIR)/place.sha256: $(KVX_FLOW_DIR)/floorplan.done kvx-content
-	$(call kvx_stamp,$(KVX_FLOW_DIR)/floorplan.done flow/config.mk flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/floorplan.done flow/config.mk flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/memory_gates.tcl \
 		flow/report_timing.tcl flow/picture.tcl)
 
 $(KVX_FLOW_DIR)/place.done: $(KVX_FLOW_DIR)/place.sha256
@@ -86,6 +86,7 @@ $(KVX_FLOW_DIR)/cts.sha256: $(KVX_FLOW_DIR)/place.done kvx-content
 $(KVX_FLOW_DIR)/cts.done: $(KVX_FLOW_DIR)/cts.sha256
 	$(KVX_FLOW_ROUTE) do-cts
 	grep -h "^cts:" $(KVX_LOGS)/4_1_cts.log | tail -3
+	KVX_ODB=$(KVX_RESULTS)/4_cts.odb KVX_DEF=$(KVX_RESULTS)/4_cts.def $(KVX_LAYPNR) flow/write_def.tcl
 	cp $< $@
 
 # global route with timing repair, held before detailed routing until it has no overflow
