@@ -299,6 +299,92 @@ The port speed is switched from inside the net domain.
 
 Chunks in the landing buffer and NoC writes in flight continue through the switch, because the core domain is not touched.
 
+Clock gating
+------------
+
+Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour, and the gated design is proved equal to the RTL of release 1.0 (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops behind them
+     - Enable
+     - Test enable
+   * - memory clock pins
+     - 21
+     - none (13 macros)
+     - the registered access enable that drives the macro
+     - tied low
+   * - egress registers
+     - 138
+     - 4,349
+     - load condition of the bank
+     - ``scan_en``
+   * - admission registers
+     - 167
+     - 4,132
+     - load condition of the bank
+     - ``scan_en``
+   * - ingress, register file and APB registers
+     - 63
+     - 2,703
+     - load condition of the bank
+     - ``scan_en``
+
+Memories
+  The views of the macros charge 1.345 pJ on every clock edge, whether or not the macro is accessed. Each clock pin therefore has its own gate in the memory wrapper, enabled by the access enable register that already drives the macro: the write enable in the net domain and the read enable in the core domain for each landing macro, and the chip enable for each single-port macro. A macro with its enable low does nothing at an edge, so the gate removes only edges that have no effect. Nothing behind a memory gate is in a scan chain, and the test enable is tied low.
+
+Registers
+  A bank is a group of at least 8 bits that share one load enable, such as one entry of a storage array or a pipeline data register. Each bank gets a gate, and banks wider than 64 bits are split into slices of at most 64 bits with one gate each, so that every gate is a leaf driver of its clock tree. The largest banks are the beat buffer entries (2,560 bits in 40 gates), the tracker slot tags and bases (2,304 bits in 128 gates), the landing descriptors (1,408 bits in 32 gates), the NoC and stream data registers (512 bits each in 8 gates) and the outstanding table (576 bits in 64 gates). Each register keeps its release 1.0 load condition in its own always block, so the D value is selected exactly as before whatever its gate does.
+
+The rules for an enable are these.
+
+- It is the bank's load condition, or a simpler superset of it that settles earlier in the cycle. A superset leaves the function unchanged because the register still selects its D value.
+- No handshake input (``rx_tvalid``, ``noc_awready``, ``noc_wready``, ``noc_bvalid``, ``evt_ready``, ``rtx_ready``) reaches an enable. Where the load condition has a handshake term, the enable replaces that term by the OR of its outcomes and the handshake keeps selecting the D value. The enable has less time than a D pin, because the gate's clock pin is ahead of its sinks and the gate's setup is longer than a flop's.
+- It comes from registers of the bank's own clock domain.
+- A bank with a synchronous reset keeps its gate open while the reset is asserted.
+- The test enable of every register gate is ``scan_en``, so every chained flop shifts in SHIFT.
+
+Synchronizers, Gray pointers, reset synchronizers, the clock muxes and their select logic are never gated. State machines, counters, valid bits and banks under 8 bits stay on the free clock. Registers that load in every cycle have no load condition to gate on, among them the write master's beat register (512 bits) and the readiness update registers. The stream data register ``a_data`` loads on ``rx_tvalid`` and ``rx_tready``, so its enable is ``rx_tready``, which stays high at idle while the landing buffer has room. At idle about 2,400 of the 13,071 flops are still clocked.
+
+.. list-table:: Power by group, M400 at TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0, workload
+     - Release 1.0, idle
+     - Release 1.1 budget, workload
+     - Release 1.1 budget, idle
+   * - memories
+     - 58.8
+     - 58.6
+     - 31
+     - 0.5
+   * - registers
+     - 16.9
+     - 16.8
+     - 14
+     - 4
+   * - clock tree and gates
+     - 6.9
+     - 7.0
+     - 6
+     - 4
+   * - other logic
+     - 2.6
+     - 0.0
+     - 3
+     - 0.1
+   * - total
+     - 85.2
+     - 82.4
+     - at most 64
+     - at most 20.58
+
+Register plus clock-tree power at idle must be at most 11.88 mW, half of release 1.0's 23.76 mW. The idle window is the workload run from 2,380 to 2,455 ns, after its last layer event and before its closing register reads, with no chunk on the stream, no write outstanding and every clock running. The memory budget at the workload counts 71 memory clock pulses a chunk at 2.69 pJ and one chunk every five net cycles. The memory views are typical only, and a real memory draws less with its enable low than at an access, so the memory saving in silicon is smaller than this estimate.
+
 Resets
 ------
 

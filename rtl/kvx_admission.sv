@@ -77,7 +77,16 @@ module kvx_admission
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic completion_clk;
+
+  kvx_clk_gate u_completion_gate (
+    .clk         (clk),
+    .enable      (done_valid),
+    .test_enable (scan_en),
+    .gated_clk   (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk) begin
     if (done_valid) begin
       completion_transfer <= done_transfer;
       completion_layer <= done_layer;
@@ -107,6 +116,8 @@ module kvx_admission
   kvx_translator u_translator (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .lookup_valid (desc_valid),
     .lookup       (issue),
     .lookup_block (desc.block),
     .lookup_ready (lookup_ready),
@@ -132,6 +143,8 @@ module kvx_admission
   kvx_tracker u_tracker (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
+    .issue_valid          (desc_valid),
     .issue                (issue),
     .issue_desc           (desc),
     .issue_landing_slot   (desc_slot),
@@ -172,6 +185,7 @@ module kvx_admission
   ) u_decisions (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (result_valid),
     .push_data  ({result_accept, result_landing_slot, result_addr, result_transfer, result_layer}),
     .pop        (decision_valid && decision_ready),
@@ -188,6 +202,7 @@ module kvx_admission
   ) u_report_merge (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .report_push      (result_valid && result_report),
     .report           (result_report_fields),
     .report_count     (report_count),

@@ -5,6 +5,7 @@ module kvx_admission_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -15,8 +16,13 @@ module kvx_admission_fifo #(
 
   // depth must be a power of two, because the pointers wrap by overflow
   localparam int POINTER_W = $clog2(DEPTH);
+  localparam int SLICE_W = 64;
+  localparam int SLICES = (WIDTH + SLICE_W - 1) / SLICE_W;
 
+  // each entry is written on gated clocks of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0]     entries [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
@@ -43,13 +49,31 @@ module kvx_admission_fifo #(
 
   // storage
   // entries are reset so that the head never shows unknown fields
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        entries[entry] <= '0;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic written;
+
+    assign written = push && write_pointer == POINTER_W'(entry);
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW = slice * SLICE_W;
+      localparam int HIGH = (LOW + SLICE_W < WIDTH ? LOW + SLICE_W : WIDTH) - 1;
+
+      logic gated_clk;
+
+      kvx_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (rst || written),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (rst) begin
+          {entries[entry][HIGH:LOW]} <= '0;
+        end else if (written) begin
+          {entries[entry][HIGH:LOW]} <= push_data[HIGH:LOW];
+        end
       end
-    end else if (push) begin
-      entries[write_pointer] <= push_data;
     end
   end
 

@@ -38,6 +38,9 @@ module kvx_apb
   logic         crossing_free;
   logic         start_crossing;
   logic         unused_penable;
+  logic         read_open;
+  logic         read_clk;
+  logic         payload_clk;
 
   // APB3 holds address and control from the setup phase until PREADY, so an
   // access is taken from PSEL alone.
@@ -69,7 +72,6 @@ module kvx_apb
       cross_request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -83,17 +85,9 @@ module kvx_apb
           end else if (access_pending && access_local) begin
             apb_pready <= 1'b1;
             apb_pslverr <= apb_pwrite;
-            if (apb_pwrite) begin
-              apb_prdata <= '0;
-            end else if (select_id) begin
-              apb_prdata <= BLOCK_ID;
-            end else begin
-              apb_prdata <= {31'b0, core_in_reset};
-            end
           end else if (access_pending && core_in_reset) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
           end
         end
 
@@ -102,7 +96,6 @@ module kvx_apb
           if (core_in_reset) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
             state <= CROSS_IDLE;
           end else if (ack_sync) begin
             state <= CROSS_IDLE;
@@ -119,13 +112,11 @@ module kvx_apb
           if (core_in_reset) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
             cross_request <= 1'b0;
             state <= CROSS_IDLE;
           end else if (ack_sync) begin
             apb_pready <= 1'b1;
             apb_pslverr <= cross_error;
-            apb_prdata <= cross_error ? '0 : cross_rdata;
             cross_request <= 1'b0;
             state <= CROSS_IDLE;
           end
@@ -138,10 +129,67 @@ module kvx_apb
     end
   end
 
+  // read data
+  // A crossing never starts on a local or refused access, so the idle state needs no start_crossing branch.
+  assign read_open = rst || access_pending || state != CROSS_IDLE;
+
+  kvx_clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_open),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      apb_prdata <= '0;
+    end else begin
+      case (state)
+        CROSS_IDLE: begin
+          if (access_pending && access_local) begin
+            if (apb_pwrite) begin
+              apb_prdata <= '0;
+            end else if (select_id) begin
+              apb_prdata <= BLOCK_ID;
+            end else begin
+              apb_prdata <= {31'b0, core_in_reset};
+            end
+          end else if (access_pending && core_in_reset) begin
+            apb_prdata <= '0;
+          end
+        end
+
+        CROSS_LOAD: begin
+          if (core_in_reset) begin
+            apb_prdata <= '0;
+          end
+        end
+
+        CROSS_REQUEST: begin
+          if (core_in_reset) begin
+            apb_prdata <= '0;
+          end else if (ack_sync) begin
+            apb_prdata <= cross_error ? '0 : cross_rdata;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
   // The payload has no reset. A pclk reset drops the request while the core may
   // still be capturing the payload, which must not change under it. It is loaded
-  // one cycle ahead of the request.
-  always_ff @(posedge clk) begin
+  // one cycle ahead of the request. Its gate opens on any pending access, a
+  // superset of start_crossing that skips the address decode.
+  kvx_clk_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (access_pending),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     if (start_crossing) begin
       cross_write <= apb_pwrite;
       cross_addr <= apb_paddr;

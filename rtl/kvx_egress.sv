@@ -88,6 +88,7 @@ module kvx_egress
   kvx_write_master u_write_master (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .decision_valid      (decision_valid),
     .decision_ready      (decision_ready),
     .decision_accept     (decision_accept),
@@ -118,6 +119,7 @@ module kvx_egress
   kvx_outstanding u_outstanding (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .alloc_valid       (alloc_valid),
     .alloc_transfer    (alloc_transfer),
     .alloc_layer       (alloc_layer),
@@ -137,6 +139,7 @@ module kvx_egress
   kvx_readiness u_readiness (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .response_valid       (response_valid),
     .response_transfer    (response_transfer),
     .response_layer       (response_layer),

@@ -3,7 +3,10 @@ module kvx_event_fifo #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
+  // high in every cycle that may push, ahead of push_valid
+  input  logic                 push_possible,
   input  logic [1:0]           push_valid,
   input  logic [1:0][1:0]      push_transfer,
   input  logic [1:0][6:0]      push_layer,
@@ -30,7 +33,10 @@ module kvx_event_fifo #(
     logic       error;
   } event_t;
 
+  // every entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   event_t             storage [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [INDEX_W:0]   write_pointer;
   logic [INDEX_W:0]   read_pointer;
   logic [INDEX_W:0]   done_pointer;
@@ -44,6 +50,9 @@ module kvx_event_fifo #(
   logic               stored_any;
   logic               done_any;
   event_t             push_event [2];
+  logic [DEPTH-1:0]   storage_clk;
+  logic               done_clk;
+  logic               head_clk;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -66,13 +75,24 @@ module kvx_event_fifo #(
   assign read_pointer_next = evt_ready ? read_pointer + (INDEX_W + 1)'(load_if_ready)
                                        : read_pointer + (INDEX_W + 1)'(load_if_waiting);
 
-  // storage writes, in push order
-  always_ff @(posedge clk) begin
-    if (push_valid[0]) begin
-      storage[write_pointer[INDEX_W-1:0]] <= push_event[0];
-    end
-    if (push_valid[1]) begin
-      storage[INDEX_W'(write_pointer[INDEX_W-1:0] + 1'b1)] <= push_event[1];
+  // storage writes, in push order, to the two entries at the write pointer
+  for (genvar e = 0; e < DEPTH; e++) begin : g_storage
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (push_possible
+                    && (write_pointer[INDEX_W-1:0] == INDEX_W'(e)
+                        || INDEX_W'(write_pointer[INDEX_W-1:0] + 1'b1) == INDEX_W'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (storage_clk[e])
+    );
+
+    always_ff @(posedge storage_clk[e]) begin
+      if (push_valid[0] && write_pointer[INDEX_W-1:0] == INDEX_W'(e)) begin
+        {storage[e]} <= push_event[0];
+      end
+      if (push_valid[1] && INDEX_W'(write_pointer[INDEX_W-1:0] + 1'b1) == INDEX_W'(e)) begin
+        {storage[e]} <= push_event[1];
+      end
     end
   end
 
@@ -94,15 +114,28 @@ module kvx_event_fifo #(
     if (rst) begin
       done_pointer <= '0;
       done_valid <= 1'b0;
-      done_transfer <= '0;
-      done_layer <= '0;
     end else begin
       done_valid <= done_any;
       if (done_any) begin
         done_pointer <= done_pointer + 1'b1;
-        done_transfer <= storage[done_pointer[INDEX_W-1:0]].transfer;
-        done_layer <= storage[done_pointer[INDEX_W-1:0]].layer;
       end
+    end
+  end
+
+  kvx_clk_gate u_done_gate (
+    .clk         (clk),
+    .enable      (rst || done_any),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    if (rst) begin
+      done_transfer <= '0;
+      done_layer <= '0;
+    end else if (done_any) begin
+      done_transfer <= storage[done_pointer[INDEX_W-1:0]].transfer;
+      done_layer <= storage[done_pointer[INDEX_W-1:0]].layer;
     end
   end
 
@@ -117,7 +150,15 @@ module kvx_event_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // head register, open whenever an event is stored
+  kvx_clk_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst || stored_any),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (rst) begin
       evt_transfer <= '0;
       evt_layer <= '0;

@@ -36,6 +36,7 @@ module kvx_ingress
   output report_t      crc_report
 );
 
+  logic         decide;
   logic         landing_write_enable;
   logic [6:0]   landing_write_row;
   logic [511:0] landing_write_data;
@@ -54,6 +55,7 @@ module kvx_ingress
     .clk                  (clk_net),
     .rst_net              (rst_net),
     .rst_core_net         (rst_core_net),
+    .scan_en              (scan_en),
     .net_rate_sel         (net_rate_sel),
     .net_sel400_req       (net_sel400_req),
     .net_sel400_ack       (net_sel400_ack),
@@ -67,6 +69,7 @@ module kvx_ingress
     .landing_write_enable (landing_write_enable),
     .landing_write_row    (landing_write_row),
     .landing_write_data   (landing_write_data),
+    .decide               (decide),
     .commit               (commit),
     .commit_desc          (commit_desc),
     .landing_write_ptr    (landing_write_ptr),
@@ -97,9 +100,11 @@ module kvx_ingress
   kvx_landing u_landing (
     .clk_net         (clk_net),
     .rst_core_net    (rst_core_net),
+    .scan_en         (scan_en),
     .write_enable    (landing_write_enable),
     .write_row       (landing_write_row),
     .write_data      (landing_write_data),
+    .decide          (decide),
     .commit          (commit),
     .commit_desc     (commit_desc),
     .write_ptr       (landing_write_ptr),
@@ -120,6 +125,8 @@ module kvx_ingress
   kvx_report_fifo u_report_fifo (
     .clk_net      (clk_net),
     .rst_core_net (rst_core_net),
+    .scan_en      (scan_en),
+    .decide       (decide),
     .push         (report_push),
     .push_report  (report),
     .write_ptr    (report_write_ptr),

@@ -3,9 +3,11 @@ module kvx_landing
 (
   input  logic         clk_net,
   input  logic         rst_core_net,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [6:0]   write_row,
   input  logic [511:0] write_data,
+  input  logic         decide,
   input  logic         commit,
   input  chunk_desc_t  commit_desc,
   output logic [5:0]   write_ptr,
@@ -24,7 +26,10 @@ module kvx_landing
   input  logic         release_slot
 );
 
+  // each entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   chunk_desc_t desc_store [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [5:0]  write_next;
   logic [5:0]  write_gray;
   logic [5:0]  write_gray_core;
@@ -37,6 +42,7 @@ module kvx_landing
   logic [5:0]  release_gray_net;
   logic        available;
   logic        load;
+  logic        desc_clk;
 
   // payload rows, lane k in macro k
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -55,9 +61,25 @@ module kvx_landing
   // descriptors and write pointer
   assign write_next = write_ptr + 6'd1;
 
-  always_ff @(posedge clk_net) begin
-    if (commit) begin
-      desc_store[write_ptr[4:0]] <= commit_desc;
+  // commit settles late behind the chunk check, so each entry gate opens on the decision cycle
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = decide & (write_ptr[4:0] == 5'(entry));
+
+    kvx_clk_gate u_gate (
+      .clk         (clk_net),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // The braces keep the array out of memory inference, which takes write ports on one clock only.
+    always_ff @(posedge entry_clk) begin
+      if (commit && write_ptr[4:0] == 5'(entry)) begin
+        {desc_store[entry]} <= commit_desc;
+      end
     end
   end
 
@@ -118,7 +140,15 @@ module kvx_landing
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // open whenever a descriptor waits, since desc_ready only selects the load
+  kvx_clk_gate u_desc_gate (
+    .clk         (clk_core),
+    .enable      (available),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
     if (load) begin
       desc <= desc_store[read_ptr[4:0]];
       desc_slot <= read_ptr[4:0];

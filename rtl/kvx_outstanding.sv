@@ -3,6 +3,7 @@ module kvx_outstanding
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  alloc_valid,
   input  logic [1:0]            alloc_transfer,
@@ -27,8 +28,11 @@ module kvx_outstanding
 
   logic [OUTSTANDING-1:0]  busy;
   logic [OUTSTANDING-1:0]  busy_next;
+  // every entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0]              table_transfer [OUTSTANDING];
   logic [6:0]              table_layer [OUTSTANDING];
+  /* verilator lint_on MULTIDRIVEN */
   logic                    free_valid;
   logic [OT_INDEX_W-1:0]   free_index;
   logic [OUTSTANDING-1:0]  busy_freed;
@@ -45,6 +49,9 @@ module kvx_outstanding
   logic [OT_INDEX_W-1:0]   response_index;
   logic [OUTSTANDING-1:0]  response_select;
   logic                    response_failed;
+  logic                    response_select_clk;
+  logic                    response_index_clk;
+  logic [OUTSTANDING-1:0]  entry_clk;
 
   // response input register, SLVERR and DECERR both set bit 1
   always_ff @(posedge clk) begin
@@ -55,10 +62,30 @@ module kvx_outstanding
     end
   end
 
-  always_ff @(posedge clk) begin
+  // BVALID arrives late from the NoC, and is kept off the gate enables.
+  kvx_clk_gate u_response_select_gate (
+    .clk         (clk),
+    .enable      (noc_bready),
+    .test_enable (scan_en),
+    .gated_clk   (response_select_clk)
+  );
+
+  kvx_clk_gate u_response_index_gate (
+    .clk         (clk),
+    .enable      (noc_bready),
+    .test_enable (scan_en),
+    .gated_clk   (response_index_clk)
+  );
+
+  always_ff @(posedge response_select_clk) begin
+    if (noc_bvalid && noc_bready) begin
+      response_select <= OUTSTANDING'(1) << noc_bid[OT_INDEX_W-1:0];
+    end
+  end
+
+  always_ff @(posedge response_index_clk) begin
     if (noc_bvalid && noc_bready) begin
       response_index <= noc_bid[OT_INDEX_W-1:0];
-      response_select <= OUTSTANDING'(1) << noc_bid[OT_INDEX_W-1:0];
       response_failed <= noc_bresp[1];
     end
   end
@@ -127,10 +154,22 @@ module kvx_outstanding
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      table_transfer[alloc_index] <= alloc_transfer;
-      table_layer[alloc_index] <= alloc_layer;
+  // An allocation takes either the free entry or the entry that its response frees. Each
+  // entry's gate follows those two registers, which keeps the late AW handshake off it.
+  for (genvar e = 0; e < OUTSTANDING; e++) begin : g_entry
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (free_valid && free_index == OT_INDEX_W'(e)
+                    || response_taken && response_index == OT_INDEX_W'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (alloc_valid && alloc_index == OT_INDEX_W'(e)) begin
+        {table_transfer[e]} <= alloc_transfer;
+        {table_layer[e]} <= alloc_layer;
+      end
     end
   end
 

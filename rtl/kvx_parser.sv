@@ -4,6 +4,7 @@ module kvx_parser
   input  logic         clk,
   input  logic         rst_net,
   input  logic         rst_core_net,
+  input  logic         scan_en,
   input  logic         net_rate_sel,
   output logic         net_sel400_req,
   input  logic         net_sel400_ack,
@@ -19,6 +20,7 @@ module kvx_parser
   output logic         landing_write_enable,
   output logic [6:0]   landing_write_row,
   output logic [511:0] landing_write_data,
+  output logic         decide,
   output logic         commit,
   output chunk_desc_t  commit_desc,
   input  logic [5:0]   landing_write_ptr,
@@ -47,7 +49,10 @@ module kvx_parser
   logic          a_end;
   logic          a_length_ok;
   logic          a_last_payload;
+  // each 64-bit slice is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [511:0]  a_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0]   payload_expected;
   chunk_desc_t   header_desc;
 
@@ -64,11 +69,19 @@ module kvx_parser
 
   logic [31:0]   crc_state;
   logic [31:0]   crc_shifted;
-  logic          decide;
   logic          header_ok;
   logic          payload_ok;
   logic          drop;
   logic [4:0]    fill_slot;
+
+  logic          beat_clk;
+  logic          header_load;
+  logic          header_clk;
+  logic          expected_clk;
+  logic          check_clk;
+  logic          diff_clk;
+  logic          crc_load;
+  logic          crc_clk;
 
   logic [5:0]    release_seen;
   logic [5:0]    release_delta;
@@ -114,9 +127,34 @@ module kvx_parser
     end
   end
 
-  always_ff @(posedge clk) begin
+  // rx_tvalid arrives late in the cycle, so the beat gates open on rx_tready
+  // alone and accept still decides the load behind them.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_data_slice
+    logic data_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (rx_tready),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (accept) begin
+        a_data[64*slice +: 64] <= rx_tdata[64*slice +: 64];
+      end
+    end
+  end
+
+  kvx_clk_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rx_tready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (accept) begin
-      a_data <= rx_tdata;
       a_header <= beat_count == 3'd0;
       a_end <= rx_tlast;
       a_length_ok <= beat_count == 3'd4;
@@ -127,9 +165,31 @@ module kvx_parser
 
   assign landing_write_data = a_data;
 
-  always_ff @(posedge clk) begin
+  // header fields
+  assign header_load = a_valid & a_header;
+
+  kvx_clk_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
     if (a_valid & a_header) begin
       payload_expected <= a_data[PAYLOAD_CRC_LSB +: 32];
+    end
+  end
+
+  kvx_clk_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (a_valid & a_header) begin
       header_desc.seq <= a_data[HDR_SEQ_LSB +: 16];
       header_desc.index <= a_data[HDR_INDEX_LSB +: 8];
       header_desc.block <= a_data[HDR_BLOCK_LSB +: 10];
@@ -161,13 +221,32 @@ module kvx_parser
   end
 
   // the last payload beat carries the expected value, so the check is a zero test
-  always_ff @(posedge clk) begin
+  kvx_clk_gate u_check_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     if (a_valid) begin
       b_header <= a_header;
       b_end <= a_end;
       b_length_ok <= a_length_ok;
       b_update <= landing_write_enable & ~a_last_payload;
       b_data_crc <= data_crc ^ ({32{a_last_payload}} & ~payload_expected);
+    end
+  end
+
+  kvx_clk_gate u_diff_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
+    if (a_valid) begin
       b_header_diff <= ~header_crc ^ a_data[HDR_CRC_LSB +: 32];
     end
   end
@@ -185,7 +264,16 @@ module kvx_parser
     .crc_out (crc_shifted)
   );
 
-  always_ff @(posedge clk) begin
+  assign crc_load = b_valid & (b_header | b_update);
+
+  kvx_clk_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_load),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
     if (b_valid & b_header) begin
       crc_state <= 32'hFFFF_FFFF;
     end else if (b_valid & b_update) begin

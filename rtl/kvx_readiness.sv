@@ -1,6 +1,7 @@
 module kvx_readiness (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        response_valid,
   input  logic [1:0]  response_transfer,
@@ -63,8 +64,10 @@ module kvx_readiness (
   logic                    item_half;
   update_t                 item_update;
 
-  // queue, a ring so that entries never move
+  // queue, a ring so that entries never move, each on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   update_t                 queue [QUEUE];
+  /* verilator lint_on MULTIDRIVEN */
   logic [QUEUE-1:0]        queue_valid;
   logic [QUEUE-1:0]        queue_youngest;
   logic [$clog2(QUEUE)-1:0] queue_head;
@@ -78,6 +81,7 @@ module kvx_readiness (
   logic                    queue_push;
   logic                    queue_pop;
   logic [$clog2(QUEUE):0]  queue_count_next;
+  logic [QUEUE-1:0]        queue_clk;
 
   // pipeline: port (read in the macro), data (macro output), modify (read register)
   logic                    port_valid;
@@ -108,6 +112,8 @@ module kvx_readiness (
   logic [7:0]              ram_addr;
   logic [63:0]             ram_wdata;
   logic [63:0]             ram_rdata;
+  logic                    ram_addr_clk;
+  logic                    ram_wdata_clk;
 
   // clearing sweep
   logic                    sweep_active;
@@ -118,6 +124,8 @@ module kvx_readiness (
   logic [1:0]              clear_transfer;
   logic                    clear_conflict;
   logic                    sweep_write;
+  logic                    sweep_addr_clk;
+  logic                    sweep_last_clk;
 
   // modify results
   entry_t                  entry_old [2];
@@ -230,14 +238,24 @@ module kvx_readiness (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE; i++) begin
-      if (queue_merge[i]) begin
-        queue[i] <= queue_merged[i];
+  // An entry is written by a merge into the youngest update of a word or by a push at the
+  // tail, and either needs a response or a load at the input.
+  for (genvar e = 0; e < QUEUE; e++) begin : g_queue
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      ((response_valid || expect_valid)
+                    && (queue_youngest[e] || queue_tail == ($clog2(QUEUE))'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[e])
+    );
+
+    always_ff @(posedge queue_clk[e]) begin
+      if (queue_merge[e]) begin
+        {queue[e]} <= queue_merged[e];
       end
-    end
-    if (queue_push) begin
-      queue[queue_tail] <= item_update;
+      if (queue_push && queue_tail == ($clog2(QUEUE))'(e)) begin
+        {queue[e]} <= item_update;
+      end
     end
   end
 
@@ -350,8 +368,6 @@ module kvx_readiness (
     if (rst) begin
       sweep_active <= 1'b1;
       sweep_clear <= 1'b0;
-      sweep_addr <= '0;
-      sweep_last <= 8'hFF;
       clear_pending <= 1'b0;
       clear_transfer <= '0;
       ready_clear_done <= 1'b0;
@@ -364,10 +380,7 @@ module kvx_readiness (
         clear_pending <= 1'b0;
         sweep_active <= 1'b1;
         sweep_clear <= 1'b1;
-        sweep_addr <= {clear_transfer, 6'd0};
-        sweep_last <= {clear_transfer, 6'd63};
       end else if (sweep_write) begin
-        sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == sweep_last) begin
           sweep_active <= 1'b0;
           sweep_clear <= 1'b0;
@@ -376,25 +389,88 @@ module kvx_readiness (
     end
   end
 
+  // sweep range
+  kvx_clk_gate u_sweep_addr_gate (
+    .clk         (clk),
+    .enable      (rst || clear_pending || sweep_active),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_addr_clk)
+  );
+
+  kvx_clk_gate u_sweep_last_gate (
+    .clk         (clk),
+    .enable      (rst || clear_pending),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_last_clk)
+  );
+
+  always_ff @(posedge sweep_addr_clk) begin
+    if (rst) begin
+      sweep_addr <= '0;
+    end else if (!ready_clear_valid) begin
+      if (clear_pending && !sweep_active && !clear_conflict) begin
+        sweep_addr <= {clear_transfer, 6'd0};
+      end else if (sweep_write) begin
+        sweep_addr <= sweep_addr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge sweep_last_clk) begin
+    if (rst) begin
+      sweep_last <= 8'hFF;
+    end else if (!ready_clear_valid && clear_pending && !sweep_active && !clear_conflict) begin
+      sweep_last <= {clear_transfer, 6'd63};
+    end
+  end
+
   // macro port: write of the modify stage, then a sweep write, then a read
   always_ff @(posedge clk) begin
     if (rst) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
-      ram_addr <= '0;
-      ram_wdata <= '0;
     end else begin
       ram_enable <= modify_valid || sweep_active || issue;
       ram_write <= modify_valid || sweep_active;
-      if (modify_valid) begin
-        ram_addr <= modify_update.word;
-        ram_wdata <= word_new;
-      end else if (sweep_active) begin
-        ram_addr <= sweep_addr;
-        ram_wdata <= '0;
-      end else if (issue) begin
-        ram_addr <= issue_update.word;
-      end
+    end
+  end
+
+  // The address gate opens on every source of a read, the queue head and the input,
+  // rather than on the late issue decision.
+  kvx_clk_gate u_ram_addr_gate (
+    .clk         (clk),
+    .enable      (rst || modify_valid || sweep_active
+                  || queue_count != '0 || response_valid || expect_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ram_addr_clk)
+  );
+
+  kvx_clk_gate u_ram_wdata_gate (
+    .clk         (clk),
+    .enable      (rst || modify_valid || sweep_active),
+    .test_enable (scan_en),
+    .gated_clk   (ram_wdata_clk)
+  );
+
+  always_ff @(posedge ram_addr_clk) begin
+    if (rst) begin
+      ram_addr <= '0;
+    end else if (modify_valid) begin
+      ram_addr <= modify_update.word;
+    end else if (sweep_active) begin
+      ram_addr <= sweep_addr;
+    end else if (issue) begin
+      ram_addr <= issue_update.word;
+    end
+  end
+
+  always_ff @(posedge ram_wdata_clk) begin
+    if (rst) begin
+      ram_wdata <= '0;
+    end else if (modify_valid) begin
+      ram_wdata <= word_new;
+    end else if (sweep_active) begin
+      ram_wdata <= '0;
     end
   end
 
@@ -412,6 +488,8 @@ module kvx_readiness (
   ) u_event_fifo (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
+    .push_possible (modify_valid),
     .push_valid    (push_valid),
     .push_transfer (push_transfer),
     .push_layer    (push_layer),

@@ -95,8 +95,18 @@ module kvx_regs
   logic                 drained;
   logic [1:0]           drain_count;
   logic [COUNTERS-1:0]  stat_pulse;
+  // each counter is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0]          stat_count [COUNTERS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]           unused_byte_select;
+  logic                 access_load;
+  logic                 access_clk;
+  logic                 result_open;
+  logic                 result_clk;
+  logic                 staging_load;
+  logic                 entry_clk;
+  logic                 select_clk;
 
   assign unused_byte_select = cross_addr[1:0];
 
@@ -125,7 +135,16 @@ module kvx_regs
   assign settled = &settle_count;
 
   // access capture
-  always_ff @(posedge clk) begin
+  assign access_load = rst || (state == REGS_IDLE && request_sync);
+
+  kvx_clk_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (rst) begin
       access_write <= 1'b0;
       access_word <= '0;
@@ -304,7 +323,16 @@ module kvx_regs
   // The pclk side may be sampling the result when a core reset comes, so the
   // result changes only while the acknowledge is low. A reset sets the error
   // only if the acknowledge is low, and rises with it.
-  always_ff @(posedge clk) begin
+  assign result_open = rst || state == REGS_DECODE || state == REGS_WINDOW;
+
+  kvx_clk_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_open),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       if (!cross_ack) begin
         cross_error <= 1'b1;
@@ -316,18 +344,43 @@ module kvx_regs
   end
 
   // staging registers
-  always_ff @(posedge clk) begin
+  assign staging_load = rst || (state == REGS_DECODE && access_write);
+
+  kvx_clk_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (staging_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (rst) begin
-      xlat_index <= '0;
       xlat_entry0 <= '0;
       xlat_entry1 <= '0;
+    end else if (state == REGS_DECODE && access_write) begin
+      case (access_word)
+        WORD_XLAT_ENTRY0: xlat_entry0 <= access_data;
+        WORD_XLAT_ENTRY1: xlat_entry1 <= access_data;
+        default: ;
+      endcase
+    end
+  end
+
+  kvx_clk_gate u_select_gate (
+    .clk         (clk),
+    .enable      (staging_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (rst) begin
+      xlat_index <= '0;
       window_transfer <= '0;
       window_layer <= '0;
     end else if (state == REGS_DECODE && access_write) begin
       case (access_word)
         WORD_XLAT_INDEX: xlat_index <= access_data[8:0];
-        WORD_XLAT_ENTRY0: xlat_entry0 <= access_data;
-        WORD_XLAT_ENTRY1: xlat_entry1 <= access_data;
         WORD_WINDOW_SELECT: begin
           window_layer <= access_data[6:0];
           window_transfer <= access_data[9:8];
@@ -386,11 +439,24 @@ module kvx_regs
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
-    always_ff @(posedge clk) begin
+    logic count_enable;
+    logic count_clk;
+
+    assign count_enable = rst || stat_pulse[i];
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    // The braces keep the array out of memory inference, which takes write ports on one clock only.
+    always_ff @(posedge count_clk) begin
       if (rst) begin
-        stat_count[i] <= '0;
+        {stat_count[i]} <= '0;
       end else if (stat_pulse[i]) begin
-        stat_count[i] <= stat_count[i] + 32'd1;
+        {stat_count[i]} <= stat_count[i] + 32'd1;
       end
     end
   end

@@ -3,6 +3,8 @@ module kvx_report_fifo
 (
   input  logic       clk_net,
   input  logic       rst_core_net,
+  input  logic       scan_en,
+  input  logic       decide,
   input  logic       push,
   input  report_t    push_report,
   output logic [2:0] write_ptr,
@@ -26,7 +28,10 @@ module kvx_report_fifo
     logic [15:0] seq;
   } entry_t;
 
+  // each entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   entry_t     storage [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0] write_gray;
   logic [2:0] write_next;
   logic [2:0] read_gray_net;
@@ -38,16 +43,33 @@ module kvx_report_fifo
   logic       available;
   logic       load;
   entry_t     head;
+  logic       report_clk;
   logic       unused_reason_msb;
   logic [15:0] unused_base;
 
   // net side
   assign write_next = write_ptr + 3'd1;
 
-  always_ff @(posedge clk_net) begin
-    if (push) begin
-      storage[write_ptr[1:0]] <= '{reason: push_report.reason[1:0], transfer: push_report.transfer,
-                                   layer: push_report.layer, seq: push_report.seq};
+  // push is a failed chunk check, so each entry gate opens on the decision cycle
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = decide & (write_ptr[1:0] == 2'(entry));
+
+    kvx_clk_gate u_gate (
+      .clk         (clk_net),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // The braces keep the array out of memory inference, which takes write ports on one clock only.
+    always_ff @(posedge entry_clk) begin
+      if (push && write_ptr[1:0] == 2'(entry)) begin
+        {storage[entry]} <= entry_t'{reason: push_report.reason[1:0], transfer: push_report.transfer,
+                                     layer: push_report.layer, seq: push_report.seq};
+      end
     end
   end
 
@@ -105,7 +127,15 @@ module kvx_report_fifo
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // open whenever a report waits, since report_ready only selects the load
+  kvx_clk_gate u_report_gate (
+    .clk         (clk_core),
+    .enable      (available),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (load) begin
       report <= '{reason: {1'b0, head.reason}, transfer: head.transfer, layer: head.layer, seq: head.seq, base: 16'd0};
     end

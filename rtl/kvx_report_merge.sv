@@ -5,6 +5,7 @@ module kvx_report_merge
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // reports from the admission checks
   input  logic                          report_push,
@@ -39,6 +40,7 @@ module kvx_report_merge
   ) u_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (report_push),
     .push_data  (report),
     .pop        (queue_pop),
@@ -80,21 +82,55 @@ module kvx_report_merge
     if (rst) begin
       rtx_valid <= 1'b0;
       spare_valid <= 1'b0;
-      output_report <= '0;
-      spare <= '0;
     end else if (!rtx_valid || rtx_ready) begin
       if (spare_valid) begin
         rtx_valid <= 1'b1;
-        output_report <= spare;
         spare_valid <= 1'b0;
       end else begin
         rtx_valid <= merged_valid;
+      end
+    end else if (merged_valid) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  // report clock gates
+  // the enables leave out rtx_ready and open whenever a report is waiting to move
+  logic output_clk;
+  logic spare_clk;
+
+  kvx_clk_gate u_output_gate (
+    .clk         (clk),
+    .enable      (rst || spare_valid || queue_valid || crc_report_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  kvx_clk_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (rst || (rtx_valid && (queue_valid || crc_report_valid))),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      output_report <= '0;
+    end else if (!rtx_valid || rtx_ready) begin
+      if (spare_valid) begin
+        output_report <= spare;
+      end else begin
         if (merged_valid) begin
           output_report <= merged;
         end
       end
-    end else if (merged_valid) begin
-      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    if (rst) begin
+      spare <= '0;
+    end else if (rtx_valid && !rtx_ready && merged_valid) begin
       spare <= merged;
     end
   end

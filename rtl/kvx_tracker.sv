@@ -3,8 +3,11 @@ module kvx_tracker
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // chunk issue
+  // issue_valid can be set without issue and only opens the stage a gate
+  input  logic                  issue_valid,
   input  logic                  issue,
   input  chunk_desc_t           issue_desc,
   input  logic [4:0]            issue_landing_slot,
@@ -48,7 +51,10 @@ module kvx_tracker
   logic         ram_enable;
   logic         ram_write;
   logic [6:0]   ram_address;
+  // the wide registers are written in 64-bit slices, each on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] ram_wdata;
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0]  ram_rdata_low;
   logic [63:0]  ram_rdata_high;
 
@@ -59,6 +65,7 @@ module kvx_tracker
   // writeback from stage c3
   chunk_desc_t  c3_desc;
   logic         writeback;
+  logic         writeback_early;
   logic [127:0] row_next;
   logic [15:0]  base_next;
 
@@ -75,7 +82,16 @@ module kvx_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic a_clk;
+
+  kvx_clk_gate u_a_gate (
+    .clk         (clk),
+    .enable      (issue_valid && issue_ready),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
     if (issue) begin
       a_desc <= issue_desc;
       a_landing_slot <= issue_landing_slot;
@@ -95,9 +111,25 @@ module kvx_tracker
   always_ff @(posedge clk) begin
     if (writeback) begin
       ram_address <= {c3_desc.transfer, c3_desc.layer[4:0]};
-      ram_wdata <= row_next;
     end else if (issue) begin
       ram_address <= {issue_desc.transfer, issue_desc.layer[4:0]};
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_wdata
+    logic gated_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (writeback_early),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (writeback) begin
+        ram_wdata[slice * 64 +: 64] <= row_next[slice * 64 +: 64];
+      end
     end
   end
 
@@ -138,7 +170,16 @@ module kvx_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic window_clk;
+
+  kvx_clk_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_request),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (window_request) begin
       window_transfer_held <= window_transfer;
       window_layer_held <= window_layer;
@@ -146,8 +187,9 @@ module kvx_tracker
   end
 
   // read select for the slot table
-  logic [6:0] select_slot;
-  logic [1:0] select_tag;
+  logic [6:0]   select_slot;
+  logic [1:0]   select_tag;
+  logic [127:0] select_bit;
 
   always_comb begin
     if (a_valid) begin
@@ -159,13 +201,18 @@ module kvx_tracker
     end
   end
 
+  assign select_bit = 128'(1) << select_slot;
+
   // stage b: slot table read
   logic         b_valid;
   logic         b_window;
   chunk_desc_t  b_desc;
   logic [4:0]   b_landing_slot;
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] b_select;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   b_tag;
+  logic         b_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,12 +224,36 @@ module kvx_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a_valid || window_pending equals the load condition a_valid || serve_window, one gate shallower
+  kvx_clk_gate u_b_gate (
+    .clk         (clk),
+    .enable      (a_valid || window_pending),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
     if (a_valid || serve_window) begin
       b_desc <= a_desc;
       b_landing_slot <= a_landing_slot;
-      b_select <= 128'(1) << select_slot;
       b_tag <= select_tag;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_b_select
+    logic gated_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (a_valid || window_pending),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (a_valid || serve_window) begin
+        b_select[slice * 64 +: 64] <= select_bit[slice * 64 +: 64];
+      end
     end
   end
 
@@ -195,12 +266,14 @@ module kvx_tracker
   kvx_tracker_state u_state (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .read_select      (b_select),
     .read_valid       (read_valid),
     .read_tag         (read_tag),
     .read_base        (read_base),
     .read_done        (read_done),
     .generation       (generation),
+    .update_early     (writeback_early),
     .update           (writeback),
     .update_slot      ({c3_desc.transfer, c3_desc.layer[4:0]}),
     .update_tag       (result_layer[6:5]),
@@ -227,12 +300,27 @@ module kvx_tracker
   assign b_completed = done_valid && done_transfer == b_desc.transfer && done_layer == b_desc.layer;
 
   // window status
+  logic status_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       window_ack <= 1'b0;
-      window_status <= '0;
     end else begin
       window_ack <= b_window;
+    end
+  end
+
+  kvx_clk_gate u_status_gate (
+    .clk         (clk),
+    .enable      (rst || b_window),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (rst) begin
+      window_status <= '0;
+    end else begin
       if (b_window) begin
         window_status <= {b_busy, b_done, b_holds, b_base};
       end
@@ -243,12 +331,17 @@ module kvx_tracker
   logic         c1_valid;
   chunk_desc_t  c1_desc;
   logic [4:0]   c1_landing_slot;
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] c1_row_read;
+  /* verilator lint_on MULTIDRIVEN */
   logic         c1_holds;
   logic         c1_busy;
   logic         c1_stale;
   logic         c1_forward;
   logic [15:0]  c1_base;
+  logic [127:0] row_read;
+  logic         c1_desc_clk;
+  logic         c1_state_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,16 +351,53 @@ module kvx_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  kvx_clk_gate u_c1_desc_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c1_desc_clk)
+  );
+
+  kvx_clk_gate u_c1_state_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c1_state_clk)
+  );
+
+  always_ff @(posedge c1_desc_clk) begin
     if (b_valid) begin
       c1_desc <= b_desc;
       c1_landing_slot <= b_landing_slot;
-      c1_row_read <= {ram_rdata_high, ram_rdata_low};
+    end
+  end
+
+  always_ff @(posedge c1_state_clk) begin
+    if (b_valid) begin
       c1_holds <= b_holds;
       c1_busy <= b_busy;
       c1_stale <= generation[b_desc.transfer] != b_desc.generation || b_done || b_completed;
       c1_forward <= last_valid && last_slot == {b_desc.transfer, b_desc.layer[4:0]};
       c1_base <= b_base;
+    end
+  end
+
+  assign row_read = {ram_rdata_high, ram_rdata_low};
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_c1_row
+    logic gated_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (b_valid),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (b_valid) begin
+        c1_row_read[slice * 64 +: 64] <= row_read[slice * 64 +: 64];
+      end
     end
   end
 
@@ -310,7 +440,9 @@ module kvx_tracker
   logic         c2_valid;
   chunk_desc_t  c2_desc;
   logic [4:0]   c2_landing_slot;
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] c2_row_marked;
+  /* verilator lint_on MULTIDRIVEN */
   logic [62:0]  c2_following;
   logic [15:0]  c2_base;
   logic         c2_stale;
@@ -321,6 +453,9 @@ module kvx_tracker
   logic         c2_beyond;
   logic         c2_behind;
   logic         c2_at_base;
+  logic         c2_desc_clk;
+  logic         c2_check_clk;
+  logic         c2_following_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -330,12 +465,59 @@ module kvx_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  kvx_clk_gate u_c2_desc_gate (
+    .clk         (clk),
+    .enable      (c1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c2_desc_clk)
+  );
+
+  kvx_clk_gate u_c2_check_gate (
+    .clk         (clk),
+    .enable      (c1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c2_check_clk)
+  );
+
+  kvx_clk_gate u_c2_following_gate (
+    .clk         (clk),
+    .enable      (c1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c2_following_clk)
+  );
+
+  always_ff @(posedge c2_desc_clk) begin
     if (c1_valid) begin
       c2_desc <= c1_desc;
       c2_landing_slot <= c1_landing_slot;
-      c2_row_marked <= row_marked;
+    end
+  end
+
+  always_ff @(posedge c2_following_clk) begin
+    if (c1_valid) begin
       c2_following <= rotate_step[7][63:1];
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_c2_row
+    logic gated_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (c1_valid),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (c1_valid) begin
+        c2_row_marked[slice * 64 +: 64] <= row_marked[slice * 64 +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge c2_check_clk) begin
+    if (c1_valid) begin
       c2_base <= c1_base;
       c2_stale <= c1_stale || c1_completed;
       c2_entry_valid <= entry_valid;
@@ -409,7 +591,9 @@ module kvx_tracker
   // stage c3
   logic         c3_valid;
   logic [4:0]   c3_landing_slot;
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] c3_row_marked;
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0]  c3_base;
   logic [5:0]   c3_run_length;
   logic [30:0]  c3_frame;
@@ -418,6 +602,8 @@ module kvx_tracker
   logic         c3_report;
   logic [2:0]   c3_reason;
   logic         c3_advance;
+  logic         c3_desc_clk;
+  logic         c3_outcome_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -427,11 +613,46 @@ module kvx_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  kvx_clk_gate u_c3_desc_gate (
+    .clk         (clk),
+    .enable      (c2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c3_desc_clk)
+  );
+
+  kvx_clk_gate u_c3_outcome_gate (
+    .clk         (clk),
+    .enable      (c2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c3_outcome_clk)
+  );
+
+  always_ff @(posedge c3_desc_clk) begin
     if (c2_valid) begin
       c3_desc <= c2_desc;
       c3_landing_slot <= c2_landing_slot;
-      c3_row_marked <= c2_row_marked;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_c3_row
+    logic gated_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (c2_valid),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (c2_valid) begin
+        c3_row_marked[slice * 64 +: 64] <= c2_row_marked[slice * 64 +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge c3_outcome_clk) begin
+    if (c2_valid) begin
       c3_base <= c2_base;
       c3_run_length <= run_length;
       c3_frame <= c2_frame;
@@ -467,6 +688,8 @@ module kvx_tracker
   assign row_next = c3_advance ? c3_row_marked & ~passed : c3_row_marked;
   assign base_next = c3_advance ? base_advanced : c3_base;
   assign writeback = c3_valid && c3_accept && !c3_completed;
+  // the writeback gates ignore a completion in the same cycle, to keep the comparison off their enable
+  assign writeback_early = c3_valid && c3_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin

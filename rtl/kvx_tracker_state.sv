@@ -1,6 +1,7 @@
 module kvx_tracker_state (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // read port, one-hot slot select
   input  logic [127:0] read_select,
@@ -11,6 +12,8 @@ module kvx_tracker_state (
   output logic [3:0]   generation,
 
   // window update
+  // update_early can be set without update and only opens the slot gates
+  input  logic         update_early,
   input  logic         update,
   input  logic [6:0]   update_slot,
   input  logic [1:0]   update_tag,
@@ -28,8 +31,11 @@ module kvx_tracker_state (
 );
 
   logic [127:0] slot_valid;
+  // every slot is written on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0]   slot_tag [128];
   logic [15:0]  slot_base [128];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   layer_done [128];
 
   // per slot
@@ -39,6 +45,7 @@ module kvx_tracker_state (
     logic completed;
     logic released;
     logic cleared;
+    logic gated_clk;
 
     assign written = update && update_slot == 7'(slot);
     assign completed = done_valid && {done_transfer, done_layer[4:0]} == 7'(slot);
@@ -55,10 +62,17 @@ module kvx_tracker_state (
       end
     end
 
-    always_ff @(posedge clk) begin
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (update_early && update_slot == 7'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (written) begin
-        slot_tag[slot] <= update_tag;
-        slot_base[slot] <= update_base;
+        {slot_tag[slot]} <= update_tag;
+        {slot_base[slot]} <= update_base;
       end
     end
 

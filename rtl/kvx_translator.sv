@@ -1,8 +1,11 @@
 module kvx_translator (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // lookup, entry valid two cycles after the lookup
+  // lookup_valid can be set without a lookup and only opens the address gate
+  input  logic        lookup_valid,
   input  logic        lookup,
   input  logic [9:0]  lookup_block,
   output logic        lookup_ready,
@@ -20,16 +23,30 @@ module kvx_translator (
   // the macros keep their contents through a core reset, so every word is written to zero
   logic       clearing;
   logic [7:0] clear_row;
+  logic       clear_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clearing <= 1'b1;
-      clear_row <= '0;
     end else if (clearing) begin
-      clear_row <= clear_row + 1'b1;
       if (clear_row == 8'hFF) begin
         clearing <= 1'b0;
       end
+    end
+  end
+
+  kvx_clk_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (rst || clearing),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (rst) begin
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 1'b1;
     end
   end
 
@@ -38,6 +55,8 @@ module kvx_translator (
   logic [8:0]  pending_index;
   logic [63:0] pending_data;
   logic        writing;
+  logic        pending_index_clk;
+  logic        pending_data_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,9 +68,28 @@ module kvx_translator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  kvx_clk_gate u_pending_index_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_index_clk)
+  );
+
+  kvx_clk_gate u_pending_data_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_data_clk)
+  );
+
+  always_ff @(posedge pending_index_clk) begin
     if (write_valid) begin
       pending_index <= write_index;
+    end
+  end
+
+  always_ff @(posedge pending_data_clk) begin
+    if (write_valid) begin
       pending_data <= write_data;
     end
   end
@@ -75,6 +113,8 @@ module kvx_translator (
   logic [7:0]  ram_address;
   logic [63:0] ram_wdata;
   logic [63:0] ram_rdata [2];
+  logic        address_clk;
+  logic        wdata_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,15 +135,35 @@ module kvx_translator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  kvx_clk_gate u_address_gate (
+    .clk         (clk),
+    .enable      (clearing || write_pending || lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  kvx_clk_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (clearing || write_pending),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (clearing) begin
       ram_address <= clear_row;
-      ram_wdata <= '0;
     end else if (write_pending) begin
       ram_address <= pending_index[7:0];
-      ram_wdata <= pending_data;
     end else if (lookup) begin
       ram_address <= lookup_block[8:1];
+    end
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    if (clearing) begin
+      ram_wdata <= '0;
+    end else if (write_pending) begin
+      ram_wdata <= pending_data;
     end
   end
 
@@ -124,7 +184,10 @@ module kvx_translator (
   logic [1:0]  select_issued;
   logic [1:0]  select_returning;
   logic [1:0]  select_word;
+  // each word is held on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] word_read [2];
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,8 +208,23 @@ module kvx_translator (
     end
     if (read_returning) begin
       select_word <= select_returning;
-      word_read[0] <= ram_rdata[0];
-      word_read[1] <= ram_rdata[1];
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_word
+    logic gated_clk;
+
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (read_returning),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (read_returning) begin
+        {word_read[bank]} <= ram_rdata[bank];
+      end
     end
   end
 

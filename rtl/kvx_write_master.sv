@@ -3,6 +3,7 @@ module kvx_write_master
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  decision_valid,
   output logic                  decision_ready,
@@ -56,12 +57,17 @@ module kvx_write_master
   address_t                          take_address;
 
   logic [$clog2(AW_QUEUE + 1):0]     aw_count;
+  // every entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   address_t                          aw_ring [AW_RING];
+  /* verilator lint_on MULTIDRIVEN */
   logic [$clog2(AW_RING)-1:0]        aw_write;
   logic [$clog2(AW_RING)-1:0]        aw_read;
   logic                              aw_waiting;
   logic                              aw_output_free;
   logic                              aw_load;
+  logic [AW_RING-1:0]                aw_ring_clk;
+  logic                              aw_output_clk;
 
   logic [4:0]                        read_slot [READ_QUEUE];
   logic [$clog2(READ_QUEUE)-1:0]     read_head;
@@ -77,6 +83,7 @@ module kvx_write_master
   logic                              beat_valid;
   logic                              beat_last;
   logic [511:0]                      beat_data;
+  logic                              read_row_clk;
 
   logic [RELEASE_QUEUE-1:0]          release_accept;
   logic [$clog2(RELEASE_QUEUE)-1:0]  release_head;
@@ -108,17 +115,25 @@ module kvx_write_master
   assign alloc_transfer = aw_ring[aw_read].transfer;
   assign alloc_layer = aw_ring[aw_read].layer;
 
-  always_ff @(posedge clk) begin
-    if (take_accept) begin
-      aw_ring[aw_write] <= take_address;
+  // ring entries, open for any decision at the write position
+  for (genvar e = 0; e < AW_RING; e++) begin : g_aw_ring
+    kvx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (decision_valid && aw_write == ($clog2(AW_RING))'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (aw_ring_clk[e])
+    );
+
+    always_ff @(posedge aw_ring_clk[e]) begin
+      if (take_accept && aw_write == ($clog2(AW_RING))'(e)) begin
+        {aw_ring[e]} <= take_address;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       noc_awvalid <= 1'b0;
-      noc_awid <= '0;
-      noc_awaddr <= '0;
       aw_write <= '0;
       aw_read <= '0;
       aw_count <= '0;
@@ -130,12 +145,28 @@ module kvx_write_master
       end
       if (aw_load) begin
         noc_awvalid <= 1'b1;
-        noc_awid <= NOC_ID_W'(alloc_index);
-        noc_awaddr <= aw_ring[aw_read].addr;
         aw_read <= aw_read + 1'b1;
       end else if (aw_output_free) begin
         noc_awvalid <= 1'b0;
       end
+    end
+  end
+
+  // address register, open while an address waits for an entry
+  kvx_clk_gate u_aw_output_gate (
+    .clk         (clk),
+    .enable      (rst || aw_waiting && alloc_available),
+    .test_enable (scan_en),
+    .gated_clk   (aw_output_clk)
+  );
+
+  always_ff @(posedge aw_output_clk) begin
+    if (rst) begin
+      noc_awid <= '0;
+      noc_awaddr <= '0;
+    end else if (aw_load) begin
+      noc_awid <= NOC_ID_W'(alloc_index);
+      noc_awaddr <= aw_ring[aw_read].addr;
     end
   end
 
@@ -183,14 +214,25 @@ module kvx_write_master
   always_ff @(posedge clk) begin
     if (rst) begin
       landing_read_enable <= 1'b0;
-      landing_read_row <= '0;
-      read_last <= 1'b0;
     end else begin
       landing_read_enable <= read_issue;
-      if (read_issue) begin
-        landing_read_row <= {read_slot[read_head], read_beat};
-        read_last <= read_beat == 2'd3;
-      end
+    end
+  end
+
+  kvx_clk_gate u_read_row_gate (
+    .clk         (clk),
+    .enable      (rst || read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_row_clk)
+  );
+
+  always_ff @(posedge read_row_clk) begin
+    if (rst) begin
+      landing_read_row <= '0;
+      read_last <= 1'b0;
+    end else if (read_issue) begin
+      landing_read_row <= {read_slot[read_head], read_beat};
+      read_last <= read_beat == 2'd3;
     end
   end
 
@@ -218,6 +260,7 @@ module kvx_write_master
   ) u_beat_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (beat_valid),
     .push_data  (beat_data),
     .push_last  (beat_last),
