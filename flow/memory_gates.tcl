@@ -33,6 +33,9 @@ foreach memory [$block getInsts] {
     if {![string match *clk [[$iterm getMTerm] getName]]} continue
     set gate [clock_gate_of $iterm]
     if {$gate eq "NULL"} { error "memory gates: [$memory getName]/[[$iterm getMTerm] getName] has no clock gate" }
+
+    # the clock pin alone is 25 fF, so the gate is the strongest that fits a row of the pin channel
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
     set width [[$gate getMaster] getWidth]
     set height [[$gate getMaster] getHeight]
     set pin [$iterm getBBox]

@@ -23,7 +23,7 @@ proc leaf_nets {root} {
       if {[regexp {^(BUF|CKINV|INV)} $master]} {
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
         set reaches_registers 1
       }
     }
@@ -74,7 +74,7 @@ foreach entry $::kvx_memory_gates {
   if {$best eq {}} { error "cts: no register leaf under $root for $name" }
   set leaf [[net_driver $best] getInst]
   [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
-  lappend ::kvx_memory_feeds [list $name [$leaf getName]]
+  lappend ::kvx_memory_feeds [list $name [$leaf getName] $root]
   puts [format "cts: %s on the parent of %s, %.1f um from that leaf buffer" $name [$leaf getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
@@ -88,27 +88,40 @@ estimate_parasitics -placement
 
 # A gate is slower than the leaf buffer it stands for, and the wire from the leaf's parent to the pin can be long.
 # Each memory gate therefore moves up the tree, one buffer level at a time, to the feed whose arrival at the memory
-# pin comes nearest to that at the registers of its leaf.
+# pin comes nearest to the median arrival at the registers of its domain.
 proc pin_arrival {iterm} {
   set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
   if {![string is double -strict $value]} { error "cts: no arrival at [[$iterm getInst] getName]" }
   return $value
 }
 
+# the aim is the median arrival at the registers of the domain, one register pin for each leaf
+set targets [dict create]
+foreach root [lsort -unique [lmap entry $::kvx_memory_feeds { lindex $entry 2 }]] {
+  set arrivals {}
+  foreach leaf [dict get $leaves_of $root] {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend arrivals [pin_arrival $iterm]
+        break
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  dict set targets $root [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts [format "cts: median register arrival under %s %.1f ps over %d leaves" $root [dict get $targets $root] [llength $arrivals]]
+}
+
 foreach entry $::kvx_memory_feeds {
-  lassign $entry name leaf_name
+  lassign $entry name leaf_name root
   set gate [$block findInst $name]
+  set leaf [$block findInst $leaf_name]
   set clock [$gate findITerm CLK]
   set memory_pin {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} { set memory_pin $iterm }
   }
-  set leaf [$block findInst $leaf_name]
-  set register_pin {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { set register_pin $iterm }
-  }
-  set target [pin_arrival $register_pin]
+  set target [dict get $targets $root]
 
   set feeds {}
   set buffer $leaf
@@ -136,7 +149,7 @@ foreach entry $::kvx_memory_feeds {
   }
   $clock disconnect
   $clock connect $best
-  puts "cts: $name fed from [$best getName], memory pin against its leaf's registers: [join $tried {, }] ps"
+  puts "cts: $name fed from [$best getName], memory pin against the median: [join $tried {, }] ps"
 }
 estimate_parasitics -placement
 report_clock_latency -digits 1
