@@ -67,3 +67,35 @@ equivalence-fault: equivalence
 	! cmp -s $(KVX_EQ_DIR)/in/placed_noscan.v $(KVX_EQ_DIR)/in/placed_fault.v
 	$(call kvx_eq_job,tools/eq_place.yaml,placed_fault.v,fault)
 	$(call kvx_eq_run,fault,1)
+
+# The clock-gated netlist against the RTL of release 1.0, taken from its commit: the register gates may change no
+# register in any cycle. Macros are compared at their pins, where a memory gate changes the clock by design, so the
+# reference takes this release's memory wrappers and clock-gate wrapper, and the memory gates rest on the macros
+# doing nothing with their enables low. scan_en is held low, as release 1.0 does not read it and the register
+# gates open on it.
+KVX_RELEASE_COMMIT ?= 1d539fc
+KVX_EQ_RELEASE_DIR := $(shell readlink -f build)/eq_release
+
+.PHONY: equivalence-release
+equivalence-release: synth
+	rm -rf $(KVX_EQ_RELEASE_DIR)
+	mkdir -p $(KVX_EQ_RELEASE_DIR)/in $(KVX_EQ_RELEASE_DIR)/rtl
+	git archive $(KVX_RELEASE_COMMIT) rtl | tar -x -C $(KVX_EQ_RELEASE_DIR)
+	cp rtl/kvx_clk_gate.sv rtl/kvx_regfile_128x64.sv rtl/kvx_ram_128x64.sv rtl/kvx_ram_256x64.sv $(KVX_EQ_RELEASE_DIR)/rtl/
+	cd $(KVX_EQ_RELEASE_DIR) && gatesyn ref --top kvx_rx $(addprefix --lib ,$(KVX_EQ_LIBS)) --findings findings.txt \
+		-o in/ref_release.v rtl/kvx_pkg.sv $$(ls rtl/*.sv | grep -v kvx_pkg.sv | sort) > ref.log 2>&1
+	cp $(KVX_SYNTH_DIR)/kvx_rx.v $(KVX_EQ_RELEASE_DIR)/in/synth.v
+	libraries=$$(printf "'%s', " $(KVX_EQ_LIBS)); \
+		sed -e "s|LIBRARIES|$${libraries%, }|" tools/eq_release.yaml > $(KVX_EQ_RELEASE_DIR)/release.yaml
+	cd $(KVX_EQ_RELEASE_DIR) && { start=$$(date +%s); eqcheck --config release.yaml > release.out 2>&1; status=$$?; \
+		grep -h "Verdict" release.out; echo "release: exit $$status after $$(($$(date +%s) - start)) s"; test $$status -eq 0; }
+
+# one gate of the synthesized copy changed from XOR to XNOR, which the proof against release 1.0 must find
+.PHONY: equivalence-release-fault
+equivalence-release-fault: equivalence-release
+	sed '0,/^  XOR2x2_ASAP7_75t_L /s//  XNOR2x2_ASAP7_75t_L /' $(KVX_EQ_RELEASE_DIR)/in/synth.v > $(KVX_EQ_RELEASE_DIR)/in/synth_fault.v
+	! cmp -s $(KVX_EQ_RELEASE_DIR)/in/synth.v $(KVX_EQ_RELEASE_DIR)/in/synth_fault.v
+	sed -e "s|in/synth.v|in/synth_fault.v|" -e "s|release_report|fault_report|" -e "s|release_eqcheck|fault_eqcheck|" \
+		$(KVX_EQ_RELEASE_DIR)/release.yaml > $(KVX_EQ_RELEASE_DIR)/fault.yaml
+	cd $(KVX_EQ_RELEASE_DIR) && { eqcheck --config fault.yaml > fault.out 2>&1; status=$$?; \
+		grep -h "Verdict" fault.out; echo "fault: exit $$status"; test $$status -eq 1; }

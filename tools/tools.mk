@@ -11,7 +11,7 @@ KVX_LAYPNR := laypnr -threads 8 -no_init -exit
 KVX_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(KVX_FLOW_DIR) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=8 \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*'
 
 define kvx_stamp
 	@mkdir -p $(@D)
