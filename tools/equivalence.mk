@@ -90,11 +90,13 @@ equivalence-release: synth
 	cd $(KVX_EQ_RELEASE_DIR) && { start=$$(date +%s); eqcheck --config release.yaml > release.out 2>&1; status=$$?; \
 		grep -h "Verdict" release.out; echo "release: exit $$status after $$(($$(date +%s) - start)) s"; test $$status -eq 0; }
 
-# one gate of the synthesized copy changed from XOR to XNOR, which the proof against release 1.0 must find
+# the read gate of one landing macro held open in a copy, which the proof against release 1.0 must find at the
+# macro's clock pin
 .PHONY: equivalence-release-fault
 equivalence-release-fault: equivalence-release
-	sed '0,/^  XOR2x2_ASAP7_75t_L /s//  XNOR2x2_ASAP7_75t_L /' $(KVX_EQ_RELEASE_DIR)/in/synth.v > $(KVX_EQ_RELEASE_DIR)/in/synth_fault.v
-	! cmp -s $(KVX_EQ_RELEASE_DIR)/in/synth.v $(KVX_EQ_RELEASE_DIR)/in/synth_fault.v
+	awk '/u_landing\.g_lane\[0\]\.u_ram\.u_read_gate\.u_cell / { gate = 1 } gate && /\.ENA\(/ { sub(/\.ENA\([^)]*\)/, ".ENA(1'"'"'b1)"); gate = 0 } { print }' \
+		$(KVX_EQ_RELEASE_DIR)/in/synth.v > $(KVX_EQ_RELEASE_DIR)/in/synth_fault.v
+	test $$(diff $(KVX_EQ_RELEASE_DIR)/in/synth.v $(KVX_EQ_RELEASE_DIR)/in/synth_fault.v | grep -c "^>") -eq 1
 	sed -e "s|in/synth.v|in/synth_fault.v|" -e "s|release_report|fault_report|" -e "s|release_eqcheck|fault_eqcheck|" \
 		$(KVX_EQ_RELEASE_DIR)/release.yaml > $(KVX_EQ_RELEASE_DIR)/fault.yaml
 	cd $(KVX_EQ_RELEASE_DIR) && { eqcheck --config fault.yaml > fault.out 2>&1; status=$$?; \
