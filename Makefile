@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: check-floorplan-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: idle-power check-floorplan-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -219,10 +219,19 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory idle-power || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory equivalence-release || status=1; \
 	exit $$status
+
+# power in the workload run's idle window on the final layout, with the goals, whose bench and area figures come
+# from the bench and placement groups
+IDLE_CONFIG := signoff/kvx_rx_idle.toml
+
+idle-power: final
+	signoff run $(IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/idle
 
 clean:
 	rm -rf build/*

@@ -39,6 +39,8 @@ foreach {mux pin row} {u_clock_reset.u_rate_mux net400_clk 0 u_clock_reset.u_net
   set column 0
   foreach cell {u_gate0 u_gate1 u_merge} {
     set inst [$block findInst $mux.$cell]
+    # the merge drives the whole tree below it, and the gate stage of the gated design leaves no time for a weak one
+    if {$cell eq "u_merge"} { $inst swapMaster [[ord::get_db] findMaster OR2x6_ASAP7_75t_L] }
     $inst setLocation [expr {$x + $column * $dbu}] $y
     $inst setPlacementStatus PLACED
     incr column
