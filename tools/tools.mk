@@ -73,7 +73,7 @@ KVX_LOGS := $(KVX_FLOW_DIR)/logs/asap7/kvx_rx/base
 # The tree is built from BUFx12f at the root and BUFx6f to BUFx12f below it. laypnr's tree builder trades skew
 # for slack unless -max_skew bounds it, and the 40 ps bound leaves half of the 80 ps target to routing and OCV.
 KVX_CTS_ARGS := -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-	-max_skew 40 -max_slew 60
+	-max_skew 40 -max_slew 70
 KVX_FLOW_ROUTE = $(subst flow/config.mk,flow/config_route.mk,$(KVX_FLOW)) CTS_ARGS='$(KVX_CTS_ARGS)'
 
 # clock trees, memories on the register leaves, timing repair at both corners
