@@ -34,3 +34,34 @@ The outline was computed again from the synthesized netlist of f3c9cbe at 52% st
      - 52.09%
 
 The cells at synthesis come from ``make size`` and the synthesis log, the areas and the outline from the floorplan stage of each freeze commit. The floorplan check in CI holds every later netlist to 52% within one point on this core, so a change that moves the synthesized area by more than about 2% fails it.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 is frozen at commit 3ee5f52, which adds clock gating to the function frozen at f3c9cbe and changes no port, register or cycle of behaviour. The reason is the power of release 1.0 in its sign-off power check, M400 at TT: 85.2 mW at the workload (memories 58.8, registers 16.9, clock tree 6.9, other logic 2.6) and 82.35 mW with the port idle and every clock running (memories 58.58, registers 16.82, clock tree 6.95). Every register and every memory clock pin toggled in every cycle, and the memories' views charge each clock edge whether or not the macro is accessed. The memory gates came first at commit a34365c and the register gates at 3ee5f52. The design review's items DR-34 to DR-37 cover the change.
+
+The outline stays as frozen at f3c9cbe. The gates and their enables add 1,298 cells at synthesis and 122 um2 of cell area, which keeps the starting utilization within the floorplan check's point.
+
+.. list-table:: Frozen design, release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - f3c9cbe (release 1.0)
+     - 3ee5f52 (release 1.1)
+   * - Cells at synthesis, buffers and ties aside
+     - 47,216
+     - 48,514
+   * - Cells at synthesis, all
+     - 47,405 (13,071 registers)
+     - 48,699 (13,071 registers)
+   * - Clock gates at synthesis
+     - 8 (in the clock muxes)
+     - 397 (8 in the clock muxes, 21 at memory clock pins, 368 on register banks)
+   * - Standard-cell and memory area at synthesis
+     - 12,523.8 um2
+     - 12,683.8 um2
+   * - Starting utilization on the frozen core
+     - 52.09%
+     - 52.76%
+
+The enable multiplexers stay, because each register keeps its release 1.0 load condition and most gate enables are simpler supersets of it, so the count rose instead of falling. The planned size stays at the specification's 48,000, which the new count meets within 1.1%.
