@@ -43,6 +43,13 @@ Test mode
 
 ``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. A root stopped so returns to its functional clock when its domain's reset is asserted with ``scan_mode`` low. The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers and clock-mux synchronizers are not on the chains. The chain order is in the final netlist.
 
+Every register clock gate opens while ``scan_en`` is high, so every chained flop shifts on every ``scan_clk`` edge. The memory clock gates have their test enable tied low, so in test mode a memory is clocked only in a cycle in which its access enable register holds 1, which a captured pattern can set. No memory is on a chain.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 gates every memory clock pin with the memory's access enable and most register banks with their load enables. The function at every port and register is that of release 1.0, cycle for cycle. At the workload the block draws about two thirds of release 1.0's power, and with the port idle and every clock running about a ninth (see the Release notes). The idle power needs no action from the chip: the block gates itself whenever no chunk is on the stream and no write is outstanding. The memory saving is an estimate from the kit's views, which charge every clock edge the same, and a real memory draws less with its enable low, so in silicon the saving is smaller.
+
 Resets
 ------
 

@@ -302,7 +302,7 @@ Chunks in the landing buffer and NoC writes in flight continue through the switc
 Clock gating
 ------------
 
-Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour, and the gated design is proved equal to the RTL of release 1.0 (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
+Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour, and the gated design is proved equal to the RTL of release 1.0 (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -684,9 +684,11 @@ Clock tree
 
 The net tree is estimated at 385 to 410 ps, which leaves little room. Its two muxes are therefore placed beside the MAC clock pins and the tree is built from there. The tree is balanced so that the insertion delays from the two MAC pins differ by at most 25 ps. The 615 ps floor is checked in a simulation without cell delays, where only a switching glitch can break it. Two muxes shorten the high phase by about 4 ps at SS, which would leave 0.4 ps of margin. The duty-cycle distortion of the tree is judged by the pulse-width check of static timing instead.
 
-The memories are taken off the clock nets while the tree is built, because the tree builder would clock them well ahead of the registers. Each memory clock pin then gets a copy of the nearest register leaf buffer beside it, fed from that leaf's parent, so that it sees about the leaf's arrival without loading the leaf.
+Each memory clock gate is placed and fixed at the nearest free site beside its clock pin, on the macro's pin face, after global placement. The memory gates are taken off the clock nets while the tree is built, because the tree builder would clock the memories well ahead of the registers. Each gate then takes the place of a leaf buffer. It is fed from the parent of the register leaf nearest to it, or from one or two levels above that, whichever brings the memory pin's arrival nearest to the median register arrival of its domain, because a gate is slower than a buffer and its feed wire can be long.
 
-The figures are taken from the late arrivals at SS with the 5% derate on the routed and extracted layout. A domain is the fan-out of its scan mux, registers and memory clock pins together. Its skew is the spread of these arrivals, which bounds the skew between any two of them. The insertion targets name ``core_clk`` and the MAC pins, so they are judged in M400 and M200, and the arrivals from ``scan_clk`` in SHIFT are reported only. The select synchronizers inside the clock muxes run ahead of the muxes and belong to no domain.
+The register gates stay on the clock nets, and the tree builder balances the registers behind them against the rest of the tree. Each gate drives one bank of at most 64 flops, and timing repair sizes it for its bank. The merge gate of each clock mux drives the whole tree below it and is an OR2x6, and the tree aims at a slew of 70 ps at SS, which keeps the slew at the register clock pins under 60 ps at TT.
+
+The figures are taken from the late arrivals at SS with the 5% derate on the routed and extracted layout, and at the first tree on the flow's estimate of the wires (``make clock-figures-cts``). A domain is the fan-out of its scan mux through buffers and clock gates, registers and memory clock pins together. Its skew is the spread of these arrivals, which bounds the skew between any two of them. The insertion targets name ``core_clk`` and the MAC pins, so they are judged in M400 and M200, and the arrivals from ``scan_clk`` in SHIFT are reported only. The select synchronizers inside the clock muxes run ahead of the muxes and belong to no domain.
 
 Cells
 ~~~~~
@@ -717,13 +719,15 @@ The outstanding table is the only part that scales with ``OUTSTANDING``, by abou
      - 45,983
      - -4.2%
    * - 64
-     - 47,216
-     - -1.6%
+     - 47,216 (release 1.0), 48,514 (release 1.1)
+     - -1.6%, +1.1%
    * - 128
      - about 49,700
      - about +3.5%
 
-64 entries come nearest, and 64 is the planned value. The figures at 32 and 64 are measured (``make size`` on the frozen RTL of each size, recorded in the runs record of the re-sizing). The figure at 128 is an estimate from the slope between them. The remaining difference of 784 cells (1.6%) is left as it is, and the planned size stays at about 48,000. ``make size`` fails when the synthesized count is more than 5% off the planned size.
+64 entries come nearest, and 64 is the planned value. The figures at 32 and 64 are measured (``make size`` on the frozen RTL of each size, recorded in the runs record of the re-sizing). The figure at 128 is an estimate from the slope between them. ``make size`` fails when the synthesized count is more than 5% off the planned size.
+
+The clock gates of release 1.1 add 1,298 cells: 389 gates and the logic of their enables. The enable multiplexers stay, since every register keeps its release 1.0 load condition and most enables are simpler supersets of it. At 64 entries the count is 48,514, 514 cells (1.1%) over the planned 48,000, and the planned size stays at about 48,000.
 
 Verification
 ------------
@@ -791,6 +795,10 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - Utilization
      - The starting utilization is 52% on the 1.6:1 outline
    * - Floorplan rules (CI)
-     - Keep-out, pin sides, macro positions, orientations and channels, scan chains and routing layers as specified here
+     - Keep-out, pin sides, macro positions, orientations and channels, memory clock gates on their pin faces, scan chains and routing layers as specified here
+   * - Equivalence with release 1.0
+     - The synthesized netlist is proved equal to the RTL of release 1.0 with this release's memory wrappers, with ``scan_en`` low (``make equivalence-release``)
+   * - Idle power
+     - The sign-off power check on the idle window meets the idle targets of the section Clock gating (``make idle-power``)
 
 A target that a run misses stands in the pending list with its figure until it is met.
