@@ -48,7 +48,7 @@ Every register clock gate opens while ``scan_en`` is high, so every chained flop
 Clock gating
 ~~~~~~~~~~~~
 
-Release 1.1 gates every memory clock pin with the memory's access enable and most register banks with their load enables. The function at every port and register is that of release 1.0, cycle for cycle. At the workload the block draws about two thirds of release 1.0's power, and with the port idle and every clock running about a ninth (see the Release notes). The idle power needs no action from the chip: the block gates itself whenever no chunk is on the stream and no write is outstanding. The memory saving is an estimate from the kit's views, which charge every clock edge the same, and a real memory draws less with its enable low, so in silicon the saving is smaller.
+Release 1.1 gates every memory clock pin with the memory's access enable and most register banks with their load enables. The function at every port and register is that of release 1.0, cycle for cycle. At the workload the block draws about a third of release 1.0's power, and with the port idle and every clock running about a ninth (see the Release notes). The idle power needs no action from the chip: the block gates itself whenever no chunk is on the stream and no write is outstanding. The memory saving is an estimate from the kit's views, which charge every clock edge the same, and a real memory draws less with its enable low, so in silicon the saving is smaller.
 
 Resets
 ------
@@ -163,7 +163,7 @@ Up to four transfers can be in flight. A transfer ID is reused only after step 2
 Physical integration
 --------------------
 
-The figures in this section come from the layout of commit 80a386b, built from the RTL frozen at f3c9cbe with 64 outstanding writes, and are read from its hand-off views.
+The figures in this section come from the layout of release 1.1, built at commit a27ea0d from the RTL frozen at 3ee5f52, and are read from its hand-off views. The pin positions moved from release 1.0, because the pins are placed after a placement of the gated netlist.
 
 The block is a 1.6:1 rectangle of 201.744 by 126.090 um (25,437.9 um²), fixed at RTL freeze. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
@@ -172,7 +172,7 @@ Pins
 
 Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions are measured from the south-west corner, along the edge. The exact shape of each pin is in the LEF.
 
-.. list-table:: Pins by edge, commit 80a386b
+.. list-table:: Pins by edge, commit a27ea0d
    :header-rows: 1
 
    * - Edge
@@ -182,39 +182,39 @@ Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west
    * - West
      - M4
      - ``rx_tdata`` (512), ``rx_tlast``
-     - 37.452 to 89.100
+     - 56.844 to 109.356
    * - West
      - M4
      - ``net_rst_n``, ``net_rate_sel``, ``net400_clk``, ``net200_clk``
-     - 68.652, 69.132, 69.228, 69.324
+     - 59.916, 69.132, 69.228, 69.324
    * - West
      - M4
      - ``rx_rate_ack``
-     - 88.236
+     - 79.788
    * - West
      - M4
      - ``rx_tready``
-     - 117.708
+     - 109.452
    * - West
      - M4
      - ``rx_credit_init``, ``rx_credit``, ``rx_tvalid``
-     - 123.660 to 123.852
+     - 77.196, 78.252, 109.548
    * - East
      - M4
      - ``noc_wdata`` (512), ``noc_wstrb`` (64), ``noc_awlen``, ``noc_awsize``
-     - 0.780 to 125.292
+     - 0.876 to 125.292
    * - East
      - M4
      - ``noc_bid``, ``noc_bresp``, ``noc_bvalid``, ``noc_bready``, ``noc_awready``, ``noc_awvalid``, ``noc_wvalid``, ``noc_wready``
-     - 17.004 to 33.036
+     - 10.380 to 78.540
    * - East
      - M4
      - ``noc_awid``, ``noc_awaddr`` (47), ``noc_wlast``
-     - 18.924 to 52.716
+     - 0.780 to 80.268
    * - East
      - M4
      - ``noc_awburst``
-     - 123.852, 123.948
+     - 2.220, 124.620
    * - North
      - M5
      - APB (``apb_*``), ``pclk``, ``preset_n``
@@ -226,7 +226,7 @@ Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west
    * - North
      - M5
      - ``evt_*``
-     - 190.764 to 197.676
+     - 193.740 to 197.676
    * - South
      - M5
      - ``scan_in`` (16), ``scan_en``
@@ -234,7 +234,7 @@ Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west
    * - South
      - M5
      - ``scan_clk``, ``scan_mode``, ``scan_out`` (16)
-     - 46.668 to 48.396
+     - 46.764 to 48.396
    * - South
      - M5
      - ``core_clk``, ``core_rst_n``
@@ -250,19 +250,19 @@ Supply pins
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit 9dc8702) gave 1.443% on ``VDD`` and 1.625% on ``VSS`` from the block's M9 supply pins at the workload's power of 85.2 mW, both largest at the landing macro of lane 6 in the north row. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Sign-off takes the memories' power from their Liberty in M400, which gives 58.8 mW in the workload and covers the 47 mW of the specification. That Liberty is typical only, so both drops are estimates.
+The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit a27ea0d) gave 0.402% on ``VDD`` and 0.452% on ``VSS`` from the block's M9 supply pins at the workload's power of 26.6 mW, both largest at the landing macro of lane 6 in the north row. Release 1.0, without clock gating, gave 1.443% and 1.625% at 85.2 mW, and a block that must also run ungated patterns at that power (in test, say) should be given the release 1.0 share. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Sign-off takes the memories' power from their Liberty in M400, which gives 14.5 mW in the workload with the memory gates. That Liberty is typical only, so both drops are estimates.
 
 Keep-out
 ~~~~~~~~
 
-A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. In the layout of commit 80a386b it spans 73.198 to 88.198 um in x and 55.545 to 70.545 um in y. It belongs to the power team, which places the die's droop detector and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team. The LEF leaves the area open on M1 to M4 and on the cell layers, and obstructs it on M5 to M9 like the rest of the block. ``make views-report`` checks that the LEF leaves it open and that the GDS has no M1 to M4 shape in it.
+A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. In the layout of commit a27ea0d it spans 73.198 to 88.198 um in x and 55.545 to 70.545 um in y. It belongs to the power team, which places the die's droop detector and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team. The LEF leaves the area open on M1 to M4 and on the cell layers, and obstructs it on M5 to M9 like the rest of the block. ``make views-report`` checks that the LEF leaves it open and that the GDS has no M1 to M4 shape in it.
 
 Clocks at the pins
 ~~~~~~~~~~~~~~~~~~
 
-The insertion delay is measured from each clock pin to the clock pins of the registers and memories on the extracted final layout, as the latest arrival with the 5% late derate of the constraints (``make clock-latency``). It is given twice, because the sign-off constraints put ``BUFx4_ASAP7_75t_R`` on the clock pins while the timing models and the hand-off constraints leave every input undriven. The chip balances its trees against the figures without a driving cell, since those are the latencies that the models give. The spread is the difference between the latest and the earliest register and does not depend on the driver. The net insertion of each register differs between M400 and M200 by at most 9.6 ps with the driving cell and 4.0 ps without it at SS, and by 2.0 ps without it at FF.
+The insertion delay is measured from each clock pin to the clock pins of the registers and memories on the extracted final layout, as the latest arrival with the 5% late derate of the constraints (``make clock-latency``). It is given twice, because the sign-off constraints put ``BUFx4_ASAP7_75t_R`` on the clock pins while the timing models and the hand-off constraints leave every input undriven. The chip balances its trees against the figures without a driving cell, since those are the latencies that the models give. The spread is the difference between the latest and the earliest register and does not depend on the driver. The net insertion of each register differs between M400 and M200 by at most 6.8 ps with the driving cell and 2.0 ps without it at SS, and by 0.8 ps without it at FF. The clock gates are part of the tree, so these figures reach the registers behind them.
 
-.. list-table:: Insertion delay with the sign-off driving cell, SS, layout of commit 80a386b
+.. list-table:: Insertion delay with the sign-off driving cell, SS, layout of commit a27ea0d
    :header-rows: 1
 
    * - Mode
@@ -273,60 +273,60 @@ The insertion delay is measured from each clock pin to the clock pins of the reg
      - Spread (ps)
    * - M400
      - ``core_clk``
-     - 273.8
-     - 287.4
-     - 298.6
-     - 24.9
+     - 268.6
+     - 295.8
+     - 315.1
+     - 46.4
    * - M400
      - ``net400_clk``
-     - 279.1
-     - 285.6
-     - 325.3
-     - 46.2
+     - 278.5
+     - 287.6
+     - 321.3
+     - 42.7
    * - M400
      - ``pclk``
-     - 171.2
-     - 181.6
-     - 183.0
-     - 11.8
+     - 213.7
+     - 226.4
+     - 228.7
+     - 15.1
    * - M200
      - ``core_clk``
-     - 273.8
-     - 287.4
-     - 298.6
-     - 24.9
+     - 268.6
+     - 295.8
+     - 315.1
+     - 46.4
    * - M200
      - ``net200_clk``
-     - 288.7
-     - 295.2
-     - 334.9
-     - 46.2
+     - 285.3
+     - 294.4
+     - 328.0
+     - 42.7
    * - M200
      - ``pclk``
-     - 171.2
-     - 181.6
-     - 183.0
-     - 11.8
+     - 213.7
+     - 226.4
+     - 228.7
+     - 15.1
    * - SHIFT
      - ``scan_clk`` to the core registers
-     - 383.6
-     - 397.2
-     - 408.5
-     - 24.9
+     - 379.4
+     - 406.6
+     - 425.9
+     - 46.4
    * - SHIFT
      - ``scan_clk`` to the net registers
-     - 339.2
-     - 345.7
-     - 385.4
-     - 46.2
+     - 341.0
+     - 350.1
+     - 383.7
+     - 42.7
    * - SHIFT
      - ``scan_clk`` to the APB registers
-     - 283.1
-     - 293.5
-     - 294.9
-     - 11.8
+     - 317.4
+     - 330.2
+     - 332.5
+     - 15.1
 
-.. list-table:: Insertion delay without a driving cell, SS and FF, layout of commit 80a386b
+.. list-table:: Insertion delay without a driving cell, SS and FF, layout of commit a27ea0d
    :header-rows: 1
 
    * - Mode
@@ -339,78 +339,78 @@ The insertion delay is measured from each clock pin to the clock pins of the reg
      - FF latest (ps)
    * - M400
      - ``core_clk``
-     - 261.8
-     - 275.3
-     - 286.6
-     - 158.5
-     - 165.5
-     - 176.4
+     - 256.8
+     - 283.9
+     - 303.2
+     - 149.8
+     - 164.3
+     - 180.4
    * - M400
      - ``net400_clk``
-     - 260.7
-     - 267.2
-     - 306.9
-     - 137.9
-     - 143.9
-     - 174.7
+     - 260.1
+     - 269.2
+     - 302.8
+     - 143.2
+     - 150.7
+     - 186.2
    * - M400
      - ``pclk``
-     - 159.4
-     - 169.8
-     - 171.2
-     - 90.6
-     - 98.3
-     - 99.3
+     - 201.7
+     - 214.4
+     - 216.7
+     - 115.6
+     - 122.9
+     - 125.3
    * - M200
      - ``core_clk``
-     - 261.8
-     - 275.3
-     - 286.6
-     - 158.5
-     - 165.5
-     - 176.4
+     - 256.8
+     - 283.9
+     - 303.2
+     - 149.8
+     - 164.3
+     - 180.4
    * - M200
      - ``net200_clk``
-     - 264.7
-     - 271.1
-     - 310.9
-     - 139.9
-     - 145.9
-     - 176.7
+     - 262.1
+     - 271.2
+     - 304.8
+     - 144.0
+     - 151.5
+     - 187.0
    * - M200
      - ``pclk``
-     - 159.4
-     - 169.8
-     - 171.2
-     - 90.6
-     - 98.3
-     - 99.3
+     - 201.7
+     - 214.4
+     - 216.7
+     - 115.6
+     - 122.9
+     - 125.3
    * - SHIFT
      - ``scan_clk`` to the core registers
-     - 351.1
-     - 364.7
-     - 376.0
-     - 217.6
-     - 224.6
-     - 235.5
+     - 351.2
+     - 378.4
+     - 397.7
+     - 211.4
+     - 225.9
+     - 242.1
    * - SHIFT
      - ``scan_clk`` to the net registers
-     - 306.6
-     - 313.1
-     - 352.8
-     - 175.7
-     - 181.6
-     - 212.5
+     - 312.7
+     - 321.7
+     - 355.4
+     - 180.0
+     - 187.4
+     - 223.0
    * - SHIFT
      - ``scan_clk`` to the APB registers
-     - 250.5
-     - 260.9
-     - 262.3
-     - 148.5
-     - 156.2
-     - 157.2
+     - 289.1
+     - 301.8
+     - 304.1
+     - 170.4
+     - 177.7
+     - 180.2
 
-Without the driving cell the clock pin switches with no transition, and the latency at SS is 12.0 ps lower on ``core_clk``, 11.8 ps lower on ``pclk``, 18.4 ps lower on ``net400_clk``, 24.0 ps lower on ``net200_clk`` and 32.5 to 32.6 ps lower on ``scan_clk``. The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models give the same latencies as minimum and maximum clock tree arcs of each clock pin, without the derate, which the chip applies with its own OCV. For ``core_clk`` in M400 at SS the maximum arc at zero transition is 273.0 ps, which is the 286.6 ps above without its 5%.
+Without the driving cell the clock pin switches with no transition, and the latency at SS is 11.9 ps lower on ``core_clk``, 12.0 ps lower on ``pclk``, 18.5 ps lower on ``net400_clk``, 23.2 ps lower on ``net200_clk`` and 28.2 to 28.4 ps lower on ``scan_clk``. The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models give the same latencies as minimum and maximum clock tree arcs of each clock pin, without the derate, which the chip applies with its own OCV. For ``core_clk`` in M400 at SS the maximum arc at zero transition is 288.7 ps, which is the 303.2 ps above without its 5%.
 
 Test and rate inputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -424,12 +424,12 @@ Each mode has its own constraints file and two timing models, one at SS (0.63 V,
 
 The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
 
-The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit 80a386b, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.6 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic and up to 5.7 ps (setup) and 6.3 ps (hold) pessimistic, as the run record of the views check gives arc by arc. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit a27ea0d, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.8 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.1 ps optimistic and up to 6.7 ps (setup) and 5.3 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. In the flat timing the clock gates' test enables are taken as 0, because OpenSTA passes no edge through a gate whose test enable is held at 1, as SHIFT holds ``scan_en``. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
 
-With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 15.08 ps at SS and 1.58 ps at FF (``apb_pwdata[10]`` into the APB crossing register ``u_apb.cross_wdata[10]``), and at its outputs 129.51 ps at SS and 56.21 ps at FF, in both M400 and M200 (commit 80a386b). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout (commit 9dc8702), with ``BUFx4_ASAP7_75t_R`` on every input, gave 10.6 ps at FF on the same path. In SHIFT the worst input hold without a driving cell is at the scan inputs, 9.21 ps at SS and 2.38 ps at FF (``scan_in[5]``). Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
+With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 12.57 ps at SS and 1.10 ps at FF (``apb_paddr[4]`` into the APB crossing register ``u_apb.cross_addr[4]``), and at its outputs 118.54 ps at SS and 50.06 ps at FF, in both M400 and M200 (commit a27ea0d). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout, with ``BUFx4_ASAP7_75t_R`` on every input, gave a worst hold slack of 12.7 ps at FF. In SHIFT the worst input hold without a driving cell is at the scan inputs, 9.34 ps at SS and 7.39 ps at FF (``scan_in[11]``). Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -469,7 +469,7 @@ The kit's memories are abstract views with a typical-only Liberty and no layout.
 Rate-switch test
 ~~~~~~~~~~~~~~~~
 
-``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up, opens 40 layers of one transfer, and sends their chunks while the MAC model requests 50 changes of port speed, each after one to three more chunks, against a NoC that answers in 24 to 60 core cycles and out of order. It checks every written chunk and every event against its reference model, that each change is acknowledged on ``rx_rate_ack`` within 4,000 core cycles, and every high and low phase at the net clock root, which must be known and at least 615 ps long. A pass prints the number of changes, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit 80a386b it printed these lines:
+``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up, opens 40 layers of one transfer, and sends their chunks while the MAC model requests 50 changes of port speed, each after one to three more chunks, against a NoC that answers in 24 to 60 core cycles and out of order. It checks every written chunk and every event against its reference model, that each change is acknowledged on ``rx_rate_ack`` within 4,000 core cycles, and every high and low phase at the net clock root, which must be known and at least 615 ps long. A pass prints the number of changes, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit a27ea0d it printed these lines, the same as for release 1.0:
 
 .. code-block:: text
 
