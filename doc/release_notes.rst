@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds clock gating to release 1.0. Each of the 21 memory clock pins has a gate enabled by the memory's access enable register, and 368 gates on register banks cover 11,184 of the 13,071 flops. Ports, registers and cycles of behaviour are unchanged, and the synthesized netlist is proved equal to the release 1.0 RTL with this release's memory wrappers. The RTL is frozen at 3ee5f52 on the outline of release 1.0. The release was built from an empty build folder at commit a27ea0d, where ``make signoff`` gave SIGNOFF PASS and recorded its figures, and the release run of the sign-off command gave SIGNOFF PASS at commit cb3c07f on the same build. The views were rebuilt by that ``make signoff`` and checked with ``make views-check``, ``make views-report`` and ``make rate-switch-handoff`` on that build, with the flat reference of the views check as fixed at commit 1157029. The run record of release 1.1 gives the verdicts and the before-and-after tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0 (11945aa)
+     - Release 1.1 (a27ea0d)
+   * - Power in the workload, M400 at TT
+     - at most 64 mW
+     - 85.2 mW
+     - 26.6 mW
+   * - Power idle, every clock running
+     - at most a quarter of 1.0's
+     - 82.35 mW
+     - 9.43 mW
+   * - Registers plus clock tree, idle
+     - at most half of 1.0's
+     - 23.76 mW
+     - 7.74 mW
+   * - Setup at SS, worst of all modes
+     - at least 0
+     - +33.6 ps
+     - +28.7 ps
+   * - Hold at FF, M400 and M200 / SHIFT
+     - at least 0
+     - +10.6 / +11.7 ps
+     - +12.7 / +12.8 ps
+   * - Skew, core / net / APB
+     - at most 80 ps
+     - 24.9 / 46.2 / 11.8 ps
+     - 46.4 / 42.7 / 15.1 ps
+   * - Insertion delay, ``core_clk``
+     - at most 350 ps
+     - 298.6 ps
+     - 315.1 ps
+   * - Insertion delay, net, M400 / M200
+     - at most 420 ps, within 25 ps of each other
+     - 325.3 / 334.9 ps
+     - 321.3 / 328.0 ps, at most 6.8 ps apart per register
+   * - Static IR drop, ``VDD`` / ``VSS``
+     - at most 3%
+     - 1.443% / 1.625%
+     - 0.402% / 0.452%
+   * - Cells at synthesis, buffers and ties aside
+     - about 48,000
+     - 47,216
+     - 48,514
+
+Every power figure rests on the memories' typical-only views, which charge 1.345 pJ on every clock edge whether or not the memory is accessed. The memory saving, from 58.8 to 14.5 mW at the workload and from 58.6 to 1.7 mW at idle, is therefore an estimate, and a real memory draws less with its enable low than at an access, so the saving in silicon is smaller. The idle window is 2,380 to 2,455 ns of the workload run, named in ``signoff/kvx_rx_idle.toml`` and run by ``make idle-power``.
+
+Changes since release 1.0: the clock-gate wrapper and the gates in the memory wrappers and the units, ``scan_en`` as the test enable of every register gate, the memory gates fixed beside their pins by the flow and fed from the tree level that matches the domain's median arrival, OR2x6 merges in the clock muxes, a tree slew aim of 70 ps, scan_en left free in the flow's shift mode so that shift paths into gated registers are repaired, and the new checks ``make equivalence-release``, ``make idle-power``, ``make clock-figures-cts`` and the memory-gate rule of the floorplan check.
+
+Open in 1.1: the parser mutant of release 1.0 still survives, and a second survivor holds bit 5 of the layer field of report FIFO entry 0 at 0, which the locked bench's CRC run, on layers 0 to 3, cannot see. The memory gates are covered by the bench and not by the proof, because the proof compares the macros at their pins. At the first clock tree, on the flow's estimate of the wires, core insertion read 350.1 ps and net skew 81.9 ps, just over their targets, and the routed layout meets both. The items not checked for 1.0 below still apply.
+
+Release 1.0 is commit 1d539fc. It is rebuilt by checking that commit out in a worktree of its own with an empty build folder and running ``make signoff``.
+
 Release 1.0
 -----------
 

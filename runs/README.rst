@@ -138,3 +138,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 14,309
      - release_1_0.rst
+   * - release 1.1, clock gating, first tree of the gated netlist
+     - 3ee5f52
+     - clock tree
+     - 48,699 synthesized
+     - +17.7 (estimate, SS)
+     - 0
+     - +15.0 (estimate)
+     - not run
+     - not run
+     - not measured
+     - release_1_1.rst
+   * - release 1.1 from an empty folder, recorded and release runs
+     - 3ee5f52
+     - SIGNOFF PASS
+     - 60,790 placed
+     - +28.7 (sign-off, SS)
+     - 0
+     - +12.7 (sign-off, M400 at FF), +12.8 (SHIFT at FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 14,972
+     - release_1_1.rst
