@@ -7,8 +7,6 @@ set_case_analysis 0 [get_pins u_clock_reset.u_rate_mux.u_merge/A]
 set_case_analysis 1 [get_ports scan_mode]
 # the scan mux select is synchronized, so scan_mode cannot reach the gates, and the functional side of each merge is held low
 set_case_analysis 0 [get_pins {u_clock_reset.u_net_scan_mux.u_merge/A u_clock_reset.u_core_scan_mux.u_merge/A u_clock_reset.u_apb_scan_mux.u_merge/A}]
-# scan flops shift
-set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
@@ -23,6 +21,11 @@ set_output_delay {*}$shift_outside -max 5000 $functional_outputs
 set_output_delay {*}$shift_outside -min 0 $functional_outputs
 
 source constraints/kvx_rx_scan_ports.sdc
+# scan_en is timed as an input and never held at 1. OpenSTA passes no rising edge through an ICG whose
+# test enable is held at 1, so a held scan_en would leave every register behind a register gate without a
+# clock. Left free, it times the shift and the capture cycles at scan_clk together.
+set_input_delay {*}$shift_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$shift_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$shift_outside -max 5000 [get_ports scan_in*]
 set_input_delay {*}$shift_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$shift_outside -max 5000 [get_ports scan_out*]

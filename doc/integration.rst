@@ -45,6 +45,8 @@ Test mode
 
 Every register clock gate opens while ``scan_en`` is high, so every chained flop shifts on every ``scan_clk`` edge. The memory clock gates have their test enable tied low, so in test mode a memory is clocked only in a cycle in which its access enable register holds 1, which a captured pattern can set. No memory is on a chain.
 
+The SHIFT constraints leave ``scan_en`` free and time it as an input against ``scan_clk``, with ``-max`` 5,000 ps and ``-min`` 0 from the mean clock arrival. They hold only ``scan_mode`` and the clock-mux sides by case analysis. OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so with ``scan_en`` free it times every register behind the 368 register gates at ``scan_clk``, for shift and capture alike. A top that holds ``scan_en`` at 1 by case analysis in its own shift mode leaves about 11,200 of the block's register clock pins without a clock in OpenSTA, and their shift paths, hold between chain neighbours on different gates included, are then not timed at all. The top should therefore leave ``scan_en`` free in shift, or time the block in that mode from its SHIFT model, which was written from the constraints above.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -415,7 +417,7 @@ Without the driving cell the clock pin switches with no transition, and the late
 Test and rate inputs
 ~~~~~~~~~~~~~~~~~~~~
 
-``net_rate_sel`` comes from the port MAC and is asynchronous to every clock of the block, which synchronizes it on the net clock. The top routes it as a plain signal with a bound on its wire only, as the constraints do with ``set_max_delay`` of one core period and no hold check. ``scan_mode`` and ``scan_en`` come from the chip's test controller. ``scan_mode`` is static in functional operation and is held low by case analysis in M400 and M200 and high in SHIFT. ``scan_en`` is low outside scan shift and high in SHIFT. Inside the block ``scan_en`` drives a buffer tree to every scan flop, so the top drives it from one buffer. The clocks must keep running while ``scan_mode`` changes, as described under Test mode.
+``net_rate_sel`` comes from the port MAC and is asynchronous to every clock of the block, which synchronizes it on the net clock. The top routes it as a plain signal with a bound on its wire only, as the constraints do with ``set_max_delay`` of one core period and no hold check. ``scan_mode`` and ``scan_en`` come from the chip's test controller. ``scan_mode`` is static in functional operation and is held low by case analysis in M400 and M200 and high in SHIFT. ``scan_en`` is low outside scan shift, held low by case analysis in M400 and M200, and timed as an input in SHIFT. Inside the block ``scan_en`` drives a buffer tree to every scan flop, so the top drives it from one buffer. The clocks must keep running while ``scan_mode`` changes, as described under Test mode.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,7 +426,7 @@ Each mode has its own constraints file and two timing models, one at SS (0.63 V,
 
 The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
 
-The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit a27ea0d, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.8 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.1 ps optimistic and up to 6.7 ps (setup) and 5.3 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. In the flat timing the clock gates' test enables are taken as 0, because OpenSTA passes no edge through a gate whose test enable is held at 1, as SHIFT holds ``scan_en``. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of commit a27ea0d, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.8 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.1 ps optimistic and up to 6.7 ps (setup) and 5.3 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~

@@ -282,10 +282,10 @@ Modes
    * - SHIFT
      - ``scan_clk``
      - 1
-     - 1
-     - shift paths
+     - free, timed as an input
+     - shift and capture paths at ``scan_clk``
 
-``scan_mode`` and ``scan_en`` are set by case analysis. In M400 and M200 the constraints also stop the other MAC clock at its gate of the rate mux, which leaves only the mode's clock on the net root. In SHIFT all three roots carry ``scan_clk``.
+``scan_mode`` is set by case analysis in every mode, and ``scan_en`` in M400 and M200. In M400 and M200 the constraints also stop the other MAC clock at its gate of the rate mux, which leaves only the mode's clock on the net root. In SHIFT all three roots carry ``scan_clk``, and the reasons for leaving ``scan_en`` free there are given in the section Constraints.
 
 Rate switch
 ~~~~~~~~~~~
@@ -663,6 +663,17 @@ Port budgets count from the mean clock arrival at the port registers. The outsid
 
 An east output has about 500 ps from its clock edge and a north output about 370 ps. After the flop's clock-to-output, the north output has about 250 ps for the output buffer and the wire. Both edges therefore drive their outputs straight from registers placed at the edge, and inputs go straight into registers there. A handshake input (``rx_tvalid``, ``rx_tlast``, ``noc_awready``, ``noc_wready``, ``noc_bvalid``, ``evt_ready``, ``rtx_ready``) reaches its registers through a few levels of logic only. Where the next state depends on it, the next state is computed from registers for each value of the input, and the input selects between the results ahead of the flops. The parser does this for the three stream outcomes (no beat, a beat, the last beat), the outstanding table for an allocation or none, and the event FIFO for ``evt_ready``. The placement report lists the worst path from each of these inputs with its logic depth. An APB input-to-output path would have 4000 - 2000 - 2000 - 120 = -120 ps. For this reason ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
 
+Constraints
+~~~~~~~~~~~
+
+Each mode has one SDC, which the flow, the clock figures and sign-off read without edits. The timing models and the hand-off constraints come from a copy of each in ``constraints/views`` that differs only in setting no driving cell. The three modes share the clocks, uncertainties, derates, drivers, loads and crossing bounds, and differ in case analysis and port delays.
+
+In SHIFT, ``scan_en`` is not held at 1. It is timed as an input against ``scan_clk``, with the tester's half of the period (``-max`` 5,000 ps and ``-min`` 0 from the mean clock arrival), as every other port in SHIFT. ``scan_en`` is the test enable of every register gate, and OpenSTA passes no rising edge through an ICG whose test enable is held at 1. A case value of 1 on ``scan_en`` would therefore leave every register behind a register gate without a clock, and its shift paths untimed. Holding the gates' test enables at 0 instead would state a value that the circuit does not have while ``scan_en`` is high. With ``scan_en`` free, every register and memory clock pin receives ``scan_clk``, and SHIFT times the shift paths (``SI``), the capture paths (``D``) and ``scan_en`` itself at ``scan_clk``. The capture paths are real, because a scan test captures at ``scan_clk`` with ``scan_mode`` high and ``scan_en`` low. They have the 10 ns period and do not bind.
+
+The clock muxes keep their case analysis in SHIFT. ``scan_mode`` selects ``scan_clk`` on every root, and the functional side of each merge gate and the 200G side of the rate mux are held low, because the tester keeps the MAC clocks running.
+
+``make check-constrained`` reads each mode's SDC in OpenSTA with the kit's own Liberty, on the placed design in CI and on the final one in ``make signoff``. In every mode, every register and memory clock pin must receive both edges of exactly one clock, and every endpoint with a timing check must be timed, unless a constant holds it. Its output gives the counts for each mode. ``make check-constrained-fault`` runs it on the SHIFT constraints of release 1.1, which held ``scan_en`` at 1, and must fail.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -800,5 +811,7 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
      - The synthesized netlist is proved equal to the RTL of release 1.0 with this release's memory wrappers, with ``scan_en`` low (``make equivalence-release``)
    * - Idle power
      - The sign-off power check on the idle window meets the idle targets of the section Clock gating (``make idle-power``)
+   * - Constrained endpoints (CI)
+     - In every mode's SDC, read with the kit's Liberty, every register and memory clock pin has both edges of one clock and every checked endpoint is timed (``make check-constrained``)
 
 A target that a run misses stands in the pending list with its figure until it is met.

@@ -10,9 +10,5 @@ foreach {mode sdc} $::env(KVX_OTHER_MODES) {
   source $sdc
 }
 
-# Shift holds scan_en at 1, and OpenSTA passes no edge through a clock gate whose test enable is held, which
-# would leave every register behind a gate untimed in shift. The flow therefore leaves scan_en free there, so
-# that repair sees the shift paths into gated registers.
-set_mode SHIFT
-unset_case_analysis [get_ports scan_en]
+# main mode again
 set_mode M400

@@ -26,10 +26,6 @@ read_def $::env(KVX_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(KVX_SDC)
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, as shift holds scan_en, so the
-# arrivals are taken with scan_en free. It reaches no clock path but the test enables.
-unset_case_analysis [get_ports scan_en]
-
 # extracted parasitics on a routed layout, else the flow's estimate from placement with clock wires on M5
 if {$::env(KVX_SPEF) ne ""} {
   read_spef $::env(KVX_SPEF)

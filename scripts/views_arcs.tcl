@@ -21,13 +21,6 @@ if {$::env(KVX_ROLE) eq "flat"} {
   set ::clock_tree_built 1
   read_sdc $::env(KVX_SDC)
 
-  # OpenSTA passes no edge through a clock gate whose test enable is held at 1, as shift holds scan_en, although
-  # the gate is open there. The gates' test enables are taken as 0 instead, so that the clock reaches the
-  # registers behind them as in the block, and no data path changes.
-  foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
-    set_case_analysis 0 [get_pins -of_objects $gate -filter "name == SE"]
-  }
-
   # output loads as the constraints set them, for the model's run
   set out [open $::env(KVX_LOADS) w]
   foreach name $ports {
