@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-floorplan-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: idle-power check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -62,8 +62,44 @@ check-floorplan-fault: $(KVX_FLOW_DIR)/place.done
 	grep "^FAIL memory-gates" build/checks/fault_memory_gate.txt
 	test $$(grep -c "^FAIL" build/checks/fault_memory_gate.txt) -eq 1
 
+# Each mode's committed constraints as OpenSTA reads them with the kit's Liberty: every register and macro
+# clock pin gets both edges of one clock and every checked endpoint is timed, with the counts of each mode.
+# The placed design by default, the final one with CONSTRAINED_STAGE=final.
+CONSTRAINED_STAGE ?= place
+KVX_CONSTRAINED_DIR = build/checks/constrained/$(CONSTRAINED_STAGE)
+constrained_def = $(if $(filter final,$(1)),$(KVX_FINAL)/6_final.def,$(PLACED_DEF))
+constrained_run = KVX_DEF=$(call constrained_def,$(1)) KVX_TREE=$(if $(filter final,$(1)),1,0) \
+	openroad -no_init -exit scripts/check_constrained.tcl
+
+check-constrained: $(KVX_FLOW_DIR)/$(CONSTRAINED_STAGE).done
+	@mkdir -p $(KVX_CONSTRAINED_DIR)
+	@pids=""; for mode in m400 m200 shift; do \
+		KVX_MODE=$$(echo $$mode | tr a-z A-Z) KVX_SDC=constraints/kvx_rx_$$mode.sdc \
+			KVX_GATED=$(KVX_CONSTRAINED_DIR)/$${mode}_gated.txt $(call constrained_run,$(CONSTRAINED_STAGE)) \
+			> $(KVX_CONSTRAINED_DIR)/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in m400 m200 shift; do \
+		grep -E "^(constraints|design|[A-Z0-9]+ [a-z]|problem|unclocked|unconstrained|unread|CONSTRAINED|Error)" \
+			$(KVX_CONSTRAINED_DIR)/$$mode.log; \
+		grep -q "^CONSTRAINED PASS" $(KVX_CONSTRAINED_DIR)/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# release 1.1's shift constraints, which hold scan_en at 1 and so leave the registers behind register gates
+# without a clock
+check-constrained-fault: $(KVX_FLOW_DIR)/place.done
+	@mkdir -p build/checks/constrained
+	! KVX_MODE=SHIFT KVX_SDC=tests/cases/kvx_rx_shift_release_1_1.sdc $(call constrained_run,place) \
+		> build/checks/constrained/fault_shift.log 2>&1
+	grep -E "^(SHIFT|problem|CONSTRAINED)" build/checks/constrained/fault_shift.log
+	grep -q "^problem: SHIFT [0-9]* register clock pins without both edges of one clock" build/checks/constrained/fault_shift.log
+	grep -q "^problem: SHIFT [0-9]* unconstrained endpoints" build/checks/constrained/fault_shift.log
+	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
+
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault own-checks
+CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+	check-constrained check-constrained-fault own-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -223,6 +259,7 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory equivalence-release || status=1; \
 	exit $$status
 
