@@ -98,6 +98,7 @@ package kvx_model_pkg;
     rtx_t net_reports[$];
     rtx_t core_reports[$];
     rtx_t report_log[$];
+    evt_t event_log[$];
 
     // counters since the last core reset, as the registers keep them
     int count_accepted;
@@ -617,6 +618,11 @@ package kvx_model_pkg;
 
     function void on_event(logic [1:0] transfer, logic [6:0] layer, logic error, longint visible);
       int index;
+      evt_t item;
+      item.transfer = transfer;
+      item.layer = layer;
+      item.error = error;
+      event_log.push_back(item);
       index = -1;
       for (int i = 0; i < pending_events.size(); i++) begin
         if (pending_events[i].transfer == transfer && pending_events[i].layer == layer) begin
@@ -664,8 +670,22 @@ package kvx_model_pkg;
         void'(core_reports.pop_front());
       end else begin
         fail($sformatf("unexpected report: %s", report_text(report)));
-        if (net_reports.size() > 0) $display("  next net-side report: %s", report_text(net_reports[0]));
-        if (core_reports.size() > 0) $display("  next core-side report: %s", report_text(core_reports[0]));
+        if (net_reports.size() > 0) begin
+          $display("  next net-side report: %s, differing in %s", report_text(net_reports[0]),
+                   report_difference(report, net_reports[0]));
+        end
+        if (core_reports.size() > 0) begin
+          $display("  next core-side report: %s, differing in %s", report_text(core_reports[0]),
+                   report_difference(report, core_reports[0]));
+        end
+
+        // A report with the reason of the next one on its side is taken as that one with wrong
+        // fields, so that the reports after it are still compared with their own.
+        if (report.reason inside {RTX_PAYLOAD_CRC, RTX_HEADER_CRC, RTX_LENGTH}) begin
+          if (net_reports.size() > 0 && report.reason == net_reports[0].reason) void'(net_reports.pop_front());
+        end else if (core_reports.size() > 0 && report.reason == core_reports[0].reason) begin
+          void'(core_reports.pop_front());
+        end
       end
     endfunction
 

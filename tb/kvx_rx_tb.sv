@@ -841,6 +841,181 @@ module kvx_rx_tb;
     end
     send_layer_shuffled(3, 3);
     finish_test();
+
+    report_fields();
+    finish_test();
+  endtask
+
+  function automatic rtx_t planned_report(logic [2:0] reason, int transfer, int layer, int seq, int base);
+    rtx_t report;
+    report.reason = reason;
+    report.transfer = 2'(transfer);
+    report.layer = 7'(layer);
+    report.seq = 16'(seq);
+    report.base = 16'(base);
+    return report;
+  endfunction
+
+  function automatic evt_t planned_event(int transfer, int layer, bit error);
+    evt_t item;
+    item.transfer = 2'(transfer);
+    item.layer = 7'(layer);
+    item.error = error;
+    return item;
+  endfunction
+
+  // a chunk from a chosen sender block, since the block decides the lookup
+  function automatic void send_from_block(int transfer, int layer, int seq, int block);
+    chunk_t chunk;
+    chunk = make_chunk(transfer, layer, seq);
+    chunk.block = 10'(block);
+    u_mac.send(chunk);
+  endfunction
+
+  function automatic void compare_reports(string side, rtx_t seen[$], rtx_t planned[$]);
+    for (int i = 0; i < planned.size() || i < seen.size(); i++) begin
+      if (errors >= 20) return;
+      if (i >= seen.size()) begin
+        fail($sformatf("%s report %0d missing: %s", side, i, report_text(planned[i])));
+      end else if (i >= planned.size()) begin
+        fail($sformatf("%s report %0d not planned: %s", side, i, report_text(seen[i])));
+      end else if (seen[i] !== planned[i]) begin
+        fail($sformatf("%s report %0d differs in %s, planned %s", side, i, report_difference(seen[i], planned[i]),
+                       report_text(planned[i])));
+      end
+    end
+  endfunction
+
+  // The sources interleave freely at rtx_, so each keeps only its own order.
+  function automatic void check_planned_reports(int first, rtx_t net_planned[$], rtx_t core_planned[$]);
+    rtx_t net_seen[$];
+    rtx_t core_seen[$];
+    for (int i = first; i < seen_reports.size(); i++) begin
+      if (seen_reports[i].reason inside {RTX_PAYLOAD_CRC, RTX_HEADER_CRC, RTX_LENGTH}) net_seen.push_back(seen_reports[i]);
+      else core_seen.push_back(seen_reports[i]);
+    end
+    compare_reports("net-side", net_seen, net_planned);
+    compare_reports("core-side", core_seen, core_planned);
+  endfunction
+
+  // Each field bit is set in some report or event and clear in another, on every entry of the
+  // report FIFO, the report queue and the event FIFO. Seven kinds of report taken in turn for
+  // eight rounds put every kind on every entry of a queue of up to eight, wherever its pointer
+  // starts, and events come in complementary pairs eight apart.
+  task automatic report_fields();
+    rtx_t net_planned[$];
+    rtx_t core_planned[$];
+    evt_t events_planned[$];
+    int first_report;
+
+    // pages with window bases 85 and 42, slot 0 of transfer 0 held by layer 96, single-chunk layers
+    wait_idle();
+    first_block(720);
+    open_layer(3, 127, 86);
+    open_layer(2, 42, 43);
+    open_layer(0, 96, 2);
+    for (int pair = 0; pair < 8; pair++) begin
+      open_layer(0, 8 + pair, 1);
+      open_layer(3, 119 - pair, 1);
+      u_noc.error_response[{2'd3, 7'(119 - pair), 16'd0}] = pair[0] ? 2'b11 : 2'b10;
+    end
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 8, 8);
+    u_mac.gap_percent = 0;
+    u_sink.rtx_ready_percent = 100;
+    resend_on_report = 0;
+    for (int seq = 0; seq < 85; seq++) send_chunk(3, 127, seq);
+    for (int seq = 0; seq < 42; seq++) send_chunk(2, 42, seq);
+    send_chunk(0, 96, 0);
+    wait_idle();
+    check_window(3, 127);
+    check_window(2, 42);
+    check_window(0, 32);
+
+    // report rounds, the later ones with rtx_ready dropping
+    first_report = seen_reports.size();
+    for (int round = 0; round < 8; round++) begin
+      @(posedge core_clk);
+      u_sink.rtx_ready_percent = (round < 4) ? 100 : 40;
+
+      send_faulty(3, 127, 16'hFFFF, FAULT_PAYLOAD, 2048 + round);
+      net_planned.push_back(planned_report(RTX_PAYLOAD_CRC, 3, 127, 16'hFFFF, 0));
+      send_from_block(3, 127, 16'h8054, 720);
+      core_planned.push_back(planned_report(RTX_WINDOW, 3, 127, 16'h8054, 85));
+
+      send_faulty(3, 127, 16'hFFFF, FAULT_HEADER, 40 + round);
+      net_planned.push_back(planned_report(RTX_HEADER_CRC, 0, 0, 0, 0));
+      send_from_block(3, 31, 16'hFFFF, 720);
+      core_planned.push_back(planned_report(RTX_BUSY, 3, 31, 16'hFFFF, 0));
+
+      send_faulty(1, 85, 16'h5555, FAULT_PAYLOAD, 300 * round + 11);
+      net_planned.push_back(planned_report(RTX_PAYLOAD_CRC, 1, 85, 16'h5555, 0));
+      send_from_block(2, 42, 16'h7FFF, 720);
+      core_planned.push_back(planned_report(RTX_WINDOW, 2, 42, 16'h7FFF, 42));
+
+      send_faulty(3, 127, 16'hFFFF, FAULT_SHORT, 1 + round % 4);
+      net_planned.push_back(planned_report(RTX_LENGTH, 0, 0, 0, 0));
+      send_from_block(1, 85, 16'h5555, 1021);
+      core_planned.push_back(planned_report(RTX_LOOKUP, 1, 85, 16'h5555, 0));
+
+      send_faulty(2, 42, 16'hAAAA, FAULT_PAYLOAD, 2048 + 31 - round);
+      net_planned.push_back(planned_report(RTX_PAYLOAD_CRC, 2, 42, 16'hAAAA, 0));
+      send_from_block(0, 32, 16'hAAAA, 720);
+      core_planned.push_back(planned_report(RTX_BUSY, 0, 32, 16'hAAAA, 0));
+
+      send_faulty(3, 127, 16'hFFFF, FAULT_LONG, 0);
+      net_planned.push_back(planned_report(RTX_LENGTH, 0, 0, 0, 0));
+      send_from_block(0, 64, 16'h0000, 720);
+      core_planned.push_back(planned_report(RTX_BUSY, 0, 64, 16'h0000, 0));
+
+      send_faulty(0, 96, 16'h0000, FAULT_PAYLOAD, 1500 + round);
+      net_planned.push_back(planned_report(RTX_PAYLOAD_CRC, 0, 96, 16'h0000, 0));
+      send_from_block(2, 42, 106, 720);
+      core_planned.push_back(planned_report(RTX_WINDOW, 2, 42, 106, 42));
+
+      // one past the window on each page is a duplicate, with no report
+      if (round == 0) begin
+        send_from_block(3, 127, 16'h8055, 720);
+        send_from_block(2, 42, 16'h802A, 720);
+      end
+    end
+    wait_idle(8000);
+    @(posedge core_clk);
+    u_sink.rtx_ready_percent = 100;
+    check_planned_reports(first_report, net_planned, core_planned);
+
+    // events, one at a time so that their order is known
+    model.event_log.delete();
+    for (int pair = 0; pair < 8; pair++) events_planned.push_back(planned_event(0, 8 + pair, 0));
+    for (int pair = 0; pair < 8; pair++) events_planned.push_back(planned_event(3, 119 - pair, 1));
+    foreach (events_planned[i]) begin
+      int waited;
+      send_chunk(events_planned[i].transfer, events_planned[i].layer, 0);
+      waited = 0;
+      while (!model.event_seen[events_planned[i].transfer][events_planned[i].layer] && waited < 1000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+    wait_idle(4000);
+    for (int i = 0; i < events_planned.size() || i < model.event_log.size(); i++) begin
+      if (errors >= 20) break;
+      if (i >= model.event_log.size()) begin
+        fail($sformatf("event %0d missing: %s", i, event_text(events_planned[i])));
+      end else if (i >= events_planned.size()) begin
+        fail($sformatf("event %0d not planned: %s", i, event_text(model.event_log[i])));
+      end else if (model.event_log[i] !== events_planned[i]) begin
+        fail($sformatf("event %0d is %s, planned %s", i, event_text(model.event_log[i]), event_text(events_planned[i])));
+      end
+    end
+
+    // the report pages complete
+    send_chunk(3, 127, 85);
+    send_chunk(2, 42, 42);
+    send_chunk(0, 96, 1);
+    wait_idle();
+    resend_on_report = 1;
   endtask
 
   task automatic test_window();

@@ -42,6 +42,12 @@ package kvx_tb_pkg;
     logic [15:0] base;
   } rtx_t;
 
+  typedef struct packed {
+    logic [1:0] transfer;
+    logic [6:0] layer;
+    logic       error;
+  } evt_t;
+
   // run state shared by the bench modules
   int errors = 0;
   longint core_cycle = 0;
@@ -55,6 +61,33 @@ package kvx_tb_pkg;
   function automatic string report_text(rtx_t report);
     return $sformatf("reason %0d transfer %0d layer %0d sequence %0d base %0d", report.reason,
                      report.transfer, report.layer, report.seq, report.base);
+  endfunction
+
+  // each field that differs, with the value expected
+  function automatic string report_difference(rtx_t report, rtx_t expected);
+    string text;
+    text = "";
+    if (report.reason !== expected.reason) begin
+      text = {text, $sformatf(", reason %0d (expected %0d)", report.reason, expected.reason)};
+    end
+    if (report.transfer !== expected.transfer) begin
+      text = {text, $sformatf(", transfer %0d (expected %0d)", report.transfer, expected.transfer)};
+    end
+    if (report.layer !== expected.layer) begin
+      text = {text, $sformatf(", layer %0d (expected %0d)", report.layer, expected.layer)};
+    end
+    if (report.seq !== expected.seq) begin
+      text = {text, $sformatf(", sequence 0x%h (expected 0x%h)", report.seq, expected.seq)};
+    end
+    if (report.base !== expected.base) begin
+      text = {text, $sformatf(", base 0x%h (expected 0x%h)", report.base, expected.base)};
+    end
+    if (text.len() == 0) return "no field";
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  function automatic string event_text(evt_t item);
+    return $sformatf("transfer %0d layer %0d error %0d", item.transfer, item.layer, item.error);
   endfunction
 
   // CRC-32C, reflected polynomial 0x82F63B78
