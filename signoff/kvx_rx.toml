@@ -98,6 +98,12 @@ from = ["u_clock_reset.u_core_scan_mux.stopped1_n", "u_clock_reset.u_net_scan_mu
 gated_by = ["scan_mode"]
 reason = "each scan mux's stopped flag from the scan_clk side, combined with scan_mode as the mux's select and synchronized on the functional clock that it enables"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_scan_mux.stopped0_n", "u_clock_reset.u_net_scan_mux.stopped0_n", "u_clock_reset.u_apb_scan_mux.stopped0_n"]
+gated_by = ["scan_mode"]
+reason = "each scan mux's stopped flag from the functional side, combined with scan_mode as the mux's select and synchronized on scan_clk, which it enables; seen in SHIFT once scan_en is no longer held at 1 there"
+
 # data held stable while its synchronized qualifier is seen
 [[crossing]]
 scheme = "qualified"
