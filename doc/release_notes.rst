@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 keeps the RTL of release 1.1 (frozen at 3ee5f52) and corrects its SHIFT constraints. They held ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so read with the kit's Liberty they left the 11,220 register clock pins behind register gates without a clock and 24,550 endpoints unconstrained. The sign-off command timed those registers all the same, and release 1.1's signed-off SHIFT figures stand, but the views check, the hand-off constraints and a chip team's OpenSTA saw the gap. SHIFT now leaves ``scan_en`` free and times it as an input against ``scan_clk``, so shift and capture at ``scan_clk`` are timed together. The flow, the clock figures and the views read each mode's constraints without edits. ``make check-constrained`` checks the constraints of every mode in CI and in ``make signoff``, and fails on release 1.1's SHIFT constraints. The CRC run now compares every report and event field at full width and catches the report FIFO mutant that survived release 1.1.
+
+The recorded run at commit 9af1260 ended with SIGNOFF FAIL on ``crossings`` alone, which commit 3434ca9 mends by listing the scan muxes' functional-side stopped flags as synchronized crossings. The whole run and the release run at that commit are still to be made, so release 1.1.1 is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1 (a27ea0d)
+     - Release 1.1.1 (9af1260)
+   * - Register clock pins with a clock in SHIFT, OpenSTA with the kit's Liberty
+     - every one
+     - 1,858 of 13,078
+     - 13,078 of 13,078
+   * - Unconstrained endpoints in SHIFT, same reading
+     - none
+     - 24,550
+     - 0
+   * - Setup at SS, M400 and M200 / SHIFT
+     - at least 0
+     - +28.7 / +318.5 ps
+     - +42.8 / +318.7 ps
+   * - Hold at FF, M400 and M200 / SHIFT
+     - at least 0
+     - +12.7 / +12.8 ps
+     - +10.9 / +10.9 ps
+   * - Power in the workload / idle, M400 at TT
+     - at most 64 / 20.58 mW
+     - 26.57 / 9.43 mW
+     - 26.55 / 9.42 mW
+   * - Mutants, all / control
+     - 85% of 30 / 70% of 20
+     - 28 / 20
+     - 29 / 20
+
+Open in 1.1.1: the views check fails on the hold fall arc of ``rx_tvalid``, 13.8 to 14.0 ps pessimistic at SS against 8 ps allowed, because the router's delay calculator, which writes the models, takes two inputs of one cell on one net as switching together and OpenSTA does not. Bits 7 to 15 of a window report's base are not set by any run. The parser mutant of release 1.0 still survives.
+
+Release 1.1 is commit 8712824 and release 1.0 is commit 1d539fc. Each is rebuilt by checking its commit out in a worktree of its own with an empty build folder and running ``make signoff``.
+
 Release 1.1
 -----------
 
@@ -58,7 +101,7 @@ Every power figure rests on the memories' typical-only views, which charge 1.345
 
 Changes since release 1.0: the clock-gate wrapper and the gates in the memory wrappers and the units, ``scan_en`` as the test enable of every register gate, the memory gates fixed beside their pins by the flow and fed from the tree level that matches the domain's median arrival, OR2x6 merges in the clock muxes, a tree slew aim of 70 ps, scan_en left free in the flow's shift mode so that shift paths into gated registers are repaired, and the new checks ``make equivalence-release``, ``make idle-power``, ``make clock-figures-cts`` and the memory-gate rule of the floorplan check.
 
-Open in 1.1: the parser mutant of release 1.0 still survives, and a second survivor holds bit 5 of the layer field of report FIFO entry 0 at 0, which the locked bench's CRC run, on layers 0 to 3, cannot see. The memory gates are covered by the bench and not by the proof, because the proof compares the macros at their pins. At the first clock tree, on the flow's estimate of the wires, core insertion read 350.1 ps and net skew 81.9 ps, just over their targets, and the routed layout meets both. The items not checked for 1.0 below still apply.
+Open in 1.1: the parser mutant of release 1.0 still survives, and a second survivor holds bit 5 of the layer field of report FIFO entry 3 at 0 (first given as entry 0), which the locked bench's CRC run, on layers 0 to 3, cannot see. The memory gates are covered by the bench and not by the proof, because the proof compares the macros at their pins. At the first clock tree, on the flow's estimate of the wires, core insertion read 350.1 ps and net skew 81.9 ps, just over their targets, and the routed layout meets both. The items not checked for 1.0 below still apply.
 
 Release 1.0 is commit 1d539fc. It is rebuilt by checking that commit out in a worktree of its own with an empty build folder and running ``make signoff``.
 

@@ -160,3 +160,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 14,972
      - release_1_1.rst
+   * - release 1.1.1, SHIFT constraints with ``scan_en`` free, recorded run from an empty folder
+     - 3ee5f52
+     - SIGNOFF FAIL (crossings only, mended at 3434ca9)
+     - 60,493 placed
+     - +42.8 (sign-off, SS)
+     - 0
+     - +10.9 (sign-off, FF, every mode)
+     - not read
+     - 0
+     - not read
+     - release_1_1_1.rst

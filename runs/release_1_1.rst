@@ -201,7 +201,7 @@ Idle register plus clock-tree power fell from 23.76 to 7.74 mW (33%, target at m
      - 29 of 30 / 20 of 20
      - 28 of 30 / 20 of 20
 
-Branch coverage fell because a bank whose gate enable equals its load condition never sees an edge with the load low, so the hold arm of its ``if`` is never taken. The new surviving mutant holds bit 5 of the layer field of report FIFO entry 0 at 0 (``kvx_report_fifo.sv``, the entry write). The locked bench's CRC run reports failures on layers 0 to 3 only, so it cannot see it. It appeared because the arrays now elaborate as separate registers and the sample changed. The bench is locked for this release, so no test was added, and the survivor is listed as open.
+Branch coverage fell because a bank whose gate enable equals its load condition never sees an edge with the load low, so the hold arm of its ``if`` is never taken. The new surviving mutant holds bit 5 of the layer field of report FIFO entry 3 at 0 (``kvx_report_fifo.sv``, the entry write). This record first named entry 0, and the run record of release 1.1.1 corrects it. The locked bench's CRC run reports failures on layers 0 to 3 only, so it cannot see it. It appeared because the arrays now elaborate as separate registers and the sample changed. The bench is locked for this release, so no test was added, and the survivor is listed as open.
 
 Not checked
 -----------
