@@ -426,7 +426,7 @@ Each mode has its own constraints file and two timing models, one at SS (0.63 V,
 
 The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
 
-The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of the layout of commits 9af1260 and 5e561f9 (the same layout), in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.8 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic, and up to 3.5 ps (setup) and 14.0 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. The 14.0 ps is on the hold fall arc of ``rx_tvalid`` at SS and exceeds the check's 8 ps. It comes from a cell whose two inputs share one net, which the model's delay calculator takes as switching together and OpenSTA does not, so the model is on the safe side. Timed flat by the router that writes the models, the same arcs agree with the models within 0.65 ps, so the difference lies between the two delay calculators. Inside the block, hold at FF is met in both timers, +10.9 ps in OpenSTA and +12.7 ps in the router. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of the layout of commits 9af1260 and 5e561f9 (the same layout), in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.8 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic, and up to 3.5 ps (setup) and 14.0 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. The 14.0 ps is on the hold fall arc of ``rx_tvalid`` at SS and exceeds the check's 8 ps. It comes from a cell whose two inputs share one net, to which the model's delay calculator gives the delay of both inputs switching together and OpenSTA that of one, so the model is on the safe side. Timed flat by the router that writes the models, the same arcs agree with the models within 0.65 ps, so the difference lies between the two delay calculators. Inside the block, hold at FF is met in both timers, +10.9 ps in OpenSTA and +12.7 ps in the router. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Release 1.1.1
 
 Release 1.1.1 keeps the RTL of release 1.1 (frozen at 3ee5f52) and corrects its SHIFT constraints. They held ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so read with the kit's Liberty they left the 11,220 register clock pins behind register gates without a clock and 24,550 endpoints unconstrained. The sign-off command timed those registers all the same, and release 1.1's signed-off SHIFT figures stand, but the views check, the hand-off constraints and a chip team's OpenSTA saw the gap. SHIFT now leaves ``scan_en`` free and times it as an input against ``scan_clk``, so shift and capture at ``scan_clk`` are timed together. The flow, the clock figures and the views read each mode's constraints without edits. ``make check-constrained`` checks the constraints of every mode in CI and in ``make signoff``, and fails on release 1.1's SHIFT constraints. The CRC run now compares every report and event field at full width and catches the report FIFO mutant that survived release 1.1.
 
-The recorded run at commit 9af1260 ended with SIGNOFF FAIL on ``crossings`` alone, which commit 3434ca9 mends by listing the scan muxes' functional-side stopped flags as synchronized crossings. The whole run and the release run at that commit are still to be made, so release 1.1.1 is not signed off.
+The recorded run at commit 9af1260 ended with SIGNOFF FAIL on ``crossings`` alone, which commit 3434ca9 mends by listing the scan muxes' functional-side stopped flags as synchronized crossings. From a fresh clone with an empty build folder at commit 5e561f9, ``make signoff SIGNOFF_FLAGS=--record`` then gave SIGNOFF PASS with every own check of that run passing, and ``signoff run --release`` on the same build gave SIGNOFF PASS. The layout is the one of 9af1260, byte for byte, and the figures below come from both runs.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ The recorded run at commit 9af1260 ended with SIGNOFF FAIL on ``crossings`` alon
    * - Figure
      - Target
      - Release 1.1 (a27ea0d)
-     - Release 1.1.1 (9af1260)
+     - Release 1.1.1 (9af1260, 5e561f9)
    * - Register clock pins with a clock in SHIFT, OpenSTA with the kit's Liberty
      - every one
      - 1,858 of 13,078
@@ -40,7 +40,7 @@ The recorded run at commit 9af1260 ended with SIGNOFF FAIL on ``crossings`` alon
      - 28 / 20
      - 29 / 20
 
-Open in 1.1.1: the views check fails on the hold fall arc of ``rx_tvalid``, 13.8 to 14.0 ps pessimistic at SS against 8 ps allowed, because the router's delay calculator, which writes the models, takes two inputs of one cell on one net as switching together and OpenSTA does not. Bits 7 to 15 of a window report's base are not set by any run. The parser mutant of release 1.0 still survives.
+Open in 1.1.1: the views check fails on the hold fall arc of ``rx_tvalid``, 13.8 to 14.0 ps pessimistic at SS against 8 ps allowed, because the router's delay calculator, which writes the models, gives a cell with two inputs on one net the delay of both switching together and OpenSTA that of one. Timed flat in the router, the same arcs equal the models within 0.65 ps. At the first clock tree, on the flow's estimate of the wires, core insertion (350.1 ps) and net skew (81.9 ps) are just over their targets, as at release 1.1, and the routed layout meets both. Bits 7 to 15 of a window report's base are not set by any run. The parser mutant of release 1.0 still survives.
 
 Release 1.1 is commit 8712824 and release 1.0 is commit 1d539fc. Each is rebuilt by checking its commit out in a worktree of its own with an empty build folder and running ``make signoff``.
 

@@ -171,3 +171,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - not read
      - release_1_1_1.rst
+   * - release 1.1.1 from an empty folder, recorded and release runs
+     - 3ee5f52
+     - SIGNOFF PASS (same layout as 9af1260)
+     - 60,493 placed
+     - +42.8 (sign-off, SS)
+     - 0
+     - +10.9 (sign-off, FF, every mode)
+     - not read
+     - 0
+     - not read
+     - release_1_1_1.rst

@@ -112,14 +112,70 @@ Runs
            u_clock_reset.u_apb_scan_mux.sync1[0] (scan_clk), u_clock_reset.u_core_scan_mux.stopped0_n (core_clk) to ...
    SIGNOFF FAIL kvx_rx (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-With ``scan_en`` held at 1, the crossing check did not follow the D paths of SHIFT. Now it does, and it finds each scan mux's stopped flag from the functional side going into the mux's ``scan_clk`` synchronizer, the mirror of the scan-side flags that were already listed. Commit 3434ca9 lists them with the same scheme, and ``signoff run --only crossings`` on the same build then passed (15 of 15). In the same ``make signoff`` the idle window passed its six goals (9.42 mW in all, 7.74 mW for registers and clock tree), and every own check passed: scan flush, reset-x, Vt mix, rate switch on the final netlist, clock figures, floorplan (9 of 9), ``make check-constrained`` on the final layout and the proof against release 1.0. CI (`.ci/run`, empty HOME, fresh clone) passed 13 of 13 steps at 3434ca9 in 11.5 minutes. The whole run and the release run at 3434ca9 were not made in this session.
+With ``scan_en`` held at 1, the crossing check did not follow the D paths of SHIFT. Now it does, and it finds each scan mux's stopped flag from the functional side going into the mux's ``scan_clk`` synchronizer, the mirror of the scan-side flags that were already listed. Commit 3434ca9 lists them with the same scheme, and ``signoff run --only crossings`` on the same build then passed (15 of 15). In the same ``make signoff`` the idle window passed its six goals (9.42 mW in all, 7.74 mW for registers and clock tree), and every own check passed: scan flush, reset-x, Vt mix, rate switch on the final netlist, clock figures, floorplan (9 of 9), ``make check-constrained`` on the final layout and the proof against release 1.0. CI (``.ci/run``, empty HOME, fresh clone) passed 13 of 13 steps at 3434ca9 in 11.5 minutes.
+
+The whole run was then made again from a fresh clone with an empty build folder at commit 5e561f9, which holds the listing of 3434ca9. ``make signoff JOBS=6 SIGNOFF_FLAGS=--record`` took 67 minutes and passed, with every own check that it runs passing. Its final DEF equals the one of 9af1260 byte for byte, and the figures it recorded in ``runs/signoff.csv`` equal the committed ones, so the file is unchanged.
+
+.. code-block:: text
+
+   PASS  crossings    15 of 15 items passed, 155 s
+   PASS  slack        72 of 72 items passed, 690 s
+   PASS  constrained  26 of 26 items passed, 3062 s
+   PASS  clocks       27 of 27 items passed, 3062 s
+   SIGNOFF PASS kvx_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=9.4241 idle_register_clock_mw=7.7391
+   SIGNOFF PARTIAL kvx_rx_idle (not signed off): 4 passed; not run: ...
+   SCAN FLUSH PASS
+   RESET X PASS
+   VT MIX PASS
+   BENCH PASS
+   CLOCK FIGURES PASS
+   CONSTRAINED PASS M400
+   CONSTRAINED PASS M200
+   CONSTRAINED PASS SHIFT
+   Verdict: EQUIVALENT (exit 0)
+
+The idle run is partial by design, since it runs only the groups that the idle goals need, and its six goals passed. On the same build, ``signoff run signoff/kvx_rx.toml --release -j 6 --out build/signoff/release`` at 5e561f9 took 45 minutes:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kvx_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run read ``signoff/pending`` with the ``views-check`` row in it, which is a row of the project's own and no check of the command.
+
+Views
+-----
+
+The views were rebuilt by ``make signoff`` at 5e561f9. On that build ``make views-report``, ``make views-report-fault``, ``make views-check-fault`` and ``make rate-switch-handoff`` passed. The rate-switch test on the hand-off netlist wrote all 320 chunks sent through 50 switches, and its shortest net clock phase was 615.0 ps. ``make views-check`` failed on the same three arcs as at 9af1260:
+
+.. code-block:: text
+
+   problem: M400 SS: rx_tvalid hold fall model 166.64 ps, block 152.82 ps, 13.82 ps pessimistic
+   problem: M200 SS: rx_tvalid hold fall model 168.50 ps, block 154.74 ps, 13.76 ps pessimistic
+   problem: SHIFT SS: rx_tvalid hold fall model 218.54 ps, block 204.59 ps, 13.95 ps pessimistic
+   VIEWS CHECK FAIL
+
+The check's flat sessions were repeated in the router with the same script, netlist, extraction and constraints. In all six cases the router's flat arcs equal the models within 0.65 ps, and the hold fall arc of ``rx_tvalid`` at M400 SS equals it exactly (166.64 ps, at ``landing_write_row[6]``). The models are therefore exact abstractions of the router's timing, and the whole gap lies in one cell of the earliest path, whose inputs A2 and A3 share one net:
+
+.. code-block:: text
+
+   router   v _077916_/A2 (AO32x1_ASAP7_75t_R)   8.26  304.68
+            v _077916_/Y  (AO32x1_ASAP7_75t_R)  24.63  329.31
+   OpenSTA  v _077916_/A2 (AO32x1_ASAP7_75t_R)   8.26  304.59
+            v _077916_/Y  (AO32x1_ASAP7_75t_R)  43.03  347.62
+
+The router's figure is the one expected when both inputs switch together, and OpenSTA takes the arc of one input. For hold the faster figure is the cautious one, so sign-off, which runs OpenSTA, may be optimistic on hold through such cells. The router's final timing of the same layout gives +12.7 ps of hold at FF in M400 and M200 and +13.0 ps in SHIFT, against +10.9 ps in sign-off, so hold is met in both timers.
+
+OpenSTA's own model writer was tried in place of the router's for M400 at SS, from the same netlist, extraction and constraints. Its model has one clock-to-output arc per output and edge, where the router's has an early and a late one. Against the flat reference its clock-to-output arcs were 14 to 59 ps off, and its setup and hold arcs 16 to 32 ps optimistic, so it cannot stand in. The tolerance of the check was not changed, and the item stays in ``signoff/pending``.
+
+At the first clock tree, ``make clock-figures-cts`` on the same build read 350.1 ps of core insertion and 81.9 ps of net skew in M400 and M200, on the flow's estimate of the wires, the same figures as at release 1.1. The routed and extracted tree gives 315.5 ps and 43.1 ps. The miss at the first tree is listed in ``signoff/pending``.
 
 Results
 -------
 
-Not run or not met:
+Release 1.1.1 is signed off: both runs at commit 5e561f9 gave SIGNOFF PASS, and every own check that ``make signoff`` runs passed. Not met or not checked:
 
-- The whole sign-off run and the release run at commit 3434ca9, so release 1.1.1 is not signed off.
-
-- ``make views-check`` fails on one arc. The SS models are 13.8 ps (M400 and M200) and 14.0 ps (SHIFT) pessimistic on the hold fall arc of ``rx_tvalid``, against the 8 ps allowed. The models are written by the router, whose delay calculator takes two inputs of ``AO32x1`` ``_077916_`` that share one net as switching together and gives 24.6 ps for that cell where OpenSTA gives 43.0 ps. Synthesis maps 12,450 cells with one net on two inputs, so the difference can appear on any path. The model is on the safe side here, and the item stands in ``signoff/pending``.
+- ``make views-check`` fails on one arc. The SS models are 13.8 ps (M400 and M200) and 14.0 ps (SHIFT) pessimistic on the hold fall arc of ``rx_tvalid``, against the 8 ps allowed. The models are written by the router, whose delay calculator gives 24.6 ps for ``AO32x1`` ``_077916_``, two of whose inputs share one net, where OpenSTA gives 43.0 ps. Synthesis maps 12,450 cells with one net on two inputs, so the difference can appear on any path. The model is on the safe side here, and the item stands in ``signoff/pending``.
+- At the first clock tree, on the flow's estimate of the wires, core insertion is 0.1 ps and net skew 1.9 ps over their targets, as at release 1.1. It stands in ``signoff/pending``.
 - The parser mutant of release 1.0 still survives, as ``make formal`` explains.

@@ -8,9 +8,9 @@ The picture is the floorplan of the final layout, drawn by `make pictures` from 
 
 ## Status
 
-Release 1.1.1 corrects the SHIFT constraints of release 1.1 and is **not yet signed off**. Release 1.1's SHIFT constraints held `scan_en` at 1, and OpenSTA with the kit's Liberty then gives no clock to the 11,220 register clock pins behind the register gates. The sign-off command timed those registers anyway, so release 1.1's signed-off SHIFT figures stand, but the committed SHIFT constraints, as the views check and a chip team read them, did not. SHIFT now times `scan_en` as an input (specification, section Constraints), and `make check-constrained` checks every mode's constraints in OpenSTA in CI and in `make signoff`. The RTL is still frozen at commit 3ee5f52.
+Release 1.1.1 corrects the SHIFT constraints of release 1.1 and is **signed off** at commit 5e561f9. Release 1.1's SHIFT constraints held `scan_en` at 1, and OpenSTA with the kit's Liberty then gives no clock to the 11,220 register clock pins behind the register gates. The sign-off command timed those registers anyway, so release 1.1's signed-off SHIFT figures stand, but the committed SHIFT constraints, as the views check and a chip team read them, did not. SHIFT now times `scan_en` as an input (specification, section Constraints), and `make check-constrained` checks every mode's constraints in OpenSTA in CI and in `make signoff`. The RTL is still frozen at commit 3ee5f52.
 
-From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` at commit 9af1260 ended with SIGNOFF FAIL: 27 checks passed and `crossings` failed on three crossings that SHIFT now shows, the scan muxes' functional-side stopped flags into their `scan_clk` synchronizers. Commit 3434ca9 lists them like their mirror entries, and `signoff run --only crossings` on the same build then passed (15 of 15). Every own check of that run passed, the idle window and the proof against release 1.0 included. The whole run and the release run at 3434ca9 have not been made yet. The figures below come from the run at 9af1260, whose layout is the one the next run rebuilds, and `runs/release_1_1_1.rst` records it with the SHIFT before-and-after table. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
+From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` at commit 5e561f9 gave SIGNOFF PASS (28 checks passed), and every own check of that run passed, the idle window and the proof against release 1.0 included. `signoff run signoff/kvx_rx.toml --release` on the same build gave SIGNOFF PASS (29 passed). An earlier recorded run at 9af1260 had failed only `crossings`, on three crossings that SHIFT now shows, and commit 3434ca9 lists them. The layout of 5e561f9 equals that of 9af1260 byte for byte, and the figures below come from the run at 5e561f9. `runs/release_1_1_1.rst` records both runs with the SHIFT before-and-after table. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -41,11 +41,11 @@ From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--rec
 | Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615 ps | `make rate-switch-netlist`, `make rate-switch-handoff` |
 | Cells | about 48,000 planned | 48,514 at synthesis (+1.1%) | `make size`, sign-off size |
 
-Power rests on the memories' typical-only views, which charge every clock edge the same whether or not the memory is accessed. The memory saving is therefore an estimate, and a real memory draws less with its enable low, so the saving in silicon is smaller. At release 1.1 the clock targets were also judged at the first tree, on the flow's estimate of the wires, where core insertion read 350.1 ps and net skew 81.9 ps, 0.1 and 1.9 ps over. That was not repeated for this layout, whose routed and extracted tree meets both with margin, as the table shows.
+Power rests on the memories' typical-only views, which charge every clock edge the same whether or not the memory is accessed. The memory saving is therefore an estimate, and a real memory draws less with its enable low, so the saving in silicon is smaller. The clock targets were also judged at the first tree, on the flow's estimate of the wires (`make clock-figures-cts` at 5e561f9). Core insertion read 350.1 ps and net skew 81.9 ps there, 0.1 and 1.9 ps over, the same as at release 1.1. The routed and extracted tree meets both with margin, as the table shows, and the first-tree miss stands in `signoff/pending`.
 
-Open: `make views-check` fails on one arc. The SS timing models are 13.8 to 14.0 ps pessimistic on the hold fall arc of `rx_tvalid` in each mode, against 8 ps allowed, because the model writer's delay calculator takes two inputs of one cell on one net as switching together and OpenSTA does not. It stands in `signoff/pending`. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). The report FIFO's survivor of release 1.1 is now caught by the CRC run. Not checked: the memory gates beyond the bench, since the proof against release 1.0 takes the memory wrappers of this release; bits 7 to 15 of a window report's base; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
+Open: `make views-check` fails on one arc. The SS timing models are 13.8 to 14.0 ps pessimistic on the hold fall arc of `rx_tvalid` in each mode, against 8 ps allowed, because the model writer's delay calculator gives a cell with two inputs on one net the delay of both switching together and OpenSTA that of one. Timed flat in the router that writes them, the models agree within 0.65 ps. It stands in `signoff/pending`. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). The report FIFO's survivor of release 1.1 is now caught by the CRC run. Not checked: the memory gates beyond the bench, since the proof against release 1.0 takes the memory wrappers of this release; bits 7 to 15 of a window report's base; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
 
-Release 1.0 is commit 1d539fc (tag `v1.0`), signed off at 85.2 mW, and release 1.1 is commit 8712824 (tag `v1.1`), signed off at 26.6 mW. To rebuild either, check out its commit in a worktree of its own with an empty `build/` and run `make signoff`.
+Release 1.0 is commit 1d539fc (tag `v1.0`), signed off at 85.2 mW, and release 1.1 is commit 8712824 (tag `v1.1`), signed off at 26.6 mW. Release 1.1.1 was built and signed off at commit 5e561f9, whose design and scripts later commits keep. To rebuild any of them, check out its commit in a worktree of its own with an empty `build/` and run `make signoff`.
 
 ## Building
 
