@@ -139,3 +139,35 @@ rate-switch-netlist-fault: $(CHECK_NETLIST)
 		--mux-feedback u_clock_reset.u_rate_mux
 	! $(KVX_CHECKS_MAKE) rate-switch-netlist CHECK_NETLIST=$(KVX_CHECKS_DIR)/fault_mux_feedback.v
 	grep -q "net clock .* phase of" $(KVX_CHECKS_DIR)/fault_mux_feedback/rate_switch.log
+
+# The views check's flat reference timed again in laypnr, whose delay calculator writes the models. The models
+# must equal it within the views check's tolerances, which shows that a miss of views-check lies between the two
+# delay calculators and not in the models.
+KVX_ROUTER_FLAT := $(KVX_VIEWS)/check/router
+KVX_ROUTER_CASES := m400_ss m400_ff m200_ss m200_ff shift_ss shift_ff
+
+$(KVX_ROUTER_FLAT)/%_flat.csv: $(KVX_VIEWS)/kvx_rx.v $(KVX_VIEWS)/kvx_rx.spef constraints/views/kvx_rx_clocks.sdc \
+		scripts/views_arcs.tcl
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
+	KVX_PORTS='$(call views_ports,$*)' KVX_ROLE=flat KVX_CORNER=$$corner KVX_NETLIST=$(KVX_VIEWS)/kvx_rx.v \
+		KVX_SPEF=$(KVX_VIEWS)/kvx_rx.spef KVX_SDC=constraints/views/kvx_rx_$$mode.sdc KVX_LOADS=$(@D)/$*_loads.txt \
+		KVX_MARGINS=$(@D)/$*_margins.csv KVX_ARCS=$@.new laypnr -threads 2 -no_init -exit scripts/views_arcs.tcl \
+		> $(@D)/$*_flat.log 2>&1 || { tail -20 $(@D)/$*_flat.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: views-check-router views-check-router-fault
+views-check-router: $(foreach case,$(KVX_ROUTER_CASES),$(KVX_ROUTER_FLAT)/$(case)_flat.csv $(KVX_VIEWS)/check/$(case)_model.csv)
+	$(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) \
+		$(foreach case,$(KVX_ROUTER_CASES),--case $(call kvx_upper,$(case)) $(KVX_ROUTER_FLAT)/$(case)_flat.csv \
+		$(KVX_VIEWS)/check/$(case)_model.csv) > $(KVX_ROUTER_FLAT)/report.txt; status=$$?; \
+		grep -E "^problem|^VIEWS" $(KVX_ROUTER_FLAT)/report.txt; \
+		awk 'NR > 2 && NF > 9 { d = $$9 < 0 ? -$$9 : $$9; if (d > worst) worst = d } END { printf "largest difference %.2f ps\n", worst }' \
+		$(KVX_ROUTER_FLAT)/report.txt; test $$status -eq 0
+
+# bad input: the fast M400 model held to the slow flat reference, which must miss by far
+views-check-router-fault: $(KVX_ROUTER_FLAT)/m400_ss_flat.csv $(KVX_VIEWS)/check/m400_ff_model.csv
+	! $(VIEWS_COMPARE) --tolerance $(VIEWS_TOLERANCE_PS) --case M400 SS $(KVX_ROUTER_FLAT)/m400_ss_flat.csv \
+		$(KVX_VIEWS)/check/m400_ff_model.csv > $(KVX_ROUTER_FLAT)/fault_corner.txt
+	grep -q "^problem: M400 SS: rx_tvalid setup .* optimistic" $(KVX_ROUTER_FLAT)/fault_corner.txt
+	grep -q "^VIEWS CHECK FAIL" $(KVX_ROUTER_FLAT)/fault_corner.txt
