@@ -156,7 +156,7 @@ The views were rebuilt by ``make signoff`` at 5e561f9. On that build ``make view
    problem: SHIFT SS: rx_tvalid hold fall model 218.54 ps, block 204.59 ps, 13.95 ps pessimistic
    VIEWS CHECK FAIL
 
-The check's flat sessions were repeated in the router with the same script, netlist, extraction and constraints. In all six cases the router's flat arcs equal the models within 0.65 ps, and the hold fall arc of ``rx_tvalid`` at M400 SS equals it exactly (166.64 ps, at ``landing_write_row[6]``). The models are therefore exact abstractions of the router's timing, and the whole gap lies in one cell of the earliest path, whose inputs A2 and A3 share one net:
+The check's flat sessions were repeated in the router with the same script, netlist, extraction and constraints, first by hand and then with ``make views-check-router`` (commit 809f4c5) on the same build, which printed ``VIEWS CHECK PASS`` and ``largest difference 0.65 ps``, and whose bad case (``make views-check-router-fault``, the FF model against the SS reference) failed as it must. In all six cases the router's flat arcs equal the models within 0.65 ps, and the hold fall arc of ``rx_tvalid`` at M400 SS equals it exactly (166.64 ps, at ``landing_write_row[6]``). The models are therefore exact abstractions of the router's timing, and the whole gap lies in one cell of the earliest path, whose inputs A2 and A3 share one net:
 
 .. code-block:: text
 

@@ -43,7 +43,7 @@ From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--rec
 
 Power rests on the memories' typical-only views, which charge every clock edge the same whether or not the memory is accessed. The memory saving is therefore an estimate, and a real memory draws less with its enable low, so the saving in silicon is smaller. The clock targets were also judged at the first tree, on the flow's estimate of the wires (`make clock-figures-cts` at 5e561f9). Core insertion read 350.1 ps and net skew 81.9 ps there, 0.1 and 1.9 ps over, the same as at release 1.1. The routed and extracted tree meets both with margin, as the table shows, and the first-tree miss stands in `signoff/pending`.
 
-Open: `make views-check` fails on one arc. The SS timing models are 13.8 to 14.0 ps pessimistic on the hold fall arc of `rx_tvalid` in each mode, against 8 ps allowed, because the model writer's delay calculator gives a cell with two inputs on one net the delay of both switching together and OpenSTA that of one. Timed flat in the router that writes them, the models agree within 0.65 ps. It stands in `signoff/pending`. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). The report FIFO's survivor of release 1.1 is now caught by the CRC run. Not checked: the memory gates beyond the bench, since the proof against release 1.0 takes the memory wrappers of this release; bits 7 to 15 of a window report's base; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
+Open: `make views-check` fails on one arc. The SS timing models are 13.8 to 14.0 ps pessimistic on the hold fall arc of `rx_tvalid` in each mode, against 8 ps allowed, because the model writer's delay calculator gives a cell with two inputs on one net the delay of both switching together and OpenSTA that of one. Timed flat in the router that writes them, the models agree within 0.65 ps (`make views-check-router`). It stands in `signoff/pending`. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). The report FIFO's survivor of release 1.1 is now caught by the CRC run. Not checked: the memory gates beyond the bench, since the proof against release 1.0 takes the memory wrappers of this release; bits 7 to 15 of a window report's base; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit 1d539fc (tag `v1.0`), signed off at 85.2 mW, and release 1.1 is commit 8712824 (tag `v1.1`), signed off at 26.6 mW. Release 1.1.1 was built and signed off at commit 5e561f9, whose design and scripts later commits keep. To rebuild any of them, check out its commit in a worktree of its own with an empty `build/` and run `make signoff`.
 
@@ -63,6 +63,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees, global and detailed routing, the hold ECO on the routed database, and the final database, GDS and timing |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, and SDC and SS and FF timing models of each mode |
 | `make views-check` | timing models of M400, M200 and SHIFT at SS and FF against flat timing of the same port paths, and the hand-off constraints against the signed-off ones |
+| `make views-check-router` | the same models against flat timing in the router that writes them |
 | `make views-report` | LEF size, pins, supply pins and obstructions, and the same ports in the LEF, GDS and netlist, in `build/views/report.txt` |
 | `make pictures` | the floorplan picture above, from the final DEF |
 | `make rate-switch-handoff` | the rate-switch test on the hand-off netlist |
