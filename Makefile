@@ -10,7 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include model/model.mk
 
-.PHONY: bench mutants early docs ci signoff clean clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
+.PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
 .PHONY: idle-power check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
@@ -32,13 +32,25 @@ docs:
 		python3 -m docutils --halt=warning "$$page" build/docs/$$(basename $$page .rst).html || exit 1; \
 	done
 
-# synthesized cells by unit against the planned size, and a planned size that the count misses
+# synthesized cells against the planned size, and the planned size of release 1.1.1, which the count misses
 size: synth
 	python3 scripts/cell_count.py build/synth/kvx_rx.v
 
 size-fault: synth
-	! python3 scripts/cell_count.py build/synth/kvx_rx.v --planned 40000 > build/synth/size_fault.txt
+	! python3 scripts/cell_count.py build/synth/kvx_rx.v --planned 48000 > build/synth/size_fault.txt
 	grep -q "^problem: count is" build/synth/size_fault.txt
+
+# synthesized standard-cell area by unit and kind, and a netlist with one master that no library holds
+area-split: synth
+	python3 scripts/area_split.py build/synth/kvx_rx.v > build/synth/area_split.txt; status=$$?; \
+		cat build/synth/area_split.txt; test $$status -eq 0
+
+area-split-fault: synth
+	sed '0,/^\(\s*\)AO22x1_ASAP7_75t_R /s//\1AO22x7_ASAP7_75t_R /' build/synth/kvx_rx.v > build/synth/area_split_fault.v
+	! cmp -s build/synth/kvx_rx.v build/synth/area_split_fault.v
+	! python3 scripts/area_split.py build/synth/area_split_fault.v --reports build/synth > build/synth/area_split_fault.txt
+	grep -q "^problem: master AO22x7_ASAP7_75t_R has no area in Liberty" build/synth/area_split_fault.txt
+	grep -q "^AREA SPLIT FAIL" build/synth/area_split_fault.txt
 
 # Reach of the parser's surviving mutant: the property holds outside the first cycle of a core reset, and
 # fails with the reset included

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, and a fourth, of the clock gating of release 1.1, added DR-34 to DR-37. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, and a fifth, of the area recovery of release 1.2, added DR-38 to DR-42. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -227,3 +227,44 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - minor
      - Each memory gate is placed and fixed by script beside its clock pin, on the pin face.
      - ``make check-floorplan``, placed picture
+
+.. list-table:: Fifth review, area recovery
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-38
+     - The landing descriptor's gate opens on ``available`` and the bank loads on ``available & (~desc_valid | desc_ready)``. With three chunks landed and the tracker busy for one cycle, a descriptor without its hold select takes slot k+2 over the waiting k+1, which is never written nor reported, and its layer event never comes. The tracker's write data (gate ``writeback_early``, load ``writeback``) would forward a zero row to a duplicate, write it twice and raise the page's event early.
+     - serious
+     - Every bank whose enable is a superset of its load condition keeps its select. The Specification lists every gated bank with its enable, load condition and decision, and a select goes only where the two are the same signal or equal by Boolean identity.
+     - bench workload and throughput runs, ``make equivalence-release`` and ``make equivalence-paired``, with the select removed from the landing descriptor as the bad input (``make equivalence-select-fault``)
+   * - DR-39
+     - One don't-use list for every stage, with ``ICG*`` barred for synthesis, would fix the 389 gates at ``ICGx4`` through repair, which measured about 25 ps more core insertion at the first tree of release 1.1.
+     - serious
+     - Two lists. The layout list serves every stage after synthesis and does not bar ``ICG*``. Synthesis uses the same list plus ``ICG*``.
+     - count of gate masters after repair, ``make clock-figures-cts``
+   * - DR-40
+     - Release 1.1.1 runs at 52.76%, so an outline recomputed at exactly 52% with no saving is 203.040 x 126.900 um (25,766 um2), larger than the frozen one. The break-even saving is about 2.5%.
+     - serious
+     - The outline is frozen again only if it shrinks, and the die-area goal is then lowered to it and never raised.
+     - outline printed by the floorplan script at the new freeze
+   * - DR-41
+     - A 5% saving shortens the die by under 1%, and release 1.1's records show net skew at the first tree moving by 40 ps and more with gate handling alone, so a smaller outline cannot be expected to meet the first-tree figures.
+     - serious
+     - The clock targets stay on the routed and extracted tree. The first-tree figures stay listed unless a tree change, with its own run, meets them.
+     - ``make clock-figures`` and ``make clock-figures-cts``
+   * - DR-42
+     - The 12,450 cells with one net on two inputs are the mapper's area choice (AO32x1 with two inputs tied is 0.117 um2, the AO22x1 that it stands for 0.131 um2), and lifting the xp bar would not remove them.
+     - serious
+     - The ties are not treated as an area cause. The xp and x1p5 groups are judged on their own, by reason and by a routed trial.
+     - area split at synthesis before and after, ``make views-check``
+   * - Lesser
+     - The landing entries, the tracker tags and bases, the outstanding entries and the translator address also open on supersets. Removing a select makes direct paths from Q to D that may need hold buffers. The ``*xp*`` pattern also bars the hold buffers ``HB*xp67`` and the small inverters.
+     - minor
+     - Those banks keep their selects, the final cell area is recorded with the synthesized one, and the cells that repair and the ECO may use for hold are stated in the tool notes.
+     - Specification table of gated banks, run record of release 1.2
+

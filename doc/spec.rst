@@ -337,7 +337,310 @@ Memories
   The views of the macros charge 1.345 pJ on every clock edge, whether or not the macro is accessed. Each clock pin therefore has its own gate in the memory wrapper, enabled by the access enable register that already drives the macro: the write enable in the net domain and the read enable in the core domain for each landing macro, and the chip enable for each single-port macro. A macro with its enable low does nothing at an edge, so the gate removes only edges that have no effect. Nothing behind a memory gate is in a scan chain, and the test enable is tied low.
 
 Registers
-  A bank is a group of at least 8 bits that share one load enable, such as one entry of a storage array or a pipeline data register. Each bank gets a gate, and banks wider than 64 bits are split into slices of at most 64 bits with one gate each, so that every gate is a leaf driver of its clock tree. The largest banks are the beat buffer entries (2,560 bits in 40 gates), the tracker slot tags and bases (2,304 bits in 128 gates), the landing descriptors (1,408 bits in 32 gates), the NoC and stream data registers (512 bits each in 8 gates) and the outstanding table (576 bits in 64 gates). Each register keeps its release 1.0 load condition in its own always block, so the D value is selected exactly as before whatever its gate does.
+  A bank is a group of at least 8 bits that share one load enable, such as one entry of a storage array or a pipeline data register. Each bank gets a gate, and banks wider than 64 bits are split into slices of at most 64 bits with one gate each, so that every gate is a leaf driver of its clock tree. The largest banks are the beat buffer entries (2,560 bits in 40 gates), the tracker slot tags and bases (2,304 bits in 128 gates), the landing descriptors (1,408 bits in 32 gates), the NoC and stream data registers (512 bits each in 8 gates) and the outstanding table (576 bits in 64 gates).
+
+Hold selects
+  A gated register whose enable opens only when the bank loads needs no select of its own: its clock does not tick in a cycle in which it must hold. In such a bank the always block has no load condition, and the gate alone holds the value. Where the enable is a superset of the load condition, the clock does tick in cycles in which the bank must hold, so the bank keeps its load condition and the select that synthesis builds from it. A select is removed only where the enable and the load condition are the same signal or are equal by Boolean identity. A bank with a synchronous reset has the reset in its enable, and its reset branch stays, so the D path still gives the reset value while the gate is open for the reset. The table lists every gated register bank.
+
+.. list-table:: Gated register banks and their hold selects
+   :header-rows: 1
+
+   * - Bank
+     - Bits (gates)
+     - Enable
+     - Load condition
+     - Select
+     - Reason
+   * - Parser stream data ``a_data``
+     - 512 (8)
+     - ``rx_tready``
+     - ``rx_tvalid & rx_tready``
+     - stays
+     - handshake taken out of the enable
+   * - Parser beat flags
+     - 11 (1)
+     - ``rx_tready``
+     - ``rx_tvalid & rx_tready``
+     - stays
+     - handshake taken out of the enable
+   * - Parser payload CRC field
+     - 32 (1)
+     - ``a_valid & a_header``
+     - ``a_valid & a_header``
+     - removed
+     - same signal
+   * - Parser header fields
+     - 44 (1)
+     - ``a_valid & a_header``
+     - ``a_valid & a_header``
+     - removed
+     - same signal
+   * - Parser check stage
+     - 36 (1)
+     - ``a_valid``
+     - ``a_valid``
+     - removed
+     - same signal
+   * - Parser header CRC difference
+     - 32 (1)
+     - ``a_valid``
+     - ``a_valid``
+     - removed
+     - same signal
+   * - Parser CRC state
+     - 32 (1)
+     - ``b_valid & (b_header | b_update)``
+     - ``b_valid & b_header`` or ``b_valid & b_update``
+     - removed
+     - the enable is the OR of the two loads
+   * - Landing descriptor entries
+     - 1,408 (32)
+     - ``decide`` at the entry
+     - ``commit`` at the entry
+     - stays
+     - a dropped chunk opens the gate
+   * - Landing descriptor head
+     - 49 (1)
+     - ``available``
+     - ``available & (~desc_valid | desc_ready)``
+     - stays
+     - a waiting descriptor must hold
+   * - CRC report FIFO entries
+     - 108 (4)
+     - ``decide`` at the entry
+     - ``push`` at the entry
+     - stays
+     - a committed chunk opens the gate
+   * - CRC report FIFO head
+     - 44 (1)
+     - ``available``
+     - ``load``
+     - stays
+     - a waiting report must hold
+   * - Admission decision queue
+     - 248 (4)
+     - reset or entry written
+     - reset or entry written
+     - removed
+     - same signal
+   * - Report queue
+     - 176 (4)
+     - reset or entry written
+     - reset or entry written
+     - removed
+     - same signal
+   * - Completion fields
+     - 9 (1)
+     - ``done_valid``
+     - ``done_valid``
+     - removed
+     - same signal
+   * - Tracker stage a
+     - 39 (1)
+     - ``issue_valid & issue_ready``
+     - ``issue``
+     - stays
+     - ``issue_valid`` can rise without ``issue``
+   * - Tracker window request
+     - 9 (1)
+     - ``window_request``
+     - ``window_request``
+     - removed
+     - same signal
+   * - Tracker stage b descriptor and select
+     - 169 (3)
+     - ``a_valid | window_pending``
+     - ``a_valid | serve_window``
+     - removed
+     - equal, since ``serve_window`` is ``window_pending & ~a_valid``
+   * - Tracker window status
+     - 19 (1)
+     - reset or ``b_window``
+     - reset or ``b_window``
+     - removed
+     - same signal
+   * - Tracker stage c1
+     - 186 (4)
+     - ``b_valid``
+     - ``b_valid``
+     - removed
+     - same signal
+   * - Tracker stage c2
+     - 283 (5)
+     - ``c1_valid``
+     - ``c1_valid``
+     - removed
+     - same signal
+   * - Tracker stage c3
+     - 226 (4)
+     - ``c2_valid``
+     - ``c2_valid``
+     - removed
+     - same signal
+   * - Tracker macro write data
+     - 128 (2)
+     - ``writeback_early``
+     - ``writeback``
+     - stays
+     - a duplicate opens the gate
+   * - Tracker slot tags and bases
+     - 2,304 (128)
+     - ``update_early`` at the slot
+     - ``update`` at the slot
+     - stays
+     - ``update_early`` can rise without ``update``
+   * - Translator clear row
+     - 8 (1)
+     - reset or ``clearing``
+     - reset or ``clearing``
+     - removed
+     - same signal
+   * - Translator pending entry
+     - 73 (2)
+     - ``write_valid``
+     - ``write_valid``
+     - removed
+     - same signal
+   * - Translator macro address
+     - 8 (1)
+     - ``clearing | write_pending | lookup_valid``
+     - ``clearing | write_pending | lookup``
+     - stays
+     - ``lookup_valid`` can rise without ``lookup``
+   * - Translator macro write data
+     - 64 (1)
+     - ``clearing | write_pending``
+     - ``clearing`` or ``write_pending``
+     - removed
+     - same signal
+   * - Translator read words
+     - 128 (2)
+     - ``read_returning``
+     - ``read_returning``
+     - removed
+     - same signal
+   * - Beat buffer entries
+     - 2,560 (40)
+     - ``push_valid`` at the entry
+     - ``push_valid`` at the entry
+     - removed
+     - same signal
+   * - NoC write data ``noc_wdata``
+     - 512 (8)
+     - a beat stored
+     - ``output_load``
+     - stays
+     - handshake taken out of the enable
+   * - AW ring entries
+     - 224 (4)
+     - ``decision_valid`` at the entry
+     - ``take_accept`` at the entry
+     - stays
+     - a dropped chunk opens the gate
+   * - AW output ``noc_awid``, ``noc_awaddr``
+     - 55 (1)
+     - reset or an address waiting with an entry free
+     - reset or ``aw_load``
+     - stays
+     - handshake taken out of the enable
+   * - Landing read row
+     - 8 (1)
+     - reset or ``read_issue``
+     - reset or ``read_issue``
+     - removed
+     - same signal
+   * - Outstanding table entries
+     - 576 (64)
+     - ``free_valid`` at the entry
+     - ``alloc_valid`` at the entry
+     - stays
+     - handshake taken out of the enable
+   * - Response select and index
+     - 71 (2)
+     - ``noc_bready``
+     - ``noc_bvalid & noc_bready``
+     - stays
+     - handshake taken out of the enable
+   * - Readiness queue entries
+     - 156 (4)
+     - a response or load at the entry
+     - merge or push at the entry
+     - stays
+     - a response that merges elsewhere opens the gate
+   * - Readiness sweep address and end
+     - 16 (2)
+     - reset, clear pending or sweep
+     - sweep start or step
+     - stays
+     - a pending clear opens the gate while a conflict waits
+   * - Readiness macro address
+     - 8 (1)
+     - reset, update, sweep, queue or input
+     - reset, update, sweep or ``issue``
+     - stays
+     - opens on every source of a read
+   * - Readiness macro write data
+     - 64 (1)
+     - reset, ``modify_valid`` or ``sweep_active``
+     - reset, ``modify_valid`` or ``sweep_active``
+     - removed
+     - same signal
+   * - Event FIFO entries
+     - 80 (8)
+     - a push possible at the entry
+     - ``push_valid`` at the entry
+     - stays
+     - a push possible opens the gate
+   * - Event completion fields
+     - 9 (1)
+     - reset or ``done_any``
+     - reset or ``done_any``
+     - removed
+     - same signal
+   * - Event head ``evt_*``
+     - 10 (1)
+     - reset or an event stored
+     - reset or ``head_load``
+     - stays
+     - handshake taken out of the enable
+   * - APB read data
+     - 32 (1)
+     - ``read_open``
+     - by crossing state
+     - stays
+     - an open crossing ticks before its acknowledge
+   * - APB crossing payload
+     - 43 (1)
+     - ``access_pending``
+     - ``start_crossing``
+     - stays
+     - skips the address decode
+   * - Register access capture
+     - 43 (1)
+     - reset or a request in idle
+     - reset or a request in idle
+     - removed
+     - same signal
+   * - Register result
+     - 33 (1)
+     - ``result_open``
+     - ``load_result``
+     - stays
+     - open across decode and window states
+   * - Translator staging registers
+     - 82 (2)
+     - reset or a decoded write
+     - reset or a write to the word
+     - stays
+     - the word decode is left out of the enable
+   * - Statistics counters
+     - 160 (5)
+     - reset or ``stat_pulse``
+     - reset or ``stat_pulse``
+     - removed
+     - same signal
+
+Selects are removed from 4,618 flops in 24 groups of banks. Their saving and the proof that the netlist is equal to the RTL of releases 1.1.1 and 1.0 are in the run record of release 1.2.
 
 The rules for an enable are these.
 
@@ -716,7 +1019,7 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 Size
 ----
 
-The planned size of about 48,000 cells counts the synthesized netlist, with buffers and tie cells left aside. The size check of the sign-off counts the same way. Buffers, repair and the clock tree, which the layout adds later, are not part of it.
+The planned size of about 41,800 cells (48,000 up to release 1.1.1) counts the synthesized netlist, with buffers and tie cells left aside. The size check of the sign-off counts the same way. Buffers, repair and the clock tree, which the layout adds later, are not part of it.
 
 The outstanding table is the only part that scales with ``OUTSTANDING``, by about 38 cells an entry between 32 and 64, so the accepted range of 32 to 128 entries moves the count by only about 3,700 cells. ``OUTSTANDING`` is set within that range to bring the synthesized count nearest to 48,000.
 
@@ -739,6 +1042,8 @@ The outstanding table is the only part that scales with ``OUTSTANDING``, by abou
 64 entries come nearest, and 64 is the planned value. The figures at 32 and 64 are measured (``make size`` on the frozen RTL of each size, recorded in the runs record of the re-sizing). The figure at 128 is an estimate from the slope between them. ``make size`` fails when the synthesized count is more than 5% off the planned size.
 
 The clock gates of release 1.1 add 1,298 cells: 389 gates and the logic of their enables. The enable multiplexers stay, since every register keeps its release 1.0 load condition and most enables are simpler supersets of it. At 64 entries the count is 48,514, 514 cells (1.1%) over the planned 48,000, and the planned size stays at about 48,000.
+
+Release 1.2 takes the hold selects out of the banks whose gate enable equals their load condition (see Clock gating), and synthesis may use the kit's xp and x1p5 logic cells. At 64 entries the count falls to 41,820, 12.9% under 48,000, with the function unchanged and proved equal to releases 1.1.1 and 1.0. The planned size is therefore corrected to 41,800, and ``make size`` holds the count to it. Raising ``OUTSTANDING`` to bring the count back toward 48,000 would add entries that the throughput does not need.
 
 Verification
 ------------

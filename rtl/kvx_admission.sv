@@ -87,10 +87,8 @@ module kvx_admission
   );
 
   always_ff @(posedge completion_clk) begin
-    if (done_valid) begin
-      completion_transfer <= done_transfer;
-      completion_layer <= done_layer;
-    end
+    completion_transfer <= done_transfer;
+    completion_layer <= done_layer;
   end
 
   // issue

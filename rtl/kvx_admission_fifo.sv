@@ -70,7 +70,7 @@ module kvx_admission_fifo #(
       always_ff @(posedge gated_clk) begin
         if (rst) begin
           {entries[entry][HIGH:LOW]} <= '0;
-        end else if (written) begin
+        end else begin
           {entries[entry][HIGH:LOW]} <= push_data[HIGH:LOW];
         end
       end

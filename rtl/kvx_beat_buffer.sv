@@ -55,9 +55,7 @@ module kvx_beat_buffer #(
       );
 
       always_ff @(posedge entry_clk[e][s]) begin
-        if (entry_write[e]) begin
-          {entry_data[e][64*s +: 64]} <= push_data[64*s +: 64];
-        end
+        {entry_data[e][64*s +: 64]} <= push_data[64*s +: 64];
       end
     end
   end

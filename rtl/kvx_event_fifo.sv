@@ -133,7 +133,7 @@ module kvx_event_fifo #(
     if (rst) begin
       done_transfer <= '0;
       done_layer <= '0;
-    end else if (done_any) begin
+    end else begin
       done_transfer <= storage[done_pointer[INDEX_W-1:0]].transfer;
       done_layer <= storage[done_pointer[INDEX_W-1:0]].layer;
     end

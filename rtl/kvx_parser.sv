@@ -176,9 +176,7 @@ module kvx_parser
   );
 
   always_ff @(posedge expected_clk) begin
-    if (a_valid & a_header) begin
-      payload_expected <= a_data[PAYLOAD_CRC_LSB +: 32];
-    end
+    payload_expected <= a_data[PAYLOAD_CRC_LSB +: 32];
   end
 
   kvx_clk_gate u_header_gate (
@@ -189,14 +187,12 @@ module kvx_parser
   );
 
   always_ff @(posedge header_clk) begin
-    if (a_valid & a_header) begin
-      header_desc.seq <= a_data[HDR_SEQ_LSB +: 16];
-      header_desc.index <= a_data[HDR_INDEX_LSB +: 8];
-      header_desc.block <= a_data[HDR_BLOCK_LSB +: 10];
-      header_desc.layer <= a_data[HDR_LAYER_LSB +: 7];
-      header_desc.transfer <= a_data[HDR_TRANSFER_LSB +: 2];
-      header_desc.generation <= a_data[HDR_GENERATION_BIT];
-    end
+    header_desc.seq <= a_data[HDR_SEQ_LSB +: 16];
+    header_desc.index <= a_data[HDR_INDEX_LSB +: 8];
+    header_desc.block <= a_data[HDR_BLOCK_LSB +: 10];
+    header_desc.layer <= a_data[HDR_LAYER_LSB +: 7];
+    header_desc.transfer <= a_data[HDR_TRANSFER_LSB +: 2];
+    header_desc.generation <= a_data[HDR_GENERATION_BIT];
   end
 
   // crc of the beat alone, the chunk state is folded in one stage later
@@ -229,13 +225,11 @@ module kvx_parser
   );
 
   always_ff @(posedge check_clk) begin
-    if (a_valid) begin
-      b_header <= a_header;
-      b_end <= a_end;
-      b_length_ok <= a_length_ok;
-      b_update <= landing_write_enable & ~a_last_payload;
-      b_data_crc <= data_crc ^ ({32{a_last_payload}} & ~payload_expected);
-    end
+    b_header <= a_header;
+    b_end <= a_end;
+    b_length_ok <= a_length_ok;
+    b_update <= landing_write_enable & ~a_last_payload;
+    b_data_crc <= data_crc ^ ({32{a_last_payload}} & ~payload_expected);
   end
 
   kvx_clk_gate u_diff_gate (
@@ -246,9 +240,7 @@ module kvx_parser
   );
 
   always_ff @(posedge diff_clk) begin
-    if (a_valid) begin
-      b_header_diff <= ~header_crc ^ a_data[HDR_CRC_LSB +: 32];
-    end
+    b_header_diff <= ~header_crc ^ a_data[HDR_CRC_LSB +: 32];
   end
 
   always_ff @(posedge clk) begin
@@ -274,9 +266,9 @@ module kvx_parser
   );
 
   always_ff @(posedge crc_clk) begin
-    if (b_valid & b_header) begin
+    if (b_header) begin
       crc_state <= 32'hFFFF_FFFF;
-    end else if (b_valid & b_update) begin
+    end else begin
       crc_state <= crc_shifted ^ b_data_crc;
     end
   end

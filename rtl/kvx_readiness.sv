@@ -469,7 +469,7 @@ module kvx_readiness (
       ram_wdata <= '0;
     end else if (modify_valid) begin
       ram_wdata <= word_new;
-    end else if (sweep_active) begin
+    end else begin
       ram_wdata <= '0;
     end
   end

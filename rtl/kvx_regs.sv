@@ -149,7 +149,7 @@ module kvx_regs
       access_write <= 1'b0;
       access_word <= '0;
       access_data <= '0;
-    end else if (state == REGS_IDLE && request_sync) begin
+    end else begin
       access_write <= cross_write;
       access_word <= cross_addr[11:2];
       access_data <= cross_wdata;
@@ -455,7 +455,7 @@ module kvx_regs
     always_ff @(posedge count_clk) begin
       if (rst) begin
         {stat_count[i]} <= '0;
-      end else if (stat_pulse[i]) begin
+      end else begin
         {stat_count[i]} <= stat_count[i] + 32'd1;
       end
     end

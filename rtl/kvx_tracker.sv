@@ -180,10 +180,8 @@ module kvx_tracker
   );
 
   always_ff @(posedge window_clk) begin
-    if (window_request) begin
-      window_transfer_held <= window_transfer;
-      window_layer_held <= window_layer;
-    end
+    window_transfer_held <= window_transfer;
+    window_layer_held <= window_layer;
   end
 
   // read select for the slot table
@@ -224,7 +222,7 @@ module kvx_tracker
     end
   end
 
-  // a_valid || window_pending equals the load condition a_valid || serve_window, one gate shallower
+  // a_valid || window_pending equals the load condition a_valid || serve_window, so the gate alone loads the stage
   kvx_clk_gate u_b_gate (
     .clk         (clk),
     .enable      (a_valid || window_pending),
@@ -233,11 +231,9 @@ module kvx_tracker
   );
 
   always_ff @(posedge b_clk) begin
-    if (a_valid || serve_window) begin
-      b_desc <= a_desc;
-      b_landing_slot <= a_landing_slot;
-      b_tag <= select_tag;
-    end
+    b_desc <= a_desc;
+    b_landing_slot <= a_landing_slot;
+    b_tag <= select_tag;
   end
 
   for (genvar slice = 0; slice < 2; slice++) begin : g_b_select
@@ -251,9 +247,7 @@ module kvx_tracker
     );
 
     always_ff @(posedge gated_clk) begin
-      if (a_valid || serve_window) begin
-        b_select[slice * 64 +: 64] <= select_bit[slice * 64 +: 64];
-      end
+      b_select[slice * 64 +: 64] <= select_bit[slice * 64 +: 64];
     end
   end
 
@@ -321,9 +315,7 @@ module kvx_tracker
     if (rst) begin
       window_status <= '0;
     end else begin
-      if (b_window) begin
-        window_status <= {b_busy, b_done, b_holds, b_base};
-      end
+      window_status <= {b_busy, b_done, b_holds, b_base};
     end
   end
 
@@ -366,20 +358,16 @@ module kvx_tracker
   );
 
   always_ff @(posedge c1_desc_clk) begin
-    if (b_valid) begin
-      c1_desc <= b_desc;
-      c1_landing_slot <= b_landing_slot;
-    end
+    c1_desc <= b_desc;
+    c1_landing_slot <= b_landing_slot;
   end
 
   always_ff @(posedge c1_state_clk) begin
-    if (b_valid) begin
-      c1_holds <= b_holds;
-      c1_busy <= b_busy;
-      c1_stale <= generation[b_desc.transfer] != b_desc.generation || b_done || b_completed;
-      c1_forward <= last_valid && last_slot == {b_desc.transfer, b_desc.layer[4:0]};
-      c1_base <= b_base;
-    end
+    c1_holds <= b_holds;
+    c1_busy <= b_busy;
+    c1_stale <= generation[b_desc.transfer] != b_desc.generation || b_done || b_completed;
+    c1_forward <= last_valid && last_slot == {b_desc.transfer, b_desc.layer[4:0]};
+    c1_base <= b_base;
   end
 
   assign row_read = {ram_rdata_high, ram_rdata_low};
@@ -395,9 +383,7 @@ module kvx_tracker
     );
 
     always_ff @(posedge gated_clk) begin
-      if (b_valid) begin
-        c1_row_read[slice * 64 +: 64] <= row_read[slice * 64 +: 64];
-      end
+      c1_row_read[slice * 64 +: 64] <= row_read[slice * 64 +: 64];
     end
   end
 
@@ -487,16 +473,12 @@ module kvx_tracker
   );
 
   always_ff @(posedge c2_desc_clk) begin
-    if (c1_valid) begin
-      c2_desc <= c1_desc;
-      c2_landing_slot <= c1_landing_slot;
-    end
+    c2_desc <= c1_desc;
+    c2_landing_slot <= c1_landing_slot;
   end
 
   always_ff @(posedge c2_following_clk) begin
-    if (c1_valid) begin
-      c2_following <= rotate_step[7][63:1];
-    end
+    c2_following <= rotate_step[7][63:1];
   end
 
   for (genvar slice = 0; slice < 2; slice++) begin : g_c2_row
@@ -510,24 +492,20 @@ module kvx_tracker
     );
 
     always_ff @(posedge gated_clk) begin
-      if (c1_valid) begin
-        c2_row_marked[slice * 64 +: 64] <= row_marked[slice * 64 +: 64];
-      end
+      c2_row_marked[slice * 64 +: 64] <= row_marked[slice * 64 +: 64];
     end
   end
 
   always_ff @(posedge c2_check_clk) begin
-    if (c1_valid) begin
-      c2_base <= c1_base;
-      c2_stale <= c1_stale || c1_completed;
-      c2_entry_valid <= entry_valid;
-      c2_frame <= entry_frame;
-      c2_busy <= c1_busy;
-      c2_hit <= c1_hit;
-      c2_beyond <= !distance[15] && distance[14:6] != '0;
-      c2_behind <= distance[15];
-      c2_at_base <= distance == '0;
-    end
+    c2_base <= c1_base;
+    c2_stale <= c1_stale || c1_completed;
+    c2_entry_valid <= entry_valid;
+    c2_frame <= entry_frame;
+    c2_busy <= c1_busy;
+    c2_hit <= c1_hit;
+    c2_beyond <= !distance[15] && distance[14:6] != '0;
+    c2_behind <= distance[15];
+    c2_at_base <= distance == '0;
   end
 
   // compute stage 2
@@ -628,10 +606,8 @@ module kvx_tracker
   );
 
   always_ff @(posedge c3_desc_clk) begin
-    if (c2_valid) begin
-      c3_desc <= c2_desc;
-      c3_landing_slot <= c2_landing_slot;
-    end
+    c3_desc <= c2_desc;
+    c3_landing_slot <= c2_landing_slot;
   end
 
   for (genvar slice = 0; slice < 2; slice++) begin : g_c3_row
@@ -645,23 +621,19 @@ module kvx_tracker
     );
 
     always_ff @(posedge gated_clk) begin
-      if (c2_valid) begin
-        c3_row_marked[slice * 64 +: 64] <= c2_row_marked[slice * 64 +: 64];
-      end
+      c3_row_marked[slice * 64 +: 64] <= c2_row_marked[slice * 64 +: 64];
     end
   end
 
   always_ff @(posedge c3_outcome_clk) begin
-    if (c2_valid) begin
-      c3_base <= c2_base;
-      c3_run_length <= run_length;
-      c3_frame <= c2_frame;
-      c3_accept <= c2_accept;
-      c3_duplicate <= c2_duplicate;
-      c3_report <= c2_report;
-      c3_reason <= c2_reason;
-      c3_advance <= c2_accept && c2_at_base;
-    end
+    c3_base <= c2_base;
+    c3_run_length <= run_length;
+    c3_frame <= c2_frame;
+    c3_accept <= c2_accept;
+    c3_duplicate <= c2_duplicate;
+    c3_report <= c2_report;
+    c3_reason <= c2_reason;
+    c3_advance <= c2_accept && c2_at_base;
   end
 
   // compute stage 3

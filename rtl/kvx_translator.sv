@@ -45,7 +45,7 @@ module kvx_translator (
   always_ff @(posedge clear_clk) begin
     if (rst) begin
       clear_row <= '0;
-    end else if (clearing) begin
+    end else begin
       clear_row <= clear_row + 1'b1;
     end
   end
@@ -83,15 +83,11 @@ module kvx_translator (
   );
 
   always_ff @(posedge pending_index_clk) begin
-    if (write_valid) begin
-      pending_index <= write_index;
-    end
+    pending_index <= write_index;
   end
 
   always_ff @(posedge pending_data_clk) begin
-    if (write_valid) begin
-      pending_data <= write_data;
-    end
+    pending_data <= write_data;
   end
 
   always_ff @(posedge clk) begin
@@ -162,7 +158,7 @@ module kvx_translator (
   always_ff @(posedge wdata_clk) begin
     if (clearing) begin
       ram_wdata <= '0;
-    end else if (write_pending) begin
+    end else begin
       ram_wdata <= pending_data;
     end
   end
@@ -222,9 +218,7 @@ module kvx_translator (
     );
 
     always_ff @(posedge gated_clk) begin
-      if (read_returning) begin
-        {word_read[bank]} <= ram_rdata[bank];
-      end
+      {word_read[bank]} <= ram_rdata[bank];
     end
   end
 

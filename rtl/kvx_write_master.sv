@@ -230,7 +230,7 @@ module kvx_write_master
     if (rst) begin
       landing_read_row <= '0;
       read_last <= 1'b0;
-    end else if (read_issue) begin
+    end else begin
       landing_read_row <= {read_slot[read_head], read_beat};
       read_last <= read_beat == 2'd3;
     end

@@ -12,7 +12,7 @@ ASIDE = re.compile(r"^(BUF|HB\d|TIE)")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--planned", type=int, default=48000)
+    parser.add_argument("--planned", type=int, default=41800)
     parser.add_argument("--tolerance", type=float, default=5.0, help="percent of the planned size")
     arguments = parser.parse_args()
 
