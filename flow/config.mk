@@ -24,8 +24,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(KVX_ROOT)/flow/layer_rc.tcl
 
 # floorplan, with the outline frozen at RTL freeze (52% of the synthesized area on a 1.6:1 die)
-export DIE_AREA = 0 0 201.744 126.090
-export CORE_AREA = 2.160 2.160 199.584 123.930
+export DIE_AREA = 0 0 193.104 120.690
+export CORE_AREA = 2.160 2.160 190.944 118.530
 export PRE_FLOORPLAN_TCL = $(KVX_ROOT)/flow/outline.tcl
 export KVX_UTILIZATION = 0.52
 export KVX_ASPECT = 1.6

@@ -12,3 +12,4 @@ export HOLD_SLACK_MARGIN = 15
 
 # global route, with the memory pin edges kept clear of vias
 export PRE_GLOBAL_ROUTE_TCL = $(KVX_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KVX_ROOT)/flow/post_global_route.tcl

@@ -26,10 +26,12 @@ set b [expr {2.0 * $margin * ($aspect + 1)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-# core on whole rows and sites, die around it
+# Core on whole rows and sites, die around it. The row count is odd, so that the 15 um keep-out at mid-height has
+# its edges 0.195 um from the nearest rails outside it, and their via stacks keep their spacing to it.
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_rows [expr {2 * round((($die_height - 2 * $margin) / $row_height - 1) / 2.0) + 1}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -9,8 +9,11 @@ foreach clock [all_clocks] {
   }
 }
 
-# Port buffering leaves an input bare when it reaches only asynchronous set pins and gates (preset_n), so each
-# input that still meets logic gets a buffer beside its pin.
+# chains first, so that each scan input has its first flop
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Port buffering leaves an input bare when it reaches only asynchronous set pins and gates (preset_n), or when
+# it had no load then (scan_in), so each input that still meets logic gets a buffer beside its pin.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
@@ -25,5 +28,4 @@ foreach bterm [$block getBTerms] {
   puts "ports: [$bterm getName] buffered at $location"
 }
 
-source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/memory_gates.tcl
