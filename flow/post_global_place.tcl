@@ -23,8 +23,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set box [$bterm getBBox]
   set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  # brackets in a cell name would keep its pins from matching the extraction
+  set name [string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [$net getName] -location $location \
-    -buffer_name input_[$bterm getName] -net_name [$bterm getName]_buffered
+    -buffer_name input_$name -net_name ${name}_buffered
   puts "ports: [$bterm getName] buffered at $location"
 }
 
