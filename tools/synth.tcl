@@ -15,8 +15,9 @@ foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# DFFHQx4 has no scan twin, and the layout swaps every other flop for its scan flop
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# DFFHQx4 has no scan twin, and the layout swaps every other flop for its scan flop. The HB delay cells stay
+# barred because hold repair hung HB1xp67 on landing memory pins past the slew limit.
+set_dont_use {HB*xp67_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set sources [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/kvx_pkg.sv]
 read_rtl -top kvx_rx rtl/kvx_pkg.sv {*}$sources

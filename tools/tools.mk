@@ -8,10 +8,11 @@ KVX_FINAL := $(KVX_FLOW_DIR)/results/asap7/kvx_rx/eco
 KVX_REPORTS := $(KVX_FLOW_DIR)/reports/asap7/kvx_rx/base
 KVX_LAYPNR := laypnr -threads 8 -no_init -exit
 
+# the synthesis list without ICG*, so that repair can size the clock gates
 KVX_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(KVX_FLOW_DIR) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=8 \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*'
+	DONT_USE_CELLS='HB*xp67_ASAP7* SDF* DFFHQx4* DFFLQx4*'
 
 define kvx_stamp
 	@mkdir -p $(@D)
@@ -93,7 +94,7 @@ $(KVX_FLOW_DIR)/cts.done: $(KVX_FLOW_DIR)/cts.sha256
 grt: $(KVX_FLOW_DIR)/grt.done
 
 $(KVX_FLOW_DIR)/grt.sha256: $(KVX_FLOW_DIR)/cts.done kvx-content
-	$(call kvx_stamp,$(KVX_FLOW_DIR)/cts.done flow/config.mk flow/config_route.mk flow/global_route.tcl \
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/cts.done flow/config.mk flow/config_route.mk flow/global_route.tcl flow/post_global_route.tcl \
 		flow/modes.tcl $(wildcard constraints/*.sdc))
 
 $(KVX_FLOW_DIR)/grt.done: $(KVX_FLOW_DIR)/grt.sha256
