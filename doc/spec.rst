@@ -787,6 +787,53 @@ With 48,000 cells of about 0.14 um² each (an estimate until the first synthesis
 
 The figures below use this outline of about 190 by 120 um.
 
+Outline of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL freeze of release 1.2 synthesizes to 6,324.5 um² of standard cells by their LEF footprints, which the outline script counts, beside the 5,076.2 um² of macros. At 52% starting utilization on a 1.6:1 die with a core inset of 2.16 um on each side, the core height is rounded to an odd number of 0.27 um rows and the width to whole sites.
+
+.. math::
+
+   A = \frac{6324.5 + 5076.2}{0.52} = 21\,924\ \mu\text{m}^2, \qquad
+   (1.6\,H - 4.32)(H - 4.32) = A \;\Rightarrow\; H \approx 120.6\ \mu\text{m}
+
+The core is 431 rows (116.370 um) by 188.784 um, and the die 193.104 x 120.690 um (23,305.7 um², 51.9% starting utilization). The outline of release 1.1.1, 201.744 x 126.090 um (25,437.9 um²), was sized for release 1.0 and ran at 52.76%.
+
+The row count is odd so that the keep-out, 15 um tall at mid-height, has each edge 0.195 um from the nearest rail outside it. Fifteen micrometres is 55.56 rows, so with an even count each edge falls 0.06 um from a rail, and the via stacks that join that rail to the M5 straps come within 48 nm of the blockage on M4.
+
+.. list-table:: Floorplan of release 1.2, placed
+   :header-rows: 1
+
+   * - Item
+     - Position (um)
+     - Derivation
+   * - Keep-out
+     - x 69.74 to 84.74, y 52.84 to 67.84
+     - centre at 0.40 x 193.104 = 77.24 and 120.690 / 2 = 60.35
+   * - South landing row
+     - x 48.28 to 99.72, y 2.16 to 35.76
+     - from 25% of the width, four macros of 8.36 um with 6 um channels
+   * - North landing row
+     - x 48.28 to 99.72, y 84.86 to 118.46
+     - as the south row, against the north core edge
+   * - Keep-out clearance
+     - 17.08 below, 17.02 above
+     - 52.84 - 35.76 and 84.86 - 67.84
+   * - Tracker pair, north edge
+     - x 105.72 to 145.16
+     - 2 x 16.72 + 6 east of the landing row's last channel
+   * - Translator pair, south edge
+     - x 105.72 to 145.16
+     - as the tracker pair
+   * - Readiness macro, north edge
+     - x 146.12 to 162.84
+     - at about 80% of the width
+   * - North-east corner
+     - 28.1 wide
+     - from 162.84 to the core edge at 190.94, for the ``evt_`` and ``rtx_`` pins and their registers
+
+The power grid keeps its pitches (M5 and M6 straps every 4.32 um, M7 every 21.6 um, M8 and M9 every 10.8 um), which are set by the rows and tracks and not by the outline, and the static drop is measured again on the new layout by the sign-off power check.
+
 Keep-out
 ~~~~~~~~
 
