@@ -165,16 +165,16 @@ Up to four transfers can be in flight. A transfer ID is reused only after step 2
 Physical integration
 --------------------
 
-The figures in this section come from the layout of release 1.1, built at commit a27ea0d from the RTL frozen at 3ee5f52, and are read from its hand-off views. The pin positions moved from release 1.0, because the pins are placed after a placement of the gated netlist.
+The figures in this section come from the layout of release 1.2, built at commit b77a24c from the RTL frozen at fbd9784, and are read from its hand-off views. Release 1.2 has a smaller outline than release 1.1, and the pins, the supply straps and the keep-out have moved with it.
 
-The block is a 1.6:1 rectangle of 201.744 by 126.090 um (25,437.9 um²), fixed at RTL freeze. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
+The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
 Pins
 ~~~~
 
 Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions are measured from the south-west corner, along the edge. The exact shape of each pin is in the LEF.
 
-.. list-table:: Pins by edge, commit a27ea0d
+.. list-table:: Pins by edge, commit b77a24c
    :header-rows: 1
 
    * - Edge
@@ -184,87 +184,87 @@ Every signal pin is a 0.024 um wide shape on the block's edge, on M4 on the west
    * - West
      - M4
      - ``rx_tdata`` (512), ``rx_tlast``
-     - 56.844 to 109.356
+     - 16.428 to 71.916, and ``rx_tdata[190]`` at 3.468
    * - West
      - M4
      - ``net_rst_n``, ``net_rate_sel``, ``net400_clk``, ``net200_clk``
-     - 59.916, 69.132, 69.228, 69.324
+     - 64.236, 60.396, 57.900, 54.732
    * - West
      - M4
      - ``rx_rate_ack``
-     - 79.788
+     - 39.756
    * - West
      - M4
      - ``rx_tready``
-     - 109.452
+     - 16.332
    * - West
      - M4
      - ``rx_credit_init``, ``rx_credit``, ``rx_tvalid``
-     - 77.196, 78.252, 109.548
+     - 43.308, 42.540, 16.236
    * - East
      - M4
      - ``noc_wdata`` (512), ``noc_wstrb`` (64), ``noc_awlen``, ``noc_awsize``
-     - 0.876 to 125.292
+     - 0.780 to 119.820
    * - East
      - M4
      - ``noc_bid``, ``noc_bresp``, ``noc_bvalid``, ``noc_bready``, ``noc_awready``, ``noc_awvalid``, ``noc_wvalid``, ``noc_wready``
-     - 10.380 to 78.540
+     - 10.476 to 55.692
    * - East
      - M4
      - ``noc_awid``, ``noc_awaddr`` (47), ``noc_wlast``
-     - 0.780 to 80.268
+     - 9.804 to 41.100
    * - East
      - M4
      - ``noc_awburst``
-     - 2.220, 124.620
+     - 118.380, 118.476
    * - North
      - M5
      - APB (``apb_*``), ``pclk``, ``preset_n``
-     - 4.044 to 48.396
+     - 3.948 to 46.284
    * - North
      - M5
      - ``rtx_*``
-     - 173.580 to 177.900
+     - 166.092 to 170.412
    * - North
      - M5
      - ``evt_*``
-     - 193.740 to 197.676
+     - 188.172 to 189.228
    * - South
      - M5
      - ``scan_in`` (16), ``scan_en``
-     - 4.044 to 11.436
+     - 3.948 to 44.556
    * - South
      - M5
      - ``scan_clk``, ``scan_mode``, ``scan_out`` (16)
-     - 46.764 to 48.396
+     - 44.652 to 46.284
    * - South
      - M5
      - ``core_clk``, ``core_rst_n``
-     - 161.484, 161.580
+     - 154.572, 154.668
 
 The block has 1,361 signal pins, 603 inputs and 758 outputs. The LEF, the GDS labels and the netlist name the same ports, which ``make views-report`` checks.
 
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are pins on M9, made of straps of 1.6 um that run from the south edge to the north edge at a pitch of 10.8 um. ``VDD`` has 18 straps, the first at x = 6.66 um, and ``VSS`` has 19, the first at x = 4.06 um. The chip's M9 or its bumps connect to them along their whole length.
+``VDD`` and ``VSS`` are pins on M9, made of straps of 1.6 um that run from the south edge to the north edge at a pitch of 10.8 um. ``VDD`` has 17 straps, the first at x = 6.66 um, and ``VSS`` has 18, the first at x = 4.06 um. The chip's M9 or its bumps connect to them along their whole length.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit a27ea0d) gave 0.402% on ``VDD`` and 0.452% on ``VSS`` from the block's M9 supply pins at the workload's power of 26.6 mW, both largest at the landing macro of lane 6 in the north row. Release 1.0, without clock gating, gave 1.443% and 1.625% at 85.2 mW, and a block that must also run ungated patterns at that power (in test, say) should be given the release 1.0 share. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Sign-off takes the memories' power from their Liberty in M400, which gives 14.5 mW in the workload with the memory gates. That Liberty is typical only, so both drops are estimates.
+The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit b77a24c) gave 0.474% on ``VDD`` and 0.538% on ``VSS`` from the block's M9 supply pins at the workload's power of 24.9 mW. Both are largest in the south row, at a clock leaf buffer just west of the landing macro of lane 0. Release 1.0, without clock gating, gave 1.443% and 1.625% at 85.2 mW, and a block that must also run ungated patterns at that power (in test, say) should be given the release 1.0 share. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Note that the release 1.0 figures were measured on the larger outline of releases 1.0 and 1.1, which had one more M9 strap per rail, and the ungated drop has not been measured on the release 1.2 outline. Sign-off takes the memories' power from their Liberty in M400, which gives 14.4 mW in the workload with the memory gates. That Liberty is typical only, so both drops are estimates.
 
 Keep-out
 ~~~~~~~~
 
-A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. In the layout of commit a27ea0d it spans 73.198 to 88.198 um in x and 55.545 to 70.545 um in y. It belongs to the power team, which places the die's droop detector and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team. The LEF leaves the area open on M1 to M4 and on the cell layers, and obstructs it on M5 to M9 like the rest of the block. ``make views-report`` checks that the LEF leaves it open and that the GDS has no M1 to M4 shape in it.
+A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. In the layout of commit b77a24c it spans 69.742 to 84.742 um in x and 52.845 to 67.845 um in y. It belongs to the power team, which places the die's droop detector and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team. The LEF leaves the area open on M1 to M4 and on the cell layers, and obstructs it on M5 to M9 like the rest of the block. ``make views-report`` checks that the LEF leaves it open and that the GDS has no M1 to M4 shape in it.
 
 Clocks at the pins
 ~~~~~~~~~~~~~~~~~~
 
-The insertion delay is measured from each clock pin to the clock pins of the registers and memories on the extracted final layout, as the latest arrival with the 5% late derate of the constraints (``make clock-latency``). It is given twice, because the sign-off constraints put ``BUFx4_ASAP7_75t_R`` on the clock pins while the timing models and the hand-off constraints leave every input undriven. The chip balances its trees against the figures without a driving cell, since those are the latencies that the models give. The spread is the difference between the latest and the earliest register and does not depend on the driver. The net insertion of each register differs between M400 and M200 by at most 6.8 ps with the driving cell and 2.0 ps without it at SS, and by 0.8 ps without it at FF. The clock gates are part of the tree, so these figures reach the registers behind them.
+The insertion delay is measured from each clock pin to the clock pins of the registers and memories on the extracted final layout, as the latest arrival with the 5% late derate of the constraints (``make clock-latency``). It is given twice, because the sign-off constraints put ``BUFx4_ASAP7_75t_R`` on the clock pins while the timing models and the hand-off constraints leave every input undriven. The chip balances its trees against the figures without a driving cell, since those are the latencies that the models give. The spread is the difference between the latest and the earliest register and does not depend on the driver. The net insertion of each register differs between M400 and M200 by at most 7.6 ps with the driving cell and 1.6 ps without it at SS, and by 0.7 ps without it at FF. The clock gates are part of the tree, so these figures reach the registers behind them.
 
-.. list-table:: Insertion delay with the sign-off driving cell, SS, layout of commit a27ea0d
+.. list-table:: Insertion delay with the sign-off driving cell, SS, layout of commit b77a24c
    :header-rows: 1
 
    * - Mode
@@ -275,60 +275,60 @@ The insertion delay is measured from each clock pin to the clock pins of the reg
      - Spread (ps)
    * - M400
      - ``core_clk``
-     - 268.6
-     - 295.8
-     - 315.1
-     - 46.4
+     - 283.0
+     - 300.1
+     - 314.1
+     - 31.1
    * - M400
      - ``net400_clk``
-     - 278.5
-     - 287.6
-     - 321.3
-     - 42.7
+     - 277.9
+     - 296.8
+     - 311.9
+     - 34.0
    * - M400
      - ``pclk``
-     - 213.7
-     - 226.4
-     - 228.7
-     - 15.1
+     - 164.2
+     - 169.8
+     - 171.5
+     - 7.4
    * - M200
      - ``core_clk``
-     - 268.6
-     - 295.8
-     - 315.1
-     - 46.4
+     - 283.0
+     - 300.1
+     - 314.1
+     - 31.1
    * - M200
      - ``net200_clk``
-     - 285.3
-     - 294.4
-     - 328.0
-     - 42.7
+     - 285.5
+     - 304.4
+     - 319.4
+     - 33.9
    * - M200
      - ``pclk``
-     - 213.7
-     - 226.4
-     - 228.7
-     - 15.1
+     - 164.2
+     - 169.8
+     - 171.5
+     - 7.4
    * - SHIFT
      - ``scan_clk`` to the core registers
-     - 379.4
-     - 406.6
-     - 425.9
-     - 46.4
+     - 391.4
+     - 408.5
+     - 422.4
+     - 31.1
    * - SHIFT
      - ``scan_clk`` to the net registers
-     - 341.0
-     - 350.1
-     - 383.7
-     - 42.7
+     - 344.5
+     - 363.4
+     - 378.5
+     - 33.9
    * - SHIFT
      - ``scan_clk`` to the APB registers
-     - 317.4
-     - 330.2
-     - 332.5
-     - 15.1
+     - 274.0
+     - 279.7
+     - 281.4
+     - 7.4
 
-.. list-table:: Insertion delay without a driving cell, SS and FF, layout of commit a27ea0d
+.. list-table:: Insertion delay without a driving cell, SS and FF, layout of commit b77a24c
    :header-rows: 1
 
    * - Mode
@@ -341,78 +341,78 @@ The insertion delay is measured from each clock pin to the clock pins of the reg
      - FF latest (ps)
    * - M400
      - ``core_clk``
-     - 256.8
-     - 283.9
-     - 303.2
-     - 149.8
-     - 164.3
-     - 180.4
+     - 271.2
+     - 288.3
+     - 302.3
+     - 159.7
+     - 169.1
+     - 179.3
    * - M400
      - ``net400_clk``
-     - 260.1
-     - 269.2
-     - 302.8
-     - 143.2
-     - 150.7
-     - 186.2
+     - 259.1
+     - 278.0
+     - 293.1
+     - 150.6
+     - 156.8
+     - 166.2
    * - M400
      - ``pclk``
-     - 201.7
-     - 214.4
-     - 216.7
-     - 115.6
-     - 122.9
-     - 125.3
+     - 152.0
+     - 157.7
+     - 159.4
+     - 86.1
+     - 90.8
+     - 93.0
    * - M200
      - ``core_clk``
-     - 256.8
-     - 283.9
-     - 303.2
-     - 149.8
-     - 164.3
-     - 180.4
+     - 271.2
+     - 288.3
+     - 302.3
+     - 159.7
+     - 169.1
+     - 179.3
    * - M200
      - ``net200_clk``
-     - 262.1
-     - 271.2
-     - 304.8
-     - 144.0
-     - 151.5
-     - 187.0
+     - 260.7
+     - 279.6
+     - 294.7
+     - 151.2
+     - 157.4
+     - 166.8
    * - M200
      - ``pclk``
-     - 201.7
-     - 214.4
-     - 216.7
-     - 115.6
-     - 122.9
-     - 125.3
+     - 152.0
+     - 157.7
+     - 159.4
+     - 86.1
+     - 90.8
+     - 93.0
    * - SHIFT
      - ``scan_clk`` to the core registers
-     - 351.2
-     - 378.4
-     - 397.7
-     - 211.4
-     - 225.9
-     - 242.1
+     - 360.6
+     - 377.7
+     - 391.6
+     - 217.5
+     - 226.9
+     - 237.1
    * - SHIFT
      - ``scan_clk`` to the net registers
-     - 312.7
-     - 321.7
-     - 355.4
-     - 180.0
-     - 187.4
-     - 223.0
+     - 313.6
+     - 332.5
+     - 347.5
+     - 189.6
+     - 195.8
+     - 205.2
    * - SHIFT
      - ``scan_clk`` to the APB registers
-     - 289.1
-     - 301.8
-     - 304.1
-     - 170.4
-     - 177.7
-     - 180.2
+     - 243.1
+     - 248.7
+     - 250.5
+     - 143.4
+     - 148.1
+     - 150.4
 
-Without the driving cell the clock pin switches with no transition, and the latency at SS is 11.9 ps lower on ``core_clk``, 12.0 ps lower on ``pclk``, 18.5 ps lower on ``net400_clk``, 23.2 ps lower on ``net200_clk`` and 28.2 to 28.4 ps lower on ``scan_clk``. The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models give the same latencies as minimum and maximum clock tree arcs of each clock pin, without the derate, which the chip applies with its own OCV. For ``core_clk`` in M400 at SS the maximum arc at zero transition is 288.7 ps, which is the 303.2 ps above without its 5%.
+Without the driving cell the clock pin switches with no transition, and the latency at SS is 11.8 ps lower on ``core_clk``, 12.1 ps lower on ``pclk``, 18.8 ps lower on ``net400_clk``, 24.7 ps lower on ``net200_clk`` and 30.8 to 31.0 ps lower on ``scan_clk``. The figures count the memories' clock pins with the registers', the 13 read and single-port clocks on the core tree and the eight landing buffer write clocks on the net tree. The timing models give the same latencies as minimum and maximum clock tree arcs of each clock pin, without the derate, which the chip applies with its own OCV. For ``core_clk`` in M400 at SS the maximum arc at zero transition is 287.9 ps, which is the 302.3 ps above without its 5%.
 
 Test and rate inputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -426,12 +426,12 @@ Each mode has its own constraints file and two timing models, one at SS (0.63 V,
 
 The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
 
-The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of the layout of commits 9af1260 and 5e561f9 (the same layout), in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 0.8 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.2 ps optimistic, and up to 3.5 ps (setup) and 14.0 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. The 14.0 ps is on the hold fall arc of ``rx_tvalid`` at SS and exceeds the check's 8 ps. It comes from a cell whose two inputs share one net, to which the model's delay calculator gives the delay of both inputs switching together and OpenSTA that of one, so the model is on the safe side. Timed flat by the router that writes the models, the same arcs agree with the models within 0.65 ps, so the difference lies between the two delay calculators. Inside the block, hold at FF is met in both timers, +10.9 ps in OpenSTA and +12.7 ps in the router. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of the layout of commit b77a24c, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 1.2 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.1 ps optimistic, and up to 3.9 ps (setup) and 16.2 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. The 16.2 ps is on the hold rise arc of ``noc_awready`` at SS in M400 and M200 and exceeds the check's 8 ps. Every other hold arc is within 6.4 ps, the hold fall arc of ``rx_tvalid`` at SS included (+5.49 ps in M400). The path of the failing arc ends at ``u_egress.u_write_master.aw_count[1]`` and passes two AOI221xp5 cells, ``_69022_`` and ``_69025_``, which take 29.94 and 23.50 ps in OpenSTA and 21.23 and 16.95 ps in the router that writes the models. No two input pins of either cell share a net. The router's shorter delays give the model the larger hold arc, so the model is on the safe side. Timed flat by the router, the same arcs agree with the models within 0.96 ps, with every setup and hold arc equal, so the difference lies between the two delay calculators. Inside the block, hold at FF is met in both timers, +11.3 ps in OpenSTA and +10.7 ps in the router. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
 
-With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 12.57 ps at SS and 1.10 ps at FF (``apb_paddr[4]`` into the APB crossing register ``u_apb.cross_addr[4]``), and at its outputs 118.54 ps at SS and 50.06 ps at FF, in both M400 and M200 (commit a27ea0d). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout, with ``BUFx4_ASAP7_75t_R`` on every input, gave a worst hold slack of 12.7 ps at FF. In SHIFT the worst input hold without a driving cell is at the scan inputs, 9.34 ps at SS and 7.39 ps at FF (``scan_in[11]``). Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
+With the hand-off constraints, that is without a driving cell, the worst hold slack at the block's input pins is 12.53 ps at SS and 3.89 ps at FF (``apb_paddr[10]`` into the APB crossing register ``u_apb.cross_addr[10]``), and at its outputs 132.45 ps at SS and 58.84 ps at FF, in both M400 and M200 (commit b77a24c). These slacks count the input budget of 0 ps after the mean clock arrival and an ideal transition at the pin. The top's own driver and wire delay add to the input margin, and the recorded sign-off run of this layout, with ``BUFx4_ASAP7_75t_R`` on every input, gave 12.5 ps at FF on the same path. In SHIFT the worst input hold without a driving cell is 31.94 ps at SS (``rtx_ready``) and 11.08 ps at FF (``noc_bid[3]``). The scan inputs, which are buffered inside the block, have at least 52.48 ps at SS and 18.47 ps at FF (``scan_in[8]``). Data from the top must therefore reach an input pin no earlier than the block's mean clock arrival of its domain.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -471,7 +471,7 @@ The kit's memories are abstract views with a typical-only Liberty and no layout.
 Rate-switch test
 ~~~~~~~~~~~~~~~~
 
-``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up, opens 40 layers of one transfer, and sends their chunks while the MAC model requests 50 changes of port speed, each after one to three more chunks, against a NoC that answers in 24 to 60 core cycles and out of order. It checks every written chunk and every event against its reference model, that each change is acknowledged on ``rx_rate_ack`` within 4,000 core cycles, and every high and low phase at the net clock root, which must be known and at least 615 ps long. A pass prints the number of changes, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit a27ea0d it printed these lines, the same as for release 1.0:
+``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up, opens 40 layers of one transfer, and sends their chunks while the MAC model requests 50 changes of port speed, each after one to three more chunks, against a NoC that answers in 24 to 60 core cycles and out of order. It checks every written chunk and every event against its reference model, that each change is acknowledged on ``rx_rate_ack`` within 4,000 core cycles, and every high and low phase at the net clock root, which must be known and at least 615 ps long. A pass prints the number of changes, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit b77a24c it printed these lines, the same as for release 1.0:
 
 .. code-block:: text
 
