@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 makes the block smaller with the same function. Gated banks whose enable equals their load condition no longer select their own output, since their clock does not tick when they hold, and the 24 groups of such banks (4,618 flops) are listed in the specification, section Clock gating, beside every bank that keeps its select. Synthesis and layout may use the kit's xp and x1p5 logic cells, which routed with no pin-access or DRC fault, while the HB hold buffers stay barred for their weak drive. Standard-cell area at synthesis falls by 16.9%, and the outline is frozen again at 193.104 x 120.690 um (23,305.7 um²), 8.4% smaller. No port, register map entry or cycle changes, and the planned size is corrected to 41,800 cells. The RTL is frozen at fbd9784 and the design is built and signed off at commit b77a24c, where ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder gave SIGNOFF PASS with every own check passing, and ``signoff run --release`` on the same build gave SIGNOFF PASS (29 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1.1 (5e561f9)
+     - Release 1.2 (b77a24c)
+   * - Standard-cell area at synthesis
+     - at least 5% below 7,607.6 um²
+     - 7,607.6 um²
+     - 6,324.5 um²
+   * - Cells at synthesis, buffers and ties aside
+     - about 41,800
+     - 48,514
+     - 41,820
+   * - Die
+     - 1.6:1 at 52%
+     - 201.744 x 126.090 um, 52.76%
+     - 193.104 x 120.690 um, 51.89%
+   * - Standard-cell area in the final layout
+     -
+     - 9,701.0 um²
+     - 8,443.8 um²
+   * - Setup at SS, M400 and M200 / SHIFT
+     - at least 0
+     - +42.8 / +318.7 ps
+     - +31.1 / +290.7 ps
+   * - Hold at FF, every mode
+     - at least 0
+     - +10.9 ps
+     - +11.3 ps
+   * - Power in the workload / idle, M400 at TT
+     - at most 64 / 20.58 mW
+     - 26.55 / 9.42 mW
+     - 24.90 / 8.40 mW
+   * - Static IR drop, worst rail
+     - at most 3%
+     - 0.45%
+     - 0.54%
+
+The pins, supply straps and keep-out moved with the outline, and the Integration document gives their new positions. The new checks are ``make area-split``, ``make equivalence-paired`` and ``make equivalence-select-fault``, and ``make equivalence-release`` now proves the netlist against release 1.1.1 as well as release 1.0. The first-tree clock figures, which release 1.1.1 missed, are met.
+
+Open in 1.2: the views check fails on the hold rise arc of ``noc_awready``, 16.2 ps pessimistic at SS against 8 ps allowed, on two AOI221xp5 cells that OpenSTA times slower than the router that writes the models. Timed flat in the router, the models agree within 0.96 ps. Bits 7 to 15 of a window report's base are set by no run. The parser mutant of release 1.0 still survives.
+
+Release 1.1.1 is commit 5e561f9, release 1.1 is commit 8712824 and release 1.0 is commit 1d539fc. Each is rebuilt by checking its commit out in a worktree of its own with an empty build folder and running ``make signoff``.
+
 Release 1.1.1
 -------------
 

@@ -302,7 +302,7 @@ Chunks in the landing buffer and NoC writes in flight continue through the switc
 Clock gating
 ------------
 
-Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour, and the gated design is proved equal to the RTL of release 1.0 (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
+Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour, and the gated design is proved equal to the RTL of releases 1.0 and 1.1.1 (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -1088,7 +1088,7 @@ The outstanding table is the only part that scales with ``OUTSTANDING``, by abou
 
 64 entries come nearest, and 64 is the planned value. The figures at 32 and 64 are measured (``make size`` on the frozen RTL of each size, recorded in the runs record of the re-sizing). The figure at 128 is an estimate from the slope between them. ``make size`` fails when the synthesized count is more than 5% off the planned size.
 
-The clock gates of release 1.1 add 1,298 cells: 389 gates and the logic of their enables. The enable multiplexers stay, since every register keeps its release 1.0 load condition and most enables are simpler supersets of it. At 64 entries the count is 48,514, 514 cells (1.1%) over the planned 48,000, and the planned size stays at about 48,000.
+The clock gates of release 1.1 add 1,298 cells: 389 gates and the logic of their enables. In release 1.1.1 the enable multiplexers stayed, since every register kept its release 1.0 load condition. At 64 entries the count is 48,514, 514 cells (1.1%) over the planned 48,000, and the planned size stays at about 48,000.
 
 Release 1.2 takes the hold selects out of the banks whose gate enable equals their load condition (see Clock gating), and synthesis may use the kit's xp and x1p5 logic cells. At 64 entries the count falls to 41,820, 12.9% under 48,000, with the function unchanged and proved equal to releases 1.1.1 and 1.0. The planned size is therefore corrected to 41,800, and ``make size`` holds the count to it. Raising ``OUTSTANDING`` to bring the count back toward 48,000 would add entries that the throughput does not need.
 
@@ -1159,8 +1159,8 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
      - The starting utilization is 52% on the 1.6:1 outline
    * - Floorplan rules (CI)
      - Keep-out, pin sides, macro positions, orientations and channels, memory clock gates on their pin faces, scan chains and routing layers as specified here
-   * - Equivalence with release 1.0
-     - The synthesized netlist is proved equal to the RTL of release 1.0 with this release's memory wrappers, with ``scan_en`` low (``make equivalence-release``)
+   * - Equivalence with releases 1.0 and 1.1.1
+     - The synthesized netlist is proved equal to the RTL of release 1.0, and register by register, with each gate as an enable, to the netlist of release 1.1.1, which is proved equal to its own RTL, all with this release's memory wrappers and ``scan_en`` low (``make equivalence-release``). A copy without the landing descriptor's select must fail (``make equivalence-select-fault``)
    * - Idle power
      - The sign-off power check on the idle window meets the idle targets of the section Clock gating (``make idle-power``)
    * - Constrained endpoints (CI)

@@ -182,3 +182,36 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - not read
      - release_1_1_1.rst
+   * - release 1.2, don't-use trial with every xp and x1p5 group lifted, outline of release 1.1.1
+     - 3ee5f52
+     - final layout, flow timing
+     - 45,199 synthesized
+     - +36.2 (flow, SS)
+     - 0
+     - +12.1 (flow, FF)
+     - 1 edge by 1 track, free tracks
+     - 0
+     - 8,526 final
+     - release_1_2.rst
+   * - release 1.2, hold selects removed, first new outline with an even row count
+     - fbd9784
+     - final layout, flow timing
+     - 43,464 synthesized
+     - +36.0 (flow, SS)
+     - 0
+     - +8.0 (flow, FF)
+     - 1 edge by 1 track, free tracks
+     - 0 (8 M4 spacing faults at the keep-out, not counted by the router)
+     - 9,354 final
+     - release_1_2.rst
+   * - release 1.2 from an empty folder, recorded and release runs
+     - fbd9784
+     - SIGNOFF PASS (recorded 28 passed, release 29 passed)
+     - 54,971 placed
+     - +31.1 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF, every mode)
+     - 7 edges over adjusted capacity, free tracks
+     - 0
+     - 8,444
+     - release_1_2.rst

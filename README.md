@@ -4,48 +4,49 @@
 
 ![Floorplan](doc/kvx_rx_floorplan.png)
 
-The picture is the floorplan of the final layout, drawn by `make pictures` from the final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan, and the routed layout, drawn by the final stage of the flow, is in `doc/kvx_rx_final.png`. Both pictures were drawn from the release 1.1 build at commit a27ea0d, whose floorplan this release keeps.
+The picture is the floorplan of the final layout, drawn by `make pictures` from the final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan, and the routed layout, drawn by the final stage of the flow, is in `doc/kvx_rx_final.png`. Both pictures were drawn from the release 1.2 build at commit b77a24c.
 
 ## Status
 
-Release 1.1.1 corrects the SHIFT constraints of release 1.1 and is **signed off** at commit 5e561f9. Release 1.1's SHIFT constraints held `scan_en` at 1, and OpenSTA with the kit's Liberty then gives no clock to the 11,220 register clock pins behind the register gates. The sign-off command timed those registers anyway, so release 1.1's signed-off SHIFT figures stand, but the committed SHIFT constraints, as the views check and a chip team read them, did not. SHIFT now times `scan_en` as an input (specification, section Constraints), and `make check-constrained` checks every mode's constraints in OpenSTA in CI and in `make signoff`. The RTL is still frozen at commit 3ee5f52.
+Release 1.2 makes the block 8.4% smaller with the same function and is **signed off** at commit b77a24c. The hold selects went from the 24 groups of gated banks whose gate enable equals their load condition (4,618 flops), and synthesis and layout may now use the kit's xp and x1p5 logic cells, with the HB hold buffers still barred for their weak drive. Standard-cell area at synthesis fell by 16.9%, 7.6% from the selects and 9.3% from the cells, and the outline was frozen again at 193.104 x 120.690 um (23,305.7 um2, from 25,437.9 um2). No port, register map entry or cycle changes: the synthesized netlist is proved equal to the RTL of release 1.0 and, through release 1.1.1's own netlist and register by register, to that of release 1.1.1, and the testbench is release 1.1.1's. The RTL is frozen at fbd9784.
 
-From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` at commit 5e561f9 gave SIGNOFF PASS (28 checks passed), and every own check of that run passed, the idle window and the proof against release 1.0 included. `signoff run signoff/kvx_rx.toml --release` on the same build gave SIGNOFF PASS (29 passed). An earlier recorded run at 9af1260 had failed only `crossings`, on three crossings that SHIFT now shows, and commit 3434ca9 lists them. The layout of 5e561f9 equals that of 9af1260 byte for byte, and the figures below come from the run at 5e561f9. `runs/release_1_1_1.rst` records both runs with the SHIFT before-and-after table. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
+From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` at commit b77a24c gave SIGNOFF PASS (28 checks passed), and every own check of that run passed, the idle window and the three release proofs included. `signoff run signoff/kvx_rx.toml --release` on the same build gave SIGNOFF PASS (29 passed, record 20 of 20). The figures below come from those runs and from the views and first-tree checks on the same layout, byte for byte. `runs/release_1_2.rst` records the area split, the causes, the trials and the before-and-after table. The level is flat, so the sign-off run's timing is the flat timing of the whole block.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Power at the workload, M400 at TT | at most 64 mW | 26.55 mW (estimate, clock tree 5.10, other 2.68) | sign-off power, goals |
-| Power idle, every clock running | at most 20.58 mW (a quarter of 1.0's 82.35) | 9.42 mW (estimate) | `make idle-power` |
-| Registers plus clock tree, idle | at most 11.88 mW (half of 1.0's 23.76) | 7.74 mW | `make idle-power` |
-| Function against release 1.0 | equal | proved, memory wrappers aside | `make equivalence-release` |
+| Standard-cell area at synthesis | at least 5% below release 1.1.1's 7,607.6 um2 | 6,324.5 um2 (-16.9%) | `make area-split` |
+| Power at the workload, M400 at TT | at most 64 mW | 24.90 mW (estimate, clock tree 4.02, other 2.12) | sign-off power, goals |
+| Power idle, every clock running | at most 20.58 mW (a quarter of 1.0's 82.35) | 8.40 mW (estimate) | `make idle-power` |
+| Registers plus clock tree, idle | at most 11.88 mW (half of 1.0's 23.76) | 6.72 mW | `make idle-power` |
+| Function against releases 1.1.1 and 1.0 | equal | proved, memory wrappers aside | `make equivalence-release` |
 | NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | sign-off goals, bench workload |
 | Event after the last write response | at most 6 cycles | 5 | sign-off goals, bench workload |
 | Bench on RTL and netlists | every run passes | 12 of 12, gatesim 24 of 24 | sign-off bench, gatesim |
-| Coverage | 90% of lines and branches | 99.4% and 93.7% | sign-off coverage |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one listed survivor), 20 of 20 | sign-off mutants |
-| Setup at SS, all modes | slack of at least 0 | +42.8 ps (M400 and M200), +318.7 ps (SHIFT) | sign-off slack |
-| Hold at SS and FF, all modes | slack of at least 0 | +10.9 ps at FF in every mode | sign-off slack |
-| Clock skew per domain, every mode | at most 80 ps | 46.5 core, 43.1 net, 15.1 APB | `make clock-figures` |
-| Insertion delay, core_clk | at most 350 ps | 315.5 ps | `make clock-figures` |
-| Insertion delay, net from either MAC pin | at most 420 ps | 322.6 (M400), 329.1 (M200) | `make clock-figures` |
-| Net insertion, M400 against M200 | within 25 ps | 6.5 ps | `make clock-figures` |
-| Clock-pin slew at TT | at most 60 ps | 32.2 ps | sign-off clocks |
-| Static IR drop | at most 3% per rail | 0.45% worst rail (estimate) | sign-off ir |
+| Setup at SS, all modes | slack of at least 0 | +31.1 ps (M400 and M200), +290.7 ps (SHIFT) | sign-off slack |
+| Hold at SS and FF, all modes | slack of at least 0 | +11.3 ps at FF in every mode | sign-off slack |
+| Clock skew per domain, every mode | at most 80 ps | 31.1 core, 34.0 net, 7.4 APB | `make clock-figures` |
+| Insertion delay, core_clk | at most 350 ps | 314.1 ps (346.3 at the first tree) | `make clock-figures`, `make clock-figures-cts` |
+| Insertion delay, net from either MAC pin | at most 420 ps | 311.9 (M400), 319.4 (M200) | `make clock-figures` |
+| Net insertion, M400 against M200 | within 25 ps | 7.6 ps | `make clock-figures` |
+| Clock-pin slew at TT | at most 60 ps | 43.0 ps | sign-off clocks |
+| Static IR drop | at most 3% per rail | 0.54% worst rail (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | none | sign-off drc, lvs, routing |
 | SLVT share | at most 32% | 0% | `make vt-mix` |
-| Outline and utilization | 1.6:1 at 52% | 201.744 x 126.090 um (25,437.9 um2), 52.76% | `make check-floorplan` |
+| Outline and utilization | 1.6:1 at 52% | 193.104 x 120.690 um (23,305.7 um2), 51.89% | `make check-floorplan` |
 | Memory gates | beside their pins, on the pin face | 21 of 21 | `make check-floorplan` |
-| Scan | 16 chains within 10%, 100 MHz | 813 to 816 flops, flush passes | `make scan-flush` |
+| Scan | 16 chains within 10%, 100 MHz | 808 to 820 flops, flush passes | `make scan-flush` |
 | Control outputs known after each reset | no X | none unknown | `make reset-x` |
 | Constraints in every mode | every register and memory clock pin clocked, no unconstrained endpoint | 13,078 and 21 clocked, 0 unconstrained, in M400, M200 and SHIFT | `make check-constrained` |
 | Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615 ps | `make rate-switch-netlist`, `make rate-switch-handoff` |
-| Cells | about 48,000 planned | 48,514 at synthesis (+1.1%) | `make size`, sign-off size |
+| Cells | about 41,800 planned (48,000 up to release 1.1.1) | 41,820 at synthesis | `make size`, sign-off size |
 
-Power rests on the memories' typical-only views, which charge every clock edge the same whether or not the memory is accessed. The memory saving is therefore an estimate, and a real memory draws less with its enable low, so the saving in silicon is smaller. The clock targets were also judged at the first tree, on the flow's estimate of the wires (`make clock-figures-cts` at 5e561f9). Core insertion read 350.1 ps and net skew 81.9 ps there, 0.1 and 1.9 ps over, the same as at release 1.1. The routed and extracted tree meets both with margin, as the table shows, and the first-tree miss stands in `signoff/pending`.
+Power rests on the memories' typical-only views, which charge every clock edge the same whether or not the memory is accessed, so the memory figures are estimates. The first-tree clock figures, which release 1.1.1 missed by 0.1 and 1.9 ps, are met on this layout with no change to the tree settings.
 
-Open: `make views-check` fails on one arc. The SS timing models are 13.8 to 14.0 ps pessimistic on the hold fall arc of `rx_tvalid` in each mode, against 8 ps allowed, because the model writer's delay calculator gives a cell with two inputs on one net the delay of both switching together and OpenSTA that of one. Timed flat in the router that writes them, the models agree within 0.65 ps (`make views-check-router`). It stands in `signoff/pending`. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). The report FIFO's survivor of release 1.1 is now caught by the CRC run. Not checked: the memory gates beyond the bench, since the proof against release 1.0 takes the memory wrappers of this release; bits 7 to 15 of a window report's base; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
+Open: `make views-check` fails on one arc. The SS timing models are 16.2 ps pessimistic on the hold rise arc of `noc_awready` in M400 and M200, against 8 ps allowed, on a path through two AOI221xp5 cells to which OpenSTA gives 15.2 ps more than the router that writes the models. Timed flat in that router, the models agree within 0.96 ps (`make views-check-router`). It stands in `signoff/pending`. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). Not checked: the memory gates beyond the bench, since the release proofs take the memory wrappers of this release; bits 7 to 15 of a window report's base; the drop of an ungated pattern on the new outline; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
 
-Release 1.0 is commit 1d539fc (tag `v1.0`), signed off at 85.2 mW, and release 1.1 is commit 8712824 (tag `v1.1`), signed off at 26.6 mW. Release 1.1.1 was built and signed off at commit 5e561f9, whose design and scripts later commits keep. To rebuild any of them, check out its commit in a worktree of its own with an empty `build/` and run `make signoff`.
+Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was built and signed off at commit 5e561f9, and release 1.2 at commit b77a24c. To rebuild any of them, check out its commit in a worktree of its own with an empty `build/` and run `make signoff`.
 
 ## Building
 
@@ -67,15 +68,16 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make views-report` | LEF size, pins, supply pins and obstructions, and the same ports in the LEF, GDS and netlist, in `build/views/report.txt` |
 | `make pictures` | the floorplan picture above, from the final DEF |
 | `make rate-switch-handoff` | the rate-switch test on the hand-off netlist |
-| `make size` | synthesized cells against the planned 48,000 |
+| `make size` | synthesized cells against the planned 41,800 |
+| `make area-split` | standard-cell area at synthesis by unit and kind, hold selects among them |
 | `make formal` | the proof of where the parser's surviving mutant can act |
 | `make own-checks` | scan flush, reset state, Vt mix and rate switch on a netlist (`CHECK_NETLIST`) |
 | `make clock-figures` | skew and insertion delay per clock domain on the routed layout (`make clock-figures-cts` at the first tree) |
 | `make idle-power` | sign-off power in the workload run's idle window, with the idle goals |
-| `make equivalence-release` | the synthesized netlist proved equal to the release 1.0 RTL |
+| `make equivalence-release` | the synthesized netlist proved equal to the RTL of releases 1.0 and 1.1.1, the latter through its netlist (`make equivalence-paired`, register by register); `make equivalence-select-fault` takes the landing descriptor's select out and must fail |
 | `make clock-latency` | insertion delay of every clock at SS and FF, with the sign-off driving cell on the clock pins and without one |
 | `make model` | the two protocol models (not in CI) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run, the idle window, the proof against release 1.0 and every own check on the final netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run, the idle window, the release proofs and every own check on the final netlist (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every result and is never committed. It may be a link to a cache folder.
 
