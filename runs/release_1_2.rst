@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 makes the block smaller with the same function. No port, register map entry or cycle of any register changes, and the testbench is that of release 1.1.1. Two causes were worked, in the order of the area that the split at synthesis showed: the hold selects of gated banks whose enable equals their load condition, and the bar on the kit's xp and x1p5 cells. The RTL was frozen again at fbd9784 and the synthesis lists at 7d630ee, and the outline was frozen again at 432555f. The signed-off build is commit b77a24c, and later commits change documents, ``signoff/pending`` and the run table only.
+Release 1.2 makes the block smaller with the same function. No port, register map entry or cycle of any register changes, and the testbench is that of release 1.1.1. Two causes were worked, in the order of the area that the split at synthesis showed: the hold selects of gated banks whose enable equals their load condition, and the bar on the kit's xp and x1p5 cells. The RTL was frozen again at fbd9784, because the select removal is a change of the RTL and the outline is sized from the freeze's synthesis. The synthesis lists were fixed at 7d630ee and the outline frozen again at 432555f. The signed-off build is commit b77a24c, and later commits change documents, ``signoff/pending`` and the run table only.
 
 Area split at synthesis
 -----------------------
@@ -216,6 +216,8 @@ Every own check of that run passed: the idle window's goals (6 of 6), the scan c
 
    PASS  record       20 of 20 items passed
    SIGNOFF PASS kvx_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty home folder, in a fresh clone) passed 13 of 13 steps at b77a24c in 677 s and at ee7bddd in 561 s.
 
 The locked testbench found no new survivor among the mutants, which the command drew again for this RTL (29 of 30, the parser survivor of release 1.0 remaining, and 20 of 20 in control). Branch coverage rose from 93.7% to 98.6%, since the branches of the removed selects are gone.
 
