@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 48,000 cells
-cells = 96000
+# twice the planned 41,800 cells
+cells = 83600
 
 [limits]
 ir_drop_pct = 3
@@ -109,4 +109,4 @@ max = 6
 # outline fixed at RTL freeze, 1.6:1 at 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 25438
+max = 23306
