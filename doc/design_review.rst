@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, and a fifth, of the area recovery of release 1.2, added DR-38 to DR-42. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, and a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -268,3 +268,39 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Those banks keep their selects, the final cell area is recorded with the synthesized one, and the cells that repair and the ECO may use for hold are stated in the tool notes.
      - Specification table of gated banks, run record of release 1.2
 
+.. list-table:: Sixth review, functional ECO
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-43
+     - The plan added bench runs for the clear cases, but the bench already has twelve runs, the limit of the sign-off command, and an extra bench does not count at a release, so the ECO's design check would fail.
+     - serious
+     - The clear cases are steps of the ``apb`` and ``reset_core`` runs. The ``workload`` run stays as it is, because the idle window is cut from it.
+     - sign-off design and bench checks on the patched RTL and on the ECO netlist
+   * - DR-44
+     - The plan carried every own check of release 1.2 to the ECO, the proofs against releases 1.0 and 1.1.1 among them. After one accepted chunk a write to 0x050 clears ``stat_count[0]`` while the reference keeps 1, so the proof fails on the ECO, and run on release 1.2's netlist it proves nothing about the ECO.
+     - serious
+     - The release proofs stay in release 1.2's run. A copy of the patched RTL with the clear strobe tied to zero is proved equal to the RTL of b77a24c, and the own checks that carry over to the ECO are named.
+     - the tie-off proof in ``make signoff``, which must fail with the strobe live
+   * - DR-45
+     - A clear that meets a count pulse in the same core cycle cannot be seen at the ports, because the request reaches the core through a synchronizer from the asynchronous ``pclk``. A design that loses the pulse looks like a correct one whose request came a cycle later, and a bench that sees only the ports passes on it.
+     - serious
+     - The Interface document gives the rule at the ports (after the write the counter holds at least the events after ``apb_pready`` and at most those after ``apb_psel`` rose) and the same-cycle rule as the register's behaviour. A concurrent assertion with a cover in the register block checks the same-cycle rule in every run.
+     - assertion ``clear_counts_pulse`` and cover ``clear_meets_pulse`` in the bench runs, mutants on the patched RTL
+   * - DR-46
+     - The plan started the frozen table at release 1.2's final database, which the router writes in a form that neither the sign-off command nor OpenROAD reads, so the frozen check could not run and would fail.
+     - serious
+     - The frozen table starts at release 1.2's final DEF, and the ECO passes layouts between tools as DEF.
+     - sign-off frozen check on the ECO
+   * - DR-47
+     - The plan replaced the fan-in cone of the result data and the whole cone of each counter bit. A write already returns zero data, so the result data does not change, and its cone (the read multiplexer over eleven words, about 150 to 250 cells) and the five 32-bit incrementers (about 300 to 400 cells) would be replaced for nothing, with hold buffers on top, against a budget of 550 added cells.
+     - serious (estimate)
+     - The result data is left out, only cells that differ are added and the incrementers stay. The size of each changed cone in the patched synthesis is recorded.
+     - frozen figures of the ECO's sign-off, run record of the ECO
+
+Not checked by the sixth review: the Specification, the RTL modules other than the APB decode, the constraints, the flow hooks other than the hold ECO, whether the frozen placement check counts fill cells that are removed and replaced, setup and hold on the new paths, and the run time of ``make signoff`` with the ECO.

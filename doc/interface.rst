@@ -321,7 +321,7 @@ Each transfer and layer has an expected count, a committed count (15 bits each) 
 Registers
 ---------
 
-Addresses are byte offsets. A write to a read-only register, a read of a write-only one, or an access to an unlisted address completes with PSLVERR and no effect. Every register except ``ID`` and ``STATUS`` lives in the core domain. An access to one of them while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. After a core reset, the first access can wait for up to about five ``pclk`` cycles after ``STATUS[0]`` falls. Accesses that wait for the core (``XLAT_COMMIT``, ``EXPECT``, ``WINDOW_STATUS`` and ``XFER_START``) have no time-out.
+Addresses are byte offsets. A write to a read-only register, a read of a write-only one, or an access to an unlisted address completes with PSLVERR and no effect. A read of a WC register returns its value, and a write of any value clears it. Every register except ``ID`` and ``STATUS`` lives in the core domain. An access to one of them while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. After a core reset, the first access can wait for up to about five ``pclk`` cycles after ``STATUS[0]`` falls. Accesses that wait for the core (``XLAT_COMMIT``, ``EXPECT``, ``WINDOW_STATUS`` and ``XFER_START``) have no time-out.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -372,26 +372,26 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
      - [15:0] window base (0 unless bit 16 is set), [16] slot holds the selected layer, [17] layer done, [18] slot held by another layer
    * - 0x050
      - ``CNT_ACCEPTED``
-     - RO
+     - WC
      - Chunks accepted
    * - 0x054
      - ``CNT_DUPLICATE``
-     - RO
+     - WC
      - Duplicates dropped
    * - 0x058
      - ``CNT_REPORTED``
-     - RO
+     - WC
      - Reports sent on ``rtx_``
    * - 0x05C
      - ``CNT_EVENTS``
-     - RO
+     - WC
      - Events sent on ``evt_``
    * - 0x060
      - ``CNT_NOC_ERRORS``
-     - RO
+     - WC
      - Write responses with SLVERR or DECERR
 
-Counters are 32 bits, wrap, and are cleared by the core reset only.
+Counters are 32 bits and wrap. The core reset clears all five, and a write to a counter clears that counter alone. The write completes without PSLVERR once the clear has taken effect. An event whose count reaches the counter in the core cycle of the clear is counted after the clear, so the counter then holds 1 and no event is lost. That cycle lies behind the synchronizer of the APB crossing and cannot be seen at the ports, where the outcome is the one given in the section Requests that meet. A counter write while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect, as for every core-domain register. Release 1.2 has no write access to the counters and answers a write to one of them with PSLVERR.
 
 ``XFER_START`` completes once the start has taken effect. The core side stops taking landed chunks of every transfer, waits until every accepted chunk of the named transfer has been counted in readiness, then sets the transfer's generation to the written value, clears its 128 done bits, frees its 32 tracker slots and zeroes its 128 readiness entries, and resumes. Software issues it before the sender starts the transfer.
 
@@ -449,6 +449,9 @@ Requests that meet
    * - Window status
      - ``WINDOW_STATUS`` read and chunks of the selected page
      - The read returns the state of one cycle during the access.
+   * - Statistics counter
+     - A write to the counter and the events that it counts
+     - After the write the counter holds at least the events that completed after ``apb_pready`` of the write, and at most those that completed after its ``apb_psel`` rose.
 
 Resets
 ------

@@ -127,6 +127,8 @@ The APB3 slave runs on ``pclk``. It serves ``ID`` and ``STATUS`` itself and pass
 
 ``XFER_START`` is sequenced in the core domain. Admission stops taking landed chunks of all transfers. The command then waits until admission is empty and the transfer's count of accepted chunks not yet counted in readiness is zero. It then sets the transfer's generation, clears its 128 done bits, frees its 32 slots, zeroes its 64 readiness words, releases admission and completes the access. The count is kept per transfer in the egress. It rises when a chunk is accepted and falls when the readiness write that carries the chunk is done, by the number of chunks merged into it. Waiting for outstanding writes alone would miss a chunk between acceptance and its AW, and a response between its handshake and its readiness write.
 
+The five statistics counters are kept in the register block. Each counts a one-cycle pulse (``stat_pulse``), registered from the place where its event happens: the admission decision for accepted chunks and duplicates, the ``rtx_`` and ``evt_`` handshakes, and a write response with SLVERR or DECERR. From release 1.3 a write to a counter clears it. The access sequencer raises the clear strobe of the addressed counter (``stat_clear``) for one cycle in its decode state, never while the core reset is asserted, and the access error of that write stays low. At that edge the counter loads zero plus the pulse of the same cycle. A pulse that meets the clear is therefore counted after it, and the counter holds 1. The access then finishes as any other write, so its acknowledge follows the clear. The result data is unchanged, since a write already returns zero. In release 1.2 every write to a counter is an access error. What is seen at the ports is given in the Interface document, section Registers.
+
 Pipeline and throughput
 -----------------------
 
@@ -635,12 +637,14 @@ Hold selects
      - the word decode is left out of the enable
    * - Statistics counters
      - 160 (5)
-     - reset or ``stat_pulse``
-     - reset or ``stat_pulse``
+     - reset, ``stat_pulse`` or ``stat_clear``
+     - reset, ``stat_pulse`` or ``stat_clear``
      - removed
      - same signal
 
 Selects are removed from 4,618 flops in 24 groups of banks. Their saving and the proof that the netlist is equal to the RTL of releases 1.1.1 and 1.0 are in the run record of release 1.2.
+
+Release 1.3 adds the clear to the statistics counters. Their enable and load condition both gain ``stat_clear``, and on a clear the D path gives zero plus ``stat_pulse``. The two change together, so the counters still have their enable equal to their load condition and keep no select.
 
 The rules for an enable are these.
 
@@ -1092,10 +1096,25 @@ The clock gates of release 1.1 add 1,298 cells: 389 gates and the logic of their
 
 Release 1.2 takes the hold selects out of the banks whose gate enable equals their load condition (see Clock gating), and synthesis may use the kit's xp and x1p5 logic cells. At 64 entries the count falls to 41,820, 12.9% under 48,000, with the function unchanged and proved equal to releases 1.1.1 and 1.0. The planned size is therefore corrected to 41,800, and ``make size`` holds the count to it. Raising ``OUTSTANDING`` to bring the count back toward 48,000 would add entries that the throughput does not need.
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 makes the statistics counters clearable by a write (see APB registers) and is built as an ECO on the routed layout of release 1.2 (commit b77a24c). No register, clock gate, scan flop or clock-tree sink is added, and the outline, pins and LEF of release 1.2 stay, so the chip's floorplan does not change.
+
+The frozen RTL, testbench and scripts of release 1.2 are not edited, and make still rebuilds release 1.2's database from them. The change is a patch in ``eco/``, which make applies to a copy of the RTL, the reference model and the testbench. The patched RTL is synthesized by the same script as release 1.2.
+
+The ECO starts from the final layout of release 1.2, after its hold ECO, which make rebuilds byte for byte from the frozen sources. Layouts pass between tools and to sign-off as DEF, because neither the sign-off command nor OpenROAD reads the router's own database. The ECO script finds by query and replaces only the logic whose next-state function changed: the 160 counter bits, the five counter gate enables and the access error. Every other start cell stays, among them the counters' incrementers and the read multiplexer in front of the result data, which does not change. Only cells that differ are added. New cells and nets take a prefix of their own (``eco_clear_``), distinct from that of the hold ECO, and start cells left driving nothing would be removed. Because each changed next-state function is the old one gated by the clear strobe, the change is made at the flop and gate pins: every old D and enable net keeps its driver and feeds the new gate, so no start cell is left without a load.
+
+The new cells are placed with every start cell locked. Global routing runs incrementally, every net whose pins changed is routed again, and fill and supply connections are restored. Setup and hold are repaired with the layout's don't-use list while the clock-tree cells and clock gates are held. The ECO writes its DEF, GDS, SPEF and views to a build folder of its own and leaves the build of release 1.2 as it is. It may add at most 550 cells (1% of release 1.2's placed cells) and reroute at most 5% of the nets. Both counts are recorded, with the size of each changed cone in the patched synthesis.
+
+The ECO has its own sign-off configuration with the same locked limits and modes, and it compares the final netlist with the patched RTL's synthesis. Its ``[frozen]`` table starts at release 1.2's final DEF and holds the ports, pins and pin order, the outline, placement, the clock tree and the upper grid (V7, M8, V8 and M9). Each start cell that the ECO removes or moves would be listed there by name with its reason. The new cells take sites that fill cells held, and the frozen placement does not count fill cells. One deliberate fault takes the clear out of the counter gate enables in the patch, and the bench must fail on it.
+
+Release 1.2's proofs against releases 1.0 and 1.1.1 stay in release 1.2's run, because a cleared counter differs from theirs. For the ECO, a copy of the patched RTL with ``stat_clear`` tied to zero is proved equal to the RTL of b77a24c, which shows that nothing but the clear has changed. The patched RTL with the strobe live must fail the same proof. The own checks that carry over to the ECO layout are scan shift, four-state reset, the rate-switch netlist test, Vt mix, clock figures, floorplan rules and constrained endpoints. ``make signoff`` builds and signs off release 1.2, then applies the ECO and signs it off as well.
+
 Verification
 ------------
 
-The self-checking testbench is written from this specification and the Interface document by an engineer other than the RTL's author. It checks each NoC write, report, event and register read against a reference model of the block. It has twelve runs, each selected by ``+test=NAME``.
+The self-checking testbench is written from this specification and the Interface document by an engineer other than the RTL's author. It checks each NoC write, report, event and register read against a reference model of the block. It has twelve runs, each selected by ``+test=NAME``. Twelve is the limit of the sign-off command, so the clear cases of release 1.3 are steps of the ``apb`` and ``reset_core`` runs in the patched bench. The ``workload`` run is left as it is, because the idle window is cut from it.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1109,7 +1128,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``reset_net``
      - Net reset alone in mid-chunk and with five chunks landed. Landed chunks are kept, ``rx_credit_init`` is high during the reset, the transport drops the partial chunk, credits match the free slots, and a chunk starts in the first cycle after the reset.
    * - ``reset_core``
-     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified.
+     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified. From release 1.3 these accesses include counter writes.
    * - ``reset_apb``
      - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
    * - ``crc``
@@ -1123,9 +1142,11 @@ The self-checking testbench is written from this specification and the Interface
    * - ``readiness``
      - Responses A-B-A and A-B-C-A on shared words, two layers of one word finishing in one write with ``evt_ready`` held low, ``EXPECT`` loads racing responses and arriving after the last response.
    * - ``apb``
-     - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters.
+     - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. From release 1.3 each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
    * - ``rate_switch``
      - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
+
+The same-cycle rule of a counter clear cannot be seen at the ports, so from release 1.3 the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The bench runs must reach that cover. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
 
 Rate-switch netlist test
 ~~~~~~~~~~~~~~~~~~~~~~~~
