@@ -282,5 +282,37 @@ IDLE_CONFIG := signoff/kvx_rx_idle.toml
 idle-power: final
 	signoff run $(IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/idle
 
+# Release 1.3: the counter clear as a patch on a copy of the RTL, the model and the testbench, and an ECO on the
+# final layout of release 1.2, which the stages above still build from the frozen sources
+KVX_ECO := build/eco
+KVX_ECO_DESIGN := $(KVX_ECO)/design
+KVX_ECO_CONFIG := signoff/kvx_rx_eco.toml
+KVX_ECO_PATCH := eco/counter_clear.patch
+
+-include tools/eco.mk
+
+.PHONY: eco-design eco-bench eco-mutants
+eco-design: $(KVX_ECO_DESIGN)/design.json
+
+$(KVX_ECO_DESIGN)/sources.sha256: kvx-content
+	$(call kvx_stamp,design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv constraints/*.sdc)) \
+		$(KVX_ECO_PATCH))
+
+# the copy's design file names the copy's sources
+$(KVX_ECO_DESIGN)/design.json: $(KVX_ECO_DESIGN)/sources.sha256
+	rm -rf $(addprefix $(KVX_ECO_DESIGN)/,rtl tb macros constraints)
+	cp -r rtl tb macros constraints $(KVX_ECO_DESIGN)/
+	patch -p1 --no-backup-if-mismatch -d $(KVX_ECO_DESIGN) < $(KVX_ECO_PATCH)
+	sed -E -e 's#"(rtl|tb|macros)/#"$(KVX_ECO_DESIGN)/\1/#g' -e 's#"inc": \["tb"\]#"inc": ["$(KVX_ECO_DESIGN)/tb"]#' \
+		design.json > $@.new
+	! grep -E '"(rtl|tb|macros)/' $@.new
+	mv $@.new $@
+
+eco-bench: $(KVX_ECO_DESIGN)/design.json
+	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+
+eco-mutants: $(KVX_ECO_DESIGN)/design.json
+	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco_mutants
+
 clean:
 	rm -rf build/*
