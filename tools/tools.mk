@@ -154,9 +154,12 @@ $(KVX_FLOW_DIR)/final.done: $(KVX_FLOW_DIR)/final.sha256
 # hand-off views from the final database: GDS, LEF, netlist, SPEF, and constraints and a timing model of each
 # mode, every corner and mode in a session of its own, from the constraints in constraints/views, which set no
 # driving cell on any input
+# (the ECO of release 1.3 writes its own views from its own layout through these two variables)
 KVX_VIEWS := build/views
 KVX_VIEW_MODES := m400 m200 shift
-KVX_VIEW_RUN = KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SPEF=$(KVX_FLOW_DIR)/final_timing_m400.spef \
+KVX_FINAL_DONE := $(KVX_FLOW_DIR)/final.done
+KVX_FINAL_SPEF := $(KVX_FLOW_DIR)/final_timing_m400.spef
+KVX_VIEW_RUN = KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SPEF=$(KVX_FINAL_SPEF) \
 	laypnr -threads 2 -no_init -exit flow/views.tcl
 
 .PHONY: views
@@ -164,40 +167,40 @@ views: $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.v $(K
 	$(foreach mode,$(KVX_VIEW_MODES),$(KVX_VIEWS)/kvx_rx_$(mode).sdc $(KVX_VIEWS)/kvx_rx_$(mode)_ss.lib \
 	$(KVX_VIEWS)/kvx_rx_$(mode)_ff.lib)
 
-$(KVX_VIEWS)/kvx_rx.gds: $(KVX_FLOW_DIR)/final.done
+$(KVX_VIEWS)/kvx_rx.gds: $(KVX_FINAL_DONE)
 	@mkdir -p $(@D)
 	cp $(KVX_FINAL)/6_final.gds $@
 
-$(KVX_VIEWS)/kvx_rx.spef: $(KVX_FLOW_DIR)/final.done
+$(KVX_VIEWS)/kvx_rx.spef: $(KVX_FINAL_DONE)
 	@mkdir -p $(@D)
-	cp $(KVX_FLOW_DIR)/final_timing_m400.spef $@
+	cp $(KVX_FINAL_SPEF) $@
 
-$(KVX_VIEWS)/kvx_rx.v: $(KVX_FLOW_DIR)/final.done tools/checks_netlist.tcl
+$(KVX_VIEWS)/kvx_rx.v: $(KVX_FINAL_DONE) tools/checks_netlist.tcl
 	@mkdir -p $(@D)
 	KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_NETLIST=$@ laypnr -threads 2 -no_init -exit tools/checks_netlist.tcl > $@.log 2>&1
 
-$(KVX_VIEWS)/kvx_rx.lef: $(KVX_FLOW_DIR)/final.done flow/views.tcl
+$(KVX_VIEWS)/kvx_rx.lef: $(KVX_FINAL_DONE) flow/views.tcl
 	@mkdir -p $(@D)
 	KVX_VIEW=lef KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FINAL_DONE) flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FINAL_DONE) flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=liberty KVX_CORNER=SS KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ss KVX_OUT=$@ \
 		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FINAL_DONE) flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=liberty KVX_CORNER=FF KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ff KVX_OUT=$@ \
 		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # the signed-off constraints of each mode written out in the same way, which the views check holds the hand-off
 # constraints to
-$(KVX_VIEWS)/check/kvx_rx_%_signoff.sdc: $(KVX_FLOW_DIR)/final.done flow/views.tcl constraints/kvx_rx_%.sdc
+$(KVX_VIEWS)/check/kvx_rx_%_signoff.sdc: $(KVX_FINAL_DONE) flow/views.tcl constraints/kvx_rx_%.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
