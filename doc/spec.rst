@@ -1132,9 +1132,9 @@ The self-checking testbench is written from this specification and the Interface
    * - ``reset_apb``
      - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
    * - ``crc``
-     - Payload CRC failures reported with their fields, header CRC failures and length errors reported with their reason only, the stream stall while the report FIFO is full, and resends after each. Reports of every reason and layer events are then compared field by field with a planned list. Their layers (127, 96, 85, 64, 42 and 32 and single-chunk layers 8 to 15 and 112 to 119), transfers 0 to 3, sequences (0x0000, 0x5555, 0xAAAA, 0x7FFF, 0x8054 and 0xFFFF) and window bases 85 and 42 set and clear every bit of each field on every entry of the report FIFO, the admission report queue and the event FIFO, except bits 7 to 15 of the base, which would need a page of 128 to 32,768 accepted chunks. Window distances of 64, 32,767 and 32,768 are included.
+     - Payload CRC failures reported with their fields, header CRC failures and length errors reported with their reason only, the stream stall while the report FIFO is full, and resends after each. Reports of every reason and layer events are then compared field by field with a planned list. Their layers (127, 96, 85, 64, 42 and 32 and single-chunk layers 8 to 15 and 112 to 119), transfers 0 to 3, sequences (0x0000, 0x5555, 0xAAAA, 0x7FFF, 0x8054 and 0xFFFF) and window bases 85 and 42 set and clear every bit of each field on every entry of the report FIFO, the admission report queue and the event FIFO, except bits 7 to 15 of the base, which need a page of 128 to 32,768 accepted chunks. The ``window`` run sets and clears bits 7 to 14 at the ``rtx_`` port on one long page. Bit 15 would need more than the 32,767 chunks that a layer can hold. Window distances of 64, 32,767 and 32,768 are included.
    * - ``window``
-     - Reordering within the window, duplicates behind the base and with their bit set, window overflow reported with the chunk's own sequence and the base, base advance across the wrap of the arrival map, and an in-order stream on one page.
+     - Reordering within the window, duplicates behind the base and with their bit set, window overflow reported with the chunk's own sequence and the base, base advance across the wrap of the arrival map, and an in-order stream on one page. A page of 16,512 chunks sent in order is reported beyond its window each time its base reaches a power of two from 128 to 16,384, and the eight reports are compared with a planned list.
    * - ``slots``
      - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness.
    * - ``noc``

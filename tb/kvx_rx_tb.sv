@@ -1021,7 +1021,10 @@ module kvx_rx_tb;
   task automatic test_window();
     int order[$];
     int base;
-    watchdog_ns = 80000;
+    int first_report;
+    rtx_t net_planned[$];
+    rtx_t core_planned[$];
+    watchdog_ns = 200000;
     bring_up();
     resend_on_report = 0;
     first_block(600);
@@ -1030,6 +1033,7 @@ module kvx_rx_tb;
     open_layer(0, 12, 200);
     open_layer(0, 13, 48);
     open_layer(0, 14, 63 * 64 / 2 + 63);
+    open_layer(0, 15, 16384 + 128);
     ensure_translator();
     expect_all();
     set_noc(100, 100, 16, 48);
@@ -1075,6 +1079,24 @@ module kvx_rx_tb;
       foreach (order[i]) send_chunk(0, 13, order[i]);
     end
     wait_idle();
+
+    // long in-order page, reported at each power of two of its base from 128
+    // The page ends at base 16,512 to stay within the 32,767 chunks that a layer may hold, so bit 15
+    // of a reported base is never set.
+    first_report = seen_reports.size();
+    set_noc(100, 100, 8, 8);
+    for (int seq = 0; seq < layer_count[0][15]; seq++) begin
+      send_chunk(0, 15, seq);
+      if (seq + 1 >= 128 && ((seq + 1) & seq) == 0) begin
+        send_chunk(0, 15, seq + 1 + 64);
+        core_planned.push_back(planned_report(RTX_WINDOW, 0, 15, seq + 1 + 64, seq + 1));
+      end
+    end
+    wait_idle(10 * layer_count[0][15]);
+    check_planned_reports(first_report, net_planned, core_planned);
+    check_window(0, 15);
+    if (!model.event_seen[0][15]) fail("layer 15 did not complete after its in-order stream");
+    set_noc(100, 100, 16, 48);
 
     // runs of every length up to 63 closed at once by the chunk at the base
     base = 0;
