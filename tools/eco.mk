@@ -82,12 +82,14 @@ $(KVX_ECO_FLOW)/repair.done: $(KVX_ECO_FLOW)/repair.sha256
 
 # final database, DEF and GDS, timing of every mode on the extraction, and pictures
 $(KVX_ECO_FLOW)/final.sha256: $(KVX_ECO_FLOW)/repair.done kvx-content
-	$(call kvx_stamp,$(KVX_ECO_FLOW)/repair.done flow/eco_clear_final.tcl flow/report_modes.tcl flow/picture.tcl \
+	$(call kvx_stamp,$(KVX_ECO_FLOW)/repair.done flow/eco_clear_final.tcl flow/eco_clear_placed.tcl flow/report_modes.tcl flow/picture.tcl \
 		$(wildcard constraints/*.sdc))
 
 $(KVX_ECO_FLOW)/final.done: $(KVX_ECO_FLOW)/final.sha256
 	$(call KVX_ECO_RUN,eco_clear_final.tcl,4_final) KVX_ECO_INPUT=$(CURDIR)/$(KVX_ECO_FLOW)/3_repair.def \
 		> $(KVX_ECO_FLOW)/4_final.log 2>&1 || { tail -20 $(KVX_ECO_FLOW)/4_final.log; exit 1; }
+	$(call KVX_ECO_RUN,eco_clear_placed.tcl,4_placed) > $(KVX_ECO_FLOW)/4_placed.log 2>&1 \
+		|| { tail -20 $(KVX_ECO_FLOW)/4_placed.log; exit 1; }
 	$(KVX_FLOW_CLEAR) do-gds > $(KVX_ECO_FLOW)/4_gds.log 2>&1 || { tail -20 $(KVX_ECO_FLOW)/4_gds.log; exit 1; }
 	for mode in m400 m200 shift; do \
 		KVX_ODB=$(KVX_ECO_RESULTS)/6_final.odb KVX_SDC=constraints/kvx_rx_$$mode.sdc \
@@ -106,3 +108,32 @@ KVX_ECO_LAYOUT := KVX_FINAL=$(KVX_ECO_RESULTS) KVX_FINAL_DONE=$(KVX_ECO_FLOW)/fi
 
 eco-views: $(KVX_ECO_FLOW)/final.done
 	$(MAKE) --no-print-directory views $(KVX_ECO_LAYOUT)
+
+# The patched RTL with the clear strobe tied to zero, synthesized by the same script, proved against the RTL of
+# release 1.2 as release 1.0 is proved at release 1.2, which shows that nothing but the clear changed. The
+# patched netlist with the strobe live is the bad input, and the same proof must find the counters changed.
+KVX_RELEASE_1.2 := b77a24c
+KVX_EQ_ECO_ROOT := $(shell readlink -f build)/eq_eco
+KVX_ECO_TIED := $(KVX_EQ_ECO_ROOT)/tied
+
+.PHONY: equivalence-eco equivalence-eco-fault
+equivalence-eco: $(KVX_ECO_DESIGN)/design.json
+	rm -rf $(KVX_ECO_TIED)
+	mkdir -p $(KVX_ECO_TIED)/build/synth
+	cp -r $(KVX_ECO_DESIGN)/rtl $(KVX_ECO_DESIGN)/constraints $(KVX_ECO_TIED)/
+	sed -E 's/^(  assign stat_clear\[[0-4]\] = ).*;$$/\11'"'"'b0;/' $(KVX_ECO_DESIGN)/rtl/kvx_regs.sv > $(KVX_ECO_TIED)/rtl/kvx_regs.sv
+	diff $(KVX_ECO_DESIGN)/rtl/kvx_regs.sv $(KVX_ECO_TIED)/rtl/kvx_regs.sv | grep "^>"
+	test $$(diff $(KVX_ECO_DESIGN)/rtl/kvx_regs.sv $(KVX_ECO_TIED)/rtl/kvx_regs.sv | grep -c "^>") -eq 5
+	cd $(KVX_ECO_TIED) && gatesyn $(CURDIR)/tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	$(call kvx_eq_release_ref,1.2,$(KVX_EQ_ECO_ROOT)/1.2)
+	cp $(KVX_ECO_TIED)/build/synth/kvx_rx.v $(KVX_EQ_ECO_ROOT)/1.2/in/synth.v
+	cmp -s $(KVX_ECO_TIED)/build/synth/kvx_rx.v $(KVX_SYNTH_DIR)/kvx_rx.v \
+		&& echo "equivalence-eco: the tied copy's netlist is byte for byte release 1.2's" || true
+	$(call kvx_eq_release_run,$(KVX_EQ_ECO_ROOT)/1.2,0)
+
+equivalence-eco-fault: equivalence-eco $(KVX_ECO_SYNTH)/kvx_rx.v
+	rm -rf $(KVX_EQ_ECO_ROOT)/live
+	cp -r $(KVX_EQ_ECO_ROOT)/1.2 $(KVX_EQ_ECO_ROOT)/live
+	cp $(KVX_ECO_SYNTH)/kvx_rx.v $(KVX_EQ_ECO_ROOT)/live/in/synth.v
+	$(call kvx_eq_release_run,$(KVX_EQ_ECO_ROOT)/live,1)
+	grep -q "Found difference for PO: apb_pslverr" $(KVX_EQ_ECO_ROOT)/live/release.out
