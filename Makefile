@@ -110,7 +110,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+CI_STEPS ?= docs mutants eco-bench place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
 	check-constrained check-constrained-fault own-checks
 
 ci:
@@ -262,7 +262,7 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 
 # the whole run on the routed layout and the hand-off views, then the own checks on its netlist and extraction,
-# each run even when an earlier one fails
+# then the same for the ECO of release 1.3 and its release run, each run even when an earlier one fails
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: final views
 	@status=0; \
@@ -273,6 +273,8 @@ signoff: final views
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory equivalence-release || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-release || status=1; \
 	exit $$status
 
 # power in the workload run's idle window on the final layout, with the goals, whose bench and area figures come
@@ -313,6 +315,75 @@ eco-bench: $(KVX_ECO_DESIGN)/design.json
 
 eco-mutants: $(KVX_ECO_DESIGN)/design.json
 	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco_mutants
+
+# fan-in cones of the changed registers and gate enables, in release 1.2's synthesis and in the patched one
+KVX_CONE_GROUPS := $(foreach counter,0 1 2 3 4,--group counter_$(counter) 'u_regs\.stat_count\[$(counter)\]\[[0-9]+\]\$$_.*' D \
+	--group enable_$(counter) 'u_regs\.g_count\[$(counter)\]\.u_gate\.u_cell' ENA) --group access_error 'u_regs\.cross_error\$$_.*' D
+
+.PHONY: cone-size cone-size-fault
+cone-size: synth eco-synth
+	@mkdir -p $(KVX_ECO)
+	python3 scripts/cone_size.py $(KVX_SYNTH_DIR)/kvx_rx.v $(KVX_CONE_GROUPS) | tee $(KVX_ECO)/cones_release_1_2.txt; \
+		test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/cone_size.py $(KVX_ECO_SYNTH)/kvx_rx.v $(KVX_CONE_GROUPS) | tee $(KVX_ECO)/cones_release_1_3.txt; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# a group whose registers the netlist does not have
+cone-size-fault: eco-synth
+	! python3 scripts/cone_size.py $(KVX_ECO_SYNTH)/kvx_rx.v $(KVX_CONE_GROUPS) --group missing 'u_regs\.stat_total\[.*' D \
+		> $(KVX_ECO)/cones_fault.txt
+	grep -q "^problem: group missing matches no instance" $(KVX_ECO)/cones_fault.txt
+
+# the ECO's LEF against release 1.2's, pin by pin, and a copy with one supply strap shortened
+.PHONY: eco-lef eco-lef-fault
+eco-lef: views eco-views
+	python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/views/kvx_rx.lef
+
+eco-lef-fault: views eco-views
+	sed '0,/^\( *RECT  [0-9.]* 0 [0-9.]* \)120.69 ;/s//\1120.60 ;/' $(KVX_ECO)/views/kvx_rx.lef > $(KVX_ECO)/lef_fault.lef
+	test $$(diff $(KVX_ECO)/views/kvx_rx.lef $(KVX_ECO)/lef_fault.lef | grep -c "^>") -eq 1
+	! python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/lef_fault.lef > $(KVX_ECO)/lef_fault.txt
+	grep -q "^LEF COMPARE FAIL" $(KVX_ECO)/lef_fault.txt
+
+# The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
+# netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
+# view, constraints per mode and idle power. Views checks are run by hand (make views-check and the rest with
+# $(KVX_ECO_LAYOUT)).
+KVX_ECO_CHECKS := $(KVX_ECO)/checks
+KVX_ECO_RTL := $(KVX_ECO_DESIGN)/rtl/kvx_pkg.sv $(filter-out %/kvx_pkg.sv,$(sort $(wildcard $(KVX_ECO_DESIGN)/rtl/*.sv)))
+KVX_ECO_IDLE_CONFIG := signoff/kvx_rx_eco_idle.toml
+
+.PHONY: eco-checks eco-idle-power eco-check-floorplan
+eco-checks: eco-final eco-design
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) KVX_FINAL=$(KVX_ECO_RESULTS) \
+		CHECK_NETLIST=$(KVX_ECO_CHECKS)/6_final.v KVX_RTL='$(KVX_ECO_RTL)' || status=1; \
+	$(MAKE) --no-print-directory clock-figures CLOCK_RUN=eco CLOCK_DEF=$(KVX_ECO_RESULTS)/6_final.def \
+		CLOCK_SPEF=$(KVX_ECO_FLOW)/final_timing_m400.spef || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final KVX_FINAL=$(KVX_ECO_RESULTS) \
+		KVX_CONSTRAINED_DIR=$(KVX_ECO_CHECKS)/constrained || status=1; \
+	$(MAKE) --no-print-directory eco-idle-power || status=1; \
+	exit $$status
+
+eco-check-floorplan: eco-final eco-synth
+	KVX_DEF=$(KVX_ECO_RESULTS)/6_final_placed.def KVX_NETLIST=$(KVX_ECO_SYNTH)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+
+eco-idle-power: eco-final eco-design
+	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/eco_idle
+
+# release 1.3's sign-off, its own checks and the tie-off proof, each run even when an earlier one fails
+.PHONY: eco-signoff eco-release
+eco-signoff: eco-final eco-synth eco-design eco-views
+	@status=0; \
+	signoff run $(KVX_ECO_CONFIG) -j $(JOBS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	exit $$status
+
+eco-release: eco-final eco-synth eco-design
+	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release
 
 clean:
 	rm -rf build/*

@@ -130,3 +130,12 @@ scheme = "qualified"
 from = ["u_ingress.u_landing.desc_store", "u_ingress.u_report_fifo.storage"]
 reason = "landing descriptors and report words, read only behind the synchronized write pointer"
 
+
+# ECO size: at most 1% of release 1.2's 54,971 placed cells added, and at most 5% of its 56,984 nets rerouted
+[[goal]]
+figure = "cells_added"
+max = 550
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2849
