@@ -373,6 +373,23 @@ eco-check-floorplan: eco-final eco-synth
 eco-idle-power: eco-final eco-design
 	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/eco_idle
 
+# Static drop on release 1.2's layout with every clock gate open whose bank keeps its hold select: a measurement
+# copy of the final DEF takes each such gate's enable from a tie-high net, and sign-off's power and drop checks
+# run on it under a configuration of its own. The banks that have no select stay gated, because with their gate
+# open they load on every edge and the workload fails.
+KVX_IR_OPEN := build/ir_open
+
+.PHONY: ir-open-gates
+ir-open-gates: final
+	@mkdir -p $(KVX_IR_OPEN)
+	KVX_IR_INPUT=$(KVX_FINAL)/6_final.def KVX_IR_OUTPUT=$(KVX_IR_OPEN)/6_final.def \
+		KVX_IR_CLOSED=tests/cases/select_less_banks.txt openroad -exit -no_init scripts/ir_open_gates.tcl \
+		> $(KVX_IR_OPEN)/open_gates.log 2>&1 || { tail -20 $(KVX_IR_OPEN)/open_gates.log; exit 1; }
+	grep "^ir: [0-9]* gates opened" $(KVX_IR_OPEN)/open_gates.log
+	sed -e '/^design = /a name = "kvx_rx-open-gates"' -e 's|^def = .*|def = "$(KVX_IR_OPEN)/6_final.def"|' \
+		signoff/kvx_rx.toml > $(KVX_IR_OPEN)/kvx_rx_open_gates.toml
+	signoff run $(KVX_IR_OPEN)/kvx_rx_open_gates.toml --only power,ir -j $(JOBS) --out build/signoff/ir_open
+
 # release 1.3's sign-off, its own checks and the tie-off proof, each run even when an earlier one fails
 .PHONY: eco-signoff eco-release
 eco-signoff: eco-final eco-synth eco-design eco-views
@@ -380,6 +397,19 @@ eco-signoff: eco-final eco-synth eco-design eco-views
 	signoff run $(KVX_ECO_CONFIG) -j $(JOBS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory cone-size || status=1; \
+	$(MAKE) --no-print-directory eco-lef || status=1; \
+	exit $$status
+
+# the checks of release 1.2's hand-off views on the ECO's views, each run even when an earlier one fails
+.PHONY: eco-views-checks
+eco-views-checks: eco-views
+	@status=0; \
+	for target in views-check views-check-router views-report; do \
+		$(MAKE) --no-print-directory $$target $(KVX_ECO_LAYOUT) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory rate-switch-handoff KVX_HANDOFF_NETLIST=$(KVX_ECO)/views/kvx_rx.v \
+		KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) || status=1; \
 	exit $$status
 
 eco-release: eco-final eco-synth eco-design

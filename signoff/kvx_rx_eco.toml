@@ -139,3 +139,9 @@ max = 550
 [[goal]]
 figure = "nets_rerouted"
 max = 2849
+
+# the clear taken out of the counters' gate enables in the patch, which the bench must find
+[[fault]]
+patch = "tests/faults/counter_clear_enable.patch"
+build = "make eco-design"
+fails = "bench"
