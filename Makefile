@@ -262,7 +262,7 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 
 # the whole run on the routed layout and the hand-off views, then the own checks on its netlist and extraction,
-# then the same for the ECO of release 1.3 and its release run, each run even when an earlier one fails
+# then the same for the ECO of release 1.3 with its release run, each run even when an earlier one fails
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: final views
 	@status=0; \
@@ -274,7 +274,6 @@ signoff: final views
 	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory equivalence-release || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-release || status=1; \
 	exit $$status
 
 # power in the workload run's idle window on the final layout, with the goals, whose bench and area figures come
@@ -315,6 +314,43 @@ eco-bench: $(KVX_ECO_DESIGN)/design.json
 
 eco-mutants: $(KVX_ECO_DESIGN)/design.json
 	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco_mutants
+
+# The cover of a clear meeting a count pulse, which the sign-off bench compiles without: the patched copy built with
+# user coverage counted per instance (Verilator's own main sums the five counters' covers into one), the apb run,
+# and every counter's cover hit at least once. The workload run, which writes no
+# counter, is the bad input.
+KVX_ECO_COVER := $(KVX_ECO)/cover
+kvx_eco_files = $(shell python3 -c "import json; d = json.load(open('$(KVX_ECO_DESIGN)/design.json')); \
+	print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: eco-cover eco-cover-fault
+$(KVX_ECO_COVER)/bench: $(KVX_ECO_DESIGN)/design.json tests/cover_cells.sv
+	rm -rf $(KVX_ECO_COVER)/obj
+	@mkdir -p $(KVX_ECO_COVER)
+	verilator --cc --main --exe --timing --timescale 1ns/1ps --coverage-user -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module kvx_rx_tb --prefix Vbench --Mdir $(KVX_ECO_COVER)/obj \
+		-o bench -I$(KVX_ECO_DESIGN)/tb $(sort $(wildcard macros/*.sv)) tests/cover_cells.sv $(call kvx_eco_files) \
+		> $(KVX_ECO_COVER)/build.log 2>&1 || { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
+	sed -i -e 's|#include "verilated.h"|#include "verilated.h"\n#include "verilated_cov.h"|' \
+		-e 's|contextp->commandArgs(argc, argv);|&\n    contextp->coveragep()->forcePerInstance(true);|' \
+		$(KVX_ECO_COVER)/obj/Vbench__main.cpp
+	grep -q forcePerInstance $(KVX_ECO_COVER)/obj/Vbench__main.cpp
+	$(MAKE) -s -C $(KVX_ECO_COVER)/obj -f Vbench.mk -j $(JOBS) >> $(KVX_ECO_COVER)/build.log 2>&1 \
+		|| { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
+	cp $(KVX_ECO_COVER)/obj/bench $@
+
+$(KVX_ECO_COVER)/%.dat: $(KVX_ECO_COVER)/bench
+	$(KVX_ECO_COVER)/bench +verilator+seed+1 +test=$* +period_ns=0.8888 +verilator+coverage+file+$@.new \
+		> $(KVX_ECO_COVER)/$*.log 2>&1; grep "BENCH" $(KVX_ECO_COVER)/$*.log | tail -1
+	grep -q "^BENCH PASS" $(KVX_ECO_COVER)/$*.log
+	mv $@.new $@
+
+eco-cover: $(KVX_ECO_COVER)/apb.dat
+	python3 scripts/cover_hits.py $< --cover clear_meets_pulse --count 5
+
+eco-cover-fault: $(KVX_ECO_COVER)/workload.dat
+	! python3 scripts/cover_hits.py $< --cover clear_meets_pulse --count 5 > $(KVX_ECO_COVER)/fault.txt
+	grep -q "^COVER FAIL" $(KVX_ECO_COVER)/fault.txt
 
 # fan-in cones of the changed registers and gate enables, in release 1.2's synthesis and in the patched one
 KVX_CONE_GROUPS := $(foreach counter,0 1 2 3 4,--group counter_$(counter) 'u_regs\.stat_count\[$(counter)\]\[[0-9]+\]\$$_.*' D \
@@ -390,15 +426,22 @@ ir-open-gates: final
 		signoff/kvx_rx.toml > $(KVX_IR_OPEN)/kvx_rx_open_gates.toml
 	signoff run $(KVX_IR_OPEN)/kvx_rx_open_gates.toml --only power,ir -j $(JOBS) --out build/signoff/ir_open
 
-# release 1.3's sign-off, its own checks and the tie-off proof, each run even when an earlier one fails
+# Release 1.3's sign-off, then its release run beside its own checks, the tie-off proof, the cone sizes and the LEF
+# comparison, each run even when an earlier one fails. The release run reads only built files, so it is started
+# directly and its verdict is printed at the end.
 .PHONY: eco-signoff eco-release
-eco-signoff: eco-final eco-synth eco-design eco-views
+eco-signoff: eco-final eco-synth eco-design eco-views views
 	@status=0; \
 	signoff run $(KVX_ECO_CONFIG) -j $(JOBS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release > build/signoff/eco_release.log 2>&1 & \
+	release=$$!; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory eco-cover || status=1; \
 	$(MAKE) --no-print-directory cone-size || status=1; \
 	$(MAKE) --no-print-directory eco-lef || status=1; \
+	wait $$release || status=1; \
+	grep -v "^ *pass\|^ *note" build/signoff/eco_release.log; \
 	exit $$status
 
 # the checks of release 1.2's hand-off views on the ECO's views, each run even when an earlier one fails
