@@ -406,8 +406,9 @@ eco-check-floorplan: eco-final eco-synth
 	KVX_DEF=$(KVX_ECO_RESULTS)/6_final_placed.def KVX_NETLIST=$(KVX_ECO_SYNTH)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 
+# (frozen too, because the included configuration's goals name its figures)
 eco-idle-power: eco-final eco-design
-	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/eco_idle
+	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,power,frozen,goals -j $(JOBS) --out build/signoff/eco_idle
 
 # Static drop on release 1.2's layout with every clock gate open whose bank keeps its hold select: a measurement
 # copy of the final DEF takes each such gate's enable from a tie-high net, and sign-off's power and drop checks
