@@ -162,10 +162,14 @@ For each transfer, software performs these steps before the sender starts.
 
 Up to four transfers can be in flight. A transfer ID is reused only after step 2 has been repeated for it. A core reset clears all tables, and software then repeats these steps for each unfinished transfer.
 
+From release 1.3 a write of any value to one of the five statistics counters (``CNT_ACCEPTED`` to ``CNT_NOC_ERRORS``) clears it, so a driver can count per transfer without a core reset. The write completes once the clear has taken effect. Afterwards the counter holds at least the events that completed after the write's ``apb_pready`` and at most those that completed after its ``apb_psel`` rose, as the Interface document gives in its section Requests that meet. Release 1.2 and earlier answer such a write with PSLVERR and leave the counter as it was, so a driver that must serve both can read the counter before and after and take the difference, which works on either release. A counter write while the core domain is in reset, or one that a core reset interrupts, completes with PSLVERR, as for every core-domain register.
+
 Physical integration
 --------------------
 
 The figures in this section come from the layout of release 1.2, built at commit b77a24c from the RTL frozen at fbd9784, and are read from its hand-off views. Release 1.2 has a smaller outline than release 1.1, and the pins, the supply straps and the keep-out have moved with it.
+
+Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the register block, reroutes 381 nets on M1 to M7, and moves no cell, pin, clock-tree cell or wire of the supply mesh above M7. Its LEF equals release 1.2's pin by pin, shape by shape (``make eco-lef``), so the chip's floorplan does not change. Its views are written to ``build/eco/views`` by ``make eco-views``. Release 1.3 changes no figure of this section beyond what its run record gives, and the views checks on its views print the same arcs as on release 1.2's.
 
 The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
@@ -252,7 +256,7 @@ Supply pins
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit b77a24c) gave 0.474% on ``VDD`` and 0.538% on ``VSS`` from the block's M9 supply pins at the workload's power of 24.9 mW. Both are largest in the south row, at a clock leaf buffer just west of the landing macro of lane 0. Release 1.0, without clock gating, gave 1.443% and 1.625% at 85.2 mW, and a block that must also run ungated patterns at that power (in test, say) should be given the release 1.0 share. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Note that the release 1.0 figures were measured on the larger outline of releases 1.0 and 1.1, which had one more M9 strap per rail, and the ungated drop has not been measured on the release 1.2 outline. Sign-off takes the memories' power from their Liberty in M400, which gives 14.4 mW in the workload with the memory gates. That Liberty is typical only, so both drops are estimates.
+The specification's limit on static drop is 3% of the supply per rail, and the drops of the block and of the chip's grid up to the block's pins add. The recorded sign-off run of this layout (commit b77a24c) gave 0.474% on ``VDD`` and 0.538% on ``VSS`` from the block's M9 supply pins at the workload's power of 24.9 mW. Both are largest in the south row, at a clock leaf buffer just west of the landing macro of lane 0. Release 1.0, without clock gating, gave 1.443% and 1.625% at 85.2 mW, and a block that must also run ungated patterns at that power (in test, say) should be given the release 1.0 share. The block therefore takes a share of 1.7% per rail, and the chip's grid must keep its own drop to the block's pins within the remaining 1.3%. Note that the release 1.0 figures were measured on the larger outline of releases 1.0 and 1.1, which had one more M9 strap per rail. On the release 1.2 outline, ``make ir-open-gates`` opens every gate whose bank keeps its hold select (302 of 389, the 21 memory gates among them) in a measurement copy of the final DEF and runs the sign-off power and drop checks on it. The workload then draws 79.5 mW (memories 58.7, registers 11.4, clock tree 7.2, logic 2.1 mW) and the drop is 1.201% on ``VDD`` and 1.386% on ``VSS``, largest at the landing memories of lanes 2 and 6. The 87 gates of the banks without a select stay closed, because with those gates open the banks load on every edge and the workload fails, so a pattern with every gate open cannot be run and this figure is a lower bound. Scaled to release 1.0's 85.2 mW it would be about 1.49% on ``VSS``, within the block's share of 1.7%. Sign-off takes the memories' power from their Liberty in M400, which gives 14.4 mW in the workload with the memory gates. That Liberty is typical only, so both drops are estimates.
 
 Keep-out
 ~~~~~~~~

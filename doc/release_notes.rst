@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 makes the five statistics counters clearable. A write of any value to ``CNT_ACCEPTED``, ``CNT_DUPLICATE``, ``CNT_REPORTED``, ``CNT_EVENTS`` or ``CNT_NOC_ERRORS`` clears that counter and completes without PSLVERR once the clear has taken effect. A count that meets the clear in its core cycle is counted after it. At the ports, the counter then holds at least the events that completed after the write's PREADY and at most those that completed after its PSEL rose. Release 1.2 answers such a write with PSLVERR. Every read and every other register are unchanged, and no register, clock gate or scan flop is added.
+
+The change is made as an ECO on the routed layout of release 1.2 (b77a24c). The RTL, testbench and scripts of release 1.2 are not edited, and ``make signoff`` rebuilds release 1.2, signs it off, applies ``eco/counter_clear.patch`` to a copy of the design, runs the ECO on release 1.2's final DEF and signs that off in ``signoff/kvx_rx_eco.toml``. From a fresh clone at commit 7fa058a, ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for release 1.2 (28 passed) and for release 1.3 (30 passed, the frozen table and the clear-enable fault included), and ``signoff run signoff/kvx_rx_eco.toml --release`` in the same run gave SIGNOFF PASS (31 passed, record 20 of 20). The make run's status was 1 because the target of the ECO's idle window left out the frozen figures that its goals read. That target was mended at bd5587f and passed on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2
+     - Release 1.3
+   * - Cells added by the ECO
+     - at most 550
+     -
+     - 192
+   * - Start cells removed, resized or moved
+     - none moved
+     -
+     - 0, 0, 0
+   * - Nets rerouted
+     - at most 2,849
+     -
+     - 381
+   * - LEF
+     - equal to release 1.2's
+     -
+     - equal pin by pin
+   * - Setup at SS, M400 and M200 / SHIFT
+     - at least 0
+     - +31.1 / +290.7 ps
+     - +31.5 / +290.7 ps
+   * - Hold at FF, every mode
+     - at least 0
+     - +11.3 ps
+     - +11.3 ps
+   * - Power in the workload / idle, M400 at TT
+     - at most 64 / 20.58 mW
+     - 24.90 / 8.40 mW
+     - 24.90 / 8.41 mW
+
+The window run of the frozen testbench now also sets bits 7 to 14 of a window report's base. Bit 15 needs more chunks than a layer can hold. The new targets are ``make eco-design``, ``eco-synth``, ``eco-final``, ``eco-views``, ``eco-signoff``, ``eco-release``, ``eco-checks``, ``eco-views-checks``, ``eco-cover``, ``eco-lef``, ``cone-size``, ``equivalence-eco`` and ``ir-open-gates``, each bad input beside its check.
+
+Open in 1.3: the views check on the ECO's views fails on the same arc as release 1.2's (``noc_awready`` hold rise at SS, 16.2 ps pessimistic against 8 ps). The parser mutant of release 1.0 still survives. A counter write that a core reset interrupts is not a bench step.
+
 Release 1.2
 -----------
 
@@ -48,7 +95,7 @@ Release 1.2 makes the block smaller with the same function. Gated banks whose en
 
 The pins, supply straps and keep-out moved with the outline, and the Integration document gives their new positions. The new checks are ``make area-split``, ``make equivalence-paired`` and ``make equivalence-select-fault``, and ``make equivalence-release`` now proves the netlist against release 1.1.1 as well as release 1.0. The first-tree clock figures, which release 1.1.1 missed, are met.
 
-Open in 1.2: the views check fails on the hold rise arc of ``noc_awready``, 16.2 ps pessimistic at SS against 8 ps allowed, on two AOI221xp5 cells that OpenSTA times slower than the router that writes the models. Timed flat in the router, the models agree within 0.96 ps. Bits 7 to 15 of a window report's base are set by no run. The parser mutant of release 1.0 still survives.
+Open in 1.2: the views check fails on the hold rise arc of ``noc_awready``, 16.2 ps pessimistic at SS against 8 ps allowed, on two AOI221xp5 cells that OpenSTA times slower than the router that writes the models. Timed flat in the router, the models agree within 0.96 ps. Bits 7 to 15 of a window report's base are set by no run (bits 7 to 14 from release 1.3's window step on). The parser mutant of release 1.0 still survives.
 
 Release 1.1.1 is commit 5e561f9, release 1.1 is commit 8712824 and release 1.0 is commit 1d539fc. Each is rebuilt by checking its commit out in a worktree of its own with an empty build folder and running ``make signoff``.
 

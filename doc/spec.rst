@@ -1146,7 +1146,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``rate_switch``
      - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
 
-The same-cycle rule of a counter clear cannot be seen at the ports, so from release 1.3 the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The bench runs must reach that cover. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
+The same-cycle rule of a counter clear cannot be seen at the ports, so from release 1.3 the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The ``apb`` run must reach that cover for every counter. The sign-off bench compiles assertions but no covers, so ``make eco-cover`` builds the patched copy with its covers counted per instance and checks the hits. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
 
 Rate-switch netlist test
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,3 +215,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 8,444
      - release_1_2.rst
+   * - release 1.3, ECO on release 1.2's final DEF, first trial without the routing obstructions
+     - patch 4679507
+     - ECO routed, frozen and equiv only
+     - 55,163 placed (192 added)
+     - +30.9 (flow, SS)
+     - 0
+     - +10.7 (flow, FF)
+     - not run (incremental)
+     - 0
+     - 8,460
+     - release_1_3.rst
+   * - release 1.3 from an empty folder, recorded and release runs
+     - patch 7fa058a
+     - SIGNOFF PASS (release 1.2 recorded 28, release 1.3 recorded 30 and release 31 passed)
+     - 55,163 placed (192 added)
+     - +31.5 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF, every mode)
+     - not run (incremental)
+     - 0
+     - 8,460
+     - release_1_3.rst
