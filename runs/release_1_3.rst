@@ -116,6 +116,15 @@ The run's exit status was 1, and the one failure was an error in the make target
 
 Times on this machine, 15 cores with the runs at 6 threads: release 1.2's flow 4 minutes and its sign-off 39, its own checks 10, the ECO 1.5 minutes to GDS, its sign-off 46 minutes, then its release run (57 minutes) beside its own checks.
 
+What failed on the way
+----------------------
+
+- The first ECO routed without the routing obstructions, because the final DEF leaves them out. Its frozen and equivalence checks passed, but nothing held its wires out of the keep-out on M1 to M4, whose corner lies beside the register block. The routing stage now makes them again.
+- The first repair trial found no room for hold buffers while the fill cells were in the rows, and took the wires off three nets that it had changed without adding a cell. The repair stage now takes the fill cells out first and routes every net left without wires.
+- The first sign-off of the ECO ran the bench of release 1.2, whose ``apb`` run expects PSLVERR on a counter write, and failed there ("APB write of 050 completed without PSLVERR"). That run is where the patched bench changes it.
+- The sign-off bench compiles no cover, so the cover's hits are counted by ``make eco-cover``, whose Verilator main had to be told to keep the five generate instances apart.
+- In the recorded run the ECO's idle window failed its goals on the two frozen figures, which it did not measure (see Sign-off).
+
 Not checked
 -----------
 
