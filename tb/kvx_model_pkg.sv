@@ -19,6 +19,7 @@ package kvx_model_pkg;
       logic          accepted;
       logic          written;
       logic          optional;
+      logic [31:0]   duplicates;
       logic [2047:0] payload;
     } landed_t;
 
@@ -100,12 +101,17 @@ package kvx_model_pkg;
     rtx_t report_log[$];
     evt_t event_log[$];
 
-    // counters since the last core reset, as the registers keep them
+    // counts since the last core reset
     int count_accepted;
     int count_duplicate;
     int count_reported;
     int count_events;
     int count_noc_errors;
+
+    // each counter's count at its last clear, in register order
+    int count_cleared [5];
+    // duplicates that landed ahead of the last chunk whose write began
+    int duplicates_reached;
 
     // run totals
     int total_written;
@@ -178,6 +184,8 @@ package kvx_model_pkg;
       count_reported = 0;
       count_events = 0;
       count_noc_errors = 0;
+      for (int i = 0; i < 5; i++) count_cleared[i] = 0;
+      duplicates_reached = 0;
       last_b_cycle = -100;
       event_busy = 0;
       for (int t = 0; t < 4; t++) begin
@@ -316,6 +324,7 @@ package kvx_model_pkg;
       chunk.accepted = 0;
       chunk.written = 0;
       chunk.optional = 0;
+      chunk.duplicates = count_duplicate;
       chunk.address = '0;
       transfer = chunk.transfer;
       layer = chunk.layer;
@@ -465,7 +474,10 @@ package kvx_model_pkg;
         return;
       end
       chunk = w_queue[0];
-      if (w_beat == 0) bursts_started++;
+      if (w_beat == 0) begin
+        bursts_started++;
+        duplicates_reached = chunk.duplicates;
+      end
       if (data !== chunk.payload[512*w_beat +: 512]) begin
         fail($sformatf("write data of beat %0d differs (transfer %0d layer %0d sequence %0d)", w_beat,
                        chunk.transfer, chunk.layer, chunk.seq));
@@ -603,6 +615,32 @@ package kvx_model_pkg;
         event_seen[transfer][l] = 0;
       end
       for (int s = 0; s < 32; s++) slot_valid[transfer][s] = 0;
+    endfunction
+
+    // counter registers in address order
+    function int counter(int index);
+      case (index)
+        0: return count_accepted - count_cleared[0];
+        1: return count_duplicate - count_cleared[1];
+        2: return count_reported - count_cleared[2];
+        3: return count_events - count_cleared[3];
+        default: return count_noc_errors - count_cleared[4];
+      endcase
+    endfunction
+
+    // The model counts a chunk when it lands and the block when it decides it. Only chunks whose
+    // write has begun, and duplicates that landed ahead of them, are surely in the block's count.
+    function int counter_reached(int index);
+      case (index)
+        0: return bursts_started - count_cleared[0];
+        1: return duplicates_reached - count_cleared[1];
+        default: return counter(index);
+      endcase
+    endfunction
+
+    // a clear whose counter was read back with no traffic in flight
+    function void counter_cleared(int index, int value);
+      count_cleared[index] += counter(index) - value;
     endfunction
 
     function logic [18:0] window_status(logic [1:0] transfer, logic [6:0] layer);

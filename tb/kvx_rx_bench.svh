@@ -565,11 +565,11 @@
   endtask
 
   task automatic check_counters();
-    apb_check(REG_CNT_ACCEPTED, '1, 32'(model.count_accepted));
-    apb_check(REG_CNT_DUPLICATE, '1, 32'(model.count_duplicate));
-    apb_check(REG_CNT_REPORTED, '1, 32'(model.count_reported));
-    apb_check(REG_CNT_EVENTS, '1, 32'(model.count_events));
-    apb_check(REG_CNT_NOC_ERRORS, '1, 32'(model.count_noc_errors));
+    apb_check(REG_CNT_ACCEPTED, '1, 32'(model.counter(0)));
+    apb_check(REG_CNT_DUPLICATE, '1, 32'(model.counter(1)));
+    apb_check(REG_CNT_REPORTED, '1, 32'(model.counter(2)));
+    apb_check(REG_CNT_EVENTS, '1, 32'(model.counter(3)));
+    apb_check(REG_CNT_NOC_ERRORS, '1, 32'(model.counter(4)));
   endtask
 
   task automatic wait_credits(int count, int limit);

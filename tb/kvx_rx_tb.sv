@@ -367,6 +367,8 @@ module kvx_rx_tb;
     apb_check(REG_STATUS, 32'h1, 32'h1);
     apb_raw(0, REG_CNT_ACCEPTED, 0, data, error);
     if (!error) fail("core register read during a core reset completed without PSLVERR");
+    apb_raw(1, REG_CNT_EVENTS, 32'h0, data, error);
+    if (!error) fail("counter write during a core reset completed without PSLVERR");
     repeat (4) @(negedge net400_clk);
     if (rx_tready !== 1'b0 || rx_credit_init !== 1'b1) fail("stream not held during a core reset");
   endtask
@@ -535,6 +537,23 @@ module kvx_rx_tb;
     access_after_reset(1);
     restart_layers();
     finish_test();
+
+    // A counter write in the first cycle after a core reset, after odd and even numbers of
+    // crossings, may be refused or may clear. The counters are zero either way, so only its
+    // completion and the counts after it can be checked.
+    for (int odd = 0; odd < 2; odd++) begin
+      make_parity(odd);
+      core_reset_assert();
+      #40;
+      @(negedge pclk);
+      core_reset_release();
+      crossing_accesses = 0;
+      apb_raw(1, REG_CNT_ACCEPTED, 32'h0, data, error, 400, 1);
+      if (error) $display("counter write in the first cycle after a core reset refused");
+      else $display("counter write in the first cycle after a core reset completed");
+      wait_core_running();
+      check_counters();
+    end
 
     start_after_reset();
     finish_test();
@@ -1706,12 +1725,104 @@ module kvx_rx_tb;
     end
   endtask
 
+  // The model at each counter's last clear. The clear takes effect between PSEL and PREADY, so the
+  // part of the count that the block has surely reached is taken at PSEL and the whole count
+  // after PREADY.
+  int clear_reached [5];
+  int clear_count [5];
+
+  // called at a falling edge of pclk
+  task automatic clear_counter(int index);
+    logic [11:0] address;
+    logic [31:0] unused;
+    bit error;
+    address = REG_CNT_ACCEPTED + 12'(4 * index);
+    clear_reached[index] = model.counter_reached(index);
+    apb_raw(1, address, 32'hFFFF_FFFF, unused, error, 400, 1);
+    clear_count[index] = model.counter(index);
+    if (error) fail($sformatf("clear of counter %h completed with PSLVERR", address));
+  endtask
+
+  task automatic check_cleared(input int index, output logic [31:0] data);
+    logic [11:0] address;
+    int low;
+    int high;
+    address = REG_CNT_ACCEPTED + 12'(4 * index);
+    low = model.counter_reached(index) - clear_count[index];
+    if (low < 0) low = 0;
+    apb_read(address, data);
+    high = model.counter(index) - clear_reached[index];
+    if (int'(data) < low || int'(data) > high) begin
+      fail($sformatf("counter %h reads %0d after its clear, expected %0d to %0d", address, data, low, high));
+    end
+  endtask
+
+  // the port where the events of a counter can be held back
+  function automatic void hold_count(int index, bit hold);
+    case (index)
+      0, 1: begin
+        u_noc.aw_ready_percent = hold ? 0 : 100;
+        u_noc.w_ready_percent = hold ? 0 : 100;
+      end
+      2: u_sink.rtx_ready_percent = hold ? 0 : 100;
+      3: u_sink.evt_ready_percent = hold ? 0 : 100;
+      default: u_noc.b_hold = hold;
+    endcase
+  endfunction
+
+  // A few chunks whose events reach one counter. A duplicate is decided at once unless a chunk
+  // ahead of it waits for the held NoC, so the copies follow new chunks of their layer. A new
+  // chunk also ends the batch, and its write shows that the copies before it were decided.
+  function automatic void send_counted(int index, int step);
+    case (index)
+      0: for (int seq = 12 * step; seq < 12 * step + 12; seq++) send_chunk(2, 0, seq);
+      1: begin
+        for (int seq = 8 * step; seq < 8 * step + 7; seq++) send_chunk(2, 32, seq);
+        for (int seq = 8 * step; seq < 8 * step + 7; seq++) send_chunk(2, 32, seq);
+        send_chunk(2, 32, 8 * step + 7);
+      end
+      2: for (int seq = 4 * step; seq < 4 * step + 4; seq++) send_chunk(2, 100, seq);
+      3: for (int l = 3 * step; l < 3 * step + 3; l++) send_chunk(3, l, 0);
+      default: for (int seq = 4 * step; seq < 4 * step + 4; seq++) send_chunk(2, 101, seq);
+    endcase
+  endfunction
+
+  // Each clear is made while the counter's events wait at a port. The port is opened from about
+  // 13 core cycles before PSEL to 13 after it, one cycle later at each clear, so that some count
+  // pulse falls in the core cycle of the clear.
+  task automatic clears_meeting_counts(int index);
+    logic [31:0] data;
+    for (int step = 0; step < 28; step++) begin
+      hold_count(index, 1);
+      send_counted(index, step);
+      while (u_mac.busy()) @(negedge core_clk);
+      core_cycles(100);
+      @(negedge pclk);
+      fork
+        begin
+          repeat (3) @(negedge pclk);
+          clear_counter(index);
+        end
+        begin
+          core_cycles(step);
+          hold_count(index, 0);
+        end
+      join
+      check_cleared(index, data);
+    end
+
+    // exact once the traffic has drained
+    wait_idle();
+    check_cleared(index, data);
+    model.counter_cleared(index, int'(data));
+  endtask
+
   task automatic test_apb();
     logic [11:0] unlisted [12];
     logic [31:0] entry0;
     logic [31:0] entry1;
     longint start_done;
-    watchdog_ns = 30000;
+    watchdog_ns = 80000;
     bring_up();
 
     // access rights
@@ -1720,11 +1831,11 @@ module kvx_rx_tb;
     apb_refused(1, REG_ID, 32'h0);
     apb_refused(1, REG_STATUS, 32'h1);
     apb_refused(1, REG_WINDOW_STATUS, 32'hFFFF);
-    apb_refused(1, REG_CNT_ACCEPTED, 32'h1234);
-    apb_refused(1, REG_CNT_DUPLICATE, 32'h1234);
-    apb_refused(1, REG_CNT_REPORTED, 32'h1234);
-    apb_refused(1, REG_CNT_EVENTS, 32'h1234);
-    apb_refused(1, REG_CNT_NOC_ERRORS, 32'h1234);
+    apb_write(REG_CNT_ACCEPTED, 32'h1234);
+    apb_write(REG_CNT_DUPLICATE, 32'h1234);
+    apb_write(REG_CNT_REPORTED, 32'h1234);
+    apb_write(REG_CNT_EVENTS, 32'h1234);
+    apb_write(REG_CNT_NOC_ERRORS, 32'h1234);
     apb_refused(0, REG_XFER_START, 32'h0);
     apb_refused(0, REG_XLAT_COMMIT, 32'h0);
     apb_refused(0, REG_EXPECT, 32'h0);
@@ -1823,6 +1934,20 @@ module kvx_rx_tb;
     send_layer(1, 7);
     wait_idle();
     check_window(1, 7);
+
+    // counters cleared under traffic
+    set_noc(100, 100, 16, 24);
+    first_block(600);
+    open_layer(2, 0, 336);
+    open_layer(2, 32, 224);
+    open_layer(2, 101, 112);
+    for (int l = 0; l < 84; l++) open_layer(3, l, 1);
+    for (int seq = 0; seq < 112; seq++) u_noc.error_response[{2'd2, 7'd101, 16'(seq)}] = 2'b10;
+    ensure_translator();
+    expect_all();
+    open_layer_at(2, 100, 112, 700 * 256);
+    for (int index = 0; index < 5; index++) clears_meeting_counts(index);
+    close_layer(2, 100);
     finish_test();
   endtask
 
