@@ -68,15 +68,13 @@ equivalence-fault: equivalence
 	$(call kvx_eq_job,tools/eq_place.yaml,placed_fault.v,fault)
 	$(call kvx_eq_run,fault,1)
 
-# The synthesized netlist against the RTL of release 1.1.1 and of release 1.0, each taken from its commit: no
-# register may change in any cycle, with each register gate read as the enable that it is. Macros are compared at
-# their pins, where a memory gate changes the clock by design, so each reference takes this release's memory
-# wrappers and clock-gate wrapper, and the memory gates rest on the macros doing nothing with their enables low.
-# scan_en is held low, as release 1.0 does not read it and the register gates open on it.
-KVX_RELEASE_1.1.1 := 3ee5f52
-KVX_RELEASE_1.0 := 1d539fc
+# Release proof: a copy of the RTL with the counters' clear strobe tied to zero, synthesized by the same script,
+# against the RTL of release 1.2 taken from its commit. Nothing but the clear may differ, so the proof must pass,
+# and the netlist of this RTL, with the strobe live, must fail it at the APB error output.
+KVX_RELEASE_1.2 := b77a24c
 KVX_EQ_RELEASE_ROOT := $(shell readlink -f build)/eq_release
 KVX_EQ_WRAPPERS := rtl/kvx_clk_gate.sv rtl/kvx_regfile_128x64.sv rtl/kvx_ram_128x64.sv rtl/kvx_ram_256x64.sv
+KVX_TIED := build/tied
 
 # reference of one release's RTL: release, folder
 define kvx_eq_release_ref
@@ -97,82 +95,22 @@ define kvx_eq_release_run
 		test $$status -eq $(2); }
 endef
 
-.PHONY: equivalence-release equivalence-release-1.1.1 equivalence-release-1.0
-equivalence-release: equivalence-release-1.1.1 equivalence-release-1.0
+.PHONY: equivalence-tieoff equivalence-tieoff-fault
+equivalence-tieoff:
+	rm -rf $(KVX_TIED)
+	mkdir -p $(KVX_TIED)/build/synth
+	cp -r rtl constraints $(KVX_TIED)/
+	sed -E 's/^(  assign stat_clear\[[0-4]\] = ).*;$$/\11'"'"'b0;/' rtl/kvx_regs.sv > $(KVX_TIED)/rtl/kvx_regs.sv
+	diff rtl/kvx_regs.sv $(KVX_TIED)/rtl/kvx_regs.sv | grep "^>"
+	test $$(diff rtl/kvx_regs.sv $(KVX_TIED)/rtl/kvx_regs.sv | grep -c "^>") -eq 5
+	cd $(KVX_TIED) && gatesyn $(CURDIR)/tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	$(call kvx_eq_release_ref,1.2,$(KVX_EQ_RELEASE_ROOT)/1.2)
+	cp $(KVX_TIED)/build/synth/kvx_rx.v $(KVX_EQ_RELEASE_ROOT)/1.2/in/synth.v
+	$(call kvx_eq_release_run,$(KVX_EQ_RELEASE_ROOT)/1.2,0)
 
-equivalence-release-1.0: synth
-	$(call kvx_eq_release_ref,1.0,$(KVX_EQ_RELEASE_ROOT)/1.0)
-	cp $(KVX_SYNTH_DIR)/kvx_rx.v $(KVX_EQ_RELEASE_ROOT)/1.0/in/synth.v
-	$(call kvx_eq_release_run,$(KVX_EQ_RELEASE_ROOT)/1.0,0)
-
-# Release 1.1.1 in two steps that meet at its own netlist: that netlist, rebuilt from its commit, against its RTL
-# with its synthesis stages as hints, as at release, and this netlist against it register by register
-# (equivalence-paired). The one-way proof from the RTL of release 1.1.1 straight to this netlist found no relation
-# between the registers within its budget.
-equivalence-release-1.1.1: equivalence-paired
-	$(call kvx_eq_release_ref,1.1.1,$(KVX_EQ_RELEASE_ROOT)/1.1.1)
-	cp $(KVX_EQ_PAIRED_ROOT)/release/build/synth/kvx_rx.v $(KVX_EQ_RELEASE_ROOT)/1.1.1/in/synth.v
-	cp -r $(KVX_EQ_PAIRED_ROOT)/release/build/synth/stages $(KVX_EQ_RELEASE_ROOT)/1.1.1/in/stages
-	echo "hints: ['in/stages']" >> $(KVX_EQ_RELEASE_ROOT)/1.1.1/release.yaml
-	$(call kvx_eq_release_run,$(KVX_EQ_RELEASE_ROOT)/1.1.1,0)
-
-# the read gate of one landing macro held open in a copy, which the proof against release 1.0 must find at the
-# macro's clock pin
-.PHONY: equivalence-release-fault
-equivalence-release-fault: equivalence-release-1.0
-	rm -rf $(KVX_EQ_RELEASE_ROOT)/fault_gate
-	cp -r $(KVX_EQ_RELEASE_ROOT)/1.0 $(KVX_EQ_RELEASE_ROOT)/fault_gate
-	awk '/u_landing\.g_lane\[0\]\.u_ram\.u_read_gate\.u_cell / { gate = 1 } gate && /\.ENA\(/ { sub(/\.ENA\([^)]*\)/, ".ENA(1'"'"'b1)"); gate = 0 } { print }' \
-		$(KVX_EQ_RELEASE_ROOT)/1.0/in/synth.v > $(KVX_EQ_RELEASE_ROOT)/fault_gate/in/synth.v
-	test $$(diff $(KVX_EQ_RELEASE_ROOT)/1.0/in/synth.v $(KVX_EQ_RELEASE_ROOT)/fault_gate/in/synth.v | grep -c "^>") -eq 1
-	$(call kvx_eq_release_run,$(KVX_EQ_RELEASE_ROOT)/fault_gate,1)
-
-# The same netlist against release 1.1.1's netlist, rebuilt from its commit by its own script, register by
-# register with each register gate read as the enable of its flip-flops. Synthesis names a register after its kind
-# ($_DFFE_PP_ becomes $_DFF_P_ where a hold select goes), so the kind is cut from both copies.
-KVX_EQ_PAIRED_ROOT := $(shell readlink -f build)/eq_paired
-kvx_eq_strip_kind = sed -E 's/\$$_[A-Z0-9]+_[A-Z0-9]+_? / /' $(1) > $(2)
-
-$(KVX_EQ_PAIRED_ROOT)/golden.v: kvx-content
-	rm -rf $(KVX_EQ_PAIRED_ROOT)/release
-	mkdir -p $(KVX_EQ_PAIRED_ROOT)/release/build/synth
-	git archive $(KVX_RELEASE_1.1.1) rtl constraints tools/synth.tcl | tar -x -C $(KVX_EQ_PAIRED_ROOT)/release
-	cd $(KVX_EQ_PAIRED_ROOT)/release && gatesyn tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
-	$(call kvx_eq_strip_kind,$(KVX_EQ_PAIRED_ROOT)/release/build/synth/kvx_rx.v,$@)
-
-# proof of a candidate netlist against the golden: candidate, job name, exit code
-define kvx_eq_paired_run
-	mkdir -p $(KVX_EQ_PAIRED_ROOT)/$(2)/in
-	cp $(KVX_EQ_PAIRED_ROOT)/golden.v $(KVX_EQ_PAIRED_ROOT)/$(2)/in/golden.v
-	$(call kvx_eq_strip_kind,$(1),$(KVX_EQ_PAIRED_ROOT)/$(2)/in/candidate.v)
-	libraries=$$(printf "'%s', " $(KVX_EQ_LIBS)); \
-		sed -e "s|LIBRARIES|$${libraries%, }|" tools/eq_paired.yaml > $(KVX_EQ_PAIRED_ROOT)/$(2)/paired.yaml
-	cd $(KVX_EQ_PAIRED_ROOT)/$(2) && { start=$$(date +%s); eqcheck --config paired.yaml > paired.out 2>&1; status=$$?; \
-		grep -h "Verdict" paired.out; echo "$(2): exit $$status after $$(($$(date +%s) - start)) s"; test $$status -eq $(3); }
-endef
-
-.PHONY: equivalence-paired
-equivalence-paired: synth $(KVX_EQ_PAIRED_ROOT)/golden.v
-	rm -rf $(KVX_EQ_PAIRED_ROOT)/synth
-	$(call kvx_eq_paired_run,$(KVX_SYNTH_DIR)/kvx_rx.v,synth,0)
-
-# The landing descriptor's gate opens on every waiting descriptor and its hold select picks the load, so a copy of
-# the RTL without that select, synthesized by the same script, must fail the register-by-register proof against
-# release 1.1.1. The proof finds the descriptor's next state changed but no run from reset to a difference within
-# its budget, so it answers with no proof (exit 2) that names the descriptor, and only that verdict passes here.
-KVX_EQ_SELECT_DIR := $(KVX_EQ_RELEASE_ROOT)/fault_select
-
-.PHONY: equivalence-select-fault
-equivalence-select-fault: $(KVX_EQ_PAIRED_ROOT)/golden.v
-	rm -rf $(KVX_EQ_SELECT_DIR)
-	mkdir -p $(KVX_EQ_SELECT_DIR)/design/build/synth
-	cp -r rtl constraints tools $(KVX_EQ_SELECT_DIR)/design/
-	awk '/always_ff @\(posedge desc_clk\)/ { block = 1 } block && /if \(load\) begin/ { block = 2; next } \
-		block == 2 && /^    end$$/ { block = 0; next } { print }' rtl/kvx_landing.sv > $(KVX_EQ_SELECT_DIR)/design/rtl/kvx_landing.sv
-	diff rtl/kvx_landing.sv $(KVX_EQ_SELECT_DIR)/design/rtl/kvx_landing.sv | grep "^<"
-	test $$(diff rtl/kvx_landing.sv $(KVX_EQ_SELECT_DIR)/design/rtl/kvx_landing.sv | grep -c "^<") -eq 2
-	cd $(KVX_EQ_SELECT_DIR)/design && gatesyn tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
-	rm -rf $(KVX_EQ_PAIRED_ROOT)/fault_select
-	$(call kvx_eq_paired_run,$(KVX_EQ_SELECT_DIR)/design/build/synth/kvx_rx.v,fault_select,2)
-	grep -q "Verdict: INCONCLUSIVE (exit 2): unmatched-registers u_ingress.u_landing.desc\[[0-9]*\]:data differs" \
-		$(KVX_EQ_PAIRED_ROOT)/fault_select/paired.out
+equivalence-tieoff-fault: equivalence-tieoff synth
+	rm -rf $(KVX_EQ_RELEASE_ROOT)/live
+	cp -r $(KVX_EQ_RELEASE_ROOT)/1.2 $(KVX_EQ_RELEASE_ROOT)/live
+	cp $(KVX_SYNTH_DIR)/kvx_rx.v $(KVX_EQ_RELEASE_ROOT)/live/in/synth.v
+	$(call kvx_eq_release_run,$(KVX_EQ_RELEASE_ROOT)/live,1)
+	grep -q "Found difference for PO: apb_pslverr" $(KVX_EQ_RELEASE_ROOT)/live/release.out

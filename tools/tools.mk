@@ -34,23 +34,23 @@ $(KVX_SYNTH_DIR)/kvx_rx.v: $(KVX_SYNTH_DIR)/inputs.sha256
 		|| { tail -40 $(KVX_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(KVX_SYNTH_DIR)/synth.log
 
-# floorplan, memories, power grid and scan flops
+# floorplan, pins from the table, memories, power grid and scan flops
 floorplan: $(KVX_FLOW_DIR)/floorplan.done
 
 $(KVX_FLOW_DIR)/floorplan.sha256: $(KVX_SYNTH_DIR)/kvx_rx.v kvx-content
 	$(call kvx_stamp,$(KVX_SYNTH_DIR)/kvx_rx.v $(wildcard constraints/*.sdc) flow/config.mk flow/outline.tcl \
-		flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl)
+		flow/pins.tcl flow/pins_release_1_2.csv flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl)
 
 $(KVX_FLOW_DIR)/floorplan.done: $(KVX_FLOW_DIR)/floorplan.sha256
 	$(KVX_FLOW) do-yosys do-1_synth do-floorplan
 	KVX_ODB=$(KVX_RESULTS)/2_floorplan.odb KVX_DEF=$(KVX_RESULTS)/2_floorplan.def $(KVX_LAYPNR) flow/write_def.tcl
 	cp $< $@
 
-# pins, global placement, scan chains and detailed placement
+# global placement, scan chains and detailed placement
 place: $(KVX_FLOW_DIR)/place.done
 
 $(KVX_FLOW_DIR)/place.sha256: $(KVX_FLOW_DIR)/floorplan.done kvx-content
-	$(call kvx_stamp,$(KVX_FLOW_DIR)/floorplan.done flow/config.mk flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/memory_gates.tcl \
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/floorplan.done flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/memory_gates.tcl \
 		flow/report_timing.tcl flow/picture.tcl)
 
 $(KVX_FLOW_DIR)/place.done: $(KVX_FLOW_DIR)/place.sha256
@@ -151,10 +151,14 @@ $(KVX_FLOW_DIR)/final.done: $(KVX_FLOW_DIR)/final.sha256
 		KVX_RESOLUTION=0.3125 openroad -no_init -exit flow/picture.tcl
 	cp $< $@
 
+# the final layout without signal wires, obstructions kept, for the floorplan check
+$(KVX_FINAL)/6_final_placed.def: $(KVX_FLOW_DIR)/final.done flow/final_placed.tcl
+	KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_DEF=$@ $(KVX_LAYPNR) flow/final_placed.tcl > $(KVX_FLOW_DIR)/final_placed.log 2>&1 \
+		|| { tail -20 $(KVX_FLOW_DIR)/final_placed.log; exit 1; }
+
 # hand-off views from the final database: GDS, LEF, netlist, SPEF, and constraints and a timing model of each
 # mode, every corner and mode in a session of its own, from the constraints in constraints/views, which set no
 # driving cell on any input
-# (the ECO of release 1.3 writes its own views from its own layout through these two variables)
 KVX_VIEWS := build/views
 KVX_VIEW_MODES := m400 m200 shift
 KVX_FINAL_DONE := $(KVX_FLOW_DIR)/final.done
