@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: idle-power check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -110,7 +110,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants eco-bench place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
 	check-constrained check-constrained-fault own-checks
 
 ci:
@@ -261,20 +261,39 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
 	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 
-# the whole run on the routed layout and the hand-off views, then the own checks on its netlist and extraction,
-# then the same for the ECO of release 1.3 with its release run, each run even when an earlier one fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# The whole run on the routed layout and the hand-off views, then the release run in the background beside the own
+# checks, each run even when an earlier one fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The release
+# run reads only built files, so it is started directly and its verdict is printed at the end.
+KVX_SIGNOFF_CHECKS := idle-power own-checks-final clock-figures clock-figures-cts check-floorplan-final check-spares \
+	check-spares-fault check-constrained-final equivalence-tieoff equivalence-tieoff-fault rtl-base rtl-base-fault \
+	cover-clear pin-table lef-release-1.2 views-check-router views-report rate-switch-handoff
+
 signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory idle-power || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v || status=1; \
-	$(MAKE) --no-print-directory clock-figures || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory equivalence-release || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	signoff run $(CONFIG) --release -j $(JOBS) --out build/signoff/release > build/signoff/release.log 2>&1 & \
+	release=$$!; \
+	failed=""; \
+	for target in $(KVX_SIGNOFF_CHECKS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	wait $$release || { status=1; failed="$$failed release"; }; \
+	grep -v "^ *pass\|^ *note" build/signoff/release.log; \
+	echo "own checks failed:$${failed:- none}"; \
 	exit $$status
+
+# the floorplan rules on the final layout, whose spare flops the scan group lists
+check-floorplan-final: $(KVX_FINAL)/6_final_placed.def
+	KVX_DEF=$< KVX_NETLIST=$(KVX_SYNTH_DIR)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-constrained-final:
+	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final
+
+# scan flush, reset state, Vt mix and rate switch on the final netlist
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/checks/6_final.v
 
 # power in the workload run's idle window on the final layout, with the goals, whose bench and area figures come
 # from the bench and placement groups
@@ -283,132 +302,111 @@ IDLE_CONFIG := signoff/kvx_rx_idle.toml
 idle-power: final
 	signoff run $(IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/idle
 
-# Release 1.3: the counter clear as a patch on a copy of the RTL, the model and the testbench, and an ECO on the
-# final layout of release 1.2, which the stages above still build from the frozen sources
-KVX_ECO := build/eco
-KVX_ECO_DESIGN := $(KVX_ECO)/design
-KVX_ECO_CONFIG := signoff/kvx_rx_eco.toml
-KVX_ECO_PATCH := eco/counter_clear.patch
+# Release 1.4 carries release 1.3's counter clear in the source tree. The design file, RTL, testbench with its
+# reference model, memory models and protocol models must equal release 1.3's frozen files with that release's
+# patch applied in a scratch copy, and nothing else may differ. The copy of this tree holds its tracked files as
+# they stand in the work tree.
+KVX_RELEASE_1.3 := 7fa058a
+KVX_BASE := build/rtl_base
+KVX_BASE_TREES := design.json rtl tb macros model
 
--include tools/eco.mk
+# a folder against the patched base, with its verdict: folder
+define kvx_base_compare
+	{ diff -r $(KVX_BASE)/base $(1) > $(1).diff; status=$$?; head -20 $(1).diff; \
+		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.3)'s with its patch"; \
+		else echo "RTL BASE FAIL: $$(grep -c '^diff \|^Only in ' $(1).diff) files differ"; fi; test $$status -eq 0; }
+endef
 
-.PHONY: eco-design eco-bench eco-mutants
-eco-design: $(KVX_ECO_DESIGN)/design.json
+.PHONY: rtl-base rtl-base-fault
+rtl-base:
+	rm -rf $(KVX_BASE)
+	mkdir -p $(KVX_BASE)/base $(KVX_BASE)/current
+	git archive $(KVX_RELEASE_1.3) $(KVX_BASE_TREES) | tar -x -C $(KVX_BASE)/base
+	git show $(KVX_RELEASE_1.3):eco/counter_clear.patch > $(KVX_BASE)/counter_clear.patch
+	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/base < $(KVX_BASE)/counter_clear.patch
+	git ls-files -z $(KVX_BASE_TREES) | xargs -0 cp --parents -t $(KVX_BASE)/current
+	$(call kvx_base_compare,$(KVX_BASE)/current)
 
-$(KVX_ECO_DESIGN)/sources.sha256: kvx-content
-	$(call kvx_stamp,design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv constraints/*.sdc)) \
-		$(KVX_ECO_PATCH))
+# the copy with the clear taken out of one counter bank's gate enable
+rtl-base-fault: rtl-base
+	rm -rf $(KVX_BASE)/edited
+	cp -r $(KVX_BASE)/current $(KVX_BASE)/edited
+	sed -i 's/^\( *assign count_enable = rst || stat_pulse\[i\]\) || stat_clear\[i\];/\1;/' $(KVX_BASE)/edited/rtl/kvx_regs.sv
+	test $$(diff -r $(KVX_BASE)/current $(KVX_BASE)/edited | grep -c "^>") -eq 1
+	! $(call kvx_base_compare,$(KVX_BASE)/edited)
+	grep -q "^diff -r $(KVX_BASE)/base/rtl/kvx_regs.sv $(KVX_BASE)/edited/rtl/kvx_regs.sv" $(KVX_BASE)/edited.diff
 
-# the copy's design file names the copy's sources
-$(KVX_ECO_DESIGN)/design.json: $(KVX_ECO_DESIGN)/sources.sha256
-	rm -rf $(addprefix $(KVX_ECO_DESIGN)/,rtl tb macros constraints)
-	cp -r rtl tb macros constraints $(KVX_ECO_DESIGN)/
-	patch -p1 --no-backup-if-mismatch -d $(KVX_ECO_DESIGN) < $(KVX_ECO_PATCH)
-	sed -E -e 's#"(rtl|tb|macros)/#"$(KVX_ECO_DESIGN)/\1/#g' -e 's#"inc": \["tb"\]#"inc": ["$(KVX_ECO_DESIGN)/tb"]#' \
-		design.json > $@.new
-	! grep -E '"(rtl|tb|macros)/' $@.new
-	mv $@.new $@
-
-eco-bench: $(KVX_ECO_DESIGN)/design.json
-	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
-
-eco-mutants: $(KVX_ECO_DESIGN)/design.json
-	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco_mutants
-
-# The cover of a clear meeting a count pulse, which the sign-off bench compiles without: the patched copy built with
-# user coverage counted per instance (Verilator's own main sums the five counters' covers into one), the apb run,
-# and every counter's cover hit at least once. The workload run, which writes no
-# counter, is the bad input.
-KVX_ECO_COVER := $(KVX_ECO)/cover
-kvx_eco_files = $(shell python3 -c "import json; d = json.load(open('$(KVX_ECO_DESIGN)/design.json')); \
+# The cover of a clear meeting a count pulse, which the sign-off bench compiles without: the design built with user
+# coverage counted per instance (Verilator's own main sums the five counters' covers into one), the apb run, and
+# every counter's cover hit at least once. The workload run, which writes no counter, is the bad input.
+KVX_COVER := build/cover
+kvx_bench_files = $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: eco-cover eco-cover-fault
-$(KVX_ECO_COVER)/bench: $(KVX_ECO_DESIGN)/design.json tests/cover_cells.sv
-	rm -rf $(KVX_ECO_COVER)/obj
-	@mkdir -p $(KVX_ECO_COVER)
+.PHONY: cover-clear cover-clear-fault
+$(KVX_COVER)/bench: design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv) tests/cover_cells.sv
+	rm -rf $(KVX_COVER)/obj
+	@mkdir -p $(KVX_COVER)
 	verilator --cc --main --exe --timing --timescale 1ns/1ps --coverage-user -Wno-fatal -Wno-lint -Wno-style \
-		--x-initial unique --x-assign unique --top-module kvx_rx_tb --prefix Vbench --Mdir $(KVX_ECO_COVER)/obj \
-		-o bench -I$(KVX_ECO_DESIGN)/tb $(sort $(wildcard macros/*.sv)) tests/cover_cells.sv $(call kvx_eco_files) \
-		> $(KVX_ECO_COVER)/build.log 2>&1 || { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
+		--x-initial unique --x-assign unique --top-module kvx_rx_tb --prefix Vbench --Mdir $(KVX_COVER)/obj \
+		-o bench -Itb $(sort $(wildcard macros/*.sv)) tests/cover_cells.sv $(call kvx_bench_files) \
+		> $(KVX_COVER)/build.log 2>&1 || { tail -20 $(KVX_COVER)/build.log; exit 1; }
 	sed -i -e 's|#include "verilated.h"|#include "verilated.h"\n#include "verilated_cov.h"|' \
 		-e 's|contextp->commandArgs(argc, argv);|&\n    contextp->coveragep()->forcePerInstance(true);|' \
-		$(KVX_ECO_COVER)/obj/Vbench__main.cpp
-	grep -q forcePerInstance $(KVX_ECO_COVER)/obj/Vbench__main.cpp
-	$(MAKE) -s -C $(KVX_ECO_COVER)/obj -f Vbench.mk -j $(JOBS) >> $(KVX_ECO_COVER)/build.log 2>&1 \
-		|| { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
-	cp $(KVX_ECO_COVER)/obj/bench $@
+		$(KVX_COVER)/obj/Vbench__main.cpp
+	grep -q forcePerInstance $(KVX_COVER)/obj/Vbench__main.cpp
+	$(MAKE) -s -C $(KVX_COVER)/obj -f Vbench.mk -j $(JOBS) >> $(KVX_COVER)/build.log 2>&1 \
+		|| { tail -20 $(KVX_COVER)/build.log; exit 1; }
+	cp $(KVX_COVER)/obj/bench $@
 
-$(KVX_ECO_COVER)/%.dat: $(KVX_ECO_COVER)/bench
-	$(KVX_ECO_COVER)/bench +verilator+seed+1 +test=$* +period_ns=0.8888 +verilator+coverage+file+$@.new \
-		> $(KVX_ECO_COVER)/$*.log 2>&1; grep "BENCH" $(KVX_ECO_COVER)/$*.log | tail -1
-	grep -q "^BENCH PASS" $(KVX_ECO_COVER)/$*.log
+$(KVX_COVER)/%.dat: $(KVX_COVER)/bench
+	$(KVX_COVER)/bench +verilator+seed+1 +test=$* +period_ns=0.8888 +verilator+coverage+file+$@.new \
+		> $(KVX_COVER)/$*.log 2>&1; grep "BENCH" $(KVX_COVER)/$*.log | tail -1
+	grep -q "^BENCH PASS" $(KVX_COVER)/$*.log
 	mv $@.new $@
 
-eco-cover: $(KVX_ECO_COVER)/apb.dat
+cover-clear: $(KVX_COVER)/apb.dat
 	python3 scripts/cover_hits.py $< --cover clear_meets_pulse --count 5
 
-eco-cover-fault: $(KVX_ECO_COVER)/workload.dat
-	! python3 scripts/cover_hits.py $< --cover clear_meets_pulse --count 5 > $(KVX_ECO_COVER)/fault.txt
-	grep -q "^COVER FAIL" $(KVX_ECO_COVER)/fault.txt
+cover-clear-fault: $(KVX_COVER)/workload.dat
+	! python3 scripts/cover_hits.py $< --cover clear_meets_pulse --count 5 > $(KVX_COVER)/fault.txt
+	grep -q "^COVER FAIL" $(KVX_COVER)/fault.txt
 
-# fan-in cones of the changed registers and gate enables, in release 1.2's synthesis and in the patched one
-KVX_CONE_GROUPS := $(foreach counter,0 1 2 3 4,--group counter_$(counter) 'u_regs\.stat_count\[$(counter)\]\[[0-9]+\]\$$_.*' D \
-	--group enable_$(counter) 'u_regs\.g_count\[$(counter)\]\.u_gate\.u_cell' ENA) --group access_error 'u_regs\.cross_error\$$_.*' D
+# Release 1.2 rebuilt from its commit in a work tree of its own, for its final DEF, from which the pin table is
+# generated, and for its LEF, which this layout's must equal pin by pin and obstruction by obstruction.
+KVX_RELEASE_1.2 := b77a24c
+KVX_RELEASE_1_2 := build/release_1_2
+KVX_RELEASE_1_2_BUILD := $(KVX_RELEASE_1_2)/tree/build
 
-.PHONY: cone-size cone-size-fault
-cone-size: synth eco-synth
-	@mkdir -p $(KVX_ECO)
-	python3 scripts/cone_size.py $(KVX_SYNTH_DIR)/kvx_rx.v $(KVX_CONE_GROUPS) | tee $(KVX_ECO)/cones_release_1_2.txt; \
-		test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/cone_size.py $(KVX_ECO_SYNTH)/kvx_rx.v $(KVX_CONE_GROUPS) | tee $(KVX_ECO)/cones_release_1_3.txt; \
-		test $${PIPESTATUS[0]} -eq 0
+$(KVX_RELEASE_1_2)/views.done:
+	rm -rf $(KVX_RELEASE_1_2)
+	git worktree prune
+	git worktree add --detach $(KVX_RELEASE_1_2)/tree $(KVX_RELEASE_1.2)
+	mkdir -p $(KVX_RELEASE_1_2_BUILD)
+	$(MAKE) --no-print-directory -C $(KVX_RELEASE_1_2)/tree views > $(KVX_RELEASE_1_2)/views.log 2>&1 \
+		|| { tail -20 $(KVX_RELEASE_1_2)/views.log; exit 1; }
+	md5sum $(KVX_RELEASE_1_2_BUILD)/flow/results/asap7/kvx_rx/eco/6_final.def $(KVX_RELEASE_1_2_BUILD)/views/kvx_rx.lef
+	touch $@
 
-# a group whose registers the netlist does not have
-cone-size-fault: eco-synth
-	! python3 scripts/cone_size.py $(KVX_ECO_SYNTH)/kvx_rx.v $(KVX_CONE_GROUPS) --group missing 'u_regs\.stat_total\[.*' D \
-		> $(KVX_ECO)/cones_fault.txt
-	grep -q "^problem: group missing matches no instance" $(KVX_ECO)/cones_fault.txt
+.PHONY: pin-table lef-release-1.2 lef-release-1.2-fault
+pin-table: $(KVX_RELEASE_1_2)/views.done
+	python3 scripts/pin_table.py $(KVX_RELEASE_1_2_BUILD)/flow/results/asap7/kvx_rx/eco/6_final.def \
+		--source "the final DEF of release 1.2 ($(KVX_RELEASE_1.2))" > $(KVX_RELEASE_1_2)/pins_release_1_2.csv
+	diff $(KVX_RELEASE_1_2)/pins_release_1_2.csv flow/pins_release_1_2.csv
+	@echo "pin table: the committed table equals the one generated from release 1.2"
 
-# the ECO's LEF against release 1.2's, pin by pin, and a copy with one supply strap shortened
-.PHONY: eco-lef eco-lef-fault
-eco-lef: views eco-views
-	python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/views/kvx_rx.lef
+lef-release-1.2: $(KVX_RELEASE_1_2)/views.done $(KVX_VIEWS)/kvx_rx.lef
+	python3 scripts/lef_compare.py $(KVX_RELEASE_1_2_BUILD)/views/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.lef
 
-eco-lef-fault: views eco-views
-	sed '0,/^\( *RECT  [0-9.]* 0 [0-9.]* \)120.69 ;/s//\1120.60 ;/' $(KVX_ECO)/views/kvx_rx.lef > $(KVX_ECO)/lef_fault.lef
-	test $$(diff $(KVX_ECO)/views/kvx_rx.lef $(KVX_ECO)/lef_fault.lef | grep -c "^>") -eq 1
-	! python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/lef_fault.lef > $(KVX_ECO)/lef_fault.txt
-	grep -q "^LEF COMPARE FAIL" $(KVX_ECO)/lef_fault.txt
-
-# The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
-# netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
-# view, constraints per mode and idle power. Views checks are run by hand (make views-check and the rest with
-# $(KVX_ECO_LAYOUT)).
-KVX_ECO_CHECKS := $(KVX_ECO)/checks
-KVX_ECO_RTL := $(KVX_ECO_DESIGN)/rtl/kvx_pkg.sv $(filter-out %/kvx_pkg.sv,$(sort $(wildcard $(KVX_ECO_DESIGN)/rtl/*.sv)))
-KVX_ECO_IDLE_CONFIG := signoff/kvx_rx_eco_idle.toml
-
-.PHONY: eco-checks eco-idle-power eco-check-floorplan
-eco-checks: eco-final eco-design
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) KVX_FINAL=$(KVX_ECO_RESULTS) \
-		CHECK_NETLIST=$(KVX_ECO_CHECKS)/6_final.v KVX_RTL='$(KVX_ECO_RTL)' || status=1; \
-	$(MAKE) --no-print-directory clock-figures CLOCK_RUN=eco CLOCK_DEF=$(KVX_ECO_RESULTS)/6_final.def \
-		CLOCK_SPEF=$(KVX_ECO_FLOW)/final_timing_m400.spef || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final KVX_FINAL=$(KVX_ECO_RESULTS) \
-		KVX_CONSTRAINED_DIR=$(KVX_ECO_CHECKS)/constrained || status=1; \
-	$(MAKE) --no-print-directory eco-idle-power || status=1; \
-	exit $$status
-
-eco-check-floorplan: eco-final eco-synth
-	KVX_DEF=$(KVX_ECO_RESULTS)/6_final_placed.def KVX_NETLIST=$(KVX_ECO_SYNTH)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
-		openroad -no_init -exit scripts/check_floorplan.tcl
-
-# (frozen too, because the included configuration's goals name its figures)
-eco-idle-power: eco-final eco-design
-	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,power,frozen,goals -j $(JOBS) --out build/signoff/eco_idle
+# a copy of this LEF with one pin moved by one track
+lef-release-1.2-fault: $(KVX_RELEASE_1_2)/views.done $(KVX_VIEWS)/kvx_rx.lef
+	awk '/^ *PIN rx_tdata\[190\]$$/ { pin = 1 } pin && /RECT/ { $$3 += 0.144; $$5 += 0.144; pin = 0 } { print }' \
+		$(KVX_VIEWS)/kvx_rx.lef > $(KVX_RELEASE_1_2)/lef_fault.lef
+	test $$(diff $(KVX_VIEWS)/kvx_rx.lef $(KVX_RELEASE_1_2)/lef_fault.lef | grep -c "^>") -eq 1
+	! python3 scripts/lef_compare.py $(KVX_RELEASE_1_2_BUILD)/views/kvx_rx.lef $(KVX_RELEASE_1_2)/lef_fault.lef \
+		> $(KVX_RELEASE_1_2)/lef_fault.txt
+	grep "^problem" $(KVX_RELEASE_1_2)/lef_fault.txt
+	grep -q "^LEF COMPARE FAIL" $(KVX_RELEASE_1_2)/lef_fault.txt
 
 # Static drop on release 1.2's layout with every clock gate open whose bank keeps its hold select: a measurement
 # copy of the final DEF takes each such gate's enable from a tie-high net, and sign-off's power and drop checks
@@ -427,37 +425,6 @@ ir-open-gates: final
 		signoff/kvx_rx.toml > $(KVX_IR_OPEN)/kvx_rx_open_gates.toml
 	signoff run $(KVX_IR_OPEN)/kvx_rx_open_gates.toml --only power,ir -j $(JOBS) --out build/signoff/ir_open
 
-# Release 1.3's sign-off, then its release run beside its own checks, the tie-off proof, the cone sizes and the LEF
-# comparison, each run even when an earlier one fails. The release run reads only built files, so it is started
-# directly and its verdict is printed at the end.
-.PHONY: eco-signoff eco-release
-eco-signoff: eco-final eco-synth eco-design eco-views views
-	@status=0; \
-	signoff run $(KVX_ECO_CONFIG) -j $(JOBS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release > build/signoff/eco_release.log 2>&1 & \
-	release=$$!; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco || status=1; \
-	$(MAKE) --no-print-directory eco-cover || status=1; \
-	$(MAKE) --no-print-directory cone-size || status=1; \
-	$(MAKE) --no-print-directory eco-lef || status=1; \
-	wait $$release || status=1; \
-	grep -v "^ *pass\|^ *note" build/signoff/eco_release.log; \
-	exit $$status
-
-# the checks of release 1.2's hand-off views on the ECO's views, each run even when an earlier one fails
-.PHONY: eco-views-checks
-eco-views-checks: eco-views
-	@status=0; \
-	for target in views-check views-check-router views-report; do \
-		$(MAKE) --no-print-directory $$target $(KVX_ECO_LAYOUT) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory rate-switch-handoff KVX_HANDOFF_NETLIST=$(KVX_ECO)/views/kvx_rx.v \
-		KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) || status=1; \
-	exit $$status
-
-eco-release: eco-final eco-synth eco-design
-	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release
 
 clean:
 	rm -rf build/*

@@ -35,7 +35,9 @@ export MACRO_PLACEMENT_TCL = $(KVX_ROOT)/flow/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(KVX_ROOT)/flow/pdn.tcl
-export PRE_IO_PLACEMENT_TCL = $(KVX_ROOT)/flow/pins.tcl
+
+# every signal pin fixed at release 1.2's place before placement, so the pin placer has none left to place
+export FOOTPRINT_TCL = $(KVX_ROOT)/flow/pins.tcl
 
 # routing layers, signals up to M7 and the supply mesh above it
 export MIN_ROUTING_LAYER = M2

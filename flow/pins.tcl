@@ -1,27 +1,21 @@
+# Every signal pin is placed at its release 1.2 position, from a table generated from that release's final
+# DEF, and fixed there, so that a new netlist moves no pin and the chip's floorplan stays as it is.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
-
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_name $port }
+set table [open [file join [file dirname [info script]] pins_release_1_2.csv]]
+set placed 0
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+  lassign [split $line ,] pin layer x y width height
+  if {[$block findBTerm $pin] eq "NULL"} { error "pins: $pin in the table is not a port of the design" }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
 }
+close $table
 
-proc span {edge from to length} {
-  format "%s:%.2f-%.2f" $edge [expr {$from * $length}] [expr {$to * $length}]
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] != 1} { lappend unplaced [$bterm getName] }
 }
-
-# west edge, the port stream with the MAC clocks in the middle, next to their rate mux
-set_io_pin_constraint -pin_names [port_names {net400_clk net200_clk net_rst_n net_rate_sel}] -region [span left 0.45 0.55 $die_height]
-set_io_pin_constraint -pin_names [port_names rx_*] -region left:*
-
-# east edge, NoC write
-set_io_pin_constraint -pin_names [port_names noc_*] -region right:*
-
-# north edge, APB in the north-west and events and reports in the north-east corner
-set_io_pin_constraint -pin_names [port_names {apb_* pclk preset_n}] -region [span top 0.02 0.24 $die_width]
-set_io_pin_constraint -pin_names [port_names {evt_* rtx_*}] -region [span top 0.86 0.98 $die_width]
-
-# south edge, scan west of the landing row and the core clock east of the translator
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region [span bottom 0.02 0.24 $die_width]
-set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] -region [span bottom 0.80 0.90 $die_width]
+if {[llength $unplaced]} { error "pins: [llength $unplaced] signal ports without one pin: [lrange $unplaced 0 9]" }
+puts "pins: $placed signal pins placed from the table"

@@ -120,3 +120,8 @@ scheme = "qualified"
 from = ["u_ingress.u_landing.desc_store", "u_ingress.u_report_fifo.storage"]
 reason = "landing descriptors and report words, read only behind the synchronized write pointer"
 
+
+# the clear taken out of the counters' gate enables, which the bench must find
+[[fault]]
+patch = "tests/faults/counter_clear_enable.patch"
+fails = "bench"
