@@ -77,12 +77,12 @@ KVX_CTS_ARGS := -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUF
 	-max_skew 40 -max_slew 70
 KVX_FLOW_ROUTE = $(subst flow/config.mk,flow/config_route.mk,$(KVX_FLOW)) CTS_ARGS='$(KVX_CTS_ARGS)'
 
-# clock trees, memories on the register leaves, timing repair at both corners
+# spare cells, clock trees, memories on the register leaves, timing repair at both corners
 cts: $(KVX_FLOW_DIR)/cts.done
 
 $(KVX_FLOW_DIR)/cts.sha256: $(KVX_FLOW_DIR)/place.done kvx-content
-	$(call kvx_stamp,$(KVX_FLOW_DIR)/place.done flow/config.mk flow/config_route.mk flow/cts.tcl flow/post_cts.tcl \
-		flow/modes.tcl $(wildcard constraints/*.sdc))
+	$(call kvx_stamp,$(KVX_FLOW_DIR)/place.done flow/config.mk flow/config_route.mk flow/spares.tcl flow/cts.tcl \
+		flow/post_cts.tcl flow/modes.tcl $(wildcard constraints/*.sdc))
 
 $(KVX_FLOW_DIR)/cts.done: $(KVX_FLOW_DIR)/cts.sha256
 	$(KVX_FLOW_ROUTE) do-cts
