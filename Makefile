@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: idle-power check-spares check-spares-fault check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -73,6 +73,42 @@ check-floorplan-fault: $(KVX_FLOW_DIR)/place.done
 		openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/fault_memory_gate.txt 2>&1
 	grep "^FAIL memory-gates" build/checks/fault_memory_gate.txt
 	test $$(grep -c "^FAIL" build/checks/fault_memory_gate.txt) -eq 1
+
+# spare islands on the final layout: each complete with its masters, its inputs on its tie and its outputs open,
+# and every flip-flop and latch within 25 um of one
+KVX_SPARES_DEF := $(KVX_FINAL)/6_final.def
+
+check-spares: $(KVX_FLOW_DIR)/final.done
+	KVX_DEF=$(KVX_SPARES_DEF) openroad -no_init -exit scripts/check_spares.tcl
+
+# The island nearest the north-east corner of the die taken out of the final layout, its components, its tie net
+# and its pins on other nets, which leaves the corner's registers out of reach. Its neighbours cover an interior
+# island's area, but not the corner's.
+check-spares-fault: $(KVX_FLOW_DIR)/final.done
+	@mkdir -p build/checks
+	awk 'NR == FNR && /^DIEAREA/ { east = $$7; north = $$8 } \
+		NR == FNR && $$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$5 == "PLACED" { \
+			split($$2, part, "_"); x[part[2]] += $$7; y[part[2]] += $$8; cells[part[2]]++ } \
+		NR == FNR { next } \
+		FNR == 1 { \
+			for (island in cells) { \
+				distance = (east - x[island] / cells[island]) ^ 2 + (north - y[island] / cells[island]) ^ 2; \
+				if (corner == "" || distance < nearest) { corner = island; nearest = distance } \
+			} \
+			prefix = "spare_" corner "_"; print "taken out: island " corner > "/dev/stderr" } \
+		/^COMPONENTS [0-9]+ ;/ { $$2 -= cells[corner] } \
+		/^NETS [0-9]+ ;/ { $$2 -= 1 } \
+		skipping { skipping = ($$0 !~ /;$$/); next } \
+		$$1 == "-" && index($$2, prefix) == 1 { skipping = ($$0 !~ /;$$/); next } \
+		{ gsub("\\( " prefix "[a-z0-9_]+ [A-Z0-9]+ \\) ?", ""); print }' \
+		$(KVX_SPARES_DEF) $(KVX_SPARES_DEF) > build/checks/fault_spare_corner.def
+	test $$(grep -c "^    - spare_[0-9]*_[a-z0-9_]* [A-Z]" $(KVX_SPARES_DEF)) -eq \
+		$$(( $$(grep -c "^    - spare_[0-9]*_[a-z0-9_]* [A-Z]" build/checks/fault_spare_corner.def) + 15 ))
+	! KVX_DEF=build/checks/fault_spare_corner.def openroad -no_init -exit scripts/check_spares.tcl \
+		> build/checks/fault_spare_corner.txt 2>&1
+	grep -E "^(islands|registers|problem|SPARES)" build/checks/fault_spare_corner.txt
+	grep "^problem: [0-9]* registers are farther than 25 um from every island" build/checks/fault_spare_corner.txt
+	grep -q "^SPARES FAIL" build/checks/fault_spare_corner.txt
 
 # Each mode's committed constraints as OpenSTA reads them with the kit's Liberty: every register and macro
 # clock pin gets both edges of one clock and every checked endpoint is timed, with the counts of each mode.

@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# spare cells, placed here so that the legalization below covers them and the tree reaches the spare flops
+source [file dirname [info script]]/spares.tcl
+
 # clock wires estimated on M5
 set_wire_rc -clock -layer M5
 

@@ -338,7 +338,7 @@ check scan {
     if {!$ended} { lappend problems "chain $index does not reach scan_out\[$index\]" }
     set registers [lsearch -all -inline -not -exact $flops latch]
     lappend lengths [llength $registers]
-    incr chained [llength $registers]
+    incr chained [llength [lmap inst $registers { expr {[string match spare_* [$inst getName]] ? [continue] : $inst} }]]
 
     # a change of clock root needs a lockup latch
     set previous ""
@@ -355,6 +355,11 @@ check scan {
     }
   }
   set scan_flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+
+  # Spare flops join no chain. Their D, SI and SE are tied low, so that a register made from one by a metal-only
+  # change can be stitched into a chain in the same change.
+  set spare_flops [lmap inst $scan_flops { expr {[string match spare_* [$inst getName]] ? $inst : [continue]} }]
+  set scan_flops [lmap inst $scan_flops { expr {[string match spare_* [$inst getName]] ? [continue] : $inst} }]
   foreach inst $scan_flops {
     if {[string match u_clock_reset.u_*_mux.* [$inst getName]] || [string match u_clock_reset.u_*_rst.* [$inst getName]]} {
       lappend problems "[$inst getName] is a clock-mux or reset synchronizer in a chain"
@@ -365,7 +370,7 @@ check scan {
   set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
   set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
   if {$shortest == 0 || $longest > 1.10 * $shortest} { lappend problems "chain lengths $shortest to $longest differ by more than 10%" }
-  verdict scan [expr {![llength $problems]}] "$chains chains of $shortest to $longest flops, [llength $problems] problems [lrange $problems 0 5]"
+  verdict scan [expr {![llength $problems]}] "$chains chains of $shortest to $longest flops, [llength $spare_flops] spare flops left out, [llength $problems] problems [lrange $problems 0 5]"
 }
 
 # every supply pin of every cell and memory on its supply net

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import sys
 
 from netlist import Netlist
@@ -8,6 +9,10 @@ SCAN_FLOP = "SDF"
 LOCKUP_LATCH = ("DLL", "DHL")
 BUFFER = ("BUF", "HB")
 INVERTER = ("INV",)
+
+# Spare flops join no chain. Their D, SI and SE are tied low, so that a register made from one by a metal-only
+# change can be stitched into a chain in the same change.
+SPARE_FLOP = "spare_*"
 
 
 def scan_sinks(netlist, net):
@@ -78,6 +83,8 @@ def main():
     netlist = Netlist(arguments.netlist)
     problems = [f"statement not read: {line}" for line in netlist.lines_ignored[:5]]
     scan_flops = [name for name, cell in netlist.cells.items() if cell.startswith(SCAN_FLOP)]
+    spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE_FLOP)}
+    scan_flops = [name for name in scan_flops if name not in spare_flops]
 
     # trace every chain
     lengths = []
@@ -95,13 +102,15 @@ def main():
         print(f"{index:5d}  {len(flops):5d}  {len(latches):7d}  {inverted:8d}  {first}")
 
     # coverage and balance
-    if len(chained) != len(scan_flops):
-        problems.append(f"{len(chained)} of {len(scan_flops)} scan flops are on a chain")
+    on_chain = sum(1 for name in scan_flops if name in chained)
+    if on_chain != len(scan_flops):
+        problems.append(f"{on_chain} of {len(scan_flops)} scan flops are on a chain")
     shortest = min(lengths)
     longest = max(lengths)
     spread = (longest - shortest) / shortest if shortest else float("inf")
-    print(f"scan flops {len(scan_flops)}, chained {len(chained)}, chains {shortest} to {longest} flops, "
+    print(f"scan flops {len(scan_flops)}, chained {on_chain}, chains {shortest} to {longest} flops, "
           f"spread {100 * spread:.1f}% of the shortest (limit {100 * arguments.balance:.0f}%)")
+    print(f"spare flops left out {len(spare_flops)} ({SPARE_FLOP})")
     if spread > arguments.balance:
         problems.append(f"chain lengths {shortest} to {longest} differ by {100 * spread:.1f}%")
 
