@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, and a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, and a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -304,3 +304,40 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - frozen figures of the ECO's sign-off, run record of the ECO
 
 Not checked by the sixth review: the Specification, the RTL modules other than the APB decode, the constraints, the flow hooks other than the hold ECO, whether the frozen placement check counts fill cells that are removed and replaced, setup and hold on the new paths, and the run time of ``make signoff`` with the ECO.
+
+.. list-table:: Seventh review, base respin with spare cells
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-48
+     - The respin kept release 1.2's flow, which gives each pin group only a region on its edge, while the pin placer sets each pin from a placement of the netlist (``rx_tdata[190]`` stands alone at 3.468 um on the west edge). With the counter clear the netlist has 41,934 cells against 41,915, so placement and pin positions come out anew, and a single moved pin breaks the LEF comparison and the chip's floorplan.
+     - serious
+     - Every signal pin is placed and fixed at its release 1.2 position before placement, from a pin table that a committed script writes from release 1.2's final DEF. The table is committed with its generator and says so.
+     - comparison of the LEF's pins and obstructions with release 1.2's
+   * - DR-49
+     - Spares made in the hook after global placement would be in the placed netlist that CI proves against the synthesized one register by register. About 80 spare flops have no partner there, as the lockup latches had none, so the proof and its bad input end undecided on every landing. Both scan scripts also expect every scan flop on a chain.
+     - serious
+     - The spares are made after placement and ahead of the tree builder, so the proved netlist does not hold them. Both scan scripts list the spare flops by name, with the reason.
+     - CI's placed proof and its bad input, scan shift and floorplan checks on the final netlist
+   * - DR-50
+     - The targets carried over every own target of release 1.2, its proofs against releases 1.1.1 and 1.0 among them. With the clear in the RTL a counter write completes without PSLVERR where both earlier releases answer it with PSLVERR, as release 1.3's proof with the live strobe showed at ``apb_pslverr``, so ``make signoff`` would end with status 1.
+     - serious
+     - The proofs against releases 1.1.1 and 1.0 stay with release 1.2. The tie-off proof against release 1.2's RTL is release 1.4's release proof.
+     - ``make equivalence-tieoff`` and its bad input ``make equivalence-tieoff-fault`` in ``make signoff``
+   * - DR-51
+     - The base was taken as release 1.2's files (b77a24c) with the patch, but the testbench's window step of 8618183 came after b77a24c and the patch was cut against it. The patch still applies to b77a24c's files with shifted hunks, so the comparison either fails on those lines or loses the run that sets bits 7 to 14 of a reported base.
+     - moderate
+     - The base is the frozen files of 7fa058a with that commit's patch.
+     - ``make rtl-base`` and its bad input ``make rtl-base-fault``
+   * - Lesser
+     - The spare flops need D, SI and SE tied, so that a register made from one can join a chain in metal. The memory clock gates stand beside the memory clock pins, in the north channels. An interior island's area is covered by its neighbours, so taking one out would not fail the distance check. Release 1.2's first tree had 3.7 ps of margin on core insertion.
+     - minor
+     - The spare flops are scan flops with D, SI and SE on the tie net. The distance rule counts flip-flops and latches and leaves clock gates out, and its bad input takes out the north-east corner island. The clock targets are judged on the routed tree, and a flow setting changes only where a figure of the new layout calls for it, with the reason in the run record.
+     - ``make check-spares`` and ``make check-spares-fault``, ``make clock-figures`` and ``make clock-figures-cts``, run record of release 1.4
+
+Not checked by the seventh review: how the equivalence checker treats a register that drives nothing, how many pins the pin placer would have moved, the clone depth that CI uses, and the timing, IR drop and congestion of the new layout.

@@ -41,7 +41,7 @@ The insertion delay from each clock pin to the registers is at most 350 ps for `
 Test mode
 ~~~~~~~~~
 
-``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. A root stopped so returns to its functional clock when its domain's reset is asserted with ``scan_mode`` low. The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers and clock-mux synchronizers are not on the chains. The chain order is in the final netlist.
+``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. A root stopped so returns to its functional clock when its domain's reset is asserted with ``scan_mode`` low. The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers, clock-mux synchronizers and, from release 1.4, the spare flops are not on the chains. The chain order is in the final netlist.
 
 Every register clock gate opens while ``scan_en`` is high, so every chained flop shifts on every ``scan_clk`` edge. The memory clock gates have their test enable tied low, so in test mode a memory is clocked only in a cycle in which its access enable register holds 1, which a captured pattern can set. No memory is on a chain.
 
@@ -169,7 +169,9 @@ Physical integration
 
 The figures in this section come from the layout of release 1.2, built at commit b77a24c from the RTL frozen at fbd9784, and are read from its hand-off views. Release 1.2 has a smaller outline than release 1.1, and the pins, the supply straps and the keep-out have moved with it.
 
-Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the register block, reroutes 381 nets on M1 to M7, and moves no cell, pin, clock-tree cell or wire of the supply mesh above M7. Its LEF equals release 1.2's pin by pin, shape by shape (``make eco-lef``), so the chip's floorplan does not change. Its views are written to ``build/eco/views`` by ``make eco-views``. Release 1.3 changes no figure of this section beyond what its run record gives, and the views checks on its views print the same arcs as on release 1.2's.
+Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the register block, reroutes 381 nets on M1 to M7, and moves no cell, pin, clock-tree cell or wire of the supply mesh above M7. Its LEF equals release 1.2's pin by pin, shape by shape, so the chip's floorplan does not change. A ``make signoff`` at its commit writes its views to ``build/eco/views``. Release 1.3 changes no figure of this section beyond what its run record gives, and the views checks on its views print the same arcs as on release 1.2's.
+
+Release 1.4 is a new layout of the base layers, with the counter clear in its RTL and spare cells placed for later ECOs (see Spare cells). It keeps release 1.2's outline, keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position and layer from a table written from release 1.2's final DEF, and the power grid is built by the same script on the same outline. The LEF of release 1.4 is compared with release 1.2's, pins and obstructions, and must be equal, so the chip's floorplan does not change and the outline, pin, supply pin and keep-out figures below hold for it. Placement and routing are new, so its timing, clock, IR drop and timing-model figures are its own. Those below are release 1.2's, and release 1.4's are given in the Release notes, section Release 1.4.
 
 The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
@@ -262,6 +264,19 @@ Keep-out
 ~~~~~~~~
 
 A 15 x 15 um area on M1 to M4, centred at 40% of the width from the west edge and at mid-height, is kept free of cells and of the block's M1 to M4 shapes. In the layout of commit b77a24c it spans 69.742 to 84.742 um in x and 52.845 to 67.845 um in y. It belongs to the power team, which places the die's droop detector and process monitor there. The block's wires on M5 to M7 and its power straps may pass over it, and the monitor's own connections are agreed with the power team. The LEF leaves the area open on M1 to M4 and on the cell layers, and obstructs it on M5 to M9 like the rest of the block. ``make views-report`` checks that the LEF leaves it open and that the GDS has no M1 to M4 shape in it.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the layout holds spare cells, so that a later change can be made as an ECO in the metal layers alone. They stand in islands on a grid of about 20 um pitch over the standard-cell area, clear of the memories, the keep-out, the pin bands and the memory channels, and in the channels whose read registers the grid does not reach. Every flip-flop and latch of the block must lie within 25 um of an island. Each island holds two scan flops (``SDFHx1_ASAP7_75t_R``, the design's own), two inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an AOI22, an OAI22, an XOR2 and a tie-low cell. The masters, the grid and the distance rule are derived in the Specification, section Spare cells.
+
+Every spare instance is named ``spare_<island>_<cell>``, with the island's index and the cell's name within the island, so a query on the prefix ``spare_`` finds them all and one on ``spare_<island>_`` finds one island. The hand-off netlist holds them under these names, and the final DEF of the layout gives their places.
+
+The island's tie-low cell drives every spare input of the island, 31 pins: the inputs of the gates and the D, SI and SE pins of both flops. Every spare output is open. An ECO that uses a spare takes the pins that it needs off the tie net and leaves the rest on it. The gates and the tie cells are ``dont_touch`` in the block's flow, so that repair neither uses nor sizes them. A chip flow that reads the block's netlist flat should hold them ``dont_touch`` as well.
+
+Each spare flop is clocked from the ungated tree of the domain (core, net or APB) that holds the most registers around its island, and it receives ``scan_clk`` in scan shift like the other registers of that domain. The netlist shows which clock each one takes. A register made from a spare therefore needs no new clock wiring. The kit's scan flop has no asynchronous reset, so such a register takes a synchronous reset through its D logic, as every functional register of the block does.
+
+The spare flops are on no scan chain, and the block's scan checks list them by name for that reason. A register made from one can be stitched into a chain in metal, by taking its SI and SE off the tie net and joining them to a neighbour on a chain and to the ``scan_en`` tree.
 
 Clocks at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -484,3 +499,48 @@ Rate-switch test
    FIGURE net_clock_min_pulse_ps 615
    320 chunks sent, 320 written, 40 events, 0 reports, 5393.1 ns simulated
    BENCH PASS
+
+Earlier releases
+----------------
+
+Each release is rebuilt from its own commit, in a worktree or clone of its own with an empty build folder, by ``make signoff`` as that commit's README gives it.
+
+.. list-table:: Release commits
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - RTL frozen at
+     - Views after ``make signoff``
+   * - 1.0
+     - 1d539fc
+     - f3c9cbe
+     - ``build/views``
+   * - 1.1
+     - 8712824
+     - 3ee5f52
+     - ``build/views``
+   * - 1.1.1
+     - 5e561f9
+     - 3ee5f52
+     - ``build/views``
+   * - 1.2
+     - b77a24c
+     - fbd9784
+     - ``build/views``
+   * - 1.3
+     - 7fa058a
+     - fbd9784, with the patch ``eco/counter_clear.patch``
+     - ``build/eco/views``, with release 1.2's in ``build/views``
+
+For example, release 1.2 is rebuilt as follows.
+
+.. code-block:: sh
+
+   git worktree add ../kvx_rx-1.2 b77a24c
+   cd ../kvx_rx-1.2
+   make signoff JOBS=6
+
+``JOBS`` sets the number of parallel jobs (4 if not given). ``SIGNOFF_FLAGS=--record`` is left out, because it renews the run table ``runs/signoff.csv`` of the checked-out commit. From release 1.1 on, the release proofs read the RTL of earlier releases from the repository's history, so the worktree or clone must hold the whole history, not a shallow copy of one commit.
+
+At 7fa058a, ``make signoff`` rebuilds release 1.2 and signs it off, then applies release 1.3's patch and ECO and signs that off too. Its target for the ECO's idle window leaves out the frozen figures that the goals of that window read, so its goals check fails and the make run ends with status 1, although both releases sign off in the same run. Commit bd5587f corrects that target and changes nothing else.

@@ -391,7 +391,9 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
      - WC
      - Write responses with SLVERR or DECERR
 
-Counters are 32 bits and wrap. The core reset clears all five, and a write to a counter clears that counter alone. The write completes without PSLVERR once the clear has taken effect. An event whose count reaches the counter in the core cycle of the clear is counted after the clear, so the counter then holds 1 and no event is lost. That cycle lies behind the synchronizer of the APB crossing and cannot be seen at the ports, where the outcome is the one given in the section Requests that meet. A counter write while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect, as for every core-domain register. Release 1.2 has no write access to the counters and answers a write to one of them with PSLVERR.
+Counters are 32 bits and wrap. The core reset clears all five, and a write to a counter clears that counter alone. The write completes without PSLVERR once the clear has taken effect. An event whose count reaches the counter in the core cycle of the clear is counted after the clear, so the counter then holds 1 and no event is lost. That cycle lies behind the synchronizer of the APB crossing and cannot be seen at the ports, where the outcome is the one given in the section Requests that meet. A counter write while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect, as for every core-domain register.
+
+Note that releases 1.0 to 1.2 have no write access to the counters and answer a write to one of them with PSLVERR and no effect. The clear is available from release 1.3 on.
 
 ``XFER_START`` completes once the start has taken effect. The core side stops taking landed chunks of every transfer, waits until every accepted chunk of the named transfer has been counted in readiness, then sets the transfer's generation to the written value, clears its 128 done bits, frees its 32 tracker slots and zeroes its 128 readiness entries, and resumes. Software issues it before the sender starts the transfer.
 

@@ -127,7 +127,9 @@ The APB3 slave runs on ``pclk``. It serves ``ID`` and ``STATUS`` itself and pass
 
 ``XFER_START`` is sequenced in the core domain. Admission stops taking landed chunks of all transfers. The command then waits until admission is empty and the transfer's count of accepted chunks not yet counted in readiness is zero. It then sets the transfer's generation, clears its 128 done bits, frees its 32 slots, zeroes its 64 readiness words, releases admission and completes the access. The count is kept per transfer in the egress. It rises when a chunk is accepted and falls when the readiness write that carries the chunk is done, by the number of chunks merged into it. Waiting for outstanding writes alone would miss a chunk between acceptance and its AW, and a response between its handshake and its readiness write.
 
-The five statistics counters are kept in the register block. Each counts a one-cycle pulse (``stat_pulse``), registered from the place where its event happens: the admission decision for accepted chunks and duplicates, the ``rtx_`` and ``evt_`` handshakes, and a write response with SLVERR or DECERR. From release 1.3 a write to a counter clears it. The access sequencer raises the clear strobe of the addressed counter (``stat_clear``) for one cycle in its decode state, never while the core reset is asserted, and the access error of that write stays low. At that edge the counter loads zero plus the pulse of the same cycle. A pulse that meets the clear is therefore counted after it, and the counter holds 1. The access then finishes as any other write, so its acknowledge follows the clear. The result data is unchanged, since a write already returns zero. In release 1.2 every write to a counter is an access error. What is seen at the ports is given in the Interface document, section Registers.
+The five statistics counters are kept in the register block. Each counts a one-cycle pulse (``stat_pulse``), registered from the place where its event happens: the admission decision for accepted chunks and duplicates, the ``rtx_`` and ``evt_`` handshakes, and a write response with SLVERR or DECERR.
+
+A write to a counter clears it. The access sequencer decodes the write and raises the clear strobe of the addressed counter (``stat_clear``) for one cycle in its decode state, never while the core reset is asserted, and the access error of that write stays low. At that edge the counter loads zero plus the pulse of the same cycle. A pulse that meets the clear is therefore counted after it, and the counter holds 1. The access then finishes as any other write, so its acknowledge follows the clear. A write returns zero data, so the result path has no part in the clear. What is seen at the ports, and the rule for events that meet a clear, are given in the Interface document, sections Registers and Requests that meet. Releases 1.0 to 1.2 answer a counter write with an access error.
 
 Pipeline and throughput
 -----------------------
@@ -304,7 +306,7 @@ Chunks in the landing buffer and NoC writes in flight continue through the switc
 Clock gating
 ------------
 
-Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour, and the gated design is proved equal to the RTL of releases 1.0 and 1.1.1 (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
+Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour. The gated netlist of release 1.2 is proved equal to the RTL of releases 1.0 and 1.1.1, and release 1.4 differs from release 1.2 in the counter clear alone (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -644,7 +646,7 @@ Hold selects
 
 Selects are removed from 4,618 flops in 24 groups of banks. Their saving and the proof that the netlist is equal to the RTL of releases 1.1.1 and 1.0 are in the run record of release 1.2.
 
-Release 1.3 adds the clear to the statistics counters. Their enable and load condition both gain ``stat_clear``, and on a clear the D path gives zero plus ``stat_pulse``. The two change together, so the counters still have their enable equal to their load condition and keep no select.
+The statistics counters have ``stat_clear`` in both their enable and their load condition, and on a clear the D path gives zero plus ``stat_pulse``. Their enable therefore equals their load condition, and they keep no select.
 
 The rules for an enable are these.
 
@@ -803,6 +805,8 @@ The RTL freeze of release 1.2 synthesizes to 6,324.5 um² of standard cells by t
 
 The core is 431 rows (116.370 um) by 188.784 um, and the die 193.104 x 120.690 um (23,305.7 um², 51.9% starting utilization). The outline of release 1.1.1, 201.744 x 126.090 um (25,437.9 um²), was sized for release 1.0 and ran at 52.76%.
 
+Release 1.4 keeps this outline, the keep-out and the memory places, so that the chip's floorplan does not change. Its synthesized netlist has 19 cells more than release 1.2's for the counter clear, which moves the starting utilization by a few hundredths of a point, well within the floorplan check's tolerance of one point.
+
 The row count is odd so that the keep-out, 15 um tall at mid-height, has each edge 0.195 um from the nearest rail outside it. Fifteen micrometres is 55.56 rows, so with an even count each edge falls 0.06 um from a rail, and the via stacks that join that rail to the M5 straps come within 48 nm of the blockage on M4.
 
 .. list-table:: Floorplan of release 1.2, placed
@@ -923,6 +927,8 @@ Pins
      - 37
 
 West and east pins are on M4 and north and south pins on M5. At one pin every two M4 tracks (0.096 um) the east edge needs 64 um of its 120 um. The MAC clock pins are placed next to the net clock muxes.
+
+Up to release 1.2 the pin placer set each pin within its edge's region from a placement of the netlist, so a different netlist would move the pins. From release 1.4 every signal pin is placed and fixed at its release 1.2 position and layer before placement. The positions are read from the pin table ``flow/pins_release_1_2.csv``, which ``scripts/pin_table.py`` writes from the final DEF of release 1.2 (commit b77a24c). The table is committed with its generator, and its header says that it is generated and by which script. The regions above still hold for every pin. The abstract of the final layout is compared with release 1.2's LEF, pins and obstructions, and must be equal.
 
 Power grid
 ----------
@@ -1063,9 +1069,97 @@ SLVT cells are at most 32% of all cells. Synthesis and repair may use LVT, RVT a
 Scan
 ----
 
-Sixteen chains, within 10% of each other in length, shift at 100 MHz in SHIFT. Every functional flop is scanned except the reset synchronizers and the select synchronizers of the clock muxes. A reset synchronizer's two asynchronous stages need an asynchronous set, which the kit's scan flops lack. Its two plain output flops drive the domain's reset tree, which is kept quiet during shift. The mux synchronizers run on the source clocks, not on ``scan_clk``.
+Sixteen chains, within 10% of each other in length, shift at 100 MHz in SHIFT. Every functional flop is scanned except the reset synchronizers and the select synchronizers of the clock muxes. A reset synchronizer's two asynchronous stages need an asynchronous set, which the kit's scan flops lack. Its two plain output flops drive the domain's reset tree, which is kept quiet during shift. The mux synchronizers run on the source clocks, not on ``scan_clk``. The spare flops are scan flops on no chain (see Spare cells).
 
 Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after a first global placement. A chain that crosses from one clock domain to another passes a lockup latch, because the three roots reach ``scan_clk`` through different trees. The first stage of a data synchronizer shifts straight into its second stage, so no chain ends on a first stage, and that stage drives only its second stage and keeps its time to resolve. ``scan_en`` is distributed through a buffer tree. The scan ports are in the RTL, and ``scan_out`` is driven low there until the chains are stitched.
+
+Spare cells
+-----------
+
+Release 1.3 made the counter clear as an ECO on the routed layout of release 1.2, which holds no spare cells, so that ECO had to add cells in the base layers. Release 1.4 is a new spin of the base layers with the clear in its RTL and with spare cells in the layout, so that the next change can be made in the metal layers alone, on release 1.4's routed layout.
+
+Spares are grouped in islands of one mix. Every island holds the cells below. The widths are those of the kit's LEF, and every cell is one row (0.27 um) high.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - Count
+     - Width (um)
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 1.350
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.162
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.270
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+   * - AND2
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 0.324
+   * - OR2
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - 0.324
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.648
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+
+The flops are the design's own scan flop. The gates are RVT at drive x1, or x2 where the kit has no x1 (buffer, AND2, OR2), so that a spare taken by an ECO can drive a wire across its island's reach. The tie cell is of the flavour that the design's own ties use. An island is 15 cells.
+
+.. math::
+
+   2 \times 1.350 + 2 \times 0.162 + 0.270 + 6 \times 0.324 + 2 \times 0.540 + 0.648 + 0.162 = 7.128\ \mu\text{m}, \qquad
+   7.128 \times 0.27 = 1.925\ \mu\text{m}^2
+
+Islands stand on a grid over the core of whole steps of at most 20 um, with its points half a step in from the core edges. On the core of 188.784 x 116.370 um that is 10 by 6 points at 18.88 x 19.39 um. A point is left out when its island, with 1 um of clearance, would touch a memory, the keep-out, a memory channel's soft blockage or the 5 um pin band along each die edge, or would leave the rows, which are cut around each memory's halo. The spare stage (``flow/spares.tcl``) finds all of these from the placed design by query, so the islands follow the floorplan. An island is packed into rows as wide as two flops around its grid point.
+
+The read registers of the landing and translator memories stand in the memory channels, out of the grid's reach. A channel with a register farther than 20 um from every grid island therefore gets an island of its own, at the median height of its registers and packed into the width of the channel's rows (about 1.9 um, four rows). The 5 um under the limit below leave room for cells that repair and legalization move later.
+
+Every flip-flop and latch of the block, clock gates aside, must lie within 25 um of the centre of an island. In a full grid the point farthest from its nearest island is the centre of a grid square.
+
+.. math::
+
+   d_\text{full} = \tfrac{1}{2}\sqrt{18.88^2 + 19.39^2} = 13.5\ \mu\text{m}
+
+Where a grid point beside a memory holds no island, that point is one step from its neighbours (at most 19.4 um). At an edge, the edge point beyond an empty grid point is about 21.7 um from the nearest island. A corner island left out leaves its corner about 29 um from its neighbours, so a register in that corner breaks the rule, and the check's bad input takes that island out.
+
+Each island's tie-low cell holds every spare input of the island: the 25 inputs of its gates and the D, SI and SE pins of both flops, 31 pins in all. Every spare output is left open. The gates and the tie cells are ``dont_touch``, so that repair neither uses nor sizes them. The flops are not, because the tree builder must connect their clock pins.
+
+Each spare flop takes the clock of the domain (core, net or APB) that holds the most registers within 25 um of its island, from that domain's ungated root, so that a register made from it in an ECO sits on a balanced clock without a gate. The spare flops are sinks of the tree builder, and the clock targets of the section Clock tree count them. In SHIFT they receive ``scan_clk`` as every register of their domain does.
+
+The spare flops join no scan chain. The scan shift check and the floorplan check's scan group list them by name with that reason, so that a register made from a spare by a later ECO can be stitched into a chain in metal.
+
+Every spare cell is named ``spare_<island>_<cell>``, with the island's index (grid islands row by row from the south-west, then channel islands) and the cell's name within the island (``flop_0``, ``nand2_1``, ``tielo`` and so on), and the tie net ``spare_<island>_low``. The spare stage creates the islands after placement and ahead of the tree builder, in the hook that builds the tree. The placed netlist that CI proves against the synthesized one therefore does not hold them, every register of it still has its partner, and the proof stays decided. The starting utilization is still that of the synthesized netlist, because spares, like the clock tree and the hold buffers, are added during layout.
+
+``make check-spares`` (``scripts/check_spares.tcl``) reads the final layout and checks every island complete with its masters, every spare input on the island's tie net, every spare output open, and the distance rule for every flip-flop and latch. ``make check-spares-fault`` takes the island nearest the north-east corner out of a copy and must fail.
 
 Size
 ----
@@ -1096,25 +1190,12 @@ The clock gates of release 1.1 add 1,298 cells: 389 gates and the logic of their
 
 Release 1.2 takes the hold selects out of the banks whose gate enable equals their load condition (see Clock gating), and synthesis may use the kit's xp and x1p5 logic cells. At 64 entries the count falls to 41,820, 12.9% under 48,000, with the function unchanged and proved equal to releases 1.1.1 and 1.0. The planned size is therefore corrected to 41,800, and ``make size`` holds the count to it. Raising ``OUTSTANDING`` to bring the count back toward 48,000 would add entries that the throughput does not need.
 
-Functional ECO of release 1.3
------------------------------
-
-Release 1.3 makes the statistics counters clearable by a write (see APB registers) and is built as an ECO on the routed layout of release 1.2 (commit b77a24c). No register, clock gate, scan flop or clock-tree sink is added, and the outline, pins and LEF of release 1.2 stay, so the chip's floorplan does not change.
-
-The frozen RTL, testbench and scripts of release 1.2 are not edited, and make still rebuilds release 1.2's database from them. The change is a patch in ``eco/``, which make applies to a copy of the RTL, the reference model and the testbench. The patched RTL is synthesized by the same script as release 1.2.
-
-The ECO starts from the final layout of release 1.2, after its hold ECO, which make rebuilds byte for byte from the frozen sources. Layouts pass between tools and to sign-off as DEF, because neither the sign-off command nor OpenROAD reads the router's own database. The ECO script finds by query and replaces only the logic whose next-state function changed: the 160 counter bits, the five counter gate enables and the access error. Every other start cell stays, among them the counters' incrementers and the read multiplexer in front of the result data, which does not change. Only cells that differ are added. New cells and nets take a prefix of their own (``eco_clear_``), distinct from that of the hold ECO, and start cells left driving nothing would be removed. Because each changed next-state function is the old one gated by the clear strobe, the change is made at the flop and gate pins: every old D and enable net keeps its driver and feeds the new gate, so no start cell is left without a load.
-
-The new cells are placed with every start cell locked. Global routing runs incrementally, every net whose pins changed is routed again, and fill and supply connections are restored. Setup and hold are repaired with the layout's don't-use list while the clock-tree cells and clock gates are held. The ECO writes its DEF, GDS, SPEF and views to a build folder of its own and leaves the build of release 1.2 as it is. It may add at most 550 cells (1% of release 1.2's placed cells) and reroute at most 5% of the nets. Both counts are recorded, with the size of each changed cone in the patched synthesis.
-
-The ECO has its own sign-off configuration with the same locked limits and modes, and it compares the final netlist with the patched RTL's synthesis. Its ``[frozen]`` table starts at release 1.2's final DEF and holds the ports, pins and pin order, the outline, placement, the clock tree and the upper grid (V7, M8, V8 and M9). Each start cell that the ECO removes or moves would be listed there by name with its reason. The new cells take sites that fill cells held, and the frozen placement does not count fill cells. One deliberate fault takes the clear out of the counter gate enables in the patch, and the bench must fail on it.
-
-Release 1.2's proofs against releases 1.0 and 1.1.1 stay in release 1.2's run, because a cleared counter differs from theirs. For the ECO, a copy of the patched RTL with ``stat_clear`` tied to zero is proved equal to the RTL of b77a24c, which shows that nothing but the clear has changed. The patched RTL with the strobe live must fail the same proof. The own checks that carry over to the ECO layout are scan shift, four-state reset, the rate-switch netlist test, Vt mix, clock figures, floorplan rules and constrained endpoints. ``make signoff`` builds and signs off release 1.2, then applies the ECO and signs it off as well.
+The counter clear of release 1.4 adds 19 cells. The synthesized netlist is the same as that of release 1.3's patched synthesis, since the RTL and the synthesis script are the same, and has 41,921 cells by the sign-off size check against 41,902 for release 1.2.
 
 Verification
 ------------
 
-The self-checking testbench is written from this specification and the Interface document by an engineer other than the RTL's author. It checks each NoC write, report, event and register read against a reference model of the block. It has twelve runs, each selected by ``+test=NAME``. Twelve is the limit of the sign-off command, so the clear cases of release 1.3 are steps of the ``apb`` and ``reset_core`` runs in the patched bench. The ``workload`` run is left as it is, because the idle window is cut from it.
+The self-checking testbench is written from this specification and the Interface document by an engineer other than the RTL's author. It checks each NoC write, report, event and register read against a reference model of the block. It has twelve runs, each selected by ``+test=NAME``. Twelve is the limit of the sign-off command, so the counter clear cases are steps of the ``apb`` and ``reset_core`` runs. The ``workload`` run is left as it is, because the idle window is cut from it.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1128,7 +1209,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``reset_net``
      - Net reset alone in mid-chunk and with five chunks landed. Landed chunks are kept, ``rx_credit_init`` is high during the reset, the transport drops the partial chunk, credits match the free slots, and a chunk starts in the first cycle after the reset.
    * - ``reset_core``
-     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified. From release 1.3 these accesses include counter writes.
+     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified. These accesses include counter writes.
    * - ``reset_apb``
      - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
    * - ``crc``
@@ -1142,11 +1223,11 @@ The self-checking testbench is written from this specification and the Interface
    * - ``readiness``
      - Responses A-B-A and A-B-C-A on shared words, two layers of one word finishing in one write with ``evt_ready`` held low, ``EXPECT`` loads racing responses and arriving after the last response.
    * - ``apb``
-     - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. From release 1.3 each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
+     - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. Each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
    * - ``rate_switch``
      - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
 
-The same-cycle rule of a counter clear cannot be seen at the ports, so from release 1.3 the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The ``apb`` run must reach that cover for every counter. The sign-off bench compiles assertions but no covers, so ``make eco-cover`` builds the patched copy with its covers counted per instance and checks the hits. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
+The same-cycle rule of a counter clear cannot be seen at the ports, so the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The ``apb`` run must reach that cover for every counter. The sign-off bench compiles assertions but no covers, so a separate build of the bench counts the covers per instance and checks the hits. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
 
 Rate-switch netlist test
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1157,6 +1238,13 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 Two Murphi models are checked before the tracker and readiness RTL is written. The link model covers the messages between sender, port and block: credits, loss, reordering, duplicates, retransmission after reports, the window, and retirement through done bits and generations. A message that a state does not expect is an error. The pipeline model follows the tracker and readiness pipelines cycle by cycle with all their tables, and with only the stalls and bypasses that this specification states (tracker forwarding, readiness merge and hold, the event FIFO's hold). Both check ownership of slots and entries, counts, order and deadlock, at the smallest size at which requests collide. ``make model`` runs them outside CI. Their sizes, what they leave out and their results are given in the Models document. Each counterexample becomes a case in the bench run that covers its unit.
+
+RTL base and release proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the testbench with its reference model, the memory models and the protocol models (``rtl/``, ``tb/``, ``macros/`` and ``model/``) are the frozen files of commit 7fa058a with that commit's release 1.3 patch applied, and nothing else. Those files are release 1.2's, with the window step of commit 8618183 in the testbench, against which the patch was cut. Release 1.4 therefore has exactly the function of release 1.3. ``make rtl-base`` applies the patch to the files of 7fa058a in a scratch copy and fails on any other difference. ``make rtl-base-fault`` edits one file in a copy and must fail.
+
+Release 1.4 differs from release 1.2 in the counter clear alone. Its release proof ties the five clear strobes (``stat_clear``) to zero in a copy of the RTL, synthesizes the copy by the same script, and proves it equal to the RTL of release 1.2 (commit b77a24c) (``make equivalence-tieoff``). With the strobes live the same proof must fail, with the difference at ``apb_pslverr`` (``make equivalence-tieoff-fault``). Both run in ``make signoff``. The proofs of release 1.2 against releases 1.1.1 and 1.0 stay with release 1.2 and are run from its commit, because a counter write completes without PSLVERR in release 1.4 and with PSLVERR in both earlier releases.
 
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1169,7 +1257,7 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - Check
      - Pass condition
    * - Scan shift
-     - A pattern shifted through every chain at 100 MHz in the simulator comes out intact
+     - A pattern shifted through every chain at 100 MHz in the simulator comes out intact. Every scan flop is on a chain, except the spare flops, which are listed by name
    * - Four-state reset
      - No control output is unknown after each reset, in a short four-state simulation
    * - Clock figures
@@ -1179,9 +1267,15 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - Utilization
      - The starting utilization is 52% on the 1.6:1 outline
    * - Floorplan rules (CI)
-     - Keep-out, pin sides, macro positions, orientations and channels, memory clock gates on their pin faces, scan chains and routing layers as specified here
-   * - Equivalence with releases 1.0 and 1.1.1
-     - The synthesized netlist is proved equal to the RTL of release 1.0, and register by register, with each gate as an enable, to the netlist of release 1.1.1, which is proved equal to its own RTL, all with this release's memory wrappers and ``scan_en`` low (``make equivalence-release``). A copy without the landing descriptor's select must fail (``make equivalence-select-fault``)
+     - Keep-out, pin sides, macro positions, orientations and channels, memory clock gates on their pin faces, scan chains (spare flops listed by name) and routing layers as specified here
+   * - Spare cells
+     - Every island complete with its masters, its spare inputs tied and its outputs open, and every flip-flop and latch within 25 um of an island, on the final layout (``make check-spares``). The layout without its north-east corner island must fail (``make check-spares-fault``)
+   * - LEF against release 1.2
+     - Pins and obstructions of the final LEF equal to those of release 1.2's LEF
+   * - RTL base
+     - ``rtl/``, ``tb/``, ``macros/`` and ``model/`` equal to the files of 7fa058a with its release 1.3 patch (``make rtl-base``). A copy with one file edited must fail (``make rtl-base-fault``)
+   * - Release proof
+     - The RTL with its clear strobes tied to zero, synthesized by the same script, is proved equal to the RTL of release 1.2 (``make equivalence-tieoff``). With the strobes live the proof must fail at ``apb_pslverr`` (``make equivalence-tieoff-fault``)
    * - Idle power
      - The sign-off power check on the idle window meets the idle targets of the section Clock gating (``make idle-power``)
    * - Constrained endpoints (CI)
