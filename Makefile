@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-spares check-spares-fault check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: idle-power check-spares check-spares-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -109,6 +109,17 @@ check-spares-fault: $(KVX_FLOW_DIR)/final.done
 	grep -E "^(islands|registers|problem|SPARES)" build/checks/fault_spare_corner.txt
 	grep "^problem: [0-9]* registers are farther than 25 um from every island" build/checks/fault_spare_corner.txt
 	grep -q "^SPARES FAIL" build/checks/fault_spare_corner.txt
+
+# Power of the spare flops at TT in M400, from their clock pins with their outputs quiet, and the load that they
+# add to the clock tree's leaves
+spare-cost: $(KVX_FLOW_DIR)/final.done
+	@mkdir -p build/checks
+	KVX_DEF=$(KVX_SPARES_DEF) KVX_SDC=constraints/kvx_rx_m400.sdc KVX_SPEF=$(KVX_FLOW_DIR)/final_timing_m400.spef \
+		openroad -no_init -exit scripts/spare_cost.tcl > build/checks/spare_cost.log 2>&1 \
+		|| { tail -20 build/checks/spare_cost.log; exit 1; }
+	grep "^spare flops" build/checks/spare_cost.log
+	awk 'NF == 5 && $$5 ~ /^spare_[0-9]+_flop_[01]$$/ { total += $$4; count++ } \
+		END { printf "spare flops %d, %.1f uW at TT\n", count, total * 1e6; if (count == 0) exit 1 }' build/checks/spare_cost.log
 
 # Each mode's committed constraints as OpenSTA reads them with the kit's Liberty: every register and macro
 # clock pin gets both edges of one clock and every checked endpoint is timed, with the counts of each mode.

@@ -16,7 +16,7 @@ Each changed function is the old one gated by the strobe. For counter ``i`` and 
 
 ``flow/eco_clear_route.tcl`` makes the routing obstructions of the flow again (the keep-out on M1 to M4 and 13 closed M5 tracks along the memory pins), which the final DEF leaves out. It then starts incremental global routing, takes the wires off the 187 changed nets that had any, ends the incremental route and runs detailed routing, which ended with no violation. ``flow/eco_clear_repair.tcl`` times each mode in a session of its own, setup at SS and hold at FF on the extraction, with every start cell and net held by ``set_dont_touch`` and the layout's don't-use list. In each of the six sessions the repair found nothing to change within a hold margin of 12 ps, so no cell was added or sized. The final stage writes the database with the obstructions, the DEF without them as the flow does, a placed view for the floorplan check, and the GDS.
 
-The whole ECO took 80 s from release 1.2's final DEF to the GDS and the timing reports (laypnr on 8 threads).
+The whole ECO took 80 s from release 1.2's final DEF to the GDS and the timing reports (the router on 8 threads).
 
 Size of the changed cones
 -------------------------
@@ -83,7 +83,7 @@ From the sign-off runs of both configurations on the same build.
      - +127.2
      - +126.8
 
-The new paths have room at both ends. The clear path from the state flops to a counter's D had +42.7 ps of hold at FF, and the worst setup through an ECO cell was +55.6 ps, on counter 0 bit 30, after the incrementer (laypnr's timing on the extraction). The worst paths of the block are those of release 1.2.
+The new paths have room at both ends. The clear path from the state flops to a counter's D had +42.7 ps of hold at FF, and the worst setup through an ECO cell was +55.6 ps, on counter 0 bit 30, after the incrementer (the router's timing on the extraction). The worst paths of the block are those of release 1.2.
 
 Verification
 ------------
