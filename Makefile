@@ -313,7 +313,7 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 # run reads only built files, so it is started directly and its verdict is printed at the end.
 KVX_SIGNOFF_CHECKS := idle-power own-checks-final clock-figures clock-figures-cts check-floorplan-final check-spares \
 	check-spares-fault check-constrained-final equivalence-tieoff equivalence-tieoff-fault rtl-base rtl-base-fault \
-	cover-clear pin-table lef-release-1.2 views-check-router views-report rate-switch-handoff
+	cover-clear pin-table lef-release-1.2 views-check views-check-router views-report rate-switch-handoff
 
 signoff: final views
 	@status=0; \

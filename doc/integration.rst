@@ -171,7 +171,7 @@ The figures in this section come from the layout of release 1.2, built at commit
 
 Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the register block, reroutes 381 nets on M1 to M7, and moves no cell, pin, clock-tree cell or wire of the supply mesh above M7. Its LEF equals release 1.2's pin by pin, shape by shape, so the chip's floorplan does not change. A ``make signoff`` at its commit writes its views to ``build/eco/views``. Release 1.3 changes no figure of this section beyond what its run record gives, and the views checks on its views print the same arcs as on release 1.2's.
 
-Release 1.4 is a new layout of the base layers, with the counter clear in its RTL and spare cells placed for later ECOs (see Spare cells). It keeps release 1.2's outline, keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position and layer from a table written from release 1.2's final DEF, and the power grid is built by the same script on the same outline. The LEF of release 1.4 is compared with release 1.2's, pins and obstructions, and must be equal, so the chip's floorplan does not change and the outline, pin, supply pin and keep-out figures below hold for it. Placement and routing are new, so its timing, clock, IR drop and timing-model figures are its own. Those below are release 1.2's, and release 1.4's are given in the Release notes, section Release 1.4.
+Release 1.4 is a new layout of the base layers, with the counter clear in its RTL and spare cells placed for later ECOs (see Spare cells). It keeps release 1.2's outline, keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position and layer from a table written from release 1.2's final DEF, and the power grid is built by the same script on the same outline. The LEF of release 1.4 equals release 1.2's in every pin and obstruction (``make lef-release-1.2``), so the chip's floorplan does not change and the outline, pin, supply pin and keep-out figures below hold for it. Placement and routing are new, so its timing, clock, IR drop and timing-model figures are its own. Those below are release 1.2's, and release 1.4's are given in the Release notes, section Release 1.4.
 
 The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 

@@ -6,11 +6,57 @@ Release 1.4
 
 Release 1.4 has the function of release 1.3, with the counter clear now in the RTL. The RTL, the testbench with its reference model, the memory models and the protocol models are the frozen files of commit 7fa058a with that commit's release 1.3 patch applied, and nothing else. No port, register map entry or cycle of behaviour differs from release 1.3. The RTL and the synthesis script are those of release 1.3's patched synthesis, so the synthesized netlist is the same, 41,921 cells by the sign-off size check.
 
-The layout is a new spin of the base layers on release 1.2's outline (193.104 x 120.690 um), keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position before placement, from ``flow/pins_release_1_2.csv``, which ``scripts/pin_table.py`` writes from release 1.2's final DEF. The LEF must equal release 1.2's in pins and obstructions, so the chip's floorplan does not change. Spare cells are added after placement and ahead of the clock tree, in islands of 15 cells on a grid of about 20 um and in the memory channels that hold read registers (specification, section Spare cells), so that the next change, release 1.4.1, can be made as an ECO in the metal layers alone on this layout. The spare flops are clocked from the ungated trees and are on no scan chain.
+The layout is a new spin of the base layers on release 1.2's outline (193.104 x 120.690 um), keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position before placement, from ``flow/pins_release_1_2.csv``, which ``scripts/pin_table.py`` writes from release 1.2's final DEF. The LEF equals release 1.2's in pins and obstructions, so the chip's floorplan does not change. Spare cells are added after placement and ahead of the clock tree, in islands of 15 cells on a grid of about 20 um and in the memory channels that hold read registers (specification, section Spare cells), so that the next change, release 1.4.1, can be made as an ECO in the metal layers alone on this layout. The spare flops are clocked from the ungated trees and are on no scan chain.
 
 The ECO stage of release 1.3, its patch and its make targets are removed, and release 1.3 is rebuilt from its own commit. The proofs of release 1.2 against releases 1.1.1 and 1.0 stay with release 1.2, because a counter write now completes without PSLVERR where both earlier releases answer it with PSLVERR. In their place the tie-off proof of release 1.3 is the release proof.
 
 The new checks are ``make check-spares`` (every island complete with its masters, its inputs tied and its outputs open, and every flip-flop and latch within 25 um of an island), ``make equivalence-tieoff`` (the RTL with its clear strobes tied to zero proved equal to release 1.2's RTL), ``make rtl-base`` (the design files against 7fa058a's with its patch) and ``make lef-release-1.2`` (the LEF against release 1.2's, rebuilt from its commit). Their bad inputs are ``make check-spares-fault`` (the north-east corner island taken out), ``make equivalence-tieoff-fault`` (the strobes live, which must fail at ``apb_pslverr``), ``make rtl-base-fault`` (one file edited) and ``make lef-release-1.2-fault`` (one pin moved by a track). The scan shift check and the floorplan check's scan group list the spare flops by name.
+
+The layout holds 42 islands (35 on the grid and 7 in memory channels), 630 spare cells and 80.8 um² (0.92% of the cell area), and every register lies within 21.63 um of an island. From a fresh clone at commit f7d1f39, ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (29 passed, the clear-enable fault caught), the release run in the same make gave SIGNOFF PASS (30 passed, record 20 of 20), and every own check passed. The views check passes on this layout, so the arc of ``noc_awready`` that releases 1.2 and 1.3 missed by 8.2 ps is no longer open. The run record of release 1.4 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.3
+     - Release 1.4
+   * - Setup, M400 and M200, SS
+     - at least 0
+     - +31.5 ps
+     - +29.8 ps
+   * - Setup, SHIFT, SS
+     - at least 0
+     - +290.7 ps
+     - +306.9 ps
+   * - Hold, every mode, SS / FF
+     - at least 0
+     - +35.2 / +11.3 ps
+     - +38.2 / +11.7 ps
+   * - Power at the workload (estimate)
+     - at most 64 mW
+     - 24.90 mW
+     - 25.12 mW
+   * - Idle power / registers and tree (estimate)
+     - at most 20.58 / 11.88 mW
+     - 8.41 / 6.72 mW
+     - 8.67 / 6.99 mW
+   * - Static drop, worst rail (estimate)
+     - at most 3%
+     - 0.54%
+     - 0.56%
+   * - Core insertion / skew, routed
+     - at most 350 / 80 ps
+     - 314.1 / 31.0 ps
+     - 315.4 / 37.4 ps
+   * - Net insertion M400 / M200, skew
+     - at most 420 ps, 80 ps
+     - 311.9 / 319.4, 34.0 ps
+     - 310.7 / 312.8, 48.1 ps
+   * - Cell area, placed cells
+     -
+     - 8,460 um², 55,163
+     - 8,610 um², 56,777
 
 Open in 1.4: the bench is release 1.3's, so a counter write that a core reset interrupts is still not a bench step, and bit 15 of a window report's base is still set by no run.
 

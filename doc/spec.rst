@@ -928,7 +928,7 @@ Pins
 
 West and east pins are on M4 and north and south pins on M5. At one pin every two M4 tracks (0.096 um) the east edge needs 64 um of its 120 um. The MAC clock pins are placed next to the net clock muxes.
 
-Up to release 1.2 the pin placer set each pin within its edge's region from a placement of the netlist, so a different netlist would move the pins. From release 1.4 every signal pin is placed and fixed at its release 1.2 position and layer before placement. The positions are read from the pin table ``flow/pins_release_1_2.csv``, which ``scripts/pin_table.py`` writes from the final DEF of release 1.2 (commit b77a24c). The table is committed with its generator, and its header says that it is generated and by which script. The regions above still hold for every pin. The abstract of the final layout is compared with release 1.2's LEF, pins and obstructions, and must be equal.
+Up to release 1.2 the pin placer set each pin within its edge's region from a placement of the netlist, so a different netlist would move the pins. From release 1.4 every signal pin is placed and fixed at its release 1.2 position and layer before placement. The positions are read from the pin table ``flow/pins_release_1_2.csv``, which ``scripts/pin_table.py`` writes from the final DEF of release 1.2 (commit b77a24c). The table is committed with its generator, and its header says that it is generated and by which script. The regions above still hold for every pin. The abstract of the final layout is compared with release 1.2's LEF, pins and obstructions, and must be equal (``make lef-release-1.2``).
 
 Power grid
 ----------
@@ -1142,6 +1142,8 @@ The flops are the design's own scan flop. The gates are RVT at drive x1, or x2 w
 Islands stand on a grid over the core of whole steps of at most 20 um, with its points half a step in from the core edges. On the core of 188.784 x 116.370 um that is 10 by 6 points at 18.88 x 19.39 um. A point is left out when its island, with 1 um of clearance, would touch a memory, the keep-out, a memory channel's soft blockage or the 5 um pin band along each die edge, or would leave the rows, which are cut around each memory's halo. The spare stage (``flow/spares.tcl``) finds all of these from the placed design by query, so the islands follow the floorplan. An island is packed into rows as wide as two flops around its grid point.
 
 The read registers of the landing and translator memories stand in the memory channels, out of the grid's reach. A channel with a register farther than 20 um from every grid island therefore gets an island of its own, at the median height of its registers and packed into the width of the channel's rows (about 1.9 um, four rows). The 5 um under the limit below leave room for cells that repair and legalization move later.
+
+The layout of release 1.4 holds 35 grid islands and 7 channel islands, 630 cells and 80.8 um2, 0.92% of its standard-cell area (run record of release 1.4).
 
 Every flip-flop and latch of the block, clock gates aside, must lie within 25 um of the centre of an island. In a full grid the point farthest from its nearest island is the centre of a grid square.
 

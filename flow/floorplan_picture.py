@@ -50,7 +50,7 @@ def read_def(path):
                 if found and pin is not None:
                     pin["layer"] = found.group(1)
                     pin["box"] = [int(value) for value in found.groups()[1:]]
-                found = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", line)
+                found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if found and pin is not None:
                     pin["at"] = (int(found.group(1)), int(found.group(2)))
                     design["pins"].append(pin)

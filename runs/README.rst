@@ -237,3 +237,27 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 8,460
      - release_1_3.rst
+   * - release 1.4, spare islands on the grid only
+     - 1cea663
+     - final, spare check failed (19 channel registers beyond 25 um)
+     - 525 spare cells
+     - +39.7 (flow, SS)
+     - 0
+     - +10.7 (flow, FF)
+     - not read
+     - 0
+     - not read
+     - release_1_4.rst
+   * - release 1.4 from an empty folder, recorded and release runs
+     - 1cea663
+     - SIGNOFF PASS (recorded 29 passed, release 30 passed)
+     - 56,777 placed (630 spare)
+     - +29.8 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF, every mode)
+     - 2 edges over adjusted capacity, free tracks
+     - 0
+     - 8,610
+     - release_1_4.rst
+
+``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4. The ``kvx_rx-eco`` rows were recorded for release 1.3 at commit 7fa058a, whose configuration of that name left the tree with release 1.4, and stay as its record.

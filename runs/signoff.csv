@@ -4,19 +4,19 @@ kvx_rx,bench_noc_beats_per_kcycle,1000
 kvx_rx,bench_rate_switches,50
 kvx_rx,bench_steady_beats_per_kcycle_full,1000
 kvx_rx,bench_steady_beats_per_kcycle_slow,934
-kvx_rx,cell_area_um2,8443.76
+kvx_rx,cell_area_um2,8610.06
 kvx_rx,core_area_um2,21968.8
 kvx_rx,die_area_um2,23305.7
 kvx_rx,excepted_endpoints,1054
 kvx_rx,exceptions,33
-kvx_rx,hold_slack_ns,0.011304
+kvx_rx,hold_slack_ns,0.011701
 kvx_rx,max_delays_ns,8.4724
 kvx_rx,period_ns,0.8888
-kvx_rx,power_mw,24.8981
-kvx_rx,setup_slack_ns,0.031081
-kvx_rx,synth_cells,41902
+kvx_rx,power_mw,25.1237
+kvx_rx,setup_slack_ns,0.029796
+kvx_rx,synth_cells,41921
 kvx_rx,timed_endpoints,97892
-kvx_rx,wire_length_um,449010
+kvx_rx,wire_length_um,461160
 kvx_rx-eco,bench_event_latency_cycles,5
 kvx_rx-eco,bench_noc_beats_per_kcycle,1000
 kvx_rx-eco,bench_rate_switches,50
