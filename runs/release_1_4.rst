@@ -59,7 +59,7 @@ Every island kept its masters, every spare input stayed on its tie and every out
 Cost of the spare flops
 -----------------------
 
-``make spare-cost`` times the final layout at TT in M400 with the spare flops' outputs quiet, since their inputs are tied. The 84 flops draw 39.8 uW, and their clock pins add 40.0 fF to 44 leaf nets of the tree, 21.0 uW at 0.7 V. Two leaf nets drive spare flops alone. Against the workload's 25.12 mW that is 0.24%. The idle window rose from 8.41 to 8.67 mW and its registers plus tree from 6.72 to 6.99 mW against release 1.3, but the trees, hold buffers and placement of the two layouts differ, so the rise is not the spares' alone.
+``make spare-cost`` (added after f7d1f39, run on the development build, whose final DEF is the release run's) times the final layout at TT in M400 with the spare flops' outputs quiet, since their inputs are tied. The 84 flops draw 39.8 uW, and their clock pins add 40.0 fF to 44 leaf nets of the tree, 21.0 uW at 0.7 V. Two leaf nets drive spare flops alone. Against the workload's 25.12 mW that is 0.24%. The idle window rose from 8.41 to 8.67 mW and its registers plus tree from 6.72 to 6.99 mW against release 1.3, but the trees, hold buffers and placement of the two layouts differ, so the rise is not the spares' alone.
 
 Clock tree and hold buffers
 ---------------------------

@@ -10,7 +10,7 @@ The picture is the floorplan of the final layout of release 1.4, drawn by `make 
 
 Release 1.4 is a new spin of the base layers. The counter clear of release 1.3 is in the RTL, which is 7fa058a's with that release's patch and nothing else (`make rtl-base`), and the layout holds 42 islands of spare cells, so that the next change can be made in the metal layers alone. Outline, pins, keep-out and memory places are release 1.2's: every signal pin is fixed from a table generated from release 1.2's final DEF, and the LEF equals release 1.2's pin by pin and obstruction by obstruction. The record of the release is `runs/release_1_4.rst`.
 
-Release 1.4 is **signed off** at commit f7d1f39. From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS kvx_rx: 29 passed` (the clear-enable fault caught), the release run in the same make gave `SIGNOFF PASS kvx_rx: 30 passed` (record 20 of 20), and every own check passed. Later commits change documents, `runs/`, `signoff/pending` and the list of checks that `make signoff` runs (the views check added). The figures below come from that run.
+Release 1.4 is **signed off** at commit f7d1f39. From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS kvx_rx: 29 passed` (the clear-enable fault caught), the release run in the same make gave `SIGNOFF PASS kvx_rx: 30 passed` (record 20 of 20), and every own check passed. Later commits change documents, `runs/`, `signoff/pending`, the list of checks that `make signoff` runs (the views check added), the picture script (fixed pins) and add `make spare-cost`, whose figures come from the development build of the same final DEF. The figures below come from that run.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
