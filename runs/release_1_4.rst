@@ -139,7 +139,7 @@ Sign-off
    PASS  faults       1 of 1 items passed
    SIGNOFF PASS kvx_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release, record 20 of 20)
 
-Every own check in the same make passed: the idle window (8.67 mW, registers and tree 6.99 mW, 6 of 6 goals), scan flush of the 16 chains with the reset pins high and low, reset state on the final netlist and the RTL, Vt mix, rate switch on the final netlist, clock figures routed and at the first tree, the floorplan check on the final layout (9 of 9), the spare check and its bad input, constraints in the three modes, the tie-off proof (``EQUIVALENT`` in 11 s) and its bad input (``NOT-EQUIVALENT`` in 49 s, at ``apb_pslverr``), ``rtl-base`` and its bad input, each counter's same-cycle cover in the ``apb`` run, the pin table, the LEF comparison, the views check against the router's flat timing, the views report and the rate-switch test on the hand-off netlist. The make run ended with status 0 after 91 minutes ("own checks failed: none"). The router's flat timing agreed with the models within 0.93 ps.
+Every own check in the same make passed: the idle window (8.67 mW, registers and tree 6.99 mW, 6 of 6 goals), scan flush of the 16 chains with the reset pins high and low, reset state on the final netlist and the RTL, Vt mix, rate switch on the final netlist, clock figures routed and at the first tree, the floorplan check on the final layout (9 of 9), the spare check and its bad input, constraints in the three modes, the tie-off proof (``EQUIVALENT`` in 11 s) and its bad input (``NOT-EQUIVALENT`` in 49 s, at ``apb_pslverr``), ``rtl-base`` and its bad input, each counter's same-cycle cover in the ``apb`` run (hit 4, 4, 3, 3 and 4 times), the pin table, the LEF comparison, the views check against the router's flat timing, the views report and the rate-switch test on the hand-off netlist. The make run ended with status 0 after 91 minutes ("own checks failed: none"). The router's flat timing agreed with the models within 0.93 ps.
 
 The views check passes on this layout's views:
 
