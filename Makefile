@@ -473,5 +473,109 @@ ir-open-gates: final
 	signoff run $(KVX_IR_OPEN)/kvx_rx_open_gates.toml --only power,ir -j $(JOBS) --out build/signoff/ir_open
 
 
+# Release 1.4.1: the wider duplicate count and the revision field as a patch on a copy of the RTL, the model and
+# the testbench, and a metal-only ECO on release 1.4's final layout, which the stages above still build from the
+# frozen sources
+KVX_ECO := build/eco
+KVX_ECO_DESIGN := $(KVX_ECO)/design
+KVX_ECO_CONFIG := signoff/kvx_rx_eco.toml
+KVX_ECO_PATCH := eco/duplicate_drops.patch
+
+-include tools/eco.mk
+
+.PHONY: eco-design eco-bench eco-mutants
+eco-design: $(KVX_ECO_DESIGN)/design.json
+
+$(KVX_ECO_DESIGN)/sources.sha256: kvx-content
+	$(call kvx_stamp,design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv constraints/*.sdc)) \
+		$(KVX_ECO_PATCH))
+
+# the copy's design file names the copy's sources
+$(KVX_ECO_DESIGN)/design.json: $(KVX_ECO_DESIGN)/sources.sha256
+	rm -rf $(addprefix $(KVX_ECO_DESIGN)/,rtl tb macros constraints)
+	cp -r rtl tb macros constraints $(KVX_ECO_DESIGN)/
+	patch -p1 --no-backup-if-mismatch -d $(KVX_ECO_DESIGN) < $(KVX_ECO_PATCH)
+	sed -E -e 's#"(rtl|tb|macros)/#"$(KVX_ECO_DESIGN)/\1/#g' -e 's#"inc": \["tb"\]#"inc": ["$(KVX_ECO_DESIGN)/tb"]#' \
+		design.json > $@.new
+	! grep -E '"(rtl|tb|macros)/' $@.new
+	mv $@.new $@
+
+eco-bench: $(KVX_ECO_DESIGN)/design.json
+	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+
+eco-mutants: $(KVX_ECO_DESIGN)/design.json
+	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco_mutants
+
+# the pre-route layer check, and the same list with the buffered c3_valid_n of the first connection, which is wired
+# on M6 and M7
+.PHONY: eco-layers eco-layers-fault
+eco-layers: $(KVX_ECO_FLOW)/connect.done
+	python3 scripts/eco_layers.py $(KVX_ECO_START) $(KVX_ECO_FLOW)/changed_nets.txt
+
+eco-layers-fault: $(KVX_ECO_FLOW)/connect.done
+	cat $(KVX_ECO_FLOW)/changed_nets.txt tests/cases/eco_net_on_m6.txt > $(KVX_ECO_FLOW)/changed_nets_fault.txt
+	! python3 scripts/eco_layers.py $(KVX_ECO_START) $(KVX_ECO_FLOW)/changed_nets_fault.txt > $(KVX_ECO_FLOW)/layers_fault.txt
+	grep "^problem\|^ECO LAYERS" $(KVX_ECO_FLOW)/layers_fault.txt
+	grep -q "^problem: net2485 is wired on .*M6" $(KVX_ECO_FLOW)/layers_fault.txt
+
+# The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
+# netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
+# view, constraints per mode and idle power
+KVX_ECO_CHECKS := $(KVX_ECO)/checks
+KVX_ECO_RTL := $(KVX_ECO_DESIGN)/rtl/kvx_pkg.sv $(filter-out %/kvx_pkg.sv,$(sort $(wildcard $(KVX_ECO_DESIGN)/rtl/*.sv)))
+KVX_ECO_IDLE_CONFIG := signoff/kvx_rx_eco_idle.toml
+
+.PHONY: eco-checks eco-idle-power eco-check-floorplan eco-signoff eco-release eco-views-checks
+eco-checks: eco-final eco-design
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) KVX_FINAL=$(KVX_ECO_RESULTS) \
+		CHECK_NETLIST=$(KVX_ECO_CHECKS)/6_final.v KVX_RTL='$(KVX_ECO_RTL)' || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory clock-figures CLOCK_RUN=eco CLOCK_DEF=$(KVX_ECO_RESULTS)/6_final.def \
+		CLOCK_SPEF=$(KVX_ECO_FLOW)/final_timing_m400.spef CLOCK_STAGE=../eco/flow/final || failed="$$failed clock-figures"; \
+	$(MAKE) --no-print-directory eco-check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final KVX_FINAL=$(KVX_ECO_RESULTS) \
+		KVX_CONSTRAINED_DIR=$(KVX_ECO_CHECKS)/constrained || failed="$$failed check-constrained"; \
+	$(MAKE) --no-print-directory eco-idle-power || failed="$$failed idle-power"; \
+	echo "ECO own checks failed:$${failed:- none}"; test -z "$$failed"
+
+eco-check-floorplan: $(KVX_ECO_RESULTS)/6_final_placed.def eco-synth
+	KVX_DEF=$< KVX_NETLIST=$(KVX_ECO_SYNTH)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+
+eco-idle-power: eco-final eco-design
+	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,frozen,power,goals -j $(JOBS) --out build/signoff/eco_idle
+
+# the checks of the hand-off views on the ECO's views, each run even when an earlier one fails
+eco-views-checks: eco-views
+	@status=0; \
+	for target in views-check views-check-router views-report; do \
+		$(MAKE) --no-print-directory $$target $(KVX_ECO_LAYOUT) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory rate-switch-handoff KVX_HANDOFF_NETLIST=$(KVX_ECO)/views/kvx_rx.v \
+		KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) || status=1; \
+	exit $$status
+
+# The ECO's sign-off, then its release run beside its own checks, each run even when an earlier one fails. The
+# release run reads only built files, so it is started directly and its verdict is printed at the end.
+KVX_ECO_SIGNOFF_CHECKS ?= eco-checks eco-views-checks
+
+eco-signoff: eco-final eco-synth eco-design eco-views views
+	@status=0; \
+	signoff run $(KVX_ECO_CONFIG) -j $(JOBS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release > build/signoff/eco_release.log 2>&1 & \
+	release=$$!; \
+	failed=""; \
+	for target in $(KVX_ECO_SIGNOFF_CHECKS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	wait $$release || { status=1; failed="$$failed eco-release"; }; \
+	grep -v "^ *pass\|^ *note" build/signoff/eco_release.log; \
+	echo "ECO checks failed:$${failed:- none}"; \
+	exit $$status
+
+eco-release: eco-final eco-synth eco-design
+	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release
+
 clean:
 	rm -rf build/*

@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--spares-used", help="list of spare cells wired by an ECO; islands are then drawn")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -90,7 +91,8 @@ def main():
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("kvx_rx_floorplan")
     layers = {name: layout.layer(number, 0, name) for number, name in
-              enumerate(["outline", "cells", "macros", "keep_out", "pins", "labels", "edges"], 1)}
+              enumerate(["outline", "cells", "macros", "keep_out", "pins", "labels", "edges", "islands",
+                         "islands_used"], 1)}
 
     x0, y0, x1, y1 = design["die"]
     top.shapes(layers["outline"]).insert(db.Box(x0, y0, x1, y1))
@@ -119,6 +121,27 @@ def main():
             top.shapes(layers["cells"]).insert(box)
     if macros != 13:
         raise SystemExit(f"found {macros} memories, expected 13")
+
+    # spare islands, the ones with wired spares filled
+    islands = {}
+    used = set()
+    if args.spares_used:
+        with open(args.spares_used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        for name, master, x, y, orient in design["components"]:
+            found = re.match(r"spare_(\d+)_", name)
+            if found:
+                width, height = (round(value * dbu) for value in sizes[master])
+                box = db.Box(x, y, x + width, y + height)
+                index = int(found.group(1))
+                islands[index] = islands[index] + box if index in islands else box
+        missing = used - {name for name, *_ in design["components"]}
+        if not islands or missing:
+            raise SystemExit(f"spare islands {len(islands)}, used spares not in the layout: {sorted(missing)}")
+        used_islands = {int(re.match(r"spare_(\d+)_", name).group(1)) for name in used}
+        for index, box in islands.items():
+            mark = box.enlarged(round(1.0 * dbu), round(1.0 * dbu))
+            top.shapes(layers["islands_used" if index in used_islands else "islands"]).insert(mark)
 
     # keep-out, the one hard placement blockage
     if len(design["keep_out"]) != 1:
@@ -174,7 +197,7 @@ def main():
     view.clear_layers()
     styles = {"outline": ("#000000", 1, 2), "cells": ("#b9cfe6", 0, 0), "macros": ("#b03a2e", 1, 2),
               "keep_out": ("#e67e22", 5, 2), "pins": ("#1e8449", 0, 0), "labels": ("#000000", 1, 1),
-              "edges": ("#000000", 1, 1)}
+              "edges": ("#000000", 1, 1), "islands": ("#6c3483", 1, 2), "islands_used": ("#6c3483", 0, 2)}
     for name, (color, pattern, width) in styles.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
@@ -188,7 +211,8 @@ def main():
     view.zoom_box(box)
     height = round(args.width * box.height() / box.width())
     view.save_image_with_options(args.out, args.width, height, 0, 0, 0, box, False)
-    print(f"floorplan picture {args.out}: {macros} memories, {len(signal)} pins, {args.width} x {height} pixels")
+    spares = f", {len(islands)} spare islands, {len(used)} spares used" if islands else ""
+    print(f"floorplan picture {args.out}: {macros} memories, {len(signal)} pins{spares}, {args.width} x {height} pixels")
 
 
 if __name__ == "__main__":
