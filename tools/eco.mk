@@ -15,7 +15,7 @@ $(KVX_ECO_SYNTH)/kvx_rx.v: $(KVX_ECO_DESIGN)/design.json tools/synth.tcl
 # each. laypnr runs every step.
 KVX_ECO_FLOW := $(KVX_ECO)/flow
 KVX_ECO_RESULTS := $(KVX_ECO_FLOW)/results/asap7/kvx_rx/drop
-KVX_ECO_START := $(KVX_FINAL)/6_final.def
+KVX_ECO_START := $(KVX_FLOW_DIR)/results/asap7/kvx_rx/eco/6_final.def
 KVX_FLOW_DROP = $(subst $(CURDIR)/$(KVX_FLOW_DIR),$(CURDIR)/$(KVX_ECO_FLOW),$(KVX_FLOW_ROUTE)) FLOW_VARIANT=drop
 KVX_ECO_RUN = $(KVX_FLOW_DROP) run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
 
