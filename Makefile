@@ -518,6 +518,19 @@ eco-layers-fault: $(KVX_ECO_FLOW)/connect.done
 	grep "^problem\|^ECO LAYERS" $(KVX_ECO_FLOW)/layers_fault.txt
 	grep -q "^problem: net2485 is wired on .*M6" $(KVX_ECO_FLOW)/layers_fault.txt
 
+# the ECO's LEF against release 1.4's, pin by pin and obstruction by obstruction, and a copy with one pin moved by
+# one track
+.PHONY: eco-lef eco-lef-fault
+eco-lef: views eco-views
+	python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/views/kvx_rx.lef
+
+eco-lef-fault: views eco-views
+	awk '/^ *PIN rx_tdata\[190\]$$/ { pin = 1 } pin && /RECT/ { $$3 += 0.144; $$5 += 0.144; pin = 0 } { print }' \
+		$(KVX_ECO)/views/kvx_rx.lef > $(KVX_ECO)/lef_fault.lef
+	test $$(diff $(KVX_ECO)/views/kvx_rx.lef $(KVX_ECO)/lef_fault.lef | grep -c "^>") -eq 1
+	! python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/lef_fault.lef > $(KVX_ECO)/lef_fault.txt
+	grep -q "^LEF COMPARE FAIL" $(KVX_ECO)/lef_fault.txt
+
 # The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
 # netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
 # view, constraints per mode and idle power
