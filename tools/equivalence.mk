@@ -114,3 +114,79 @@ equivalence-tieoff-fault: equivalence-tieoff synth
 	cp $(KVX_SYNTH_DIR)/kvx_rx.v $(KVX_EQ_RELEASE_ROOT)/live/in/synth.v
 	$(call kvx_eq_release_run,$(KVX_EQ_RELEASE_ROOT)/live,1)
 	grep -q "Found difference for PO: apb_pslverr" $(KVX_EQ_RELEASE_ROOT)/live/release.out
+
+# Release proof of the metal-only ECO: its final netlist against release 1.4's, register by register in functional
+# mode. The ECO changes the D logic of the duplicate statistic and of bit 4 of the read data (the revision field),
+# so in both copies each of those registers takes its D from a new input of the same name, and the logic in front
+# of them drops out. ECO_NETLIST names the ECO's netlist, and ECO_GOLDEN release 1.4's.
+ECO_GOLDEN ?= $(KVX_VIEWS)/kvx_rx.v
+ECO_NETLIST ?=
+KVX_EQ_ECO_ROOT := $(shell readlink -f build)/eq_eco_release
+KVX_ECO_CHANGED := u_admission.stat_duplicate u_apb.apb_prdata[4]
+
+define kvx_eco_netlist_given
+	@test -n "$(ECO_NETLIST)" || { echo "problem: ECO_NETLIST names no netlist"; exit 1; }
+	@test -f "$(ECO_NETLIST)" || { echo "problem: $(ECO_NETLIST) not found"; exit 1; }
+endef
+
+# both netlists without the scan outputs, cut at the changed registers or whole: folder, candidate, cut or whole
+define kvx_eq_eco_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 tools/eq_strip_ports.py --bypass scan_lockup_ $(ECO_GOLDEN) scan_out > $(1)/in/golden_noscan.v
+	python3 tools/eq_strip_ports.py --bypass scan_lockup_ $(2) scan_out > $(1)/in/candidate_noscan.v
+	for design in golden candidate; do \
+		if [ $(3) = cut ]; then \
+			python3 scripts/netlist_cut.py $(foreach register,$(KVX_ECO_CHANGED),--register '$(register)') \
+				$(1)/in/$${design}_noscan.v > $(1)/in/$$design.v 2> $(1)/$${design}_cuts.txt \
+				|| { cat $(1)/$${design}_cuts.txt; exit 1; }; \
+		else \
+			mv $(1)/in/$${design}_noscan.v $(1)/in/$$design.v; \
+		fi; \
+	done
+	$(if $(filter cut,$(3)),cat $(1)/golden_cuts.txt $(1)/candidate_cuts.txt; \
+		diff <(sed 's/, was .*//' $(1)/golden_cuts.txt) <(sed 's/, was .*//' $(1)/candidate_cuts.txt))
+	libraries=$$(printf "'%s', " $(KVX_EQ_LIBS)); \
+		sed -e "s|LIBRARIES|$${libraries%, }|" -e "s|REPORT|eco|" tools/eq_eco_release.yaml > $(1)/eco.yaml
+endef
+
+# run the proof in a folder and pass only on the given exit code: folder, exit code
+define kvx_eq_eco_run
+	cd $(1) && { start=$$(date +%s); eqcheck --config eco.yaml > eco.out 2>&1; status=$$?; \
+		grep -h "Found difference\|points that differ\|Verdict" eco.out; \
+		echo "$(notdir $(1)): exit $$status after $$(($$(date +%s) - start)) s"; test $$status -eq $(2); }
+endef
+
+.PHONY: equivalence-eco-release equivalence-eco-release-fault equivalence-eco-release-uncut
+equivalence-eco-release: $(ECO_GOLDEN)
+	$(kvx_eco_netlist_given)
+	$(call kvx_eq_eco_inputs,$(KVX_EQ_ECO_ROOT)/cut,$(ECO_NETLIST),cut)
+	$(call kvx_eq_eco_run,$(KVX_EQ_ECO_ROOT)/cut,0)
+
+# the ECO's netlist with its first NAND2 made an AND2, which the cut proof must find
+equivalence-eco-release-fault: $(ECO_GOLDEN)
+	$(kvx_eco_netlist_given)
+	@mkdir -p $(KVX_EQ_ECO_ROOT)
+	sed '0,/^ NAND2xp33_ASAP7_75t_R /s// AND2x2_ASAP7_75t_R /' $(ECO_NETLIST) > $(KVX_EQ_ECO_ROOT)/gate_fault.v
+	diff $(ECO_NETLIST) $(KVX_EQ_ECO_ROOT)/gate_fault.v | grep "^>"
+	$(call kvx_eq_eco_inputs,$(KVX_EQ_ECO_ROOT)/fault,$(KVX_EQ_ECO_ROOT)/gate_fault.v,cut)
+	$(call kvx_eq_eco_run,$(KVX_EQ_ECO_ROOT)/fault,1)
+	grep -q "Found difference" $(KVX_EQ_ECO_ROOT)/fault/eco.out
+	! grep "points that differ.*\(stat_duplicate\|apb_prdata\[4\]\)" $(KVX_EQ_ECO_ROOT)/fault/eco.out
+
+# The same proof without the cuts must fail, and its differences must be the two changed registers and nothing else.
+equivalence-eco-release-uncut: $(ECO_GOLDEN)
+	$(kvx_eco_netlist_given)
+	$(call kvx_eq_eco_inputs,$(KVX_EQ_ECO_ROOT)/whole,$(ECO_NETLIST),whole)
+	$(call kvx_eq_eco_run,$(KVX_EQ_ECO_ROOT)/whole,1)
+	grep -h "points that differ" $(KVX_EQ_ECO_ROOT)/whole/eco.out | awk -v changed='$(KVX_ECO_CHANGED)' ' \
+		{ count = $$0; sub(/^[^(]*\(/, "", count); sub(/\).*/, "", count); points = $$0; sub(/^[^)]*\): /, "", points); \
+			listed = split(points, point, ", "); wanted = split(changed, register, " "); \
+			if (count != wanted) { print "problem: " count " points differ, not " wanted; bad = 1 } \
+			for (i = 1; i <= listed; i++) { hit = 0; for (j = 1; j <= wanted; j++) if (index(point[i], register[j]) == 1) hit = 1; \
+				if (!hit) { print "problem: difference at " point[i] " outside the changed registers"; bad = 1 } } \
+			for (j = 1; j <= wanted; j++) { seen = 0; for (i = 1; i <= listed; i++) if (index(point[i], register[j]) == 1) seen = 1; \
+				if (!seen) { print "problem: no difference at " register[j]; bad = 1 } } \
+			found = 1 } \
+		END { if (!found) print "problem: the proof lists no points that differ"; \
+			else if (!bad) print "differences at the changed registers alone: " points; exit (bad || !found) }'
