@@ -11,7 +11,8 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-spares check-spares-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: idle-power check-spares check-spares-fault check-spares-used check-spares-used-fault mask-xor mask-xor-fault
+.PHONY: views-report-keepout-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -109,6 +110,38 @@ check-spares-fault: $(KVX_FLOW_DIR)/final.done
 	grep -E "^(islands|registers|problem|SPARES)" build/checks/fault_spare_corner.txt
 	grep "^problem: [0-9]* registers are farther than 25 um from every island" build/checks/fault_spare_corner.txt
 	grep -q "^SPARES FAIL" build/checks/fault_spare_corner.txt
+
+# The spares that an ECO wired into the logic, from its committed list: each with its inputs driven by logic and its
+# output loaded, and every other island as check-spares wants it
+SPARES_USED ?= eco/spares_used.txt
+SPARES_DEF ?= $(KVX_SPARES_DEF)
+
+check-spares-used: $(SPARES_DEF) $(SPARES_USED)
+	KVX_DEF=$(SPARES_DEF) KVX_SPARES_USED=$(SPARES_USED) openroad -no_init -exit scripts/check_spares.tcl
+
+# Bad inputs from release 1.4's final DEF: a list that names a spare still on its tie, and a copy in which a spare
+# that the list leaves out has one input on a logic net. The copy with only the listed NOR2 wired must pass, so
+# that the second bad input fails on the unlisted spare alone.
+SPARES_BASE_DEF ?= $(KVX_SPARES_DEF)
+SPARES_TEST_LIST := tests/cases/spares_used_nor2.txt
+spares_used_run = KVX_DEF=$(1) KVX_SPARES_USED=$(SPARES_TEST_LIST) openroad -no_init -exit scripts/check_spares.tcl
+
+check-spares-used-fault: $(SPARES_BASE_DEF)
+	@mkdir -p build/checks
+	! $(call spares_used_run,$(SPARES_BASE_DEF)) > build/checks/fault_spare_tied.txt 2>&1
+	grep -E "^(used|problem|SPARES)" build/checks/fault_spare_tied.txt
+	grep -q "^problem: spare_12_nor2_0/A is listed as used and is still on the island's tie" build/checks/fault_spare_tied.txt
+	grep -q "^problem: spare_12_nor2_0/Y is listed as used and drives no load" build/checks/fault_spare_tied.txt
+	python3 scripts/def_rewire.py $(SPARES_BASE_DEF) build/checks/spares_used_wired.def \
+		--move spare_12_nor2_0 A net15424 --move spare_12_nor2_0 B _12968_ \
+		--move spare_12_nor2_0 Y spare_test_y --move hold9374 A spare_test_y
+	$(call spares_used_run,build/checks/spares_used_wired.def) > build/checks/spares_used_wired.txt 2>&1; status=$$?; \
+		grep -E "^(used|problem|SPARES)" build/checks/spares_used_wired.txt; test $$status -eq 0
+	python3 scripts/def_rewire.py build/checks/spares_used_wired.def build/checks/fault_spare_unlisted.def \
+		--move spare_20_nand2_0 A _12968_
+	! $(call spares_used_run,build/checks/fault_spare_unlisted.def) > build/checks/fault_spare_unlisted.txt 2>&1
+	grep -E "^(problem|SPARES)" build/checks/fault_spare_unlisted.txt
+	test "$$(grep "^problem" build/checks/fault_spare_unlisted.txt)" = "problem: spare_20_nand2_0/A is not on the island's tie"
 
 # Power of the spare flops at TT in M400, from their clock pins with their outputs quiet, and the load that they
 # add to the clock tree's leaves
@@ -280,12 +313,19 @@ views-check-fault: $(VIEWS_CHECK_DIR)/m400_ss_flat.csv $(VIEWS_CHECK_DIR)/m400_s
 		$(VIEWS_CHECK_DIR)/fault_shift.txt $(VIEWS_CHECK_DIR)/fault_tolerance.txt
 
 # LEF size, pins, supply pins and obstructions, and the same ports in the LEF, the GDS labels and the netlist
-VIEWS_REPORT = $(PYTHON_EXE) scripts/views_report.py --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	--gds $(KVX_VIEWS)/kvx_rx.gds --netlist $(KVX_VIEWS)/kvx_rx.v
+# and no shape on M1 to M4 inside the keep-out, by default on this layout's views
+VIEWS_GDS ?= $(KVX_VIEWS)/kvx_rx.gds
+VIEWS_LEF ?= $(KVX_VIEWS)/kvx_rx.lef
+VIEWS_NETLIST ?= $(KVX_VIEWS)/kvx_rx.v
+VIEWS_REPORT_FILE ?= $(KVX_VIEWS)/report.txt
+VIEWS_REPORT_RUN = $(PYTHON_EXE) scripts/views_report.py --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	--netlist $(VIEWS_NETLIST)
+VIEWS_REPORT = $(VIEWS_REPORT_RUN) --gds $(VIEWS_GDS)
 
-views-report: $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.v scripts/views_report.py
-	$(VIEWS_REPORT) --lef $(KVX_VIEWS)/kvx_rx.lef > $(KVX_VIEWS)/report.txt; status=$$?; \
-		cat $(KVX_VIEWS)/report.txt; test $$status -eq 0
+views-report: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS_NETLIST) scripts/views_report.py
+	@mkdir -p $(dir $(VIEWS_REPORT_FILE))
+	$(VIEWS_REPORT) --lef $(VIEWS_LEF) > $(VIEWS_REPORT_FILE); status=$$?; \
+		cat $(VIEWS_REPORT_FILE); test $$status -eq 0
 
 # a LEF in which one port of the rate handshake has another name
 views-report-fault: $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.v
@@ -296,6 +336,48 @@ views-report-fault: $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)
 	grep "^problem:" $(VIEWS_CHECK_DIR)/fault_port.txt
 	grep -q "^problem: 1 ports in the LEF and not in the GDS: \['rx_rate_acknowledge'\]" $(VIEWS_CHECK_DIR)/fault_port.txt
 	grep -q "^VIEWS REPORT FAIL" $(VIEWS_CHECK_DIR)/fault_port.txt
+
+# a GDS with a 1 um square on M3 in the middle of the keep-out
+views-report-keepout-fault: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(PYTHON_EXE) scripts/gds_add_shape.py $(VIEWS_GDS) $(VIEWS_CHECK_DIR)/fault_keepout.gds --lyp $(MASK_LYP) --layer M3 \
+		--at $$(awk '$$1 == "SIZE" { print 0.40 * $$2 - 0.5, 0.50 * $$4 - 0.5; exit }' $(VIEWS_LEF))
+	! $(VIEWS_REPORT_RUN) --lef $(VIEWS_LEF) --gds $(VIEWS_CHECK_DIR)/fault_keepout.gds > $(VIEWS_CHECK_DIR)/fault_keepout.txt
+	grep -E "^(GDS shapes|problem|VIEWS)" $(VIEWS_CHECK_DIR)/fault_keepout.txt
+	test "$$(grep "^problem" $(VIEWS_CHECK_DIR)/fault_keepout.txt)" = "problem: GDS has 1 shapes on M3 inside the keep-out"
+
+# Mask XOR of two GDS files streamed by the flow, release 1.4's and the ECO's, flattened with their cells. A
+# difference on a layer outside MASK_ALLOWED fails.
+MASK_XOR_FIRST ?= $(KVX_FINAL)/6_final.gds
+MASK_XOR_SECOND ?=
+MASK_ALLOWED ?= M1 M2 M3 M4 M5 V1 V2 V3 V4
+MASK_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+KVX_MASK_DIR := build/mask
+MASK_XOR = $(PYTHON_EXE) scripts/gds_xor.py --lyp $(MASK_LYP) --allow '$(MASK_ALLOWED)' --threads 8
+
+mask-xor: $(MASK_XOR_FIRST) $(MASK_XOR_SECOND)
+	@test -n "$(MASK_XOR_SECOND)" || { echo "problem: MASK_XOR_SECOND names no GDS"; exit 1; }
+	@mkdir -p $(KVX_MASK_DIR)
+	$(MASK_XOR) $(MASK_XOR_FIRST) $(MASK_XOR_SECOND) > $(KVX_MASK_DIR)/xor.txt; status=$$?; \
+		cat $(KVX_MASK_DIR)/xor.txt; test $$status -eq 0
+
+# The first GDS against itself must pass with no changed layer. Copies with a square added on M6 and on the
+# active layer must fail on that layer alone.
+mask-xor-fault: $(MASK_XOR_FIRST)
+	@mkdir -p $(KVX_MASK_DIR)
+	$(MASK_XOR) $(MASK_XOR_FIRST) $(MASK_XOR_FIRST) > $(KVX_MASK_DIR)/same.txt; status=$$?; \
+		grep -E "^(changed|time|problem|MASK)" $(KVX_MASK_DIR)/same.txt; test $$status -eq 0
+	grep -q "^changed layers: none$$" $(KVX_MASK_DIR)/same.txt
+	for layer in M6 Active; do \
+		$(PYTHON_EXE) scripts/gds_add_shape.py $(MASK_XOR_FIRST) $(KVX_MASK_DIR)/fault_$$layer.gds --lyp $(MASK_LYP) \
+			--layer $$layer || exit 1; \
+		! $(MASK_XOR) $(MASK_XOR_FIRST) $(KVX_MASK_DIR)/fault_$$layer.gds > $(KVX_MASK_DIR)/fault_$$layer.txt || exit 1; \
+		grep -E "^(changed|time|problem|MASK)" $(KVX_MASK_DIR)/fault_$$layer.txt; \
+		grep -q "^changed layers: $$layer ([0-9]*/0)$$" $(KVX_MASK_DIR)/fault_$$layer.txt || exit 1; \
+		grep -q "^problem: layer $$layer ([0-9]*/0) differs and is not allowed to$$" $(KVX_MASK_DIR)/fault_$$layer.txt || exit 1; \
+		grep -q "^MASK XOR FAIL$$" $(KVX_MASK_DIR)/fault_$$layer.txt || exit 1; \
+		rm $(KVX_MASK_DIR)/fault_$$layer.gds; \
+	done
 
 # floorplan picture of the final layout for the README: memories by unit, keep-out, logic cells and pins, with
 # no wires

@@ -32,6 +32,59 @@ set mix {
 }
 set reach 25.0
 
+# Spares that an ECO has wired into the logic, from a list with one instance a line under a comment line that
+# says what the following spares serve
+set used [dict create]
+set used_path [expr {[info exists ::env(KVX_SPARES_USED)] ? $::env(KVX_SPARES_USED) : ""}]
+if {$used_path ne ""} {
+  set handle [open $used_path]
+  set purpose ""
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string index $line 0] eq "#"} {
+      set purpose [string trim [string range $line 1 end]]
+    } elseif {![regexp {^spare_[0-9]+_[a-z0-9_]+$} $line]} {
+      lappend problems "used list: unread line '$line'"
+    } elseif {[dict exists $used $line]} {
+      lappend problems "used list names $line twice"
+    } elseif {$purpose eq ""} {
+      lappend problems "used list names $line with no comment line above it"
+    } else {
+      dict set used $line $purpose
+    }
+  }
+  close $handle
+  if {![dict size $used]} { lappend problems "used list $used_path names no spare" }
+  puts "used list $used_path: [dict size $used] spares"
+}
+
+# the cell and pin that drive a net, or the port, and nothing for a net that only a tie cell drives
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  if {$net eq "NULL"} { return 0 }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+  }
+  return $loads
+}
+
 # spares by island, and the block's flip-flops and latches (clock gates are neither)
 set islands [dict create]
 set registers {}
@@ -86,10 +139,36 @@ foreach island [lsort -integer [dict keys $islands]] {
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
+    set name spare_${island}_$cell
+    if {[dict exists $used $name]} {
+      if {$cell eq "tielo"} { lappend problems "used list names the tie cell $name" }
+      set wiring {}
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[dict exists $used $name] && $cell ne "tielo" && $pin ne "CLK"} {
+
+        # A used flop may keep SI and SE on the tie until a chain is stitched through it in metal.
+        if {[$iterm isInputSignal]} {
+          set driver [net_driver $net]
+          if {[string match flop_* $cell] && $pin in {SI SE} && $net eq $low} {
+            lappend wiring "$pin tied"
+          } elseif {$net ne "NULL" && $net eq $low} {
+            lappend problems "$name/$pin is listed as used and is still on the island's tie"
+          } elseif {$driver eq ""} {
+            lappend problems "$name/$pin is listed as used and no logic drives it"
+          } else {
+            lappend wiring "$pin from $driver"
+          }
+        } elseif {[net_loads $net] == 0} {
+          lappend problems "$name/$pin is listed as used and drives no load"
+        } else {
+          lappend wiring "$pin to [$net getName] ([net_loads $net] loads)"
+        }
+        continue
+      }
       if {[string match flop_* $cell] && $pin eq "CLK"} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
           lappend problems "spare_${island}_$cell/CLK is on no clock net"
@@ -104,6 +183,10 @@ foreach island [lsort -integer [dict keys $islands]] {
         lappend problems "spare_${island}_$cell/$pin drives [$net getName]"
       }
     }
+    if {[dict exists $used $name]} {
+      puts "used: $name ([dict get $used $name]): [expr {[llength $wiring] ? [join $wiring {, }] : "nothing wired"}]"
+      dict unset used $name
+    }
   }
   if {$low ne "NULL"} {
     foreach iterm [$low getITerms] {
@@ -116,6 +199,10 @@ foreach island [lsort -integer [dict keys $islands]] {
     puts [format "island %3d at %7.2f %7.2f um, %2d cells, flops clocked from %s" $island \
       [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] [dict size $members] $clock]
   }
+}
+
+foreach name [dict keys $used] {
+  lappend problems "used list names $name, which is no spare of the island mix in the layout"
 }
 
 # reach, from each register's cell centre to the centre of the nearest island's bounding box, in a straight line
