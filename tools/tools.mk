@@ -14,10 +14,11 @@ KVX_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=8 \
 	DONT_USE_CELLS='HB*xp67_ASAP7* SDF* DFFHQx4* DFFLQx4*'
 
+# The stamp is written under a name of its own shell's and moved into place, so that two makes that check one
+# stage at the same time cannot mix their writes.
 define kvx_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new && { if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi; }
 endef
 
 .PHONY: synth floorplan place cts grt route eco final check-floorplan kvx-content
