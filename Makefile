@@ -190,7 +190,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+CI_STEPS ?= docs mutants eco-bench place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
 	check-constrained check-constrained-fault own-checks
 
 ci:
@@ -390,25 +390,30 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
 	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 
-# The whole run on the routed layout and the hand-off views, then the release run in the background beside the own
-# checks, each run even when an earlier one fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The release
-# run reads only built files, so it is started directly and its verdict is printed at the end.
+# The whole run on release 1.4's routed layout and the hand-off views, then its release run, the ECO's sign-off
+# (release 1.4.1, in eco-signoff) and release 1.4's own checks side by side, each run even when an earlier one
+# fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The release runs read only built files, so they are
+# started directly, and the verdicts are printed at the end.
 KVX_SIGNOFF_CHECKS := idle-power own-checks-final clock-figures clock-figures-cts check-floorplan-final check-spares \
 	check-spares-fault check-constrained-final equivalence-tieoff equivalence-tieoff-fault rtl-base rtl-base-fault \
 	cover-clear pin-table lef-release-1.2 views-check views-check-router views-report rate-switch-handoff
 
-signoff: final views
+signoff: final views eco-final eco-views
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) --release -j $(JOBS) --out build/signoff/release > build/signoff/release.log 2>&1 & \
 	release=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > build/signoff/eco_signoff.log 2>&1 & \
+	eco=$$!; \
 	failed=""; \
 	for target in $(KVX_SIGNOFF_CHECKS); do \
 		echo "== $$target"; \
 		$(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	wait $$release || { status=1; failed="$$failed release"; }; \
+	wait $$eco || { status=1; failed="$$failed eco-signoff"; }; \
 	grep -v "^ *pass\|^ *note" build/signoff/release.log; \
+	grep -E "^(SIGNOFF|FAIL|ERROR|== |ECO checks failed)" build/signoff/eco_signoff.log; \
 	echo "own checks failed:$${failed:- none}"; \
 	exit $$status
 
@@ -613,6 +618,18 @@ eco-lef-fault: views eco-views
 	! python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/lef_fault.lef > $(KVX_ECO)/lef_fault.txt
 	grep -q "^LEF COMPARE FAIL" $(KVX_ECO)/lef_fault.txt
 
+# the spare check with the ECO's committed list of used spares, the mask XOR against release 1.4's GDS, and the
+# proof of the ECO's netlist against release 1.4's, each on the ECO's layout
+.PHONY: eco-check-spares eco-mask-xor eco-equivalence-release eco-equivalence-release-fault eco-equivalence-release-uncut
+eco-check-spares: eco-final
+	$(MAKE) --no-print-directory check-spares-used SPARES_DEF=$(KVX_ECO_RESULTS)/6_final.def SPARES_USED=eco/spares_used.txt
+
+eco-mask-xor: final eco-final
+	$(MAKE) --no-print-directory mask-xor MASK_XOR_FIRST=$(KVX_FINAL)/6_final.gds MASK_XOR_SECOND=$(KVX_ECO_RESULTS)/6_final.gds
+
+eco-equivalence-release eco-equivalence-release-fault eco-equivalence-release-uncut: eco-views views
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) ECO_NETLIST=$(KVX_ECO)/views/kvx_rx.v ECO_GOLDEN=$(KVX_VIEWS)/kvx_rx.v
+
 # The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
 # netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
 # view, constraints per mode and idle power
@@ -643,7 +660,7 @@ eco-idle-power: eco-final eco-design
 # the checks of the hand-off views on the ECO's views, each run even when an earlier one fails
 eco-views-checks: eco-views
 	@status=0; \
-	for target in views-check views-check-router views-report; do \
+	for target in views-check views-check-router views-report views-report-keepout-fault; do \
 		$(MAKE) --no-print-directory $$target $(KVX_ECO_LAYOUT) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory rate-switch-handoff KVX_HANDOFF_NETLIST=$(KVX_ECO)/views/kvx_rx.v \
@@ -652,7 +669,9 @@ eco-views-checks: eco-views
 
 # The ECO's sign-off, then its release run beside its own checks, each run even when an earlier one fails. The
 # release run reads only built files, so it is started directly and its verdict is printed at the end.
-KVX_ECO_SIGNOFF_CHECKS ?= eco-checks eco-views-checks
+KVX_ECO_SIGNOFF_CHECKS ?= eco-checks eco-views-checks eco-layers eco-layers-fault eco-lef eco-lef-fault eco-check-spares \
+	check-spares-used-fault eco-mask-xor mask-xor-fault eco-equivalence-release eco-equivalence-release-fault \
+	eco-equivalence-release-uncut
 
 eco-signoff: eco-final eco-synth eco-design eco-views views
 	@status=0; \
