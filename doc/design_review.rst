@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, and a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, and an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -341,3 +341,45 @@ Not checked by the sixth review: the Specification, the RTL modules other than t
      - ``make check-spares`` and ``make check-spares-fault``, ``make clock-figures`` and ``make clock-figures-cts``, run record of release 1.4
 
 Not checked by the seventh review: how the equivalence checker treats a register that drives nothing, how many pins the pin placer would have moved, the clone depth that CI uses, and the timing, IR drop and congestion of the new layout.
+
+.. list-table:: Eighth review, metal-only ECO
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-52
+     - The kit's scan flop has no reset pin, so the D net of ``stat_accepted`` already carries the reset (``!rst & writeback``). New logic fed from that net, the report push and ``c3_valid`` computes ``c3_valid & (rst | !writeback) & !push``, which is 1 in the first cycle of a core reset while an accepted chunk is in stage c3, where the patched RTL gives 0. The counter is held in reset in that cycle, so the bench and the gate simulation pass, and the fault would first show in sign-off's equivalence check after routing.
+     - serious
+     - The new logic takes the reset from the reset net itself, not through a neighbour's D net. The connected netlist is proved against the patched RTL before routing.
+     - the pre-route proof of the connected netlist, sign-off equiv and rtl checks on the ECO
+   * - DR-53
+     - Release 1.4's final DEF carries none of the flow's routing obstructions, and four spare grid points stand 1.5 to 2.4 um outside the keep-out's edges. A changed net from one of those islands to a register on the far side takes its shortest path through the keep-out on M2 to M4, and the frozen layers, the mask XOR, DRC and the LEF comparison all pass on it.
+     - serious
+     - The scratch routing session creates the keep-out's M1 to M4 obstructions and the closed M5 tracks along the memory pin edges before it routes.
+     - the views report on the ECO's GDS, with no M1 to M4 shape inside the keep-out
+   * - DR-54
+     - The new function needs ``c3_valid``, which also reaches the issue gate, the occupancy sum and the queue enables and may be wired on M6 or M7. The router routes a net that gains a pin again whole, so held to M1 to M5 it loses its upper segments, and the frozen layers and the mask list then show M6 or M7 changed.
+     - serious
+     - Only nets wired on M5 and below are chosen as inputs of the new logic. A check before routing lists the layers of every changed net in the start DEF and fails on any above M5.
+     - the pre-route layer check and its bad input on M6, then sign-off's frozen check and the mask XOR
+   * - DR-55
+     - A chunk whose layer completes while it is in the tracker is now counted, but it enters the tracker in a cycle set by a pointer synchronized from the net clock, so the ports cannot show whether it was written or dropped. The Interface document had no row for this meeting and still said that drops for the generation or done bits are not counted, so a bench written from it could predict neither counter.
+     - moderate
+     - A row in the Interface document, section Requests that meet: written or dropped is free, and once one chunk of the layer is dropped every later one is too. The section Admission gives the new counting.
+     - the late-chunk step of bench run ``slots``, which checks both counters against the model with the outcome resolved, and the cover ``c3_meets_completion``
+   * - DR-56
+     - ``ID`` reads 0x4B565831 in every release, so software cannot tell release 1.4 from release 1.4.1, nor which definition of ``CNT_DUPLICATE`` it reads.
+     - moderate
+     - A revision field in ``STATUS[7:4]``, 0 up to release 1.4 and 1 from release 1.4.1, placed where the metal change is smallest.
+     - a bench step that reads ``STATUS``, and the own proof against release 1.4's netlist, which names the field's read data among the changed points
+   * - Lesser
+     - ``c3_duplicate`` is unread in the patched RTL, so synthesis drops it while the ECO's netlist keeps it. The old driver of a D input may be a hold buffer. A DEF streamed from another folder loses its signal vias. A mask XOR with a bad input on M6 alone would not show that a base-layer change is caught. A run whose goals read frozen figures fails without the frozen check.
+     - minor
+     - The run record says how sign-off treats the kept register. The ECO script checks the old driver before it disconnects it. Both GDS files are streamed from the flow's results folder. The XOR has a second bad input on a base layer, and the frozen layers run from V5 to the top of the stack. Every run of the ECO whose goals read frozen figures includes the frozen check.
+     - run record of release 1.4.1, the mask XOR and its bad inputs, the ECO's own proof with a gate changed elsewhere as a bad input
+
+Not checked by the eighth review: where ``stat_duplicate`` and its input nets are placed, which islands are nearest, the layers of the candidate nets, the driver of the D pin, the slack of the new path, whether the report push survives synthesis as one net, the time of CI and ``make signoff`` with the ECO, the mutants drawn on the changed line, and the protocol models.

@@ -164,6 +164,8 @@ Up to four transfers can be in flight. A transfer ID is reused only after step 2
 
 From release 1.3 a write of any value to one of the five statistics counters (``CNT_ACCEPTED`` to ``CNT_NOC_ERRORS``) clears it, so a driver can count per transfer without a core reset. The write completes once the clear has taken effect. Afterwards the counter holds at least the events that completed after the write's ``apb_pready`` and at most those that completed after its ``apb_psel`` rose, as the Interface document gives in its section Requests that meet. Release 1.2 and earlier answer such a write with PSLVERR and leave the counter as it was, so a driver that must serve both can read the counter before and after and take the difference, which works on either release. A counter write while the core domain is in reset, or one that a core reset interrupts, completes with PSLVERR, as for every core-domain register.
 
+From release 1.4.1 ``CNT_DUPLICATE`` counts every chunk that the tracker drops without a report, not duplicates alone. It also counts chunks of an earlier use of a transfer ID, chunks of a layer that has already raised its event, and chunks whose layer completes while they are in the tracker. Software can thereby see a sender that goes on sending a transfer after its ``XFER_START``, or chunks that arrive after their layer's event. ``STATUS[7:4]`` tells the releases apart: it reads 1 from release 1.4.1 and 0 in earlier releases, where the counter holds duplicates alone. A driver that serves both reads it once after reset and takes ``CNT_DUPLICATE`` by the definition that the Interface document, section Registers, gives for that value. ``STATUS[0]`` keeps its meaning, and the other bits read 0.
+
 Physical integration
 --------------------
 
@@ -172,6 +174,8 @@ The figures in this section come from the layout of release 1.2, built at commit
 Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the register block, reroutes 381 nets on M1 to M7, and moves no cell, pin, clock-tree cell or wire of the supply mesh above M7. Its LEF equals release 1.2's pin by pin, shape by shape, so the chip's floorplan does not change. A ``make signoff`` at its commit writes its views to ``build/eco/views``. Release 1.3 changes no figure of this section beyond what its run record gives, and the views checks on its views print the same arcs as on release 1.2's.
 
 Release 1.4 is a new layout of the base layers, with the counter clear in its RTL and spare cells placed for later ECOs (see Spare cells). It keeps release 1.2's outline, keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position and layer from a table written from release 1.2's final DEF, and the power grid is built by the same script on the same outline. The LEF of release 1.4 equals release 1.2's in every pin and obstruction (``make lef-release-1.2``), so the chip's floorplan does not change and the outline, pin, supply pin and keep-out figures below hold for it. Placement and routing are new, so its timing, clock, IR drop and timing-model figures are its own. Those below are release 1.2's, and release 1.4's are given in the Release notes, section Release 1.4.
+
+Release 1.4.1 is an ECO in the metal layers alone on release 1.4's routed layout. It wires spare cells of release 1.4 into the logic, adds, removes, moves and resizes no cell, and changes signal wiring on M1 to M5 only. The masks to order are therefore at most M1 to M5 and V1 to V4, and the run record of release 1.4.1 gives the final list from a layer-by-layer XOR of the two layouts' GDS. The outline, the pins, the LEF, the keep-out, the floorplan, and the ports, clocks and arcs of the timing models are those of release 1.4. The values in its timing models and SPEF are its own, and the run record of release 1.4.1 gives its slack against release 1.4.
 
 The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
@@ -275,6 +279,8 @@ Every spare instance is named ``spare_<island>_<cell>``, with the island's index
 The island's tie-low cell drives every spare input of the island, 31 pins: the inputs of the gates and the D, SI and SE pins of both flops. Every spare output is open. An ECO that uses a spare takes the pins that it needs off the tie net and leaves the rest on it. The gates and the tie cells are ``dont_touch`` in the block's flow, so that repair neither uses nor sizes them. A chip flow that reads the block's netlist flat should hold them ``dont_touch`` as well.
 
 Each spare flop is clocked from the ungated tree of the domain (core, net or APB) that holds the most registers around its island, and it receives ``scan_clk`` in scan shift like the other registers of that domain. The netlist shows which clock each one takes. A register made from a spare therefore needs no new clock wiring. The kit's scan flop has no asynchronous reset, so such a register takes a synchronous reset through its D logic, as every functional register of the block does.
+
+Release 1.4.1 uses spare gates of some islands and no spare flop. The spares that it wired are listed with the ECO, and the run record of release 1.4.1 gives the spares used and those still free by island. A later ECO on release 1.4.1 starts from that list.
 
 The spare flops are on no scan chain, and the block's scan checks list them by name for that reason. A register made from one can be stitched into a chain in metal, by taking its SI and SE off the tie net and joining them to a neighbour on a chain and to the ``scan_en`` tree.
 
@@ -532,6 +538,10 @@ Each release is rebuilt from its own commit, in a worktree or clone of its own w
      - 7fa058a
      - fbd9784, with the patch ``eco/counter_clear.patch``
      - ``build/eco/views``, with release 1.2's in ``build/views``
+   * - 1.4
+     - f7d1f39
+     - 1cea663
+     - ``build/views``
 
 For example, release 1.2 is rebuilt as follows.
 

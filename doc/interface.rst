@@ -299,7 +299,7 @@ The core side takes landed chunks in arrival order, one every four core cycles a
    * - Condition
      - Outcome
    * - Header generation differs from the transfer's generation, or the layer's done bit is set
-     - Dropped, no report.
+     - Dropped, no report. Counted in ``CNT_DUPLICATE`` from release 1.4.1.
    * - Translator entry for the sender block is not valid
      - Dropped, reported with ``LOOKUP`` and its fields. The arrival bit stays clear.
    * - Tracker slot ``{transfer, layer[4:0]}`` is held by another layer
@@ -307,11 +307,11 @@ The core side takes landed chunks in arrival order, one every four core cycles a
    * - ``d = (sequence - base) mod 65536`` is 64 to 32767
      - Dropped, reported with ``WINDOW``, its fields and the page's base.
    * - ``d`` is 32768 or more, or ``d`` is below 64 and the arrival bit is set
-     - Duplicate, dropped, no report.
+     - Duplicate, dropped, no report. Counted in ``CNT_DUPLICATE``.
    * - Otherwise
-     - Accepted. The arrival bit is set, the base advances past every set bit and those bits are cleared, and the chunk is written to ``{frame, chunk index, 8'h00}`` as one four-beat burst.
+     - Accepted. The arrival bit is set, the base advances past every set bit and those bits are cleared, and the chunk is written to ``{frame, chunk index, 8'h00}`` as one four-beat burst. Counted in ``CNT_ACCEPTED``.
 
-A free slot is claimed by the first accepted chunk of a layer, with base 0 and an empty arrival map. A chunk dropped as a duplicate or beyond the window does not claim a slot. Drops for generation or done bits are not counted in ``CNT_DUPLICATE``. The event of a layer sets its done bit and frees its slot. Bursts leave in the order in which their chunks were accepted, and ``noc_wvalid`` never waits for ``noc_awready``. Write responses may return in any order.
+A free slot is claimed by the first accepted chunk of a layer, with base 0 and an empty arrival map. A chunk dropped as a duplicate or beyond the window does not claim a slot. The event of a layer sets its done bit and frees its slot. A chunk still in the tracker when its layer raises its event is dropped without a report, whatever the checks above would decide (see Requests that meet). From release 1.4.1 every chunk that the tracker drops without a report is counted in ``CNT_DUPLICATE``. Up to release 1.4 only duplicates are counted there, and drops for the generation, the done bit or a completion in the tracker are counted nowhere. Bursts leave in the order in which their chunks were accepted, and ``noc_wvalid`` never waits for ``noc_awready``. Write responses may return in any order.
 
 Readiness
 ---------
@@ -337,7 +337,7 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] core domain in reset
+     - [0] core domain in reset, [7:4] revision
    * - 0x010
      - ``XFER_START``
      - WO
@@ -377,7 +377,7 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
    * - 0x054
      - ``CNT_DUPLICATE``
      - WC
-     - Duplicates dropped
+     - Chunks dropped by the tracker without a report
    * - 0x058
      - ``CNT_REPORTED``
      - WC
@@ -390,6 +390,39 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
      - ``CNT_NOC_ERRORS``
      - WC
      - Write responses with SLVERR or DECERR
+
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 0
+     - Core domain in reset
+     - 1 while the core domain is in reset
+   * - 7:4
+     - Revision
+     - 0 up to release 1.4, 1 from release 1.4.1
+   * - 31:8, 3:1
+     - unused
+     - 0
+
+``ID`` reads the same in every release. The revision tells software which definition of ``CNT_DUPLICATE`` applies.
+
+.. list-table:: What ``CNT_DUPLICATE`` counts
+   :header-rows: 1
+
+   * - Release
+     - ``STATUS[7:4]``
+     - Counted
+   * - 1.0 to 1.4
+     - 0
+     - Duplicates: ``d`` of 32768 or more, or ``d`` below 64 with the arrival bit set
+   * - from 1.4.1
+     - 1
+     - Every chunk that the tracker drops without a report: duplicates, chunks of another generation or of a done layer, and chunks whose layer completes while they are in the tracker
+
+In no release does ``CNT_DUPLICATE`` count an accepted chunk or a chunk reported on ``rtx_``.
 
 Counters are 32 bits and wrap. The core reset clears all five, and a write to a counter clears that counter alone. The write completes without PSLVERR once the clear has taken effect. An event whose count reaches the counter in the core cycle of the clear is counted after the clear, so the counter then holds 1 and no event is lost. That cycle lies behind the synchronizer of the APB crossing and cannot be seen at the ports, where the outcome is the one given in the section Requests that meet. A counter write while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect, as for every core-domain register.
 
@@ -454,6 +487,9 @@ Requests that meet
    * - Statistics counter
      - A write to the counter and the events that it counts
      - After the write the counter holds at least the events that completed after ``apb_pready`` of the write, and at most those that completed after its ``apb_psel`` rose.
+   * - Layer completion
+     - A chunk of a layer, and the last write response that completes the layer, close together
+     - The chunk is either written and counted in ``CNT_ACCEPTED``, or dropped without a report and counted in ``CNT_DUPLICATE`` (from release 1.4.1, not counted before). Which one is free at the ports, because the cycle in which a chunk enters the tracker follows a pointer synchronized from the net clock. Once one chunk of the layer has been dropped in this way, every chunk of that layer that arrives later is dropped too, until ``XFER_START`` of its transfer.
 
 Resets
 ------

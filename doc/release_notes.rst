@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes what ``CNT_DUPLICATE`` counts and adds a revision field to ``STATUS``. It is an ECO in the metal layers alone on the routed layout of release 1.4 (commit f7d1f39), made with that layout's spare cells. No cell is added, removed, moved or resized, and the base layers, the clock tree, the pins and the supply mesh are those of release 1.4.
+
+For software, ``STATUS[7:4]`` reads 1 from this release and 0 in every earlier one, and ``STATUS[0]`` is still the core-in-reset flag. Where the revision reads 1, ``CNT_DUPLICATE`` counts every chunk that the tracker drops without a report: duplicates, chunks of another generation or of a done layer, and chunks whose layer completes while they are in the tracker. Where it reads 0, the counter holds duplicates alone. A chunk that meets its layer's completion is either written and counted in ``CNT_ACCEPTED`` or dropped and counted in ``CNT_DUPLICATE``, and which one is free at the ports. Once one chunk of a layer has been dropped in this way, every later chunk of that layer is dropped too. The Interface document, sections Registers and Requests that meet, gives the rules. Every other register, port and cycle of behaviour is that of release 1.4.
+
+The masks to order are at most M1 to M5 and V1 to V4. No base layer and nothing from V5 up may change. The final list comes from the layer-by-layer XOR of release 1.4's GDS and this release's, which the run record of release 1.4.1 gives. The outline, the pins, the LEF, the ports, clocks and arcs of the timing models and the floorplan are those of release 1.4, so the chip's floorplan does not change. The values in the timing models and the SPEF are the ECO layout's.
+
+The RTL, testbench and flow of release 1.4 are not edited. The change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification, section Metal-only ECO of release 1.4.1, describes the method and the checks. The sign-off verdicts, the spares used and those still free by island, the nets rerouted, and the slack, power and IR drop per mode against release 1.4 are given in the run record of release 1.4.1.
+
+Release 1.4 is commit f7d1f39. The Integration document, section Earlier releases, gives how each release is rebuilt.
+
 Release 1.4
 -----------
 

@@ -87,7 +87,7 @@ The window rules are as follows. With ``d = (s - base) mod 65536``, a chunk with
 
 The first chunk of a layer claims a free slot, sets the base to 0 and treats the row it reads as zero. Nothing of the slot's previous layer survives. A chunk whose slot is held under another layer tag is dropped and reported as busy. The event of a layer sets its done bit and frees its slot.
 
-Each transfer and layer also has a done bit, and each transfer a generation bit, in flops. A chunk of a done layer, or whose header generation differs from its transfer's, is dropped without a report before the slot check. Late copies of a finished layer, and chunks from an earlier use of the transfer ID, are therefore not written.
+Each transfer and layer also has a done bit, and each transfer a generation bit, in flops. A chunk of a done layer, or whose header generation differs from its transfer's, is dropped without a report before the slot check. Late copies of a finished layer, and chunks from an earlier use of the transfer ID, are therefore not written. A chunk still in the tracker when its layer's event sets the done bit is dropped in the same way.
 
 The tracker sets an arrival bit only for a chunk that will be written. A chunk that fails its lookup keeps its bit clear, and its retransmission is accepted.
 
@@ -127,7 +127,7 @@ The APB3 slave runs on ``pclk``. It serves ``ID`` and ``STATUS`` itself and pass
 
 ``XFER_START`` is sequenced in the core domain. Admission stops taking landed chunks of all transfers. The command then waits until admission is empty and the transfer's count of accepted chunks not yet counted in readiness is zero. It then sets the transfer's generation, clears its 128 done bits, frees its 32 slots, zeroes its 64 readiness words, releases admission and completes the access. The count is kept per transfer in the egress. It rises when a chunk is accepted and falls when the readiness write that carries the chunk is done, by the number of chunks merged into it. Waiting for outstanding writes alone would miss a chunk between acceptance and its AW, and a response between its handshake and its readiness write.
 
-The five statistics counters are kept in the register block. Each counts a one-cycle pulse (``stat_pulse``), registered from the place where its event happens: the admission decision for accepted chunks and duplicates, the ``rtx_`` and ``evt_`` handshakes, and a write response with SLVERR or DECERR.
+The five statistics counters are kept in the register block. Each counts a one-cycle pulse (``stat_pulse``), registered from the place where its event happens: the admission decision for accepted chunks and duplicates (from release 1.4.1 every chunk dropped by the tracker without a report), the ``rtx_`` and ``evt_`` handshakes, and a write response with SLVERR or DECERR.
 
 A write to a counter clears it. The access sequencer decodes the write and raises the clear strobe of the addressed counter (``stat_clear``) for one cycle in its decode state, never while the core reset is asserted, and the access error of that write stays low. At that edge the counter loads zero plus the pulse of the same cycle. A pulse that meets the clear is therefore counted after it, and the counter holds 1. The access then finishes as any other write, so its acknowledge follows the clear. A write returns zero data, so the result path has no part in the clear. What is seen at the ports, and the rule for events that meet a clear, are given in the Interface document, sections Registers and Requests that meet. Releases 1.0 to 1.2 answer a counter write with an access error.
 
@@ -1076,7 +1076,7 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 Spare cells
 -----------
 
-Release 1.3 made the counter clear as an ECO on the routed layout of release 1.2, which holds no spare cells, so that ECO had to add cells in the base layers. Release 1.4 is a new spin of the base layers with the clear in its RTL and with spare cells in the layout, so that the next change can be made in the metal layers alone, on release 1.4's routed layout.
+Release 1.3 made the counter clear as an ECO on the routed layout of release 1.2, which holds no spare cells, so that ECO had to add cells in the base layers. Release 1.4 is a new spin of the base layers with the clear in its RTL and with spare cells in the layout, so that the next change can be made in the metal layers alone, on release 1.4's routed layout. Release 1.4.1 is that change (see Metal-only ECO of release 1.4.1).
 
 Spares are grouped in islands of one mix. Every island holds the cells below. The widths are those of the kit's LEF, and every cell is one row (0.27 um) high.
 
@@ -1194,6 +1194,70 @@ Release 1.2 takes the hold selects out of the banks whose gate enable equals the
 
 The counter clear of release 1.4 adds 19 cells. The synthesized netlist is the same as that of release 1.3's patched synthesis, since the RTL and the synthesis script are the same, and has 41,921 cells by the sign-off size check against 41,902 for release 1.2.
 
+Metal-only ECO of release 1.4.1
+-------------------------------
+
+Release 1.4.1 widens what ``CNT_DUPLICATE`` counts and adds a revision field to ``STATUS``. It is made as an ECO in the metal layers alone on the routed layout of release 1.4 (commit f7d1f39), using the spare cells of that layout. The base layers, the placement, the clock tree, the pins and the supply mesh stay as released, and only signal wiring on M1 to M5 changes.
+
+Changed function
+~~~~~~~~~~~~~~~~
+
+``CNT_DUPLICATE`` keeps its name and offset. From release 1.4.1 it counts every chunk that the tracker drops without a report: duplicates, chunks of another generation or of a done layer, and chunks whose layer completes while they are in the tracker. Up to release 1.4 it counts duplicates alone, so software cannot see a sender that keeps sending a transfer after it was started again, or chunks that arrive after their layer's event. In the admission unit the statistic register ``stat_duplicate`` loads ``result_valid && !result_accept && !result_report`` in place of ``result_valid && result_duplicate``, under the same synchronous reset. The counter's gate already opens on that register's pulse, so no gate enable changes. A chunk that meets its layer's completion in the tracker may be written or dropped, and the Interface document gives the rule in its section Requests that meet.
+
+``ID`` reads the same in every release, so software tells the two definitions apart by a revision field, ``STATUS[7:4]``, which reads 0 up to release 1.4 and 1 from release 1.4.1. The APB side loads its read data register with ``BLOCK_ID`` for ``ID`` and with the reset flag in bit 0 for ``STATUS``. Bit 4 of ``ID`` (0x4B565831) is already 1, so with the field at [7:4] bit 4 of a local read is 1 for either register, and only the term of that bit that depends on the ``ID`` select is dropped. In the layout that term is one input of an OR5 shared by every bit of ``ID`` that is 1, so bit 4 gets a term of its own from two spare gates (a NAND2 and an OR2) that drive the C input of its OAI221 in place of the shared OR5. A field whose value bit is 0 in ``ID``, such as one at [3:1], needs a new term in the read data and more gates.
+
+Method
+~~~~~~
+
+The RTL, the model, the testbench and the flow of release 1.4 are not edited, so make rebuilds release 1.4's final DEF, which is the start of the ECO. The change is a patch in ``eco/``, which make applies to a copy of the RTL, the reference model and the testbench. The patched copy is synthesized by the same script as release 1.4, and that netlist serves the equivalence checks. It is not placed.
+
+The ECO is a readable script on release 1.4's final DEF that finds every object by query: the changed registers, the nets around them and the spare islands (prefix ``spare_``). For each changed register the script first checks whether the driver of its D input is a hold buffer. A hold buffer stays, so that its delay stays on the path, and the gate ahead of it is then the old driver. The script disconnects the old driver's output and leaves the cell in place with its output open. The new logic is built from spare gates of the island nearest to the register, which are taken off the island's tie net and wired to existing nets. Spare gates that are not used stay on the tie. The outputs of the c3 registers lie on the tracker's critical paths (the occupancy sum and the issue gate), so the new logic takes each of them from the hold buffer on its scan path, whose other loads are only further hold buffers and a scan input, and the functional nets keep their loads.
+
+The kit's scan flop has no reset pin, so every synchronous reset is a term of the D logic. The new logic takes the core reset from the reset net itself and never from a neighbour's D net that already holds it. Such a net (``stat_accepted`` has ``!rst & writeback``) would give a D that is 1 in the first cycle of a core reset, which the bench would not see, because the counter is held in reset in that cycle.
+
+The connected netlist is proved against the patched RTL before any routing, in two steps: the equivalence checker proves the patched RTL against its synthesis, and sign-off's equivalence check proves the connected DEF against that synthesis register by register. No cell is added, removed, moved or resized.
+
+Routing
+~~~~~~~
+
+Only the changed nets are routed, the old D nets among them, which lose a load. Every other net keeps its wires and vias exactly. The router works in a scratch session opened from the connected DEF, in which every other net is held as special wiring (each segment and via as a box of its drawn size), and the new wiring is then spliced into the patched DEF. The final DEF holds none of the flow's routing obstructions, so the scratch session creates them again before it routes: the keep-out on M1 to M4 and the closed M5 tracks along the memory pin edges. Some spare islands stand within a few micrometres of the keep-out, and without the obstruction a net from one of them would take its shortest path through it.
+
+The changed nets are routed on M1 to M5. The router routes a net that gains a pin again whole, so a net with wiring on M6 or M7 would lose it, and only nets wired on M5 and below are chosen as inputs of the new logic. Before routing, a check lists the layers of every changed net in the start DEF and fails on any layer above M5. Its bad input is a net wired on M6.
+
+A timing miss after the ECO is fixed only with spare buffers or pairs of spare inverters, or by another route, never with a new cell.
+
+Masks
+~~~~~
+
+The ECO can change M1 to M5 and V1 to V4 at most. Nothing from V5 up and no base layer may change. The layers that differ are found by a layer-by-layer XOR of release 1.4's GDS and the ECO's, both streamed from the flow's results folder, because a DEF streamed from another folder loses its signal vias. Two bad inputs, copies of release 1.4's GDS with one shape added on M6 and on the active layer, must each show that layer and fail. The list of masks to order is the XOR's, and stands in the run record of release 1.4.1.
+
+Checks
+~~~~~~
+
+The ECO has its own sign-off configuration, which includes the locked limits and adds a ``[frozen]`` table. It starts at release 1.4's final DEF and holds the ports, pins and pin order, the outline, the base layers, the clock tree and every layer from V5 up. Its goals allow no cell added, removed, moved or resized, and at most 20 nets rerouted. Its fault is a variant of the patch that also counts reported drops, which the bench must fail. Every run of that configuration whose goals read frozen figures includes the frozen check.
+
+.. list-table:: Own checks of the ECO
+   :header-rows: 1
+
+   * - Check
+     - Pass condition
+   * - Connected netlist
+     - Before routing, the connected netlist is proved equal to the patched RTL
+   * - Layers of the changed nets
+     - No changed net has wiring above M5 in the start DEF. A net on M6 must fail
+   * - Proof against release 1.4
+     - The ECO's netlist equals release 1.4's final netlist at every output and register except ``stat_duplicate`` and the read data of the revision field. The proof must fail when those are compared too, and when one gate elsewhere is changed
+   * - Spare cells
+     - The spares used are those in the committed list and are wired to their nets. Every other island is complete, tied and open, and every flip-flop and latch lies within 25 um of an island
+   * - Masks
+     - The XOR with release 1.4's GDS shows no base layer and nothing from V5 up. Its bad inputs must show M6 and the base layer
+   * - Keep-out
+     - The views report finds no M1 to M4 shape inside the keep-out in the ECO's GDS
+   * - LEF against release 1.4
+     - Pins and obstructions equal to those of release 1.4's LEF
+
+The patched bench has new steps in existing runs, because the bench stays at twelve runs (see Verification). The run record of release 1.4.1 gives the spares used and still free by island, the nets rerouted, the cells left without function, the views checks, power, IR drop and slack per mode against release 1.4.
+
 Verification
 ------------
 
@@ -1219,7 +1283,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``window``
      - Reordering within the window, duplicates behind the base and with their bit set, window overflow reported with the chunk's own sequence and the base, base advance across the wrap of the arrival map, and an in-order stream on one page. A page of 16,512 chunks sent in order is reported beyond its window each time its base reaches a power of two from 128 to 16,384, and the eight reports are compared with a planned list.
    * - ``slots``
-     - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness.
+     - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness. From release 1.4.1 a late-chunk step sends a chunk of the other generation, a chunk of a done layer and a chunk that meets its layer's completion, beside a reported drop and an accepted chunk, and checks ``CNT_ACCEPTED`` and ``CNT_DUPLICATE`` against the model once the free outcome is resolved.
    * - ``noc``
      - AW, W and B stalls, responses in any order, SLVERR and DECERR in mid-layer, and W beats ahead of their AW. The table is filled with responses held, AW handshakes come on consecutive cycles across the table, and every ID from 0 to ``OUTSTANDING - 1`` is reused and answered out of order.
    * - ``readiness``
@@ -1228,6 +1292,8 @@ The self-checking testbench is written from this specification and the Interface
      - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. Each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
    * - ``rate_switch``
      - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
+
+From release 1.4.1 a bench step also reads ``STATUS`` and checks its revision field, and the cover ``c3_meets_completion`` marks a chunk at the last tracker stage (c3) that meets its layer's completion. The patched bench must reach it.
 
 The same-cycle rule of a counter clear cannot be seen at the ports, so the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The ``apb`` run must reach that cover for every counter. The sign-off bench compiles assertions but no covers, so a separate build of the bench counts the covers per instance and checks the hits. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
 
