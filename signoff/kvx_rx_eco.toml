@@ -17,7 +17,7 @@ gds = "build/eco/flow/results/asap7/kvx_rx/drop/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/kvx_rx/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change: base layers, pins, clock tree and the supply mesh stay as released, and only signal wiring on M1 to M5 changes"
 
 # modes, main one first
