@@ -628,7 +628,44 @@ eco-mask-xor: final eco-final
 	$(MAKE) --no-print-directory mask-xor MASK_XOR_FIRST=$(KVX_FINAL)/6_final.gds MASK_XOR_SECOND=$(KVX_ECO_RESULTS)/6_final.gds
 
 eco-equivalence-release eco-equivalence-release-fault eco-equivalence-release-uncut: eco-views views
-	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) ECO_NETLIST=$(KVX_ECO)/views/kvx_rx.v ECO_GOLDEN=$(KVX_VIEWS)/kvx_rx.v
+	$(MAKE) --no-print-directory $(subst eco-equivalence,equivalence-eco,$@) ECO_NETLIST=$(KVX_ECO)/views/kvx_rx.v ECO_GOLDEN=$(KVX_VIEWS)/kvx_rx.v
+
+# The tracker's cover of a chunk in its last stage meeting its layer's completion, on the patched copy: its bench
+# built with user coverage as for cover-clear, the slots run, and the one cover point hit. The workload run, which
+# sends no chunk after its layer's last one, is the bad input.
+KVX_ECO_COVER := $(KVX_ECO)/cover
+kvx_eco_files = $(shell python3 -c "import json; d = json.load(open('$(KVX_ECO_DESIGN)/design.json')); \
+	print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: eco-cover-completion eco-cover-completion-fault
+$(KVX_ECO_COVER)/bench: $(KVX_ECO_DESIGN)/design.json tests/cover_cells.sv
+	rm -rf $(KVX_ECO_COVER)/obj
+	@mkdir -p $(KVX_ECO_COVER)
+	verilator --cc --main --exe --timing --timescale 1ns/1ps --coverage-user -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module kvx_rx_tb --prefix Vbench --Mdir $(KVX_ECO_COVER)/obj \
+		-o bench -I$(KVX_ECO_DESIGN)/tb $(sort $(wildcard macros/*.sv)) tests/cover_cells.sv $(call kvx_eco_files) \
+		> $(KVX_ECO_COVER)/build.log 2>&1 || { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
+	sed -i -e 's|#include "verilated.h"|#include "verilated.h"\n#include "verilated_cov.h"|' \
+		-e 's|contextp->commandArgs(argc, argv);|&\n    contextp->coveragep()->forcePerInstance(true);|' \
+		$(KVX_ECO_COVER)/obj/Vbench__main.cpp
+	grep -q forcePerInstance $(KVX_ECO_COVER)/obj/Vbench__main.cpp
+	$(MAKE) -s -C $(KVX_ECO_COVER)/obj -f Vbench.mk -j $(JOBS) >> $(KVX_ECO_COVER)/build.log 2>&1 \
+		|| { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
+	cp $(KVX_ECO_COVER)/obj/bench $@
+
+$(KVX_ECO_COVER)/%.dat: $(KVX_ECO_COVER)/bench
+	$(KVX_ECO_COVER)/bench +verilator+seed+1 +test=$* +period_ns=0.8888 +verilator+coverage+file+$@.new \
+		> $(KVX_ECO_COVER)/$*.log 2>&1; grep "BENCH" $(KVX_ECO_COVER)/$*.log | tail -1
+	grep -q "^BENCH PASS" $(KVX_ECO_COVER)/$*.log
+	mv $@.new $@
+
+eco-cover-completion: $(KVX_ECO_COVER)/slots.dat
+	python3 scripts/cover_hits.py $< --cover c3_meets_completion --single
+
+eco-cover-completion-fault: $(KVX_ECO_COVER)/workload.dat
+	! python3 scripts/cover_hits.py $< --cover c3_meets_completion --single > $(KVX_ECO_COVER)/completion_fault.txt
+	grep "^problem" $(KVX_ECO_COVER)/completion_fault.txt
+	grep -q "^COVER FAIL" $(KVX_ECO_COVER)/completion_fault.txt
 
 # The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
 # netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
@@ -671,7 +708,7 @@ eco-views-checks: eco-views
 # release run reads only built files, so it is started directly and its verdict is printed at the end.
 KVX_ECO_SIGNOFF_CHECKS ?= eco-checks eco-views-checks eco-layers eco-layers-fault eco-lef eco-lef-fault eco-check-spares \
 	check-spares-used-fault eco-mask-xor mask-xor-fault eco-equivalence-release eco-equivalence-release-fault \
-	eco-equivalence-release-uncut
+	eco-equivalence-release-uncut eco-cover-completion eco-cover-completion-fault
 
 eco-signoff: eco-final eco-synth eco-design eco-views views
 	@status=0; \
