@@ -129,7 +129,8 @@ define kvx_eco_netlist_given
 	@test -f "$(ECO_NETLIST)" || { echo "problem: $(ECO_NETLIST) not found"; exit 1; }
 endef
 
-# both netlists without the scan outputs, cut at the changed registers or whole: folder, candidate, cut or whole
+# both netlists without the scan outputs, cut at the changed registers or whole: folder, candidate, cut or whole,
+# and the registers to cut when not all of the changed ones
 define kvx_eq_eco_inputs
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -137,7 +138,7 @@ define kvx_eq_eco_inputs
 	python3 tools/eq_strip_ports.py --bypass scan_lockup_ $(2) scan_out > $(1)/in/candidate_noscan.v
 	for design in golden candidate; do \
 		if [ $(3) = cut ]; then \
-			python3 scripts/netlist_cut.py $(foreach register,$(KVX_ECO_CHANGED),--register '$(register)') \
+			python3 scripts/netlist_cut.py $(foreach register,$(or $(4),$(KVX_ECO_CHANGED)),--register '$(register)') \
 				$(1)/in/$${design}_noscan.v > $(1)/in/$$design.v 2> $(1)/$${design}_cuts.txt \
 				|| { cat $(1)/$${design}_cuts.txt; exit 1; }; \
 		else \
@@ -174,19 +175,19 @@ equivalence-eco-release-fault: $(ECO_GOLDEN)
 	grep -q "Found difference" $(KVX_EQ_ECO_ROOT)/fault/eco.out
 	! grep "points that differ.*\(stat_duplicate\|apb_prdata\[4\]\)" $(KVX_EQ_ECO_ROOT)/fault/eco.out
 
-# The same proof without the cuts must fail, and its differences must be the two changed registers and nothing else.
+# The same proof without the cuts must fail at the changed registers alone. eqcheck names the cone where it stops,
+# so a second run with only the duplicate statistic cut must then fail at the revision field's read data alone.
+kvx_eco_points = grep -h "points that differ" $(1)/eco.out | sed 's/^[^)]*): //' | tr -d ' ' | tr ',' '\n' | sed 's/\$$.*//; s/:.*//'
+
 equivalence-eco-release-uncut: $(ECO_GOLDEN)
 	$(kvx_eco_netlist_given)
 	$(call kvx_eq_eco_inputs,$(KVX_EQ_ECO_ROOT)/whole,$(ECO_NETLIST),whole)
 	$(call kvx_eq_eco_run,$(KVX_EQ_ECO_ROOT)/whole,1)
-	grep -h "points that differ" $(KVX_EQ_ECO_ROOT)/whole/eco.out | awk -v changed='$(KVX_ECO_CHANGED)' ' \
-		{ count = $$0; sub(/^[^(]*\(/, "", count); sub(/\).*/, "", count); points = $$0; sub(/^[^)]*\): /, "", points); \
-			listed = split(points, point, ", "); wanted = split(changed, register, " "); \
-			if (count != wanted) { print "problem: " count " points differ, not " wanted; bad = 1 } \
-			for (i = 1; i <= listed; i++) { hit = 0; for (j = 1; j <= wanted; j++) if (index(point[i], register[j]) == 1) hit = 1; \
-				if (!hit) { print "problem: difference at " point[i] " outside the changed registers"; bad = 1 } } \
-			for (j = 1; j <= wanted; j++) { seen = 0; for (i = 1; i <= listed; i++) if (index(point[i], register[j]) == 1) seen = 1; \
-				if (!seen) { print "problem: no difference at " register[j]; bad = 1 } } \
-			found = 1 } \
-		END { if (!found) print "problem: the proof lists no points that differ"; \
-			else if (!bad) print "differences at the changed registers alone: " points; exit (bad || !found) }'
+	$(call kvx_eco_points,$(KVX_EQ_ECO_ROOT)/whole) > $(KVX_EQ_ECO_ROOT)/whole/points.txt
+	test -s $(KVX_EQ_ECO_ROOT)/whole/points.txt
+	! grep -v -x -F -e u_admission.stat_duplicate -e 'u_apb.apb_prdata[4]' $(KVX_EQ_ECO_ROOT)/whole/points.txt
+	$(call kvx_eq_eco_inputs,$(KVX_EQ_ECO_ROOT)/revision,$(ECO_NETLIST),cut,u_admission.stat_duplicate)
+	$(call kvx_eq_eco_run,$(KVX_EQ_ECO_ROOT)/revision,1)
+	$(call kvx_eco_points,$(KVX_EQ_ECO_ROOT)/revision) > $(KVX_EQ_ECO_ROOT)/revision/points.txt
+	test "$$(cat $(KVX_EQ_ECO_ROOT)/revision/points.txt)" = 'u_apb.apb_prdata[4]'
+	@echo "differences at the changed registers alone: $$(cat $(KVX_EQ_ECO_ROOT)/whole/points.txt $(KVX_EQ_ECO_ROOT)/revision/points.txt | tr '\n' ' ')"
