@@ -667,6 +667,19 @@ eco-cover-completion-fault: $(KVX_ECO_COVER)/workload.dat
 	grep "^problem" $(KVX_ECO_COVER)/completion_fault.txt
 	grep -q "^COVER FAIL" $(KVX_ECO_COVER)/completion_fault.txt
 
+# the README's pictures of the ECO's layout: the floorplan with the spare islands, those with wired spares filled,
+# and the routed layout at a small scale
+.PHONY: eco-pictures
+eco-pictures: eco-final flow/floorplan_picture.py eco/spares_used.txt
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(KVX_ECO_RESULTS)/6_final.def --out $(KVX_ECO_FLOW)/kvx_rx_floorplan.png \
+		--spares-used eco/spares_used.txt \
+		--lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
+	QT_QPA_PLATFORM=offscreen KVX_DEF=$(KVX_ECO_RESULTS)/6_final.def KVX_IMAGE=$(KVX_ECO_FLOW)/kvx_rx_final_small.png \
+		KVX_RESOLUTION=0.3125 openroad -no_init -exit flow/picture.tcl > $(KVX_ECO_FLOW)/picture_small.log 2>&1
+	cp $(KVX_ECO_FLOW)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
+	cp $(KVX_ECO_FLOW)/kvx_rx_final_small.png doc/kvx_rx_final.png
+
 # The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
 # netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
 # view, constraints per mode and idle power
