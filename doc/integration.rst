@@ -175,7 +175,7 @@ Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the reg
 
 Release 1.4 is a new layout of the base layers, with the counter clear in its RTL and spare cells placed for later ECOs (see Spare cells). It keeps release 1.2's outline, keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position and layer from a table written from release 1.2's final DEF, and the power grid is built by the same script on the same outline. The LEF of release 1.4 equals release 1.2's in every pin and obstruction (``make lef-release-1.2``), so the chip's floorplan does not change and the outline, pin, supply pin and keep-out figures below hold for it. Placement and routing are new, so its timing, clock, IR drop and timing-model figures are its own. Those below are release 1.2's, and release 1.4's are given in the Release notes, section Release 1.4.
 
-Release 1.4.1 is an ECO in the metal layers alone on release 1.4's routed layout. It wires spare cells of release 1.4 into the logic, adds, removes, moves and resizes no cell, and changes signal wiring on M1 to M5 only. The masks to order are therefore at most M1 to M5 and V1 to V4, and the run record of release 1.4.1 gives the final list from a layer-by-layer XOR of the two layouts' GDS. The outline, the pins, the LEF, the keep-out, the floorplan, and the ports, clocks and arcs of the timing models are those of release 1.4. The values in its timing models and SPEF are its own, and the run record of release 1.4.1 gives its slack against release 1.4.
+Release 1.4.1 is an ECO in the metal layers alone on release 1.4's routed layout. It wires spare cells of release 1.4 into the logic, adds, removes, moves and resizes no cell, and changes signal wiring on M1 to M5 only. The masks to order are M2 to M5 and V1 to V4, by a layer-by-layer XOR of the two layouts' GDS, and M1 is unchanged. The outline, the pins, the LEF, the keep-out, the floorplan, and the ports, clocks and arcs of the timing models are those of release 1.4. The values in its timing models and SPEF are its own, and the run record of release 1.4.1 gives its slack against release 1.4.
 
 The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
@@ -280,7 +280,7 @@ The island's tie-low cell drives every spare input of the island, 31 pins: the i
 
 Each spare flop is clocked from the ungated tree of the domain (core, net or APB) that holds the most registers around its island, and it receives ``scan_clk`` in scan shift like the other registers of that domain. The netlist shows which clock each one takes. A register made from a spare therefore needs no new clock wiring. The kit's scan flop has no asynchronous reset, so such a register takes a synchronous reset through its D logic, as every functional register of the block does.
 
-Release 1.4.1 uses spare gates of some islands and no spare flop. The spares that it wired are listed with the ECO, and the run record of release 1.4.1 gives the spares used and those still free by island. A later ECO on release 1.4.1 starts from that list.
+Release 1.4.1 uses four spare gates of island 22 (AND2, OR2 and both NOR2) and two of island 21 (one NAND2 and the OR2), and no spare flop. They are listed in ``eco/spares_used.txt``, and 582 of the 588 spare gates and flops are still free. The run record of release 1.4.1 gives the free spares by island. A later ECO on release 1.4.1 starts from that list.
 
 The spare flops are on no scan chain, and the block's scan checks list them by name for that reason. A register made from one can be stitched into a chain in metal, by taking its SI and SE off the tie net and joining them to a neighbour on a chain and to the ``scan_en`` tree.
 

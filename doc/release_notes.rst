@@ -8,9 +8,9 @@ Release 1.4.1 changes what ``CNT_DUPLICATE`` counts and adds a revision field to
 
 For software, ``STATUS[7:4]`` reads 1 from this release and 0 in every earlier one, and ``STATUS[0]`` is still the core-in-reset flag. Where the revision reads 1, ``CNT_DUPLICATE`` counts every chunk that the tracker drops without a report: duplicates, chunks of another generation or of a done layer, and chunks whose layer completes while they are in the tracker. Where it reads 0, the counter holds duplicates alone. A chunk that meets its layer's completion is either written and counted in ``CNT_ACCEPTED`` or dropped and counted in ``CNT_DUPLICATE``, and which one is free at the ports. Once one chunk of a layer has been dropped in this way, every later chunk of that layer is dropped too. The Interface document, sections Registers and Requests that meet, gives the rules. Every other register, port and cycle of behaviour is that of release 1.4.
 
-The masks to order are at most M1 to M5 and V1 to V4. No base layer and nothing from V5 up may change. The final list comes from the layer-by-layer XOR of release 1.4's GDS and this release's, which the run record of release 1.4.1 gives. The outline, the pins, the LEF, the ports, clocks and arcs of the timing models and the floorplan are those of release 1.4, so the chip's floorplan does not change. The values in the timing models and the SPEF are the ECO layout's.
+The masks to order are M2, M3, M4 and M5 and the vias V1, V2, V3 and V4, from the layer-by-layer XOR of release 1.4's GDS and this release's (``make eco-mask-xor``). M1, every base layer and everything from V5 up are unchanged. The outline, the pins, the LEF, the ports, clocks and arcs of the timing models and the floorplan are those of release 1.4, so the chip's floorplan does not change. The values in the timing models and the SPEF are the ECO layout's.
 
-The RTL, testbench and flow of release 1.4 are not edited. The change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification, section Metal-only ECO of release 1.4.1, describes the method and the checks. The sign-off verdicts, the spares used and those still free by island, the nets rerouted, and the slack, power and IR drop per mode against release 1.4 are given in the run record of release 1.4.1.
+The RTL, testbench and flow of release 1.4 are not edited. The change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification, section Metal-only ECO of release 1.4.1, describes the method and the checks. Six spare gates of islands 21 and 22 are used (``eco/spares_used.txt``), 17 nets are routed again, and no spare flop is used. On the development build the ECO's sign-off passed every check and the frozen table (no cell added, removed, moved or resized), setup slack at SS is +33.2 ps against release 1.4's +29.8 ps, and hold, power (25.12 mW) and IR drop (0.56%) are those of release 1.4. The fresh-clone ``make signoff`` of both releases in one run has not been run yet, so release 1.4.1 is not yet signed off. The run record of release 1.4.1 gives the figures.
 
 Release 1.4 is commit f7d1f39. The Integration document, section Earlier releases, gives how each release is rebuilt.
 

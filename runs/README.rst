@@ -261,3 +261,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - release_1_4.rst
 
 ``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4. The ``kvx_rx-eco`` rows were recorded for release 1.3 at commit 7fa058a, whose configuration of that name left the tree with release 1.4, and stay as its record.
+   * - release 1.4.1, first connection from the c3 registers' outputs
+     - eco patch
+     - ECO final, flow timing only
+     - 0 added (6 spares wired)
+     - +11.5 (flow, SS)
+     - 0
+     - +12.4 (flow, FF)
+     - not read
+     - 0 router violations
+     - 8,610
+     - release_1_4_1.rst
+   * - release 1.4.1, c3 inputs from their scan-path hold buffers, development build
+     - eco patch
+     - ECO sign-off, every check passed (record against release 1.3's rows failed on wire length)
+     - 0 added, 17 nets routed again
+     - +33.2 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF, every mode)
+     - not read
+     - 0
+     - 8,610
+     - release_1_4_1.rst

@@ -4,51 +4,43 @@
 
 ![Floorplan](doc/kvx_rx_floorplan.png)
 
-The picture is the floorplan of the final layout of release 1.4, drawn by `make pictures` from the final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan, and the routed layout, drawn by the final stage of the flow, is in `doc/kvx_rx_final.png`. Both pictures come from the layout of commit f7d1f39.
+The picture is the floorplan of the ECO layout of release 1.4.1, drawn by `make eco-pictures` from its final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells, the pins on each edge and the 42 spare islands, with islands 21 and 22, whose spares the ECO wired, filled. The floorplan is described in the specification, section Floorplan, and the routed layout is in `doc/kvx_rx_final.png`. Both pictures come from the development build at commit 6446478's ECO stage.
 
 ## Status
 
-Release 1.4 is a new spin of the base layers. The counter clear of release 1.3 is in the RTL, which is 7fa058a's with that release's patch and nothing else (`make rtl-base`), and the layout holds 42 islands of spare cells, so that the next change can be made in the metal layers alone. Outline, pins, keep-out and memory places are release 1.2's: every signal pin is fixed from a table generated from release 1.2's final DEF, and the LEF equals release 1.2's pin by pin and obstruction by obstruction. The record of the release is `runs/release_1_4.rst`.
+Release 1.4.1 is a metal-only ECO on release 1.4's routed layout: `CNT_DUPLICATE` counts every chunk that the tracker drops without a report, and `STATUS[7:4]` reads 1. The RTL, testbench, model and flow of release 1.4 are unchanged. The change is `eco/duplicate_drops.patch`, applied by make to a copy, and the ECO stage wires six spare gates of islands 21 and 22 and routes 17 nets on M2 to M5 with every other net held. The record is `runs/release_1_4_1.rst`.
 
-Release 1.4 is **signed off** at commit f7d1f39. From a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS kvx_rx: 29 passed` (the clear-enable fault caught), the release run in the same make gave `SIGNOFF PASS kvx_rx: 30 passed` (record 20 of 20), and every own check passed. Later commits change documents, `runs/`, `signoff/pending`, the list of checks that `make signoff` runs (the views check added), the picture script (fixed pins) and add `make spare-cost`, whose figures come from the development build of the same final DEF. The figures below come from that run.
+Release 1.4.1 is **not yet signed off**. On the development build, whose release 1.4 final DEF is byte for byte the release build's, the ECO's sign-off passed every check, its frozen table included; the whole recorded run and the release run of the ECO are given in the run record. The fresh-clone `make signoff` that rebuilds release 1.4 and the ECO in one run has not been run. Release 1.4 stays **signed off** at commit f7d1f39 (`SIGNOFF PASS kvx_rx: 29 passed`, release run 30 passed, every own check passing, from a fresh clone), and its figures are in `runs/release_1_4.rst`.
 
-| Target | Specification | Measured | Check |
+| Target | Specification | Measured on release 1.4.1 (development build) | Check |
 |---|---|---|---|
-| RTL, testbench and model | 7fa058a's files with release 1.3's patch, nothing else | 45 files equal | `make rtl-base` |
-| Release proof | the RTL with the clear tied off equal to release 1.2's RTL, the live strobe must fail | proved; live strobe fails at `apb_pslverr` | `make equivalence-tieoff` |
-| Synthesized netlist | release 1.3's patched synthesis | byte for byte, 41,921 cells by the sign-off count | sign-off size |
-| LEF | pins and obstructions equal to release 1.2's | equal (1,363 pins, 37 obstruction statements) | `make lef-release-1.2` |
-| Spare cells | every island complete, inputs tied, outputs open; every register within 25 um of an island | 42 islands, 630 cells (0.92% of cell area); worst register 21.63 um | `make check-spares` |
-| Same-cycle clear | assertion in every run, cover hit | cover hit for each of the 5 counters in the apb run | `make cover-clear` |
-| Power at the workload, M400 at TT | at most 64 mW | 25.12 mW (estimate) | sign-off power, goals |
-| Power idle, every clock running | at most 20.58 mW | 8.67 mW (estimate) | `make idle-power` |
-| Registers plus clock tree, idle | at most 11.88 mW | 6.99 mW | `make idle-power` |
-| NoC rate, W beats per 1000 core cycles | at least 990 | 1000 | sign-off goals, bench workload |
-| Event after the last write response | at most 6 cycles | 5 | sign-off goals, bench workload |
-| Bench on RTL and netlists | every run passes | 12 of 12, gatesim 24 of 24 | sign-off bench, gatesim |
+| Metal only | no cell added, removed, moved or resized; nothing from V5 up changed | 0, 0, 0, 0; frozen 16 of 16 | sign-off frozen |
+| Nets routed again | at most 20 | 17, none wired above M5 before | sign-off frozen, `make eco-layers` |
+| Masks | M1 to M5 and V1 to V4 at most, no base layer | M2 to M5 and V1 to V4 | `make eco-mask-xor` |
+| Keep-out | no M1 to M4 shape inside | none | `make eco-views-checks` (views report) |
+| LEF | equal to release 1.4's | equal (1,363 pins, 37 obstruction statements) | `make eco-lef` |
+| Spares | used ones wired, every other island complete, tied and open, registers within 25 um | 6 used, 40 islands untouched, worst register 21.63 um | `make eco-check-spares` |
+| Connected netlist before routing | equal to the patched RTL | proved (patched RTL to its synthesis, connected DEF to that synthesis) | `make eco-proof` |
+| Against release 1.4's netlist | equal except the duplicate statistic and the revision field's read data | proved; uncut fails at those two alone; a changed gate fails | `make eco-equivalence-release` |
+| Bench on the patched RTL and netlists | every run passes, new steps, cover hit | 12 of 12, cover `c3_meets_completion` hit 2 times in the slots run | sign-off bench, `make eco-cover-completion` |
+| Fault: reported drops counted too | the bench fails | caught (faults 1 of 1) | sign-off faults |
 | Coverage | 90% of lines and branches | 99.4% and 98.6% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one listed survivor), 20 of 20 | sign-off mutants |
-| Setup at SS, all modes | slack of at least 0 | +29.8 ps (M400 and M200), +306.9 ps (SHIFT) | sign-off slack |
-| Hold at SS and FF, all modes | slack of at least 0 | +38.2 ps at SS, +11.7 ps at FF in every mode | sign-off slack |
-| Clock skew per domain, every mode | at most 80 ps | 37.4 core, 48.1 net, 12.1 APB | `make clock-figures` |
-| Insertion delay, core_clk | at most 350 ps | 315.4 ps (338.4 at the first tree) | `make clock-figures` |
-| Insertion delay, net from either MAC pin | at most 420 ps | 310.7 (M400), 312.8 (M200), 2.1 ps apart | `make clock-figures` |
-| Static IR drop | at most 3% per rail | 0.56% worst rail (estimate) | sign-off ir |
+| Setup at SS, all modes | slack of at least 0 | +33.2 ps (M400 and M200, release 1.4 +29.8), +306.9 ps (SHIFT) | sign-off slack |
+| Hold at SS and FF, all modes | slack of at least 0 | +38.2 ps at SS, +11.7 ps at FF, as release 1.4 | sign-off slack |
+| Power at the workload, M400 at TT | at most 64 mW | 25.12 mW (estimate) | sign-off power |
+| Power idle, every clock running | at most 20.58 mW, registers and tree 11.88 mW | 8.67 mW and 6.99 mW (estimate) | `make eco-checks` |
+| Static IR drop | at most 3% per rail | 0.56% (estimate) | sign-off ir |
+| Clock skew and insertion | 80 ps skew, 350 ps core, 420 ps net | as release 1.4: 37.4 core, 48.1 net skew, 315.4 ps core, 310.7 and 312.8 ps net | `make eco-checks` (clock figures) |
 | DRC, LVS, router markers | none | none | sign-off drc, lvs, routing |
-| SLVT share | at most 32% | 0% | `make vt-mix` |
-| Outline and utilization | 1.6:1 at 52% | 193.104 x 120.690 um (23,305.7 um2), 51.90% | `make check-floorplan-final` |
-| Scan | 16 chains within 10%, 100 MHz | 812 to 818 flops, flush passes, 84 spare flops listed | `make scan-flush` on the final netlist |
-| Control outputs known after each reset | no X | none unknown | `make reset-x` |
-| Constraints in every mode | every register and memory clock pin clocked, no unconstrained endpoint | none unclocked or unconstrained in M400, M200 and SHIFT | `make check-constrained-final` |
-| Rate switch, 50 changes | no loss, pulses of at least 615 ps | none lost, 615 ps | own checks, `make rate-switch-handoff` |
-| Timing models | within 3 ps optimistic and 8 ps pessimistic of flat timing | pass in every mode and corner | `make views-check` |
-| Cells | about 41,800 planned | 41,921 at synthesis by the sign-off count | sign-off size |
+| Scan, reset, Vt mix, rate switch, constraints, floorplan | as release 1.4 | 16 chains of 812 to 818, no X, 0% SLVT, 615 ps pulses, every mode constrained, floorplan 9 of 9 | `make eco-checks` |
+| Timing models and views | within the views check's tolerance | pass in every mode and corner | `make eco-views-checks` |
 
-Power rests on the memories' typical-only views, which charge every clock edge the same whether or not the memory is accessed, so the memory figures are estimates. The spare flops draw 39.8 uW and add 21.0 uW of clock load (`make spare-cost`).
+Power rests on the memories' typical-only views, so power and IR drop are estimates.
 
-Open: the parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). Not checked: a counter write that a core reset interrupts (the write during a reset and the write in the first cycle after one are bench steps); bit 15 of a window report's base, which needs more chunks than a layer holds; a metal-only ECO with the spares, which has not been tried; the drop of a pattern with every gate open, which cannot run on this design (`make ir-open-gates` gives the bound with the gates open whose banks keep their select); the memory gates beyond the bench; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules); and the models on ports other than the ten compared. The release notes are in `doc/release_notes.rst`.
+Open: the fresh-clone `make signoff` of both releases in one run. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). Not checked: a reported chunk whose layer completes while it is in the tracker (dropped without a report and counted, and sent by no bench run); a counter write that a core reset interrupts; bit 15 of a window report's base; an ECO with a spare flop; the drop of a pattern with every gate open (`make ir-open-gates` gives the bound); the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
-Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c and release 1.3 at commit 7fa058a. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
+Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a and release 1.4 at commit f7d1f39. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
 
 ## Building
 
@@ -56,7 +48,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: documents, bench with coverage and mutants, synthesis to placement, the size check, equivalence, early sign-off, floorplan check with its bad placement, the constraint check with release 1.1's SHIFT constraints, and own checks on the placed netlist, ending with a count of passed and failed steps |
+| `make ci` | the test command: documents, bench with coverage and mutants, the patched bench of release 1.4.1, synthesis to placement, the size check, equivalence, early sign-off, floorplan check with its bad placement, the constraint check with release 1.1's SHIFT constraints, and own checks on the placed netlist, ending with a count of passed and failed steps |
 | `make bench` | sign-off groups lock, design and bench |
 | `make mutants` | the bench with coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, with the pins from `flow/pins_release_1_2.csv`; a stage is redone when the content of its inputs changes |
@@ -85,7 +77,16 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make clock-latency` | insertion delay of every clock at SS and FF, with the sign-off driving cell on the clock pins and without one |
 | `make ir-open-gates` | static drop with every gate open whose bank keeps its select |
 | `make model` | the two protocol models (not in CI) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run, then the release run beside every own check listed above (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco-design`, `make eco-synth` | release 1.4.1's patch applied to a copy of the RTL, model and testbench in `build/eco/design`, and its synthesis by the same script |
+| `make eco-connect`, `make eco-proof`, `make eco-route`, `make eco-final`, `make eco-views` | the metal-only ECO on release 1.4's final DEF: spares wired, the proof before routing, the changed nets routed, the final database, GDS and timing, and its hand-off views in `build/eco/views` |
+| `make eco-layers` | the layers of every changed net in the start DEF, none above M5 (`eco-layers-fault` adds a net on M6 and must fail) |
+| `make eco-check-spares` | the used spares of `eco/spares_used.txt` wired and every other island intact (`check-spares-used-fault` must fail) |
+| `make eco-mask-xor` | the layers that differ between release 1.4's GDS and the ECO's (`mask-xor-fault` adds a shape on M6 and on the active layer) |
+| `make eco-equivalence-release` | the ECO's netlist against release 1.4's with the two changed registers cut (`-fault` changes a gate, `-uncut` compares them too; both must fail) |
+| `make eco-lef`, `make eco-cover-completion` | the ECO's LEF against release 1.4's, and the cover of a chunk in c3 meeting its completion (each with a `-fault` target) |
+| `make eco-bench`, `make eco-checks`, `make eco-views-checks`, `make eco-signoff` | the patched bench, the own checks and views checks on the ECO's layout, and its sign-off with its release run and every ECO check |
+| `make eco-pictures` | the floorplan picture above and the routed picture, from the ECO's final DEF |
+| `make signoff` | the flow to GDS and the views of both releases, release 1.4's whole sign-off run, then its release run, its own checks and the ECO's sign-off side by side (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every result and is never committed. It may be a link to a cache folder.
 
@@ -96,6 +97,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `rtl/` | SystemVerilog, one module per file, top `kvx_rx` |
 | `macros/` | simulation models of the three SRAM macros |
 | `tb/` | the top-level testbench and its reference model |
+| `eco/` | release 1.4.1's patch to a copy of the RTL, model and testbench, and the list of spares it uses |
 | `model/` | Murphi models of the link protocol and the tracker and readiness pipelines |
 | `constraints/` | SDC for the modes M400, M200 and SHIFT |
 | `flow/` | floorplan, macro, pin table, power grid, scan, placement, spare cells, clock tree, routing, ECO and view scripts |
@@ -103,4 +105,5 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review and models |
 | `runs/` | run table and records |
-| `tools/` | tool include, synthesis script and tool notes |
+| `tests/` | own test inputs (`tests/cases/`) and fault patches (`tests/faults/`) |
+| `tools/` | tool includes, synthesis script and tool notes |
