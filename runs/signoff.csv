@@ -22,16 +22,16 @@ kvx_rx-eco,bench_noc_beats_per_kcycle,1000
 kvx_rx-eco,bench_rate_switches,50
 kvx_rx-eco,bench_steady_beats_per_kcycle_full,1000
 kvx_rx-eco,bench_steady_beats_per_kcycle_slow,934
-kvx_rx-eco,cell_area_um2,8460.41
+kvx_rx-eco,cell_area_um2,8610.06
 kvx_rx-eco,core_area_um2,21968.8
 kvx_rx-eco,die_area_um2,23305.7
 kvx_rx-eco,excepted_endpoints,1054
 kvx_rx-eco,exceptions,33
-kvx_rx-eco,hold_slack_ns,0.011304
+kvx_rx-eco,hold_slack_ns,0.011721
 kvx_rx-eco,max_delays_ns,8.4724
 kvx_rx-eco,period_ns,0.8888
-kvx_rx-eco,power_mw,24.899
-kvx_rx-eco,setup_slack_ns,0.031453
-kvx_rx-eco,synth_cells,41921
+kvx_rx-eco,power_mw,25.1242
+kvx_rx-eco,setup_slack_ns,0.033208
+kvx_rx-eco,synth_cells,42268
 kvx_rx-eco,timed_endpoints,97892
-kvx_rx-eco,wire_length_um,449718
+kvx_rx-eco,wire_length_um,461288

@@ -10,7 +10,7 @@ The picture is the floorplan of the ECO layout of release 1.4.1, drawn by `make 
 
 Release 1.4.1 is a metal-only ECO on release 1.4's routed layout: `CNT_DUPLICATE` counts every chunk that the tracker drops without a report, and `STATUS[7:4]` reads 1. The RTL, testbench, model and flow of release 1.4 are unchanged. The change is `eco/duplicate_drops.patch`, applied by make to a copy, and the ECO stage wires six spare gates of islands 21 and 22 and routes 17 nets on M2 to M5 with every other net held. The record is `runs/release_1_4_1.rst`.
 
-Release 1.4.1 is **not yet signed off**. On the development build, whose release 1.4 final DEF is byte for byte the release build's, the ECO's sign-off passed every check, its frozen table included; the whole recorded run and the release run of the ECO are given in the run record. The fresh-clone `make signoff` that rebuilds release 1.4 and the ECO in one run has not been run. Release 1.4 stays **signed off** at commit f7d1f39 (`SIGNOFF PASS kvx_rx: 29 passed`, release run 30 passed, every own check passing, from a fresh clone), and its figures are in `runs/release_1_4.rst`.
+Release 1.4.1 is **not yet signed off**. On the development build, whose release 1.4 final DEF is byte for byte the release build's, the ECO's recorded run gave `SIGNOFF PASS kvx_rx-eco: 30 passed` and its release run `SIGNOFF PASS kvx_rx-eco: 31 passed` (the fault caught, the frozen table passed), and every own check of the ECO passed. The figures below come from that build and the ECO stage of commit 6446478. The fresh-clone `make signoff` that rebuilds release 1.4 and the ECO in one run has not been run. Release 1.4 stays **signed off** at commit f7d1f39 (`SIGNOFF PASS kvx_rx: 29 passed`, release run 30 passed, every own check passing, from a fresh clone), and its figures are in `runs/release_1_4.rst`.
 
 | Target | Specification | Measured on release 1.4.1 (development build) | Check |
 |---|---|---|---|
