@@ -542,6 +542,10 @@ Each release is rebuilt from its own commit, in a worktree or clone of its own w
      - f7d1f39
      - 1cea663
      - ``build/views``
+   * - 1.4.1
+     - a661d56
+     - 1cea663, with the patch ``eco/duplicate_drops.patch``
+     - ``build/eco/views``, with release 1.4's in ``build/views``
 
 For example, release 1.2 is rebuilt as follows.
 

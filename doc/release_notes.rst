@@ -10,9 +10,9 @@ For software, ``STATUS[7:4]`` reads 1 from this release and 0 in every earlier o
 
 The masks to order are M2, M3, M4 and M5 and the vias V1, V2, V3 and V4, from the layer-by-layer XOR of release 1.4's GDS and this release's (``make eco-mask-xor``). M1, every base layer and everything from V5 up are unchanged. The outline, the pins, the LEF, the ports, clocks and arcs of the timing models and the floorplan are those of release 1.4, so the chip's floorplan does not change. The values in the timing models and the SPEF are the ECO layout's.
 
-The RTL, testbench and flow of release 1.4 are not edited. The change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification, section Metal-only ECO of release 1.4.1, describes the method and the checks. Six spare gates of islands 21 and 22 are used (``eco/spares_used.txt``), 17 nets are routed again, and no spare flop is used. On the development build the ECO's sign-off passed every check and the frozen table (no cell added, removed, moved or resized), setup slack at SS is +33.2 ps against release 1.4's +29.8 ps, and hold, power (25.12 mW) and IR drop (0.56%) are those of release 1.4. The fresh-clone ``make signoff`` of both releases in one run has not been run yet, so release 1.4.1 is not yet signed off. The run record of release 1.4.1 gives the figures.
+The RTL, testbench and flow of release 1.4 are not edited. The change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification, section Metal-only ECO of release 1.4.1, describes the method and the checks. Six spare gates of islands 21 and 22 are used (``eco/spares_used.txt``), 17 nets are routed again, and no spare flop is used. From a fresh clone at commit a661d56, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.4 and the ECO in one make: release 1.4 gave SIGNOFF PASS (29 passed) and its release run SIGNOFF PASS (30 passed), the ECO gave SIGNOFF PASS (30 passed) and its release run SIGNOFF PASS (31 passed: the frozen table with no cell added, removed, moved or resized and 17 nets routed again, the fault caught, record 20 of 20), and every own check of both releases passed. Setup slack at SS is +33.2 ps against release 1.4's +29.8 ps, and hold, power (25.12 mW) and IR drop (0.56%) are those of release 1.4. Release 1.4.1 is signed off at commit a661d56. The run record of release 1.4.1 gives the figures.
 
-Release 1.4 is commit f7d1f39. The Integration document, section Earlier releases, gives how each release is rebuilt.
+Release 1.4 is commit f7d1f39 and release 1.4.1 commit a661d56. The Integration document, section Earlier releases, gives how each release is rebuilt.
 
 Release 1.4
 -----------

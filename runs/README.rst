@@ -259,8 +259,6 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 8,610
      - release_1_4.rst
-
-``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4. The ``kvx_rx-eco`` rows were recorded for release 1.3 at commit 7fa058a, whose configuration of that name left the tree with release 1.4, and stay as its record.
    * - release 1.4.1, first connection from the c3 registers' outputs
      - eco patch
      - ECO final, flow timing only
@@ -283,3 +281,16 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 8,610
      - release_1_4_1.rst
+   * - release 1.4.1, fresh clone of a661d56, ``make signoff`` of releases 1.4 and 1.4.1
+     - eco patch
+     - SIGNOFF PASS for release 1.4 and the ECO, both release runs, every own check
+     - 0 added, 17 nets routed again
+     - +33.2 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF, every mode)
+     - not read
+     - 0
+     - 8,610
+     - release_1_4_1.rst
+
+``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.

@@ -1,7 +1,7 @@
 Release 1.4.1
 =============
 
-Release 1.4.1 is a metal-only ECO on the final layout of release 1.4 (f7d1f39). ``CNT_DUPLICATE`` counts every chunk that the tracker drops without a report, and ``STATUS[7:4]`` reads 1. The change is ``eco/duplicate_drops.patch`` on a copy of the RTL, model and testbench, and the ECO stage runs on release 1.4's final DEF, which the development build made from the frozen sources byte for byte as the release build did (MD5 7e571eab). Every figure below comes from that build, with the ECO stage scripts of commit 6446478, which later commits leave as they are, run target by target. The fresh-clone ``make signoff`` with both releases was not run in this session.
+Release 1.4.1 is a metal-only ECO on the final layout of release 1.4 (f7d1f39). ``CNT_DUPLICATE`` counts every chunk that the tracker drops without a report, and ``STATUS[7:4]`` reads 1. The change is ``eco/duplicate_drops.patch`` on a copy of the RTL, model and testbench, and the ECO stage runs on release 1.4's final DEF, which the development build made from the frozen sources byte for byte as the release build did (MD5 7e571eab). The figures below were first taken on that build, with the ECO stage scripts of commit 6446478, run target by target. ``make signoff`` in a fresh clone of commit a661d56 with an empty build folder then rebuilt release 1.4 and the ECO in one make and gave the same release 1.4 final DEF (MD5 7e571eab), the same ECO final DEF (MD5 2381ac6f) and the same recorded figures, and every verdict passed (section Sign-off runs).
 
 Changed logic
 -------------
@@ -113,7 +113,7 @@ Cells left without function
 Timing
 ------
 
-.. list-table:: Sign-off slack, release 1.4 (release build) against 1.4.1 (development build), ps
+.. list-table:: Sign-off slack, release 1.4 against 1.4.1 (both from the fresh clone of a661d56, equal to the development build's), ps
    :header-rows: 1
 
    * - Mode
@@ -153,7 +153,7 @@ The proof against release 1.4 without cuts stops at the first cone that differs,
 Sign-off runs
 -------------
 
-All on the development build, with every ECO file of the landing commit:
+First on the development build, with every ECO file of the landing commit:
 
 .. code-block:: text
 
@@ -170,9 +170,35 @@ All on the development build, with every ECO file of the landing commit:
 
 The first run compared against release 1.3's rows of the same name, whose wire length was 2.5% shorter. The routing figure was recorded alone, and the whole run then renewed the ECO's 18 rows of ``runs/signoff.csv``, so release 1.3's rows are replaced. The release run ran beside it on the same build. The fault (the patch that also counts reported drops) failed the bench in both runs.
 
-CI (``.ci/run`` in a fresh clone with an empty HOME) passed 14 of 14 steps, the patched bench among them, in 1,262 s. It ran at the lowest priority beside the two sign-off runs, so the time is above the 20 minutes that CI aims at. Release 1.4's CI took 668 s, and the patched bench adds about 300 s to it.
+Then from a fresh clone of commit a661d56 with an empty build folder, in one make (``make signoff JOBS=6 SIGNOFF_FLAGS=--record``, 2 h 54 min from 16:01 to 18:55 UTC; its log is kept outside the repository). It synthesized and laid out release 1.4, wrote its views, applied the patch, synthesized the patched copy, ran the ECO stage and the ECO's views, and then ran:
+
+.. code-block:: text
+
+   signoff run signoff/kvx_rx.toml --record -j 6 --out build/signoff/full
+   SIGNOFF PASS kvx_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+   signoff run signoff/kvx_rx.toml --release -j 6 --out build/signoff/release
+   SIGNOFF PASS kvx_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/kvx_rx_eco.toml --record -j 6 --out build/signoff/eco
+   SIGNOFF PASS kvx_rx-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+   signoff run signoff/kvx_rx_eco.toml --release -j 6 --out build/signoff/eco_release
+   PASS  frozen       16 of 16 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   figures: cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=17
+   SIGNOFF PASS kvx_rx-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+   own checks failed: none
+   ECO checks failed: none
+
+(The ``figures:`` line of the frozen counts is read from that run's ``report.json``; the other lines are the run's own.) The recorded runs wrote ``runs/signoff.csv`` with the same content as the development build's rows, so the file did not change. Release 1.4's own checks in that make (idle power, scan, reset, Vt mix and rate switch on the final netlist, clock figures, floorplan, spares and their fault, constraints, tie-off proof and its fault, the base RTL and its fault, the clear cover, pin table, LEF against release 1.2, views checks and report, rate switch on the hand-off netlist) and every ECO check of the specification's section Metal-only ECO of release 1.4.1 (``make eco-signoff``: eco-checks, views checks, layers and their fault, LEF and its fault, spares and the used-list fault, mask XOR and its fault, the proof against release 1.4 with its changed-gate and uncut faults, the completion cover and its fault) passed. The ECO's GDS differs from the development build's only in the dates of its library record and its 285 structure records (compared record by record once, by no committed check); its DEF is equal byte for byte.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 14 of 14 steps, the patched bench among them, in 1,262 s. It ran at the lowest priority beside the two sign-off runs, so the time is above the 20 minutes that CI aims at. Release 1.4's CI took 668 s, and the patched bench adds about 300 s to it. The project's CI on commit a661d56, on its own machine, passed in 978 s.
 
 Not checked
 -----------
 
-The fresh-clone ``make signoff`` that rebuilds release 1.4 and the ECO in one run was not run in this session, so the ECO's stages have not been run from an empty build folder, and ``make signoff`` with the ECO in it has not been run as one make. The gate-level bench on the ECO netlist ran only inside sign-off. A reported chunk whose layer completes while it is in the tracker is dropped without a report and counted, and no bench run sends one. The ECO was not tried with a spare flop, and no timing fix with spare buffers was needed.
+The gate-level bench on the ECO netlist ran only inside sign-off. A reported chunk whose layer completes while it is in the tracker is dropped without a report and counted, and no bench run sends one. The ECO was not tried with a spare flop, and no timing fix with spare buffers was needed.

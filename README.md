@@ -4,15 +4,15 @@
 
 ![Floorplan](doc/kvx_rx_floorplan.png)
 
-The picture is the floorplan of the ECO layout of release 1.4.1, drawn by `make eco-pictures` from its final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells, the pins on each edge and the 42 spare islands, with islands 21 and 22, whose spares the ECO wired, filled. The floorplan is described in the specification, section Floorplan, and the routed layout is in `doc/kvx_rx_final.png`. Both pictures come from the development build at commit 6446478's ECO stage.
+The picture is the floorplan of the ECO layout of release 1.4.1, drawn by `make eco-pictures` from its final DEF without wires: the 13 memories named by unit, the keep-out, the logic cells, the pins on each edge and the 42 spare islands, with islands 21 and 22, whose spares the ECO wired, filled. The floorplan is described in the specification, section Floorplan, and the routed layout is in `doc/kvx_rx_final.png`. Both pictures come from the development build at commit 6446478's ECO stage, whose final DEF the fresh clone of a661d56 made again byte for byte.
 
 ## Status
 
 Release 1.4.1 is a metal-only ECO on release 1.4's routed layout: `CNT_DUPLICATE` counts every chunk that the tracker drops without a report, and `STATUS[7:4]` reads 1. The RTL, testbench, model and flow of release 1.4 are unchanged. The change is `eco/duplicate_drops.patch`, applied by make to a copy, and the ECO stage wires six spare gates of islands 21 and 22 and routes 17 nets on M2 to M5 with every other net held. The record is `runs/release_1_4_1.rst`.
 
-Release 1.4.1 is **not yet signed off**. On the development build, whose release 1.4 final DEF is byte for byte the release build's, the ECO's recorded run gave `SIGNOFF PASS kvx_rx-eco: 30 passed` and its release run `SIGNOFF PASS kvx_rx-eco: 31 passed` (the fault caught, the frozen table passed), and every own check of the ECO passed. The figures below come from that build and the ECO stage of commit 6446478. The fresh-clone `make signoff` that rebuilds release 1.4 and the ECO in one run has not been run. Release 1.4 stays **signed off** at commit f7d1f39 (`SIGNOFF PASS kvx_rx: 29 passed`, release run 30 passed, every own check passing, from a fresh clone), and its figures are in `runs/release_1_4.rst`.
+Release 1.4.1 is **signed off at commit a661d56**: `make signoff` in a fresh clone with an empty build folder rebuilt release 1.4 and the ECO in one make and gave `SIGNOFF PASS kvx_rx: 29 passed` and `SIGNOFF PASS kvx_rx: 30 passed` (release run) for release 1.4, `SIGNOFF PASS kvx_rx-eco: 30 passed` and `SIGNOFF PASS kvx_rx-eco: 31 passed` (release run: frozen 16 of 16, the fault caught, record 20 of 20) for the ECO, and every own check of both passed. The figures below come from that fresh clone; they equal the development build's, whose final DEFs are the same byte for byte. Later commits change documents only. Release 1.4 stays signed off at commit f7d1f39, and its figures are in `runs/release_1_4.rst`.
 
-| Target | Specification | Measured on release 1.4.1 (development build) | Check |
+| Target | Specification | Measured on release 1.4.1 (fresh clone of a661d56) | Check |
 |---|---|---|---|
 | Metal only | no cell added, removed, moved or resized; nothing from V5 up changed | 0, 0, 0, 0; frozen 16 of 16 | sign-off frozen |
 | Nets routed again | at most 20 | 17, none wired above M5 before | sign-off frozen, `make eco-layers` |
@@ -38,9 +38,9 @@ Release 1.4.1 is **not yet signed off**. On the development build, whose release
 
 Power rests on the memories' typical-only views, so power and IR drop are estimates.
 
-Open: the fresh-clone `make signoff` of both releases in one run. The parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). Not checked: a reported chunk whose layer completes while it is in the tracker (dropped without a report and counted, and sent by no bench run); a counter write that a core reset interrupts; bit 15 of a window report's base; an ECO with a spare flop; the drop of a pattern with every gate open (`make ir-open-gates` gives the bound); the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
+Open: the parser's mutant (bit 1 of `open_chunks + header`) still survives and can act only in the first cycle of a core reset during a rate switch (`make formal`). Not checked: a reported chunk whose layer completes while it is in the tracker (dropped without a report and counted, and sent by no bench run); a counter write that a core reset interrupts; bit 15 of a window report's base; an ECO with a spare flop; the drop of a pattern with every gate open (`make ir-open-gates` gives the bound); the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
-Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a and release 1.4 at commit f7d1f39. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
+Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a, release 1.4 at commit f7d1f39 and release 1.4.1 at commit a661d56. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
 
 ## Building
 
