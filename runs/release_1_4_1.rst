@@ -196,7 +196,7 @@ Then from a fresh clone of commit a661d56 with an empty build folder, in one mak
 
 (The ``figures:`` line of the frozen counts is read from that run's ``report.json``; the other lines are the run's own.) The recorded runs wrote ``runs/signoff.csv`` with the same content as the development build's rows, so the file did not change. Release 1.4's own checks in that make (idle power, scan, reset, Vt mix and rate switch on the final netlist, clock figures, floorplan, spares and their fault, constraints, tie-off proof and its fault, the base RTL and its fault, the clear cover, pin table, LEF against release 1.2, views checks and report, rate switch on the hand-off netlist) and every ECO check of the specification's section Metal-only ECO of release 1.4.1 (``make eco-signoff``: eco-checks, views checks, layers and their fault, LEF and its fault, spares and the used-list fault, mask XOR and its fault, the proof against release 1.4 with its changed-gate and uncut faults, the completion cover and its fault) passed. The ECO's GDS differs from the development build's only in the dates of its library record and its 285 structure records (compared record by record once, by no committed check); its DEF is equal byte for byte.
 
-CI (``.ci/run`` in a fresh clone with an empty HOME) passed 14 of 14 steps, the patched bench among them, in 1,262 s. It ran at the lowest priority beside the two sign-off runs, so the time is above the 20 minutes that CI aims at. Release 1.4's CI took 668 s, and the patched bench adds about 300 s to it. The project's CI on commit a661d56, on its own machine, passed in 978 s.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 14 of 14 steps, the patched bench among them, in 1,262 s. It ran at the lowest priority beside the two sign-off runs, so the time is above the 20 minutes that CI aims at. Release 1.4's CI took 668 s, and the patched bench adds about 300 s to it. The project's CI on commit a661d56, on its own machine, passed in 978 s. ``.ci/run`` in a fresh clone of commit cc9782d with an empty HOME, with nothing else running, passed 14 of 14 steps in 956 s.
 
 Not checked
 -----------
