@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
-CONFIG := signoff/kvx_rx.toml
+CONFIG := signoff/kvx_rx_fast.toml
 JOBS ?= 4
 PLACED_DEF := build/flow/results/asap7/kvx_rx/base/3_place.def
 
@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-spares check-spares-fault check-spares-used check-spares-used-fault mask-xor mask-xor-fault
+.PHONY: idle-power check-spares check-spares-fault mask-xor mask-xor-fault
 .PHONY: views-report-keepout-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
@@ -111,38 +111,6 @@ check-spares-fault: $(KVX_FLOW_DIR)/final.done
 	grep "^problem: [0-9]* registers are farther than 25 um from every island" build/checks/fault_spare_corner.txt
 	grep -q "^SPARES FAIL" build/checks/fault_spare_corner.txt
 
-# The spares that an ECO wired into the logic, from its committed list: each with its inputs driven by logic and its
-# output loaded, and every other island as check-spares wants it
-SPARES_USED ?= eco/spares_used.txt
-SPARES_DEF ?= $(KVX_SPARES_DEF)
-
-check-spares-used: $(SPARES_DEF) $(SPARES_USED)
-	KVX_DEF=$(SPARES_DEF) KVX_SPARES_USED=$(SPARES_USED) openroad -no_init -exit scripts/check_spares.tcl
-
-# Bad inputs from release 1.4's final DEF: a list that names a spare still on its tie, and a copy in which a spare
-# that the list leaves out has one input on a logic net. The copy with only the listed NOR2 wired must pass, so
-# that the second bad input fails on the unlisted spare alone.
-SPARES_BASE_DEF ?= $(KVX_SPARES_DEF)
-SPARES_TEST_LIST := tests/cases/spares_used_nor2.txt
-spares_used_run = KVX_DEF=$(1) KVX_SPARES_USED=$(SPARES_TEST_LIST) openroad -no_init -exit scripts/check_spares.tcl
-
-check-spares-used-fault: $(SPARES_BASE_DEF)
-	@mkdir -p build/checks
-	! $(call spares_used_run,$(SPARES_BASE_DEF)) > build/checks/fault_spare_tied.txt 2>&1
-	grep -E "^(used|problem|SPARES)" build/checks/fault_spare_tied.txt
-	grep -q "^problem: spare_12_nor2_0/A is listed as used and is still on the island's tie" build/checks/fault_spare_tied.txt
-	grep -q "^problem: spare_12_nor2_0/Y is listed as used and drives no load" build/checks/fault_spare_tied.txt
-	python3 scripts/def_rewire.py $(SPARES_BASE_DEF) build/checks/spares_used_wired.def \
-		--move spare_12_nor2_0 A net15424 --move spare_12_nor2_0 B _12968_ \
-		--move spare_12_nor2_0 Y spare_test_y --move hold9374 A spare_test_y
-	$(call spares_used_run,build/checks/spares_used_wired.def) > build/checks/spares_used_wired.txt 2>&1; status=$$?; \
-		grep -E "^(used|problem|SPARES)" build/checks/spares_used_wired.txt; test $$status -eq 0
-	python3 scripts/def_rewire.py build/checks/spares_used_wired.def build/checks/fault_spare_unlisted.def \
-		--move spare_20_nand2_0 A _12968_
-	! $(call spares_used_run,build/checks/fault_spare_unlisted.def) > build/checks/fault_spare_unlisted.txt 2>&1
-	grep -E "^(problem|SPARES)" build/checks/fault_spare_unlisted.txt
-	test "$$(grep "^problem" build/checks/fault_spare_unlisted.txt)" = "problem: spare_20_nand2_0/A is not on the island's tie"
-
 # Power of the spare flops at TT in M400, from their clock pins with their outputs quiet, and the load that they
 # add to the clock tree's leaves
 spare-cost: $(KVX_FLOW_DIR)/final.done
@@ -190,7 +158,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants eco-bench place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
 	check-constrained check-constrained-fault own-checks
 
 ci:
@@ -346,8 +314,8 @@ views-report-keepout-fault: $(VIEWS_LEF) $(VIEWS_GDS) $(VIEWS_NETLIST)
 	grep -E "^(GDS shapes|problem|VIEWS)" $(VIEWS_CHECK_DIR)/fault_keepout.txt
 	test "$$(grep "^problem" $(VIEWS_CHECK_DIR)/fault_keepout.txt)" = "problem: GDS has 1 shapes on M3 inside the keep-out"
 
-# Mask XOR of two GDS files streamed by the flow, release 1.4's and the ECO's, flattened with their cells. A
-# difference on a layer outside MASK_ALLOWED fails.
+# Mask XOR of two GDS files streamed by the flow, a released layout and a metal-only change of it, flattened with
+# their cells. A difference on a layer outside MASK_ALLOWED fails.
 MASK_XOR_FIRST ?= $(KVX_FINAL)/6_final.gds
 MASK_XOR_SECOND ?=
 MASK_ALLOWED ?= M1 M2 M3 M4 M5 V1 V2 V3 V4
@@ -390,30 +358,25 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
 	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 
-# The whole run on release 1.4's routed layout and the hand-off views, then its release run, the ECO's sign-off
-# (release 1.4.1, in eco-signoff) and release 1.4's own checks side by side, each run even when an earlier one
-# fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The release runs read only built files, so they are
-# started directly, and the verdicts are printed at the end.
+# The whole run on the routed layout and the hand-off views, then its release run beside the own checks, each run
+# even when an earlier one fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The release run reads only built
+# files, so it is started directly, and its verdict is printed at the end.
 KVX_SIGNOFF_CHECKS := idle-power own-checks-final clock-figures clock-figures-cts check-floorplan-final check-spares \
-	check-spares-fault check-constrained-final equivalence-tieoff equivalence-tieoff-fault rtl-base rtl-base-fault \
+	check-spares-fault check-constrained-final rtl-base rtl-base-fault \
 	cover-clear pin-table lef-release-1.2 views-check views-check-router views-report rate-switch-handoff
 
-signoff: final views eco-final eco-views
+signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG) --release -j $(JOBS) --out build/signoff/release > build/signoff/release.log 2>&1 & \
 	release=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > build/signoff/eco_signoff.log 2>&1 & \
-	eco=$$!; \
 	failed=""; \
 	for target in $(KVX_SIGNOFF_CHECKS); do \
 		echo "== $$target"; \
 		$(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	wait $$release || { status=1; failed="$$failed release"; }; \
-	wait $$eco || { status=1; failed="$$failed eco-signoff"; }; \
 	grep -v "^ *pass\|^ *note" build/signoff/release.log; \
-	grep -E "^(SIGNOFF|FAIL|ERROR|== |ECO checks failed)" build/signoff/eco_signoff.log; \
 	echo "own checks failed:$${failed:- none}"; \
 	exit $$status
 
@@ -431,33 +394,34 @@ own-checks-final:
 
 # power in the workload run's idle window on the final layout, with the goals, whose bench and area figures come
 # from the bench and placement groups
-IDLE_CONFIG := signoff/kvx_rx_idle.toml
+IDLE_CONFIG := signoff/kvx_rx_fast_idle.toml
 
 idle-power: final
 	signoff run $(IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/idle
 
-# Release 1.4 carries release 1.3's counter clear in the source tree. The design file, RTL, testbench with its
-# reference model, memory models and protocol models must equal release 1.3's frozen files with that release's
-# patch applied in a scratch copy, and nothing else may differ. The copy of this tree holds its tracked files as
-# they stand in the work tree.
-KVX_RELEASE_1.3 := 7fa058a
+# Release 1.5 starts from release 1.4.1, whose change was a patch on release 1.4's sources. The RTL, the reference
+# model, the memory models and the protocol models must equal that release's files with its patch applied in a
+# scratch copy, and nothing else may differ there. The bench files are left out, because the faster grade changed
+# their clocks and added steps. The copy of this tree holds its tracked files as they stand in the work tree.
+KVX_RELEASE_1.4.1 := a661d56
 KVX_BASE := build/rtl_base
-KVX_BASE_TREES := design.json rtl tb macros model
+KVX_BASE_TREES := rtl macros model tb/kvx_model_pkg.sv
 
 # a folder against the patched base, with its verdict: folder
 define kvx_base_compare
 	{ diff -r $(KVX_BASE)/base $(1) > $(1).diff; status=$$?; head -20 $(1).diff; \
-		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.3)'s with its patch"; \
+		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.4.1)'s with its patch"; \
 		else echo "RTL BASE FAIL: $$(grep -c '^diff \|^Only in ' $(1).diff) files differ"; fi; test $$status -eq 0; }
 endef
 
 .PHONY: rtl-base rtl-base-fault
 rtl-base:
 	rm -rf $(KVX_BASE)
-	mkdir -p $(KVX_BASE)/base $(KVX_BASE)/current
-	git archive $(KVX_RELEASE_1.3) $(KVX_BASE_TREES) | tar -x -C $(KVX_BASE)/base
-	git show $(KVX_RELEASE_1.3):eco/counter_clear.patch > $(KVX_BASE)/counter_clear.patch
-	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/base < $(KVX_BASE)/counter_clear.patch
+	mkdir -p $(KVX_BASE)/release $(KVX_BASE)/base $(KVX_BASE)/current
+	git archive $(KVX_RELEASE_1.4.1) rtl tb macros model | tar -x -C $(KVX_BASE)/release
+	git show $(KVX_RELEASE_1.4.1):eco/duplicate_drops.patch > $(KVX_BASE)/duplicate_drops.patch
+	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/release < $(KVX_BASE)/duplicate_drops.patch
+	cd $(KVX_BASE)/release && cp -r --parents $(KVX_BASE_TREES) ../base
 	git ls-files -z $(KVX_BASE_TREES) | xargs -0 cp --parents -t $(KVX_BASE)/current
 	$(call kvx_base_compare,$(KVX_BASE)/current)
 
@@ -555,191 +519,10 @@ ir-open-gates: final
 		KVX_IR_CLOSED=tests/cases/select_less_banks.txt openroad -exit -no_init scripts/ir_open_gates.tcl \
 		> $(KVX_IR_OPEN)/open_gates.log 2>&1 || { tail -20 $(KVX_IR_OPEN)/open_gates.log; exit 1; }
 	grep "^ir: [0-9]* gates opened" $(KVX_IR_OPEN)/open_gates.log
-	sed -e '/^design = /a name = "kvx_rx-open-gates"' -e 's|^def = .*|def = "$(KVX_IR_OPEN)/6_final.def"|' \
-		signoff/kvx_rx.toml > $(KVX_IR_OPEN)/kvx_rx_open_gates.toml
+	sed -e 's|^name = .*|name = "kvx_rx_fast-open-gates"|' -e 's|^def = .*|def = "$(KVX_IR_OPEN)/6_final.def"|' \
+		$(CONFIG) > $(KVX_IR_OPEN)/kvx_rx_open_gates.toml
 	signoff run $(KVX_IR_OPEN)/kvx_rx_open_gates.toml --only power,ir -j $(JOBS) --out build/signoff/ir_open
 
-
-# Release 1.4.1: the wider duplicate count and the revision field as a patch on a copy of the RTL, the model and
-# the testbench, and a metal-only ECO on release 1.4's final layout, which the stages above still build from the
-# frozen sources
-KVX_ECO := build/eco
-KVX_ECO_DESIGN := $(KVX_ECO)/design
-KVX_ECO_CONFIG := signoff/kvx_rx_eco.toml
-KVX_ECO_PATCH := eco/duplicate_drops.patch
-
--include tools/eco.mk
-
-.PHONY: eco-design eco-bench eco-mutants
-eco-design: $(KVX_ECO_DESIGN)/design.json
-
-$(KVX_ECO_DESIGN)/sources.sha256: kvx-content
-	$(call kvx_stamp,design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv constraints/*.sdc)) \
-		$(KVX_ECO_PATCH))
-
-# the copy's design file names the copy's sources
-$(KVX_ECO_DESIGN)/design.json: $(KVX_ECO_DESIGN)/sources.sha256
-	rm -rf $(addprefix $(KVX_ECO_DESIGN)/,rtl tb macros constraints)
-	cp -r rtl tb macros constraints $(KVX_ECO_DESIGN)/
-	patch -p1 --no-backup-if-mismatch -d $(KVX_ECO_DESIGN) < $(KVX_ECO_PATCH)
-	sed -E -e 's#"(rtl|tb|macros)/#"$(KVX_ECO_DESIGN)/\1/#g' -e 's#"inc": \["tb"\]#"inc": ["$(KVX_ECO_DESIGN)/tb"]#' \
-		design.json > $@.new
-	! grep -E '"(rtl|tb|macros)/' $@.new
-	mv $@.new $@
-
-eco-bench: $(KVX_ECO_DESIGN)/design.json
-	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
-
-eco-mutants: $(KVX_ECO_DESIGN)/design.json
-	signoff run $(KVX_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco_mutants
-
-# the pre-route layer check, and the same list with the buffered c3_valid_n of the first connection, which is wired
-# on M6 and M7
-.PHONY: eco-layers eco-layers-fault
-eco-layers: $(KVX_ECO_FLOW)/connect.done
-	python3 scripts/eco_layers.py $(KVX_ECO_START) $(KVX_ECO_FLOW)/changed_nets.txt
-
-eco-layers-fault: $(KVX_ECO_FLOW)/connect.done
-	cat $(KVX_ECO_FLOW)/changed_nets.txt tests/cases/eco_net_on_m6.txt > $(KVX_ECO_FLOW)/changed_nets_fault.txt
-	! python3 scripts/eco_layers.py $(KVX_ECO_START) $(KVX_ECO_FLOW)/changed_nets_fault.txt > $(KVX_ECO_FLOW)/layers_fault.txt
-	grep "^problem\|^ECO LAYERS" $(KVX_ECO_FLOW)/layers_fault.txt
-	grep -q "^problem: net2485 is wired on .*M6" $(KVX_ECO_FLOW)/layers_fault.txt
-
-# the ECO's LEF against release 1.4's, pin by pin and obstruction by obstruction, and a copy with one pin moved by
-# one track
-.PHONY: eco-lef eco-lef-fault
-eco-lef: views eco-views
-	python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/views/kvx_rx.lef
-
-eco-lef-fault: views eco-views
-	awk '/^ *PIN rx_tdata\[190\]$$/ { pin = 1 } pin && /RECT/ { $$3 += 0.144; $$5 += 0.144; pin = 0 } { print }' \
-		$(KVX_ECO)/views/kvx_rx.lef > $(KVX_ECO)/lef_fault.lef
-	test $$(diff $(KVX_ECO)/views/kvx_rx.lef $(KVX_ECO)/lef_fault.lef | grep -c "^>") -eq 1
-	! python3 scripts/lef_compare.py $(KVX_VIEWS)/kvx_rx.lef $(KVX_ECO)/lef_fault.lef > $(KVX_ECO)/lef_fault.txt
-	grep -q "^LEF COMPARE FAIL" $(KVX_ECO)/lef_fault.txt
-
-# the spare check with the ECO's committed list of used spares, the mask XOR against release 1.4's GDS, and the
-# proof of the ECO's netlist against release 1.4's, each on the ECO's layout
-.PHONY: eco-check-spares eco-mask-xor eco-equivalence-release eco-equivalence-release-fault eco-equivalence-release-uncut
-eco-check-spares: eco-final
-	$(MAKE) --no-print-directory check-spares-used SPARES_DEF=$(KVX_ECO_RESULTS)/6_final.def SPARES_USED=eco/spares_used.txt
-
-eco-mask-xor: final eco-final
-	$(MAKE) --no-print-directory mask-xor MASK_XOR_FIRST=$(KVX_FINAL)/6_final.gds MASK_XOR_SECOND=$(KVX_ECO_RESULTS)/6_final.gds
-
-eco-equivalence-release eco-equivalence-release-fault eco-equivalence-release-uncut: eco-views views
-	$(MAKE) --no-print-directory $(subst eco-equivalence,equivalence-eco,$@) ECO_NETLIST=$(KVX_ECO)/views/kvx_rx.v ECO_GOLDEN=$(KVX_VIEWS)/kvx_rx.v
-
-# The tracker's cover of a chunk in its last stage meeting its layer's completion, on the patched copy: its bench
-# built with user coverage as for cover-clear, the slots run, and the one cover point hit. The workload run, which
-# sends no chunk after its layer's last one, is the bad input.
-KVX_ECO_COVER := $(KVX_ECO)/cover
-kvx_eco_files = $(shell python3 -c "import json; d = json.load(open('$(KVX_ECO_DESIGN)/design.json')); \
-	print(' '.join(d['files'] + d['bench']['files']))")
-
-.PHONY: eco-cover-completion eco-cover-completion-fault
-$(KVX_ECO_COVER)/bench: $(KVX_ECO_DESIGN)/design.json tests/cover_cells.sv
-	rm -rf $(KVX_ECO_COVER)/obj
-	@mkdir -p $(KVX_ECO_COVER)
-	verilator --cc --main --exe --timing --timescale 1ns/1ps --coverage-user -Wno-fatal -Wno-lint -Wno-style \
-		--x-initial unique --x-assign unique --top-module kvx_rx_tb --prefix Vbench --Mdir $(KVX_ECO_COVER)/obj \
-		-o bench -I$(KVX_ECO_DESIGN)/tb $(sort $(wildcard macros/*.sv)) tests/cover_cells.sv $(call kvx_eco_files) \
-		> $(KVX_ECO_COVER)/build.log 2>&1 || { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
-	sed -i -e 's|#include "verilated.h"|#include "verilated.h"\n#include "verilated_cov.h"|' \
-		-e 's|contextp->commandArgs(argc, argv);|&\n    contextp->coveragep()->forcePerInstance(true);|' \
-		$(KVX_ECO_COVER)/obj/Vbench__main.cpp
-	grep -q forcePerInstance $(KVX_ECO_COVER)/obj/Vbench__main.cpp
-	$(MAKE) -s -C $(KVX_ECO_COVER)/obj -f Vbench.mk -j $(JOBS) >> $(KVX_ECO_COVER)/build.log 2>&1 \
-		|| { tail -20 $(KVX_ECO_COVER)/build.log; exit 1; }
-	cp $(KVX_ECO_COVER)/obj/bench $@
-
-$(KVX_ECO_COVER)/%.dat: $(KVX_ECO_COVER)/bench
-	$(KVX_ECO_COVER)/bench +verilator+seed+1 +test=$* +period_ns=0.8888 +verilator+coverage+file+$@.new \
-		> $(KVX_ECO_COVER)/$*.log 2>&1; grep "BENCH" $(KVX_ECO_COVER)/$*.log | tail -1
-	grep -q "^BENCH PASS" $(KVX_ECO_COVER)/$*.log
-	mv $@.new $@
-
-eco-cover-completion: $(KVX_ECO_COVER)/slots.dat
-	python3 scripts/cover_hits.py $< --cover c3_meets_completion --single
-
-eco-cover-completion-fault: $(KVX_ECO_COVER)/workload.dat
-	! python3 scripts/cover_hits.py $< --cover c3_meets_completion --single > $(KVX_ECO_COVER)/completion_fault.txt
-	grep "^problem" $(KVX_ECO_COVER)/completion_fault.txt
-	grep -q "^COVER FAIL" $(KVX_ECO_COVER)/completion_fault.txt
-
-# the README's pictures of the ECO's layout: the floorplan with the spare islands, those with wired spares filled,
-# and the routed layout at a small scale
-.PHONY: eco-pictures
-eco-pictures: eco-final flow/floorplan_picture.py eco/spares_used.txt
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(KVX_ECO_RESULTS)/6_final.def --out $(KVX_ECO_FLOW)/kvx_rx_floorplan.png \
-		--spares-used eco/spares_used.txt \
-		--lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
-	QT_QPA_PLATFORM=offscreen KVX_DEF=$(KVX_ECO_RESULTS)/6_final.def KVX_IMAGE=$(KVX_ECO_FLOW)/kvx_rx_final_small.png \
-		KVX_RESOLUTION=0.3125 openroad -no_init -exit flow/picture.tcl > $(KVX_ECO_FLOW)/picture_small.log 2>&1
-	cp $(KVX_ECO_FLOW)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
-	cp $(KVX_ECO_FLOW)/kvx_rx_final_small.png doc/kvx_rx_final.png
-
-# The own checks that carry over to the ECO's layout, each on its own folder: scan flush, reset state on its
-# netlist and on the patched RTL, Vt mix, rate switch on its netlist, clock figures, floorplan rules on its placed
-# view, constraints per mode and idle power
-KVX_ECO_CHECKS := $(KVX_ECO)/checks
-KVX_ECO_RTL := $(KVX_ECO_DESIGN)/rtl/kvx_pkg.sv $(filter-out %/kvx_pkg.sv,$(sort $(wildcard $(KVX_ECO_DESIGN)/rtl/*.sv)))
-KVX_ECO_IDLE_CONFIG := signoff/kvx_rx_eco_idle.toml
-
-.PHONY: eco-checks eco-idle-power eco-check-floorplan eco-signoff eco-release eco-views-checks
-eco-checks: eco-final eco-design
-	@status=0; failed=""; \
-	$(MAKE) --no-print-directory own-checks KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) KVX_FINAL=$(KVX_ECO_RESULTS) \
-		CHECK_NETLIST=$(KVX_ECO_CHECKS)/6_final.v KVX_RTL='$(KVX_ECO_RTL)' || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory clock-figures CLOCK_RUN=eco CLOCK_DEF=$(KVX_ECO_RESULTS)/6_final.def \
-		CLOCK_SPEF=$(KVX_ECO_FLOW)/final_timing_m400.spef CLOCK_STAGE=../eco/flow/final || failed="$$failed clock-figures"; \
-	$(MAKE) --no-print-directory eco-check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory check-constrained CONSTRAINED_STAGE=final KVX_FINAL=$(KVX_ECO_RESULTS) \
-		KVX_CONSTRAINED_DIR=$(KVX_ECO_CHECKS)/constrained || failed="$$failed check-constrained"; \
-	$(MAKE) --no-print-directory eco-idle-power || failed="$$failed idle-power"; \
-	echo "ECO own checks failed:$${failed:- none}"; test -z "$$failed"
-
-eco-check-floorplan: $(KVX_ECO_RESULTS)/6_final_placed.def eco-synth
-	KVX_DEF=$< KVX_NETLIST=$(KVX_ECO_SYNTH)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
-		openroad -no_init -exit scripts/check_floorplan.tcl
-
-eco-idle-power: eco-final eco-design
-	signoff run $(KVX_ECO_IDLE_CONFIG) --only bench,placement,frozen,power,goals -j $(JOBS) --out build/signoff/eco_idle
-
-# the checks of the hand-off views on the ECO's views, each run even when an earlier one fails
-eco-views-checks: eco-views
-	@status=0; \
-	for target in views-check views-check-router views-report views-report-keepout-fault; do \
-		$(MAKE) --no-print-directory $$target $(KVX_ECO_LAYOUT) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory rate-switch-handoff KVX_HANDOFF_NETLIST=$(KVX_ECO)/views/kvx_rx.v \
-		KVX_CHECKS_DIR=$(KVX_ECO_CHECKS) || status=1; \
-	exit $$status
-
-# The ECO's sign-off, then its release run beside its own checks, each run even when an earlier one fails. The
-# release run reads only built files, so it is started directly and its verdict is printed at the end.
-KVX_ECO_SIGNOFF_CHECKS ?= eco-checks eco-views-checks eco-layers eco-layers-fault eco-lef eco-lef-fault eco-check-spares \
-	check-spares-used-fault eco-mask-xor mask-xor-fault eco-equivalence-release eco-equivalence-release-fault \
-	eco-equivalence-release-uncut eco-cover-completion eco-cover-completion-fault
-
-eco-signoff: eco-final eco-synth eco-design eco-views views
-	@status=0; \
-	signoff run $(KVX_ECO_CONFIG) -j $(JOBS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release > build/signoff/eco_release.log 2>&1 & \
-	release=$$!; \
-	failed=""; \
-	for target in $(KVX_ECO_SIGNOFF_CHECKS); do \
-		echo "== $$target"; \
-		$(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
-	done; \
-	wait $$release || { status=1; failed="$$failed eco-release"; }; \
-	grep -v "^ *pass\|^ *note" build/signoff/eco_release.log; \
-	echo "ECO checks failed:$${failed:- none}"; \
-	exit $$status
-
-eco-release: eco-final eco-synth eco-design
-	signoff run $(KVX_ECO_CONFIG) --release -j $(JOBS) --out build/signoff/eco_release
 
 clean:
 	rm -rf build/*

@@ -227,7 +227,7 @@ module kvx_admission
       stat_duplicate <= 1'b0;
     end else begin
       stat_accepted <= result_valid && result_accept;
-      stat_duplicate <= result_valid && result_duplicate;
+      stat_duplicate <= result_valid && !result_accept && !result_report;
     end
   end
 

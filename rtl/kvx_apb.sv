@@ -152,7 +152,7 @@ module kvx_apb
             end else if (select_id) begin
               apb_prdata <= BLOCK_ID;
             end else begin
-              apb_prdata <= {31'b0, core_in_reset};
+              apb_prdata <= {24'b0, STATUS_REVISION, 3'b0, core_in_reset};
             end
           end else if (access_pending && core_in_reset) begin
             apb_prdata <= '0;

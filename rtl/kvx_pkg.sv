@@ -59,6 +59,9 @@ package kvx_pkg;
   localparam logic [11:0] REG_CNT_EVENTS = 12'h05C;
   localparam logic [11:0] REG_CNT_NOC_ERRORS = 12'h060;
 
+  // STATUS[7:4], the definition of CNT_DUPLICATE in force
+  localparam logic [3:0] STATUS_REVISION = 4'd1;
+
   localparam logic [31:0] BLOCK_ID = 32'h4B56_5831;
 
 endpackage

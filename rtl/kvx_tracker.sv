@@ -720,4 +720,12 @@ module kvx_tracker
     writeback |-> (row_next & ~window_bits(base_next[6:0])) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) c3_valid && c3_advance |-> 7'(c3_run_length) < 7'd64);
 
+`ifndef SYNTHESIS
+  // a chunk in stage c3 whose layer completes in the same cycle
+  c3_meets_completion: cover property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    c3_valid && c3_completed
+  );
+`endif
+
 endmodule

@@ -39,6 +39,9 @@ package kvx_model_pkg;
     // so the window is 24 cycles counted without the cycles in which evt_valid is high.
     localparam int MERGE_WINDOW = 24;
 
+    // STATUS[7:4], the definition of CNT_DUPLICATE in force
+    localparam logic [3:0] REVISION = 4'd1;
+
     int outstanding_limit;
 
     // parser
@@ -81,7 +84,8 @@ package kvx_model_pkg;
     event_t pending_events[$];
 
     // Chunks of a layer whose completion races them may be written or dropped, and only the
-    // NoC and the credits tell which. Once one is dropped, every later one must be as well.
+    // NoC and the credits tell which. Once one is dropped, every later one must be as well, and
+    // each dropped one moves from the accepted count to the duplicate count.
     bit     race [4][128];
     bit     race_dropped;
     int     event_pending_slot [4][32];
@@ -331,7 +335,7 @@ package kvx_model_pkg;
       slot = layer[4:0];
 
       if (chunk.generation != generation[transfer] || done[transfer][layer]) begin
-        // stale copy, dropped silently
+        count_duplicate++;
       end else if (!xlat_valid[chunk.block]) begin
         push_core_report(RTX_LOOKUP, transfer, layer, chunk.seq, 0);
       end else if (slot_valid[transfer][slot] && slot_tag[transfer][slot] != layer[6:5]) begin
@@ -399,6 +403,7 @@ package kvx_model_pkg;
         end
       end
       count_accepted--;
+      count_duplicate++;
       accepted_landed--;
       race_dropped = 1;
       release_slots();
@@ -641,6 +646,10 @@ package kvx_model_pkg;
     // a clear whose counter was read back with no traffic in flight
     function void counter_cleared(int index, int value);
       count_cleared[index] += counter(index) - value;
+    endfunction
+
+    function logic [31:0] status(bit core_in_reset);
+      return {24'h0, REVISION, 3'b000, core_in_reset};
     endfunction
 
     function logic [18:0] window_status(logic [1:0] transfer, logic [6:0] layer);

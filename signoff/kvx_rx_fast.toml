@@ -1,4 +1,4 @@
-include = "signoff/kvx_rx.limits.toml"
+include = "signoff/kvx_rx_fast.limits.toml"
 design = "design.json"
 
 [files]
@@ -124,4 +124,9 @@ reason = "landing descriptors and report words, read only behind the synchronize
 # the clear taken out of the counters' gate enables, which the bench must find
 [[fault]]
 patch = "tests/faults/counter_clear_enable.patch"
+fails = "bench"
+
+# the duplicate count also taking the drops that are reported (window, busy and lookup)
+[[fault]]
+patch = "tests/faults/duplicate_counts_reports.patch"
 fails = "bench"

@@ -1,4 +1,4 @@
-include = "signoff/kvx_rx.toml"
+include = "signoff/kvx_rx_fast.toml"
 
 # The port idle and every clock running: the workload's run after its last layer event, with no chunk on the
 # stream and no write outstanding, and before its closing register reads.

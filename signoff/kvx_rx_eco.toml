@@ -1,162 +1,0 @@
-include = "signoff/kvx_rx.limits.toml"
-name = "kvx_rx-eco"
-design = "build/eco/design/design.json"
-
-# release 1.4.1: the wider duplicate count and the revision field, as a metal-only ECO on release 1.4's final
-# layout, whose connected DEF before routing is proved by equiv alone (-D layout=...)
-[vars]
-layout = "build/eco/flow/results/asap7/kvx_rx/drop/6_final.def"
-
-[files]
-synth = "build/eco/design/build/synth/kvx_rx.v"
-def = "$layout"
-gds = "build/eco/flow/results/asap7/kvx_rx/drop/6_final.gds"
-
-# Release 1.4's final layout is the start. Spare gates are wired in metal, so every cell stays where it is, and
-# nothing from V5 up may change.
-[frozen]
-start = "build/flow/results/asap7/kvx_rx/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change: base layers, pins, clock tree and the supply mesh stay as released, and only signal wiring on M1 to M5 changes"
-
-# modes, main one first
-[[mode]]
-name = "M400"
-sdc = ["constraints/kvx_rx_m400.sdc"]
-
-[[mode]]
-name = "M200"
-sdc = ["constraints/kvx_rx_m200.sdc"]
-
-[[mode]]
-name = "SHIFT"
-sdc = ["constraints/kvx_rx_shift.sdc"]
-
-# power at the workload, M400 at TT, with the memories and register banks clock gated
-[[goal]]
-figure = "power_mw"
-max = 64
-
-# every port in shift, against scan_clk at half its period
-[[timing.port]]
-name = "*"
-modes = ["SHIFT"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-
-# memories, with models of our own since the kit ships none that fit
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-# scan is stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan"
-
-[[allow]]
-what = "constant_output"
-names = ["noc_awlen*", "noc_awsize*", "noc_awburst*", "noc_wstrb*"]
-reason = "every burst is four beats of 64 bytes with all bytes written"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to another"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "noc_bid[6]", "noc_bid[7]", "noc_bresp[0]"]
-reason = "registers are word aligned, an access is taken from PSEL as APB3 holds the address from the setup phase, IDs stay below OUTSTANDING of 64, and EXOKAY counts as OKAY"
-
-# scan outputs in functional modes, ahead of the entries that would otherwise take their paths
-[[crossing]]
-scheme = "other"
-from = ["u_*"]
-to = ["scan_out"]
-modes = ["M400", "M200"]
-reason = "scan_out shows the last flop of each chain, which nothing outside reads in the functional modes"
-
-# resets, asserted asynchronously and released through a synchronizer in each domain
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "net_rst_n", "preset_n"]
-reason = "outside reset pins"
-
-# levels and Gray pointers into two-flop synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ingress.u_landing.write_gray", "u_ingress.u_landing.release_gray", "u_ingress.u_report_fifo.write_gray", "u_ingress.u_report_fifo.read_gray", "u_ingress.pointers_reset", "u_apb.cross_request", "u_regs.cross_ack"]
-reason = "Gray-coded FIFO pointers, the pointers-reset flag and the four-phase request and acknowledge of the APB crossing"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out", "u_clock_reset.u_rate_mux.stopped0_n", "u_clock_reset.u_rate_mux.stopped1_n"]
-gated_by = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out"]
-reason = "the rate mux's select (the MAC pin during a net reset, the parser's request after it) is combined with the other side's stopped flag ahead of each side's two-flop synchronizer, as in any glitch-free mux, so a select change lands one cycle early or late and never splits a pulse"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_core_scan_mux.stopped1_n", "u_clock_reset.u_net_scan_mux.stopped1_n", "u_clock_reset.u_apb_scan_mux.stopped1_n"]
-gated_by = ["scan_mode"]
-reason = "each scan mux's stopped flag from the scan_clk side, combined with scan_mode as the mux's select and synchronized on the functional clock that it enables"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_core_scan_mux.stopped0_n", "u_clock_reset.u_net_scan_mux.stopped0_n", "u_clock_reset.u_apb_scan_mux.stopped0_n"]
-gated_by = ["scan_mode"]
-reason = "each scan mux's stopped flag from the functional side, combined with scan_mode as the mux's select and synchronized on scan_clk, which it enables; seen in SHIFT once scan_en is no longer held at 1 there"
-
-# data held stable while its synchronized qualifier is seen
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.cross_write", "u_apb.cross_addr", "u_apb.cross_wdata"]
-reason = "APB request payload, held from before the request rises until the acknowledge is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.cross_rdata", "u_regs.cross_error"]
-reason = "APB result, held while the acknowledge is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ingress.u_landing.desc_store", "u_ingress.u_report_fifo.storage"]
-reason = "landing descriptors and report words, read only behind the synchronized write pointer"
-
-# a metal-only ECO: no cell added, removed, moved or resized, and at most 20 nets routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 20
-
-# the patch variant that also counts reported drops, which the bench must find
-[[fault]]
-patch = "tests/faults/duplicate_counts_reports.patch"
-build = "make eco-design"
-fails = "bench"
