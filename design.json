@@ -33,7 +33,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "net400_clk", "period_ns": 1.2307, "target_ns": 1.2307},
     {"port": "net200_clk", "period_ns": 2.3529, "target_ns": 2.3529},
     {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0},

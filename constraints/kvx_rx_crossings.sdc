@@ -3,13 +3,13 @@
 
 # into the core domain
 # landing descriptors, Gray pointers, the report FIFO and the APB handshake, all behind synchronizers or their qualifiers
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks {net400_clk net200_clk pclk scan_clk}] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {net400_clk net200_clk pclk scan_clk}] -to [get_clocks core_clk]
 # same crossings, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks {net400_clk net200_clk pclk scan_clk}] -to [get_clocks core_clk]
 
 # out of the core domain
 # read pointer and reset flags to the net side, APB acknowledge and read data, scan mux feedback and scan outputs
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {net400_clk net200_clk pclk scan_clk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {net400_clk net200_clk pclk scan_clk}]
 # same crossings, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {net400_clk net200_clk pclk scan_clk}]
 
@@ -52,7 +52,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks scan_clk]
 # asynchronous inputs
 # The port speed select and the three resets enter through synchronizers, so only their wire is bounded. Each
 # gets a zero delay on the clock that samples it, so that its synchronizer input counts as timed.
-set_max_delay 888.8 -from [get_ports {net_rate_sel core_rst_n net_rst_n preset_n}]
+set_max_delay $core_period -from [get_ports {net_rate_sel core_rst_n net_rst_n preset_n}]
 # same inputs, they have no hold relation to any clock
 set_false_path -hold -from [get_ports {net_rate_sel core_rst_n net_rst_n preset_n}]
 set_input_delay 0 -clock $net_clock [get_ports {net_rate_sel net_rst_n}]

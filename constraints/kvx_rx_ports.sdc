@@ -9,17 +9,17 @@ set_output_delay {*}$net_outside -min 0 [get_ports {rx_tready rx_credit rx_credi
 set core_outside [at_mean_arrival core_clk]
 set noc_inputs [get_ports {noc_awready noc_wready noc_bvalid noc_bid* noc_bresp*}]
 set noc_outputs [get_ports {noc_awvalid noc_awid* noc_awaddr* noc_awlen* noc_awsize* noc_awburst* noc_wvalid noc_wdata* noc_wstrb* noc_wlast noc_bready}]
-set_input_delay {*}$core_outside -max [expr {0.40 * 888.8}] $noc_inputs
+set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $noc_inputs
 set_input_delay {*}$core_outside -min 0 $noc_inputs
-set_output_delay {*}$core_outside -max [expr {0.40 * 888.8}] $noc_outputs
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $noc_outputs
 set_output_delay {*}$core_outside -min 0 $noc_outputs
 
 # north edge, layer events and retransmit reports
 set report_inputs [get_ports {evt_ready rtx_ready}]
 set report_outputs [get_ports {evt_valid evt_transfer* evt_layer* evt_error rtx_valid rtx_reason* rtx_transfer* rtx_layer* rtx_sequence* rtx_base*}]
-set_input_delay {*}$core_outside -max [expr {0.55 * 888.8}] $report_inputs
+set_input_delay {*}$core_outside -max [expr {0.55 * $core_period}] $report_inputs
 set_input_delay {*}$core_outside -min 0 $report_inputs
-set_output_delay {*}$core_outside -max [expr {0.55 * 888.8}] $report_outputs
+set_output_delay {*}$core_outside -max [expr {0.55 * $core_period}] $report_outputs
 set_output_delay {*}$core_outside -min 0 $report_outputs
 
 # north edge, APB

@@ -3,14 +3,16 @@
 # A timing model counts a port's driver into each of its arcs, and the chip times its own drivers into the pins.
 
 # clocks
-create_clock -name core_clk -period 888.8 [get_ports core_clk]
+# The core period sets the east and north port delays, the crossing bounds and the reset bounds too.
+set core_period 800.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name net400_clk -period 1230.7 [get_ports net400_clk]
 create_clock -name net200_clk -period 2352.9 [get_ports net200_clk]
 create_clock -name pclk -period 4000 [get_ports pclk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # uncertainty, setup 3% of each period
-set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -setup 37.0 [get_clocks net400_clk]
 set_clock_uncertainty -setup 70.6 [get_clocks net200_clk]
 set_clock_uncertainty -setup 120 [get_clocks pclk]
