@@ -4,7 +4,7 @@
 
 KVX_EQ_DIR := $(shell readlink -f build)/eq2
 KVX_EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KVX_EQ_LIBS := $(foreach vt,RVT LVT,$(KVX_EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+KVX_EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(KVX_EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(foreach group,SIMPLE AO OA,$(KVX_EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
 	$(KVX_EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_EQ_LIB_DIR)/$(macro).lib)

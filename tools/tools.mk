@@ -8,11 +8,14 @@ KVX_FINAL := $(KVX_FLOW_DIR)/results/asap7/kvx_rx/eco
 KVX_REPORTS := $(KVX_FLOW_DIR)/reports/asap7/kvx_rx/base
 KVX_LAYPNR := laypnr -threads 8 -no_init -exit
 
-# the synthesis list without ICG*, so that repair can size the clock gates
+# The synthesis list without ICG*, so that repair can size the clock gates, and with SLVT barred from every
+# cell that is not plain logic (the Vt policy in flow/config.mk).
+KVX_SLVT_BARRED := DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL BUF*_ASAP7_75t_SL \
+	HB*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL
 KVX_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(KVX_FLOW_DIR) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=8 \
-	DONT_USE_CELLS='HB*xp67_ASAP7* SDF* DFFHQx4* DFFLQx4*'
+	DONT_USE_CELLS='HB*xp67_ASAP7* SDF* DFFHQx4* DFFLQx4* $(KVX_SLVT_BARRED)'
 
 # The stamp is written under a name of its own shell's and moved into place, so that two makes that check one
 # stage at the same time cannot mix their writes.
