@@ -73,6 +73,24 @@ check-floorplan: $(KVX_FLOW_DIR)/place.done
 	KVX_DEF=$(KVX_RESULTS)/3_place.def KVX_NETLIST=$(KVX_SYNTH_DIR)/kvx_rx.v KVX_FLOW_CONFIG=flow/config.mk \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Setup paths by class in every mode at the slow corner, for the placed design (ideal clocks), the first tree and
+# global route (both with the built tree), each stage with its own wire estimate: PATH_STAGE=place, cts or grt.
+PATH_STAGE ?= place
+KVX_PATH_ODB = $(KVX_RESULTS)/$(if $(filter place,$(1)),3_place,$(if $(filter cts,$(1)),4_cts,5_1_grt)).odb
+KVX_PATH_CLASSES := build/classes
+
+.PHONY: path-classes
+path-classes: $(KVX_FLOW_DIR)/$(PATH_STAGE).done scripts/path_classes.tcl
+	@mkdir -p $(KVX_PATH_CLASSES)
+	for mode in m400 m200 shift; do \
+		KVX_ODB=$(call KVX_PATH_ODB,$(PATH_STAGE)) KVX_SDC=constraints/kvx_rx_$$mode.sdc \
+			KVX_TREE=$(if $(filter place,$(PATH_STAGE)),0,1) \
+			KVX_PARASITICS=$(if $(filter grt,$(PATH_STAGE)),global_routing,placement) \
+			KVX_REPORT=$(KVX_PATH_CLASSES)/$(PATH_STAGE)_$$mode.txt $(KVX_LAYPNR) scripts/path_classes.tcl \
+			> $(KVX_PATH_CLASSES)/$(PATH_STAGE)_$$mode.log 2>&1 || { tail -5 $(KVX_PATH_CLASSES)/$(PATH_STAGE)_$$mode.log; exit 1; }; \
+		cat $(KVX_PATH_CLASSES)/$(PATH_STAGE)_$$mode.txt; \
+	done
+
 # from the clock tree on, the flow reads the later stages' settings on top of the common ones
 KVX_LOGS := $(KVX_FLOW_DIR)/logs/asap7/kvx_rx/base
 # The tree is built from BUFx12f at the root and BUFx6f to BUFx12f below it. laypnr's tree builder trades skew
