@@ -354,7 +354,7 @@ KVX_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 	@mkdir -p $(KVX_VIEWS)
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(KVX_FINAL)/6_final.def --out $(KVX_VIEWS)/kvx_rx_floorplan.png \
-		--lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KVX_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		--lef $(foreach vt,R L SL,$(KVX_PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(KVX_PLATFORM_LEF)/$(macro).lef)
 	cp $(KVX_VIEWS)/kvx_rx_floorplan.png doc/kvx_rx_floorplan.png
 

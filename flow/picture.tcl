@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {

@@ -6,7 +6,7 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 define_corners slow fast
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach {corner process} {slow SS fast FF} {
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     foreach group {SIMPLE AO OA} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz

@@ -4,7 +4,7 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 
 # slow corner, with the derates of the constraints
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {SIMPLE AO OA} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz

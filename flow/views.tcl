@@ -67,7 +67,7 @@ if {$::env(KVX_VIEW) eq "lef"} {
   # corner's delays leak in
   set corner $::env(KVX_CORNER)
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach group {SIMPLE AO OA} {
       read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz

@@ -5,7 +5,7 @@ set clock_ports {core_clk net400_clk net200_clk pclk scan_clk}
 if {$::env(KVX_ROLE) eq "flat"} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set corner $::env(KVX_CORNER)
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach group {SIMPLE AO OA} {
       read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
