@@ -12,10 +12,13 @@ KVX_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 KVX_RTL := rtl/kvx_pkg.sv $(filter-out rtl/kvx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KVX_SIM := timeout 3600 poppy sim --threads 1 --build-threads 1 -nospecify --timescale 1ns/1ps --seed 1
 
+# every own bench runs at the core period of the design description, which it prints
+KVX_CORE_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
 # simulate and pass on exit 0 with the pass line: log, pass line, then the simulator's arguments
 define kvx_sim
 	@mkdir -p $(dir $(1))
-	$(KVX_SIM) $(3) > $(1) 2>&1; status=$$?; grep -E "FIGURE|PASS|FAIL|unknown in|chain .*:|problem|rror" $(1) | head -40; \
+	$(KVX_SIM) $(3) > $(1) 2>&1; status=$$?; grep -E "FIGURE|PASS|FAIL|unknown in|chain .*:|core period|problem|rror" $(1) | head -40; \
 		echo "simulator exit $$status, log $(1)"; test $$status -eq 0 && grep -q "^$(2)$$" $(1)
 endef
 
@@ -65,18 +68,18 @@ scan-flush: $(CHECK_NETLIST) $(KVX_CELLS_F)
 		cat $(KVX_CHECK_RUN)/scan_chains.txt
 	$(call kvx_sim,$(KVX_CHECK_RUN)/scan_flush.log,SCAN FLUSH PASS,\
 		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) +incdir+$(KVX_CHECK_RUN) \
-		tests/scan_flush_tb.sv --top scan_flush_tb)
+		tests/scan_flush_tb.sv --top scan_flush_tb +period_ns=$(KVX_CORE_PERIOD_NS))
 	$(call kvx_sim,$(KVX_CHECK_RUN)/scan_flush_reset_low.log,SCAN FLUSH PASS,\
 		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) +incdir+$(KVX_CHECK_RUN) \
-		tests/scan_flush_tb.sv --top scan_flush_tb +reset_pins=0)
+		tests/scan_flush_tb.sv --top scan_flush_tb +reset_pins=0 +period_ns=$(KVX_CORE_PERIOD_NS))
 	test $$(cat $(KVX_CHECK_RUN)/scan_chains.status) -eq 0
 
 # four-state reset on the netlist and on the RTL
 reset-x: $(CHECK_NETLIST) $(KVX_CELLS_F)
 	$(call kvx_sim,$(KVX_CHECK_RUN)/reset_x.log,RESET X PASS,\
-		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb)
+		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb +period_ns=$(KVX_CORE_PERIOD_NS))
 	$(call kvx_sim,$(KVX_CHECKS_DIR)/rtl/reset_x.log,RESET X PASS,\
-		-f $(KVX_CELLS_F) $(KVX_RTL) $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb)
+		-f $(KVX_CELLS_F) $(KVX_RTL) $(KVX_MACRO_MODELS) tests/reset_x_tb.sv --top reset_x_tb +period_ns=$(KVX_CORE_PERIOD_NS))
 
 vt-mix: $(CHECK_NETLIST)
 	python3 scripts/vt_mix.py $(CHECK_NETLIST)
@@ -91,7 +94,7 @@ rate-switch-netlist: $(CHECK_NETLIST) $(KVX_CELLS_F)
 		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) rtl/kvx_pkg.sv -Itb \
 		tb/kvx_tb_pkg.sv tb/kvx_model_pkg.sv tb/kvx_mac_driver.sv tb/kvx_noc_slave.sv tb/kvx_report_sink.sv \
 		tb/kvx_apb_master.sv $(KVX_CHECK_RUN)/net_clock_root.sv tb/kvx_rate_switch_tb.sv \
-		--top kvx_rate_switch_tb +period_ns=0.8888)
+		--top kvx_rate_switch_tb +period_ns=$(KVX_CORE_PERIOD_NS))
 
 # The rate-switch test as delivered with the views, run on the hand-off netlist. Its results go to
 # build/checks/kvx_rx.
