@@ -10,7 +10,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include model/model.mk
 
-.PHONY: bench mutants early docs ci signoff clean area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
+.PHONY: bench mutants early docs ci signoff clean vt-mix-synth area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
 .PHONY: idle-power check-spares check-spares-fault mask-xor mask-xor-fault
 .PHONY: views-report-keepout-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
@@ -40,6 +40,10 @@ size: synth
 size-fault: synth
 	! python3 scripts/cell_count.py build/synth/kvx_rx.v --planned 48000 > build/synth/size_fault.txt
 	grep -q "^problem: count is" build/synth/size_fault.txt
+
+# Vt mix of the synthesized netlist, SLVT at most 32% of cells
+vt-mix-synth: synth
+	python3 scripts/vt_mix.py build/synth/kvx_rx.v
 
 # synthesized standard-cell area by unit and kind, and a netlist with one master that no library holds
 area-split: synth
@@ -158,7 +162,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place size size-fault equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+CI_STEPS ?= docs mutants place size size-fault vt-mix-synth equivalence equivalence-fault early check-floorplan check-floorplan-fault \
 	check-constrained check-constrained-fault own-checks
 
 ci:
@@ -458,7 +462,7 @@ $(KVX_COVER)/bench: design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv
 	cp $(KVX_COVER)/obj/bench $@
 
 $(KVX_COVER)/%.dat: $(KVX_COVER)/bench
-	$(KVX_COVER)/bench +verilator+seed+1 +test=$* +period_ns=0.8888 +verilator+coverage+file+$@.new \
+	$(KVX_COVER)/bench +verilator+seed+1 +test=$* +period_ns=$(KVX_CORE_PERIOD_NS) +verilator+coverage+file+$@.new \
 		> $(KVX_COVER)/$*.log 2>&1; grep "BENCH" $(KVX_COVER)/$*.log | tail -1
 	grep -q "^BENCH PASS" $(KVX_COVER)/$*.log
 	mv $@.new $@

@@ -68,7 +68,12 @@ module reset_x_tb;
   kvx_rx dut (.*);
 
   // clocks at their own phases
-  always #0.4444 core_clk = ~core_clk;
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) $fatal(1, "no core period given (+period_ns)");
+    $display("core period %0.3f ns", period_ns);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #0.3;
