@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, and an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56, and a ninth, of the 1.25 GHz speed grade of release 1.5, added DR-57 to DR-62. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -383,3 +383,47 @@ Not checked by the seventh review: how the equivalence checker treats a register
      - run record of release 1.4.1, the mask XOR and its bad inputs, the ECO's own proof with a gate changed elsewhere as a bad input
 
 Not checked by the eighth review: where ``stat_duplicate`` and its input nets are placed, which islands are nearest, the layers of the candidate nets, the driver of the D pin, the slack of the new path, whether the report push survives synthesis as one net, the time of CI and ``make signoff`` with the ECO, the mutants drawn on the changed line, and the protocol models.
+
+The ninth review read the plan of the 1.25 GHz grade against the sources of release 1.4.1. A bench run at 800 ps on those sources gave the failing case of DR-57.
+
+.. list-table:: Ninth review, 1.25 GHz speed grade
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-57
+     - The throughput run drives the MAC clock at a fixed 0.65 ns, so the port gives a chunk every 3.25 ns. At 888.8 ps the core drains one every 3.56 ns, but at 800 ps every 3.2 ns, so the run measures the port and fails with a steady rate of 984 per thousand at a latency of 254 cycles. The frozen bench could then never pass.
+     - serious
+     - Before the freeze the run's port period follows the core period, with five net cycles well under four core cycles, and the run prints its port period. The bound of 990 stays.
+     - the bench passing at 800 and 888.8 ps, with the throughput run's port period in its log, in the run record of the grade's bench
+   * - DR-58
+     - The idle window of the power check is fixed at 2,380 to 2,455 ns. At 800 ps the fixed core-cycle waits before the quiet gap shrink and the gap is 76.8 ns long, so it starts about 40 ns earlier, and the closing register reads fall inside the window. The idle goals would be judged with APB accesses crossing into the core.
+     - serious
+     - The window of the grade is taken from the 800 ps workload run's own log. An own check of the trace fails when a stream beat, a NoC handshake or an APB access falls inside it.
+     - ``make idle-trace`` and its bad input ``make idle-trace-fault``, a window that holds an APB access, and later the idle power check on the grade's layout
+   * - DR-59
+     - The floorplan check holds the synthesized cells and memories to 52% of the fixed core area within one point. Release 1.2 measured 51.9%, which leaves about 240 um². One added stage on the 512-bit W path takes about 187 um², and 1% of growth elsewhere from a tighter synthesis about 63 um², which gives 53.04%.
+     - serious
+     - A starting utilization of at most 53% is a stated budget of the grade. Every synthesis setting and RTL change is judged against it, and it is checked at every synthesis. Repair during layout is not counted.
+     - the floorplan check in CI on the 800 ps synthesis, and the area of each change in the run record of the grade's first placement
+   * - DR-60
+     - The plan gave full rate up to 204.8 ns of NoC latency, but the bound is 4 x 64 - 2 = 254 cycles, 203.2 ns. At 255 cycles the rate is 996 per thousand.
+     - minor
+     - The Specification gives 254 cycles and 203.2 ns.
+     - the full-rate half of bench run ``throughput``, at 254 cycles
+   * - DR-61
+     - The old period is written into the project's own benches and make targets. The cover build passes ``+period_ns=0.8888``, the scan shift and reset benches toggle the core clock every 0.4444 ns, and the rate-switch bench takes the bench's default of 0.8888 ns, so coverage and the rate-switch test would be measured at the old period.
+     - minor
+     - Every own bench and make target takes the core period from the design description.
+     - each own bench printing the period that it ran at, with 0.800 ns in the run record
+   * - DR-62
+     - The plan counted the east input budget as falling from 355.5 to 320 ps, which is the outside's share. The block's share falls from 533.3 to 480 ps, 50.6 ps after the smaller uncertainty, and a north path's by 37.3 ps. From release 1.2's placement figures ``noc_wready``, whose path is mostly the enable tree to the 512 beat flops, ends about 10 ps short and ``evt_ready`` at about +7 ps, besides ``noc_awready`` about 20 ps short.
+     - minor
+     - The derivation is corrected in the Specification, section Port budgets, and these ports are listed among the path classes of the first placement.
+     - the table of port paths at 800 ps in the run record of the grade's first placement
+
+Not checked by the ninth review: hold at FF with SLVT cells, the clock gate enables and the crossing bounds at 800 ps, for which no figures per path exist yet.

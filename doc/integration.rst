@@ -3,6 +3,8 @@ Integration
 
 The decode chip carries eight instances of ``kvx_rx``, one per scale-out port. Each instance abuts its port MAC on the west edge, drives the NoC from the east edge, and talks to the decode scheduler and the APB fabric on the north edge. Clocks, resets and test control of the core domain enter on the south edge. Ports and registers are defined in the Interface document, and the structure, clocking and budgets in the Specification.
 
+These notes describe release 1.5, a speed grade with ``core_clk`` at 1.25 GHz. It is in progress and not signed off. Release 1.4.1, at 1.125 GHz, is the last signed-off release, at commit a661d56 (see Earlier releases). The grade keeps every port, register, mode and cycle of behaviour of release 1.4.1, and its outline, pins, LEF, keep-out and memory places, so a chip can take either release in the same slot. Only the core clock and the figures that follow from it differ, and they are given below where they apply.
+
 Clocks
 ------
 
@@ -15,7 +17,7 @@ Clocks
      - Needed
    * - ``core_clk``
      - fabric PLL
-     - 1.125 GHz
+     - 1.25 GHz (1.125 GHz for release 1.4.1)
      - always, and during every core reset
    * - ``net400_clk``
      - port MAC
@@ -35,6 +37,8 @@ Clocks
      - in scan shift, and while ``scan_mode`` changes
 
 The clocks are asynchronous to each other. The net domain runs on one MAC clock at a time, chosen by a glitch-free mux, and every domain root has a second glitch-free mux to ``scan_clk``. A glitch-free mux switches only after it has seen edges of both inputs, because it waits for the clock it leaves to stop cleanly. Both MAC clocks must therefore run during a rate switch and during a net reset, in which the rate mux follows ``net_rate_sel`` directly. The MAC clock pins are at the west edge next to the muxes, and the MAC should drive them over short wires.
+
+``pclk`` must run above about 121 MHz (a period under 8.27 ns). After a core reset the core holds the APB acknowledge for 31 core cycles, 24.8 ns at 1.25 GHz, and the APB side must see it within three ``pclk`` periods. For release 1.4.1 the bound is about 110 MHz.
 
 The insertion delay from each clock pin to the registers is at most 350 ps for ``core_clk`` and at most 420 ps for either MAC clock, and the two MAC clocks differ by at most 25 ps. The timing model of each mode gives the figures of the final layout.
 
@@ -141,7 +145,7 @@ Each accepted chunk is one AXI4 write burst of four 64-byte beats (``noc_awlen``
 
 ``noc_awid`` is the index of an outstanding entry, 0 to 63, and is unique among the writes in flight. The NoC must track these 64 IDs. The NoC may return responses in any order, with ``noc_bid`` equal to the write's ``noc_awid``. OKAY and EXOKAY commit the chunk. SLVERR and DECERR also commit it and set the layer's error flag, and the block does not retry the write.
 
-Full rate, one W beat every core cycle, holds while the latency from AW handshake to B handshake is at most ``4 x OUTSTANDING - 2`` core cycles (254 cycles at 64 entries). ``noc_bready`` falls only when the readiness queue is full, which happens when layer events are not taken.
+Full rate, one W beat every core cycle (80 GB/s at 1.25 GHz, 72 GB/s for release 1.4.1), holds while the latency from AW handshake to B handshake is at most ``4 x OUTSTANDING - 2`` core cycles. At 64 entries this is 254 cycles, 203.2 ns at 1.25 GHz and 226 ns for release 1.4.1. ``noc_bready`` falls only when the readiness queue is full, which happens when layer events are not taken.
 
 Decode scheduler
 ----------------
@@ -176,6 +180,8 @@ Release 1.3 is an ECO on that layout. It adds 192 cells in free sites of the reg
 Release 1.4 is a new layout of the base layers, with the counter clear in its RTL and spare cells placed for later ECOs (see Spare cells). It keeps release 1.2's outline, keep-out and memory places. Every signal pin is placed and fixed at its release 1.2 position and layer from a table written from release 1.2's final DEF, and the power grid is built by the same script on the same outline. The LEF of release 1.4 equals release 1.2's in every pin and obstruction (``make lef-release-1.2``), so the chip's floorplan does not change and the outline, pin, supply pin and keep-out figures below hold for it. Placement and routing are new, so its timing, clock, IR drop and timing-model figures are its own. Those below are release 1.2's, and release 1.4's are given in the Release notes, section Release 1.4.
 
 Release 1.4.1 is an ECO in the metal layers alone on release 1.4's routed layout. It wires spare cells of release 1.4 into the logic, adds, removes, moves and resizes no cell, and changes signal wiring on M1 to M5 only. The masks to order are M2 to M5 and V1 to V4, by a layer-by-layer XOR of the two layouts' GDS, and M1 is unchanged. The outline, the pins, the LEF, the keep-out, the floorplan, and the ports, clocks and arcs of the timing models are those of release 1.4. The values in its timing models and SPEF are its own, and the run record of release 1.4.1 gives its slack against release 1.4.
+
+Release 1.5, the 1.25 GHz grade, is a new layout in the same slot. It keeps release 1.4's outline, keep-out, memory places and power grid, and places every signal pin from the same table of release 1.2 positions, so its LEF must equal release 1.2's in every pin and obstruction (``make lef-release-1.2``), as release 1.4's does. The outline, pin, supply pin and keep-out figures below therefore hold for it. Its layout is not closed, and its timing, clock, IR drop and timing-model figures will be its own.
 
 The block is a 1.6:1 rectangle of 193.104 by 120.690 um (23,305.7 um²), frozen for release 1.2 at commit 432555f. Signals use M1 to M7. M8 and M9 carry the block's power mesh, fed from the top, with the supply pins on M9. ``make views-report`` reads the LEF, the GDS and the netlist and writes a summary of them to ``build/views/report.txt``.
 
@@ -280,7 +286,7 @@ The island's tie-low cell drives every spare input of the island, 31 pins: the i
 
 Each spare flop is clocked from the ungated tree of the domain (core, net or APB) that holds the most registers around its island, and it receives ``scan_clk`` in scan shift like the other registers of that domain. The netlist shows which clock each one takes. A register made from a spare therefore needs no new clock wiring. The kit's scan flop has no asynchronous reset, so such a register takes a synchronous reset through its D logic, as every functional register of the block does.
 
-Release 1.4.1 uses four spare gates of island 22 (AND2, OR2 and both NOR2) and two of island 21 (one NAND2 and the OR2), and no spare flop. They are listed in ``eco/spares_used.txt``, and 582 of the 588 spare gates and flops are still free. The run record of release 1.4.1 gives the free spares by island. A later ECO on release 1.4.1 starts from that list.
+Release 1.4.1 uses four spare gates of island 22 (AND2, OR2 and both NOR2) and two of island 21 (one NAND2 and the OR2), and no spare flop. They are listed in ``eco/spares_used.txt`` at commit a661d56, and 582 of the 588 spare gates and flops are still free. The run record of release 1.4.1 gives the free spares by island. A later ECO on release 1.4.1 starts from that list, at that commit.
 
 The spare flops are on no scan chain, and the block's scan checks list them by name for that reason. A register made from one can be stitched into a chain in metal, by taking its SI and SE off the tie net and joining them to a neighbour on a chain and to the ``scan_en`` tree.
 
@@ -442,7 +448,7 @@ Without the driving cell the clock pin switches with no transition, and the late
 Test and rate inputs
 ~~~~~~~~~~~~~~~~~~~~
 
-``net_rate_sel`` comes from the port MAC and is asynchronous to every clock of the block, which synchronizes it on the net clock. The top routes it as a plain signal with a bound on its wire only, as the constraints do with ``set_max_delay`` of one core period and no hold check. ``scan_mode`` and ``scan_en`` come from the chip's test controller. ``scan_mode`` is static in functional operation and is held low by case analysis in M400 and M200 and high in SHIFT. ``scan_en`` is low outside scan shift, held low by case analysis in M400 and M200, and timed as an input in SHIFT. Inside the block ``scan_en`` drives a buffer tree to every scan flop, so the top drives it from one buffer. The clocks must keep running while ``scan_mode`` changes, as described under Test mode.
+``net_rate_sel`` comes from the port MAC and is asynchronous to every clock of the block, which synchronizes it on the net clock. The top routes it as a plain signal with a bound on its wire only, as the constraints do with ``set_max_delay`` of one core period (800 ps at 1.25 GHz) and no hold check. ``scan_mode`` and ``scan_en`` come from the chip's test controller. ``scan_mode`` is static in functional operation and is held low by case analysis in M400 and M200 and high in SHIFT. ``scan_en`` is low outside scan shift, held low by case analysis in M400 and M200, and timed as an input in SHIFT. Inside the block ``scan_en`` drives a buffer tree to every scan flop, so the top drives it from one buffer. The clocks must keep running while ``scan_mode`` changes, as described under Test mode.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,3 +564,5 @@ For example, release 1.2 is rebuilt as follows.
 ``JOBS`` sets the number of parallel jobs (4 if not given). ``SIGNOFF_FLAGS=--record`` is left out, because it renews the run table ``runs/signoff.csv`` of the checked-out commit. From release 1.1 on, the release proofs read the RTL of earlier releases from the repository's history, so the worktree or clone must hold the whole history, not a shallow copy of one commit.
 
 At 7fa058a, ``make signoff`` rebuilds release 1.2 and signs it off, then applies release 1.3's patch and ECO and signs that off too. Its target for the ECO's idle window leaves out the frozen figures that the goals of that window read, so its goals check fails and the make run ends with status 1, although both releases sign off in the same run. Commit bd5587f corrects that target and changes nothing else.
+
+At a661d56, ``make signoff`` rebuilds release 1.4 and signs it off, then applies release 1.4.1's patch to a copy of the sources, runs the metal-only ECO on release 1.4's final DEF and signs that off in the ECO's own configuration (``kvx_rx-eco``). From a fresh clone this gave SIGNOFF PASS for both, and every own check passed. Later commits fold the patch into the sources and no longer hold ``eco/``, the ECO stages or their configuration, so release 1.4.1 is rebuilt from its own commit, as the earlier releases are.

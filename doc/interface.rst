@@ -17,7 +17,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 1.125 GHz (888.8 ps).
+     - Core clock, 1.25 GHz (800.0 ps). Release 1.4.1 and earlier releases run it at 1.125 GHz (888.8 ps), with the same behaviour in core cycles.
    * - ``core_rst_n``
      - in
      - 1

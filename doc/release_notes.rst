@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 is a speed grade of the block with ``core_clk`` at 1.25 GHz (800.0 ps) in place of 1.125 GHz. Every other clock, mode, port, register and cycle of behaviour is that of release 1.4.1, on the same outline, pins, keep-out and memory places, so that the chip can take it in the same slot. At one W beat per core cycle the NoC rate becomes 80 GB/s, and full rate holds up to a write latency of 254 core cycles (203.2 ns). ``pclk`` must run above about 121 MHz. Release 1.5 is not signed off, and its layout at 800 ps is not closed. Release 1.4.1 (commit a661d56) is the last signed-off release.
+
+The sources now hold the following.
+
+- The patch of release 1.4.1, folded into the RTL, the reference model and the testbench. ``eco/``, the metal-only ECO stages, their configuration (``kvx_rx-eco``) and their checks have left, together with the tie-off proof against release 1.2, and release 1.4.1 is rebuilt from its own commit. ``make rtl-base`` holds the RTL, the memory and protocol models and the reference model to the files of a661d56 with its patch.
+- The sign-off level ``kvx_rx_fast`` (``signoff/kvx_rx_fast.toml``, with the idle variant ``kvx_rx_fast_idle``), whose locked limits are those of ``kvx_rx`` with ``core_clk`` at 0.800 ns and 24 ps of setup uncertainty. The limits of ``kvx_rx`` are kept unchanged for release 1.4.1.
+- Constraints in which every figure that follows the core period comes from one variable, ``core_period``: the core setup uncertainty, the east and north port delays, the crossing bounds of the core domain and the bounds on the reset inputs, now 800 ps.
+
+The testbench changes come next, and the testbench is then frozen before any timing work. The throughput run's port clock is to follow the core period and the run to print it, every own bench and make target is to take the core period from the design description and print it, and the idle window of the grade is to be taken from the 800 ps workload run's log and checked on its trace (``make idle-trace``). The bound of 990 beats per thousand cycles stays. The budgets that the layout must meet are derived in the specification, sections Timing and Area budget.
+
 Release 1.4.1
 -------------
 
@@ -10,7 +23,7 @@ For software, ``STATUS[7:4]`` reads 1 from this release and 0 in every earlier o
 
 The masks to order are M2, M3, M4 and M5 and the vias V1, V2, V3 and V4, from the layer-by-layer XOR of release 1.4's GDS and this release's (``make eco-mask-xor``). M1, every base layer and everything from V5 up are unchanged. The outline, the pins, the LEF, the ports, clocks and arcs of the timing models and the floorplan are those of release 1.4, so the chip's floorplan does not change. The values in the timing models and the SPEF are the ECO layout's.
 
-The RTL, testbench and flow of release 1.4 are not edited. The change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification, section Metal-only ECO of release 1.4.1, describes the method and the checks. Six spare gates of islands 21 and 22 are used (``eco/spares_used.txt``), 17 nets are routed again, and no spare flop is used. From a fresh clone at commit a661d56, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.4 and the ECO in one make: release 1.4 gave SIGNOFF PASS (29 passed) and its release run SIGNOFF PASS (30 passed), the ECO gave SIGNOFF PASS (30 passed) and its release run SIGNOFF PASS (31 passed: the frozen table with no cell added, removed, moved or resized and 17 nets routed again, the fault caught, record 20 of 20), and every own check of both releases passed. Setup slack at SS is +33.2 ps against release 1.4's +29.8 ps, and hold, power (25.12 mW) and IR drop (0.56%) are those of release 1.4. Release 1.4.1 is signed off at commit a661d56. The run record of release 1.4.1 gives the figures.
+The RTL, testbench and flow of release 1.4 are not edited. At commit a661d56 the change is a patch in ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds release 1.4, signs it off, applies the ECO to its final DEF and signs that off in the ECO's own configuration. The specification at that commit, section Metal-only ECO of release 1.4.1, describes the method and the checks. Six spare gates of islands 21 and 22 are used (``eco/spares_used.txt``), 17 nets are routed again, and no spare flop is used. From a fresh clone at commit a661d56, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.4 and the ECO in one make: release 1.4 gave SIGNOFF PASS (29 passed) and its release run SIGNOFF PASS (30 passed), the ECO gave SIGNOFF PASS (30 passed) and its release run SIGNOFF PASS (31 passed: the frozen table with no cell added, removed, moved or resized and 17 nets routed again, the fault caught, record 20 of 20), and every own check of both releases passed. Setup slack at SS is +33.2 ps against release 1.4's +29.8 ps, and hold, power (25.12 mW) and IR drop (0.56%) are those of release 1.4. Release 1.4.1 is signed off at commit a661d56. The run record of release 1.4.1 gives the figures.
 
 Release 1.4 is commit f7d1f39 and release 1.4.1 commit a661d56. The Integration document, section Earlier releases, gives how each release is rebuilt.
 

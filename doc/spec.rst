@@ -3,7 +3,7 @@ Specification
 
 ``kvx_rx`` is the KV-cache receive engine of the decode chip. One instance serves one scale-out port. It receives a request's KV cache as 256-byte chunks on a 512-bit stream from the port MAC, checks each chunk, and writes the good ones into decode-chip memory over the NoC. Write responses are counted for each transfer and layer, and the last response of a layer raises an event to the decode scheduler, which may then read that layer while later layers are still arriving. Chunks that fail a check are reported for retransmission.
 
-The block is one flat level in ASAP7. It contains about 48,000 cells and 13 SRAM macros, runs its core at 1.125 GHz, and is closed in three modes (M400, M200 and SHIFT) on one layout. Ports, registers and the behaviour seen at them are defined in the Interface document. This specification covers the structure behind them, the clocking, the floorplan and the budgets.
+The block is one flat level in ASAP7. It contains about 48,000 cells and 13 SRAM macros, runs its core at 1.25 GHz, and is closed in three modes (M400, M200 and SHIFT) on one layout. Release 1.5 is this 1.25 GHz speed grade. It has the ports, registers, modes and cycle behaviour of release 1.4.1, which runs its core at 1.125 GHz, and the same outline, pins, keep-out and memory places, so that the chip can take either in the same slot. Ports, registers and the behaviour seen at them are defined in the Interface document. This specification covers the structure behind them, the clocking, the floorplan and the budgets.
 
 Function
 --------
@@ -129,6 +129,8 @@ The APB3 slave runs on ``pclk``. It serves ``ID`` and ``STATUS`` itself and pass
 
 The five statistics counters are kept in the register block. Each counts a one-cycle pulse (``stat_pulse``), registered from the place where its event happens: the admission decision for accepted chunks and duplicates (from release 1.4.1 every chunk dropped by the tracker without a report), the ``rtx_`` and ``evt_`` handshakes, and a write response with SLVERR or DECERR.
 
+From release 1.4.1 the duplicate statistic register ``stat_duplicate`` loads ``result_valid && !result_accept && !result_report``, so it counts duplicates, chunks of another generation or of a done layer, and chunks whose layer completes while they are in the tracker. Up to release 1.4 it loaded ``result_valid && result_duplicate``. ``ID`` reads the same in every release, so the APB side gives the definition in force as a revision field in ``STATUS[7:4]`` (``STATUS_REVISION``), 1 from release 1.4.1 and 0 before. The field stands at [7:4] because bit 4 of ``ID`` (0x4B565831) is already 1, which kept the metal change of release 1.4.1 small.
+
 A write to a counter clears it. The access sequencer decodes the write and raises the clear strobe of the addressed counter (``stat_clear``) for one cycle in its decode state, never while the core reset is asserted, and the access error of that write stays low. At that edge the counter loads zero plus the pulse of the same cycle. A pulse that meets the clear is therefore counted after it, and the counter holds 1. The access then finishes as any other write, so its acknowledge follows the clear. A write returns zero data, so the result path has no part in the clear. What is seen at the ports, and the rule for events that meet a clear, are given in the Interface document, sections Registers and Requests that meet. Releases 1.0 to 1.2 answer a counter write with an access error.
 
 Pipeline and throughput
@@ -138,7 +140,9 @@ The core pipeline handles one chunk every four core cycles. With four W beats to
 
 .. math::
 
-   64\ \text{bytes} \times 1.125\ \text{GHz} = 72\ \text{GB/s}
+   64\ \text{bytes} \times 1.25\ \text{GHz} = 80\ \text{GB/s}
+
+Release 1.4.1, at 1.125 GHz, carries 72 GB/s.
 
 The port delivers at most one chunk every five net cycles at 400G, which is 41.6 GB/s of payload. The core side therefore drains the landing buffer faster than the port fills it, and the full rate is reached whenever the buffer holds chunks, for example after a NoC stall.
 
@@ -175,7 +179,7 @@ Full rate also needs a free outstanding entry for each AW. An entry is busy from
 
    L + 2 \le 4 \times OUTSTANDING \quad\Rightarrow\quad L \le 4 \times OUTSTANDING - 2
 
-At 64 entries full rate holds up to 254 core cycles (226 ns) of write latency. With 32 entries the bound is 126 cycles, and with 128 entries 510 cycles. Beyond the bound the rate falls to ``4 x OUTSTANDING / (L + 2)`` of full. At ``L = 4 x OUTSTANDING + 16`` with 64 entries this is 256 / 274, or 934 beats per thousand cycles.
+At 64 entries full rate holds up to 4 x 64 - 2 = 254 core cycles of write latency, which is 203.2 ns at 800 ps (226 ns in release 1.4.1). With 32 entries the bound is 126 cycles, and with 128 entries 510 cycles. Beyond the bound the rate falls to ``4 x OUTSTANDING / (L + 2)`` of full. At ``L = 4 x OUTSTANDING + 16`` with 64 entries this is 256 / 274, or 934 beats per thousand cycles.
 
 Memories
 --------
@@ -222,9 +226,9 @@ Clocks
      - Domain
    * - ``core_clk``
      - fabric PLL
-     - 1.125 GHz
-     - 888.8
-     - 26.7
+     - 1.25 GHz
+     - 800.0
+     - 24
      - core
    * - ``net400_clk``
      - port MAC
@@ -252,6 +256,8 @@ Clocks
      - every domain, in SHIFT
 
 Periods are rounded down to avoid a constraint looser than the frequency. Setup uncertainty is 3% of the period and hold uncertainty 8 ps for all clocks. The clocks are asynchronous to each other.
+
+The core clock above is that of release 1.5. Release 1.4.1 and every earlier release run ``core_clk`` at 1.125 GHz, with 888.8 ps in the SDC and 26.7 ps of setup uncertainty. The other four clocks are the same in both grades.
 
 Clock muxes
 ~~~~~~~~~~~
@@ -306,7 +312,7 @@ Chunks in the landing buffer and NoC writes in flight continue through the switc
 Clock gating
 ------------
 
-Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour. The gated netlist of release 1.2 is proved equal to the RTL of releases 1.0 and 1.1.1, and release 1.4 differs from release 1.2 in the counter clear alone (see Verification). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
+Every memory clock pin and most register banks are clock gated. The gates change no port, no register value and no cycle of behaviour. The gated netlist of release 1.2 is proved equal to the RTL of releases 1.0 and 1.1.1, release 1.4 was proved to differ from release 1.2 in the counter clear alone, and release 1.4.1 adds the wider duplicate count and the revision field (see APB registers). Each gate is ``kvx_clk_gate``, a wrapper around the kit's integrated clock gate ``ICGx4_ASAP7_75t_R``, which the layout sizes for its load. Its enable is latched while the clock is low and ORed with the test enable, and the gated clock is the clock ANDed with the latched value.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -692,7 +698,9 @@ Synchronizers, Gray pointers, reset synchronizers, the clock muxes and their sel
      - at most 64
      - at most 20.58
 
-Register plus clock-tree power at idle must be at most 11.88 mW, half of release 1.0's 23.76 mW. The idle window is the workload run from 2,380 to 2,455 ns, after its last layer event and before its closing register reads, with no chunk on the stream, no write outstanding and every clock running. The memory budget at the workload counts 71 memory clock pulses a chunk at 2.69 pJ and one chunk every five net cycles. The memory views are typical only, and a real memory draws less with its enable low than at an access, so the memory saving in silicon is smaller than this estimate.
+Register plus clock-tree power at idle must be at most 11.88 mW, half of release 1.0's 23.76 mW. These targets hold at 1.25 GHz as they stand. The memory budget at the workload counts 71 memory clock pulses a chunk at 2.69 pJ and one chunk every five net cycles. The memory views are typical only, and a real memory draws less with its enable low than at an access, so the memory saving in silicon is smaller than this estimate.
+
+The idle window is a stretch of the workload run after its last layer event and before its closing register reads, with no chunk on the stream, no write outstanding and every clock running. The run waits a fixed number of core cycles before the quiet gap (the 200-cycle fill wait and the 254-cycle write latency), so the gap moves with the core period, and the window is taken from the log of the run at the grade's own period. At 888.8 ps (release 1.4.1) it is 2,380 to 2,455 ns. At 800 ps the gap starts about 40 ns earlier and that window would hold the closing register reads, so the window of the 1.25 GHz grade is taken from the 800 ps run's log and set in the idle configuration (``signoff/kvx_rx_fast_idle.toml``). ``make idle-trace`` dumps the workload run at the core period of the design description and fails when a stream beat, a NoC handshake (AW, W or B) or an APB access falls inside that window. ``make idle-trace-fault`` gives it a window that holds an APB access, which must fail. The idle power of the grade is judged on its own layout by the sign-off power check (``make idle-power``).
 
 Resets
 ------
@@ -708,12 +716,12 @@ Core reset
 APB reset alone
   The APB side and its half of the crossing return to idle. The core and net domains keep running.
 
-The APB crossing is a four-phase level handshake. The request resets low. The acknowledge is held high, with an error, through a core reset and for 31 core cycles after it, so the APB side cannot start a request that the core is not ready for, and no access can hang. After a reset of either side, neither side starts or accepts a request until it has seen the other side idle. If a ``pclk`` reset drops a request while the core is still working on it, the core finishes the access but does not acknowledge it, so the next access never reads a stale result. The 31 cycles (27.6 ns) must outlast the three ``pclk`` periods that the APB side needs to see the acknowledge, which holds for ``pclk`` above about 110 MHz. An access that needs the core domain while it is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. The effects at the ports are listed in the Interface document, section Resets.
+The APB crossing is a four-phase level handshake. The request resets low. The acknowledge is held high, with an error, through a core reset and for 31 core cycles after it, so the APB side cannot start a request that the core is not ready for, and no access can hang. After a reset of either side, neither side starts or accepts a request until it has seen the other side idle. If a ``pclk`` reset drops a request while the core is still working on it, the core finishes the access but does not acknowledge it, so the next access never reads a stale result. The 31 cycles must outlast the three ``pclk`` periods that the APB side needs to see the acknowledge. At 800 ps they last 24.8 ns, so ``pclk`` must run above about 121 MHz (a period under 8.27 ns). At the specified 250 MHz three periods take 12 ns. In release 1.4.1 the 31 cycles last 27.6 ns and the bound is about 110 MHz. An access that needs the core domain while it is in reset, or that a core reset interrupts, completes with PSLVERR and no effect. The effects at the ports are listed in the Interface document, section Resets.
 
 Clock-domain crossings
 ----------------------
 
-A crossing carries a level or a Gray code through a two-flop synchronizer, or data that is held stable while a synchronized qualifier says it is valid. Paths between domains are constrained with a maximum delay of the smaller of the two periods, without clock latency, and no hold check.
+A crossing carries a level or a Gray code through a two-flop synchronizer, or data that is held stable while a synchronized qualifier says it is valid. Paths between domains are constrained with a maximum delay of the smaller of the two periods, without clock latency, and no hold check. Every crossing into or out of the core domain is therefore bounded at the core period, 800 ps.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -805,7 +813,7 @@ The RTL freeze of release 1.2 synthesizes to 6,324.5 um² of standard cells by t
 
 The core is 431 rows (116.370 um) by 188.784 um, and the die 193.104 x 120.690 um (23,305.7 um², 51.9% starting utilization). The outline of release 1.1.1, 201.744 x 126.090 um (25,437.9 um²), was sized for release 1.0 and ran at 52.76%.
 
-Release 1.4 keeps this outline, the keep-out and the memory places, so that the chip's floorplan does not change. Its synthesized netlist has 19 cells more than release 1.2's for the counter clear, which moves the starting utilization by a few hundredths of a point, well within the floorplan check's tolerance of one point.
+Release 1.4 keeps this outline, the keep-out and the memory places, so that the chip's floorplan does not change. Its synthesized netlist has 19 cells more than release 1.2's for the counter clear, which moves the starting utilization by a few hundredths of a point, well within the floorplan check's tolerance of one point. Releases 1.4.1 and 1.5 keep the same outline, keep-out and memory places.
 
 The row count is odd so that the keep-out, 15 um tall at mid-height, has each edge 0.195 um from the nearest rail outside it. Fifteen micrometres is 55.56 rows, so with an even count each edge falls 0.06 um from a rail, and the via stacks that join that rail to the M5 straps come within 48 nm of the blockage on M4.
 
@@ -841,6 +849,17 @@ The row count is odd so that the keep-out, 15 um tall at mid-height, has each ed
      - from 162.84 to the core edge at 190.94, for the ``evt_`` and ``rtx_`` pins and their registers
 
 The power grid keeps its pitches (M5 and M6 straps every 4.32 um, M7 every 21.6 um, M8 and M9 every 10.8 um), which are set by the rows and tracks and not by the outline, and the static drop is measured again on the new layout by the sign-off power check.
+
+Area budget
+~~~~~~~~~~~
+
+The outline is fixed, so any growth of the synthesized netlist raises the starting utilization. The floorplan check holds the synthesized cells and the memories to 52% of the core area within one point, and 53% is therefore the most that they may take.
+
+.. math::
+
+   0.53 \times 188.784 \times 116.370 - (6324.5 + 5076.2) = 11\,643.5 - 11\,400.7 \approx 240\ \mu\text{m}^2
+
+Release 1.4 starts at about 51.9%, which leaves about 240 um² of synthesized area for all the changes of the 1.25 GHz grade together. One added register stage on the 512-bit W path takes about 187 um², and each 1% of growth in the rest of the synthesized cells about 63 um², so one stage with the usual growth elsewhere already passes the bound (about 53.04%). Every synthesis setting and RTL change of the grade is judged against this budget, and the floorplan check in CI measures it at every synthesis. Cells that repair sizes or adds during layout are not counted, because the starting utilization is taken from the synthesized netlist.
 
 Keep-out
 ~~~~~~~~
@@ -941,18 +960,26 @@ The static drop must stay within 3% of the supply on each rail at the workload's
 
    8 \times 4 + 5 \times 3 = 47\ \text{mW}
 
-The macros' Liberty charges 1.345 pJ per clock edge on each clock pin, 2.69 pJ a cycle. In M400 this is 3.0 mW per single-port macro at the core clock, and 5.2 mW per two-clock macro at both clocks.
+The macros' Liberty charges 1.345 pJ per clock edge on each clock pin, 2.69 pJ a cycle. In M400 at the 1.125 GHz of release 1.4.1 this is 3.0 mW per single-port macro at the core clock, and 5.2 mW per two-clock macro at both clocks.
 
 .. math::
 
    8 \times (2.69 \times 1.125 + 2.69 \times 0.8125) + 5 \times 2.69 \times 1.125 = 41.7 + 15.1 \approx 56.8\ \text{mW}
 
-Sign-off takes power from M400 and the Liberty. The grid is therefore sized for 56.8 mW of macro power, which covers the 47 mW of the requirements. Adding one figure to the other would count the macros twice. Both figures rest on a typical-only view and are estimates. The 3% applies from the block's M9 pins. In the chip the drop of the grid above adds to it, and the chip's limit is shared between the levels (see the Integration document).
+Sign-off takes power from M400 and the Liberty. The grid is therefore sized for 56.8 mW of macro power, which covers the 47 mW of the requirements. Adding one figure to the other would count the macros twice. Both figures rest on a typical-only view and are estimates. The 1.25 GHz grade keeps this grid. The Liberty's charge for an ungated memory rises with the core clock, but every memory clock pin is gated, and release 1.4.1 drew 25.1 mW at the workload with a drop of 0.56%. The drop of the grade is measured on its own layout by the sign-off power check. The 3% applies from the block's M9 pins. In the chip the drop of the grid above adds to it, and the chip's limit is shared between the levels (see the Integration document).
 
 Timing
 ------
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets, 10% on the typical-only macros, setup uncertainty of 3% of each period and 8 ps of hold uncertainty, in all three modes.
+
+The 1.25 GHz grade changes the core period and the figures that follow from it: the core setup uncertainty, the east and north port delays, and the crossing and reset bounds. Every other target stays as specified and is not scaled with the clock.
+
+- Skew at most 80 ps in each domain, insertion delay at most 350 ps on ``core_clk`` and 420 ps on the net domain, and M400 and M200 within 25 ps of each other.
+- SLVT cells at most 32% of all cells.
+- The idle power targets of the section Clock gating, and power at the workload at most 64 mW.
+- Sixteen scan chains within 10% of each other at 100 MHz, and the rate switch with no net clock pulse under 615 ps.
+- Static drop at most 3% per rail.
 
 Register-to-register budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,33 +991,42 @@ All functional flops are scan flops. At SS the SDFHx1 flop has a clock-to-output
 
    * - Item
      - ``core_clk``
+     - ``core_clk``, release 1.4.1
      - net, M400
    * - Period
+     - 800.0
      - 888.8
      - 1230.7
    * - Setup uncertainty, 3%
+     - 24
      - 26.7
      - 36.9
    * - Tree OCV
      - 25
      - 25
+     - 25
    * - Flop setup
      - 35
      - 35
+     - 35
    * - Left for the data path
+     - 716
      - 802.1
      - 1133.8
    * - Data path before the 5% derate
+     - 681.9
      - 763.9
      - 1079.8
    * - Flop clock-to-output
      - 115
      - 115
+     - 115
    * - Logic and wire
+     - 567
      - 649
      - 965
 
-The core logic is built to 650 ps between registers and the net logic to about 965 ps in M400. A macro read has 240 ps of derated clock-to-output, and its data is registered at once.
+At 800 ps the core logic has about 567 ps between registers, 82 ps less than the 650 ps to which the RTL of release 1.4.1 was built. The net logic keeps about 965 ps in M400. A macro read has 240 ps of derated clock-to-output, and its data is registered at once. Of the 716 ps left for a data path at 800 ps, a path that starts at a macro read therefore has about 476 ps for logic and wire before their 5% derate. The macros' views are typical only, so this figure is an estimate.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1009,24 +1045,75 @@ Port budgets count from the mean clock arrival at the port registers. The outsid
      - 1230.7 x 0.55 - 36.9 = 640
      - 2352.9 x 0.55 - 70.6 = 1224
    * - East (``noc_``)
-     - 40% of 888.8 = 355.5 ps
-     - 888.8 x 0.60 - 26.7 = 507
+     - 40% of 800.0 = 320 ps
+     - 800.0 x 0.60 - 24 = 456
      - same
    * - North (``evt_``, ``rtx_``)
-     - 55% of 888.8 = 488.8 ps
-     - 888.8 x 0.45 - 26.7 = 373
+     - 55% of 800.0 = 440 ps
+     - 800.0 x 0.45 - 24 = 336
      - same
    * - North (``apb_``)
      - 2.0 ns
      - 4000 - 2000 - 120 = 1880
      - same
 
-An east output has about 500 ps from its clock edge and a north output about 370 ps. After the flop's clock-to-output, the north output has about 250 ps for the output buffer and the wire. Both edges therefore drive their outputs straight from registers placed at the edge, and inputs go straight into registers there. A handshake input (``rx_tvalid``, ``rx_tlast``, ``noc_awready``, ``noc_wready``, ``noc_bvalid``, ``evt_ready``, ``rtx_ready``) reaches its registers through a few levels of logic only. Where the next state depends on it, the next state is computed from registers for each value of the input, and the input selects between the results ahead of the flops. The parser does this for the three stream outcomes (no beat, a beat, the last beat), the outstanding table for an allocation or none, and the event FIFO for ``evt_ready``. The placement report lists the worst path from each of these inputs with its logic depth. An APB input-to-output path would have 4000 - 2000 - 2000 - 120 = -120 ps. For this reason ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
+An east output has about 456 ps from its clock edge and a north output about 336 ps. After the flop's clock-to-output, the north output has about 220 ps for the output buffer and the wire. Both edges therefore drive their outputs straight from registers placed at the edge, and inputs go straight into registers there. A handshake input (``rx_tvalid``, ``rx_tlast``, ``noc_awready``, ``noc_wready``, ``noc_bvalid``, ``evt_ready``, ``rtx_ready``) reaches its registers through a few levels of logic only. Where the next state depends on it, the next state is computed from registers for each value of the input, and the input selects between the results ahead of the flops. The parser does this for the three stream outcomes (no beat, a beat, the last beat), the outstanding table for an allocation or none, and the event FIFO for ``evt_ready``. The placement report lists the worst path from each of these inputs with its logic depth. An APB input-to-output path would have 4000 - 2000 - 2000 - 120 = -120 ps. For this reason ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers.
+
+The outside shares of the core ports keep their fractions of the period, so at 800 ps the block's own share shrinks with the period, and the smaller uncertainty gives back only 2.7 ps of it. Against release 1.4.1 the east ports lose 50.6 ps and the ``evt_`` and ``rtx_`` ports 37.3 ps.
+
+.. list-table:: Core port budgets of release 1.4.1 and of the 1.25 GHz grade (ps)
+   :header-rows: 1
+
+   * - Edge
+     - Core period
+     - Outside
+     - Block's share
+     - Inside, after uncertainty
+   * - East (``noc_``)
+     - 888.8
+     - 355.5
+     - 533.3
+     - 506.6
+   * - East (``noc_``)
+     - 800.0
+     - 320
+     - 480
+     - 456
+   * - North (``evt_``, ``rtx_``)
+     - 888.8
+     - 488.8
+     - 400
+     - 373.3
+   * - North (``evt_``, ``rtx_``)
+     - 800.0
+     - 440
+     - 360
+     - 336
+
+From the placed paths of release 1.2, three handshake inputs are expected to end near or below zero slack at 800 ps. These are estimates, which the first placement at 800 ps measures and lists with every other port path in its run record.
+
+.. list-table:: Port paths at risk at 800 ps (estimates)
+   :header-rows: 1
+
+   * - Input
+     - Path
+     - Expected slack
+   * - ``noc_awready``
+     - into the outstanding table's free-index search
+     - about -20 ps
+   * - ``noc_wready``
+     - mostly the enable tree to the 512 beat flops
+     - about -10 ps
+   * - ``evt_ready``
+     - into the event FIFO's head select
+     - about +7 ps
 
 Constraints
 ~~~~~~~~~~~
 
 Each mode has one SDC, which the flow, the clock figures and sign-off read without edits. The timing models and the hand-off constraints come from a copy of each in ``constraints/views`` that differs only in setting no driving cell. The three modes share the clocks, uncertainties, derates, drivers, loads and crossing bounds, and differ in case analysis and port delays.
+
+Every figure of the constraints that follows the core period is written from one variable, ``core_period``, which ``constraints/kvx_rx_clocks.sdc`` and its copy in ``constraints/views`` set to 800.0 ps. These figures are the core setup uncertainty (3%, 24 ps), the input and output delays of the east ports (40%) and of the ``evt_`` and ``rtx_`` ports (55%), the bounds on the crossings into and out of the core domain, and the bound on the reset and rate-select inputs. A crossing is bounded at the shorter of its two periods, which for every crossing of the core domain is the core period. At 800 ps these crossings and the reset and rate-select inputs are therefore all bounded at 800 ps. The figures of the other clocks are written as numbers, because they are the same in both grades.
 
 In SHIFT, ``scan_en`` is not held at 1. It is timed as an input against ``scan_clk``, with the tester's half of the period (``-max`` 5,000 ps and ``-min`` 0 from the mean clock arrival), as every other port in SHIFT. ``scan_en`` is the test enable of every register gate, and OpenSTA passes no rising edge through an ICG whose test enable is held at 1. A case value of 1 on ``scan_en`` would therefore leave every register behind a register gate without a clock, and its shift paths untimed. Holding the gates' test enables at 0 instead would state a value that the circuit does not have while ``scan_en`` is high. With ``scan_en`` free, every register and memory clock pin receives ``scan_clk``, and SHIFT times the shift paths (``SI``), the capture paths (``D``) and ``scan_en`` itself at ``scan_clk``. The capture paths are real, because a scan test captures at ``scan_clk`` with ``scan_mode`` high and ``scan_en`` low. They have the 10 ns period and do not bind.
 
@@ -1064,7 +1151,7 @@ The figures are taken from the late arrivals at SS with the 5% derate on the rou
 Cells
 ~~~~~
 
-SLVT cells are at most 32% of all cells. Synthesis and repair may use LVT, RVT and SLVT.
+SLVT cells are at most 32% of all cells. Up to release 1.4.1 synthesis and layout use RVT and LVT cells only. For the 1.25 GHz grade SLVT cells are allowed in synthesis and in repair, and their share is held at or below the 32% cap, which the Vt mix check (``make vt-mix``) measures on the netlist. The share is held by the cells that may take SLVT at all: only plain logic cells do, while flip-flops, latches, clock gates, buffers, delay cells and clock inverters stay RVT or LVT in synthesis and in every repair step, so the clock tree, hold buffers and repair buffers never add to it. Synthesis counts the leakier twin of a cell as slightly larger, so SLVT is taken only where a path needs it. At the first placement at 800 ps SLVT was 4.7% of cells (the run record of the grade's first placement). The Vt mix check runs on the synthesized and the placed netlist in CI.
 
 Scan
 ----
@@ -1076,7 +1163,7 @@ Flops are swapped to scan flops after the floorplan, and the chains are stitched
 Spare cells
 -----------
 
-Release 1.3 made the counter clear as an ECO on the routed layout of release 1.2, which holds no spare cells, so that ECO had to add cells in the base layers. Release 1.4 is a new spin of the base layers with the clear in its RTL and with spare cells in the layout, so that the next change can be made in the metal layers alone, on release 1.4's routed layout. Release 1.4.1 is that change (see Metal-only ECO of release 1.4.1).
+Release 1.3 made the counter clear as an ECO on the routed layout of release 1.2, which holds no spare cells, so that ECO had to add cells in the base layers. Release 1.4 is a new spin of the base layers with the clear in its RTL and with spare cells in the layout, so that the next change can be made in the metal layers alone, on release 1.4's routed layout. Release 1.4.1 is that change (see Metal-only ECO of release 1.4.1). The layout of release 1.5 keeps the islands with the same rule and mix, so that a change of it can also be made in metal alone.
 
 Spares are grouped in islands of one mix. Every island holds the cells below. The widths are those of the kit's LEF, and every cell is one row (0.27 um) high.
 
@@ -1197,71 +1284,18 @@ The counter clear of release 1.4 adds 19 cells. The synthesized netlist is the s
 Metal-only ECO of release 1.4.1
 -------------------------------
 
-Release 1.4.1 widens what ``CNT_DUPLICATE`` counts and adds a revision field to ``STATUS``. It is made as an ECO in the metal layers alone on the routed layout of release 1.4 (commit f7d1f39), using the spare cells of that layout. The base layers, the placement, the clock tree, the pins and the supply mesh stay as released, and only signal wiring on M1 to M5 changes.
+Release 1.4.1 widened what ``CNT_DUPLICATE`` counts and added the revision field of ``STATUS`` (see APB registers). It was made in the metal layers alone on the routed layout of release 1.4 (commit f7d1f39). Six spare gates of islands 21 and 22 were wired into the logic and 17 nets were routed again on M2 to M5, and no cell was added, removed, moved or resized. The RTL change was a patch that make applied to a copy of release 1.4's RTL, reference model and testbench. The ECO itself was a script on release 1.4's final DEF, signed off in a configuration of its own (``kvx_rx-eco``) that held the base layers, the clock tree and every layer from V5 up. The patch, the ECO stages, their checks and that configuration stand at commit a661d56, whose specification describes them, and release 1.4.1 is rebuilt from that commit (see the Integration document, section Earlier releases).
 
-Changed function
-~~~~~~~~~~~~~~~~
-
-``CNT_DUPLICATE`` keeps its name and offset. From release 1.4.1 it counts every chunk that the tracker drops without a report: duplicates, chunks of another generation or of a done layer, and chunks whose layer completes while they are in the tracker. Up to release 1.4 it counts duplicates alone, so software cannot see a sender that keeps sending a transfer after it was started again, or chunks that arrive after their layer's event. In the admission unit the statistic register ``stat_duplicate`` loads ``result_valid && !result_accept && !result_report`` in place of ``result_valid && result_duplicate``, under the same synchronous reset. The counter's gate already opens on that register's pulse, so no gate enable changes. A chunk that meets its layer's completion in the tracker may be written or dropped, and the Interface document gives the rule in its section Requests that meet.
-
-``ID`` reads the same in every release, so software tells the two definitions apart by a revision field, ``STATUS[7:4]``, which reads 0 up to release 1.4 and 1 from release 1.4.1. The APB side loads its read data register with ``BLOCK_ID`` for ``ID`` and with the reset flag in bit 0 for ``STATUS``. Bit 4 of ``ID`` (0x4B565831) is already 1, so with the field at [7:4] bit 4 of a local read is 1 for either register, and only the term of that bit that depends on the ``ID`` select is dropped. In the layout that term is one input of an OR5 shared by every bit of ``ID`` that is 1, so bit 4 gets a term of its own from two spare gates (a NAND2 and an OR2) that drive the C input of its OAI221 in place of the shared OR5. A field whose value bit is 0 in ``ID``, such as one at [3:1], needs a new term in the read data and more gates.
-
-Method
-~~~~~~
-
-The RTL, the model, the testbench and the flow of release 1.4 are not edited, so make rebuilds release 1.4's final DEF, which is the start of the ECO. The change is a patch in ``eco/``, which make applies to a copy of the RTL, the reference model and the testbench. The patched copy is synthesized by the same script as release 1.4, and that netlist serves the equivalence checks. It is not placed.
-
-The ECO is a readable script on release 1.4's final DEF that finds every object by query: the changed registers, the nets around them and the spare islands (prefix ``spare_``). For each changed register the script first checks whether the driver of its D input is a hold buffer. A hold buffer stays, so that its delay stays on the path, and the gate ahead of it is then the old driver. The script disconnects the old driver's output and leaves the cell in place with its output open. The new logic is built from spare gates of the island nearest to the register, which are taken off the island's tie net and wired to existing nets. Spare gates that are not used stay on the tie. The outputs of the c3 registers lie on the tracker's critical paths (the occupancy sum and the issue gate), so the new logic takes each of them from the hold buffer on its scan path, whose other loads are only further hold buffers and a scan input, and the functional nets keep their loads.
-
-The kit's scan flop has no reset pin, so every synchronous reset is a term of the D logic. The new logic takes the core reset from the reset net itself and never from a neighbour's D net that already holds it. Such a net (``stat_accepted`` has ``!rst & writeback``) would give a D that is 1 in the first cycle of a core reset, which the bench would not see, because the counter is held in reset in that cycle.
-
-The connected netlist is proved against the patched RTL before any routing, in two steps: the equivalence checker proves the patched RTL against its synthesis, and sign-off's equivalence check proves the connected DEF against that synthesis register by register. No cell is added, removed, moved or resized.
-
-Routing
-~~~~~~~
-
-Only the changed nets are routed, the old D nets among them, which lose a load. Every other net keeps its wires and vias exactly. The router works in a scratch session opened from the connected DEF, in which every other net is held as special wiring (each segment and via as a box of its drawn size), and the new wiring is then spliced into the patched DEF. The final DEF holds none of the flow's routing obstructions, so the scratch session creates them again before it routes: the keep-out on M1 to M4 and the closed M5 tracks along the memory pin edges. Some spare islands stand within a few micrometres of the keep-out, and without the obstruction a net from one of them would take its shortest path through it.
-
-The changed nets are routed on M1 to M5. The router routes a net that gains a pin again whole, so a net with wiring on M6 or M7 would lose it, and only nets wired on M5 and below are chosen as inputs of the new logic. Before routing, a check lists the layers of every changed net in the start DEF and fails on any layer above M5. Its bad input is a net wired on M6.
-
-A timing miss after the ECO is fixed only with spare buffers or pairs of spare inverters, or by another route, never with a new cell.
-
-Masks
-~~~~~
-
-The ECO can change M1 to M5 and V1 to V4 at most. Nothing from V5 up and no base layer may change. The layers that differ are found by a layer-by-layer XOR of release 1.4's GDS and the ECO's, both streamed from the flow's results folder, because a DEF streamed from another folder loses its signal vias. Two bad inputs, copies of release 1.4's GDS with one shape added on M6 and on the active layer, must each show that layer and fail. The list of masks to order is the XOR's, and stands in the run record of release 1.4.1.
-
-Checks
-~~~~~~
-
-The ECO has its own sign-off configuration, which includes the locked limits and adds a ``[frozen]`` table. It starts at release 1.4's final DEF and holds the ports, pins and pin order, the outline, the base layers, the clock tree and every layer from V5 up. Its goals allow no cell added, removed, moved or resized, and at most 20 nets rerouted. Its fault is a variant of the patch that also counts reported drops, which the bench must fail. Every run of that configuration whose goals read frozen figures includes the frozen check.
-
-.. list-table:: Own checks of the ECO
-   :header-rows: 1
-
-   * - Check
-     - Pass condition
-   * - Connected netlist
-     - Before routing, the connected netlist is proved equal to the patched RTL
-   * - Layers of the changed nets
-     - No changed net has wiring above M5 in the start DEF. A net on M6 must fail
-   * - Proof against release 1.4
-     - The ECO's netlist equals release 1.4's final netlist at every output and register except ``stat_duplicate`` and the read data of the revision field. The proof must fail when those are compared too, and when one gate elsewhere is changed
-   * - Spare cells
-     - The spares used are those in the committed list and are wired to their nets. Every other island is complete, tied and open, and every flip-flop and latch lies within 25 um of an island
-   * - Masks
-     - The XOR with release 1.4's GDS shows no base layer and nothing from V5 up. Its bad inputs must show M6 and the base layer
-   * - Keep-out
-     - The views report finds no M1 to M4 shape inside the keep-out in the ECO's GDS
-   * - LEF against release 1.4
-     - Pins and obstructions equal to those of release 1.4's LEF
-
-The patched bench has new steps in existing runs, because the bench stays at twelve runs (see Verification). The run record of release 1.4.1 gives the spares used and still free by island, the nets rerouted, the cells left without function, the views checks, power, IR drop and slack per mode against release 1.4.
+From release 1.5 the patch is part of the RTL, the reference model and the testbench, and the sources hold no ECO of release 1.4.1.
 
 Verification
 ------------
 
 The self-checking testbench is written from this specification and the Interface document by an engineer other than the RTL's author. It checks each NoC write, report, event and register read against a reference model of the block. It has twelve runs, each selected by ``+test=NAME``. Twelve is the limit of the sign-off command, so the counter clear cases are steps of the ``apb`` and ``reset_core`` runs. The ``workload`` run is left as it is, because the idle window is cut from it.
+
+The core clock of every run has the period of the design description, which the sign-off command passes as ``+period_ns`` (0.800 ns for the 1.25 GHz grade), and each run prints the period that it ran at. The bench must hold at any core period that it is given. The port clock of the throughput run follows the core period (see below), and every other run keeps the specified periods of the other clocks. The project's own benches (scan shift, four-state reset and the rate-switch netlist test) and the separate cover build take the core period from the design description in the same way and print it.
+
+The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1271,7 +1305,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``workload``
      - Sustained 400G traffic at the specified clock periods. The landing buffer is filled with the NoC stalled and released with a write latency of ``4 x OUTSTANDING - 2`` cycles while the port keeps sending. Prints ``FIGURE noc_beats_per_kcycle N`` (W beats per thousand core cycles from the release until the buffer first runs empty, at least 990) and ``FIGURE event_latency_cycles N`` (worst cycles from a layer's last write response to its event with no competing update, at most 6). Its activity gives the power figures.
    * - ``throughput``
-     - The port runs faster than 400G, so the buffer never empties. At a latency ``L`` beyond the bound the W stream repeats every ``L + 2`` cycles, so the rate is counted over a whole number of such periods, the fewest that span ``8 x 4 x OUTSTANDING`` cycles, starting two periods after the latency is set. At ``4 x OUTSTANDING - 2`` the rate is at least 990 per thousand. At ``4 x OUTSTANDING + 16`` (the computed drop) the count is exactly ``4 x OUTSTANDING`` beats per period, and every entry is taken again exactly ``L + 2`` cycles after its previous AW. The outstanding table wraps in both windows.
+     - The port runs faster than 400G, so the buffer never empties. Its net clock period follows the core period so that five net cycles stay well under four core cycles, and the run prints the port period that it used. A fixed port period of 0.65 ns would give a chunk every 3.25 ns, slower than the 3.2 ns in which the core drains one at 800 ps, and the run would measure the port. At a latency ``L`` beyond the bound the W stream repeats every ``L + 2`` cycles, so the rate is counted over a whole number of such periods, the fewest that span ``8 x 4 x OUTSTANDING`` cycles, starting two periods after the latency is set. At ``4 x OUTSTANDING - 2`` the rate is at least 990 per thousand. At ``4 x OUTSTANDING + 16`` (the computed drop) the count is exactly ``4 x OUTSTANDING`` beats per period, and every entry is taken again exactly ``L + 2`` cycles after its previous AW. The outstanding table wraps in both windows.
    * - ``reset_net``
      - Net reset alone in mid-chunk and with five chunks landed. Landed chunks are kept, ``rx_credit_init`` is high during the reset, the transport drops the partial chunk, credits match the free slots, and a chunk starts in the first cycle after the reset.
    * - ``reset_core``
@@ -1293,7 +1327,7 @@ The self-checking testbench is written from this specification and the Interface
    * - ``rate_switch``
      - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
 
-From release 1.4.1 a bench step also reads ``STATUS`` and checks its revision field, and the cover ``c3_meets_completion`` marks a chunk at the last tracker stage (c3) that meets its layer's completion. The patched bench must reach it.
+From release 1.4.1 a bench step also reads ``STATUS`` and checks its revision field, and the cover ``c3_meets_completion`` marks a chunk at the last tracker stage (c3) that meets its layer's completion. The bench must reach it.
 
 The same-cycle rule of a counter clear cannot be seen at the ports, so the register block checks it in every bench run on the RTL. For each counter, the assertion ``clear_counts_pulse`` requires that the counter holds the pulse of the clear's cycle (0 or 1) in the cycle after ``stat_clear``, and the cover ``clear_meets_pulse`` marks a clear that meets a count pulse. The ``apb`` run must reach that cover for every counter. The sign-off bench compiles assertions but no covers, so a separate build of the bench counts the covers per instance and checks the hits. The assertion ``clear_single_cycle`` holds every clear strobe to one cycle.
 
@@ -1307,17 +1341,19 @@ Protocol models
 
 Two Murphi models are checked before the tracker and readiness RTL is written. The link model covers the messages between sender, port and block: credits, loss, reordering, duplicates, retransmission after reports, the window, and retirement through done bits and generations. A message that a state does not expect is an error. The pipeline model follows the tracker and readiness pipelines cycle by cycle with all their tables, and with only the stalls and bypasses that this specification states (tracker forwarding, readiness merge and hold, the event FIFO's hold). Both check ownership of slots and entries, counts, order and deadlock, at the smallest size at which requests collide. ``make model`` runs them outside CI. Their sizes, what they leave out and their results are given in the Models document. Each counterexample becomes a case in the bench run that covers its unit.
 
-RTL base and release proof
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+RTL base
+~~~~~~~~
 
-The RTL, the testbench with its reference model, the memory models and the protocol models (``rtl/``, ``tb/``, ``macros/`` and ``model/``) are the frozen files of commit 7fa058a with that commit's release 1.3 patch applied, and nothing else. Those files are release 1.2's, with the window step of commit 8618183 in the testbench, against which the patch was cut. Release 1.4 therefore has exactly the function of release 1.3. ``make rtl-base`` applies the patch to the files of 7fa058a in a scratch copy and fails on any other difference. ``make rtl-base-fault`` edits one file in a copy and must fail.
+Release 1.5 starts from the sources of release 1.4.1, which were release 1.4's files with the patch of release 1.4.1 applied to a copy. The RTL, the memory models, the protocol models and the reference model (``rtl/``, ``macros/``, ``model/`` and ``tb/kvx_model_pkg.sv``) are the files of commit a661d56 with that patch applied, and nothing else. ``make rtl-base`` applies the patch to the files of a661d56 in a scratch copy and fails on any other difference. ``make rtl-base-fault`` edits one file in a copy and must fail. The other bench files are left out of the comparison, because the 1.25 GHz grade changes their clocks and adds steps.
 
-Release 1.4 differs from release 1.2 in the counter clear alone. Its release proof ties the five clear strobes (``stat_clear``) to zero in a copy of the RTL, synthesizes the copy by the same script, and proves it equal to the RTL of release 1.2 (commit b77a24c) (``make equivalence-tieoff``). With the strobes live the same proof must fail, with the difference at ``apb_pslverr`` (``make equivalence-tieoff-fault``). Both run in ``make signoff``. The proofs of release 1.2 against releases 1.1.1 and 1.0 stay with release 1.2 and are run from its commit, because a counter write completes without PSLVERR in release 1.4 and with PSLVERR in both earlier releases.
+The release proofs of earlier releases are run from their own commits. The proofs against releases 1.1.1 and 1.0 stay with release 1.2 (b77a24c), and the tie-off proof against release 1.2's RTL with releases 1.4 (f7d1f39) and 1.4.1 (a661d56).
 
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command runs the bench on the RTL and on both netlists, and judges coverage (from RTL freeze) and mutants (from the first landing whose bench passes), equivalence, crossings, timing in every mode at the slow and fast corners, power and static IR drop, and the layout checks. The project's own scripts cover the rest.
+
+The 1.25 GHz grade is signed off as its own level, ``kvx_rx_fast`` (``signoff/kvx_rx_fast.toml``, with the idle variant ``signoff/kvx_rx_fast_idle.toml``). Its locked limits (``signoff/kvx_rx_fast.limits.toml``) are those of ``kvx_rx`` with ``core_clk`` at 0.800 ns and 24 ps of setup uncertainty. The goals on throughput, event latency, cell count and die area are the same in both. The limits of ``kvx_rx`` (``signoff/kvx_rx.limits.toml``), to which release 1.4.1 is signed off, stay in the repository unchanged.
 
 .. list-table:: Own checks
    :header-rows: 1
@@ -1333,7 +1369,7 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - Vt mix
      - SLVT cells are at most 32% of all cells
    * - Utilization
-     - The starting utilization is 52% on the 1.6:1 outline
+     - The synthesized cells and memories take 52% of the core area of the 1.6:1 outline, within one point, so at most 53% (see Area budget), measured by the floorplan check at every synthesis
    * - Floorplan rules (CI)
      - Keep-out, pin sides, macro positions, orientations and channels, memory clock gates on their pin faces, scan chains (spare flops listed by name) and routing layers as specified here
    * - Spare cells
@@ -1341,9 +1377,9 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - LEF against release 1.2
      - Pins and obstructions of the final LEF equal to those of release 1.2's LEF
    * - RTL base
-     - ``rtl/``, ``tb/``, ``macros/`` and ``model/`` equal to the files of 7fa058a with its release 1.3 patch (``make rtl-base``). A copy with one file edited must fail (``make rtl-base-fault``)
-   * - Release proof
-     - The RTL with its clear strobes tied to zero, synthesized by the same script, is proved equal to the RTL of release 1.2 (``make equivalence-tieoff``). With the strobes live the proof must fail at ``apb_pslverr`` (``make equivalence-tieoff-fault``)
+     - ``rtl/``, ``macros/``, ``model/`` and ``tb/kvx_model_pkg.sv`` equal to the files of a661d56 with its release 1.4.1 patch (``make rtl-base``). A copy with one file edited must fail (``make rtl-base-fault``)
+   * - Idle trace
+     - No stream beat, NoC handshake or APB access inside the idle window, in a dump of the workload run at the core period of the design description (``make idle-trace``). A window that holds an APB access must fail (``make idle-trace-fault``)
    * - Idle power
      - The sign-off power check on the idle window meets the idle targets of the section Clock gating (``make idle-power``)
    * - Constrained endpoints (CI)
