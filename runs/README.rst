@@ -292,5 +292,38 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 8,610
      - release_1_4_1.rst
+   * - 1.25 GHz grade, first placement, SLVT in synthesis and layout (main's policy)
+     - f66a567 (release 1.4.1 folded)
+     - global route
+     - 41,823
+     - +9.4 / +59.7 / +929.9 (global route estimate, M400 and M200)
+     - 0
+     - +14.8 (flow, every mode)
+     - 0
+     - not run
+     - 11,272 (synthesis)
+     - speed_grade_placement.rst
+   * - 1.25 GHz grade, RVT and LVT only (scratch copy)
+     - f66a567
+     - global route
+     - 42,113
+     - +18.0 / +84.9 / +967.2 (global route estimate)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 11,299 (synthesis)
+     - speed_grade_placement.rst
+   * - 1.25 GHz grade, SLVT in layout only (scratch copy)
+     - f66a567
+     - global route
+     - 42,113
+     - +11.1 / +80.6 / +937.3 (global route estimate)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 11,299 (synthesis)
+     - speed_grade_placement.rst
 
 ``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.

@@ -92,5 +92,20 @@ foreach class [lsort [dict keys $summary]] {
   lassign [dict get $summary $class] worst depth from to failing close total
   puts $report [format "%-24s %9.1f %6d %8d %8d %8d  %s -> %s" $class $worst $depth $failing $close $total $from $to]
 }
+
+# each handshake input and the east and north outputs that the port budgets name
+puts $report "\nworst path from or to each handshake port"
+foreach port {rx_tvalid noc_awready noc_wready noc_bvalid evt_ready rtx_ready apb_psel} {
+  set worst [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst] == 0} { error "no timed path from $port" }
+  set end [lindex $worst 0]
+  puts $report [format "%-12s %9.1f %6d  %s" $port [expr {[$end slack] * 1e12}] [levels $end] [get_full_name [$end endpoint]]]
+}
+foreach port {noc_awvalid noc_wvalid noc_bready evt_valid rtx_valid} {
+  set worst [find_timing_paths -path_delay max -to [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst] == 0} { error "no timed path to $port" }
+  set end [lindex $worst 0]
+  puts $report [format "%-12s %9.1f %6d  %s" $port [expr {[$end slack] * 1e12}] [levels $end] [get_full_name [$end startpoint]]]
+}
 close $report
 puts "path classes: [llength $ends] endpoints in [dict size $summary] classes, written to $::env(KVX_REPORT)"
