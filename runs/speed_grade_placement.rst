@@ -261,16 +261,29 @@ All three close at global route. A and C have the same synthesized netlist, and 
 Causes and proposed changes
 ---------------------------
 
-No class fails before detailed routing, so no change is made here. The proposals below are for the timing work, in the plan's order, each at its cause.
+No class fails before detailed routing, so no change is made here. The three tightest paths at global route were read in full (``report_checks`` on the global-route database with propagated clocks). Each carries hold buffers on its setup path, and each ends at a register whose clock arrives earlier than its launch:
+
+.. code-block:: text
+
+   read_ptr[3] -> desc[42]        launch clock 341.6 ps, capture 284.1 ps (+28.2 CRPR)
+     hold10919 53.3 ps, hold16762 41.3 ps on the shared tail        slack +9.4
+   noc_wready -> stored[3]        port delay from the mean arrival 335.7 ps, capture 276.8 ps
+     hold10723 30.6 ps, hold10724 30.5 ps after the first OR2        slack +11.5
+   noc_awready -> noc_awaddr[43]  capture 284.0 ps
+     hold10783 27.6 ps, hold10784 34.2 ps, hold17339 41.1 ps         slack +17.1
+
+The hold paths through those buffers were timed at FF in M400 and SHIFT. The buffers on the descriptor read are there for SHIFT: from ``desc_store`` to ``desc``, a crossing without a hold check in M400 and M200, both ends run on ``scan_clk`` in SHIFT, where that path keeps +45.5 ps of hold after the buffers against +206.2 ps in M400. The buffers on the two NoC inputs serve hold from the port itself, +35.0 and +35.9 ps in M400 and +31.3 and +32.3 ps in SHIFT.
+
+The proposals are for the timing work, in the plan's order, each at its cause:
 
 - Vt policy: use SLVT in layout repair only (run C), which keeps the synthesized netlist of release 1.4.1's RTL, gives the same setup margin as B and saves 1,059 hold buffers after the tree. This is a flow setting (the SLVT list of synthesis), judged on the routed result.
-- Core register paths (+9.4 ps, 107 endpoints within 25 ps): the worst reads a landing descriptor through the 32-entry read pointer mux. Release 1.4 gained 15 ps between the global-route estimate and sign-off extraction, so the class is expected to hold after routing. If it does not, the flow's timing repair after routing (the routed ECO stage) comes first, then a restructuring of the descriptor read that keeps the register set.
-- East ports (+11.5 ps for ``noc_wready``, +17.1 ps for ``noc_awready``): both inputs reach their registers through 11 to 13 levels, because the ready selects among computed next states. If they fail after routing, a restructuring that computes both outcomes ahead and selects with the ready at the last level keeps the register set and is provable combinationally equal to release 1.4.1's RTL. No stage is needed.
-- North ports (+16.2 ps at ``rtx_base[11]``, an output three levels from its register): the cost is the wire from the report merge registers to the north edge. The change, if one is needed, is a placement setting that keeps those output registers near the north pins.
-- Core insertion at the first tree (373.4 ps against 350 ps): the tree settings are the cause to look at first, since the same placement under A and C gave trees of 11 levels. Judge on the routed tree before changing the settings.
+- Core register paths (+9.4 ps, 107 endpoints within 25 ps): the worst, the landing descriptor read through the 32-entry read pointer, carries 95 ps of hold buffers for a SHIFT-only hold path, and its capture register's clock arrives 57 ps before its launch. The functional D paths that are crossings in M400 and M200 are timed on one clock in SHIFT. Where hold repair pays for them on a shared setup path, the change is in SHIFT's constraints (no hold check on D pins behind a crossing while the chain shifts), which needs a written reason and, inside one clock, a proof or a bench assertion. The tree's early branch to the capture side is a tree setting. Release 1.4 gained 15 ps between the global-route estimate and sign-off extraction, so the class is expected to hold after routing even without either change.
+- East ports (+11.5 ps for ``noc_wready``, +17.1 ps for ``noc_awready``; the estimates gave -10 and -20 ps): about 60 ps of hold buffers sit on each input path, and the capture registers' clocks arrive 52 to 59 ps before the mean register arrival that the port delay counts from. The first change is the tree (a later branch for the east-edge registers), the second hold repair at the registers that need it rather than on the shared input net. If both fail, the ready's late select (the RTL already computes the next states for each value of the ready) can move one level closer to the flops, keeping the register set and provable combinationally equal to release 1.4.1's RTL. No stage is needed.
+- North ports (+16.2 ps at ``rtx_base[11]``, two cells from its register): the cost is the output buffer driving the wire to the north edge (109 ps). The change, if one is needed, is a placement setting that keeps the report merge's output registers near the north pins.
+- Core insertion at the first tree (373.4 ps against 350 ps): the tree settings are the cause to look at first, since the same RTL under A and C gave trees of 11 levels. Judge on the routed tree before changing the settings.
 - Memory reads, memory inputs, clock gate enables, crossing bounds and the net, APB and west paths keep more than 59 ps and need nothing.
 
 Not run or not checked
 ----------------------
 
-Detailed routing, extraction, sign-off timing at SS and FF, hold per path at FF beyond the flow's repair figures, power, IR drop and the idle power were not run at 800 ps. The synthesized cell count of release 1.4 is an estimate. The cause of the extra tree level in B was not found. Runs A and C were made in scratch copies of the tree and are recorded here only; their settings are not committed.
+Detailed routing, extraction, sign-off timing at SS and FF, hold per path at FF beyond the flow's repair figures and the three paths above, how many of the hold buffers serve SHIFT alone, power, IR drop and the idle power were not run at 800 ps. The synthesized cell count of release 1.4 is an estimate. The cause of the extra tree level in B was not found. Runs A and C were made in scratch copies of the tree and are recorded here only; their settings are not committed.
