@@ -13,7 +13,8 @@ KVX_RTL := rtl/kvx_pkg.sv $(filter-out rtl/kvx_pkg.sv,$(sort $(wildcard rtl/*.sv
 KVX_SIM := timeout 3600 poppy sim --threads 1 --build-threads 1 -nospecify --timescale 1ns/1ps --seed 1
 
 # every own bench runs at the core period of the design description, which it prints
-KVX_CORE_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+KVX_CORE_PERIOD_NS := $(shell python3 -c "import json; \
+	print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'core_clk'))")
 
 # simulate and pass on exit 0 with the pass line: log, pass line, then the simulator's arguments
 define kvx_sim
@@ -103,6 +104,19 @@ KVX_HANDOFF_NETLIST := build/views/kvx_rx.v
 rate-switch-handoff: $(KVX_HANDOFF_NETLIST)
 	$(KVX_CHECKS_MAKE) rate-switch-netlist CHECK_NETLIST=$(KVX_HANDOFF_NETLIST)
 	grep -h "FIGURE\|net clock phases\|chunks sent\|BENCH PASS" $(KVX_CHECKS_DIR)/kvx_rx/rate_switch.log
+
+# The workload run with the block's handshake ports dumped, for the check of the power check's idle window. The
+# core period is the design description's unless one is given on the command line.
+KVX_IDLE_DIR := build/idle_trace
+KVX_BENCH_SOURCES := $(shell python3 -c "import json; bench = json.load(open('design.json')); \
+	print(' '.join(bench['files'] + bench['bench']['files'] + ['-I' + path for path in bench['bench']['inc']]))")
+
+$(KVX_IDLE_DIR)/workload_%.vcd: design.json $(KVX_CELLS_F) $(wildcard rtl/*.sv tb/*.sv tb/*.svh macros/*.sv) \
+		tests/idle_trace_dump.sv
+	$(call kvx_sim,$(KVX_IDLE_DIR)/workload_$*.log,BENCH PASS,\
+		-f $(KVX_CELLS_F) $(KVX_MACRO_MODELS) $(KVX_BENCH_SOURCES) tests/idle_trace_dump.sv \
+		--top kvx_rx_tb --top idle_trace_dump +test=workload +period_ns=$* +idle_dump=$@.new)
+	mv $@.new $@
 
 # Bad inputs. Each copy must make its check fail with the check's own verdict, not with a run that broke.
 # The checks run again in a make of this file alone, so that they do not depend on how it is included.
