@@ -11,7 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: bench mutants early docs ci signoff clean vt-mix-synth area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
-.PHONY: idle-power check-spares check-spares-fault mask-xor mask-xor-fault
+.PHONY: idle-power idle-trace idle-trace-fault check-spares check-spares-fault mask-xor mask-xor-fault
 .PHONY: views-report-keepout-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
 
 PYTHON_EXE ?= python3
@@ -162,7 +162,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 	grep -q "^CONSTRAINED FAIL SHIFT" build/checks/constrained/fault_shift.log
 
 # every check of a landing, with a count at the end
-CI_STEPS ?= docs mutants place size size-fault vt-mix-synth equivalence equivalence-fault early check-floorplan check-floorplan-fault \
+CI_STEPS ?= docs mutants rtl-base rtl-base-fault idle-trace idle-trace-fault place size size-fault vt-mix-synth equivalence equivalence-fault early check-floorplan check-floorplan-fault \
 	check-constrained check-constrained-fault own-checks
 
 ci:
@@ -365,8 +365,8 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 # The whole run on the routed layout and the hand-off views, then its release run beside the own checks, each run
 # even when an earlier one fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The release run reads only built
 # files, so it is started directly, and its verdict is printed at the end.
-KVX_SIGNOFF_CHECKS := idle-power own-checks-final clock-figures clock-figures-cts check-floorplan-final check-spares \
-	check-spares-fault check-constrained-final rtl-base rtl-base-fault \
+KVX_SIGNOFF_CHECKS := idle-power idle-trace idle-trace-fault own-checks-final clock-figures clock-figures-cts \
+	check-floorplan-final check-spares check-spares-fault check-constrained-final rtl-base rtl-base-fault \
 	cover-clear pin-table lef-release-1.2 views-check views-check-router views-report rate-switch-handoff
 
 signoff: final views
@@ -402,6 +402,23 @@ IDLE_CONFIG := signoff/kvx_rx_fast_idle.toml
 
 idle-power: final
 	signoff run $(IDLE_CONFIG) --only bench,placement,power,goals -j $(JOBS) --out build/signoff/idle
+
+# The idle window held against the handshake ports of the workload run at the design's core period, or against
+# IDLE_TRACE_WINDOW='FROM TO' in ns. The bad input is release 1.4.1's window, which at 800 ps holds the closing
+# register reads.
+IDLE_TRACE := $(KVX_IDLE_DIR)/workload_$(KVX_CORE_PERIOD_NS).vcd
+
+idle-trace: $(IDLE_TRACE)
+	python3 scripts/idle_trace.py $< --period-ns $(KVX_CORE_PERIOD_NS) \
+		$(if $(IDLE_TRACE_WINDOW),--window $(IDLE_TRACE_WINDOW),--config $(IDLE_CONFIG))
+
+idle-trace-fault: $(IDLE_TRACE)
+	! python3 scripts/idle_trace.py $< --period-ns $(KVX_CORE_PERIOD_NS) --window 2380 2455 \
+		> $(KVX_IDLE_DIR)/fault_window.txt
+	cat $(KVX_IDLE_DIR)/fault_window.txt
+	grep -q "^problem: [0-9]* APB access" $(KVX_IDLE_DIR)/fault_window.txt
+	test $$(grep -c "^problem:" $(KVX_IDLE_DIR)/fault_window.txt) -eq 1
+	grep -q "^IDLE TRACE FAIL$$" $(KVX_IDLE_DIR)/fault_window.txt
 
 # Release 1.5 starts from release 1.4.1, whose change was a patch on release 1.4's sources. The RTL, the reference
 # model, the memory models and the protocol models must equal that release's files with its patch applied in a

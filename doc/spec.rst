@@ -700,7 +700,7 @@ Synchronizers, Gray pointers, reset synchronizers, the clock muxes and their sel
 
 Register plus clock-tree power at idle must be at most 11.88 mW, half of release 1.0's 23.76 mW. These targets hold at 1.25 GHz as they stand. The memory budget at the workload counts 71 memory clock pulses a chunk at 2.69 pJ and one chunk every five net cycles. The memory views are typical only, and a real memory draws less with its enable low than at an access, so the memory saving in silicon is smaller than this estimate.
 
-The idle window is a stretch of the workload run after its last layer event and before its closing register reads, with no chunk on the stream, no write outstanding and every clock running. The run waits a fixed number of core cycles before the quiet gap (the 200-cycle fill wait and the 254-cycle write latency), so the gap moves with the core period, and the window is taken from the log of the run at the grade's own period. At 888.8 ps (release 1.4.1) it is 2,380 to 2,455 ns. At 800 ps the gap starts about 40 ns earlier and that window would hold the closing register reads, so the window of the 1.25 GHz grade is taken from the 800 ps run's log and set in the idle configuration (``signoff/kvx_rx_fast_idle.toml``). ``make idle-trace`` dumps the workload run at the core period of the design description and fails when a stream beat, a NoC handshake (AW, W or B) or an APB access falls inside that window. ``make idle-trace-fault`` gives it a window that holds an APB access, which must fail. The idle power of the grade is judged on its own layout by the sign-off power check (``make idle-power``).
+The idle window is a stretch of the workload run after its last layer event and before its closing register reads, with no chunk on the stream, no write outstanding and every clock running. The run waits a fixed number of core cycles before the quiet gap (the 200-cycle fill wait and the 254-cycle write latency), so the gap moves with the core period, and the window is taken from the log of the run at the grade's own period. At 888.8 ps (release 1.4.1) it is 2,380 to 2,455 ns. At 800 ps the gap starts about 40 ns earlier and that window would hold the closing register reads, so the window of the 1.25 GHz grade is taken from the 800 ps run and set in the idle configuration (``signoff/kvx_rx_fast_idle.toml``): 2,315 to 2,375 ns. The bench prints no times, so the bounds come from the port trace of that run, whose last layer event before the gap is at 2,302.8 ns and whose first closing register read raises ``apb_psel`` at 2,381.1 ns. The window is 60 ns long, 12.2 ns after that event and 6.1 ns before that read. ``make idle-trace`` dumps the workload run at the core period of the design description and fails when a stream beat, a NoC handshake (AW, W or B) or an APB access falls inside that window. ``make idle-trace-fault`` gives it a window that holds an APB access, which must fail. The idle power of the grade is judged on its own layout by the sign-off power check (``make idle-power``).
 
 Resets
 ------
