@@ -44,7 +44,7 @@ module kvx_rate_switch_tb;
 
   initial begin
     model = new(OUTSTANDING);
-    watchdog_ns = 30000;
+    set_watchdog(30000.0, 37500);
     bring_up();
     measuring = 1;
     rate_switch_run(50);

@@ -16,14 +16,16 @@
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  real core_half_ns = 0.4444;
-  real net400_high_ns = 0.615;
-  real net400_low_ns = 0.616;
-  real net200_high_ns = 1.176;
-  real net200_low_ns = 1.177;
-  bit  mac_clocks_run = 1;
-  bit  scan_clock_runs = 1;
-  real watchdog_ns = 40000.0;
+  real    core_period_ns = 0.0;
+  real    net400_high_ns = 0.615;
+  real    net400_low_ns = 0.616;
+  real    net200_high_ns = 1.176;
+  real    net200_low_ns = 1.177;
+  real    pclk_period_ns = 4.0;
+  bit     mac_clocks_run = 1;
+  bit     scan_clock_runs = 1;
+  real    watchdog_ns = 40000.0;
+  longint watchdog_cycles = 50000;
 
   // port stream
   logic         net_rate_sel;
@@ -198,12 +200,21 @@
   );
 
   // clocks, each at its own phase
+  // The core period comes only from the command line, and a run without it fails once the model is built.
   initial begin
-    real period_ns;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8888;
-    core_half_ns = period_ns / 2.0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      fail("no core clock period given, +period_ns is required");
+      #0.05;
+      end_run();
+    end
+    $display("core period %0.4f ns", core_period_ns);
+
+    // A chunk reaches the write master about 16 core cycles and two MAC cycles after its last beat.
+    // The drain counts as run out once no more chunks are left than the port delivers in that time.
+    u_noc.backlog_limit = int'($ceil((16 * core_period_ns + 2 * (net400_high_ns + net400_low_ns)) /
+                                     port_chunk_ns()));
     forever begin
-      #(core_half_ns) core_clk = ~core_clk;
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
     end
   end
 
@@ -229,7 +240,7 @@
 
   initial begin
     #1.1;
-    forever #2.0 pclk = ~pclk;
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
 
   // a stopped scan_clk finishes its high phase and parks low
@@ -244,11 +255,13 @@
   always @(posedge core_clk) core_cycle++;
 
   // watchdog
+  // A run is stopped only once it has used both its time and its core cycles. Its steps wait partly on the
+  // core and partly on pclk and the port, so either budget alone would be too short at some core period.
   initial begin
     forever begin
       #1000;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
+      if ($realtime > watchdog_ns && core_cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog expired after %0.0f ns and %0d core cycles", watchdog_ns, watchdog_cycles));
         end_run();
       end
       if (errors >= 20) begin
@@ -272,6 +285,21 @@
   task automatic core_cycles(int count);
     repeat (count) @(negedge core_clk);
   endtask
+
+  function automatic void set_watchdog(real budget_ns, longint budget_cycles);
+    watchdog_ns = budget_ns;
+    watchdog_cycles = budget_cycles;
+  endfunction
+
+  // core cycles in a time set by pclk or the port, nearest whole cycle
+  function automatic int core_cycles_of(real time_ns);
+    return int'(time_ns / core_period_ns);
+  endfunction
+
+  // one chunk of five beats at 400G
+  function automatic real port_chunk_ns();
+    return 5.0 * (net400_high_ns + net400_low_ns);
+  endfunction
 
   // APB access helpers
 

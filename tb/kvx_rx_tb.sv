@@ -113,7 +113,7 @@ module kvx_rx_tb;
   initial begin
     #0.1;
     if (test_name == "rate_switch") begin
-      watchdog_ns = 30000;
+      set_watchdog(30000.0, 37500);
       bring_up();
       rate_switch_run(50);
       end_run();
@@ -169,7 +169,7 @@ module kvx_rx_tb;
     longint cycles;
     int figure;
     int waited;
-    watchdog_ns = 20000;
+    set_watchdog(20000.0, 25000);
     bring_up();
     for (int l = 0; l < 20; l++) open_layer(0, l, 8);
     ensure_translator();
@@ -230,9 +230,14 @@ module kvx_rx_tb;
     int full_rate;
     int slow_rate;
     longint slow_expected;
-    watchdog_ns = 20000;
-    net400_high_ns = 0.325;
-    net400_low_ns = 0.325;
+    set_watchdog(20000.0, 25000);
+
+    // The MAC clock runs at 0.6 of the core period, so five beats take three core cycles against the
+    // four in which the core writes a chunk, and the rate measured is the design's at any core period.
+    net400_high_ns = 0.3 * core_period_ns;
+    net400_low_ns = 0.3 * core_period_ns;
+    $display("port period %0.4f ns, a chunk every %0.2f core cycles", net400_high_ns + net400_low_ns,
+             port_chunk_ns() / core_period_ns);
     bring_up();
     first_block(520);
     for (int l = 0; l < 28; l++) open_layer(1, l, OUTSTANDING);
@@ -292,7 +297,7 @@ module kvx_rx_tb;
     logic [31:0] data;
     bit error;
     int accepted;
-    watchdog_ns = 20000;
+    set_watchdog(20000.0, 25000);
     bring_up();
     for (int l = 0; l < 6; l++) open_layer(0, l, 12);
     ensure_translator();
@@ -407,23 +412,25 @@ module kvx_rx_tb;
   task automatic test_reset_core();
     logic [31:0] data;
     bit error;
-    watchdog_ns = 80000;
+    set_watchdog(80000.0, 100000);
     bring_up();
 
-    // core resets swept across the start of a register read, which completes either way
-    for (int offset = -12; offset <= 4; offset++) begin
+    // core resets swept one core cycle at a time across the start of a register read, from three pclk
+    // cycles before it to one after, and the read completes either way
+    for (int step = -int'($floor(3 * pclk_period_ns / core_period_ns)); step <= core_cycles_of(pclk_period_ns);
+         step++) begin
       logic [8:0] index;
-      index = 9'(160 + offset);
+      index = 9'(160 + step);
       wait_core_running();
       apb_write(REG_XLAT_INDEX, 32'(index));
       @(negedge pclk);
       fork
         begin
-          #(12.0 + offset);
+          #(3 * pclk_period_ns + step * core_period_ns);
           core_reset_assert();
         end
         begin
-          #12.0;
+          #(3 * pclk_period_ns);
           apb_raw(0, REG_XLAT_INDEX, 0, data, error, 400, 1);
         end
       join
@@ -500,6 +507,33 @@ module kvx_rx_tb;
     #40;
     access_after_reset(1);
     restart_layers();
+
+    // a counter write that a core reset interrupts is refused, and the reset clears every counter
+    open_layer(1, 5, 8);
+    ensure_translator();
+    write_expect(1, 5, 8);
+    send_layer(1, 5);
+    wait_idle();
+    check_counters();
+    if (model.counter(0) == 0) fail("no chunk counted ahead of the interrupted counter write");
+    fork
+      apb_raw(1, REG_CNT_ACCEPTED, 32'hFFFF_FFFF, data, error);
+      begin
+        wait (u_apb.in_access);
+        #1;
+        core_reset_assert();
+      end
+    join
+    if (!error) fail("counter write interrupted by a core reset completed without PSLVERR");
+    #40;
+    access_after_reset(1);
+    check_counters();
+    open_layer(1, 6, 8);
+    ensure_translator();
+    write_expect(1, 6, 8);
+    send_layer(1, 6);
+    wait_idle();
+    check_counters();
 
     // a core reset while XFER_START waits for a write of its transfer
     wait_idle();
@@ -611,7 +645,7 @@ module kvx_rx_tb;
     bit error;
     longint beats;
     longint start_done;
-    watchdog_ns = 30000;
+    set_watchdog(30000.0, 37500);
     bring_up();
     first_block(900);
     for (int l = 0; l < 8; l++) open_layer(2, l, 16);
@@ -805,7 +839,7 @@ module kvx_rx_tb;
   endtask
 
   task automatic test_crc();
-    watchdog_ns = 30000;
+    set_watchdog(30000.0, 37500);
     bring_up();
     first_block(700);
     open_layer(3, 0, 20);
@@ -1043,7 +1077,7 @@ module kvx_rx_tb;
     int first_report;
     rtx_t net_planned[$];
     rtx_t core_planned[$];
-    watchdog_ns = 200000;
+    set_watchdog(200000.0, 250000);
     bring_up();
     resend_on_report = 0;
     first_block(600);
@@ -1111,7 +1145,7 @@ module kvx_rx_tb;
         core_planned.push_back(planned_report(RTX_WINDOW, 0, 15, seq + 1 + 64, seq + 1));
       end
     end
-    wait_idle(10 * layer_count[0][15]);
+    wait_idle(2 * core_cycles_of(layer_count[0][15] * port_chunk_ns()));
     check_planned_reports(first_report, net_planned, core_planned);
     check_window(0, 15);
     if (!model.event_seen[0][15]) fail("layer 15 did not complete after its in-order stream");
@@ -1136,7 +1170,7 @@ module kvx_rx_tb;
     longint start_done;
     bit start_finished;
     longint responses;
-    watchdog_ns = 150000;
+    set_watchdog(150000.0, 187500);
     bring_up();
     first_block(1000);
     open_layer(1, 0, 20);
@@ -1324,24 +1358,39 @@ module kvx_rx_tb;
   // Chunks of a layer wait behind held reports and then enter the tracker every four cycles,
   // while the layer's last response is released a cycle later on each pass. Each pass puts the
   // completion beside a different stage, and no chunk behind a dropped one may be written.
-  // Every late chunk is either written or counted as a duplicate.
+  // Every late chunk is either written or counted as a duplicate. A chunk beyond the window
+  // follows the third late chunk, and is either reported or dropped and counted as a duplicate.
+  // It can be reported only if the three before it were written, and once it is dropped no
+  // chunk behind it may be written.
   task automatic late_chunks_at_completion();
     int passes_dropping;
     int passes_writing;
+    int window_dropped;
+    int window_reported;
     passes_dropping = 0;
     passes_writing = 0;
+    window_dropped = 0;
+    window_reported = 0;
     for (int pass = 0; pass < 8; pass++) open_layer(0, 64 + pass, 11);
     ensure_translator();
     open_layer_at(0, 100, 8, 1020 * 256);
     for (int pass = 0; pass < 8; pass++) write_expect(0, 64 + pass, 1);
     set_noc(100, 100, 16, 16);
+    resend_on_report = 0;
     wait_idle();
     read_counts(counts_seen);
 
     for (int pass = 0; pass < 8; pass++) begin
       int layer;
       int counts [5];
+      int accepted;
+      int duplicates;
+      int reported;
+      bit window_sent_report;
+      rtx_t window_report;
+      string outcome;
       layer = 64 + pass;
+      window_report = planned_report(RTX_WINDOW, 0, layer, 4 + 64, 4);
       @(posedge core_clk);
       u_noc.b_hold = 1;
       send_chunk(0, layer, 0);
@@ -1352,7 +1401,10 @@ module kvx_rx_tb;
       @(posedge core_clk);
       u_sink.rtx_ready_percent = 0;
       for (int seq = 0; seq < 8; seq++) send_chunk(0, 100, seq);
-      for (int seq = 1; seq < 11; seq++) send_chunk(0, layer, seq);
+      for (int seq = 1; seq < 11; seq++) begin
+        send_chunk(0, layer, seq);
+        if (seq == 3) send_from_block(0, layer, 4 + 64, layer_first[0][layer] / 256);
+      end
       while (u_mac.busy()) @(negedge core_clk);
       core_cycles(60);
 
@@ -1366,26 +1418,52 @@ module kvx_rx_tb;
       core_cycles(200);
       model.resolve_optional();
       model.race[0][layer] = 0;
+
+      // The model reports the window chunk, since it decides on landing. A report that never came
+      // is taken as the drop of a chunk that met its layer's completion.
+      window_sent_report = 1;
+      foreach (model.core_reports[i]) begin
+        if (model.core_reports[i] == window_report) begin
+          model.core_reports.delete(i);
+          model.count_duplicate++;
+          window_sent_report = 0;
+          break;
+        end
+      end
       wait_idle();
       check_window(0, layer);
 
       // the eight lookup failures are reported, and the late chunks split between the two counts
       check_counters();
       read_counts(counts);
-      $display("pass %0d: %0d late chunks written, %0d dropped", pass, counts[0] - counts_seen[0] - 1,
-               counts[1] - counts_seen[1]);
-      if (counts[0] - counts_seen[0] + counts[1] - counts_seen[1] != 11 || counts[0] - counts_seen[0] < 1 ||
-          counts[2] - counts_seen[2] != 8) begin
-        fail($sformatf("pass %0d added %0d accepted, %0d duplicate and %0d reported for 11 chunks and 8 lookup failures",
-                       pass, counts[0] - counts_seen[0], counts[1] - counts_seen[1], counts[2] - counts_seen[2]));
+      accepted = counts[0] - counts_seen[0];
+      duplicates = counts[1] - counts_seen[1];
+      reported = counts[2] - counts_seen[2];
+      outcome = window_sent_report ? "reported" : "dropped";
+      $display("pass %0d: %0d late chunks written, %0d dropped, the chunk beyond the window %s", pass,
+               accepted - 1, duplicates, outcome);
+      if (accepted + duplicates != 11 + !window_sent_report || accepted < 1 || reported != 8 + window_sent_report) begin
+        fail($sformatf("pass %0d added %0d accepted, %0d duplicate and %0d reported for 12 chunks and 8 lookup failures",
+                       pass, accepted, duplicates, reported));
       end
-      if (counts[1] != counts_seen[1]) passes_dropping++;
-      if (counts[0] - counts_seen[0] > 1) passes_writing++;
+      if (window_sent_report && accepted - 1 < 3) begin
+        fail($sformatf("pass %0d reported the chunk beyond the window after a late chunk ahead of it was dropped", pass));
+      end
+      if (!window_sent_report && accepted - 1 > 3) begin
+        fail($sformatf("pass %0d wrote a late chunk behind the dropped chunk beyond the window", pass));
+      end
+      if (duplicates > 0) passes_dropping++;
+      if (accepted > 1) passes_writing++;
+      if (window_sent_report) window_reported++;
+      else window_dropped++;
       counts_seen = counts;
     end
     close_layer(0, 100);
+    resend_on_report = 1;
     $display("late chunks: %0d passes with drops, %0d with late writes", passes_dropping, passes_writing);
+    $display("chunk beyond the window: reported in %0d passes, dropped in %0d", window_reported, window_dropped);
     if (passes_dropping == 0) fail("no pass dropped a late chunk, so the duplicate count of a completion went untested");
+    if (window_dropped == 0) fail("no pass dropped the chunk beyond the window, so a report cut by a completion went untested");
   endtask
 
   // Admission stands still while a start waits for a response of its own transfer, so chunks
@@ -1500,7 +1578,8 @@ module kvx_rx_tb;
   task automatic test_noc();
     int held_last;
     int waited;
-    watchdog_ns = 40000;
+    int fill_cycles;
+    set_watchdog(40000.0, 50000);
     held_last = 6 + OUTSTANDING / 16;
     bring_up();
     first_block(800);
@@ -1546,9 +1625,10 @@ module kvx_rx_tb;
     wait_idle();
     paired_allocations(held_last - 5);
 
-    // The port fills the table in about 7 x OUTSTANDING cycles, so longer latencies keep it full
-    // and every entry is taken again.
-    set_noc(100, 100, 8 * OUTSTANDING, 12 * OUTSTANDING);
+    // Latencies longer than the time in which the port fills the table keep it full, so every entry is
+    // taken again. That time is counted in core cycles from the port's own period.
+    fill_cycles = core_cycles_of(OUTSTANDING * port_chunk_ns());
+    set_noc(100, 100, fill_cycles + fill_cycles / 5, fill_cycles + 7 * fill_cycles / 10);
     for (int l = held_last + 2; l <= held_last + 1 + OUTSTANDING / 8; l++) send_layer(0, l);
     wait_idle();
 
@@ -1631,7 +1711,7 @@ module kvx_rx_tb;
 
   task automatic test_readiness();
     logic [10:0] script[$];
-    watchdog_ns = 80000;
+    set_watchdog(80000.0, 100000);
     bring_up();
     first_block(510);
     open_layer(0, 20, 3);
@@ -1743,10 +1823,13 @@ module kvx_rx_tb;
 
   // Two updates of one readiness word a few cycles apart, with nothing else in flight. An
   // EXPECT write and a response one cycle apart are the case that must wait for the older
-  // write, and its cycle is only known within a few, so the offset is swept widely.
+  // write, and its cycle is only known within a few, so the offset is swept widely. The
+  // write reaches the core about three pclk cycles after its access starts, and the sweep
+  // runs to ten, with at most 64 offsets for the 128 layers of transfer 3.
   task automatic readiness_races();
     int offsets;
-    offsets = 48;
+    offsets = core_cycles_of(10 * pclk_period_ns);
+    if (offsets > 64) offsets = 64;
     first_block(514);
     for (int gap = 0; gap < 9; gap++) begin
       open_layer(1, gap, 2);
@@ -1889,12 +1972,17 @@ module kvx_rx_tb;
     endcase
   endfunction
 
-  // Each clear is made while the counter's events wait at a port. The port is opened from about
-  // 13 core cycles before PSEL to 13 after it, one cycle later at each clear, so that some count
-  // pulse falls in the core cycle of the clear.
+  // Each clear is made while the counter's events wait at a port. The port is opened from 14 core
+  // cycles before PSEL to 13 after it, one cycle later at each clear, so that some count pulse falls
+  // in the core cycle of the clear. PSEL rises three pclk cycles into the step. Each step starts
+  // with the block idle, since at a long core period a batch is still draining when the next one
+  // would be held, and the landing buffer would fill.
   task automatic clears_meeting_counts(int index);
     logic [31:0] data;
+    int psel_cycles;
+    psel_cycles = core_cycles_of(3 * pclk_period_ns);
     for (int step = 0; step < 28; step++) begin
+      wait_idle();
       hold_count(index, 1);
       send_counted(index, step);
       while (u_mac.busy()) @(negedge core_clk);
@@ -1906,7 +1994,7 @@ module kvx_rx_tb;
           clear_counter(index);
         end
         begin
-          core_cycles(step);
+          core_cycles(psel_cycles - 14 + step);
           hold_count(index, 0);
         end
       join
@@ -1924,7 +2012,7 @@ module kvx_rx_tb;
     logic [31:0] entry0;
     logic [31:0] entry1;
     longint start_done;
-    watchdog_ns = 80000;
+    set_watchdog(80000.0, 100000);
     bring_up();
 
     // access rights, and the revision that names the duplicate count in force

@@ -1,4 +1,4 @@
-// behavioural views of the kit cells that the RTL instantiates, for the cover build
+// behavioural views of the kit cells that the RTL instantiates, for the cover build and the parser proof
 
 module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
   logic open_latch;
