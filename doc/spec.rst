@@ -1305,11 +1305,11 @@ The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, 
    * - ``workload``
      - Sustained 400G traffic at the specified clock periods. The landing buffer is filled with the NoC stalled and released with a write latency of ``4 x OUTSTANDING - 2`` cycles while the port keeps sending. Prints ``FIGURE noc_beats_per_kcycle N`` (W beats per thousand core cycles from the release until the buffer first runs empty, at least 990) and ``FIGURE event_latency_cycles N`` (worst cycles from a layer's last write response to its event with no competing update, at most 6). Its activity gives the power figures.
    * - ``throughput``
-     - The port runs faster than 400G, so the buffer never empties. Its net clock period follows the core period so that five net cycles stay well under four core cycles, and the run prints the port period that it used. A fixed port period of 0.65 ns would give a chunk every 3.25 ns, slower than the 3.2 ns in which the core drains one at 800 ps, and the run would measure the port. At a latency ``L`` beyond the bound the W stream repeats every ``L + 2`` cycles, so the rate is counted over a whole number of such periods, the fewest that span ``8 x 4 x OUTSTANDING`` cycles, starting two periods after the latency is set. At ``4 x OUTSTANDING - 2`` the rate is at least 990 per thousand. At ``4 x OUTSTANDING + 16`` (the computed drop) the count is exactly ``4 x OUTSTANDING`` beats per period, and every entry is taken again exactly ``L + 2`` cycles after its previous AW. The outstanding table wraps in both windows.
+     - The port runs faster than 400G, so the buffer never empties. Its net clock runs at 0.6 of the core period, so five net cycles take three core cycles against the four in which the core drains a chunk, and the run prints the port period that it used. A fixed port period of 0.65 ns would give a chunk every 3.25 ns, slower than the 3.2 ns in which the core drains one at 800 ps, and the run would measure the port. At a latency ``L`` beyond the bound the W stream repeats every ``L + 2`` cycles, so the rate is counted over a whole number of such periods, the fewest that span ``8 x 4 x OUTSTANDING`` cycles, starting two periods after the latency is set. At ``4 x OUTSTANDING - 2`` the rate is at least 990 per thousand. At ``4 x OUTSTANDING + 16`` (the computed drop) the count is exactly ``4 x OUTSTANDING`` beats per period, and every entry is taken again exactly ``L + 2`` cycles after its previous AW. The outstanding table wraps in both windows.
    * - ``reset_net``
      - Net reset alone in mid-chunk and with five chunks landed. Landed chunks are kept, ``rx_credit_init`` is high during the reset, the transport drops the partial chunk, credits match the free slots, and a chunk starts in the first cycle after the reset.
    * - ``reset_core``
-     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified. These accesses include counter writes.
+     - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified. These accesses include counter writes, and one counter write is cut by a core reset 1 ns after its enable phase: it ends with PSLVERR, every counter then reads zero, and later counts are exact.
    * - ``reset_apb``
      - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
    * - ``crc``
@@ -1317,7 +1317,7 @@ The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, 
    * - ``window``
      - Reordering within the window, duplicates behind the base and with their bit set, window overflow reported with the chunk's own sequence and the base, base advance across the wrap of the arrival map, and an in-order stream on one page. A page of 16,512 chunks sent in order is reported beyond its window each time its base reaches a power of two from 128 to 16,384, and the eight reports are compared with a planned list.
    * - ``slots``
-     - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness. From release 1.4.1 a late-chunk step sends a chunk of the other generation, a chunk of a done layer and a chunk that meets its layer's completion, beside a reported drop and an accepted chunk, and checks ``CNT_ACCEPTED`` and ``CNT_DUPLICATE`` against the model once the free outcome is resolved.
+     - Slot conflicts, transfers of more than 32 layers with slot reuse, late copies after a layer completes and after its slot is reused, transfer ID reuse with stale chunks, and ``XFER_START`` while chunks of the transfer are between acceptance and readiness. From release 1.4.1 a late-chunk step sends a chunk of the other generation, a chunk of a done layer and a chunk that meets its layer's completion, beside a reported drop and an accepted chunk, and checks ``CNT_ACCEPTED`` and ``CNT_DUPLICATE`` against the model once the free outcome is resolved. A chunk beyond its window (sequence 68 at base 4) follows the third late chunk, so that it can be in the tracker when its layer completes: it is then dropped without a report and counted, with every later chunk of the layer, and otherwise reported with ``WINDOW``.
    * - ``noc``
      - AW, W and B stalls, responses in any order, SLVERR and DECERR in mid-layer, and W beats ahead of their AW. The table is filled with responses held, AW handshakes come on consecutive cycles across the table, and every ID from 0 to ``OUTSTANDING - 1`` is reused and answered out of order.
    * - ``readiness``

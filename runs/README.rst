@@ -325,5 +325,16 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - not run
      - 11,299 (synthesis)
      - speed_grade_placement.rst
+   * - 1.25 GHz grade, testbench at any core period
+     - a66e933
+     - lock, design, bench, coverage and mutants at 800 ps, bench at 888.8 ps
+     - not synthesized
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - speed_grade_bench.rst
 
 ``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.
