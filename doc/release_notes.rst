@@ -12,7 +12,11 @@ The sources now hold the following.
 - The sign-off level ``kvx_rx_fast`` (``signoff/kvx_rx_fast.toml``, with the idle variant ``kvx_rx_fast_idle``), whose locked limits are those of ``kvx_rx`` with ``core_clk`` at 0.800 ns and 24 ps of setup uncertainty. The limits of ``kvx_rx`` are kept unchanged for release 1.4.1.
 - Constraints in which every figure that follows the core period comes from one variable, ``core_period``: the core setup uncertainty, the east and north port delays, the crossing bounds of the core domain and the bounds on the reset inputs, now 800 ps.
 
-The testbench changes come next, and the testbench is then frozen before any timing work. The throughput run's port clock is to follow the core period and the run to print it, every own bench and make target is to take the core period from the design description and print it, and the idle window of the grade is to be taken from the 800 ps workload run's log and checked on its trace (``make idle-trace``). The bound of 990 beats per thousand cycles stays. The budgets that the layout must meet are derived in the specification, sections Timing and Area budget.
+- The testbench at any core period. The throughput run's port clock runs at 0.6 of the core period and the run prints it. Every run, own bench and make target takes the core period from the design description and prints it. Waits that follow the port or ``pclk`` are counted from those clocks. The slots run sends a chunk beyond its window that can meet its layer's completion, and the reset_core run cuts a counter write with a core reset. The bench passes at 800 and 888.8 ps with 1000 beats per thousand cycles and an event latency of 5 cycles, and it is frozen from here on, before any timing work.
+- The idle window of the grade, 2,315 to 2,375 ns, taken from the 800 ps workload run and checked on its port trace (``make idle-trace``).
+- SLVT for logic cells in synthesis and layout, at most 32% of cells.
+
+The first placement at 800 ps, taken to the first clock tree and global route, fails no path in any mode, and its starting utilization is 51.87% of the 53% budget. Core insertion at the first tree is 373.4 ps against 350 ps. The run records of the grade's bench and first placement give the figures. The budgets that the layout must meet are derived in the specification, sections Timing and Area budget.
 
 Release 1.4.1
 -------------
