@@ -172,6 +172,11 @@ At 800 ps release 1.4.1's idle window (2,380 to 2,455 ns) holds the closing regi
 
 The window is 60 ns, against 75 ns at 888.8 ps, because the whole gap at 800 ps is 78.3 ns. A missing, empty, truncated or unparsable dump, a missing port, a window outside the trace and a core period more than 1% from the given one each fail the check. The same dump from a Verilator build gave the same event times. Both targets take about 2 s. The idle power of the grade is judged on its own layout by ``make idle-power``, which was not run.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of 4f5efb2 with an empty HOME passed 18 of 18 steps in 1,033 s: documents, ``mutants`` at 800 ps (lock, design, bench, coverage and mutants, 5 passed), the RTL base check and its bad input, the idle window check and its bad input, the flow through placement at 800 ps, the size check and its bad input, the Vt mix of the synthesis, equivalence and its bad input, early sign-off, the floorplan check and its bad placement, the constraint check and its bad constraints, and the own checks on the placed netlist. The placed DEF was the same byte for byte as the development build's (MD5 b407c79c).
+
 Not run
 -------
 

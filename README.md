@@ -25,10 +25,10 @@ The picture is the first placement of the 1.25 GHz grade (commit d787978), drawn
 | Starting utilization | at most 53% of the core | 51.87% | `make check-floorplan` |
 | Setup at SS, placement / global route | slack of at least 0 | +23.0 / +9.4 ps core, +77.1 / +59.7 ps net400 (M400); nothing fails in any mode | `make path-classes` |
 | Vt mix | SLVT at most 32% of cells | 7.32% at synthesis, 4.74% at placement, 2.22% at global route | `make vt-mix-synth`, `make vt-mix` |
-| Insertion at the first tree | core at most 350 ps | **373.4 ps** (not met at the first tree; the routed tree is not built yet) | `make clock-figures-cts` |
+| Insertion at the first tree | core at most 350 ps | **373.4 ps** (not met at the first tree, listed in `signoff/pending`; the routed tree is not built yet) | `make clock-figures-cts` |
 | Hold buffers | none | 6,402 after the tree and 1,450 at global route | flow logs |
 
-The layout figures come from commit d787978 and are recorded in `runs/speed_grade_placement.rst`, with every path class, the port paths that the port budgets name, three Vt lists compared and a proposed change for each class. The bench figures come from commit a66e933 and are recorded in `runs/speed_grade_bench.rst`.
+The layout figures come from commit d787978 and are recorded in `runs/speed_grade_placement.rst`, with every path class, the port paths that the port budgets name, three Vt lists compared and a proposed change for each class. The bench figures come from commit a66e933 and are recorded in `runs/speed_grade_bench.rst`. CI (`.ci/run`) in a fresh clone of 4f5efb2 with an empty HOME passed 18 of 18 steps in 1,033 s, and its placement equals the one above byte for byte.
 
 Open: every sign-off group from the routed layout on (routing, extraction, slack at SS and FF, clocks, power, IR, DRC, LVS, views), the idle power on the grade's layout, core insertion at the first tree, and the gate-level bench at 800 ps. The parser's mutant (bit 1 of `open_chunks + header`) still survives: it can act only in the first cycle of a core reset during a rate switch, when the reset already holds the port, so no bench step can see it (`make formal`). Not checked: bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the drop of a pattern with every gate open; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
