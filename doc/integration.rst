@@ -22,11 +22,11 @@ Clocks
    * - ``net400_clk``
      - port MAC
      - 812.5 MHz
-     - whenever the port is enabled, in either port speed
+     - during every chunk and the two cycles after its last beat, and during every rate switch and net reset. Both may stop between chunks, and the credits of slots freed meanwhile are returned once they run again.
    * - ``net200_clk``
      - port MAC
      - 425 MHz
-     - whenever the port is enabled, in either port speed
+     - during every chunk and the two cycles after its last beat, and during every rate switch and net reset. Both may stop between chunks, and the credits of slots freed meanwhile are returned once they run again.
    * - ``pclk``
      - APB fabric
      - 250 MHz
@@ -85,7 +85,7 @@ Port MAC
 Credits
 ~~~~~~~
 
-The transport sends a chunk only while it holds a credit, and every chunk uses one. Each ``rx_credit`` pulse returns one. While ``rx_credit_init`` is high, the transport clears its credit count, drops the rest of any partial chunk, and sends a header as its next beat. The block raises ``rx_credit_init`` during a net reset, and during a core reset until the net side has reset its pointers. After either, the block returns one credit for every free slot. No register of the block records a net reset, so the transport, which sees ``rx_credit_init``, must tell software about it to start the resend described under Reports.
+The transport sends a chunk only while it holds a credit, and every chunk uses one. For the credit count a chunk ends at ``rx_tlast``, whatever its length. Each ``rx_credit`` pulse returns one. While ``rx_credit_init`` is high, the transport clears its credit count, drops the rest of any partial chunk, and sends a header as its next beat. The block raises ``rx_credit_init`` during a net reset, and during a core reset until the net side has reset its pointers. After either, the block returns one credit for every free slot. No register of the block records a net reset, so the transport, which sees ``rx_credit_init``, must tell software about it to start the resend described under Reports.
 
 Port speed
 ~~~~~~~~~~
@@ -111,7 +111,7 @@ The agent that receives ``rtx_`` reports asks the sender for the chunks that wer
    * - ``LOOKUP``
      - The chunk, once software has loaded its translator entry.
    * - ``HEADER_CRC``, ``LENGTH``, or a net reset
-     - The report names no layer, and a net reset drops the chunk being received without a report. Software reads the window of every unfinished layer as described below and has the sender resend each from its base.
+     - The report names no layer, and a net reset drops, without a report, the chunk being received and any chunk whose last beat is taken after the pin falls. Software reads the window of every unfinished layer as described below and has the sender resend each from its base.
    * - Core reset
      - Every unfinished transfer, from the start, after software has loaded the block again.
 
@@ -145,7 +145,7 @@ Each accepted chunk is one AXI4 write burst of four 64-byte beats (``noc_awlen``
 
 ``noc_awid`` is the index of an outstanding entry, 0 to 63, and is unique among the writes in flight. The NoC must track these 64 IDs. The NoC may return responses in any order, with ``noc_bid`` equal to the write's ``noc_awid``. OKAY and EXOKAY commit the chunk. SLVERR and DECERR also commit it and set the layer's error flag, and the block does not retry the write.
 
-Full rate, one W beat every core cycle (80 GB/s at 1.25 GHz, 72 GB/s for release 1.4.1), holds while the latency from AW handshake to B handshake is at most ``4 x OUTSTANDING - 2`` core cycles. At 64 entries this is 254 cycles, 203.2 ns at 1.25 GHz and 226 ns for release 1.4.1. ``noc_bready`` falls only when the readiness queue is full, which happens when layer events are not taken.
+Full rate, one W beat every core cycle (80 GB/s at 1.25 GHz, 72 GB/s for release 1.4.1), holds while the latency from AW handshake to B handshake is at most ``4 x OUTSTANDING - 2`` core cycles. At 64 entries this is 254 cycles, 203.2 ns at 1.25 GHz and 226 ns for release 1.4.1. ``noc_bready`` falls only when the readiness queue is full, which happens when layer events are not taken, while write responses to different readiness words (a word holds layers ``2k`` and ``2k+1`` of one transfer) come faster than one every two core cycles, and while ``XFER_START`` clears the readiness entries of its transfer.
 
 Decode scheduler
 ----------------

@@ -265,9 +265,9 @@ Other header bits are ignored, but bits 63:0 are covered by the header CRC. Both
 Port stream rules
 -----------------
 
-The transport sends a chunk only while it holds a credit, and each chunk uses one. After reset the block returns one ``rx_credit`` pulse for every free landing slot (32 after a core reset), at most one a cycle, and afterwards one for every slot that is freed. A slot is freed when its chunk has been written to the NoC, or has been dropped by the core side, or at once when the parser drops the chunk.
+The transport sends a chunk only while it holds a credit, and each chunk uses one. For the credit count a chunk ends at ``rx_tlast``, whatever its length. After reset the block returns one ``rx_credit`` pulse for every free landing slot (32 after a core reset), at most one a cycle, and afterwards one for every slot that is freed. A slot is freed when its chunk has been written to the NoC, or has been dropped by the core side, or at once when the parser drops the chunk.
 
-The parser checks each chunk as it arrives:
+The parser checks each chunk as it arrives. The first row that matches decides.
 
 .. list-table:: Net-side drops
    :header-rows: 1
@@ -391,6 +391,8 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
      - WC
      - Write responses with SLVERR or DECERR
 
+Bits outside a register's fields read 0 and are ignored on a write. ``XLAT_INDEX``, ``XLAT_ENTRY0``, ``XLAT_ENTRY1`` and ``WINDOW_SELECT`` read 0 after a core reset.
+
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
 
@@ -399,7 +401,7 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
      - Value
    * - 0
      - Core domain in reset
-     - 1 while the core domain is in reset
+     - 1 while the core domain is in reset. It follows ``core_rst_n`` through a ``pclk`` synchronizer, so it reads 1 from at most three ``pclk`` cycles after the pin falls until four to five ``pclk`` cycles after it rises.
    * - 7:4
      - Revision
      - 0 up to release 1.4, 1 from release 1.4.1
@@ -424,7 +426,7 @@ Addresses are byte offsets. A write to a read-only register, a read of a write-o
 
 In no release does ``CNT_DUPLICATE`` count an accepted chunk or a chunk reported on ``rtx_``.
 
-Counters are 32 bits and wrap. The core reset clears all five, and a write to a counter clears that counter alone. The write completes without PSLVERR once the clear has taken effect. An event whose count reaches the counter in the core cycle of the clear is counted after the clear, so the counter then holds 1 and no event is lost. That cycle lies behind the synchronizer of the APB crossing and cannot be seen at the ports, where the outcome is the one given in the section Requests that meet. A counter write while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect, as for every core-domain register.
+Counters are 32 bits and wrap. A read returns the count of one core cycle during the access, and an event is counted two core cycles after its handshake on ``evt_``, ``rtx_`` or the B channel. The core reset clears all five, and a write to a counter clears that counter alone. The write completes without PSLVERR once the clear has taken effect. An event whose count reaches the counter in the core cycle of the clear is counted after the clear, so the counter then holds 1 and no event is lost. That cycle lies behind the synchronizer of the APB crossing and cannot be seen at the ports, where the outcome is the one given in the section Requests that meet. A counter write while the core domain is in reset, or that a core reset interrupts, completes with PSLVERR and no effect, as for every core-domain register.
 
 Note that releases 1.0 to 1.2 have no write access to the counters and answer a write to one of them with PSLVERR and no effect. The clear is available from release 1.3 on.
 
@@ -484,6 +486,9 @@ Requests that meet
    * - Window status
      - ``WINDOW_STATUS`` read and chunks of the selected page
      - The read returns the state of one cycle during the access.
+   * - Report port
+     - Reports of the parser and of the core side
+     - Each source's reports leave on ``rtx_`` in the order in which their chunks arrived. The order between the two sources is free.
    * - Statistics counter
      - A write to the counter and the events that it counts
      - After the write the counter holds at least the events that completed after ``apb_pready`` of the write, and at most those that completed after its ``apb_psel`` rose.
@@ -500,7 +505,7 @@ Resets
    * - Reset
      - Effect
    * - ``net_rst_n`` alone
-     - Drops the chunk being received. Landed chunks are kept. ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high while it lasts. While it lasts the rate mux follows ``net_rate_sel`` directly, and the parser leaves reset at that rate. Afterwards one credit is returned for every free slot.
+     - Drops, without a report, the chunk being received and any chunk whose last beat is taken after the pin falls. Landed chunks are kept. ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high while it lasts. While it lasts the rate mux follows ``net_rate_sel`` directly, and the parser leaves reset at that rate. Afterwards one credit is returned for every free slot.
    * - ``core_rst_n``
      - Clears the tracker, translator valid flags (by a sweep of 256 cycles after the reset, during which landed chunks and translator loads wait), generations, done bits, readiness, the outstanding table, counters and both sides of the landing buffer and report FIFO. Holds the port stream as a net reset does until the net side has reset its pointers, which needs the net clock. If the MAC clocks are stopped, the core side treats the landing buffer and the report FIFO as empty until the net side has reset its pointers on its own clock. No NoC write is in flight across it.
    * - ``preset_n`` alone

@@ -98,7 +98,7 @@ Write master and outstanding table
 
 The write master allocates an outstanding entry for each accepted chunk, records the chunk's transfer and layer in it, and issues the AW with the entry index as ``noc_awid``. The four W beats are read from the landing rows of the slot in consecutive cycles. Read enable and row come from registers, the read data is registered, and the beat leaves from the W output register. ``noc_wvalid`` never waits for ``noc_awready``. A write response is matched to its entry by ``noc_bid``, frees the entry and counts the chunk in readiness. A response with SLVERR or DECERR still commits the chunk and sets the layer's error flag.
 
-The number of entries is the parameter ``OUTSTANDING`` (64 planned, 32 to 128 accepted). A new write takes the lowest free entry. That index is kept in a register, so that ``noc_awready`` need not wait for a search of the table. In each cycle two next values are computed from registers. Without an allocation, the lowest free entry is the smaller of the held index and the entry that a write response frees in that cycle. With an allocation, it is the smaller of the next free entry above the held index and the freed entry. The AW handshake selects one of the two. A response frees its entry in time for an allocation in the same cycle, so an entry is busy for exactly the write latency plus two cycles.
+The number of entries is the parameter ``OUTSTANDING`` (64 planned, 32 to 128 accepted). A new write takes the lowest entry free at the start of its cycle, or, if none is, the entry that a write response frees in that cycle. The lowest free index is kept in a register, so that ``noc_awready`` need not wait for a search of the table. In each cycle two next values are computed from registers. Without an allocation, the lowest free entry is the smaller of the held index and the entry that a write response frees in that cycle. With an allocation, it is the smaller of the next free entry above the held index and the freed entry. The AW handshake selects one of the two. A response frees its entry in time for an allocation in the same cycle when no other entry is free, so with the B handshake at core clock edge n a write with that ID can be presented after edge n+1, and in a full table an entry is busy for exactly the write latency plus two cycles. While another entry is free, the write presented after edge n+1 takes that entry, even a higher one, and the freed entry counts as free from the write presented after edge n+2.
 
 The response's ID is registered both as an index and as a one-hot select of the table. The lookup of the entry's transfer and layer is an AND-OR over the one-hot select, because the lookup shares its cycle with the readiness macro address and the merge compare, and a binary index would drive the selects of all 64 entries.
 
@@ -708,7 +708,7 @@ Resets
 Each domain has a reset input (``core_rst_n``, ``net_rst_n``, ``preset_n``). Each is asserted asynchronously at its synchronizer and released on the domain's clock. The synchronizer's output then passes two further plain flops, and the domain's functional synchronous reset comes from the last of them. Reset assertion and release are then both timed paths. Because ASAP7's scan flops have no asynchronous reset, the functional flops have synchronous resets, and a domain is reset only while its clock runs. The core reset is also synchronized into the net and APB domains.
 
 Net reset alone
-  The parser drops the chunk being received and keeps the landed chunks, because the landing and report FIFO pointers are reset by the core reset only. While the reset lasts, ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high. The port transport then clears its credit count and drops the rest of a partial chunk, and its next beat is a header. While the net reset is asserted the rate mux follows ``net_rate_sel`` directly, so the parser leaves reset on the clock that the MAC requests, and then returns one credit for each free slot.
+  The parser drops, without a report, the chunk being received and any chunk whose last beat is taken after the pin falls, and keeps the landed chunks, because the landing and report FIFO pointers are reset by the core reset only. While the reset lasts, ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high. The port transport then clears its credit count and drops the rest of a partial chunk, and its next beat is a header. While the net reset is asserted the rate mux follows ``net_rate_sel`` directly, so the parser leaves reset on the clock that the MAC requests, and then returns one credit for each free slot.
 
 Core reset
   The core reset clears the tracker, the translator valid flags, generations and done bits, readiness, the outstanding table, the counters, and both sides of the landing buffer and the report FIFO. The net side sees it through a synchronizer on the net clock and holds the stream as in a net reset until it has reset its pointers. The core reset is shared with the NoC interface, so no write is in flight across it. The net side needs a running net clock to reset its pointers, and the MAC clocks may be stopped during a core reset. The net side therefore keeps a "pointers reset" flag. The core reset clears it asynchronously, through the first stages of the net-side synchronizer, and the net side sets it on its clock once its pointers are reset. The core side synchronizes the flag and treats both the landing buffer and the report FIFO as empty until it sees the flag set. Stale pointers from the net side are thus not taken for landed chunks or reports.
