@@ -424,27 +424,41 @@ idle-trace-fault: $(IDLE_TRACE)
 # model, the memory models and the protocol models must equal that release's files with its patch applied in a
 # scratch copy, and nothing else may differ there. The bench files are left out, because the faster grade changed
 # their clocks and added steps. The copy of this tree holds its tracked files as they stand in the work tree.
+# The rate-switch repair of the parser is the one stated difference: its patch, written by rtl-base-patch, is
+# applied to the copy as well.
 KVX_RELEASE_1.4.1 := a661d56
 KVX_BASE := build/rtl_base
 KVX_BASE_TREES := rtl macros model tb/kvx_model_pkg.sv
+KVX_BASE_REPAIR := tests/cases/rate_switch_repair.patch
 
 # a folder against the patched base, with its verdict: folder
 define kvx_base_compare
 	{ diff -r $(KVX_BASE)/base $(1) > $(1).diff; status=$$?; head -20 $(1).diff; \
-		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.4.1)'s with its patch"; \
+		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.4.1)'s with its patch and the stated repair"; \
 		else echo "RTL BASE FAIL: $$(grep -c '^diff \|^Only in ' $(1).diff) files differ"; fi; test $$status -eq 0; }
 endef
 
-.PHONY: rtl-base rtl-base-fault
-rtl-base:
+.PHONY: rtl-base rtl-base-fault rtl-base-patch kvx-base-release
+# the patched release without the repair, in $(KVX_BASE)/release
+kvx-base-release:
 	rm -rf $(KVX_BASE)
 	mkdir -p $(KVX_BASE)/release $(KVX_BASE)/base $(KVX_BASE)/current
 	git archive $(KVX_RELEASE_1.4.1) rtl tb macros model | tar -x -C $(KVX_BASE)/release
 	git show $(KVX_RELEASE_1.4.1):eco/duplicate_drops.patch > $(KVX_BASE)/duplicate_drops.patch
 	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/release < $(KVX_BASE)/duplicate_drops.patch
+
+rtl-base: kvx-base-release
+	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/release < $(KVX_BASE_REPAIR)
+	@echo "stated difference: $$(grep -c '^+++ ' $(KVX_BASE_REPAIR)) file, $$(grep '^+++ ' $(KVX_BASE_REPAIR) | cut -c7-) (rate-switch repair)"
 	cd $(KVX_BASE)/release && cp -r --parents $(KVX_BASE_TREES) ../base
 	git ls-files -z $(KVX_BASE_TREES) | xargs -0 cp --parents -t $(KVX_BASE)/current
 	$(call kvx_base_compare,$(KVX_BASE)/current)
+
+# writes the repair's patch from the parser as it stands
+rtl-base-patch: kvx-base-release
+	{ echo "rate-switch repair of the parser against release 1.4.1, written by make rtl-base-patch"; \
+		cd $(KVX_BASE)/release && diff -u --label a/rtl/kvx_parser.sv --label b/rtl/kvx_parser.sv \
+		rtl/kvx_parser.sv $(CURDIR)/rtl/kvx_parser.sv; test $$? -eq 1; } > $(KVX_BASE_REPAIR)
 
 # the copy with the clear taken out of one counter bank's gate enable
 rtl-base-fault: rtl-base

@@ -101,7 +101,7 @@ Ports
    * - ``rx_rate_ack``
      - out
      - 1
-     - Port speed in effect, 1 for 400G.
+     - Port speed in effect, 1 for 400G. During a rate switch it names the new speed (section Rate switch).
 
 .. list-table:: NoC write (core domain, east edge)
    :header-rows: 1
@@ -281,12 +281,16 @@ The parser checks each chunk as it arrives. The first row that matches decides.
    * - Payload CRC fails under a good header
      - Dropped, reported with ``PAYLOAD_CRC`` and the header's transfer, layer and sequence.
 
-``rx_tready`` is low while the net side or the core side is in reset, during the two-cycle hold of a rate switch, while no landing slot is free, and while the report FIFO can't take a report.
+``rx_tready`` is low while the net side or the core side is in reset, during a rate switch, while no landing slot is free, and while the report FIFO can't take a report.
 
 Rate switch
 -----------
 
-The MAC may change ``net_rate_sel`` at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. A chunk already started is finished at the old rate and on the old clock. The parser synchronizes ``net_rate_sel`` on the running net clock, waits for the end of any chunk in progress, holds ``rx_tready`` and ``rx_credit`` low for two cycles, and then switches the clock mux. Credits that fall due during the switch are returned once the new clock has run two cycles, and ``rx_rate_ack`` then takes the new value. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
+The MAC may change ``net_rate_sel`` at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock, also if ``net_rate_sel`` changes before the chunk ends.
+
+``rx_rate_ack`` changes only right after a rising edge of the net clock at which ``rx_tvalid`` is low and no chunk is open. A header raised before that edge was raised at the old rate and is taken at the old rate, also if it waits for ``rx_tready`` while no landing slot is free or the report FIFO is full. A header raised after the edge was raised at the new rate and waits, with ``rx_tready`` low, until the block runs at the new rate.
+
+The parser synchronizes ``net_rate_sel`` on the running net clock. While the synchronized value differs from ``rx_rate_ack``, the parser goes on taking chunks at the present rate. At the first rising edge at which no chunk is being received or decided and ``rx_tvalid`` is low, it changes ``rx_rate_ack`` to the synchronized value and lowers ``rx_tready`` and ``rx_credit``. Two cycles later it passes the new rate to the clock mux. Once the new clock has run two cycles, ``rx_tready`` and ``rx_credit`` follow their usual rules again, and the credits that fell due during the switch are returned. The rate of a switch is fixed when ``rx_rate_ack`` changes. If ``net_rate_sel`` differs from it again by the end of the switch, another switch follows in the same way. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
 
 Admission
 ---------

@@ -302,10 +302,13 @@ Rate switch
 
 The port speed is switched from inside the net domain.
 
-#. The MAC changes ``net_rate_sel`` between chunks. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``. The rule applies to header beats only. A chunk already started is finished at the old rate and on the old clock.
-#. The parser synchronizes ``net_rate_sel`` on the running net clock and waits for the end of any chunk in progress.
-#. It holds ``rx_tready`` and ``rx_credit`` low for two cycles and then passes the new select to the rate mux.
-#. Once the mux reports the new clock in effect and that clock has run two cycles, the parser returns the credits that fell due during the switch, and ``rx_rate_ack`` takes the new value.
+#. The MAC may change ``net_rate_sel`` at any time, as the Interface document, section Rate switch, allows. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock.
+#. The parser synchronizes ``net_rate_sel`` on the running net clock. While the synchronized value differs from ``rx_rate_ack``, chunks are still taken at the present rate, a header that waits on ``rx_tready`` among them.
+#. The switch starts at a rising edge at which no chunk is being received (beat count zero) or decided (open chunks zero) and ``rx_tvalid`` is low. At that edge ``rx_rate_ack`` takes the new rate, which is fixed from then on, and ``rx_tready`` and ``rx_credit`` go low.
+#. After two more cycles of the old clock the parser passes the new rate to the rate mux.
+#. Once the mux reports the new clock in effect and that clock has run two cycles, ``rx_tready`` and ``rx_credit`` follow their usual rules again and the credits that fell due during the switch are returned. If the synchronized select differs from ``rx_rate_ack`` again, the next switch starts as in step 3.
+
+The parser cannot tell on which MAC clock a waiting header was raised, and it does not need to. A header raised before the edge of step 3 is high at that edge, so the switch does not start while one waits, and the header is taken at the old rate. Any header raised after that edge was raised while ``rx_rate_ack`` named the new rate. The switch therefore never starts under a raised header, whenever ``net_rate_sel`` changes, changes back or changes again.
 
 Chunks in the landing buffer and NoC writes in flight continue through the switch, because the core domain is not touched.
 

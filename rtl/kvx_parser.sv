@@ -34,7 +34,6 @@ module kvx_parser
 
   typedef enum logic [1:0] {
     SWITCH_IDLE,
-    SWITCH_DRAIN,
     SWITCH_HOLD,
     SWITCH_CHANGE
   } switch_state_t;
@@ -101,7 +100,9 @@ module kvx_parser
   logic          rate_sel_sync;
   switch_state_t switch_state;
   switch_state_t switch_state_next;
+  logic          switch_start;
   logic          hold_done;
+  logic          sel400_ack_seen;
 
   assign stream_reset = rst_net | rst_core_net;
   assign accept = rx_tvalid & rx_tready;
@@ -300,20 +301,23 @@ module kvx_parser
   assign release_delta = landing_release_ptr - release_seen;
   assign report_read_delta = report_read_ptr - report_read_seen;
   // The MAC's rx_tvalid and rx_tlast arrive late in the cycle. Every next state that depends
-  // on them is therefore computed from registered state for each stream outcome (no beat, a
-  // beat, the last beat), and the two inputs only select the result ahead of the flops.
-  switch_state_t outcome_switch_state [3];
-  logic [2:0]    outcome_beat_count [3];
-  logic [5:0]    outcome_slots_claimed [3];
-  logic [2:0]    outcome_reports_claimed [3];
-  logic [1:0]    outcome_open_chunks [3];
-  logic [5:0]    outcome_credits_due [3];
-  logic          outcome_credit_send [3];
-  logic          outcome_tready [3];
+  // on them is therefore computed from registered state for each stream outcome (no beat with
+  // rx_tvalid low, a beat, the last beat, no beat with a beat waiting), and the inputs only
+  // select the result ahead of the flops.
+  switch_state_t outcome_switch_state [4];
+  logic          outcome_switch_start [4];
+  logic [2:0]    outcome_beat_count [4];
+  logic [5:0]    outcome_slots_claimed [4];
+  logic [2:0]    outcome_reports_claimed [4];
+  logic [1:0]    outcome_open_chunks [4];
+  logic [5:0]    outcome_credits_due [4];
+  logic          outcome_credit_send [4];
+  logic          outcome_tready [4];
 
-  for (genvar o = 0; o < 3; o++) begin : g_outcome
-    localparam logic BEAT = o != 0;
+  for (genvar o = 0; o < 4; o++) begin : g_outcome
+    localparam logic BEAT = (o == 1) | (o == 2);
     localparam logic LAST = o == 2;
+    localparam logic QUIET = o == 0;
     logic header;
     logic room;
 
@@ -336,16 +340,17 @@ module kvx_parser
     assign room = ~outcome_slots_claimed[o][5] & ~outcome_reports_claimed[o][2];
 
     // rate switch
+    // A header that the MAC raised before rx_rate_ack changes was raised on the clock in effect,
+    // so a switch starts only in a cycle with rx_tvalid low and no chunk open, and rx_rate_ack
+    // names the new rate from that edge on. Headers raised after it wait for the new clock.
+    assign outcome_switch_start[o] = QUIET & (switch_state == SWITCH_IDLE) & (rate_sel_sync != rx_rate_ack)
+                                     & (beat_count == 3'd0) & (outcome_open_chunks[o] == 2'd0);
+
     always_comb begin
       outcome_switch_state[o] = switch_state;
       case (switch_state)
         SWITCH_IDLE: begin
-          if (rate_sel_sync != net_sel400_req) begin
-            outcome_switch_state[o] = SWITCH_DRAIN;
-          end
-        end
-        SWITCH_DRAIN: begin
-          if ((outcome_beat_count[o] == 3'd0) & (outcome_open_chunks[o] == 2'd0)) begin
+          if (outcome_switch_start[o]) begin
             outcome_switch_state[o] = SWITCH_HOLD;
           end
         end
@@ -355,15 +360,14 @@ module kvx_parser
           end
         end
         default: begin
-          if (rx_rate_ack == net_sel400_req) begin
+          if (sel400_ack_seen == net_sel400_req) begin
             outcome_switch_state[o] = SWITCH_IDLE;
           end
         end
       endcase
     end
 
-    assign outcome_credit_send[o] = (credits_due != 6'd0)
-                                    & ((outcome_switch_state[o] == SWITCH_IDLE) | (outcome_switch_state[o] == SWITCH_DRAIN));
+    assign outcome_credit_send[o] = (credits_due != 6'd0) & (outcome_switch_state[o] == SWITCH_IDLE);
     assign outcome_credits_due[o] = credits_due + release_delta + {5'd0, drop} - {5'd0, outcome_credit_send[o]};
     assign outcome_tready[o] = (outcome_beat_count[o] != 3'd0) | (room & (outcome_switch_state[o] == SWITCH_IDLE));
   end
@@ -372,10 +376,15 @@ module kvx_parser
   assign slots_claimed_next = accept ? outcome_slots_claimed[1] : outcome_slots_claimed[0];
   assign reports_claimed_next = accept ? outcome_reports_claimed[1] : outcome_reports_claimed[0];
   assign open_chunks_next = accept ? outcome_open_chunks[1] : outcome_open_chunks[0];
-  assign switch_state_next = accept ? (rx_tlast ? outcome_switch_state[2] : outcome_switch_state[1]) : outcome_switch_state[0];
-  assign credit_send = accept ? (rx_tlast ? outcome_credit_send[2] : outcome_credit_send[1]) : outcome_credit_send[0];
-  assign credits_due_next = accept ? (rx_tlast ? outcome_credits_due[2] : outcome_credits_due[1]) : outcome_credits_due[0];
-  assign tready_next = accept ? (rx_tlast ? outcome_tready[2] : outcome_tready[1]) : outcome_tready[0];
+  assign switch_state_next = accept ? (rx_tlast ? outcome_switch_state[2] : outcome_switch_state[1])
+                                    : (rx_tvalid ? outcome_switch_state[3] : outcome_switch_state[0]);
+  assign switch_start = ~rx_tvalid & outcome_switch_start[0];
+  assign credit_send = accept ? (rx_tlast ? outcome_credit_send[2] : outcome_credit_send[1])
+                              : (rx_tvalid ? outcome_credit_send[3] : outcome_credit_send[0]);
+  assign credits_due_next = accept ? (rx_tlast ? outcome_credits_due[2] : outcome_credits_due[1])
+                                   : (rx_tvalid ? outcome_credits_due[3] : outcome_credits_due[0]);
+  assign tready_next = accept ? (rx_tlast ? outcome_tready[2] : outcome_tready[1])
+                              : (rx_tvalid ? outcome_tready[3] : outcome_tready[0]);
 
   always_ff @(posedge clk) begin
     if (stream_reset) begin
@@ -408,7 +417,7 @@ module kvx_parser
 
   always_ff @(posedge clk) begin
     rx_credit_init <= stream_reset;
-    rx_rate_ack <= net_sel400_ack;
+    sel400_ack_seen <= net_sel400_ack;
   end
 
   // rate switch
@@ -419,16 +428,21 @@ module kvx_parser
     .q   (rate_sel_sync)
   );
 
+  // the new rate is fixed when the switch starts, whatever net_rate_sel does afterwards
   always_ff @(posedge clk) begin
     if (rst_net) begin
       switch_state <= SWITCH_CHANGE;
       hold_done <= 1'b0;
       net_sel400_req <= rate_sel_sync;
+      rx_rate_ack <= rate_sel_sync;
     end else begin
       switch_state <= switch_state_next;
       hold_done <= (switch_state == SWITCH_HOLD) & ~hold_done;
       if ((switch_state == SWITCH_HOLD) & hold_done) begin
-        net_sel400_req <= rate_sel_sync;
+        net_sel400_req <= rx_rate_ack;
+      end
+      if (switch_start) begin
+        rx_rate_ack <= rate_sel_sync;
       end
     end
   end
