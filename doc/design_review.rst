@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56, and a ninth, of the 1.25 GHz speed grade of release 1.5, added DR-57 to DR-62. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56, a ninth, of the 1.25 GHz speed grade of release 1.5, added DR-57 to DR-62, and a tenth, of the repair of the rate switch in release 1.5, added DR-63 to DR-69. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -427,3 +427,52 @@ The ninth review read the plan of the 1.25 GHz grade against the sources of rele
      - the table of port paths at 800 ps in the run record of the grade's first placement
 
 Not checked by the ninth review: hold at FF with SLVT cells, the clock gate enables and the crossing bounds at 800 ps, for which no figures per path exist yet.
+
+The tenth review read the requirements, the interface and the specification on the rate switch, and the parser and clock mux of the repair's first form, in which the switch started only at an edge with ``rx_tvalid`` low and the MAC was to judge the present value of ``rx_rate_ack``. It worked cases in a testbench of its own with a MAC that raises each chunk on its own clock. DR-63 and DR-69 are the faults that started the repair.
+
+.. list-table:: Tenth review
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-63
+     - At 400G with ``rtx_ready`` low and payload-CRC failures filling the report FIFO, the MAC raises a header on ``net400_clk`` and holds it, and then sets ``net_rate_sel`` to 0. The parser left its drain state because no chunk had started, switched to ``net200_clk`` under the waiting header and took it there. The chunk came out as ``HEADER_CRC`` and later chunks were cut at the wrong beats. The same happened when ``net_rate_sel`` was changed and changed back before ``rx_rate_ack`` followed. Releases 1.0 to 1.4.1 have the fault.
+     - serious
+     - The switch starts with no chunk open, ``rx_rate_ack`` takes the new rate at that edge, and a header seen at the next edge is taken whole on the old clock before the mux switches (Specification, section Rate switch).
+     - the steps of bench run ``rate_switch`` with a header waiting on a full report path and with changes taken back, also in the rate-switch netlist and hand-off tests
+   * - DR-64
+     - In the first form of the repair, a MAC that samples ``rx_rate_ack`` at its clock edge sets ``net_rate_sel`` to 0 at edge 311 of ``net400_clk`` and back to 1 at edge 314, and raises a header at edge 314, where it still reads 1. The parser, whose synchronized select still reads 0 and whose ``rx_tvalid`` was low, starts the switch at the same edge and takes two beats of that chunk on ``net200_clk``. The rule on the present value of ``rx_rate_ack`` asked the MAC to react within the cycle, which the port budgets (an output valid at 55% of the period, an input needed at 45%) rule out.
+     - serious
+     - The timing of ``rx_rate_ack`` is stated for a MAC that samples it with a register on each rate's clock and through a two-flop synchronizer on the same clock, and raises a header at a rate only while both copies name it. The parser takes a header seen one edge after the change at the old rate.
+     - the review's sweep of pulse widths of 1 to 6 edges and header delays of 0 to 4 edges in both directions, 60 cases, and bench run ``rate_switch`` with a MAC model that samples in this way
+   * - DR-65
+     - The first form's advice for a MAC that decides from a registered copy counted its hold-off on the clock in effect, which the MAC cannot see during a switch, and 10 of 24 random runs of the review lost a chunk.
+     - moderate
+     - Withdrawn with DR-64. No hold-off is needed.
+     - the review's random runs with the repaired parser, 9 runs of 67 to 86 switches, with no chunk lost
+   * - DR-66
+     - During a net reset the rate mux takes ``net_rate_sel`` straight from the pin. A pulse of 2.9 to 6.6 ns on it lets one side of the mux start while the other side is still turning back on, and gives low phases of 34 to 493 ps at both mux outputs (17 of 200 pulse widths in the review's sweep). The fault is in the reset path of the clock mux, since release 1.0.
+     - moderate
+     - None in this release, whose only RTL change is the parser's. The integration notes, section Port speed, require ``net_rate_sel`` to stay unchanged during a net reset. The lasting fix is to pass a changed select to the mux in reset only after the previous switch has ended.
+     - none; listed as open
+   * - DR-67
+     - The interface gave the end of a switch as two cycles of the new clock, and the parser returns to its idle state at the fourth rising edge of the new clock after the mux has switched.
+     - minor
+     - The Interface document and the Specification give the fourth edge.
+     - the review's count over 109 switches, all at the fourth edge
+   * - DR-68
+     - During the hold and the mux change, a header at the new rate reaches the parser's next-state selects while the old clock still clocks them. Both selected values are equal there, but the crossing is not timed.
+     - minor
+     - ``rx_tvalid`` selects a next state only in the check and take states, where it comes from the running clock.
+     - the RTL, and the bench run ``rate_switch``
+   * - DR-69
+     - The MAC model of the bench and of the rate-switch tests asked for a speed change only while no header was raised or after a header had been taken, never on the last beat, and never took a change back before ``rx_rate_ack`` followed. The requirement's evidence and the hand-off test passed on a design with DR-63.
+     - serious
+     - The MAC model asks for changes at every point that the interface allows, counts the changes that met a waiting header and those taken back, and fails when either count is zero.
+     - bench run ``rate_switch``, ``make rate-switch-netlist`` and ``make rate-switch-handoff``
+
+Not checked by the tenth review: a netlist with delays or metastability, the timing of the new ``rx_tvalid`` paths, the 615 ps floor against the duty cycle of real MAC clocks, and a core reset with the MAC clocks stopped.

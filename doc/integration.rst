@@ -90,9 +90,7 @@ The transport sends a chunk only while it holds a credit, and every chunk uses o
 Port speed
 ~~~~~~~~~~
 
-The MAC requests the port speed on ``net_rate_sel`` (1 for 400G) and may change it at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock. The block takes every chunk whose header was raised before ``rx_rate_ack`` changes, also one that waits on ``rx_tready``, and changes ``rx_rate_ack`` only after an edge at which ``rx_tvalid`` is low and no chunk is open. It then holds ``rx_tready`` and ``rx_credit`` low, switches the clock and, once the new clock has run two cycles, returns the credits that fell due and takes the headers raised at the new rate. Both MAC clocks must run throughout.
-
-The rule holds for the present value of ``rx_rate_ack``. A MAC that decides from a registered copy keeps to it if it raises no header at the edge at which it changes ``net_rate_sel`` and at the next three edges of the clock in effect. The block sees ``net_rate_sel`` through a two-flop synchronizer, so it can still change ``rx_rate_ack`` on the old request up to three edges after a change.
+The MAC requests the port speed on ``net_rate_sel`` (1 for 400G) and may change it at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock. ``rx_rate_ack`` changes right after an edge of the clock of the rate that it leaves. The MAC's logic for each rate samples it with a register on that rate's clock and also passes it through a synchronizer of at least two flops on the same clock, and raises a header at that rate only while both copies name it. The first copy stops headers at the old rate at once, and the second keeps headers at the new rate back until the change has crossed into the new clock. The block takes every chunk at the old rate whose header is raised up to the edge at which ``rx_rate_ack`` changes, also one that waits on ``rx_tready``, and then holds ``rx_tready`` and ``rx_credit`` low, switches the clock, returns the credits that fell due and takes the headers raised at the new rate. Both MAC clocks must run throughout, and ``net_rate_sel`` must not change during a net reset, since a short pulse on it there can glitch the rate mux (Design review, DR-66).
 
 Retransmission
 ~~~~~~~~~~~~~~

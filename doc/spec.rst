@@ -304,11 +304,12 @@ The port speed is switched from inside the net domain.
 
 #. The MAC may change ``net_rate_sel`` at any time, as the Interface document, section Rate switch, allows. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock.
 #. The parser synchronizes ``net_rate_sel`` on the running net clock. While the synchronized value differs from ``rx_rate_ack``, chunks are still taken at the present rate, a header that waits on ``rx_tready`` among them.
-#. The switch starts at a rising edge at which no chunk is being received (beat count zero) or decided (open chunks zero) and ``rx_tvalid`` is low. At that edge ``rx_rate_ack`` takes the new rate, which is fixed from then on, and ``rx_tready`` and ``rx_credit`` go low.
-#. After two more cycles of the old clock the parser passes the new rate to the rate mux.
-#. Once the mux reports the new clock in effect and that clock has run two cycles, ``rx_tready`` and ``rx_credit`` follow their usual rules again and the credits that fell due during the switch are returned. If the synchronized select differs from ``rx_rate_ack`` again, the next switch starts as in step 3.
+#. The switch starts at a rising edge at which no chunk is being received (beat count zero) or decided (open chunks zero). At that edge ``rx_rate_ack`` takes the new rate, which is fixed from then on, and ``rx_tready`` and ``rx_credit`` go low (state ``SWITCH_CHECK``).
+#. At the next edge the parser looks at ``rx_tvalid``. If it is high, the header was raised at the old rate, and the parser raises ``rx_tready`` for it on the old clock (``SWITCH_TAKE``) and takes the chunk to its end and decision (``SWITCH_DRAIN``). A header that falls without being taken was dropped by the MAC in a reset.
+#. After two more cycles of the old clock (``SWITCH_HOLD``) the parser passes the new rate to the rate mux (``SWITCH_CHANGE``).
+#. Once the mux reports the new clock in effect, which the parser sees through ``net_sel400_ack`` and one more register, ``rx_tready`` and ``rx_credit`` follow their usual rules again and the credits that fell due during the switch are returned. That is the fourth rising edge of the new clock after the mux has switched. If the synchronized select differs from ``rx_rate_ack`` again, the next switch starts as in step 3.
 
-The parser cannot tell on which MAC clock a waiting header was raised, and it does not need to. A header raised before the edge of step 3 is high at that edge, so the switch does not start while one waits, and the header is taken at the old rate. Any header raised after that edge was raised while ``rx_rate_ack`` named the new rate. The switch therefore never starts under a raised header, whenever ``net_rate_sel`` changes, changes back or changes again.
+The parser tells the clock of a waiting header by its time. The MAC samples ``rx_rate_ack`` on the old clock at the edge of step 3, before it changes, so it may raise one more header at the old rate there, which is high at the edge of step 4. It sees the new rate on the new clock only through its synchronizer of two flops, so a header at the new rate is launched at the earliest two cycles of the new clock after step 3, and reaches the parser after the edge of step 4, since two cycles of ``net400_clk`` (2,461.4 ps) are longer than one of ``net200_clk`` (2,352.9 ps). A header that the parser sees at the edge of step 4 is therefore one of the old rate, and every later one is of the new rate. This holds whenever ``net_rate_sel`` changes, changes back or changes again. Outside the check and take states ``rx_tvalid`` selects no next state, because during a switch it may come from the other MAC clock.
 
 Chunks in the landing buffer and NoC writes in flight continue through the switch, because the core domain is not touched.
 

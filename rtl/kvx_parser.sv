@@ -32,8 +32,11 @@ module kvx_parser
   input  logic [2:0]   report_read_ptr
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SWITCH_IDLE,
+    SWITCH_CHECK,
+    SWITCH_TAKE,
+    SWITCH_DRAIN,
     SWITCH_HOLD,
     SWITCH_CHANGE
   } switch_state_t;
@@ -101,6 +104,7 @@ module kvx_parser
   switch_state_t switch_state;
   switch_state_t switch_state_next;
   logic          switch_start;
+  logic          old_rate_header;
   logic          hold_done;
   logic          sel400_ack_seen;
 
@@ -301,11 +305,10 @@ module kvx_parser
   assign release_delta = landing_release_ptr - release_seen;
   assign report_read_delta = report_read_ptr - report_read_seen;
   // The MAC's rx_tvalid and rx_tlast arrive late in the cycle. Every next state that depends
-  // on them is therefore computed from registered state for each stream outcome (no beat with
-  // rx_tvalid low, a beat, the last beat, no beat with a beat waiting), and the inputs only
-  // select the result ahead of the flops.
+  // on them is therefore computed from registered state for each stream outcome (no beat, a
+  // beat, the last beat, and a header of the old rate waiting during a switch), and the inputs
+  // only select the result ahead of the flops.
   switch_state_t outcome_switch_state [4];
-  logic          outcome_switch_start [4];
   logic [2:0]    outcome_beat_count [4];
   logic [5:0]    outcome_slots_claimed [4];
   logic [2:0]    outcome_reports_claimed [4];
@@ -317,9 +320,10 @@ module kvx_parser
   for (genvar o = 0; o < 4; o++) begin : g_outcome
     localparam logic BEAT = (o == 1) | (o == 2);
     localparam logic LAST = o == 2;
-    localparam logic QUIET = o == 0;
+    localparam logic WAITING = o == 3;
     logic header;
     logic room;
+    logic chunks_closed;
 
     // beat position, 5 marks a chunk that runs past its fifth beat
     always_comb begin
@@ -340,17 +344,31 @@ module kvx_parser
     assign room = ~outcome_slots_claimed[o][5] & ~outcome_reports_claimed[o][2];
 
     // rate switch
-    // A header that the MAC raised before rx_rate_ack changes was raised on the clock in effect,
-    // so a switch starts only in a cycle with rx_tvalid low and no chunk open, and rx_rate_ack
-    // names the new rate from that edge on. Headers raised after it wait for the new clock.
-    assign outcome_switch_start[o] = QUIET & (switch_state == SWITCH_IDLE) & (rate_sel_sync != rx_rate_ack)
-                                     & (beat_count == 3'd0) & (outcome_open_chunks[o] == 2'd0);
+    // rx_rate_ack takes the new rate at the edge that starts the switch. A MAC that samples it at
+    // that edge may still raise one header at the old rate, seen at the next edge, which the check
+    // state takes on the old clock. A header at the new rate passes the MAC's synchronizer first
+    // and waits for the new clock.
+    assign chunks_closed = (outcome_beat_count[o] == 3'd0) & (outcome_open_chunks[o] == 2'd0);
 
     always_comb begin
       outcome_switch_state[o] = switch_state;
       case (switch_state)
         SWITCH_IDLE: begin
-          if (outcome_switch_start[o]) begin
+          if ((rate_sel_sync != rx_rate_ack) & chunks_closed) begin
+            outcome_switch_state[o] = SWITCH_CHECK;
+          end
+        end
+        SWITCH_CHECK: begin
+          outcome_switch_state[o] = WAITING ? SWITCH_TAKE : SWITCH_HOLD;
+        end
+        SWITCH_TAKE: begin
+          // a header that falls untaken was dropped by the MAC in a reset
+          if (~WAITING) begin
+            outcome_switch_state[o] = SWITCH_DRAIN;
+          end
+        end
+        SWITCH_DRAIN: begin
+          if (chunks_closed) begin
             outcome_switch_state[o] = SWITCH_HOLD;
           end
         end
@@ -369,22 +387,27 @@ module kvx_parser
 
     assign outcome_credit_send[o] = (credits_due != 6'd0) & (outcome_switch_state[o] == SWITCH_IDLE);
     assign outcome_credits_due[o] = credits_due + release_delta + {5'd0, drop} - {5'd0, outcome_credit_send[o]};
-    assign outcome_tready[o] = (outcome_beat_count[o] != 3'd0) | (room & (outcome_switch_state[o] == SWITCH_IDLE));
+    assign outcome_tready[o] = (outcome_beat_count[o] != 3'd0)
+                               | (room & ((outcome_switch_state[o] == SWITCH_IDLE) | (outcome_switch_state[o] == SWITCH_TAKE)));
   end
+
+  // Only in the check and take states is rx_tvalid known to come from the running clock. Elsewhere
+  // in a switch it may come from the other MAC clock, so it selects nothing there.
+  assign old_rate_header = rx_tvalid & ((switch_state == SWITCH_CHECK) | (switch_state == SWITCH_TAKE));
 
   assign beat_count_next = accept ? (rx_tlast ? outcome_beat_count[2] : outcome_beat_count[1]) : outcome_beat_count[0];
   assign slots_claimed_next = accept ? outcome_slots_claimed[1] : outcome_slots_claimed[0];
   assign reports_claimed_next = accept ? outcome_reports_claimed[1] : outcome_reports_claimed[0];
   assign open_chunks_next = accept ? outcome_open_chunks[1] : outcome_open_chunks[0];
   assign switch_state_next = accept ? (rx_tlast ? outcome_switch_state[2] : outcome_switch_state[1])
-                                    : (rx_tvalid ? outcome_switch_state[3] : outcome_switch_state[0]);
-  assign switch_start = ~rx_tvalid & outcome_switch_start[0];
+                                    : (old_rate_header ? outcome_switch_state[3] : outcome_switch_state[0]);
   assign credit_send = accept ? (rx_tlast ? outcome_credit_send[2] : outcome_credit_send[1])
-                              : (rx_tvalid ? outcome_credit_send[3] : outcome_credit_send[0]);
+                              : (old_rate_header ? outcome_credit_send[3] : outcome_credit_send[0]);
   assign credits_due_next = accept ? (rx_tlast ? outcome_credits_due[2] : outcome_credits_due[1])
-                                   : (rx_tvalid ? outcome_credits_due[3] : outcome_credits_due[0]);
+                                   : (old_rate_header ? outcome_credits_due[3] : outcome_credits_due[0]);
   assign tready_next = accept ? (rx_tlast ? outcome_tready[2] : outcome_tready[1])
-                              : (rx_tvalid ? outcome_tready[3] : outcome_tready[0]);
+                              : (old_rate_header ? outcome_tready[3] : outcome_tready[0]);
+  assign switch_start = (switch_state == SWITCH_IDLE) & (switch_state_next == SWITCH_CHECK);
 
   always_ff @(posedge clk) begin
     if (stream_reset) begin
