@@ -274,8 +274,11 @@ foreach blockage [$block getBlockages] {
   }
   if {!$out_of_reach} continue
 
-  # the channel's row at the registers' median height, and the rows that the island takes in its width
-  set y [lindex [lsort -integer $inside] [expr {[llength $inside] / 2}]]
+  # The channel's row halfway between its lowest and highest register, which keeps the farthest one nearest, and
+  # the rows that the island takes in its width. The median left a register 25.8 um away in a channel whose
+  # registers spread from 3.8 to 29.7 um.
+  set inside [lsort -integer $inside]
+  set y [expr {([lindex $inside 0] + [lindex $inside end]) / 2}]
   set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   set span {}
