@@ -24,7 +24,14 @@ module kvx_mac_driver
   longint pause_after_chunks = 0;
   int     gap_percent = 0;
   int     switch_request = 0;
+  int     switch_beat = 0;
   bit     rate_requested = 1;
+  int     change_spacing[$];
+  bit     changes_pending = 0;
+  int     change_wait = 0;
+  int     pulse_width = 0;
+  int     pulse_left = 0;
+  bit     pulse_on400 = 1;
 
   // status
   chunk_t queue[$];
@@ -37,6 +44,12 @@ module kvx_mac_driver
   bit     saw_init = 0;
   logic   rate_seen = 1'b0;
   bit     rate_known = 0;
+  bit     header_waiting = 0;
+  int     header_wait_steps = 0;
+  int     waiting_header_changes = 0;
+  int     taken_back_changes = 0;
+  int     changing_edge_headers [2] = '{0, 0};
+  int     pulses = 0;
 
   chunk_t       current;
   logic [511:0] beats [6];
@@ -45,6 +58,16 @@ module kvx_mac_driver
   int           beat_next = 0;
   logic         last400 = 0;
   logic         last200 = 0;
+  bit           stream_on400 = 1;
+
+  // per clock, indexed by clock400, samples newest in bit 0
+  logic [3:0]   ack_samples [2] = '{4'bxxxx, 4'bxxxx};
+  realtime      rise_time [2] = '{0.0, 0.0};
+  realtime      last_beat_time = 0.0;
+  logic         ack_before = 1'bx;
+  bit           wrong_clock_seen = 0;
+  bit           credit_edge_seen = 0;
+  bit           credit_change_seen = 0;
 
   initial begin
     net_rate_sel = 1;
@@ -61,29 +84,102 @@ module kvx_mac_driver
     return in_chunk || queue.size() > 0;
   endfunction
 
-  // The stream runs on the MAC clock that rx_rate_ack names. Both clocks are watched because the
-  // block may take the stream on either one during a switch.
+  // a change at the next net200_clk decision, then one more after each spacing in net200_clk cycles
+  function automatic void change_repeatedly(int spacing[$]);
+    change_spacing = spacing;
+    change_wait = 1;
+    changes_pending = 1;
+  endfunction
+
+  // a change and its return after width edges of the old clock, once a header is ready to go
+  function automatic void pulse_rate(int width);
+    pulse_width = width;
+  endfunction
+
+  function automatic bit pulse_busy();
+    return pulse_width > 0 || pulse_left > 0;
+  endfunction
+
+  function automatic void change_rate(bit meets_waiting_header);
+    if (meets_waiting_header) waiting_header_changes++;
+    if (rx_rate_ack !== rate_requested) taken_back_changes++;
+    rate_requested = !rate_requested;
+    net_rate_sel <= rate_requested;
+  endfunction
+
+  function automatic string clock_name(bit clock400);
+    return clock400 ? "net400_clk" : "net200_clk";
+  endfunction
+
+  // A block output that changes now follows a rising edge of this clock. Edges of both clocks at one
+  // instant count for either.
+  function automatic bit launched_by(bit clock400);
+    if (clock400) return net400_clk === 1'b1 && rise_time[1] >= rise_time[0];
+    return net200_clk === 1'b1 && rise_time[0] >= rise_time[1];
+  endfunction
+
+  // the last beat of the previous chunk has met its edge
+  function automatic bit stream_free(bit clock400);
+    return clock400 == stream_on400 || rise_time[stream_on400] > last_beat_time;
+  endfunction
+
   always @(net400_clk or net200_clk) begin
     bit fell400;
     bit fell200;
     fell400 = last400 === 1'b1 && net400_clk === 1'b0;
     fell200 = last200 === 1'b1 && net200_clk === 1'b0;
+    if (last400 !== 1'b1 && net400_clk === 1'b1) rise_time[1] = $realtime;
+    if (last200 !== 1'b1 && net200_clk === 1'b1) rise_time[0] = $realtime;
     last400 = net400_clk;
     last200 = net200_clk;
     if (fell400) step(1'b1);
     if (fell200) step(1'b0);
   end
 
-  // Runs half a cycle before the rising edge, and what is driven here is taken at that edge.
+  // Both clocks are watched, because rx_tready may change only at an edge of the chunk's own clock.
+  // Otherwise a beat of the chunk could be taken at an edge of the other one.
+  always @(rx_tready) begin
+    if (armed && in_chunk && !launched_by(stream_on400) && !wrong_clock_seen) begin
+      fail($sformatf("rx_tready %s at an edge of %s in a chunk on %s, rx_rate_ack %b",
+                     rx_tready === 1'b1 ? "rose" : "fell", clock_name(!stream_on400), clock_name(stream_on400),
+                     rx_rate_ack));
+      wrong_clock_seen = 1;
+    end
+  end
+
+  // credits are counted on the clock that rx_rate_ack names
+  always @(posedge rx_credit) begin
+    if (armed && rx_credit_init !== 1'b1 && !launched_by(rx_rate_ack === 1'b1) && !credit_edge_seen) begin
+      fail($sformatf("rx_credit rose at an edge of %s while rx_rate_ack names %s",
+                     clock_name(rx_rate_ack !== 1'b1), clock_name(rx_rate_ack === 1'b1)));
+      credit_edge_seen = 1;
+    end
+  end
+
+  // Runs at each falling edge. What is read here stands for the MAC's register sample at the next
+  // rising edge, and what is driven stands for the registers loaded at the rising edge before.
   function automatic void step(bit clock400);
-    bit active;
-    bit start;
+    bit ack_clock;
+    bit stream_clock;
+    bit may_raise;
+    bit header_waited;
+    int driven;
     if (!armed) return;
+
+    ack_samples[clock400] = {ack_samples[clock400][2:0], rx_rate_ack};
+
+    if (rx_credit === 1'b1 && rx_rate_ack !== ack_before && !credit_change_seen) begin
+      fail($sformatf("rx_credit high as rx_rate_ack changed to %b", rx_rate_ack));
+      credit_change_seen = 1;
+    end
+    ack_before = rx_rate_ack;
 
     // reset of the net side
     if (rx_credit_init === 1'b1) begin
       if (in_chunk) in_chunk = 0;
       presenting = 0;
+      header_waiting = 0;
+      header_wait_steps = 0;
       model.net_stream_reset();
       rx_tvalid <= 0;
       rx_tlast <= 0;
@@ -91,36 +187,71 @@ module kvx_mac_driver
       return;
     end
 
-    active = clock400 ? (rx_rate_ack === 1'b1) : (rx_rate_ack === 1'b0);
-    if (!active) return;
-
-    if (!rate_known || rate_seen !== rx_rate_ack) begin
-      if (rate_known) begin
-        switches++;
-        model.check_credit_bound("rate switch");
+    // changes taken back or made again, at their spacing
+    if (!clock400 && changes_pending) begin
+      change_wait--;
+      if (change_wait <= 0) begin
+        change_rate(header_waiting);
+        if (change_spacing.size() > 0) change_wait = change_spacing.pop_front();
+        else changes_pending = 0;
       end
-      rate_seen = rx_rate_ack;
-      rate_known = 1;
     end
 
-    if (rx_credit === 1'b1) model.credit_returned();
-
-    // no header while every slot is in use, after one cycle of grace for the last beat
-    if (!in_chunk && !presenting && model.in_use >= LANDING_SLOTS && rx_tready === 1'b1) begin
-      full_ready_steps++;
-      if (full_ready_steps == 3) fail("rx_tready high while no landing slot is free");
-    end else begin
-      full_ready_steps = 0;
+    // pulse of net_rate_sel, ending at an edge where a header is ready
+    if (pulse_left > 0 && clock400 == pulse_on400) begin
+      pulse_left--;
+      if (pulse_left == 0) change_rate(0);
+    end else if (pulse_width > 0 && clock400 == rate_requested && ack_samples[clock400] == {4{clock400}} &&
+                 !in_chunk && stream_free(clock400) && queue.size() > 0 && model.credits > 0 &&
+                 model.may_send(queue[0])) begin
+      pulse_on400 = clock400;
+      pulse_left = pulse_width;
+      pulse_width = 0;
+      pulses++;
+      change_rate(0);
     end
 
-    // speed change, between chunks or after the header of a chunk
-    if (switch_request != 0 && rx_rate_ack === rate_requested) begin
-      if ((switch_request == 1 && !in_chunk && !presenting) ||
-          (switch_request == 2 && in_chunk && beat_next >= 1 && beat_next < beat_count - 1)) begin
-        rate_requested = !rate_requested;
-        net_rate_sel <= rate_requested;
+    ack_clock = rx_rate_ack === clock400;
+    stream_clock = clock400 == stream_on400;
+
+    if (ack_clock) begin
+      if (!rate_known || rate_seen !== rx_rate_ack) begin
+        if (rate_known) begin
+          switches++;
+          model.check_credit_bound("rate switch");
+        end
+        rate_seen = rx_rate_ack;
+        rate_known = 1;
+      end
+
+      if (rx_credit === 1'b1) model.credit_returned();
+
+      // no header while every slot is in use, after one cycle of grace for the last beat
+      if (!in_chunk && !presenting && model.in_use >= LANDING_SLOTS && rx_tready === 1'b1) begin
+        full_ready_steps++;
+        if (full_ready_steps == 3) fail("rx_tready high while no landing slot is free");
+      end else begin
+        full_ready_steps = 0;
+      end
+
+      if (switch_request == SWITCH_BETWEEN_CHUNKS && rx_rate_ack === rate_requested && !in_chunk && !presenting) begin
+        change_rate(0);
         switch_request = 0;
       end
+    end
+
+    if (in_chunk && !stream_clock) return;
+
+    // A header at this clock's rate needs net_rate_sel at that rate, and rx_rate_ack naming it both in
+    // the register sample and at the output of the two-flop synchronizer.
+    may_raise = !in_chunk && rate_requested == clock400 && ack_samples[clock400][1] === clock400 &&
+                ack_samples[clock400][3] === clock400 && stream_free(clock400);
+    if (!ack_clock && !stream_clock && !may_raise) return;
+
+    header_waited = header_waiting;
+    if (switch_request == SWITCH_WAITING_HEADER && header_waiting && rx_rate_ack === rate_requested) begin
+      change_rate(1);
+      switch_request = 0;
     end
 
     if (pause_inside >= 0 && in_chunk && !presenting && beat_next == pause_inside &&
@@ -130,24 +261,27 @@ module kvx_mac_driver
     end
 
     // beat for the next edge
+    driven = -1;
     if (!presenting) begin
-      start = 0;
-      if (!pause && $urandom_range(99) >= gap_percent) begin
+      if (!pause && (ack_clock || in_chunk || may_raise) && $urandom_range(99) >= gap_percent) begin
         if (in_chunk) begin
           presenting = 1;
-        end else if (queue.size() > 0 && model.credits > 0 && rx_rate_ack === rate_requested &&
-                     model.may_send(queue[0])) begin
+        end else if (may_raise && queue.size() > 0 && model.credits > 0 && model.may_send(queue[0])) begin
           current = queue.pop_front();
           beat_count = chunk_beats(current, beats, lasts);
           beat_next = 0;
           in_chunk = 1;
           presenting = 1;
+          stream_on400 = clock400;
+          wrong_clock_seen = 0;
+          if (ack_samples[clock400][0] !== ack_samples[clock400][1]) changing_edge_headers[clock400]++;
           model.chunk_started();
         end
       end
     end
 
     if (presenting) begin
+      driven = beat_next;
       rx_tvalid <= 1;
       rx_tdata <= beats[beat_next];
       rx_tlast <= lasts[beat_next];
@@ -159,11 +293,20 @@ module kvx_mac_driver
         if (beat_next == beat_count) begin
           in_chunk = 0;
           chunks_sent++;
+          last_beat_time = $realtime;
         end
       end
-    end else begin
+    end else if (stream_clock) begin
       rx_tvalid <= 0;
       rx_tlast <= 0;
+    end
+
+    header_waiting = presenting && beat_next == 0;
+    header_wait_steps = header_waiting ? header_wait_steps + 1 : 0;
+
+    if (switch_request == SWITCH_ON_BEAT && driven == switch_beat && rx_rate_ack === rate_requested) begin
+      change_rate(header_waited && driven == 0);
+      switch_request = 0;
     end
   endfunction
 

@@ -541,6 +541,43 @@
     end
   end
 
+  // planned reports
+  function automatic rtx_t planned_report(logic [2:0] reason, int transfer, int layer, int seq, int base);
+    rtx_t report;
+    report.reason = reason;
+    report.transfer = 2'(transfer);
+    report.layer = 7'(layer);
+    report.seq = 16'(seq);
+    report.base = 16'(base);
+    return report;
+  endfunction
+
+  function automatic void compare_reports(string side, rtx_t seen[$], rtx_t planned[$]);
+    for (int i = 0; i < planned.size() || i < seen.size(); i++) begin
+      if (errors >= 20) return;
+      if (i >= seen.size()) begin
+        fail($sformatf("%s report %0d missing: %s", side, i, report_text(planned[i])));
+      end else if (i >= planned.size()) begin
+        fail($sformatf("%s report %0d not planned: %s", side, i, report_text(seen[i])));
+      end else if (seen[i] !== planned[i]) begin
+        fail($sformatf("%s report %0d differs in %s, planned %s", side, i, report_difference(seen[i], planned[i]),
+                       report_text(planned[i])));
+      end
+    end
+  endfunction
+
+  // The sources interleave freely at rtx_, so each keeps only its own order.
+  function automatic void check_planned_reports(int first, rtx_t net_planned[$], rtx_t core_planned[$]);
+    rtx_t net_seen[$];
+    rtx_t core_seen[$];
+    for (int i = first; i < seen_reports.size(); i++) begin
+      if (seen_reports[i].reason inside {RTX_PAYLOAD_CRC, RTX_HEADER_CRC, RTX_LENGTH}) net_seen.push_back(seen_reports[i]);
+      else core_seen.push_back(seen_reports[i]);
+    end
+    compare_reports("net-side", net_seen, net_planned);
+    compare_reports("core-side", core_seen, core_planned);
+  endfunction
+
   task automatic wait_idle(input int limit = 40000);
     int quiet;
     int waited;
@@ -700,10 +737,12 @@
     if (!u_mac.in_chunk) fail("stream did not stop inside a chunk");
   endtask
 
-  // 50 port-speed changes under traffic, every second one asked for in mid-chunk
+  // 50 port-speed changes under traffic, between chunks and on each beat in turn
   task automatic rate_switch_run(int switch_count);
     int layers;
+    int edge_headers [2];
     layers = 40;
+    edge_headers = '{0, 0};
     first_block(1010);
     for (int l = 0; l < layers; l++) open_layer(0, l, 8);
     ensure_translator();
@@ -723,7 +762,12 @@
         break;
       end
       switches_before = u_mac.switches;
-      u_mac.switch_request = (i % 2 == 0) ? 1 : 2;
+      if (i % 6 == 0) begin
+        u_mac.switch_request = SWITCH_BETWEEN_CHUNKS;
+      end else begin
+        u_mac.switch_beat = i % 6 - 1;
+        u_mac.switch_request = SWITCH_ON_BEAT;
+      end
       waited = 0;
       while (u_mac.switches == switches_before && waited < 4000) begin
         @(negedge core_clk);
@@ -737,4 +781,167 @@
     end
     $display("FIGURE rate_switches %0d", u_mac.switches);
     finish_test();
+    count_changing_edge_headers("changes under traffic", edge_headers);
+
+    first_block(1012);
+    change_at_waiting_header(0);
+    change_at_waiting_header(1);
+    count_changing_edge_headers("changes under a waiting header", edge_headers);
+    changes_taken_back(24, 3);
+    finish_test();
+    count_changing_edge_headers("changes taken back", edge_headers);
+    $display("rate changes meeting a waiting header: %0d", u_mac.waiting_header_changes);
+    $display("rate changes taken back before rx_rate_ack: %0d", u_mac.taken_back_changes);
+    $display("rate changes in pulses of net_rate_sel: %0d", u_mac.pulses);
+    if (u_mac.waiting_header_changes == 0) fail("no rate change met a waiting header");
+    if (u_mac.taken_back_changes == 0) fail("no rate change was taken back before rx_rate_ack followed");
+    if (u_mac.changing_edge_headers[0] + u_mac.changing_edge_headers[1] == 0) begin
+      fail("no header was raised at the edge where rx_rate_ack changed");
+    end
+  endtask
+
+  // Such a header is the one that the block takes at the old rate after rx_rate_ack has changed.
+  function automatic void count_changing_edge_headers(string step_name, ref int counted [2]);
+    $display("headers raised at the edge where rx_rate_ack changed, %s: %0d at 400G, %0d at 200G", step_name,
+             u_mac.changing_edge_headers[1] - counted[1], u_mac.changing_edge_headers[0] - counted[0]);
+    counted = u_mac.changing_edge_headers;
+  endfunction
+
+  // until rx_rate_ack has equalled net_rate_sel for 32 net200_clk cycles
+  task automatic wait_rate_settled(string what);
+    int stable;
+    int waited;
+    stable = 0;
+    waited = 0;
+    while (stable < 32 && waited < 2000) begin
+      @(negedge net200_clk);
+      waited++;
+      if (rx_rate_ack === u_mac.rate_requested) stable++;
+      else stable = 0;
+    end
+    if (stable < 32) fail($sformatf("rx_rate_ack did not settle at net_rate_sel after %s", what));
+  endtask
+
+  // Payload failures fill the report path with rtx_ready low until a header waits, and the speed is
+  // changed under that header. Its chunk must still be taken whole on its own clock and be reported with
+  // its own fields.
+  task automatic change_at_waiting_header(int layer);
+    rtx_t planned[$];
+    rtx_t none[$];
+    chunk_t waiting;
+    int first_report;
+    int sent;
+    int waited;
+
+    open_layer(1, layer, 24);
+    ensure_translator();
+    expect_all();
+    wait_idle();
+    first_report = seen_reports.size();
+    @(posedge core_clk);
+    u_sink.rtx_ready_percent = 0;
+
+    // failed chunks one at a time until a header waits
+    sent = 0;
+    while (u_mac.header_wait_steps < 8 && sent < 24) begin
+      send_faulty(1, layer, sent, FAULT_PAYLOAD, 7 * sent + 600);
+      planned.push_back(planned_report(RTX_PAYLOAD_CRC, 1, layer, sent, 0));
+      sent++;
+      waited = 0;
+      while (u_mac.busy() && u_mac.header_wait_steps < 8 && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+    if (u_mac.header_wait_steps < 8) fail("no header waited behind the full report path");
+    waiting = u_mac.current;
+
+    u_mac.switch_request = SWITCH_WAITING_HEADER;
+    waited = 0;
+    while (u_mac.switch_request != 0 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_mac.switch_request != 0) fail("no speed change was made under the waiting header");
+
+    // long enough for a switch, which must not take the waiting header on the new clock
+    repeat (40) @(negedge net200_clk);
+    $display("speed change to %0dG under the header of sequence %0d after %0d failed chunks, waited %0d cycles",
+             u_mac.rate_requested ? 400 : 200, waiting.seq, sent - 1, u_mac.header_wait_steps);
+    @(posedge core_clk);
+    u_sink.rtx_ready_percent = 100;
+    wait_rate_settled("a change under a waiting header");
+    wait_idle();
+    check_planned_reports(first_report, planned, none);
+    for (int seq = sent; seq < 24; seq++) send_chunk(1, layer, seq);
+    wait_idle();
+    if (!model.event_seen[1][layer]) fail($sformatf("transfer 1 layer %0d did not complete", layer));
+    wait_credits(LANDING_SLOTS, 600);
+  endtask
+
+  // Changes taken back, or made once more, one to six net200_clk cycles apart, while the MAC raises
+  // headers whenever it may. Then pulses of net_rate_sel of one to four edges of the old clock from each
+  // rate, each ending where the MAC has a header ready, so that some end at the edge where rx_rate_ack
+  // changes.
+  task automatic changes_taken_back(int trials, int pulse_rounds);
+    int layer;
+    int none[$];
+    int waited;
+    layer = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int spacing[$];
+      keep_traffic(layer);
+      spacing.push_back(1 + (trial / 2) % 6);
+      if (trial % 2 == 1) spacing.push_back($urandom_range(6, 1));
+      repeat ($urandom_range(7)) @(negedge net400_clk);
+      u_mac.change_repeatedly(spacing);
+      waited = 0;
+      while (u_mac.changes_pending && waited < 400) begin
+        @(negedge net200_clk);
+        waited++;
+      end
+      wait_rate_settled($sformatf("%0d changes", spacing.size() + 1));
+    end
+
+    for (int round = 0; round < pulse_rounds; round++) begin
+      for (int rate = 1; rate >= 0; rate--) begin
+        for (int width = 1; width <= 4; width++) begin
+          keep_traffic(layer);
+          if (u_mac.rate_requested != rate) begin
+            u_mac.change_repeatedly(none);
+            waited = 0;
+            while (u_mac.changes_pending && waited < 400) begin
+              @(negedge net200_clk);
+              waited++;
+            end
+            wait_rate_settled("a change ahead of a pulse");
+          end
+          u_mac.pulse_rate(width);
+          waited = 0;
+          while (u_mac.pulse_busy() && waited < 2000) begin
+            @(negedge net200_clk);
+            waited++;
+          end
+          if (u_mac.pulse_busy()) fail($sformatf("pulse of %0d edges at %0dG did not end", width, rate ? 400 : 200));
+          wait_rate_settled($sformatf("a pulse of %0d edges", width));
+        end
+      end
+    end
+
+    wait_idle();
+    for (int l = 0; l < layer; l++) begin
+      if (!model.event_seen[2][l]) fail($sformatf("transfer 2 layer %0d did not complete", l));
+    end
+    wait_credits(LANDING_SLOTS, 600);
+  endtask
+
+  // at least one more layer of transfer 2 queued
+  task automatic keep_traffic(inout int layer);
+    if (u_mac.queue.size() < 32) begin
+      open_layer(2, layer, 32);
+      ensure_translator();
+      expect_all();
+      send_layer(2, layer);
+      layer++;
+    end
   endtask

@@ -796,7 +796,7 @@ module kvx_rx_tb;
 
     // net root, where a speed change is never acknowledged
     ack = rx_rate_ack;
-    u_mac.switch_request = 1;
+    u_mac.switch_request = SWITCH_BETWEEN_CHUNKS;
     repeat (100) begin
       @(negedge net200_clk);
       if (rx_rate_ack !== ack) begin
@@ -899,16 +899,6 @@ module kvx_rx_tb;
     finish_test();
   endtask
 
-  function automatic rtx_t planned_report(logic [2:0] reason, int transfer, int layer, int seq, int base);
-    rtx_t report;
-    report.reason = reason;
-    report.transfer = 2'(transfer);
-    report.layer = 7'(layer);
-    report.seq = 16'(seq);
-    report.base = 16'(base);
-    return report;
-  endfunction
-
   function automatic evt_t planned_event(int transfer, int layer, bit error);
     evt_t item;
     item.transfer = 2'(transfer);
@@ -923,32 +913,6 @@ module kvx_rx_tb;
     chunk = make_chunk(transfer, layer, seq);
     chunk.block = 10'(block);
     u_mac.send(chunk);
-  endfunction
-
-  function automatic void compare_reports(string side, rtx_t seen[$], rtx_t planned[$]);
-    for (int i = 0; i < planned.size() || i < seen.size(); i++) begin
-      if (errors >= 20) return;
-      if (i >= seen.size()) begin
-        fail($sformatf("%s report %0d missing: %s", side, i, report_text(planned[i])));
-      end else if (i >= planned.size()) begin
-        fail($sformatf("%s report %0d not planned: %s", side, i, report_text(seen[i])));
-      end else if (seen[i] !== planned[i]) begin
-        fail($sformatf("%s report %0d differs in %s, planned %s", side, i, report_difference(seen[i], planned[i]),
-                       report_text(planned[i])));
-      end
-    end
-  endfunction
-
-  // The sources interleave freely at rtx_, so each keeps only its own order.
-  function automatic void check_planned_reports(int first, rtx_t net_planned[$], rtx_t core_planned[$]);
-    rtx_t net_seen[$];
-    rtx_t core_seen[$];
-    for (int i = first; i < seen_reports.size(); i++) begin
-      if (seen_reports[i].reason inside {RTX_PAYLOAD_CRC, RTX_HEADER_CRC, RTX_LENGTH}) net_seen.push_back(seen_reports[i]);
-      else core_seen.push_back(seen_reports[i]);
-    end
-    compare_reports("net-side", net_seen, net_planned);
-    compare_reports("core-side", core_seen, core_planned);
   endfunction
 
   // Each field bit is set in some report or event and clear in another, on every entry of the

@@ -13,6 +13,11 @@ package kvx_tb_pkg;
   localparam logic [2:0] FAULT_SHORT = 3'd3;
   localparam logic [2:0] FAULT_LONG = 3'd4;
 
+  // speed changes that the MAC model can be asked for
+  localparam int SWITCH_BETWEEN_CHUNKS = 1;
+  localparam int SWITCH_ON_BEAT = 2;
+  localparam int SWITCH_WAITING_HEADER = 3;
+
   // report reasons
   localparam logic [2:0] RTX_PAYLOAD_CRC = 3'd0;
   localparam logic [2:0] RTX_HEADER_CRC = 3'd1;
