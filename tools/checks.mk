@@ -19,7 +19,7 @@ KVX_CORE_PERIOD_NS := $(shell python3 -c "import json; \
 # simulate and pass on exit 0 with the pass line: log, pass line, then the simulator's arguments
 define kvx_sim
 	@mkdir -p $(dir $(1))
-	$(KVX_SIM) $(3) > $(1) 2>&1; status=$$?; grep -E "FIGURE|PASS|FAIL|unknown in|chain .*:|core period|problem|rror" $(1) | head -40; \
+	$(KVX_SIM) $(3) > $(1) 2>&1; status=$$?; grep -E "FIGURE|PASS|FAIL|unknown in|chain .*:|core period|problem|rror|rate changes|headers raised" $(1) | head -40; \
 		echo "simulator exit $$status, log $(1)"; test $$status -eq 0 && grep -q "^$(2)$$" $(1)
 endef
 
@@ -103,7 +103,7 @@ KVX_HANDOFF_NETLIST := build/views/kvx_rx.v
 
 rate-switch-handoff: $(KVX_HANDOFF_NETLIST)
 	$(KVX_CHECKS_MAKE) rate-switch-netlist CHECK_NETLIST=$(KVX_HANDOFF_NETLIST)
-	grep -h "FIGURE\|net clock phases\|chunks sent\|BENCH PASS" $(KVX_CHECKS_DIR)/kvx_rx/rate_switch.log
+	grep -h "FIGURE\|net clock phases\|rate changes\|headers raised\|chunks sent\|BENCH PASS" $(KVX_CHECKS_DIR)/kvx_rx/rate_switch.log
 
 # The workload run with the block's handshake ports dumped, for the check of the power check's idle window. The
 # core period is the design description's unless one is given on the command line.
