@@ -1299,7 +1299,7 @@ The self-checking testbench is written from this specification and the Interface
 
 The core clock of every run has the period of the design description, which the sign-off command passes as ``+period_ns`` (0.800 ns for the 1.25 GHz grade), and each run prints the period that it ran at. The bench must hold at any core period that it is given. The port clock of the throughput run follows the core period (see below), and every other run keeps the specified periods of the other clocks. The project's own benches (scan shift, four-state reset and the rate-switch netlist test) and the separate cover build take the core period from the design description in the same way and print it.
 
-The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design.
+The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design. The one later change is the ``rate_switch`` run's MAC model and steps, widened with the repair of the rate switch. The other eleven runs are unchanged.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1329,7 +1329,7 @@ The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, 
    * - ``apb``
      - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. Each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
    * - ``rate_switch``
-     - Port-speed changes under traffic. Credits are counted against slots at every switch, chunks already started finish at the old rate, headers wait for ``rx_rate_ack``, and no chunk is lost, repeated or corrupted.
+     - Fifty port-speed changes under traffic, between chunks and on every beat including the last, then a change under a header that waits on ``rx_tready`` with the report path full (its chunk must come out as a ``PAYLOAD_CRC`` report with its fields), then changes taken back or made again 1 to 6 ``net200_clk`` cycles apart and pulses of ``net_rate_sel`` of 1 to 4 edges of the old clock in both directions. The MAC model judges ``rx_rate_ack`` by a register sample and a two-flop synchronizer on each rate's clock, as the Interface document, section Rate switch, states, and runs each chunk on the clock on which its header was raised. Credits are counted against slots at every switch, ``rx_tready`` may change only at an edge of an open chunk's clock, ``rx_credit`` only at an edge of the clock that ``rx_rate_ack`` names, and no chunk is lost, repeated or corrupted. The run prints the changes that met a waiting header, the changes taken back before ``rx_rate_ack`` followed and the headers raised at the edge where ``rx_rate_ack`` changed, and fails if any of them is zero.
 
 From release 1.4.1 a bench step also reads ``STATUS`` and checks its revision field, and the cover ``c3_meets_completion`` marks a chunk at the last tracker stage (c3) that meets its layer's completion. The bench must reach it.
 
@@ -1338,7 +1338,7 @@ The same-cycle rule of a counter clear cannot be seen at the ports, so the regis
 Rate-switch netlist test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A separate testbench runs on the final netlist in the simulator, without cell delays. It makes 50 port-speed changes under traffic, checks that no chunk is lost, repeated or corrupted, and measures each pulse at the outputs of the rate mux and the net scan mux against the 615 ps floor. It is part of the hand-off.
+A separate testbench runs on the final netlist in the simulator, without cell delays. It runs the steps of bench run ``rate_switch`` with the same MAC model and counts, checks that no chunk is lost, repeated or corrupted, and measures each pulse at the outputs of the rate mux and the net scan mux against the 615 ps floor. It is part of the hand-off.
 
 Protocol models
 ~~~~~~~~~~~~~~~
