@@ -1155,7 +1155,7 @@ The figures are taken from the late arrivals at SS with the 5% derate on the rou
 Cells
 ~~~~~
 
-SLVT cells are at most 32% of all cells. Up to release 1.4.1 synthesis and layout use RVT and LVT cells only. For the 1.25 GHz grade SLVT cells are allowed in synthesis and in repair, and their share is held at or below the 32% cap, which the Vt mix check (``make vt-mix``) measures on the netlist. The share is held by the cells that may take SLVT at all: only plain logic cells do, while flip-flops, latches, clock gates, buffers, delay cells and clock inverters stay RVT or LVT in synthesis and in every repair step, so the clock tree, hold buffers and repair buffers never add to it. Synthesis counts the leakier twin of a cell as slightly larger, so SLVT is taken only where a path needs it. At the first placement at 800 ps SLVT was 4.7% of cells (the run record of the grade's first placement). The Vt mix check runs on the synthesized and the placed netlist in CI.
+SLVT cells are at most 32% of all cells. Up to release 1.4.1 synthesis and layout use RVT and LVT cells only. For the 1.25 GHz grade SLVT cells are allowed in synthesis and in repair, and their share is held at or below the 32% cap, which the Vt mix check (``make vt-mix``) measures on the netlist. The share is held by the cells that may take SLVT at all: only plain logic cells do, while flip-flops, latches, clock gates, buffers, delay cells and clock inverters stay RVT or LVT in synthesis and in every repair step from placement on, so the clock tree, hold buffers and repair buffers never add to it. The timing repair of the floorplan stage, which runs before the scan flops are swapped in, changes a few flip-flops to SLVT (46 of 13,079 in the layout of commit 2f3ec49), which the cap covers. Synthesis counts the leakier twin of a cell as slightly larger, so SLVT is taken only where a path needs it. At the first placement at 800 ps SLVT was 4.7% of cells (the run record of the grade's first placement). The Vt mix check runs on the synthesized and the placed netlist in CI.
 
 Scan
 ----
