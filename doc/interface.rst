@@ -290,7 +290,7 @@ The MAC may change ``net_rate_sel`` at any time, also in mid-chunk. It raises ``
 
 ``rx_rate_ack`` comes from a register. It changes right after a rising edge of the clock of the rate that it leaves, so it is synchronous to that clock and asynchronous to the other one. The MAC therefore keeps two copies of it for each rate, a register sample at each edge of that rate's clock and the output of a synchronizer of at least two flops on the same clock, and raises a header at a rate only while both copies name that rate. A header at the old rate can then be raised at the latest at the edge at which ``rx_rate_ack`` changes, and a header at the new rate arrives at least two cycles of the new clock after that edge.
 
-The parser synchronizes ``net_rate_sel`` on the running net clock. While the synchronized value differs from ``rx_rate_ack``, the parser goes on taking chunks at the present rate. At the first rising edge at which no chunk is being received or decided, it changes ``rx_rate_ack`` to the synchronized value and lowers ``rx_tready`` and ``rx_credit``. If ``rx_tvalid`` is high at the next edge, that header was raised at the old rate, and the parser takes its chunk whole on the old clock, also if it must wait for a landing slot or for room in the report FIFO. Two cycles after the last chunk at the old rate, the parser passes the new rate to the clock mux. From the fourth rising edge of the new clock after the mux has switched, ``rx_tready`` and ``rx_credit`` follow their usual rules again, the credits that fell due during the switch are returned, and headers raised at the new rate are taken. The rate of a switch is fixed when ``rx_rate_ack`` changes. If ``net_rate_sel`` differs from it again by the end of the switch, another switch follows in the same way. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
+The parser synchronizes ``net_rate_sel`` on the running net clock. While the synchronized value differs from ``rx_rate_ack``, the parser goes on taking chunks at the present rate. At the first rising edge at which no chunk is being received or decided, which for a chunk is at the earliest the second edge after its last beat, it changes ``rx_rate_ack`` to the synchronized value and lowers ``rx_tready`` and ``rx_credit``. If ``rx_tvalid`` is high at the next edge, that header was raised at the old rate, and the parser takes its chunk whole on the old clock, also if it must wait for a landing slot or for room in the report FIFO. Two cycles after the last chunk at the old rate, the parser passes the new rate to the clock mux. From the fourth rising edge of the new clock after the mux has switched, ``rx_tready`` and ``rx_credit`` follow their usual rules again, the credits that fell due during the switch are returned, and headers raised at the new rate are taken. The rate of a switch is fixed when ``rx_rate_ack`` changes. If ``net_rate_sel`` differs from it again by the end of the switch, another switch follows in the same way. Chunks in the landing buffer and NoC writes continue through the switch. No pulse at either clock mux output is shorter than 615 ps.
 
 Admission
 ---------
