@@ -1329,7 +1329,7 @@ The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, 
    * - ``apb``
      - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. Each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
    * - ``rate_switch``
-     - Fifty port-speed changes under traffic, between chunks and on every beat including the last, then a change under a header that waits on ``rx_tready`` with the report path full (its chunk must come out as a ``PAYLOAD_CRC`` report with its fields), then changes taken back or made again 1 to 6 ``net200_clk`` cycles apart and pulses of ``net_rate_sel`` of 1 to 4 edges of the old clock in both directions. The MAC model judges ``rx_rate_ack`` by a register sample and a two-flop synchronizer on each rate's clock, as the Interface document, section Rate switch, states, and runs each chunk on the clock on which its header was raised. Credits are counted against slots at every switch, ``rx_tready`` may change only at an edge of an open chunk's clock, ``rx_credit`` only at an edge of the clock that ``rx_rate_ack`` names, and no chunk is lost, repeated or corrupted. The run prints the changes that met a waiting header, the changes taken back before ``rx_rate_ack`` followed and the headers raised at the edge where ``rx_rate_ack`` changed, and fails if any of them is zero.
+     - Fifty port-speed changes under traffic, between chunks and on every beat including the last, then a change under a header that waits on ``rx_tready`` with the report path full (its chunk must come out as a ``PAYLOAD_CRC`` report with its fields), then changes taken back or made again 1 to 6 ``net200_clk`` cycles apart and pulses of ``net_rate_sel`` of 1 to 4 edges of the old clock in both directions, then 40 pulses that start on each beat of a chunk with a one-beat chunk (a header with ``rx_tlast``, reported with ``LENGTH``) right behind it, so that a chunk ends while a switch is pending. The MAC model judges ``rx_rate_ack`` by a register sample and a two-flop synchronizer on each rate's clock, as the Interface document, section Rate switch, states, and runs each chunk on the clock on which its header was raised. Credits are counted against slots at every switch, ``rx_tready`` may change only at an edge of an open chunk's clock, ``rx_credit`` only at an edge of the clock that ``rx_rate_ack`` names, ``rx_rate_ack`` never right after the edge of a chunk's last beat or the next edge, and no chunk is lost, repeated or corrupted. The run prints the changes that met a waiting header, the changes taken back before ``rx_rate_ack`` followed, the headers raised at the edge where ``rx_rate_ack`` changed and the one-beat chunks taken while a switch was pending, and fails if any of them is zero.
 
 From release 1.4.1 a bench step also reads ``STATUS`` and checks its revision field, and the cover ``c3_meets_completion`` marks a chunk at the last tracker stage (c3) that meets its layer's completion. The bench must reach it.
 

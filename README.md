@@ -2,35 +2,41 @@
 
 `kvx_rx` is the KV-cache receive engine of the decode chip. It takes one scale-out port's 512-bit stream of 256-byte chunks, checks each chunk's CRC-32C, lands it in a two-clock buffer, translates the sender's block to a receiver address, tracks arrivals in a 64-sequence window per layer, and writes every accepted chunk to the NoC as one four-beat AXI4 burst. When the last write of a layer is acknowledged, it raises a layer event to the decode scheduler. It runs at 1.25 GHz in the core domain (release 1.5, the faster grade; 1.125 GHz up to release 1.4.1) and at 812.5 or 425 MHz on the port, in ASAP7, with 13 SRAM macros.
 
-![Placement at 800 ps](runs/speed_grade_placement.png)
+![Final layout at 800 ps](doc/kvx_rx_floorplan.png)
 
-The picture is the first placement of the 1.25 GHz grade (commit d787978), drawn from its placed DEF: the 13 memories, the keep-out at mid-height, 40% of the width from the west edge, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan. The signed-off layout of release 1.4.1 is drawn in `doc/kvx_rx_floorplan.png` and `doc/kvx_rx_final.png`.
+The picture is the final layout of the 1.25 GHz grade (flow of commit 2f3ec49, the layout of the sign-off run at 191d632), drawn from its final DEF: the 13 memories, the keep-out at mid-height, 40% of the width from the west edge, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan.
 
 ## Status
 
 **Release 1.4.1, at 1.125 GHz, is the last signed-off release, at commit a661d56**: `make signoff` in a fresh clone gave SIGNOFF PASS for release 1.4 and for its metal-only ECO, with every own check passing (`runs/release_1_4_1.rst`).
 
-**Main is release 1.5 in progress, the 1.25 GHz speed grade, and is not signed off.** It holds release 1.4.1's RTL, reference model and testbench with the ECO's patch folded in (`make rtl-base` holds the RTL, memory and protocol models and the reference model to a661d56's files with that patch), sign-off level `kvx_rx_fast` with `core_clk` at 800 ps and 24 ps of setup uncertainty, constraints written from one core period, and SLVT open to logic cells. Layout has been taken to global route once, and no detailed routing, extraction or sign-off timing has been run at 800 ps.
+**Main is release 1.5, the 1.25 GHz speed grade, with a repaired rate switch, and is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 191d632 gave `SIGNOFF PASS kvx_rx_fast: 29 passed` in all three modes, and every own check passed except two that stand in `signoff/pending`: core insertion at the first clock tree (355.5 ps against 350 ps; the routed tree measures 324.3 ps) and the LEF, which adds obstructions on the SLVT implant layers to release 1.2's. The layout is that of the flow at commit 2f3ec49, which later commits do not change. The rate switch of releases 1.0 to 1.4.1 can take a chunk on the wrong MAC clock; the repair, its review and its runs are in `runs/rate_switch_repair.rst`, and the release notes say which releases have the fault.
 
 | Target | Specification | Measured on main | Check |
 |---|---|---|---|
-| Lock | locked limits unchanged | `signoff lock` passes | `signoff lock` |
-| Folded sources | equal to a661d56's with its patch | 36 files equal | `make rtl-base` |
-| Bench at 800 ps | every run passes | 12 of 12 runs; `make mutants` gave `SIGNOFF PARTIAL kvx_rx_fast (not signed off): 5 passed` | sign-off bench |
-| Bench at 888.8 ps (scratch copy) | every run passes | 12 of 12 runs, `SIGNOFF PARTIAL kvx_rx_fast (not signed off): 3 passed` | sign-off bench |
-| Throughput | at least 990 beats per thousand cycles | 1000 at 800 and at 888.8 ps (throughput run at latency 254, port at 0.6 of the core period) | sign-off goals |
-| Event latency | within 6 core cycles | 5 at both periods | sign-off goals |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.4% and 98.6%; 29 of 30 (one listed survivor) and 20 of 20 | sign-off coverage, mutants |
-| Idle window | no stream beat, NoC handshake or APB access inside | 2,315 to 2,375 ns at 800 ps, no event inside; release 1.4.1's window holds 3 APB reads at 800 ps and fails (`make idle-trace-fault`) | `make idle-trace` |
-| Starting utilization | at most 53% of the core | 51.87% | `make check-floorplan` |
-| Setup at SS, placement / global route | slack of at least 0 | +23.0 / +9.4 ps core, +77.1 / +59.7 ps net400 (M400); nothing fails in any mode | `make path-classes` |
-| Vt mix | SLVT at most 32% of cells | 7.32% at synthesis, 4.74% at placement, 2.22% at global route | `make vt-mix-synth`, `make vt-mix` |
-| Insertion at the first tree | core at most 350 ps | **373.4 ps** (not met at the first tree, listed in `signoff/pending`; the routed tree is not built yet) | `make clock-figures-cts` |
-| Hold buffers | none | 6,402 after the tree and 1,450 at global route | flow logs |
+| Sign-off, M400, M200, SHIFT | SIGNOFF PASS | 29 passed (191d632) | `make signoff` |
+| Setup at SS, hold at SS and FF | slack of at least 0 | +39.1 ps setup, +9.1 ps hold, worst of all modes and corners | sign-off slack |
+| Bench at 800 ps | every run passes | 12 of 12 runs; gate-level bench 24 of 24 | sign-off bench, gatesim |
+| Throughput | at least 990 beats per thousand cycles | 1000 (latency 254), 934 at latency 272 as computed | sign-off goals |
+| Event latency | within 6 core cycles | 5 | sign-off goals |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | coverage group passes; 29 of 30 (one survivor, see below) and 20 of 20 | sign-off coverage, mutants |
+| Rate switch | 50 changes under traffic, no chunk lost, repeated or corrupted, no net clock pulse under 615 ps | 50 changes and the new steps on the hand-off netlist, 8 changes under a waiting header, 29 taken back, shortest phase 615.0 ps | `make rate-switch-handoff` |
+| Power at the workload, M400, TT | at most 64 mW | 27.54 mW (estimate, typical-only memory views) | sign-off power |
+| Idle power | a quarter of release 1.0's; registers and tree half | 10.38 mW; 8.69 mW | `make idle-power` |
+| Static IR drop | at most 3% per rail | 0.44% on VDD and VSS (estimate) | sign-off ir |
+| Skew, routed | at most 80 ps per domain | core 32.9, net 35.7, apb 4.8 ps | `make clock-figures` |
+| Insertion, routed | core at most 350 ps, net at most 420 ps, M400 and M200 within 25 ps | core 324.3, net 308.9 / 321.5 ps, 12.6 ps apart | `make clock-figures` |
+| Insertion at the first tree | core at most 350 ps | **355.5 ps** (listed in `signoff/pending`) | `make clock-figures-cts` |
+| Vt mix | SLVT at most 32% of cells | 1.93% of the final netlist | `make vt-mix` |
+| Starting utilization | at most 53% of the core | 51.90% | `make check-floorplan` |
+| Scan | 16 chains within 10% | 811 to 821 flops | `make own-checks` |
+| Spare islands | every register within 25 um | 40 islands, farthest register 19.12 um | `make check-spares` |
+| LEF | equal to release 1.2's | pins and routing-layer obstructions equal; **obstructions on SLVTN and SLVTP added** (listed in `signoff/pending`) | `make lef-release-1.2` |
+| Sources against release 1.4.1 | equal with its patch, the rate-switch repair stated | 36 files equal | `make rtl-base` |
 
-The layout figures come from commit d787978 and are recorded in `runs/speed_grade_placement.rst`, with every path class, the port paths that the port budgets name, three Vt lists compared and a proposed change for each class. The bench figures come from commit a66e933 and are recorded in `runs/speed_grade_bench.rst`. CI (`.ci/run`) in a fresh clone of 4f5efb2 with an empty HOME passed 18 of 18 steps in 1,033 s, and its placement equals the one above byte for byte.
+The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 191d632, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. The rate-switch record is `runs/rate_switch_repair.rst`, the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
 
-Open: every sign-off group from the routed layout on (routing, extraction, slack at SS and FF, clocks, power, IR, DRC, LVS, views), the idle power on the grade's layout, core insertion at the first tree, and the gate-level bench at 800 ps. The parser's mutant (bit 1 of `open_chunks + header`) still survives: it can act only in the first cycle of a core reset during a rate switch, when the reset already holds the port, so no bench step can see it (`make formal`). Not checked: bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the drop of a pattern with every gate open; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
+Open: the two pending items above; a pulse of `net_rate_sel` during a net reset can glitch the rate mux (design review DR-66, since release 1.0), so the integration notes ask for a steady `net_rate_sel` then. The parser's mutant (bit 1 of `open_chunks + header`) survived the sign-off run at 191d632; the `rate_switch` run's step with one-beat chunks behind a chunk during a pending switch, added after that run, fails on it by hand (14 errors in each simulator), and CI's mutant run gives the verdict on the final commit. Not checked: a netlist simulation with delays or metastability; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a, release 1.4 at commit f7d1f39 and release 1.4.1 at commit a661d56. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
 
@@ -62,7 +68,6 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `make size` | synthesized cells against the planned 41,800 |
 | `make vt-mix-synth` | the SLVT share of the synthesized netlist |
 | `make area-split` | standard-cell area at synthesis by unit and kind, hold selects among them |
-| `make formal` | the proof of where the parser's surviving mutant can act |
 | `make own-checks` | scan flush, reset state, Vt mix and rate switch on a netlist (`CHECK_NETLIST`; `own-checks-final` on the final one) |
 | `make clock-figures` | skew and insertion delay per clock domain on the routed layout (`make clock-figures-cts` at the first tree) |
 | `make idle-power` | sign-off power in the workload run's idle window, with the idle goals |
