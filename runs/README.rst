@@ -336,5 +336,27 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - not run
      - not run
      - speed_grade_bench.rst
+   * - 1.25 GHz grade, rate switch repaired, first layout
+     - fe89123
+     - routed, ``--only slack,electrical``
+     - 41,837 (synthesis)
+     - +8.9 (sign-off, worst core or net)
+     - 0
+     - +10.8
+     - 0
+     - not run
+     - not run
+     - rate_switch_repair.rst
+   * - 1.25 GHz grade, spare islands moved, whole sign-off
+     - 191d632 (layout of 2f3ec49)
+     - ``make signoff``: SIGNOFF PASS, 29 passed
+     - 41,919 (sign-off size check)
+     - +39.1 (sign-off, worst of every mode)
+     - 0
+     - +9.1
+     - 0
+     - 0 (sign-off drc)
+     - 8,582.2 (cells)
+     - rate_switch_repair.rst
 
-``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.
+``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx_fast`` rows come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 191d632. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.
