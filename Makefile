@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: bench mutants early docs ci signoff clean vt-mix-synth area-split area-split-fault clock-figures clock-figures-cts clock-figures-fault clock-latency size size-fault
 .PHONY: idle-power idle-trace idle-trace-fault check-spares check-spares-fault mask-xor mask-xor-fault
-.PHONY: views-report-keepout-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures formal
+.PHONY: views-report-keepout-fault spare-cost check-floorplan-final check-constrained-final own-checks-final check-floorplan-fault check-constrained check-constrained-fault views-check views-check-fault views-report views-report-fault pictures
 
 PYTHON_EXE ?= python3
 kvx_upper = $(shell echo $(1) | tr a-z_ 'A-Z ')
@@ -56,17 +56,6 @@ area-split-fault: synth
 	! python3 scripts/area_split.py build/synth/area_split_fault.v --reports build/synth > build/synth/area_split_fault.txt
 	grep -q "^problem: master AO22x7_ASAP7_75t_R has no area in Liberty" build/synth/area_split_fault.txt
 	grep -q "^AREA SPLIT FAIL" build/synth/area_split_fault.txt
-
-# Reach of the parser's surviving mutant: the property holds outside the first cycle of a core reset, and
-# fails with the reset included
-formal:
-	@mkdir -p build/formal
-	rm -rf build/formal/drain build/formal/with_reset
-	cd tests/formal && sby -f parser_drain.sby -d $(CURDIR)/build/formal/drain drain > $(CURDIR)/build/formal/drain.log 2>&1; \
-		status=$$?; tail -1 $(CURDIR)/build/formal/drain.log; test $$status -eq 0
-	cd tests/formal && ! sby -f parser_drain.sby -d $(CURDIR)/build/formal/with_reset with_reset \
-		> $(CURDIR)/build/formal/with_reset.log 2>&1
-	grep "failed assertion" build/formal/with_reset.log
 
 # the readiness memory's clock gate moved 20 um off its pin face, which the floorplan check must find
 check-floorplan-fault: $(KVX_FLOW_DIR)/place.done

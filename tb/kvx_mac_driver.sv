@@ -32,6 +32,8 @@ module kvx_mac_driver
   int     pulse_width = 0;
   int     pulse_left = 0;
   bit     pulse_on400 = 1;
+  int     beat_pulse_beat = 0;
+  int     beat_pulse_width = 0;
 
   // status
   chunk_t queue[$];
@@ -50,6 +52,10 @@ module kvx_mac_driver
   int     taken_back_changes = 0;
   int     changing_edge_headers [2] = '{0, 0};
   int     pulses = 0;
+  int     ack_changes_judged = 0;
+  longint ack_change_nearest = -1;
+  int     pending_one_beat_chunks = 0;
+  int     pending_one_beat_after_last = 0;
 
   chunk_t       current;
   logic [511:0] beats [6];
@@ -62,7 +68,14 @@ module kvx_mac_driver
 
   // per clock, indexed by clock400, samples newest in bit 0
   logic [3:0]   ack_samples [2] = '{4'bxxxx, 4'bxxxx};
+  logic [1:0]   rate_sel_samples [2] = '{2'bxx, 2'bxx};
   realtime      rise_time [2] = '{0.0, 0.0};
+  longint       rises [2] = '{0, 0};
+  longint       ack_change_rises [2] = '{0, 0};
+  bit           ack_changed = 0;
+  bit           last_beat_known = 0;
+  bit           last_beat_on400 = 1;
+  longint       last_beat_edge = 0;
   realtime      last_beat_time = 0.0;
   logic         ack_before = 1'bx;
   bit           wrong_clock_seen = 0;
@@ -96,8 +109,21 @@ module kvx_mac_driver
     pulse_width = width;
   endfunction
 
+  // the same, started as the given beat of the next chunk is taken
+  function automatic void pulse_on_beat(int beat, int width);
+    beat_pulse_beat = beat;
+    beat_pulse_width = width;
+  endfunction
+
   function automatic bit pulse_busy();
-    return pulse_width > 0 || pulse_left > 0;
+    return pulse_width > 0 || pulse_left > 0 || beat_pulse_width > 0;
+  endfunction
+
+  function automatic void start_pulse(bit clock400, int width);
+    pulse_on400 = clock400;
+    pulse_left = width;
+    pulses++;
+    change_rate(0);
   endfunction
 
   function automatic void change_rate(bit meets_waiting_header);
@@ -128,13 +154,58 @@ module kvx_mac_driver
     bit fell200;
     fell400 = last400 === 1'b1 && net400_clk === 1'b0;
     fell200 = last200 === 1'b1 && net200_clk === 1'b0;
-    if (last400 !== 1'b1 && net400_clk === 1'b1) rise_time[1] = $realtime;
-    if (last200 !== 1'b1 && net200_clk === 1'b1) rise_time[0] = $realtime;
+    if (last400 !== 1'b1 && net400_clk === 1'b1) rise(1'b1);
+    if (last200 !== 1'b1 && net200_clk === 1'b1) rise(1'b0);
     last400 = net400_clk;
     last200 = net200_clk;
     if (fell400) step(1'b1);
     if (fell200) step(1'b0);
   end
+
+  function automatic void rise(bit clock400);
+    rise_time[clock400] = $realtime;
+    rises[clock400]++;
+    rate_sel_samples[clock400] = {rate_sel_samples[clock400][0], net_rate_sel};
+  endfunction
+
+  // Edge counts are taken when rx_rate_ack changes, and judged at the next step, once rx_credit_init
+  // tells whether a net reset moved it.
+  always @(rx_rate_ack) begin
+    if (armed) begin
+      ack_change_rises = rises;
+      ack_changed = 1;
+    end
+  end
+
+  // rx_rate_ack may change at the earliest right after the second edge after a chunk's last beat
+  function automatic void judge_ack_change();
+    longint since;
+    string moment;
+    since = ack_change_rises[last_beat_on400] - last_beat_edge;
+    ack_changes_judged++;
+    if (ack_change_nearest < 0 || since < ack_change_nearest) ack_change_nearest = since;
+    if (since < 2) begin
+      if (since == 0) moment = "right after the edge of a chunk's last beat";
+      else if (since == 1) moment = "right after the edge that follows a chunk's last beat";
+      else moment = "ahead of a chunk's last beat";
+      fail($sformatf("rx_rate_ack changed to %b %s on %s, before the second edge after it", rx_rate_ack, moment,
+                     clock_name(last_beat_on400)));
+    end
+  endfunction
+
+  // The parser's synchronizer is taken as two flops, so at the next edge it presents net_rate_sel as
+  // sampled at the edge before the last one.
+  function automatic void last_beat_taken(bit clock400);
+    if (beat_next == 0 && (rate_sel_samples[clock400][1] ^ rx_rate_ack) === 1'b1) begin
+      pending_one_beat_chunks++;
+      if (last_beat_known && last_beat_on400 == clock400 && last_beat_edge == rises[clock400]) begin
+        pending_one_beat_after_last++;
+      end
+    end
+    last_beat_known = 1;
+    last_beat_on400 = clock400;
+    last_beat_edge = rises[clock400] + 1;
+  endfunction
 
   // Both clocks are watched, because rx_tready may change only at an edge of the chunk's own clock.
   // Otherwise a beat of the chunk could be taken at an edge of the other one.
@@ -174,9 +245,15 @@ module kvx_mac_driver
     end
     ack_before = rx_rate_ack;
 
+    if (ack_changed) begin
+      ack_changed = 0;
+      if (rx_credit_init !== 1'b1 && last_beat_known) judge_ack_change();
+    end
+
     // reset of the net side
     if (rx_credit_init === 1'b1) begin
       if (in_chunk) in_chunk = 0;
+      last_beat_known = 0;
       presenting = 0;
       header_waiting = 0;
       header_wait_steps = 0;
@@ -204,11 +281,8 @@ module kvx_mac_driver
     end else if (pulse_width > 0 && clock400 == rate_requested && ack_samples[clock400] == {4{clock400}} &&
                  !in_chunk && stream_free(clock400) && queue.size() > 0 && model.credits > 0 &&
                  model.may_send(queue[0])) begin
-      pulse_on400 = clock400;
-      pulse_left = pulse_width;
+      start_pulse(clock400, pulse_width);
       pulse_width = 0;
-      pulses++;
-      change_rate(0);
     end
 
     ack_clock = rx_rate_ack === clock400;
@@ -286,6 +360,11 @@ module kvx_mac_driver
       rx_tdata <= beats[beat_next];
       rx_tlast <= lasts[beat_next];
       if (rx_tready === 1'b1) begin
+        if (beat_pulse_width > 0 && beat_next == beat_pulse_beat) begin
+          start_pulse(clock400, beat_pulse_width);
+          beat_pulse_width = 0;
+        end
+        if (lasts[beat_next]) last_beat_taken(clock400);
         model.on_beat(beats[beat_next], lasts[beat_next]);
         beats_sent++;
         beat_next++;

@@ -790,13 +790,25 @@
     changes_taken_back(24, 3);
     finish_test();
     count_changing_edge_headers("changes taken back", edge_headers);
+    pulses_around_chunk_ends();
+    finish_test();
+    count_changing_edge_headers("pulses around a chunk's end", edge_headers);
     $display("rate changes meeting a waiting header: %0d", u_mac.waiting_header_changes);
     $display("rate changes taken back before rx_rate_ack: %0d", u_mac.taken_back_changes);
     $display("rate changes in pulses of net_rate_sel: %0d", u_mac.pulses);
+    $display("rate changes at rx_rate_ack judged against the last beat before them: %0d, the nearest %0d edges after it",
+             u_mac.ack_changes_judged, u_mac.ack_change_nearest);
+    $display("headers raised with rx_tlast while a rate change was pending: %0d, %0d of them at the edge after another chunk's last beat",
+             u_mac.pending_one_beat_chunks, u_mac.pending_one_beat_after_last);
     if (u_mac.waiting_header_changes == 0) fail("no rate change met a waiting header");
     if (u_mac.taken_back_changes == 0) fail("no rate change was taken back before rx_rate_ack followed");
     if (u_mac.changing_edge_headers[0] + u_mac.changing_edge_headers[1] == 0) begin
       fail("no header was raised at the edge where rx_rate_ack changed");
+    end
+    if (u_mac.ack_changes_judged == 0) fail("no change of rx_rate_ack was judged against a chunk's last beat");
+    if (u_mac.pending_one_beat_chunks == 0) fail("no one-beat chunk was taken while a rate change was pending");
+    if (u_mac.pending_one_beat_after_last == 0) begin
+      fail("no one-beat chunk was taken while a rate change was pending at the edge after another chunk's last beat");
     end
   endtask
 
@@ -885,7 +897,6 @@
   // changes.
   task automatic changes_taken_back(int trials, int pulse_rounds);
     int layer;
-    int none[$];
     int waited;
     layer = 0;
     for (int trial = 0; trial < trials; trial++) begin
@@ -907,22 +918,9 @@
       for (int rate = 1; rate >= 0; rate--) begin
         for (int width = 1; width <= 4; width++) begin
           keep_traffic(layer);
-          if (u_mac.rate_requested != rate) begin
-            u_mac.change_repeatedly(none);
-            waited = 0;
-            while (u_mac.changes_pending && waited < 400) begin
-              @(negedge net200_clk);
-              waited++;
-            end
-            wait_rate_settled("a change ahead of a pulse");
-          end
+          settle_at_rate(rate);
           u_mac.pulse_rate(width);
-          waited = 0;
-          while (u_mac.pulse_busy() && waited < 2000) begin
-            @(negedge net200_clk);
-            waited++;
-          end
-          if (u_mac.pulse_busy()) fail($sformatf("pulse of %0d edges at %0dG did not end", width, rate ? 400 : 200));
+          wait_pulse_end(width, rate);
           wait_rate_settled($sformatf("a pulse of %0d edges", width));
         end
       end
@@ -932,6 +930,71 @@
     for (int l = 0; l < layer; l++) begin
       if (!model.event_seen[2][l]) fail($sformatf("transfer 2 layer %0d did not complete", l));
     end
+    wait_credits(LANDING_SLOTS, 600);
+  endtask
+
+  task automatic settle_at_rate(int rate);
+    int none[$];
+    int waited;
+    if (u_mac.rate_requested == rate) return;
+    u_mac.change_repeatedly(none);
+    waited = 0;
+    while (u_mac.changes_pending && waited < 400) begin
+      @(negedge net200_clk);
+      waited++;
+    end
+    wait_rate_settled("a change ahead of a pulse");
+  endtask
+
+  task automatic wait_pulse_end(int width, int rate);
+    int waited;
+    waited = 0;
+    while (u_mac.pulse_busy() && waited < 2000) begin
+      @(negedge net200_clk);
+      waited++;
+    end
+    if (u_mac.pulse_busy()) fail($sformatf("pulse of %0d edges at %0dG did not end", width, rate ? 400 : 200));
+  endtask
+
+  // A good chunk and a one-beat chunk right behind it, with a pulse of net_rate_sel of one to four edges
+  // started on each beat of the good chunk in turn, from each rate. Where the pulse ends as the one-beat
+  // chunk is raised, the parser's synchronized net_rate_sel still differs from rx_rate_ack at the edge
+  // that takes it, the edge after the good chunk's last beat.
+  task automatic pulses_around_chunk_ends();
+    rtx_t planned[$];
+    rtx_t none[$];
+    int first_report;
+    int seq;
+    int waited;
+    open_layer(3, 0, 40);
+    ensure_translator();
+    expect_all();
+    wait_idle();
+    first_report = seen_reports.size();
+    seq = 0;
+    for (int rate = 1; rate >= 0; rate--) begin
+      settle_at_rate(rate);
+      for (int width = 1; width <= 4; width++) begin
+        for (int beat = 0; beat < 5; beat++) begin
+          waited = 0;
+          while ((u_mac.busy() || model.credits < 2) && waited < 2000) begin
+            @(negedge core_clk);
+            waited++;
+          end
+          if (u_mac.busy()) fail("the MAC did not go idle ahead of a pulse");
+          u_mac.pulse_on_beat(beat, width);
+          send_chunk(3, 0, seq);
+          send_faulty(3, 0, seq, FAULT_SHORT, 1);
+          planned.push_back(planned_report(RTX_LENGTH, 0, 0, 0, 0));
+          seq++;
+          wait_pulse_end(width, rate);
+          wait_rate_settled($sformatf("a pulse of %0d edges from beat %0d", width, beat));
+        end
+      end
+    end
+    wait_idle();
+    check_planned_reports(first_report, planned, none);
+    if (!model.event_seen[3][0]) fail("transfer 3 layer 0 did not complete");
     wait_credits(LANDING_SLOTS, 600);
   endtask
 
