@@ -9,8 +9,9 @@ export SYNTH_NETLIST_FILES = $(KVX_ROOT)/build/synth/kvx_rx.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(KVX_ROOT)/constraints/kvx_rx_m400.sdc
 # Vt policy of the 1.25 GHz grade: SLVT is open to logic cells only. Flip-flops, latches, clock gates, buffers,
-# delay cells and clock inverters stay RVT or LVT, so the tree, hold and repair buffers never take SLVT, and the
-# Vt mix check holds SLVT at or below 32% of cells after synthesis and placement.
+# delay cells and clock inverters stay RVT or LVT in synthesis and from placement on, so the tree, hold and repair
+# buffers never take SLVT, and the Vt mix check holds SLVT at or below 32% of cells after synthesis and placement.
+# The floorplan stage's timing repair, ahead of the scan swap, still turns a few flip-flops to SLVT.
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # memories
