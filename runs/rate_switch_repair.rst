@@ -109,7 +109,7 @@ The repaired RTL synthesizes to 41,837 cells. Its first layout (commit fe89123) 
      - one register at 25.65 um
      - pass, 19.12 um
 
-``make signoff SIGNOFF_FLAGS=--record`` at commit 191d632, on the layout of 2f3ec49, gave ``SIGNOFF PASS kvx_rx_fast: 29 passed`` with setup +39.1 ps and hold +9.1 ps over every mode and corner, power 27.54 mW, IR drop 0.44%, mutants 29 of 30 and 20 of 20, and the idle window at 10.38 mW (registers and tree 8.69 mW). Every own check passed except the first tree's insertion and the LEF comparison, which stand in ``signoff/pending``. The sign-off's mutant run left the parser's mutant on ``open_chunks + header`` alive. With the repair it can start a switch at the edge of a one-beat chunk's last beat while the chunk before it is still being decided, so ``rx_rate_ack`` changes one or two edges early. A step with one-beat chunks right behind a chunk during a pending switch, and a check of the edge at which ``rx_rate_ack`` changes, were added to the ``rate_switch`` run after that sign-off. With the mutant applied by hand the run fails in both simulators at 0.8 and 0.8888 ns, seeds 1 to 5 (14 errors each, for example ``rx_rate_ack changed to 0 right after the edge of a chunk's last beat on net400_clk, before the second edge after it``), and it passes on the RTL.
+``make signoff SIGNOFF_FLAGS=--record`` at commit 191d632, on the layout of 2f3ec49, gave ``SIGNOFF PASS kvx_rx_fast: 29 passed``, and its release run ``SIGNOFF PASS kvx_rx_fast: 30 passed`` with record 20 of 20, with setup +39.1 ps and hold +9.1 ps over every mode and corner, power 27.54 mW, IR drop 0.44%, mutants 29 of 30 and 20 of 20, and the idle window at 10.38 mW (registers and tree 8.69 mW). Every own check passed except the first tree's insertion and the LEF comparison, which stand in ``signoff/pending``. The sign-off's mutant run left the parser's mutant on ``open_chunks + header`` alive. With the repair it can start a switch at the edge of a one-beat chunk's last beat while the chunk before it is still being decided, so ``rx_rate_ack`` changes one or two edges early. A step with one-beat chunks right behind a chunk during a pending switch, and a check of the edge at which ``rx_rate_ack`` changes, were added to the ``rate_switch`` run after that sign-off. With the mutant applied by hand the run fails in both simulators at 0.8 and 0.8888 ns, seeds 1 to 5 (14 errors each, for example ``rx_rate_ack changed to 0 right after the edge of a chunk's last beat on net400_clk, before the second edge after it``), and it passes on the RTL. CI's mutant run at commit 7204856, with that step, caught 30 of 30 and 20 of 20, among them the parser's mutant.
 
 The slack differs by up to 30 ps between layouts whose only difference is the parser or the spare islands, which is the spread of placement and tree building rather than the effect of either change. A build with RVT and LVT only (no SLVT), tried because the LEF then keeps release 1.2's implant layers, missed setup by 8.9 ps at one endpoint in the flow's final timing and was not taken further.
 

@@ -10,7 +10,7 @@ The picture is the final layout of the 1.25 GHz grade (flow of commit 2f3ec49, t
 
 **Release 1.4.1, at 1.125 GHz, is the last signed-off release, at commit a661d56**: `make signoff` in a fresh clone gave SIGNOFF PASS for release 1.4 and for its metal-only ECO, with every own check passing (`runs/release_1_4_1.rst`).
 
-**Main is release 1.5, the 1.25 GHz speed grade, with a repaired rate switch, and is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 191d632 gave `SIGNOFF PASS kvx_rx_fast: 29 passed` in all three modes, and every own check passed except two that stand in `signoff/pending`: core insertion at the first clock tree (355.5 ps against 350 ps; the routed tree measures 324.3 ps) and the LEF, which adds obstructions on the SLVT implant layers to release 1.2's. The layout is that of the flow at commit 2f3ec49, which later commits do not change. The rate switch of releases 1.0 to 1.4.1 can take a chunk on the wrong MAC clock; the repair, its review and its runs are in `runs/rate_switch_repair.rst`, and the release notes say which releases have the fault.
+**Main is release 1.5, the 1.25 GHz speed grade, with a repaired rate switch, and is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 191d632 gave `SIGNOFF PASS kvx_rx_fast: 29 passed` in all three modes and its release run `SIGNOFF PASS kvx_rx_fast: 30 passed` (record 20 of 20), and every own check passed except two that stand in `signoff/pending`: core insertion at the first clock tree (355.5 ps against 350 ps; the routed tree measures 324.3 ps) and the LEF, which adds obstructions on the SLVT implant layers to release 1.2's. The layout is that of the flow at commit 2f3ec49, which later commits do not change. The rate switch of releases 1.0 to 1.4.1 can take a chunk on the wrong MAC clock; the repair, its review and its runs are in `runs/rate_switch_repair.rst`, and the release notes say which releases have the fault.
 
 | Target | Specification | Measured on main | Check |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The picture is the final layout of the 1.25 GHz grade (flow of commit 2f3ec49, t
 | Bench at 800 ps | every run passes | 12 of 12 runs; gate-level bench 24 of 24 | sign-off bench, gatesim |
 | Throughput | at least 990 beats per thousand cycles | 1000 (latency 254), 934 at latency 272 as computed | sign-off goals |
 | Event latency | within 6 core cycles | 5 | sign-off goals |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | coverage group passes; 29 of 30 (one survivor, see below) and 20 of 20 | sign-off coverage, mutants |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | coverage group passes; 30 of 30 and 20 of 20 (CI at 7204856; the sign-off run at 191d632 had 29 of 30 before the last bench step) | sign-off coverage, mutants |
 | Rate switch | 50 changes under traffic, no chunk lost, repeated or corrupted, no net clock pulse under 615 ps | 50 changes and the new steps on the hand-off netlist, 8 changes under a waiting header, 29 taken back, shortest phase 615.0 ps | `make rate-switch-handoff` |
 | Power at the workload, M400, TT | at most 64 mW | 27.54 mW (estimate, typical-only memory views) | sign-off power |
 | Idle power | a quarter of release 1.0's; registers and tree half | 10.38 mW; 8.69 mW | `make idle-power` |
@@ -36,7 +36,7 @@ The picture is the final layout of the 1.25 GHz grade (flow of commit 2f3ec49, t
 
 The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 191d632, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. The rate-switch record is `runs/rate_switch_repair.rst`, the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
 
-Open: the two pending items above; a pulse of `net_rate_sel` during a net reset can glitch the rate mux (design review DR-66, since release 1.0), so the integration notes ask for a steady `net_rate_sel` then. The parser's mutant (bit 1 of `open_chunks + header`) survived the sign-off run at 191d632; the `rate_switch` run's step with one-beat chunks behind a chunk during a pending switch, added after that run, fails on it by hand (14 errors in each simulator), and CI's mutant run gives the verdict on the final commit. Not checked: a netlist simulation with delays or metastability; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
+Open: the two pending items above; a pulse of `net_rate_sel` during a net reset can glitch the rate mux (design review DR-66, since release 1.0), so the integration notes ask for a steady `net_rate_sel` then. The parser's mutant (bit 1 of `open_chunks + header`) survived the sign-off run at 191d632. The `rate_switch` run's step with one-beat chunks behind a chunk during a pending switch, added after that run (429cf18), catches it: CI's mutant run at 7204856 caught 30 of 30 and 20 of 20, and the proof of the mutant's reach (`make formal`) has left. That commit changes only the bench, so the layout and the other sign-off groups stand; the final DEF built at 83f931c equals the signed-off one byte for byte. Not checked: a netlist simulation with delays or metastability; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a, release 1.4 at commit f7d1f39 and release 1.4.1 at commit a661d56. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
 
