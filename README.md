@@ -34,7 +34,7 @@ The picture is the final layout of the 1.25 GHz grade (flow of commit 2f3ec49, t
 | LEF | equal to release 1.2's | pins and routing-layer obstructions equal; **obstructions on SLVTN and SLVTP added** (listed in `signoff/pending`) | `make lef-release-1.2` |
 | Sources against release 1.4.1 | equal with its patch, the rate-switch repair stated | 36 files equal | `make rtl-base` |
 
-The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 191d632, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. The rate-switch record is `runs/rate_switch_repair.rst`, the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
+The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 191d632, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. CI (`.ci/run`) in a fresh clone of 7204856 with an empty HOME passed 18 of 18 steps in 903 s. The rate-switch record is `runs/rate_switch_repair.rst`, the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
 
 Open: the two pending items above; a pulse of `net_rate_sel` during a net reset can glitch the rate mux (design review DR-66, since release 1.0), so the integration notes ask for a steady `net_rate_sel` then. The parser's mutant (bit 1 of `open_chunks + header`) survived the sign-off run at 191d632. The `rate_switch` run's step with one-beat chunks behind a chunk during a pending switch, added after that run (429cf18), catches it: CI's mutant run at 7204856 caught 30 of 30 and 20 of 20, and the proof of the mutant's reach (`make formal`) has left. That commit changes only the bench, so the layout and the other sign-off groups stand; the final DEF built at 83f931c equals the signed-off one byte for byte. Not checked: a netlist simulation with delays or metastability; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
