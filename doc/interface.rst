@@ -281,7 +281,7 @@ The parser checks each chunk as it arrives. The first row that matches decides.
    * - Payload CRC fails under a good header
      - Dropped, reported with ``PAYLOAD_CRC`` and the header's transfer, layer and sequence.
 
-``rx_tready`` is low while the net side or the core side is in reset, during a rate switch, while no landing slot is free, and while the report FIFO can't take a report.
+``rx_tready`` is low while the net side or the core side is in reset, during a rate switch, except for the chunk at the old rate that the switch takes (section Rate switch), while no landing slot is free, and while the report FIFO can't take a report.
 
 Rate switch
 -----------
