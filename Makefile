@@ -413,17 +413,17 @@ idle-trace-fault: $(IDLE_TRACE)
 # model, the memory models and the protocol models must equal that release's files with its patch applied in a
 # scratch copy, and nothing else may differ there. The bench files are left out, because the faster grade changed
 # their clocks and added steps. The copy of this tree holds its tracked files as they stand in the work tree.
-# The rate-switch repair of the parser is the one stated difference: its patch, written by rtl-base-patch, is
-# applied to the copy as well.
+# The rate-switch repair of the parser and the clock mux repair are the stated differences: their patches, written
+# by rtl-base-patch, are applied to the copy as well.
 KVX_RELEASE_1.4.1 := a661d56
 KVX_BASE := build/rtl_base
 KVX_BASE_TREES := rtl macros model tb/kvx_model_pkg.sv
-KVX_BASE_REPAIR := tests/cases/rate_switch_repair.patch
+KVX_BASE_REPAIR := tests/cases/rate_switch_repair.patch tests/cases/clock_mux_repair.patch
 
 # a folder against the patched base, with its verdict: folder
 define kvx_base_compare
 	{ diff -r $(KVX_BASE)/base $(1) > $(1).diff; status=$$?; head -20 $(1).diff; \
-		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.4.1)'s with its patch and the stated repair"; \
+		if [ $$status -eq 0 ]; then echo "RTL BASE PASS: $$(find $(1) -type f | wc -l) files equal to $(KVX_RELEASE_1.4.1)'s with its patch and the stated repairs"; \
 		else echo "RTL BASE FAIL: $$(grep -c '^diff \|^Only in ' $(1).diff) files differ"; fi; test $$status -eq 0; }
 endef
 
@@ -437,17 +437,20 @@ kvx-base-release:
 	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/release < $(KVX_BASE)/duplicate_drops.patch
 
 rtl-base: kvx-base-release
-	patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/release < $(KVX_BASE_REPAIR)
-	@echo "stated difference: $$(grep -c '^+++ ' $(KVX_BASE_REPAIR)) file, $$(grep '^+++ ' $(KVX_BASE_REPAIR) | cut -c7-) (rate-switch repair)"
+	for repair in $(KVX_BASE_REPAIR); do patch -p1 --no-backup-if-mismatch -d $(KVX_BASE)/release < $$repair || exit 1; done
+	@echo "stated differences: $$(cat $(KVX_BASE_REPAIR) | grep -c '^+++ ') files, $$(cat $(KVX_BASE_REPAIR) | grep '^+++ ' | cut -c7- | tr '\n' ' ')(rate-switch and clock mux repairs)"
 	cd $(KVX_BASE)/release && cp -r --parents $(KVX_BASE_TREES) ../base
 	git ls-files -z $(KVX_BASE_TREES) | xargs -0 cp --parents -t $(KVX_BASE)/current
 	$(call kvx_base_compare,$(KVX_BASE)/current)
 
-# writes the repair's patch from the parser as it stands
+# writes the repairs' patches from the parser and the clock mux as they stand
 rtl-base-patch: kvx-base-release
 	{ echo "rate-switch repair of the parser against release 1.4.1, written by make rtl-base-patch"; \
 		cd $(KVX_BASE)/release && diff -u --label a/rtl/kvx_parser.sv --label b/rtl/kvx_parser.sv \
-		rtl/kvx_parser.sv $(CURDIR)/rtl/kvx_parser.sv; test $$? -eq 1; } > $(KVX_BASE_REPAIR)
+		rtl/kvx_parser.sv $(CURDIR)/rtl/kvx_parser.sv; test $$? -eq 1; } > $(word 1,$(KVX_BASE_REPAIR))
+	{ echo "clock mux repair against release 1.4.1, written by make rtl-base-patch"; \
+		cd $(KVX_BASE)/release && diff -u --label a/rtl/kvx_clk_gmux.sv --label b/rtl/kvx_clk_gmux.sv \
+		rtl/kvx_clk_gmux.sv $(CURDIR)/rtl/kvx_clk_gmux.sv; test $$? -eq 1; } > $(word 2,$(KVX_BASE_REPAIR))
 
 # the copy with the clear taken out of one counter bank's gate enable
 rtl-base-fault: rtl-base

@@ -7,49 +7,67 @@ module kvx_clk_gmux (
   output logic clk1_active
 );
 
-  logic [1:0] sync0;
-  logic [1:0] sync1;
-  logic stopped0_n;
-  logic stopped1_n;
+  logic claim0_next;
+  logic claim0;
+  logic enable0;
+  logic busy0;
+  logic claim1_next;
+  logic claim1;
+  logic confirm1;
+  logic enable1;
+  logic busy1;
+  logic running1;
   logic gated0;
   logic gated1;
 
-  // select synchronizers, each side waits for the other to stop
+  // A side claims the output only while the other side is not busy. Busy is one flop that is set
+  // with the claim and cleared a cycle after the gate has closed, so a claim still on its way to
+  // the gate is seen, and a select that changes back in mid-switch cannot open both gates. Two
+  // claims made at nearly the same edge do not see each other, so side 1 looks once more a cycle
+  // later and gives way.
+  assign claim0_next = ~select & ~busy1;
+
   always_ff @(posedge clk0) begin
-    sync0 <= {sync0[0], ~select & ~stopped1_n};
+    claim0 <= claim0_next;
+    enable0 <= claim0;
+    busy0 <= claim0_next | claim0 | enable0;
   end
 
   // clear1 turns the second side off without its clock, which may be parked at power-up
+  assign claim1_next = select & ~busy0;
+
   always_ff @(posedge clk1 or posedge clear1) begin
     if (clear1) begin
-      sync1 <= 2'b00;
+      claim1 <= 1'b0;
+      confirm1 <= 1'b0;
+      enable1 <= 1'b0;
+      busy1 <= 1'b0;
     end else begin
-      sync1 <= {sync1[0], select & ~stopped0_n};
+      claim1 <= claim1_next;
+      confirm1 <= claim1 & ~busy0;
+      enable1 <= confirm1;
+      busy1 <= claim1_next | claim1 | confirm1 | enable1;
     end
   end
 
-  // these follow the gate latches, so the feedback shows a gated clock as stopped only after its last pulse has ended
-  always_ff @(negedge clk0) begin
-    stopped0_n <= sync0[1];
-  end
-
+  // follows the gate latch, so the second clock counts as running from its first whole pulse
   always_ff @(negedge clk1 or posedge clear1) begin
     if (clear1) begin
-      stopped1_n <= 1'b0;
+      running1 <= 1'b0;
     end else begin
-      stopped1_n <= sync1[1];
+      running1 <= enable1;
     end
   end
 
   ICGx1_ASAP7_75t_R u_gate0 (
-    .ENA  (sync0[1]),
+    .ENA  (enable0),
     .SE   (1'b0),
     .CLK  (clk0),
     .GCLK (gated0)
   );
 
   ICGx1_ASAP7_75t_R u_gate1 (
-    .ENA  (sync1[1]),
+    .ENA  (enable1),
     .SE   (1'b0),
     .CLK  (clk1),
     .GCLK (gated1)
@@ -61,6 +79,6 @@ module kvx_clk_gmux (
     .Y (clk_out)
   );
 
-  assign clk1_active = stopped1_n;
+  assign clk1_active = running1;
 
 endmodule
