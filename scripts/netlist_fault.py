@@ -88,7 +88,7 @@ def main():
         print(f"D of {flop}, behind {arguments.hold_output}, tied to its own output")
 
     else:
-        prefix = arguments.mux_feedback + ".stopped0_n"
+        prefix = arguments.mux_feedback + ".busy0"
         flops = [name for name in netlist.cells if name.startswith(prefix)]
         if len(flops) != 1:
             raise ValueError(f"{len(flops)} flops named {prefix}*")

@@ -74,6 +74,13 @@ to = ["scan_out"]
 modes = ["M400", "M200"]
 reason = "scan_out shows the last flop of each chain, which nothing outside reads in the functional modes"
 
+# a reset pin clears the scan_clk side of its domain's scan mux, ahead of the entry for the resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "net_rst_n", "preset_n"]
+to = ["u_clock_reset.u_core_scan_mux.*", "u_clock_reset.u_net_scan_mux.*", "u_clock_reset.u_apb_scan_mux.*"]
+reason = "outside scan mode a domain's reset pin clears the scan_clk side of that domain's scan mux asynchronously, so that a root parked on a stopped scan_clk is freed; the clear only turns that side off, and the ICG cell keeps a pulse in progress whole"
+
 # resets, asserted asynchronously and released through a synchronizer in each domain
 [[crossing]]
 scheme = "reset"
@@ -88,21 +95,21 @@ reason = "Gray-coded FIFO pointers, the pointers-reset flag and the four-phase r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out", "u_clock_reset.u_rate_mux.stopped0_n", "u_clock_reset.u_rate_mux.stopped1_n"]
-gated_by = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out"]
-reason = "the rate mux's select (the MAC pin during a net reset, the parser's request after it) is combined with the other side's stopped flag ahead of each side's two-flop synchronizer, as in any glitch-free mux, so a select change lands one cycle early or late and never splits a pulse"
+from = ["net_rate_sel", "u_clock_reset.u_rate_mux.running1"]
+to = ["u_ingress.u_parser.u_rate_sync.*", "u_clock_reset.u_sel400_sync.*"]
+reason = "the MAC's rate request, synchronized on the net clock by the parser, and the 400G side's running flag, synchronized on the net clock as the parser's acknowledge"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_core_scan_mux.stopped1_n", "u_clock_reset.u_net_scan_mux.stopped1_n", "u_clock_reset.u_apb_scan_mux.stopped1_n"]
-gated_by = ["scan_mode"]
-reason = "each scan mux's stopped flag from the scan_clk side, combined with scan_mode as the mux's select and synchronized on the functional clock that it enables"
+scheme = "other"
+from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out", "u_clock_reset.u_rate_mux.busy0", "u_clock_reset.u_rate_mux.busy1"]
+to = ["u_clock_reset.u_rate_mux.*"]
+reason = "the rate mux's select (the MAC pin during a net reset, the parser's request after it) and the other side's busy flop are sampled by each side's claim flop, whose output also sets the side's own busy flop so that the other side sees a claim before it reaches the gate; side 1 samples side 0's busy flop again one edge later. Every gate enable is at least the second flop after a foreign input, as in a two-flop synchronizer. The rate_switch bench run measures every phase at the mux outputs under select changes at any time"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_core_scan_mux.stopped0_n", "u_clock_reset.u_net_scan_mux.stopped0_n", "u_clock_reset.u_apb_scan_mux.stopped0_n"]
-gated_by = ["scan_mode"]
-reason = "each scan mux's stopped flag from the functional side, combined with scan_mode as the mux's select and synchronized on scan_clk, which it enables; seen in SHIFT once scan_en is no longer held at 1 there"
+scheme = "other"
+from = ["u_clock_reset.u_core_scan_mux.busy0", "u_clock_reset.u_core_scan_mux.busy1", "u_clock_reset.u_net_scan_mux.busy0", "u_clock_reset.u_net_scan_mux.busy1", "u_clock_reset.u_apb_scan_mux.busy0", "u_clock_reset.u_apb_scan_mux.busy1"]
+to = ["u_clock_reset.u_core_scan_mux.*", "u_clock_reset.u_net_scan_mux.*", "u_clock_reset.u_apb_scan_mux.*"]
+reason = "each scan mux is the same module as the rate mux, with scan_mode as its select: the select and the other side's busy flop are sampled by each side's claim flop, which also sets the side's own busy flop, and every gate enable is at least the second flop after a foreign input"
 
 # data held stable while its synchronized qualifier is seen
 [[crossing]]
