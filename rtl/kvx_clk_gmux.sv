@@ -9,6 +9,7 @@ module kvx_clk_gmux (
 
   logic claim0_next;
   logic claim0;
+  logic confirm0;
   logic enable0;
   logic busy0;
   logic claim1_next;
@@ -23,14 +24,15 @@ module kvx_clk_gmux (
   // A side claims the output only while the other side is not busy. Busy is one flop that is set
   // with the claim and cleared a cycle after the gate has closed, so a claim still on its way to
   // the gate is seen, and a select that changes back in mid-switch cannot open both gates. Two
-  // claims made at nearly the same edge do not see each other, so side 1 looks once more a cycle
-  // later and gives way.
+  // claims made at nearly the same edge, or a busy flop that resolves apart from its claim flop,
+  // are caught by a second look one edge after the claim, in which a side gives way.
   assign claim0_next = ~select & ~busy1;
 
   always_ff @(posedge clk0) begin
     claim0 <= claim0_next;
-    enable0 <= claim0;
-    busy0 <= claim0_next | claim0 | enable0;
+    confirm0 <= claim0 & ~busy1;
+    enable0 <= confirm0;
+    busy0 <= claim0_next | claim0 | confirm0 | enable0;
   end
 
   // clear1 turns the second side off without its clock, which may be parked at power-up

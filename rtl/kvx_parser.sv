@@ -107,6 +107,7 @@ module kvx_parser
   logic          old_rate_header;
   logic          hold_done;
   logic          sel400_ack_seen;
+  logic [2:0]    request_age;
 
   assign stream_reset = rst_net | rst_core_net;
   assign accept = rx_tvalid & rx_tready;
@@ -378,7 +379,7 @@ module kvx_parser
           end
         end
         default: begin
-          if (sel400_ack_seen == net_sel400_req) begin
+          if ((sel400_ack_seen == net_sel400_req) & (request_age == 3'd4)) begin
             outcome_switch_state[o] = SWITCH_IDLE;
           end
         end
@@ -450,6 +451,17 @@ module kvx_parser
     .d   (net_rate_sel),
     .q   (rate_sel_sync)
   );
+
+  // A request that changed back within a few edges, as at the end of a net reset, can make the
+  // running side drop a pulse about three edges later while the acknowledge still matches, so the
+  // change state also waits four edges after the request was last written.
+  always_ff @(posedge clk) begin
+    if (rst_net | ((switch_state == SWITCH_HOLD) & hold_done)) begin
+      request_age <= 3'd0;
+    end else if (request_age != 3'd4) begin
+      request_age <= request_age + 3'd1;
+    end
+  end
 
   // the new rate is fixed when the switch starts, whatever net_rate_sel does afterwards
   always_ff @(posedge clk) begin
