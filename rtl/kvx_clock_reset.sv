@@ -37,8 +37,10 @@ module kvx_clock_reset (
   logic apb_scan_clear;
 
   // net root
-  // during a net reset the rate mux follows the MAC's pin, so the net clock runs at the requested rate and the parser's request is defined before it leaves reset
-  assign rate_select = rst_net_async ? net_rate_sel : net_sel400_req;
+  // During a net reset the rate mux follows the MAC's pin, so the net clock runs at the requested rate and the
+  // parser's request is defined before it leaves reset. The pin is kept until the parser itself leaves reset,
+  // by which time its request, loaded from the synchronized pin, has caught up with a change late in the reset.
+  assign rate_select = (rst_net_async | rst_net) ? net_rate_sel : net_sel400_req;
 
   kvx_clk_gmux u_rate_mux (
     .clk0        (net200_clk),
