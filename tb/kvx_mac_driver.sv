@@ -34,6 +34,7 @@ module kvx_mac_driver
   bit     pulse_on400 = 1;
   int     beat_pulse_beat = 0;
   int     beat_pulse_width = 0;
+  bit     reset_cut = 0;
 
   // status
   chunk_t queue[$];
@@ -56,6 +57,13 @@ module kvx_mac_driver
   longint ack_change_nearest = -1;
   int     pending_one_beat_chunks = 0;
   int     pending_one_beat_after_last = 0;
+  chunk_t reset_dropped[$];
+  int     reset_falls_in_chunk = 0;
+  int     reset_beats_cut = 0;
+  bit     reset_credit_pending = 0;
+  int     reset_credits = 0;
+  bit     reset_credit_on400 = 0;
+  bit     reset_credit_on200 = 0;
 
   chunk_t       current;
   logic [511:0] beats [6];
@@ -124,6 +132,22 @@ module kvx_mac_driver
     pulse_left = width;
     pulses++;
     change_rate(0);
+  endfunction
+
+  // net_rate_sel changed inside a net reset, outside the counts of changes under traffic
+  function automatic void change_rate_in_reset();
+    rate_requested = !rate_requested;
+    net_rate_sel <= rate_requested;
+  endfunction
+
+  // The block drops every beat taken after net_rst_n falls, and the transport clears its credits once
+  // rx_credit_init rises, so beats and credits in between count for nothing. The net clock may pause there
+  // while the rate mux follows the pin, which stretches rx_credit and rx_tready over several MAC cycles.
+  // The bench lowers the pin in a high phase of the stream clock, so the beat driven at the next falling
+  // edge is the first one lost.
+  function automatic void net_reset_fell();
+    reset_cut = 1;
+    if (in_chunk) reset_falls_in_chunk++;
   endfunction
 
   function automatic void change_rate(bit meets_waiting_header);
@@ -210,7 +234,7 @@ module kvx_mac_driver
   // Both clocks are watched, because rx_tready may change only at an edge of the chunk's own clock.
   // Otherwise a beat of the chunk could be taken at an edge of the other one.
   always @(rx_tready) begin
-    if (armed && in_chunk && !launched_by(stream_on400) && !wrong_clock_seen) begin
+    if (armed && in_chunk && !reset_cut && !launched_by(stream_on400) && !wrong_clock_seen) begin
       fail($sformatf("rx_tready %s at an edge of %s in a chunk on %s, rx_rate_ack %b",
                      rx_tready === 1'b1 ? "rose" : "fell", clock_name(!stream_on400), clock_name(stream_on400),
                      rx_rate_ack));
@@ -220,7 +244,13 @@ module kvx_mac_driver
 
   // credits are counted on the clock that rx_rate_ack names
   always @(posedge rx_credit) begin
-    if (armed && rx_credit_init !== 1'b1 && !launched_by(rx_rate_ack === 1'b1) && !credit_edge_seen) begin
+    if (reset_credit_pending && rx_credit_init !== 1'b1) begin
+      reset_credit_pending = 0;
+      reset_credits++;
+      reset_credit_on400 = launched_by(1'b1);
+      reset_credit_on200 = launched_by(1'b0);
+    end
+    if (armed && rx_credit_init !== 1'b1 && !reset_cut && !launched_by(rx_rate_ack === 1'b1) && !credit_edge_seen) begin
       fail($sformatf("rx_credit rose at an edge of %s while rx_rate_ack names %s",
                      clock_name(rx_rate_ack !== 1'b1), clock_name(rx_rate_ack === 1'b1)));
       credit_edge_seen = 1;
@@ -239,7 +269,7 @@ module kvx_mac_driver
 
     ack_samples[clock400] = {ack_samples[clock400][2:0], rx_rate_ack};
 
-    if (rx_credit === 1'b1 && rx_rate_ack !== ack_before && !credit_change_seen) begin
+    if (rx_credit === 1'b1 && rx_rate_ack !== ack_before && !reset_cut && !credit_change_seen) begin
       fail($sformatf("rx_credit high as rx_rate_ack changed to %b", rx_rate_ack));
       credit_change_seen = 1;
     end
@@ -247,12 +277,15 @@ module kvx_mac_driver
 
     if (ack_changed) begin
       ack_changed = 0;
-      if (rx_credit_init !== 1'b1 && last_beat_known) judge_ack_change();
+      if (rx_credit_init !== 1'b1 && !reset_cut && last_beat_known) judge_ack_change();
     end
 
     // reset of the net side
     if (rx_credit_init === 1'b1) begin
+      if (in_chunk && reset_cut) reset_dropped.push_back(current);
       if (in_chunk) in_chunk = 0;
+      if (reset_cut) reset_credit_pending = 1;
+      reset_cut = 0;
       last_beat_known = 0;
       presenting = 0;
       header_waiting = 0;
@@ -298,7 +331,7 @@ module kvx_mac_driver
         rate_known = 1;
       end
 
-      if (rx_credit === 1'b1) model.credit_returned();
+      if (rx_credit === 1'b1 && !reset_cut) model.credit_returned();
 
       // no header while every slot is in use, after one cycle of grace for the last beat
       if (!in_chunk && !presenting && model.in_use >= LANDING_SLOTS && rx_tready === 1'b1) begin
@@ -365,7 +398,8 @@ module kvx_mac_driver
           beat_pulse_width = 0;
         end
         if (lasts[beat_next]) last_beat_taken(clock400);
-        model.on_beat(beats[beat_next], lasts[beat_next]);
+        if (reset_cut) reset_beats_cut++;
+        else model.on_beat(beats[beat_next], lasts[beat_next]);
         beats_sent++;
         beat_next++;
         presenting = 0;
@@ -373,6 +407,10 @@ module kvx_mac_driver
           in_chunk = 0;
           chunks_sent++;
           last_beat_time = $realtime;
+          if (reset_cut) begin
+            model.close_chunk();
+            reset_dropped.push_back(current);
+          end
         end
       end
     end else if (stream_clock) begin

@@ -998,13 +998,295 @@
     wait_credits(LANDING_SLOTS, 600);
   endtask
 
-  // at least one more layer of transfer 2 queued
-  task automatic keep_traffic(inout int layer);
+  // at least one more layer queued
+  task automatic keep_traffic(inout int layer, input int transfer = 2);
     if (u_mac.queue.size() < 32) begin
-      open_layer(2, layer, 32);
+      open_layer(transfer, layer, 32);
       ensure_translator();
       expect_all();
-      send_layer(2, layer);
+      send_layer(transfer, layer);
       layer++;
     end
+  endtask
+
+`ifdef NET_CLOCK_ROOT
+  // Every high and low phase at the outputs of the rate mux (0) and the net scan mux (1), from the first
+  // rise of net_rst_n. A glitch in a simulation without delays shows as a phase of zero width.
+  logic    mux_clock [2];
+  string   mux_clock_name [2] = '{"rate mux clock", "net clock"};
+  realtime mux_edge [2] = '{0.0, 0.0};
+  realtime mux_rise [2] = '{0.0, 0.0};
+  realtime shortest_high [2] = '{1.0e6, 1.0e6};
+  realtime shortest_low [2] = '{1.0e6, 1.0e6};
+  longint  phases [2] = '{0, 0};
+  bit      edge_seen [2] = '{0, 0};
+  bit      phases_wanted = 0;
+  bit      measuring = 0;
+  bit      clock_watched = 0;
+  bit      clock_watched_on400 = 0;
+  string   clock_watch_case;
+  bit      clock_miss_seen [2] = '{0, 0};
+  int      dropped_quiet [2] = '{0, 0};
+
+  assign mux_clock[0] = `RATE_CLOCK_ROOT;
+  assign mux_clock[1] = `NET_CLOCK_ROOT;
+
+  always @(mux_clock[0]) phase_end(0);
+  always @(mux_clock[1]) phase_end(1);
+
+  always @(posedge net_rst_n) begin
+    if (phases_wanted && !measuring) begin
+      measuring = 1;
+      for (int root = 0; root < 2; root++) check_known(root);
+    end
+  end
+
+  // Each rise of the given port clock reaches both outputs, until the next net reset, wherever rx_tready or
+  // rx_credit is high at it. Right after the reset the running side may drop one pulse while both are low,
+  // which is counted.
+  function automatic void watch_rate_clock(int rate, string watch_case);
+    clock_watched = 1;
+    clock_watched_on400 = rate == 1;
+    clock_watch_case = watch_case;
+  endfunction
+
+  always @(negedge net400_clk) if (clock_watched && clock_watched_on400) check_rate_clock(1);
+  always @(negedge net200_clk) if (clock_watched && !clock_watched_on400) check_rate_clock(0);
+
+  function automatic void check_rate_clock(int rate);
+    for (int root = 0; root < 2; root++) begin
+      if (mux_rise[root] != u_mac.rise_time[rate] && !(rx_tready || rx_credit)) begin
+        dropped_quiet[root]++;
+      end else if (mux_rise[root] != u_mac.rise_time[rate] && !clock_miss_seen[root]) begin
+        fail($sformatf("%s missed an edge of %s at %0.3f ns after a net reset with rx_tready or rx_credit high, %s",
+                       mux_clock_name[root], rate ? "net400_clk" : "net200_clk", u_mac.rise_time[rate],
+                       clock_watch_case));
+        clock_miss_seen[root] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void check_known(int root);
+    if (mux_clock[root] !== 1'b0 && mux_clock[root] !== 1'b1) begin
+      fail(root == 1 ? "net clock root unknown" : "rate mux clock unknown");
+    end
+  endfunction
+
+  function automatic void phase_end(int root);
+    realtime width;
+    string level;
+    if (measuring) begin
+      if (mux_clock[root] !== 1'b0 && mux_clock[root] !== 1'b1) begin
+        check_known(root);
+      end else if (edge_seen[root]) begin
+        width = $realtime - mux_edge[root];
+        if (mux_clock[root] === 1'b0 && width < shortest_high[root]) shortest_high[root] = width;
+        if (mux_clock[root] === 1'b1 && width < shortest_low[root]) shortest_low[root] = width;
+        if (width < 0.6145) begin
+          if (mux_clock[root] === 1'b0) level = "high";
+          else level = "low";
+          fail($sformatf("%s %s phase of %0.1f ps", mux_clock_name[root], level, width * 1000.0));
+        end
+        phases[root]++;
+      end
+      edge_seen[root] = 1;
+    end
+    mux_edge[root] = $realtime;
+    if (mux_clock[root] === 1'b1) mux_rise[root] = $realtime;
+  endfunction
+
+  function automatic void phases_report();
+    for (int root = 0; root < 2; root++) check_known(root);
+    measuring = 0;
+    $display("rate mux clock phases measured: %0d, shortest high %0.1f ps, shortest low %0.1f ps", phases[0],
+             shortest_high[0] * 1000.0, shortest_low[0] * 1000.0);
+    $display("net clock phases measured: %0d, shortest high %0.1f ps, shortest low %0.1f ps", phases[1],
+             shortest_high[1] * 1000.0, shortest_low[1] * 1000.0);
+    $display("port clock edges dropped after a net reset with rx_tready and rx_credit low: %0d at the rate mux, %0d at the net root",
+             dropped_quiet[0], dropped_quiet[1]);
+    if (phases[0] < 1000) fail("too few rate mux clock phases measured");
+    if (phases[1] < 1000) fail("too few net clock phases measured");
+  endfunction
+`endif
+
+  // Net resets under traffic, each with a pulse of net_rate_sel inside it, low pulses at 400G and then
+  // high pulses at 200G. The widths step through 2.9 to 6.6 ns, alternating between the two rates.
+  // Every chunk that a reset drops is sent again once the reset is over. The NoC takes few data beats,
+  // so the landing buffer stays nearly full and a credit too many shows at once.
+  int   reset_pulses [2] = '{0, 0};
+  real  reset_pulse_shortest = 0.0;
+  real  reset_pulse_longest = 0.0;
+  int   reset_pulses_ending_after = 0;
+  int   reset_pulses_ending_near = 0;
+  int   reset_pulses_starting_near = 0;
+  int   reset_chunks_resent = 0;
+
+  task automatic resets_with_rate_pulses(int pulse_count);
+    int first_layer;
+    int layer;
+    first_block(200);
+    first_layer = 40;
+    layer = first_layer;
+    for (int rate = 1; rate >= 0; rate--) begin
+      settle_at_rate(rate);
+      u_noc.w_ready_percent = rate ? 25 : 10;
+      for (int index = 0; 2 * index + 1 - rate < pulse_count; index++) begin
+        real width;
+        real lead;
+        real trail;
+        width = 2.9 + 3.7 * (2 * index + 1 - rate) / (pulse_count - 1);
+        lead = pulse_distance(index / 4 % 3);
+        trail = index % 4 == 0 ? -pulse_distance(0) - 0.7 * $urandom_range(1000) / 1000.0
+                               : pulse_distance(index % 4 - 1);
+        keep_traffic(layer, 0);
+        net_reset_with_pulse(rate, width, lead, trail);
+        if (errors >= 20) return;
+      end
+`ifdef NET_CLOCK_ROOT
+      clock_watched = 0;
+`endif
+    end
+    u_noc.w_ready_percent = 100;
+    wait_idle();
+    for (int l = first_layer; l < layer; l++) begin
+      if (!model.event_seen[0][l]) fail($sformatf("transfer 0 layer %0d did not complete", l));
+    end
+    finish_test();
+
+    $display("net resets under traffic: %0d, %0d of them in mid-chunk, %0d beats cut, %0d chunks sent again",
+             reset_pulses[0] + reset_pulses[1], u_mac.reset_falls_in_chunk, u_mac.reset_beats_cut,
+             reset_chunks_resent);
+    $display("pulses of net_rate_sel inside a net reset: %0d, %0d low at 400G and %0d high at 200G, %0.3f to %0.3f ns wide",
+             reset_pulses[0] + reset_pulses[1], reset_pulses[1], reset_pulses[0], reset_pulse_shortest,
+             reset_pulse_longest);
+    $display("pulses starting within 300 ps of the fall of net_rst_n: %0d, ending within 300 ps before its rise: %0d, ending after its rise: %0d",
+             reset_pulses_starting_near, reset_pulses_ending_near, reset_pulses_ending_after);
+    if (reset_pulses[1] == 0) fail("no low pulse of net_rate_sel inside a net reset at 400G");
+    if (reset_pulses[0] == 0) fail("no high pulse of net_rate_sel inside a net reset at 200G");
+    if (u_mac.reset_falls_in_chunk == 0) fail("no net reset fell in mid-chunk");
+    if (u_mac.reset_beats_cut == 0) fail("no beat was taken after net_rst_n fell");
+    if (reset_chunks_resent == 0) fail("no chunk was dropped by a net reset");
+    if (reset_pulses_starting_near == 0) fail("no pulse started close to the fall of net_rst_n");
+    if (reset_pulses_ending_near == 0) fail("no pulse ended close before the rise of net_rst_n");
+    if (reset_pulses_ending_after == 0) fail("no pulse ended after the rise of net_rst_n");
+  endtask
+
+  // ns, from 10 to 300 ps, 0.3 to 1.5 ns or 1.5 to 4 ns
+  function automatic real pulse_distance(int range);
+    case (range)
+      0: return $urandom_range(300, 10) / 1000.0;
+      1: return $urandom_range(1500, 300) / 1000.0;
+      default: return $urandom_range(4000, 1500) / 1000.0;
+    endcase
+  endfunction
+
+  task automatic port_clock_rise(int rate);
+    if (rate == 1) @(posedge net400_clk);
+    else @(posedge net200_clk);
+  endtask
+
+  task automatic port_clock_fall(int rate);
+    if (rate == 1) @(negedge net400_clk);
+    else @(negedge net200_clk);
+  endtask
+
+  // A negative trail ends the pulse after net_rst_n has risen, while the reset synchronizer still holds
+  // the rate mux on the pin. Up to 1 ns after the rise the parser still leaves reset at the pin's rate.
+  task automatic net_reset_with_pulse(int rate, real width, real lead, real trail);
+    int waited;
+    int credits_before;
+    int switches_before;
+    longint sent;
+
+    // at least one chunk since the last reset, and the reset some beats into the next one
+    sent = u_mac.chunks_sent;
+    waited = 0;
+    while ((u_mac.chunks_sent == sent || !u_mac.in_chunk) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!u_mac.in_chunk) begin
+      fail($sformatf("no chunk in flight ahead of a net reset at %0dG", rate ? 400 : 200));
+      return;
+    end
+    repeat ($urandom_range(4)) port_clock_rise(rate);
+    port_clock_rise(rate);
+    #($urandom_range(rate ? 600 : 1160, 10) / 1000.0);
+    switches_before = u_mac.switches;
+
+    // reset with the pulse inside it
+`ifdef NET_CLOCK_ROOT
+    clock_watched = 0;
+`endif
+    net_rst_n = 0;
+    u_mac.net_reset_fell();
+    #(lead);
+    u_mac.change_rate_in_reset();
+    if (trail >= 0.0) begin
+      #(width);
+      u_mac.change_rate_in_reset();
+      #(trail);
+      net_rst_n = 1;
+    end else begin
+      #(width + trail);
+      net_rst_n = 1;
+      #(-trail);
+      u_mac.change_rate_in_reset();
+    end
+    reset_pulses[rate]++;
+    if (reset_pulse_shortest == 0.0 || width < reset_pulse_shortest) reset_pulse_shortest = width;
+    if (width > reset_pulse_longest) reset_pulse_longest = width;
+    if (lead <= 0.3) reset_pulses_starting_near++;
+    if (trail < 0.0) reset_pulses_ending_after++;
+    else if (trail <= 0.3) reset_pulses_ending_near++;
+
+    // out of reset at the pin's rate, first credit on that rate's clock
+    credits_before = u_mac.reset_credits;
+    waited = 0;
+    while (rx_credit_init !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    while (rx_credit_init !== 1'b0 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (rx_credit_init !== 1'b0) begin
+      fail("rx_credit_init did not rise and fall around a net reset");
+      return;
+    end
+    if (rx_rate_ack !== u_mac.rate_requested) begin
+      fail($sformatf("left a net reset with rx_rate_ack %b while net_rate_sel requests %b, pulse of %0.3f ns",
+                     rx_rate_ack, u_mac.rate_requested, width));
+    end
+    while (u_mac.reset_dropped.size() > 0) begin
+      u_mac.queue.push_front(u_mac.reset_dropped.pop_back());
+      reset_chunks_resent++;
+    end
+`ifdef NET_CLOCK_ROOT
+    if (trail < 0.0) begin
+      watch_rate_clock(rate, $sformatf("pulse of %0.3f ns ending %0.3f ns after the rise of net_rst_n", width, -trail));
+    end else begin
+      watch_rate_clock(rate, $sformatf("pulse of %0.3f ns ending %0.3f ns before the rise of net_rst_n", width, trail));
+    end
+`endif
+    waited = 0;
+    while (u_mac.reset_credits == credits_before && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_mac.reset_credits == credits_before) begin
+      fail("no credit returned after a net reset");
+    end else if (!(rate ? u_mac.reset_credit_on400 : u_mac.reset_credit_on200)) begin
+      fail($sformatf("first credit after a net reset at %0dG rose at an edge of the other clock", rate ? 400 : 200));
+    end
+    waited = 0;
+    while (model.credits + model.in_use != LANDING_SLOTS && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (model.credits + model.in_use != LANDING_SLOTS) begin
+      fail($sformatf("%0d credits held and %0d slots in use after a net reset", model.credits, model.in_use));
+    end
+    if (u_mac.switches != switches_before) fail("a rate switch followed a net reset");
   endtask

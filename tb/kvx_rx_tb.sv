@@ -1,3 +1,10 @@
+// The sign-off bench may not reach inside the design, so the RTL's clock mux outputs are measured only
+// when KVX_CLOCK_PROBES is defined.
+`ifdef KVX_CLOCK_PROBES
+`define NET_CLOCK_ROOT dut.clk_net
+`define RATE_CLOCK_ROOT dut.u_clock_reset.clk_rate
+`endif
+
 module kvx_rx_tb;
 
   timeunit 1ns;
@@ -113,9 +120,16 @@ module kvx_rx_tb;
   initial begin
     #0.1;
     if (test_name == "rate_switch") begin
-      set_watchdog(30000.0, 37500);
+      set_watchdog(45000.0, 56250);
+`ifdef NET_CLOCK_ROOT
+      phases_wanted = 1;
+`endif
       bring_up();
       rate_switch_run(50);
+      resets_with_rate_pulses(208);
+`ifdef NET_CLOCK_ROOT
+      phases_report();
+`endif
       end_run();
     end
   end
