@@ -23,7 +23,7 @@ define kvx_sim
 		echo "simulator exit $$status, log $(1)"; test $$status -eq 0 && grep -q "^$(2)$$" $(1)
 endef
 
-.PHONY: own-checks own-checks-fault scan-flush reset-x vt-mix rate-switch-netlist rate-switch-handoff
+.PHONY: own-checks own-checks-fault scan-flush reset-x vt-mix rate-switch-netlist rate-switch-handoff rate-switch-rtl rate-switch-rtl-fault
 .PHONY: scan-flush-fault reset-x-fault vt-mix-fault rate-switch-netlist-fault
 
 own-checks: scan-flush reset-x vt-mix rate-switch-netlist
@@ -85,17 +85,42 @@ reset-x: $(CHECK_NETLIST) $(KVX_CELLS_F)
 vt-mix: $(CHECK_NETLIST)
 	python3 scripts/vt_mix.py $(CHECK_NETLIST)
 
-# The rate-switch testbench probes the net clock root, which the netlist keeps only as the output pin of
-# the net scan mux's OR gate, so that pin is passed as its define.
+# The rate-switch testbench probes the outputs of the rate mux and the net scan mux, which the netlist keeps
+# only as the output pins of the muxes' OR gates, so those pins are passed as its defines.
 rate-switch-netlist: $(CHECK_NETLIST) $(KVX_CELLS_F)
 	@mkdir -p $(KVX_CHECK_RUN)
 	grep -q '^ *OR2x[0-9]*_ASAP7_75t_[A-Z]* *\\u_clock_reset\.u_net_scan_mux\.u_merge ' $(CHECK_NETLIST)
-	echo '`define NET_CLOCK_ROOT dut.\u_clock_reset.u_net_scan_mux.u_merge .Y' > $(KVX_CHECK_RUN)/net_clock_root.sv
+	grep -q '^ *OR2x[0-9]*_ASAP7_75t_[A-Z]* *\\u_clock_reset\.u_rate_mux\.u_merge ' $(CHECK_NETLIST)
+	{ echo '`define NET_CLOCK_ROOT dut.\u_clock_reset.u_net_scan_mux.u_merge .Y'; \
+		echo '`define RATE_CLOCK_ROOT dut.\u_clock_reset.u_rate_mux.u_merge .Y'; } > $(KVX_CHECK_RUN)/clock_roots.sv
 	$(call kvx_sim,$(KVX_CHECK_RUN)/rate_switch.log,BENCH PASS,\
 		-f $(KVX_CELLS_F) $(CHECK_NETLIST) $(KVX_MACRO_MODELS) rtl/kvx_pkg.sv -Itb \
 		tb/kvx_tb_pkg.sv tb/kvx_model_pkg.sv tb/kvx_mac_driver.sv tb/kvx_noc_slave.sv tb/kvx_report_sink.sv \
-		tb/kvx_apb_master.sv $(KVX_CHECK_RUN)/net_clock_root.sv tb/kvx_rate_switch_tb.sv \
+		tb/kvx_apb_master.sv $(KVX_CHECK_RUN)/clock_roots.sv tb/kvx_rate_switch_tb.sv \
 		--top kvx_rate_switch_tb +period_ns=$(KVX_CORE_PERIOD_NS))
+
+# The bench's rate_switch run on the RTL with the probes of both clock mux outputs, which the sign-off bench
+# leaves out because it runs the same bench on netlists.
+KVX_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); \
+	print(' '.join(d['files'] + d['bench']['files']))")
+
+rate-switch-rtl: $(KVX_CELLS_F)
+	$(call kvx_sim,$(KVX_CHECKS_DIR)/rtl/rate_switch.log,BENCH PASS,\
+		-f $(KVX_CELLS_F) $(KVX_MACRO_MODELS) -Itb $(KVX_BENCH_FILES) --top kvx_rx_tb +define+KVX_CLOCK_PROBES \
+		+test=rate_switch +period_ns=$(KVX_CORE_PERIOD_NS))
+	grep -h "clock phases\|dropped after\|net resets\|inside a net reset" $(KVX_CHECKS_DIR)/rtl/rate_switch.log
+
+# an RTL copy in which side 1 of every clock mux no longer looks at side 0's busy flop
+rate-switch-rtl-fault: $(KVX_CELLS_F)
+	@mkdir -p $(KVX_CHECKS_DIR)/fault_rtl_mux
+	sed -e 's/^\( *assign claim1_next = select\) & ~busy0;/\1;/' -e 's/^\( *confirm1 <= claim1\) & ~busy0;/\1;/' \
+		rtl/kvx_clk_gmux.sv > $(KVX_CHECKS_DIR)/fault_rtl_mux/kvx_clk_gmux.sv
+	test $$(diff rtl/kvx_clk_gmux.sv $(KVX_CHECKS_DIR)/fault_rtl_mux/kvx_clk_gmux.sv | grep -c "^>") -eq 2
+	! $(KVX_SIM) -f $(KVX_CELLS_F) $(KVX_MACRO_MODELS) -Itb \
+		$(filter-out rtl/kvx_clk_gmux.sv,$(KVX_BENCH_FILES)) $(KVX_CHECKS_DIR)/fault_rtl_mux/kvx_clk_gmux.sv \
+		--top kvx_rx_tb +define+KVX_CLOCK_PROBES +test=rate_switch +period_ns=$(KVX_CORE_PERIOD_NS) \
+		> $(KVX_CHECKS_DIR)/fault_rtl_mux/rate_switch.log 2>&1
+	grep -m2 "clock .* phase of" $(KVX_CHECKS_DIR)/fault_rtl_mux/rate_switch.log
 
 # The rate-switch test as delivered with the views, run on the hand-off netlist. Its results go to
 # build/checks/kvx_rx.
@@ -103,7 +128,7 @@ KVX_HANDOFF_NETLIST := build/views/kvx_rx.v
 
 rate-switch-handoff: $(KVX_HANDOFF_NETLIST)
 	$(KVX_CHECKS_MAKE) rate-switch-netlist CHECK_NETLIST=$(KVX_HANDOFF_NETLIST)
-	grep -h "FIGURE\|net clock phases\|rate changes\|headers raised\|chunks sent\|BENCH PASS" $(KVX_CHECKS_DIR)/kvx_rx/rate_switch.log
+	grep -h "FIGURE\|clock phases\|rate changes\|headers raised\|chunks sent\|BENCH PASS" $(KVX_CHECKS_DIR)/kvx_rx/rate_switch.log
 
 # The workload run with the block's handshake ports dumped, for the check of the power check's idle window. The
 # core period is the design description's unless one is given on the command line.
