@@ -152,7 +152,7 @@ check-constrained-fault: $(KVX_FLOW_DIR)/place.done
 
 # every check of a landing, with a count at the end
 CI_STEPS ?= docs mutants rtl-base rtl-base-fault idle-trace idle-trace-fault place size size-fault vt-mix-synth equivalence equivalence-fault early check-floorplan check-floorplan-fault \
-	check-constrained check-constrained-fault own-checks
+	check-constrained check-constrained-fault own-checks rate-switch-rtl rate-switch-rtl-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -356,7 +356,7 @@ pictures: $(KVX_FLOW_DIR)/final.done flow/floorplan_picture.py
 # files, so it is started directly, and its verdict is printed at the end.
 KVX_SIGNOFF_CHECKS := idle-power idle-trace idle-trace-fault own-checks-final clock-figures clock-figures-cts \
 	check-floorplan-final check-spares check-spares-fault check-constrained-final rtl-base rtl-base-fault \
-	cover-clear pin-table lef-release-1.2 views-check views-check-router views-report rate-switch-handoff
+	cover-clear pin-table lef-release-1.2 views-check views-check-router views-report rate-switch-handoff rate-switch-rtl rate-switch-rtl-fault
 
 signoff: final views
 	@status=0; \
@@ -449,8 +449,9 @@ rtl-base-patch: kvx-base-release
 		cd $(KVX_BASE)/release && diff -u --label a/rtl/kvx_parser.sv --label b/rtl/kvx_parser.sv \
 		rtl/kvx_parser.sv $(CURDIR)/rtl/kvx_parser.sv; test $$? -eq 1; } > $(word 1,$(KVX_BASE_REPAIR))
 	{ echo "clock mux repair against release 1.4.1, written by make rtl-base-patch"; \
-		cd $(KVX_BASE)/release && diff -u --label a/rtl/kvx_clk_gmux.sv --label b/rtl/kvx_clk_gmux.sv \
-		rtl/kvx_clk_gmux.sv $(CURDIR)/rtl/kvx_clk_gmux.sv; test $$? -eq 1; } > $(word 2,$(KVX_BASE_REPAIR))
+		cd $(KVX_BASE)/release && for file in rtl/kvx_clk_gmux.sv rtl/kvx_clock_reset.sv; do \
+		diff -u --label a/$$file --label b/$$file $$file $(CURDIR)/$$file; test $$? -eq 1 || exit 1; done; } \
+		> $(word 2,$(KVX_BASE_REPAIR))
 
 # the copy with the clear taken out of one counter bank's gate enable
 rtl-base-fault: rtl-base
