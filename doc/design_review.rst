@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56, a ninth, of the 1.25 GHz speed grade of release 1.5, added DR-57 to DR-62, and a tenth, of the repair of the rate switch in release 1.5, added DR-63 to DR-69. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. They worked concrete cases through it and recomputed its budgets, and each finding below has the case that fails. A second review of later changes to the architecture added DR-20 to DR-25, a third, of the change from 32 to 64 outstanding entries after the first sign-off, added DR-26 to DR-33, a fourth, of the clock gating of release 1.1, added DR-34 to DR-37, a fifth, of the area recovery of release 1.2, added DR-38 to DR-42, a sixth, of the functional ECO of release 1.3, added DR-43 to DR-47, a seventh, of the base respin with spare cells of release 1.4, added DR-48 to DR-51, an eighth, of the metal-only ECO of release 1.4.1, added DR-52 to DR-56, a ninth, of the 1.25 GHz speed grade of release 1.5, added DR-57 to DR-62, a tenth, of the repair of the rate switch in release 1.5, added DR-63 to DR-69, and an eleventh, of the repair of the clock mux in release 1.5, added DR-70 to DR-75. Every fix is in the Specification and the Interface document. Bench runs are named as in the Specification, section Verification.
 
 .. list-table:: First review
    :header-rows: 1
@@ -457,8 +457,8 @@ The tenth review read the requirements, the interface and the specification on t
    * - DR-66
      - During a net reset the rate mux takes ``net_rate_sel`` straight from the pin. A pulse of 2.9 to 6.6 ns on it lets one side of the mux start while the other side is still turning back on, and gives low phases of 34 to 493 ps at both mux outputs (17 of 200 pulse widths in the review's sweep). The fault is in the reset path of the clock mux, since release 1.0.
      - moderate
-     - None in this release, whose only RTL change is the parser's. The integration notes, section Port speed, require ``net_rate_sel`` to stay unchanged during a net reset. The lasting fix is to pass a changed select to the mux in reset only after the previous switch has ended.
-     - none; listed as open
+     - The mux itself is mended, since any select that changes back before a switch has ended opened both gates. Each side has a busy flip-flop that the other side reads before it claims the output, and reads the other side's once more one edge after its claim (Specification, section Clock muxes). The select may change at any time.
+     - bench run ``rate_switch`` with pulses of ``net_rate_sel`` inside net resets under traffic and every phase measured at both mux outputs, ``make rate-switch-netlist`` and ``make rate-switch-handoff``
    * - DR-67
      - The interface gave the end of a switch as two cycles of the new clock, and the parser returns to its idle state at the fourth rising edge of the new clock after the mux has switched.
      - minor
@@ -476,3 +476,47 @@ The tenth review read the requirements, the interface and the specification on t
      - bench run ``rate_switch``, ``make rate-switch-netlist`` and ``make rate-switch-handoff``
 
 Not checked by the tenth review: a netlist with delays or metastability, the timing of the new ``rx_tvalid`` paths, the 615 ps floor against the duty cycle of real MAC clocks, and a core reset with the MAC clocks stopped.
+
+The eleventh review read the requirements, the interface and the specification on the clock muxes and the rate switch, and the first form of the mended mux, in which only side 1 looked at the other side's busy flip-flop a second time. It worked cases in testbenches of its own: random select pulses of 1 ps to 30 ns at every clock pair of the four muxes, changes taken back after every delay in 37 ps steps, unknown and random start states, the scan side's clear, and the clock and reset block with the parser under reset sweeps. A divergence between a claim flip-flop and its busy flip-flop was modelled as a 30 ps delay of the busy flop's input.
+
+.. list-table:: Eleventh review
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-70
+     - Side 0's claim and busy flip-flops sample the same foreign net. Where they resolve apart at the edge at which side 1's busy flop falls, side 0's busy flop rises one ``net200_clk`` edge late, and side 1's second look, one ``net400_clk`` period after its claim, misses it. Both gates open, with phases down to 8 ps in 11 of 13 such dips of the select.
+     - moderate
+     - Side 0 also reads side 1's busy flip-flop a second time, one edge after its claim, and gives way.
+     - the review's 135 dip runs under the delay model and its random runs, with no short phase
+   * - DR-71
+     - A domain's reset pin clears the ``scan_clk`` side of its scan mux at once. If ``scan_mode`` falls with the pin low while ``scan_clk`` is high, or the pin falls during the scan side's release, the functional side starts while the scan side's last pulse is held whole, and the net root shows a low phase of 260 ps (283 ps at the core root). The clear has worked this way since release 1.0.
+     - moderate
+     - None in this release, which mends the select path only. The integration notes, section Test mode, ask for ``scan_clk`` to be low whenever the clear can take effect.
+     - the review's scan mux bench; listed as open
+   * - DR-72
+     - At the end of a net reset the rate mux's select moves from the pin to the parser's request, which was loaded from the synchronized pin. A pulse of the pin in the last few nanoseconds of the reset changes the request and back, the running side drops one pulse about three edges later, and the parser has already left its change state with ``rx_tready`` and ``rx_credit`` high. The MAC then counts one credit twice. Releases 1.0 to 1.4.1 have the same fault.
+     - serious
+     - The parser's change state also waits until four edges after the request was last written, which a normal switch always passes before its acknowledge follows.
+     - the review's reset sweeps with pulses of 0.6 to 6 ns and its random runs, and bench run ``rate_switch`` with pulses near the end of net resets
+   * - DR-73
+     - A root parked on a ``scan_clk`` that stopped high stays high when ``scan_mode`` falls and the reset pin is asserted, because the held pulse cannot be ended without cutting it short.
+     - minor
+     - The integration notes ask for ``scan_clk`` to stop low.
+     - none
+   * - DR-74
+     - From a random power-up state both gates of a mux can be open for up to 3.6 ns before the mux settles.
+     - minor
+     - The Specification states that the 615 ps floor holds from the first settled switch, with the resets held at power-up.
+     - the review's 64 random starts, with no short phase after 3.6 ns and no deadlock
+   * - DR-75
+     - The sign-off configuration's crossing entries, the netlist fault of the rate-switch test and the Specification named flip-flops of the former mux.
+     - minor
+     - The crossings, the fault and the documents name the flip-flops of the mended mux.
+     - the sign-off's crossings check and ``make own-checks-fault``
+
+Not checked by the eleventh review: a netlist with delays, real metastability beyond the delay model, static timing of the new paths, traffic in its reset sweeps (the loss in DR-72 is inferred from the handshake levels at the MAC's edges), and the duty cycle and jitter of real clocks.

@@ -45,7 +45,7 @@ The insertion delay from each clock pin to the registers is at most 350 ps for `
 Test mode
 ~~~~~~~~~
 
-``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. A root stopped so returns to its functional clock when its domain's reset is asserted with ``scan_mode`` low. The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers, clock-mux synchronizers and, from release 1.4, the spare flops are not on the chains. The chain order is in the final netlist.
+``scan_mode`` is static in functional operation and ``scan_en`` is low outside scan shift. The tester must keep ``core_clk``, both MAC clocks, ``pclk`` and ``scan_clk`` running while ``scan_mode`` changes, in either direction, or a scan mux can stop with its root clock off. A root stopped so returns to its functional clock when its domain's reset is asserted with ``scan_mode`` low, which needs ``scan_clk`` to have stopped low. That clear takes the ``scan_clk`` side off at once and keeps a pulse in progress whole, while the functional side may already start. ``scan_mode`` must therefore fall with ``scan_clk`` low if a reset pin is low, and a reset pin must fall with ``scan_clk`` low during the five ``scan_clk`` cycles after ``scan_mode`` fell (Design review, DR-71). The block has 16 scan chains on ``scan_in`` and ``scan_out``, which shift at up to 100 MHz with ``scan_mode`` and ``scan_en`` high. Reset synchronizers, the clock muxes' flip-flops and, from release 1.4, the spare flops are not on the chains. The chain order is in the final netlist.
 
 Every register clock gate opens while ``scan_en`` is high, so every chained flop shifts on every ``scan_clk`` edge. The memory clock gates have their test enable tied low, so in test mode a memory is clocked only in a cycle in which its access enable register holds 1, which a captured pattern can set. No memory is on a chain.
 
@@ -90,7 +90,7 @@ The transport sends a chunk only while it holds a credit, and every chunk uses o
 Port speed
 ~~~~~~~~~~
 
-The MAC requests the port speed on ``net_rate_sel`` (1 for 400G) and may change it at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock. ``rx_rate_ack`` changes right after an edge of the clock of the rate that it leaves. The MAC's logic for each rate samples it with a register on that rate's clock and also passes it through a synchronizer of at least two flops on the same clock, and raises a header at that rate only while both copies name it. The first copy stops headers at the old rate at once, and the second keeps headers at the new rate back until the change has crossed into the new clock. The block takes every chunk at the old rate whose header is raised up to the edge at which ``rx_rate_ack`` changes, also one that waits on ``rx_tready``, and then holds ``rx_tready`` and ``rx_credit`` low, switches the clock, returns the credits that fell due and takes the headers raised at the new rate. Both MAC clocks must run throughout, and ``net_rate_sel`` must not change during a net reset, since a short pulse on it there can glitch the rate mux (Design review, DR-66).
+The MAC requests the port speed on ``net_rate_sel`` (1 for 400G) and may change it at any time, also in mid-chunk. It raises ``rx_tvalid`` for a header beat only while ``rx_rate_ack`` equals ``net_rate_sel``, and sends that chunk whole at that rate and on that rate's clock. ``rx_rate_ack`` changes right after an edge of the clock of the rate that it leaves. The MAC's logic for each rate samples it with a register on that rate's clock and also passes it through a synchronizer of at least two flops on the same clock, and raises a header at that rate only while both copies name it. The first copy stops headers at the old rate at once, and the second keeps headers at the new rate back until the change has crossed into the new clock. The block takes every chunk at the old rate whose header is raised up to the edge at which ``rx_rate_ack`` changes, also one that waits on ``rx_tready``, and then holds ``rx_tready`` and ``rx_credit`` low, switches the clock, returns the credits that fell due and takes the headers raised at the new rate. Both MAC clocks must run throughout.
 
 Retransmission
 ~~~~~~~~~~~~~~

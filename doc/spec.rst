@@ -262,9 +262,11 @@ The core clock above is that of release 1.5. Release 1.4.1 and every earlier rel
 Clock muxes
 ~~~~~~~~~~~
 
-The net root passes two glitch-free muxes in series. The rate mux selects ``net400_clk`` or ``net200_clk``, and the net scan mux then selects that or ``scan_clk``. The core and APB roots each pass one scan mux. Each mux is ``kvx_clk_gmux``, which gates each input with one of the kit's ICG cells and joins the gated clocks in an OR gate. The select is synchronized in the domain of each input, and each side enables its gate only after the other side's gate has closed. A switch therefore completes only while both inputs run. The last pulse of the old clock and the first of the new one are whole. No pulse at a mux output is then shorter than the shorter half period of its inputs. For the net root this is half of ``net400_clk``, 615 ps.
+The net root passes two glitch-free muxes in series. The rate mux selects ``net400_clk`` or ``net200_clk``, and the net scan mux then selects that or ``scan_clk``. The core and APB roots each pass one scan mux. Each mux is ``kvx_clk_gmux``, which gates each input with one of the kit's ICG cells and joins the gated clocks in an OR gate. Side 0 takes ``net200_clk`` in the rate mux and the functional clock in a scan mux, and side 1 takes ``net400_clk`` or ``scan_clk``.
 
-The mux select synchronizers run on the source clocks, which is why each mode defines all five clocks.
+A side claims the output on a rising edge of its own clock at which the select names it and the other side is not busy. One edge later it reads the other side's busy state again and withdraws if it is set, and at the next edge it enables its gate. A side is busy from its claim until one cycle after its gate has closed, and the other side reads this state from a single flip-flop. A claim that is still on its way to the gate is therefore seen, and a select that changes back in the middle of a switch cannot open both gates. The second look catches two claims made within about one clock-to-output delay of each other, and a busy flip-flop that resolves later than its claim flip-flop. The select can therefore change at any time. A switch completes only while both inputs run. The last pulse of the old clock and the first of the new one are whole, and the output stays low between them for more than two periods of the new clock. No pulse at a mux output is then shorter than the shorter half period of its inputs. For the net root this is half of ``net400_clk``, 615 ps. The mux has no reset. With the select known, the side that is not selected clears its flip-flops and the other side then claims, so a start from unknown or random flip-flops settles within a few cycles of the slower input. Until then, at power-up with the resets asserted, the output can carry short pulses.
+
+The mux flip-flops run on the source clocks, which is why each mode defines all five clocks.
 
 Outside scan mode, a domain's reset pin (``core_rst_n``, ``net_rst_n`` or ``preset_n``) clears the ``scan_clk`` side of that domain's scan mux at once, without a ``scan_clk`` edge. A root that was left parked on ``scan_clk``, because ``scan_clk`` stopped before the mux could leave it, therefore stays off only until its domain's reset is asserted with ``scan_mode`` low. With the reset pin high, the mux waits for ``scan_clk`` as any switch does.
 
@@ -310,6 +312,8 @@ The port speed is switched from inside the net domain.
 #. Once the mux reports the new clock in effect, which the parser sees through ``net_sel400_ack`` and one more register, ``rx_tready`` and ``rx_credit`` follow their usual rules again and the credits that fell due during the switch are returned. That is the fourth rising edge of the new clock after the mux has switched. If the synchronized select differs from ``rx_rate_ack`` again, the next switch starts as in step 3.
 
 The parser tells the clock of a waiting header by its time. The MAC samples ``rx_rate_ack`` on the old clock at the edge of step 3, before it changes, so it may raise one more header at the old rate there, which is high at the edge of step 4. It sees the new rate on the new clock only through its synchronizer of two flops, so a header at the new rate is launched at the earliest two cycles of the new clock after step 3, and reaches the parser after the edge of step 4, since two cycles of ``net400_clk`` (2,461.4 ps) are longer than one of ``net200_clk`` (2,352.9 ps). A header that the parser sees at the edge of step 4 is therefore one of the old rate, and every later one is of the new rate. This holds whenever ``net_rate_sel`` changes, changes back or changes again. Outside the check and take states ``rx_tvalid`` selects no next state, because during a switch it may come from the other MAC clock.
+
+The parser also stays in ``SWITCH_CHANGE`` until the fourth edge after ``net_sel400_req`` was last written. A switch always passes that edge before the acknowledge follows, so this matters only at the end of a net reset. There the request is loaded from the synchronized ``net_rate_sel`` at every edge and the mux select moves from the pin to the request. A pulse of the pin just before the reset ends can change the request and change it back, and the running side of the mux then drops one pulse about three edges later, a gap that the acknowledge does not show. ``rx_tready`` and ``rx_credit`` stay low until that gap can no longer come.
 
 Chunks in the landing buffer and NoC writes in flight continue through the switch, because the core domain is not touched.
 
@@ -712,7 +716,7 @@ Resets
 Each domain has a reset input (``core_rst_n``, ``net_rst_n``, ``preset_n``). Each is asserted asynchronously at its synchronizer and released on the domain's clock. The synchronizer's output then passes two further plain flops, and the domain's functional synchronous reset comes from the last of them. Reset assertion and release are then both timed paths. Because ASAP7's scan flops have no asynchronous reset, the functional flops have synchronous resets, and a domain is reset only while its clock runs. The core reset is also synchronized into the net and APB domains.
 
 Net reset alone
-  The parser drops, without a report, the chunk being received and any chunk whose last beat is taken after the pin falls, and keeps the landed chunks, because the landing and report FIFO pointers are reset by the core reset only. While the reset lasts, ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high. The port transport then clears its credit count and drops the rest of a partial chunk, and its next beat is a header. While the net reset is asserted the rate mux follows ``net_rate_sel`` directly, so the parser leaves reset on the clock that the MAC requests, and then returns one credit for each free slot.
+  The parser drops, without a report, the chunk being received and any chunk whose last beat is taken after the pin falls, and keeps the landed chunks, because the landing and report FIFO pointers are reset by the core reset only. While the reset lasts, ``rx_tready`` and ``rx_credit`` are low and ``rx_credit_init`` is high. The port transport then clears its credit count and drops the rest of a partial chunk, and its next beat is a header. While the net reset is asserted the rate mux follows ``net_rate_sel`` directly, so the parser leaves reset on the clock that the MAC requests. From the fifth rising edge after the reset ends at the earliest, it returns one credit for each free slot.
 
 Core reset
   The core reset clears the tracker, the translator valid flags, generations and done bits, readiness, the outstanding table, the counters, and both sides of the landing buffer and the report FIFO. The net side sees it through a synchronizer on the net clock and holds the stream as in a net reset until it has reset its pointers. The core reset is shared with the NoC interface, so no write is in flight across it. The net side needs a running net clock to reset its pointers, and the MAC clocks may be stopped during a core reset. The net side therefore keeps a "pointers reset" flag. The core reset clears it asynchronously, through the first stages of the net-side synchronizer, and the net side sets it on its clock once its pointers are reset. The core side synchronizes the flag and treats both the landing buffer and the report FIFO as empty until it sees the flag set. Stale pointers from the net side are thus not taken for landed chunks or reports.
@@ -777,7 +781,7 @@ A crossing carries a level or a Gray code through a two-flop synchronizer, or da
    * - asynchronous
      - each mux input
      - mux selects (``scan_mode``, rate select)
-     - synchronizers inside ``kvx_clk_gmux``
+     - claim and busy flip-flops inside ``kvx_clk_gmux`` (section Clock muxes)
    * - rate mux
      - net
      - rate in effect (``net_sel400_ack``)
@@ -1160,7 +1164,7 @@ SLVT cells are at most 32% of all cells. Up to release 1.4.1 synthesis and layou
 Scan
 ----
 
-Sixteen chains, within 10% of each other in length, shift at 100 MHz in SHIFT. Every functional flop is scanned except the reset synchronizers and the select synchronizers of the clock muxes. A reset synchronizer's two asynchronous stages need an asynchronous set, which the kit's scan flops lack. Its two plain output flops drive the domain's reset tree, which is kept quiet during shift. The mux synchronizers run on the source clocks, not on ``scan_clk``. The spare flops are scan flops on no chain (see Spare cells).
+Sixteen chains, within 10% of each other in length, shift at 100 MHz in SHIFT. Every functional flop is scanned except the reset synchronizers and the flip-flops of the clock muxes. A reset synchronizer's two asynchronous stages need an asynchronous set, which the kit's scan flops lack. Its two plain output flops drive the domain's reset tree, which is kept quiet during shift. The mux flip-flops run on the source clocks, not on ``scan_clk``. The spare flops are scan flops on no chain (see Spare cells).
 
 Flops are swapped to scan flops after the floorplan, and the chains are stitched by location after a first global placement. A chain that crosses from one clock domain to another passes a lockup latch, because the three roots reach ``scan_clk`` through different trees. The first stage of a data synchronizer shifts straight into its second stage, so no chain ends on a first stage, and that stage drives only its second stage and keeps its time to resolve. ``scan_en`` is distributed through a buffer tree. The scan ports are in the RTL, and ``scan_out`` is driven low there until the chains are stitched.
 
@@ -1299,7 +1303,7 @@ The self-checking testbench is written from this specification and the Interface
 
 The core clock of every run has the period of the design description, which the sign-off command passes as ``+period_ns`` (0.800 ns for the 1.25 GHz grade), and each run prints the period that it ran at. The bench must hold at any core period that it is given. The port clock of the throughput run follows the core period (see below), and every other run keeps the specified periods of the other clocks. The project's own benches (scan shift, four-state reset and the rate-switch netlist test) and the separate cover build take the core period from the design description in the same way and print it.
 
-The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design. The one later change is the ``rate_switch`` run's MAC model and steps, widened with the repair of the rate switch. The other eleven runs are unchanged.
+The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design. The one later change is the ``rate_switch`` run's MAC model and steps, widened with the repairs of the rate switch and the clock mux. The other eleven runs are unchanged.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1329,7 +1333,7 @@ The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, 
    * - ``apb``
      - The register map and PSLVERR cases, translator loads of neighbouring entries and lookups of both, ``XLAT_COMMIT`` racing lookups, lookup failures and their resends, ``WINDOW_STATUS`` reads, and the counters. Each counter is also cleared under traffic and checked against the model within the rule of the Interface document, section Requests that meet.
    * - ``rate_switch``
-     - Fifty port-speed changes under traffic, between chunks and on every beat including the last, then a change under a header that waits on ``rx_tready`` with the report path full (its chunk must come out as a ``PAYLOAD_CRC`` report with its fields), then changes taken back or made again 1 to 6 ``net200_clk`` cycles apart and pulses of ``net_rate_sel`` of 1 to 4 edges of the old clock in both directions, then 40 pulses that start on each beat of a chunk with a one-beat chunk (a header with ``rx_tlast``, reported with ``LENGTH``) right behind it, so that a chunk ends while a switch is pending. The MAC model judges ``rx_rate_ack`` by a register sample and a two-flop synchronizer on each rate's clock, as the Interface document, section Rate switch, states, and runs each chunk on the clock on which its header was raised. Credits are counted against slots at every switch, ``rx_tready`` may change only at an edge of an open chunk's clock, ``rx_credit`` only at an edge of the clock that ``rx_rate_ack`` names, ``rx_rate_ack`` never right after the edge of a chunk's last beat or the next edge, and no chunk is lost, repeated or corrupted. The run prints the changes that met a waiting header, the changes taken back before ``rx_rate_ack`` followed, the headers raised at the edge where ``rx_rate_ack`` changed and the one-beat chunks taken while a switch was pending, and fails if any of them is zero.
+     - Fifty port-speed changes under traffic, between chunks and on every beat including the last, then a change under a header that waits on ``rx_tready`` with the report path full (its chunk must come out as a ``PAYLOAD_CRC`` report with its fields), then changes taken back or made again 1 to 6 ``net200_clk`` cycles apart and pulses of ``net_rate_sel`` of 1 to 4 edges of the old clock in both directions, then 40 pulses that start on each beat of a chunk with a one-beat chunk (a header with ``rx_tlast``, reported with ``LENGTH``) right behind it, so that a chunk ends while a switch is pending, and last 208 net resets under traffic, each with one pulse of ``net_rate_sel`` inside it (104 low at 400G and 104 high at 200G, 2.9 to 6.6 ns wide, starting up to 4 ns after the fall of ``net_rst_n`` and ending from 4 ns before its rise to 1 ns after it), after each of which the chunks that the reset dropped are sent again. The MAC model judges ``rx_rate_ack`` by a register sample and a two-flop synchronizer on each rate's clock, as the Interface document, section Rate switch, states, and runs each chunk on the clock on which its header was raised. Credits are counted against slots at every switch, ``rx_tready`` may change only at an edge of an open chunk's clock, ``rx_credit`` only at an edge of the clock that ``rx_rate_ack`` names, ``rx_rate_ack`` never right after the edge of a chunk's last beat or the next edge, and no chunk is lost, repeated or corrupted. The run prints the changes that met a waiting header, the changes taken back before ``rx_rate_ack`` followed, the headers raised at the edge where ``rx_rate_ack`` changed and the one-beat chunks taken while a switch was pending, and the resets and pulses by kind, and fails if any of them is zero. After each reset ``rx_rate_ack`` must equal ``net_rate_sel``, the first credit must come on the requested clock, and no switch may follow. With ``KVX_CLOCK_PROBES`` defined, which the sign-off bench leaves out because it also runs on netlists, the run measures every high and low phase at the outputs of the rate mux and the net scan mux against 615 ps and checks that every edge of the requested MAC clock after a reset reaches both while ``rx_tready`` or ``rx_credit`` is high (``make rate-switch-rtl``).
 
 From release 1.4.1 a bench step also reads ``STATUS`` and checks its revision field, and the cover ``c3_meets_completion`` marks a chunk at the last tracker stage (c3) that meets its layer's completion. The bench must reach it.
 
@@ -1338,7 +1342,7 @@ The same-cycle rule of a counter clear cannot be seen at the ports, so the regis
 Rate-switch netlist test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A separate testbench runs on the final netlist in the simulator, without cell delays. It runs the steps of bench run ``rate_switch`` with the same MAC model and counts, checks that no chunk is lost, repeated or corrupted, and measures each pulse at the outputs of the rate mux and the net scan mux against the 615 ps floor. It is part of the hand-off.
+A separate testbench runs on the final netlist in the simulator, without cell delays. It runs the steps of bench run ``rate_switch`` with the same MAC model and counts, checks that no chunk is lost, repeated or corrupted, and measures each pulse at the outputs of the rate mux and the net scan mux against the 615 ps floor, as the bench run does with its probes. It is part of the hand-off.
 
 Protocol models
 ~~~~~~~~~~~~~~~
