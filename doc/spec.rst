@@ -1303,7 +1303,7 @@ The self-checking testbench is written from this specification and the Interface
 
 The core clock of every run has the period of the design description, which the sign-off command passes as ``+period_ns`` (0.800 ns for the 1.25 GHz grade), and each run prints the period that it ran at. The bench must hold at any core period that it is given. The port clock of the throughput run follows the core period (see below), and every other run keeps the specified periods of the other clocks. The project's own benches (scan shift, four-state reset and the rate-switch netlist test) and the separate cover build take the core period from the design description in the same way and print it.
 
-The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design. The one later change is the ``rate_switch`` run's MAC model and steps, widened with the repairs of the rate switch and the clock mux. The other eleven runs are unchanged.
+The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, before any timing work, so that the faster design is judged by the same tests as release 1.4.1. A run that fails at 800 ps after the freeze is a fault of the design. The later changes are the ``rate_switch`` run's MAC model and steps, widened with the repairs of the rate switch and the clock mux, and a step of the ``reset_apb`` run in scan mode with every clock running. The other ten runs are unchanged.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1319,7 +1319,7 @@ The testbench is frozen for the grade once it passes at 800 ps and at 888.8 ps, 
    * - ``reset_core``
      - Core reset alone in mid-traffic and in mid-chunk, once with the MAC clocks stopped. The stream is held until the net side has reset its pointers, 32 credits follow, and APB accesses during the reset and in the first cycle after it, after odd and even numbers of accesses, complete as specified. These accesses include counter writes, and one counter write is cut by a core reset 1 ns after its enable phase: it ends with PSLVERR, every counter then reads zero, and later counts are exact.
    * - ``reset_apb``
-     - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
+     - APB reset alone during an access and after odd and even numbers of accesses. Traffic continues, and an access in the first cycle after the reset completes correctly. The run then enters scan mode with every clock running and ``scan_en`` low, reads and writes a core register through the APB crossing on ``scan_clk``, returns to functional mode without a reset, and checks registers, counters and traffic. It then leaves scan mode with ``scan_clk`` stopped. With their resets high the APB, core and net roots stay off, so an access to ``ID`` or to a core register does not complete within 50 ``pclk`` cycles and a speed change is not acknowledged. Each root returns when its reset is asserted with ``scan_mode`` low, and registers and traffic are then checked as before.
    * - ``crc``
      - Payload CRC failures reported with their fields, header CRC failures and length errors reported with their reason only, the stream stall while the report FIFO is full, and resends after each. Reports of every reason and layer events are then compared field by field with a planned list. Their layers (127, 96, 85, 64, 42 and 32 and single-chunk layers 8 to 15 and 112 to 119), transfers 0 to 3, sequences (0x0000, 0x5555, 0xAAAA, 0x7FFF, 0x8054 and 0xFFFF) and window bases 85 and 42 set and clear every bit of each field on every entry of the report FIFO, the admission report queue and the event FIFO, except bits 7 to 15 of the base, which need a page of 128 to 32,768 accepted chunks. The ``window`` run sets and clears bits 7 to 14 at the ``rtx_`` port on one long page. Bit 15 would need more than the 32,767 chunks that a layer can hold. Window distances of 64, 32,767 and 32,768 are included.
    * - ``window``

@@ -750,6 +750,8 @@ module kvx_rx_tb;
     xfer_start(3, 1, start_done);
     finish_test();
 
+    scan_core_access();
+
     scan_exit_parked();
   endtask
 
@@ -779,6 +781,48 @@ module kvx_rx_tb;
     preset_n = 1;
     repeat (8) @(negedge pclk);
     crossing_accesses = 0;
+  endtask
+
+  // The APB side runs on scan_clk as well here, while the APB master keeps to pclk. Each access is
+  // followed by two scan_clk cycles, so that PREADY has fallen before the next setup phase.
+  task automatic scan_apb_write(logic [11:0] address, logic [31:0] data);
+    apb_write(address, data);
+    repeat (2) @(negedge scan_clk);
+  endtask
+
+  task automatic scan_apb_check(logic [11:0] address, logic [31:0] mask, logic [31:0] expected);
+    apb_check(address, mask, expected);
+    repeat (2) @(negedge scan_clk);
+  endtask
+
+  // core domain on a running scan_clk with scan_en low, then back on core_clk
+  task automatic scan_core_access();
+    wait_idle();
+    apb_write(REG_WINDOW_SELECT, 32'h0D9);
+    @(negedge scan_clk);
+    scan_mode = 1;
+    repeat (8) @(negedge scan_clk);
+
+    // accesses that need the core side of the crossing
+    scan_apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h0D9);
+    scan_apb_write(REG_WINDOW_SELECT, 32'h362);
+    scan_apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h362);
+
+    // functional clocks, no reset
+    @(negedge scan_clk);
+    scan_mode = 0;
+    repeat (8) @(negedge scan_clk);
+    apb_check(REG_WINDOW_SELECT, 32'h37F, 32'h362);
+    check_counters();
+
+    // traffic after the return
+    first_block(930);
+    for (int l = 0; l < 3; l++) open_layer(1, l, 10);
+    ensure_translator();
+    expect_all();
+    set_noc(100, 100, 20, 60);
+    for (int l = 0; l < 3; l++) send_layer(1, l);
+    finish_test();
   endtask
 
   // scan_clk stops before scan_mode falls, which leaves every root parked until its own reset
