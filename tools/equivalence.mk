@@ -62,7 +62,7 @@ equivalence: place
 
 # one gate of the placed copy changed from XOR to XNOR, which the second step must find
 equivalence-fault: equivalence
-	sed '0,/^ XOR2x2_ASAP7_75t_L /s// XNOR2x2_ASAP7_75t_L /' $(KVX_EQ_DIR)/in/placed_noscan.v \
+	sed '0,/^ XOR2x2_ASAP7_75t_\([A-Z]*\) /s// XNOR2x2_ASAP7_75t_\1 /' $(KVX_EQ_DIR)/in/placed_noscan.v \
 		> $(KVX_EQ_DIR)/in/placed_fault.v
 	! cmp -s $(KVX_EQ_DIR)/in/placed_noscan.v $(KVX_EQ_DIR)/in/placed_fault.v
 	$(call kvx_eq_job,tools/eq_place.yaml,placed_fault.v,fault)
