@@ -502,18 +502,21 @@ The kit's memories are abstract views with a typical-only Liberty and no layout.
 Rate-switch test
 ~~~~~~~~~~~~~~~~
 
-``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up and runs the steps of bench run ``rate_switch`` (Specification, section Verification) against a NoC that answers in 24 to 60 core cycles and out of order: 50 changes of port speed under traffic, a change under a header that waits with the report path full, changes taken back or made again before ``rx_rate_ack`` follows, pulses of ``net_rate_sel``, and one-beat chunks that end while a switch is pending. Its MAC model judges ``rx_rate_ack`` as the section Port speed above asks. It checks every written chunk, report and event against its reference model, the credits at every switch, the clock edges at which ``rx_tready``, ``rx_credit`` and ``rx_rate_ack`` change, and every high and low phase at the net clock root, which must be known and at least 615 ps long. A pass prints the counts of each kind of change, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit 191d632 it printed these lines, among others:
+``make rate-switch-handoff`` runs the rate-switch testbench on the hand-off netlist ``build/views/kvx_rx.v``, with the kit's cell models and the memories' simulation models, and writes its log to ``build/checks/kvx_rx/rate_switch.log``. The testbench brings the block up and runs the steps of bench run ``rate_switch`` (Specification, section Verification) against a NoC that answers in 24 to 60 core cycles and out of order: 50 changes of port speed under traffic, a change under a header that waits with the report path full, changes taken back or made again before ``rx_rate_ack`` follows, pulses of ``net_rate_sel``, one-beat chunks that end while a switch is pending, and 208 net resets under traffic with a pulse of ``net_rate_sel`` inside each. Its MAC model judges ``rx_rate_ack`` as the section Port speed above asks. It checks every written chunk, report and event against its reference model, the credits at every switch, the clock edges at which ``rx_tready``, ``rx_credit`` and ``rx_rate_ack`` change, the rate and the credits after each net reset, and every high and low phase at the outputs of the rate mux and the net scan mux (the net clock root), which must be known and at least 615 ps long. A pass prints the counts of each kind of change, the phases measured and the shortest of them, the chunk counts and ``BENCH PASS``. On the hand-off netlist of commit 313ed47 it printed these lines, among others:
 
 .. code-block:: text
 
    FIGURE rate_switches 50
-   headers raised at the edge where rx_rate_ack changed, changes taken back: 3 at 400G, 5 at 200G
-   rate changes meeting a waiting header: 8
-   rate changes taken back before rx_rate_ack: 29
-   rate changes in pulses of net_rate_sel: 24
-   net clock phases measured: 16212, shortest high 615.0 ps, shortest low 616.0 ps
+   headers raised at the edge where rx_rate_ack changed, changes taken back: 5 at 400G, 4 at 200G
+   rate changes meeting a waiting header: 7
+   rate changes taken back before rx_rate_ack: 65
+   rate changes in pulses of net_rate_sel: 64
+   net resets under traffic: 208, 158 of them in mid-chunk, 485 beats cut, 221 chunks sent again
+   pulses of net_rate_sel inside a net reset: 208, 104 low at 400G and 104 high at 200G, 2.900 to 6.600 ns wide
+   rate mux clock phases measured: 34608, shortest high 615.0 ps, shortest low 616.0 ps
+   net clock phases measured: 34608, shortest high 615.0 ps, shortest low 616.0 ps
    FIGURE net_clock_min_pulse_ps 615
-   960 chunks sent, 944 written, 60 events, 16 reports, 13357.1 ns simulated
+   1834 chunks sent, 1656 written, 82 events, 56 reports, 30569.1 ns simulated
    BENCH PASS
 
 Earlier releases

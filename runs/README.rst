@@ -358,5 +358,49 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0 (sign-off drc)
      - 8,582.2 (cells)
      - rate_switch_repair.rst
+   * - 1.25 GHz grade, clock mux mended, first form
+     - f8b418e
+     - routed, ``--only slack,electrical``
+     - 42,257 (synthesis)
+     - +1.9 (sign-off, worst core or net)
+     - 0
+     - +9.4
+     - 0
+     - not run
+     - not run
+     - clock_mux_repair.rst
+   * - 1.25 GHz grade, second look on side 0, request age
+     - f61f4fd
+     - routed, ``--only slack,electrical``
+     - 42,021 (synthesis)
+     - +4.9 (sign-off, worst core or net)
+     - 0
+     - +10.7
+     - 0
+     - not run
+     - not run
+     - clock_mux_repair.rst
+   * - 1.25 GHz grade, pin until the parser leaves reset
+     - 1ff36b1
+     - routed, ``--only slack,electrical``
+     - 41,764 (synthesis)
+     - +41.2 (sign-off, worst core or net)
+     - 0
+     - +11.6
+     - 0
+     - not run
+     - not run
+     - clock_mux_repair.rst
+   * - 1.25 GHz grade, clock mux repaired, whole sign-off
+     - 313ed47 (layout of 1ff36b1)
+     - ``make signoff``: SIGNOFF PASS, 29 passed
+     - 41,656 (sign-off size check)
+     - +41.2 (sign-off, worst of every mode)
+     - 0
+     - +11.6
+     - 0
+     - 0 (sign-off drc)
+     - 8,643.7 (cells)
+     - clock_mux_repair.rst
 
-``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx_fast`` rows come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 191d632. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.
+``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx_fast`` rows come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 313ed47. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.
