@@ -102,4 +102,4 @@ The two surviving mutants were in the core scan mux. ``enable1`` stuck at 0 kept
 Not checked
 -----------
 
-A netlist simulation with delays, real metastability of the claim and busy flops beyond the review's delay model, and the duty cycle of real MAC clocks. The reset pins' clear of a scan mux can still cut a ``scan_clk`` pulse in progress (DR-71), a fault since release 1.0 that this repair leaves, and the integration notes ask for ``scan_clk`` to be low when it can take effect.
+A netlist simulation with delays, real metastability of the claim and busy flops beyond the review's delay model, and the duty cycle of real MAC clocks. When a reset pin clears a scan mux, the functional side can still start during a ``scan_clk`` pulse in progress, which is kept whole (DR-71), a fault since release 1.0 that this repair leaves, and the integration notes ask for ``scan_clk`` to be low when it can take effect.

@@ -103,7 +103,7 @@ reason = "the MAC's rate request, synchronized on the net clock by the parser, a
 scheme = "other"
 from = ["net_rate_sel", "u_ingress.u_parser.net_sel400_req", "u_clock_reset.u_net_rst.sync_out", "u_clock_reset.u_net_rst.delay", "u_clock_reset.u_rate_mux.busy0", "u_clock_reset.u_rate_mux.busy1"]
 to = ["u_clock_reset.u_rate_mux.*"]
-reason = "the rate mux's select (the MAC pin until the parser leaves a net reset, the parser's request after it) and the other side's busy flop are sampled by each side's claim flop, whose output also sets the side's own busy flop so that the other side sees a claim before it reaches the gate; side 1 samples side 0's busy flop again one edge later. Every gate enable is at least the second flop after a foreign input, as in a two-flop synchronizer. The rate_switch bench run measures every phase at the mux outputs under select changes at any time"
+reason = "the rate mux's select (the MAC pin until the parser leaves a net reset, the parser's request after it) and the other side's busy flop are sampled by each side's claim flop, whose output also sets the side's own busy flop so that the other side sees a claim before it reaches the gate; each side samples the other side's busy flop again one edge later. Every gate enable is at least the second flop after a foreign input, as in a two-flop synchronizer. The rate_switch bench run measures every phase at the mux outputs under select changes at any time"
 
 [[crossing]]
 scheme = "other"

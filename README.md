@@ -37,7 +37,7 @@ The picture is the final layout of the 1.25 GHz grade (flow of commit 1ff36b1, t
 
 The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 313ed47, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. CI (`.ci/run`) in a fresh clone of 9e5faaf with an empty HOME passed 20 of 20 steps in 807 s, with the mutants at 30 of 30 and 19 of 20. At 520ec73 its equivalence step with a bad input had failed because the bad input found no cell to change, which 2a5e99e mends. The clock mux record is `runs/clock_mux_repair.rst`, the rate-switch record `runs/rate_switch_repair.rst`, and the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
 
-Open: the three pending items above. Two mutants in the core scan mux survived the sign-off run at 313ed47: `enable1` stuck at 0 (the core root never takes `scan_clk`) and the claim terms of `busy0` stuck at 0; the bench never asked the core domain for anything while `scan_mode` was high. A step of the `reset_apb` run added after that run (520ec73) accesses a core register through the APB crossing in scan mode, and fails in both simulators with `enable1` stuck at 0 applied by hand. The second survivor sets `busy0` two core edges late, which leaves no trace at the ports while `scan_clk` is slower than about twice the core clock (640 `scan_mode` patterns in a scratch bench moved only the first `scan_clk` pulse one cycle earlier), and stays a survivor. That commit changes only the bench, so the layout and the other sign-off groups stand. A domain's reset pin still clears the `scan_clk` side of its scan mux at once, and can cut a `scan_clk` pulse in progress if it falls while `scan_clk` is high (design review DR-71, since release 1.0); the integration notes ask for `scan_clk` to be low then. No ECO was needed for this layout; the metal-only ECO of release 1.4.1, with its scripts and patch, runs at commit a661d56. Not checked: a netlist simulation with delays or metastability of the clock muxes' claim and busy flip-flops; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
+Open: the three pending items above. Two mutants in the core scan mux survived the sign-off run at 313ed47: `enable1` stuck at 0 (the core root never takes `scan_clk`) and the claim terms of `busy0` stuck at 0; the bench never asked the core domain for anything while `scan_mode` was high. A step of the `reset_apb` run added after that run (520ec73) accesses a core register through the APB crossing in scan mode, and fails in both simulators with `enable1` stuck at 0 applied by hand. The second survivor sets `busy0` two core edges late, which leaves no trace at the ports while `scan_clk` is slower than about twice the core clock (640 `scan_mode` patterns in a scratch bench moved only the first `scan_clk` pulse one cycle earlier), and stays a survivor. That commit changes only the bench, so the layout and the other sign-off groups stand. A domain's reset pin still clears the `scan_clk` side of its scan mux at once, and the functional side can start during a `scan_clk` pulse in progress, which is kept whole (design review DR-71, since release 1.0); the integration notes ask for `scan_clk` to be low then. No ECO was needed for this layout; the metal-only ECO of release 1.4.1, with its scripts and patch, runs at commit a661d56. Not checked: a netlist simulation with delays or metastability of the clock muxes' claim and busy flip-flops; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a, release 1.4 at commit f7d1f39 and release 1.4.1 at commit a661d56. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
 
