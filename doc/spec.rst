@@ -1150,6 +1150,8 @@ Clock tree
 
 The net tree is estimated at 385 to 410 ps, which leaves little room. Its two muxes are therefore placed beside the MAC clock pins and the tree is built from there. The tree is balanced so that the insertion delays from the two MAC pins differ by at most 25 ps. The 615 ps floor is checked in a simulation without cell delays, where only a switching glitch can break it. Two muxes shorten the high phase by about 4 ps at SS, which would leave 0.4 ps of margin. The duty-cycle distortion of the tree is judged by the pulse-width check of static timing instead.
 
+The core tree's root buffer is placed among the registers, about 100 um from the ``core_clk`` pin on the south edge. A merge gate driving that whole wire was slower than a tree buffer, so once the tree is built the core scan mux is moved halfway from the pin toward the root buffer, and the pin's own tree buffer drives the first half. The APB scan mux and the two net muxes stay beside their pins.
+
 Each memory clock gate is placed and fixed at the nearest free site beside its clock pin, on the macro's pin face, after global placement. The memory gates are taken off the clock nets while the tree is built, because the tree builder would clock the memories well ahead of the registers. Each gate then takes the place of a leaf buffer. It is fed from the parent of the register leaf nearest to it, or from one or two levels above that, whichever brings the memory pin's arrival nearest to the median register arrival of its domain, because a gate is slower than a buffer and its feed wire can be long.
 
 The register gates stay on the clock nets, and the tree builder balances the registers behind them against the rest of the tree. Each gate drives one bank of at most 64 flops, and timing repair sizes it for its bank. The merge gate of each clock mux drives the whole tree below it and is an OR2x6, and the tree aims at a slew of 70 ps at SS, which keeps the slew at the register clock pins under 60 ps at TT.

@@ -77,8 +77,35 @@ foreach entry $::kvx_memory_gates {
   lappend ::kvx_memory_feeds [list $name [$leaf getName] $root]
   puts [format "cts: %s on the parent of %s, %.1f um from that leaf buffer" $name [$leaf getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# The core tree's root buffer stands among the registers, about 100 um from the core_clk pin, and the merge
+# gate drives that wire slowly. The core scan mux therefore moves halfway toward the root buffer, and the pin's
+# own tree buffer drives the first half.
+set core_mux u_clock_reset.u_core_scan_mux
+set roots {}
+foreach iterm [[[[$block findInst $core_mux.u_merge] findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend roots [$iterm getInst] }
+}
+if {[llength $roots] != 1} { error "cts: the core scan mux drives [llength $roots] cells, expected the root buffer alone" }
+lassign [[lindex $roots 0] getLocation] root_x root_y
+set pin [[$block findBTerm core_clk] getBBox]
+set x [expr {([$pin xMin] + $root_x) / 2}]
+set y [expr {([$pin yMin] + $root_y) / 2}]
+set column 0
+foreach cell {u_gate0 u_gate1 u_merge} {
+  set inst [$block findInst $core_mux.$cell]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $column * $dbu}] $y
+  incr column
+}
 global_connect
 detailed_placement
+foreach cell {u_gate0 u_gate1 u_merge} {
+  set inst [$block findInst $core_mux.$cell]
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "cts: %s moved to %.2f %.2f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
