@@ -189,12 +189,13 @@ KVX_ROUTER_FLAT := $(KVX_VIEWS)/check/router
 KVX_ROUTER_CASES := m400_ss m400_ff m200_ss m200_ff shift_ss shift_ff
 
 $(KVX_ROUTER_FLAT)/%_flat.csv: $(KVX_VIEWS)/kvx_rx.v $(KVX_VIEWS)/kvx_rx.spef constraints/views/kvx_rx_clocks.sdc \
-		scripts/views_arcs.tcl
+		scripts/views_arcs.tcl tools/timing_inputs.tcl
 	@mkdir -p $(@D)
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2 | tr a-z A-Z); \
 	KVX_PORTS='$(call views_ports,$*)' KVX_ROLE=flat KVX_CORNER=$$corner KVX_NETLIST=$(KVX_VIEWS)/kvx_rx.v \
 		KVX_SPEF=$(KVX_VIEWS)/kvx_rx.spef KVX_SDC=constraints/views/kvx_rx_$$mode.sdc KVX_LOADS=$(@D)/$*_loads.txt \
-		KVX_MARGINS=$(@D)/$*_margins.csv KVX_ARCS=$@.new laypnr -threads 2 -no_init -exit scripts/views_arcs.tcl \
+		KVX_MARGINS=$(@D)/$*_margins.csv KVX_ARCS=$@.new KVX_SCRIPT=scripts/views_arcs.tcl \
+		laypnr -threads 2 -no_init -exit tools/timing_inputs.tcl \
 		> $(@D)/$*_flat.log 2>&1 || { tail -20 $(@D)/$*_flat.log; exit 1; }
 	mv $@.new $@
 

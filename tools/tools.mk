@@ -185,8 +185,9 @@ KVX_VIEWS := build/views
 KVX_VIEW_MODES := m400 m200 shift
 KVX_FINAL_DONE := $(KVX_FLOW_DIR)/final.done
 KVX_FINAL_SPEF := $(KVX_FLOW_DIR)/final_timing_m400.spef
-KVX_VIEW_RUN = KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SPEF=$(KVX_FINAL_SPEF) \
-	laypnr -threads 2 -no_init -exit flow/views.tcl
+KVX_VIEW_SCRIPTS := flow/views.tcl tools/timing_inputs.tcl
+KVX_VIEW_RUN = KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_SPEF=$(KVX_FINAL_SPEF) KVX_SCRIPT=flow/views.tcl \
+	laypnr -threads 2 -no_init -exit tools/timing_inputs.tcl
 
 .PHONY: views
 views: $(KVX_VIEWS)/kvx_rx.gds $(KVX_VIEWS)/kvx_rx.lef $(KVX_VIEWS)/kvx_rx.v $(KVX_VIEWS)/kvx_rx.spef \
@@ -205,28 +206,28 @@ $(KVX_VIEWS)/kvx_rx.v: $(KVX_FINAL_DONE) tools/checks_netlist.tcl
 	@mkdir -p $(@D)
 	KVX_ODB=$(KVX_FINAL)/6_final.odb KVX_NETLIST=$@ laypnr -threads 2 -no_init -exit tools/checks_netlist.tcl > $@.log 2>&1
 
-$(KVX_VIEWS)/kvx_rx.lef: $(KVX_FINAL_DONE) flow/views.tcl
+$(KVX_VIEWS)/kvx_rx.lef: $(KVX_FINAL_DONE) $(KVX_VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	KVX_VIEW=lef KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FINAL_DONE) flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+$(KVX_VIEWS)/kvx_rx_%.sdc: $(KVX_FINAL_DONE) $(KVX_VIEW_SCRIPTS) constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FINAL_DONE) flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+$(KVX_VIEWS)/kvx_rx_%_ss.lib: $(KVX_FINAL_DONE) $(KVX_VIEW_SCRIPTS) constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=liberty KVX_CORNER=SS KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ss KVX_OUT=$@ \
 		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FINAL_DONE) flow/views.tcl constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
+$(KVX_VIEWS)/kvx_rx_%_ff.lib: $(KVX_FINAL_DONE) $(KVX_VIEW_SCRIPTS) constraints/views/kvx_rx_%.sdc constraints/views/kvx_rx_clocks.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=liberty KVX_CORNER=FF KVX_SDC=constraints/views/kvx_rx_$*.sdc KVX_LIBRARY=kvx_rx_$*_ff KVX_OUT=$@ \
 		$(KVX_VIEW_RUN) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # the signed-off constraints of each mode written out in the same way, which the views check holds the hand-off
 # constraints to
-$(KVX_VIEWS)/check/kvx_rx_%_signoff.sdc: $(KVX_FINAL_DONE) flow/views.tcl constraints/kvx_rx_%.sdc
+$(KVX_VIEWS)/check/kvx_rx_%_signoff.sdc: $(KVX_FINAL_DONE) $(KVX_VIEW_SCRIPTS) constraints/kvx_rx_%.sdc
 	@mkdir -p $(@D)
 	KVX_VIEW=sdc KVX_CORNER=SS KVX_SDC=constraints/kvx_rx_$*.sdc KVX_OUT=$@ $(KVX_VIEW_RUN) > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
