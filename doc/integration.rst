@@ -457,7 +457,7 @@ Each mode has its own constraints file and two timing models, one at SS (0.63 V,
 
 The views are written from the constraints in ``constraints/views``, which hold the same clocks, uncertainty, derates, case analysis, port budgets and exceptions as the sign-off constraints of each mode, with no driving cell on any input. A model's arcs begin at the block's pins and are tables of the transition at the pin, and the top times its own drivers and wires up to those pins. A driving cell inside the model would count the top's driver twice, and on the clock pins it would make the hold checks that the top sees better than flat timing. The written constraints of each mode equal the sign-off constraints written in the same way, line for line, apart from the 603 driving-cell lines, which ``make views-check`` checks. Their port budgets are therefore the ones signed off, each counted from the mean clock arrival at the block's registers.
 
-The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. Read that way, each model of the layout of commit b77a24c, in M400, M200 and SHIFT, agrees with flat timing of the block's netlist and extraction within 1.2 ps on clock-to-output arcs. Its setup and hold arcs are at most 0.1 ps optimistic, and up to 3.9 ps (setup) and 16.2 ps (hold) pessimistic, as ``make views-check`` prints arc by arc. The 16.2 ps is on the hold rise arc of ``noc_awready`` at SS in M400 and M200 and exceeds the check's 8 ps. Every other hold arc is within 6.4 ps, the hold fall arc of ``rx_tvalid`` at SS included (+5.49 ps in M400). The path of the failing arc ends at ``u_egress.u_write_master.aw_count[1]`` and passes two AOI221xp5 cells, ``_69022_`` and ``_69025_``, which take 29.94 and 23.50 ps in OpenSTA and 21.23 and 16.95 ps in the router that writes the models. No two input pins of either cell share a net. The router's shorter delays give the model the larger hold arc, so the model is on the safe side. Timed flat by the router, the same arcs agree with the models within 0.96 ps, with every setup and hold arc equal, so the difference lies between the two delay calculators. Inside the block, hold at FF is met in both timers, +11.3 ps in OpenSTA and +10.7 ps in the router. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
+The setup and hold arcs of the models already hold the block's 5% OCV derate, and the chip's own cell-delay derate does not change them. The clock-to-output arcs carry no derate, so the top must apply its 5% OCV to them, as it does to its own cells. The models are written with each input of a gate timed on its own, as OpenSTA and the sign-off times them, also where two inputs of a gate share a net. Read that way, each model of the layout of commit 032b6a8, in M400, M200 and SHIFT at SS and FF, agrees with flat timing of the block's netlist and extraction in OpenSTA within 0.96 ps on every arc that ``make views-check`` prints, clock-to-output, setup and hold alike. The models of the 13 memories are typical only, so every arc through a memory is an estimate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Release notes
 Release 1.5 (in progress)
 -------------------------
 
-Release 1.5 is a speed grade of the block with ``core_clk`` at 1.25 GHz (800.0 ps) in place of 1.125 GHz. Every other clock, mode, port, register and cycle of behaviour is that of release 1.4.1, except the rate switch and the clock muxes, on the same outline, pins, keep-out and memory places, so that the chip can take it in the same slot. At one W beat per core cycle the NoC rate becomes 80 GB/s, and full rate holds up to a write latency of 254 core cycles (203.2 ns). ``pclk`` must run above about 121 MHz. Its layout closes at 800 ps: ``make signoff`` at commit 313ed47 gave SIGNOFF PASS in M400, M200 and SHIFT, and its release run SIGNOFF PASS (record 20 of 20). Release 1.5 is not signed off, because three own targets are not met: core insertion at the first clock tree (361.1 ps against 350 ps, 325.1 ps routed), a LEF equal to release 1.2's, which gains obstructions on the SLVT implant layers, and timing models within 8 ps of flat timing, which one hold arc of ``apb_psel`` misses by 9.45 ps on the pessimistic side. Release 1.4.1 (commit a661d56) is the last signed-off release.
+Release 1.5 is a speed grade of the block with ``core_clk`` at 1.25 GHz (800.0 ps) in place of 1.125 GHz. Every other clock, mode, port, register and cycle of behaviour is that of release 1.4.1, except the rate switch and the clock muxes, on the same outline, pins, keep-out and memory places, so that the chip can take it in the same slot. At one W beat per core cycle the NoC rate becomes 80 GB/s, and full rate holds up to a write latency of 254 core cycles (203.2 ns). ``pclk`` must run above about 121 MHz. Its layout closes at 800 ps: ``make signoff`` at commit c1920d6 gave SIGNOFF PASS in M400, M200 and SHIFT, and its release run SIGNOFF PASS (record 20 of 20). Release 1.5 is not signed off, because one own target is not met: a LEF equal to release 1.2's, which gains obstructions on the SLVT implant layers. Release 1.4.1 (commit a661d56) is the last signed-off release.
 
 The sources now hold the following.
 
@@ -18,7 +18,7 @@ The sources now hold the following.
 - The repaired rate switch. Releases 1.0 to 1.4.1 can switch the net clock under a header that the MAC raised on the old clock and is waiting on ``rx_tready``, for example with the report path full, or after ``net_rate_sel`` was changed and changed back before ``rx_rate_ack`` followed. That chunk is then taken on the new clock, comes out as a ``HEADER_CRC`` drop, and later chunks are cut at the wrong beats. From this release ``rx_rate_ack`` takes the new rate when a switch starts, a header raised up to that edge is taken whole on the old clock, and the MAC judges ``rx_rate_ack`` by a register sample and a two-flop synchronizer on each rate's clock (Interface document, section Rate switch). The ``rate_switch`` bench run, the rate-switch netlist test and the hand-off test now change ``net_rate_sel`` under a waiting header, on every beat and back and forth before ``rx_rate_ack`` follows.
 - The repaired clock mux. In releases 1.0 to 1.4.1 a glitch-free mux whose select changes back before a switch has ended can open both of its gates. During a net reset the rate mux follows ``net_rate_sel`` directly, and a pulse of 2.9 to 6.6 ns on that pin there gives phases far under 615 ps at the outputs of the rate mux and the net scan mux. From this release each side of the mux has a busy flip-flop that the other side reads before it claims the output, so the select may change at any time (Specification, section Clock muxes). The three scan muxes use the same module. The ``rate_switch`` bench run, the rate-switch netlist test and the hand-off test pulse ``net_rate_sel`` inside net resets under traffic and measure every phase at the outputs of both muxes.
 
-The final layout at 800 ps has setup slack of +41.2 ps and hold slack of +11.6 ps over every mode and corner, 27.62 mW at the workload, 0.43% of IR drop and a starting utilization of 51.90% of the 53% budget. The spare stage puts a memory channel's island halfway between its lowest and highest register, so that every register of this layout lies within 25 um of an island. The run records of the grade's bench, its first placement, the rate-switch repair and the clock mux repair give the figures. The budgets that the layout must meet are derived in the specification, sections Timing and Area budget.
+The final layout at 800 ps has setup slack of +34.1 ps and hold slack of +12.2 ps over every mode and corner, 27.61 mW at the workload, 0.44% of IR drop and a starting utilization of 51.90% of the 53% budget. Once the clock tree is built, the core scan mux is moved halfway from the ``core_clk`` pin toward the core tree's root buffer, which brings core insertion to 347.0 ps at the first tree and 318.9 ps routed. The timing models are written with each input of a gate timed on its own, as the sign-off's timer does, and agree with flat timing of the block within 0.96 ps. The spare stage puts a memory channel's island halfway between its lowest and highest register, so that every register of this layout lies within 25 um of an island. The run records of the grade's bench, its first placement, the rate-switch repair, the clock mux repair and the first tree and timing models give the figures. The budgets that the layout must meet are derived in the specification, sections Timing and Area budget.
 
 Release 1.4.1
 -------------

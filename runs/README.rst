@@ -402,5 +402,27 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0 (sign-off drc)
      - 8,643.7 (cells)
      - clock_mux_repair.rst
+   * - 1.25 GHz grade, core scan mux moved after the tree
+     - 032b6a8
+     - routed, ``--only slack,electrical``
+     - 41,764 (synthesis)
+     - +34.1 (sign-off, worst core or net)
+     - 0
+     - +12.2
+     - 0
+     - 0 (router)
+     - not run
+     - tree_and_models.rst
+   * - 1.25 GHz grade, core scan mux moved, models with inputs timed one by one, whole sign-off
+     - c1920d6 (layout of 032b6a8)
+     - ``make signoff``: SIGNOFF PASS, 29 passed
+     - 41,656 (sign-off size check)
+     - +34.1 (sign-off, worst of every mode)
+     - 0
+     - +12.2
+     - 0
+     - 0 (sign-off drc)
+     - 8,597.1 (cells)
+     - tree_and_models.rst
 
-``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx_fast`` rows come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 313ed47. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.
+``signoff.csv`` holds the figures that the sign-off command records. The ``kvx_rx_fast`` rows come from ``make signoff SIGNOFF_FLAGS=--record`` at commit c1920d6. The ``kvx_rx`` rows are those of release 1.4 and the ``kvx_rx-eco`` rows those of release 1.4.1, which replaced release 1.3's rows of that name. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a661d56 wrote both sets again with the same content.

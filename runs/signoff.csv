@@ -40,16 +40,16 @@ kvx_rx_fast,bench_noc_beats_per_kcycle,1000
 kvx_rx_fast,bench_rate_switches,50
 kvx_rx_fast,bench_steady_beats_per_kcycle_full,1000
 kvx_rx_fast,bench_steady_beats_per_kcycle_slow,934
-kvx_rx_fast,cell_area_um2,8643.68
+kvx_rx_fast,cell_area_um2,8597.13
 kvx_rx_fast,core_area_um2,21968.8
 kvx_rx_fast,die_area_um2,23305.7
 kvx_rx_fast,excepted_endpoints,1172
 kvx_rx_fast,exceptions,33
-kvx_rx_fast,hold_slack_ns,0.011566
+kvx_rx_fast,hold_slack_ns,0.012169
 kvx_rx_fast,max_delays_ns,8.3836
 kvx_rx_fast,period_ns,0.8
-kvx_rx_fast,power_mw,27.6177
-kvx_rx_fast,setup_slack_ns,0.041192
+kvx_rx_fast,power_mw,27.6121
+kvx_rx_fast,setup_slack_ns,0.034124
 kvx_rx_fast,synth_cells,41751
 kvx_rx_fast,timed_endpoints,97953
-kvx_rx_fast,wire_length_um,452135
+kvx_rx_fast,wire_length_um,451373

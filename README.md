@@ -4,40 +4,40 @@
 
 ![Final layout at 800 ps](doc/kvx_rx_floorplan.png)
 
-The picture is the final layout of the 1.25 GHz grade (flow of commit 1ff36b1, the layout of the sign-off run at 313ed47), drawn from its final DEF: the 13 memories, the keep-out at mid-height, 40% of the width from the west edge, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan.
+The picture is the final layout of the 1.25 GHz grade (flow of commit 032b6a8, the layout of the sign-off run at c1920d6), drawn from its final DEF: the 13 memories, the keep-out at mid-height, 40% of the width from the west edge, the logic cells and the pins on each edge. The floorplan is described in the specification, section Floorplan.
 
 ## Status
 
 **Release 1.4.1, at 1.125 GHz, is the last signed-off release, at commit a661d56**: `make signoff` in a fresh clone gave SIGNOFF PASS for release 1.4 and for its metal-only ECO, with every own check passing (`runs/release_1_4_1.rst`).
 
-**Main is release 1.5, the 1.25 GHz speed grade, with a repaired rate switch and clock mux, and is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 313ed47 gave `SIGNOFF PASS kvx_rx_fast: 29 passed` in all three modes and its release run `SIGNOFF PASS kvx_rx_fast: 30 passed` (record 20 of 20), and every own check passed except three that stand in `signoff/pending`: core insertion at the first clock tree (361.1 ps against 350 ps; the routed tree measures 325.1 ps), the LEF, which adds obstructions on the SLVT implant layers to release 1.2's, and the views check, whose SS models are 17.45 ps pessimistic on one hold arc of `apb_psel` against OpenSTA while the router that writes them agrees with them. The layout is that of the flow at commit 1ff36b1, which later commits do not change. The rate switch of releases 1.0 to 1.4.1 can take a chunk on the wrong MAC clock (`runs/rate_switch_repair.rst`), and their clock muxes can open both gates when the select changes back in mid-switch, as a pulse of `net_rate_sel` during a net reset does (`runs/clock_mux_repair.rst`); the release notes say which releases have each fault.
+**Main is release 1.5, the 1.25 GHz speed grade, with a repaired rate switch and clock mux, and is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit c1920d6 gave `SIGNOFF PASS kvx_rx_fast: 29 passed` in all three modes and its release run `SIGNOFF PASS kvx_rx_fast: 30 passed` (record 20 of 20), and every own check passed except one that stands in `signoff/pending`: the LEF, which adds obstructions on the SLVT implant layers to release 1.2's. The layout is that of the flow at commit 032b6a8, which later commits do not change. The rate switch of releases 1.0 to 1.4.1 can take a chunk on the wrong MAC clock (`runs/rate_switch_repair.rst`), and their clock muxes can open both gates when the select changes back in mid-switch, as a pulse of `net_rate_sel` during a net reset does (`runs/clock_mux_repair.rst`); the release notes say which releases have each fault.
 
 | Target | Specification | Measured on main | Check |
 |---|---|---|---|
-| Sign-off, M400, M200, SHIFT | SIGNOFF PASS | 29 passed (313ed47) | `make signoff` |
-| Setup at SS, hold at SS and FF | slack of at least 0 | +41.2 ps setup, +11.6 ps hold, worst of all modes and corners | sign-off slack |
+| Sign-off, M400, M200, SHIFT | SIGNOFF PASS | 29 passed (c1920d6) | `make signoff` |
+| Setup at SS, hold at SS and FF | slack of at least 0 | +34.1 ps setup, +12.2 ps hold, worst of all modes and corners | sign-off slack |
 | Bench at 800 ps | every run passes | 12 of 12 runs; gate-level bench 24 of 24 | sign-off bench, gatesim |
 | Throughput | at least 990 beats per thousand cycles | 1000 (latency 254), 934 at latency 272 as computed | sign-off goals |
 | Event latency | within 6 core cycles | 5 | sign-off goals |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | coverage group passes; 29 of 30 and 19 of 20, the survivors in the core scan mux (see Open) | sign-off coverage, mutants |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | coverage group passes; 30 of 30 and 19 of 20, the survivor in the core scan mux (see Open) | sign-off coverage, mutants |
 | Rate switch | 50 changes under traffic, no chunk lost, repeated or corrupted, no net clock pulse under 615 ps | 50 changes and the other steps on the hand-off netlist, 7 changes under a waiting header, 65 taken back, 208 net resets with a pulse of `net_rate_sel`; shortest phase 615.0 ps at the rate mux and the net root | `make rate-switch-handoff` |
-| Power at the workload, M400, TT | at most 64 mW | 27.62 mW (estimate, typical-only memory views) | sign-off power |
+| Power at the workload, M400, TT | at most 64 mW | 27.61 mW (estimate, typical-only memory views) | sign-off power |
 | Idle power | a quarter of release 1.0's; registers and tree half | 10.42 mW; 8.73 mW | `make idle-power` |
-| Static IR drop | at most 3% per rail | 0.43% on VDD and VSS (estimate) | sign-off ir |
-| Skew, routed | at most 80 ps per domain | core 25.1, net 30.9, apb 10.4 ps | `make clock-figures` |
-| Insertion, routed | core at most 350 ps, net at most 420 ps, M400 and M200 within 25 ps | core 325.1, net 302.0 / 305.6 ps, 3.6 ps apart | `make clock-figures` |
-| Insertion at the first tree | core at most 350 ps | **361.1 ps** (listed in `signoff/pending`) | `make clock-figures-cts` |
-| Vt mix | SLVT at most 32% of cells | 2.37% of the final netlist | `make vt-mix` |
+| Static IR drop | at most 3% per rail | 0.42% on VDD, 0.44% on VSS (estimate) | sign-off ir |
+| Skew, routed | at most 80 ps per domain | core 25.0, net 31.8, apb 10.4 ps | `make clock-figures` |
+| Insertion, routed | core at most 350 ps, net at most 420 ps, M400 and M200 within 25 ps | core 318.9, net 303.5 / 306.8 ps, 3.2 ps apart | `make clock-figures` |
+| Insertion at the first tree | core at most 350 ps | 347.0 ps | `make clock-figures-cts` |
+| Vt mix | SLVT at most 32% of cells | 2.73% of the final netlist | `make vt-mix` |
 | Starting utilization | at most 53% of the core | 51.90% | `make check-floorplan` |
 | Scan | 16 chains within 10% | 812 to 817 flops | `make own-checks` |
 | Spare islands | every register within 25 um | farthest register 19.04 um | `make check-spares` |
 | LEF | equal to release 1.2's | pins and routing-layer obstructions equal; **obstructions on SLVTN and SLVTP added** (listed in `signoff/pending`) | `make lef-release-1.2` |
-| Timing models | within 3 ps optimistic and 8 ps pessimistic of flat timing | **17.45 ps pessimistic**, `apb_psel` hold rise at SS in M400 and M200 (listed in `signoff/pending`); equal to the router's own flat timing | `make views-check`, `make views-check-router` |
+| Timing models | within 3 ps optimistic and 8 ps pessimistic of flat timing | every arc within 0.96 ps, in every mode at SS and FF; within the same bounds of the router's own flat timing | `make views-check`, `make views-check-router` |
 | Sources against release 1.4.1 | equal with its patch, the rate-switch and clock mux repairs stated | 36 files equal | `make rtl-base` |
 
-The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit 313ed47, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. CI (`.ci/run`) in a fresh clone of 9e5faaf with an empty HOME passed 20 of 20 steps in 807 s, with the mutants at 30 of 30 and 19 of 20. At 520ec73 its equivalence step with a bad input had failed because the bad input found no cell to change, which 2a5e99e mends. The clock mux record is `runs/clock_mux_repair.rst`, the rate-switch record `runs/rate_switch_repair.rst`, and the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
+The sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` at commit c1920d6, which wrote the `kvx_rx_fast` rows of `runs/signoff.csv`. The own checks ran in the same make. CI (`.ci/run`) in a fresh clone of c1920d6 with an empty HOME passed 20 of 20 steps in 842 s, with the mutants at 30 of 30 and 19 of 20. The record of this layout and its timing models is `runs/tree_and_models.rst`, the clock mux record `runs/clock_mux_repair.rst`, the rate-switch record `runs/rate_switch_repair.rst`, and the grade's earlier records are `runs/speed_grade_placement.rst` and `runs/speed_grade_bench.rst`.
 
-Open: the three pending items above. Two mutants in the core scan mux survived the sign-off run at 313ed47: `enable1` stuck at 0 (the core root never takes `scan_clk`) and the claim terms of `busy0` stuck at 0; the bench never asked the core domain for anything while `scan_mode` was high. A step of the `reset_apb` run added after that run (520ec73) accesses a core register through the APB crossing in scan mode, and fails in both simulators with `enable1` stuck at 0 applied by hand. The second survivor sets `busy0` two core edges late, which leaves no trace at the ports while `scan_clk` is slower than about twice the core clock (640 `scan_mode` patterns in a scratch bench moved only the first `scan_clk` pulse one cycle earlier), and stays a survivor. That commit changes only the bench, so the layout and the other sign-off groups stand. A domain's reset pin still clears the `scan_clk` side of its scan mux at once, and the functional side can start during a `scan_clk` pulse in progress, which is kept whole (design review DR-71, since release 1.0); the integration notes ask for `scan_clk` to be low then. No ECO was needed for this layout; the metal-only ECO of release 1.4.1, with its scripts and patch, runs at commit a661d56. Not checked: a netlist simulation with delays or metastability of the clock muxes' claim and busy flip-flops; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
+Open: the pending item above. One mutant in the core scan mux survives: the claim terms of `busy0` stuck at 0, which set `busy0` two core edges late and leave no trace at the ports while `scan_clk` is slower than about twice the core clock (640 `scan_mode` patterns in a scratch bench moved only the first `scan_clk` pulse one cycle earlier). A domain's reset pin still clears the `scan_clk` side of its scan mux at once, and the functional side can start during a `scan_clk` pulse in progress, which is kept whole (design review DR-71, since release 1.0); the integration notes ask for `scan_clk` to be low then. No ECO was needed for this layout; the metal-only ECO of release 1.4.1, with its scripts and patch, runs at commit a661d56. Not checked: a netlist simulation with delays or metastability of the clock muxes' claim and busy flip-flops; bit 15 of a window report's base, which needs more chunks than a layer holds; an ECO with a spare flop; the block in the chip's floorplan, grid and timing; antennas (the kit has no rules). The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit 1d539fc (tag `v1.0`), release 1.1 is commit 8712824 (tag `v1.1`), release 1.1.1 was signed off at commit 5e561f9, release 1.2 at commit b77a24c, release 1.3 at commit 7fa058a, release 1.4 at commit f7d1f39 and release 1.4.1 at commit a661d56. Each is rebuilt by checking out its commit in a worktree of its own with an empty `build/` and running `make signoff` there, as the integration notes, section Earlier releases, describe.
 
